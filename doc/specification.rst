@@ -1,0 +1,317 @@
+Saar-CPR specification
+======================
+
+Saar-CPR is the carrier phase recovery block of one subcarrier of a coherent
+optical DSP, hardened as one macro on ASAP7 at 1.35 GHz. It takes 32
+dual-polarization 4D symbols per cycle from the equalizer, removes the common
+carrier phase with a decision-directed loop, corrects quarter-turn cycle slips
+span by span from known pilots, and hands the stream to the FEC demapper. Ports,
+registers and the outcome of colliding requests are in the interface document
+(Saar-CPR interface). The reference model (``model/cpr_model.py``) is bit-exact
+and cycle-exact to this text, and where the two disagree the text is right and
+both are mended.
+
+Units
+-----
+
+The block is 16 identical tiles, ``cpr_tile``, below a control strip in the top
+level, ``cpr``.
+
+=================  =====================================================================
+unit               function
+=================  =====================================================================
+``cpr_rotator``    multiplies both polarizations by the broadcast cosine and sine
+``cpr_slicer``     nearest point of the shaped D4 codebook, with parity fix and shell clip
+``cpr_detector``   4D decision error of each lane, summed over the tile
+``cpr_tile``       LANES lanes of the three units, the tile's valid pipeline and gates
+``cpr_reduce``     column sums and the total error
+``cpr_loop``       loop filter, phase accumulator, sine and cosine table
+``cpr_span``       span buffer, write and read pointers, quarter-turn correction
+``cpr_checker``    pilot store, span search, lock and quarter-turn decision
+``cpr_apb``        registers, settings copy and access handshake, ``pclk`` domain
+``cpr_seq``        always-on sequencer, root gate, reset and clear pipeline
+=================  =====================================================================
+
+SRAMs, clock gates and synchronizers stand behind wrappers: ``cpr_ram_1r1w_128x64``,
+``cpr_ram_1p_128x64``, ``cpr_clock_gate``, ``cpr_sync`` and ``cpr_reset_sync``.
+
+Arithmetic
+----------
+
+All values are two's complement. ``a >>> k`` is an arithmetic shift right
+(floor division by 2^k). ``sat8`` clamps to -128..127.
+
+Sine and cosine table
+~~~~~~~~~~~~~~~~~~~~~
+
+The table is a half-step quarter wave of 256 entries,
+``T[i] = min(511, round(512 sin(2 pi (i + 0.5) / 1024)))``, i = 0..255, so that
++1.0 is never encoded in 10 bits. Ties do not occur. The phase ``P`` is 16
+bits, one turn being 65,536. With ``k = P[15:6]``, quadrant ``q = k[9:8]`` and
+``i = k[7:0]``:
+
+====  ==============  ==============
+q     cosine          sine
+====  ==============  ==============
+0     T[255 - i]      T[i]
+1     -T[i]           T[255 - i]
+2     -T[255 - i]     -T[i]
+3     T[i]            -T[255 - i]
+====  ==============  ==============
+
+Both stay within -511..511.
+
+Rotator
+~~~~~~~
+
+For each polarization (I, Q) of a symbol, with cosine c and sine s:
+
+* ``I' = sat8((I c + Q s + 256) >>> 9)``
+* ``Q' = sat8((Q c - I s + 256) >>> 9)``
+
+This is the rotation by -2 pi P / 65536, rounded half up. The products are
+exact; nothing is truncated.
+
+Slicer
+~~~~~~
+
+The codebook is the set of D4 points (integer 4-tuples with an even sum) whose
+squared norm is at most ``radius_sq``, in lattice units of ``1024 / inv_scale``
+codes. For each rotated coordinate x (XI, XQ, YI, YQ, index 0 to 3):
+
+1. ``y = x * inv_scale`` (16 bits).
+2. ``n = (y + 512) >>> 10``, the nearest integer, half up; ``e = y - 1024 n``,
+   within -512..511.
+3. The worst coordinate w is the one with the largest ``|e|``, the lowest index
+   on ties.
+4. If the sum of the four n is odd, ``n[w]`` moves one step the other way:
+   ``+1`` if ``e[w] >= 0``, else ``-1``. This gives the point d0.
+5. If ``|d0|^2 > radius_sq``, the point is clipped: each coordinate is clamped
+   to ``-M..M`` with ``M = clip_max``, the largest integer with
+   ``4 M^2 <= radius_sq``. If the clamped sum is odd, the first coordinate in
+   the order XI, XQ, YI, YQ whose magnitude equals M moves one step toward 0.
+   The clipped point has norm at most ``4 M^2 <= radius_sq`` and an even sum,
+   so it is in the codebook for every radius. The decision d is d0 or the
+   clipped point.
+
+``clip_max`` is computed on the APB side from ``radius_sq`` and sent with the
+settings. ``|d0|`` is at most 33 per coordinate, and every decision fits 6 bits
+(``|d| <= 31``, because ``radius_sq <= 1023``).
+
+Detector
+~~~~~~~~
+
+The lane error is ``XQ dXI - XI dXQ + YQ dYI - YI dYQ``, with the rotated
+coordinates in codes and d in lattice units (15 bits). The tile error is the
+sum over its lanes (17 bits), and the total error e is the sum over the 16
+tiles (21 bits). A positive e means the rotated symbols lead their decisions,
+and the loop then increases P.
+
+Loop filter and phase accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The integrator I is 24 bits with 8 fraction bits of a phase step. On a valid
+total error word:
+
+* ``p <= e >>> kp_shift`` (the 16 low bits are used), with ``pv <= 1``
+* ``I <= clamp(I + (e >>> ki_shift), -2^23, 2^23 - 1)``
+
+On an invalid one, p and I hold and ``pv <= 0``. The phase accumulator then
+advances every cycle, wrapping modulo 2^16:
+
+* ``P <= P + I[23:8] + (pv ? p : 0)``
+
+A clear sets ``P = 0``, ``I = init_freq``, ``p = 0``, ``pv = 0``. P, I and p
+hold these values until the first word after the clear is taken at the input
+port. From the cycle after that take, P advances as above. This makes the
+loop's start independent of how long the enable took to cross the clocks.
+
+Pipeline
+--------
+
+Registers are numbered by their place in the carrier loop. Each row gives the
+next value at a rising edge; a symbol's valid travels with it and every stage
+clears its valid on a clear.
+
+====  ==================  ========================================================  ==========
+reg   where               next value                                                loads
+====  ==================  ========================================================  ==========
+S     top, south strip    input word and its valid (one valid copy per column)      word on
+                                                                                    valid
+1     top control         P                                                         every cycle
+2     top control         T[i], T[255 - i] and q from P                             every cycle
+3     top control         signed cosine and sine                                    every cycle
+4     north strip         broadcast copy of 3, one per tile column                  every cycle
+5     tile input          symbol from S, cosine and sine from 4                     on valid
+6     tile                the four products of each polarization (may be           on valid
+                          carry-save)
+7     tile output         rotated symbol (to the span buffer)                       on valid
+8     tile                y for each coordinate                                     on valid
+9     tile                n, e, w and parity                                        on valid
+10    tile                d0                                                        on valid
+11    tile                d0, its clipped point and ``|d0|^2 > radius_sq``          on valid
+12    tile                detector products, and the decision (tile output)         on valid
+13    tile                lane errors                                               on valid
+14    tile output         tile error sum                                            on valid
+15    north strip         column sums                                               on valid
+16    north strip         two sums of four columns                                  on valid
+17    top control         total error e                                             on valid
+18    top control         p, pv and I                                               see above
+====  ==================  ========================================================  ==========
+
+The rotated symbols of register 7 are carried along registers 8 to 11 for the
+detector. A tile loads register 5 only on a valid word, which keeps the
+multiplier inputs quiet on invalid cycles without a stage of its own.
+
+Loop latency
+~~~~~~~~~~~~
+
+A step of P at edge t reaches register 2 at t + 1, the broadcast at t + 3, a
+tile at t + 4 (with the next valid word), the tile error at t + 13, the total
+error at t + 16, p and I at t + 17 and P again at t + 18. The loop latency is
+therefore 18 cycles, ports and the tile's registered ports included, against
+the limit of 20. Two cycles are spare. A testbench assertion measures it.
+
+Span buffer
+-----------
+
+The buffer holds 128 words in 16 SRAMs of 128 x 64 bits (``fakeregfile_128x64``,
+one per tile, both ports on ``clk``). A 7-bit write pointer counts the words
+written since the last clear. On each valid word from register 7 the word is
+written at the write pointer, and the word at the next address, written 127
+valid words earlier, is read in the same cycle, so no address is read and
+written at once. Invalid cycles neither write nor read. The read data is
+registered before any logic, then goes through the correction register and the
+output register. ``out_valid`` is low until 127 words have been written, so
+word j leaves in the seventh cycle after word j + 127 is taken at the input
+port.
+
+Cycle slips
+-----------
+
+Framing
+~~~~~~~
+
+The transmitted stream is framed in spans of 128 words. The span origin is the
+buffer address at which a span starts, and the span word of the word written
+at address a is ``(a - origin) mod 128``. Because the buffer holds exactly one
+span, the output side finds span starts by the read address alone, and the
+buffer addressing never jumps. A clear sets the origin to 0.
+
+Pilots are symbols 0 and 1 of a word, the first two lanes of tile 0, in span
+words 0 to 111 that are multiples of ``pilot_spacing`` (0 and 1 both mean every
+word). Entry k of the pilot store holds the two known pilots of span word k.
+
+A decision d matches a pilot under quarter turn t (0 to 3) when ``j^t d``
+equals the pilot, where ``j (I, Q) = (-Q, I)`` on each polarization.
+
+Search and lock
+~~~~~~~~~~~~~~~
+
+The checker has four states. Each word's span word and whether it counts are
+fixed when the word is written to the buffer, and the word's decisions are
+compared when they leave tile 0.
+
+=========  ===========================================================================
+state      behaviour
+=========  ===========================================================================
+SEARCH     Entry 0 is read once on entering the state and held. The first decision
+           word whose two decisions both match entry 0 under one turn is taken as
+           span word 0: the origin moves to its address and the state becomes ARMED.
+ARMED      Waits for the next word written at the origin, which starts a counted
+           span. The state becomes TEST.
+TEST       Counts the span. At its word 111, if the best count reaches
+           ``lock_threshold`` the state becomes LOCKED and the pending turn takes
+           the best turn; otherwise the state returns to SEARCH.
+LOCKED     Counts every span. At word 111 the pending turn takes the best turn if
+           the best count reaches ``lock_threshold``, and the miss count returns
+           to 0; otherwise the pending turn holds and the miss count rises. When it
+           reaches ``miss_limit`` (0 means never) the state returns to SEARCH.
+=========  ===========================================================================
+
+A span's count holds, for each turn, the pilots of its pilot words whose
+decision matches under that turn (two per pilot word). The best turn has the
+largest count, the lowest turn on ties. ``STATUS`` shows the best count of the
+last counted span. ``STATUS.locked`` is 1 in LOCKED.
+
+So lock is declared only after one complete span has been counted at the new
+origin, and correction starts with that span. Words that leave before the
+first lock after a clear carry no correction. After a lock is lost the pending
+turn holds until a new lock decides another. A clear sets SEARCH, the pending
+and applied turns to 0 and the miss count to 0.
+
+The checker reads the pilot store only for the pilot words of counted spans,
+once a word, when the word is written to the buffer, and once on entering
+SEARCH.
+
+Correction
+~~~~~~~~~~
+
+The applied turn takes the pending turn when the word read from the origin
+address reaches the correction register, and holds until the next such word,
+so a span's first word and its last word get the same turn. Words 112 to 127
+carry no pilots, so the pending turn of a span is always decided before its
+first word leaves, whatever the valid pattern. The correction multiplies each
+polarization by ``j^t``; a negated -128 saturates to +127.
+
+Settings and crossings
+----------------------
+
+Settings
+~~~~~~~~
+
+The APB side keeps the settings registers. A write to one of them, a core
+reset and an APB reset each mark the copy as due. A due copy is sent as one
+parallel word (gains, ``init_freq``, ``inv_scale``, ``radius_sq``,
+``clip_max``, spacing, threshold and miss limit) held stable while a request
+crosses to the core through ``cpr_sync``. The core loads it into a shadow
+register and returns an acknowledge through ``cpr_sync``, and the four-phase
+handshake returns to idle. The shadow becomes the active settings at once
+while the input port is closed, and otherwise in the cycle after a word is
+written at the span origin. The tiles read the scale, radius and clip bound
+through one more register in the north strip, so a new copy reaches them one
+cycle after the checker and the loop filter.
+
+The subcarrier enable crosses through its own ``cpr_sync``. The APB side
+changes the level that it sends only when no copy is due or in flight, so an
+enable never overtakes the settings written before it.
+
+Access handshake
+~~~~~~~~~~~~~~~~
+
+``STATUS`` and the pilot store are read and written through a second four-phase
+handshake, whose core side and the pilot store sit on the always-on branch and
+a gate of their own, so that polling while disabled does not open the root
+gate. A request waits for a cycle without a checker read of the pilot store.
+
+Resets, clear and clock gates
+-----------------------------
+
+Each reset passes ``cpr_reset_sync`` (asserted asynchronously, released after
+two flops) and then two plain flops, and only their output drives synchronous
+resets and clock-gate enables, so that both its edges are synchronous to the
+flops that it resets. The core reset and the clear travel together to the north
+strip and the tiles through a register pipeline of three stages (root, column,
+tile input). All flops other than the synchronizers take a synchronous reset,
+because ASAP7 scan flops have no asynchronous reset.
+
+The sequencer at the SW corner is on the always-on branch. It holds the root
+gate open while the core reset or any stage of its pipeline is active. The
+minimum core reset of 32 ``clk`` cycles covers 2 synchronizer and 2 plain
+stages, the 3-stage pipeline, the 14 stages of the deepest valid pipeline and
+at least two ``pclk`` samples of the core-reset status.
+
+A disable closes the input port and drives ``out_valid`` low in the same cycle,
+applies the clear for 8 cycles and then closes the root gate. An enable opens
+the root gate, applies the clear for 8 cycles and then opens the input port.
+Every leaf gate's enable includes the local reset and clear, so state is
+cleared even with no valid word. The clear is not held while the block is
+disabled, so that leaf gates stay shut then.
+
+Clock gating
+~~~~~~~~~~~~
+
+The root gate stops everything but the always-on branch while the subcarrier
+is disabled. Below it, leaf gates enabled by each stage's valid, or the local
+clear, drive the register groups of every pipeline stage, the buffer and the
+output registers. Every gate passes the clock while ``scan_en`` is 1.

@@ -1,0 +1,104 @@
+Saar-CPR verification plan
+==========================
+
+The top-level testbench (``tb/cpr_tb.sv``) drives the ports of ``cpr`` only. It
+checks every output word, with its cycle, against the reference model's cases
+in ``tests/cases/``, which ``tests/gen_cases.py`` writes from
+``model/cpr_model.py``. The model follows the specification and is cycle-exact
+in the ``clk`` domain from the first word of a segment. The bench runs in
+Verilator and in the four-state simulator.
+
+Segments
+--------
+
+A run is one or more segments. Before a segment the bench programs its
+settings and pilots over APB, enables the subcarrier if it is not enabled, and
+waits 100 ``clk`` cycles after the enable write completes (the port is open
+after at most 64). Cycle 0 of the segment is the cycle in which the first
+traffic line is driven. Each segment starts from a clear, so the model runs it
+from the cleared state.
+
+Files
+-----
+
+For segment NAME (for example ``core_reset_1``):
+
+=====================  ==========================================================
+file                   content, one line each, hexadecimal
+=====================  ==========================================================
+``NAME.in.hex``        one line a cycle: 257 digits, bit 1024 the valid, bits
+                       1023..0 the word (zero on invalid cycles)
+``NAME.out.hex``       one line an expected output word: 8 digits of the cycle
+                       in which ``out_valid`` is high with it, then 256 digits of
+                       the word
+``NAME.cfg.hex``       settings and scenario, one 32-bit value a line:
+                       LOOP_GAIN, LOOP_FREQ, SLICER, CHECKER, the number of
+                       traffic cycles, the number of expected words, the event
+                       cycle (or ffffffff), then 256 pilot words (entry 0 low,
+                       entry 0 high, entry 1 low, ...)
+``NAME.ev.hex``        the settings written at the event cycle, if any:
+                       LOOP_GAIN, LOOP_FREQ, SLICER, CHECKER
+=====================  ==========================================================
+
+Words are checked at their cycle. Where a segment ends in a reset or a
+disable, words expected in or after the cycle of that event may be missing,
+and every word that does appear must still match.
+
+A settings event at cycle C writes the four settings registers starting in the
+first ``pclk`` cycle after ``clk`` cycle C. The model applies them at the first
+span boundary at least 96 cycles after C, and the generator puts no span
+boundary between C and C + 96.
+
+Runs
+----
+
+Each run is one plusargs entry of the bench (``+test=NAME``). All runs
+together stay under 40 seconds in Verilator.
+
+==================  ============================================================  ===========
+run                 what it does and checks                                       review
+==================  ============================================================  ===========
+``full``            sustained full load, random codebook symbols with phase
+                    noise and a frequency offset, pilots at spacing 8; prints
+                    ``FIGURE symbols_per_cycle N`` and is the full-load power
+                    workload
+``half``            valid on alternate cycles, same data; half-load workload
+``idle``            subcarrier disabled, APB reads of local registers, STATUS     R1, case 4
+                    and the pilot store continue; ``out_valid`` stays 0; idle
+                    workload
+``enable``          disable and enable in mid-traffic: ``out_valid`` low within   R1
+                    24 cycles of the write, every word after the enable checked
+``core_reset``      core reset alone in mid-traffic, with a non-zero integrator,  R2, R3
+                    at its minimum length, after an odd and after an even number
+                    of settings writes; settings read back; an input word and a
+                    STATUS read in the first cycle after the reset ends
+``apb_reset``       APB reset alone in mid-traffic at its minimum length;         R3
+                    registers read back at reset values in the first ``pclk``
+                    cycle after it; ``out_valid`` falls; reprogram and restart
+``both_resets``     both resets together at minimum length from a random start    R1
+                    state, then the default registers: no output unknown, no
+                    ``out_valid``
+``access``          all 256 pilot words written and read back during full-load    R7, R14
+                    traffic; a settings event taking effect at a span boundary
+``search``          span search from word offsets 0, 1, 5 and 127 (four           R4, R15,
+                    segments, each ended by a core reset), a slip after each      case 3
+                    lock, pilot spacing 3 in one of them
+``slips``           slips of every quarter turn, a change of turn between         R6, R9
+                    consecutive spans at pilot spacing 1, full-scale symbols
+                    with -128 coordinates
+``table``           phase held at 0x0000, quarter-turn steps through 0x4000, and  R5
+                    a ramp through every table entry
+``latency``         constant symbols at a phase offset; the bench finds the       loop
+                    first output word whose rotation differs from word 0 and
+                    fails if it is more than 20 words after it at full rate
+==================  ============================================================  ===========
+
+Assertions in the RTL check that the broadcast cosine and sine stay within
+-511..511 (R5), that every decision's squared norm is within ``radius_sq``
+(R8) and that the applied turn changes only at the span origin (R6).
+
+Power workloads
+---------------
+
+``full``, ``half`` and ``idle`` give the activity for full-load, half-load and
+idle power. Sign-off takes full-load power from ``full``.
