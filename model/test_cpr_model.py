@@ -1,0 +1,234 @@
+import cmath
+import math
+import random
+import unittest
+
+from model.cpr_model import (
+    LAST_PILOT_WORD, SEARCH, SPAN_WORDS, SYMBOLS, TABLE, TEST, Model, Settings, cosine_sine, detect,
+    is_pilot_word, pack_word, quarter_turn, rotate, sat8, slice_symbol, unpack_word)
+
+CLEAN = Settings(kp_shift=4, ki_shift=5, init_freq=0, inv_scale=64, radius_sq=32,
+                 pilot_spacing=8, lock_threshold=16, miss_limit=4)
+
+
+def codebook(radius_sq):
+    reach = math.isqrt(radius_sq)
+    span = range(-reach, reach + 1)
+    return [(a, b, c, d) for a in span for b in span for c in span for d in span
+            if (a + b + c + d) % 2 == 0 and a * a + b * b + c * c + d * d <= radius_sq]
+
+
+def clean_workload(words, phase, freq, seed=1):
+    generator = random.Random(seed)
+    points = codebook(CLEAN.radius_sq)
+    outer = [p for p in points if sum(x * x for x in p) >= 8]
+    pilots = [(generator.choice(outer), generator.choice(outer)) for _ in range(SPAN_WORDS)]
+    traffic, sent = [], []
+    for index in range(words):
+        symbols = [generator.choice(points) for _ in range(SYMBOLS)]
+        if is_pilot_word(index % SPAN_WORDS, CLEAN.pilot_spacing):
+            symbols[0], symbols[1] = pilots[index % SPAN_WORDS]
+        rotation = cmath.exp(2j * math.pi * (phase + freq * index) / 65536)
+        codes = []
+        for point in symbols:
+            x = complex(point[0], point[1]) * 16 * rotation
+            y = complex(point[2], point[3]) * 16 * rotation
+            codes.append(tuple(sat8(round(v)) for v in (x.real, x.imag, y.real, y.imag)))
+        traffic.append(pack_word(codes))
+        sent.append(symbols)
+    return pilots, traffic, sent
+
+
+def run_full_rate(settings, pilots, traffic, drain=8):
+    model = Model(settings, pilots)
+    outputs, statuses = [], []
+    for word in traffic + [None] * drain:
+        out_valid, out_word = model.step(word is not None, word or 0)
+        if out_valid:
+            outputs.append((model.cycle - 1, out_word))
+        statuses.append(model.status())
+    return model, outputs, statuses
+
+
+class TableTest(unittest.TestCase):
+
+    def test_entries(self):
+        self.assertEqual(len(TABLE), 256)
+        self.assertEqual(TABLE[0], 2)
+        self.assertEqual(TABLE[255], 511)
+        self.assertEqual(TABLE[127], 361)
+
+    def test_quadrants(self):
+        self.assertEqual(cosine_sine(0x0000), (511, 2))
+        self.assertEqual(cosine_sine(0x0040), (511, 5))
+        self.assertEqual(cosine_sine(0x4000), (-2, 511))
+        self.assertEqual(cosine_sine(0x8000), (-511, -2))
+        self.assertEqual(cosine_sine(0xC000), (2, -511))
+        self.assertEqual(cosine_sine(0xFFFF), (511, -2))
+
+    def test_range(self):
+        for phase in range(0, 65536, 64):
+            cosine, sine = cosine_sine(phase)
+            self.assertLessEqual(max(abs(cosine), abs(sine)), 511)
+
+
+class RotatorTest(unittest.TestCase):
+
+    def test_rounding_half_up(self):
+        self.assertEqual(rotate((1, 0, -1, 0), 256, 0), (1, 0, 0, 0))
+        self.assertEqual(rotate((3, 0, -3, 0), 256, 0), (2, 0, -1, 0))
+
+    def test_quarter_rotation(self):
+        self.assertEqual(rotate((100, 20, -50, 7), 0, 512), (20, -100, 7, 50))
+
+    def test_saturation(self):
+        cosine, sine = TABLE[127], TABLE[128]
+        self.assertEqual(rotate((127, 127, -128, -128), cosine, sine), (127, 0, -128, 1))
+
+
+class SlicerTest(unittest.TestCase):
+
+    def test_nearest(self):
+        self.assertEqual(slice_symbol((16, -16, 32, 0), 64, 32), (1, -1, 2, 0))
+        self.assertEqual(slice_symbol((4, -4, 0, 0), 64, 32), (0, 0, 0, 0))
+
+    def test_parity_fix(self):
+        self.assertEqual(slice_symbol((20, 0, 0, 0), 64, 32), (2, 0, 0, 0))
+        self.assertEqual(slice_symbol((12, 0, 0, 0), 64, 32), (0, 0, 0, 0))
+        self.assertEqual(slice_symbol((16, 6, -5, 0), 64, 32), (1, 1, 0, 0))
+
+    def test_clip(self):
+        self.assertEqual(slice_symbol((48, 48, 16, 16), 64, 8), (1, 1, 1, 1))
+        self.assertEqual(slice_symbol((48, 48, 16, 16), 64, 20), (3, 3, 1, 1))
+
+    def test_minus_128(self):
+        self.assertEqual(slice_symbol((-128, -128, -128, -128), 64, 32), (-2, -2, -2, -2))
+        self.assertEqual(slice_symbol((-128, -128, -128, 16), 64, 32), (-1, -2, -2, 1))
+        self.assertEqual(slice_symbol((-128, 127, -128, 127), 32, 16), (-2, 2, -2, 2))
+
+    def test_decisions_in_codebook(self):
+        generator = random.Random(5)
+        for radius_sq in (2, 8, 16, 32, 100, 1023):
+            for _ in range(300):
+                symbol = tuple(generator.randrange(-128, 128) for _ in range(4))
+                decision = slice_symbol(symbol, generator.randrange(256), radius_sq)
+                self.assertEqual(sum(decision) % 2, 0)
+                self.assertLessEqual(sum(d * d for d in decision), radius_sq)
+                self.assertLessEqual(max(map(abs, decision)), 31)
+
+
+class DetectorTest(unittest.TestCase):
+
+    def test_lane_error(self):
+        self.assertEqual(detect((16, 16, 0, 0), (1, 0, 0, 0)), 16)
+        self.assertEqual(detect((16, -16, 0, 0), (1, 0, 0, 0)), -16)
+        self.assertEqual(detect((1, 2, 3, 4), (5, 6, 7, 8)), 2 * 5 - 1 * 6 + 4 * 7 - 3 * 8)
+
+    def test_quarter_turn(self):
+        self.assertEqual(quarter_turn((1, 2, 3, 4), 1), (-2, 1, -4, 3))
+        self.assertEqual(quarter_turn((1, 2, 3, 4), 4), (1, 2, 3, 4))
+        self.assertEqual(quarter_turn((-128, 5, 0, -128), 1), (-5, -128, 127, 0))
+        self.assertEqual(quarter_turn((-128, -128, -128, 0), 2), (127, 127, 127, 0))
+        self.assertEqual(quarter_turn((0, -128, -128, 7), 3), (-128, 0, 7, 127))
+
+
+class SettingsTest(unittest.TestCase):
+
+    def test_reset_values(self):
+        self.assertEqual(Settings().registers(), (0x1006, 0, 0x00200040, 0x00041008))
+        self.assertEqual(Settings.from_registers(0x1006, 0, 0x00200040, 0x00041008), Settings())
+
+    def test_negative_frequency(self):
+        settings = Settings(init_freq=-300)
+        self.assertEqual(settings.registers()[1], 0xFFFED4)
+        self.assertEqual(Settings.from_registers(*settings.registers()).init_freq, -300)
+
+    def test_clip_max(self):
+        self.assertEqual([Settings(radius_sq=r).clip_max for r in (3, 4, 8, 15, 16, 32, 1023)],
+                         [0, 1, 1, 1, 2, 2, 15])
+
+
+class ModelTest(unittest.TestCase):
+
+    def test_latency(self):
+        pilots, traffic, sent = clean_workload(3 * SPAN_WORDS, phase=300, freq=4)
+        model, outputs, _ = run_full_rate(CLEAN, pilots, traffic)
+        self.assertEqual(len(outputs), len(traffic) - 127)
+        self.assertEqual([cycle for cycle, _ in outputs], [j + 135 for j in range(len(outputs))])
+
+    def test_loop_and_search_lock(self):
+        pilots, traffic, sent = clean_workload(4 * SPAN_WORDS, phase=500, freq=6)
+        model, outputs, statuses = run_full_rate(CLEAN, pilots, traffic)
+        lock = next(cycle for cycle, status in enumerate(statuses) if status["locked"])
+        self.assertEqual(lock, SPAN_WORDS + LAST_PILOT_WORD + 9)
+        self.assertEqual(statuses[-1]["best_count"], 28)
+        self.assertEqual(model.origin, 0)
+        for index in range(SPAN_WORDS, len(outputs)):
+            decided = [slice_symbol(symbol, 64, 32) for symbol in unpack_word(outputs[index][1])]
+            self.assertEqual(decided, sent[index], f"word {index}")
+
+    def test_quarter_turn_lock(self):
+        pilots, traffic, sent = clean_workload(3 * SPAN_WORDS + 8, phase=16384 + 400, freq=-3)
+        model, outputs, statuses = run_full_rate(CLEAN, pilots, traffic)
+        self.assertEqual(statuses[-1]["pending_turn"], 3)
+        for index in range(SPAN_WORDS - 28, SPAN_WORDS + 28):
+            decided = [slice_symbol(symbol, 64, 32) for symbol in unpack_word(outputs[index][1])]
+            turn = 1 if index < SPAN_WORDS else 0
+            self.assertEqual(decided, [quarter_turn(p, turn) for p in sent[index]], f"word {index}")
+        decided = [slice_symbol(symbol, 64, 32) for symbol in unpack_word(outputs[-1][1])]
+        self.assertEqual(decided, sent[len(outputs) - 1])
+
+    def test_loop_latency(self):
+        word = pack_word([quarter_turn((64, 4, 16, 48), s) for s in range(SYMBOLS)])
+        pilots = [((0, 0, 0, 0), (0, 0, 0, 0))] * SPAN_WORDS
+        model = Model(Settings(kp_shift=3, ki_shift=8), pilots)
+        phases, outputs = [], []
+        for _ in range(180):
+            out_valid, out_word = model.step(True, word)
+            phases.append(model.phase)
+            if out_valid:
+                outputs.append(out_word)
+        self.assertEqual(phases[:15], [0] * 15)
+        self.assertEqual(phases[15], 64)
+        changed = next(index for index, out in enumerate(outputs) if out != outputs[0])
+        self.assertEqual(changed, 18)
+
+    def test_settings_event(self):
+        pilots, traffic, _ = clean_workload(2 * SPAN_WORDS + 40, phase=300, freq=4)
+        model = Model(CLEAN, pilots)
+        later = Settings(kp_shift=6, ki_shift=7, pilot_spacing=4, lock_threshold=20)
+        applied = None
+        for cycle, word in enumerate(traffic):
+            if cycle == 20:
+                model.write_settings(later)
+            before = model.active
+            model.step(True, word)
+            if applied is None and model.active is not before:
+                applied = cycle
+            if applied == cycle:
+                self.assertIs(model.tile_settings, CLEAN)
+            if applied is not None and cycle == applied + 1:
+                self.assertIs(model.tile_settings, later)
+        self.assertEqual(applied, SPAN_WORDS + 4)
+
+    def test_phase_starts_after_first_take(self):
+        model = Model(Settings(init_freq=5 << 8), [((0, 0, 0, 0), (0, 0, 0, 0))] * SPAN_WORDS)
+        phases = []
+        for valid in (False, False, False, True, False, False):
+            model.step(valid, 0)
+            phases.append(model.phase)
+        self.assertEqual(phases, [0, 0, 0, 0, 5, 10])
+
+    def test_search_after_failed_test(self):
+        first, second = (2, 2, 0, 0), (0, 2, 2, 0)
+        pilots = [(first, second)] + [((4, 0, 0, 0), (0, 4, 0, 0))] * (SPAN_WORDS - 1)
+        word = pack_word([tuple(16 * x for x in first), tuple(16 * x for x in second)]
+                         + [(16, 16, 0, 0)] * (SYMBOLS - 2))
+        model = Model(CLEAN, pilots)
+        states = []
+        for _ in range(2 * SPAN_WORDS + 20):
+            model.step(True, word)
+            states.append(model.state)
+        self.assertEqual(states[SPAN_WORDS + LAST_PILOT_WORD + 8], TEST)
+        self.assertEqual(states[SPAN_WORDS + LAST_PILOT_WORD + 9], SEARCH)
+        self.assertEqual(model.origin, LAST_PILOT_WORD + 3)
