@@ -1,0 +1,79 @@
+# EQUIVALENCE OF THE NETLISTS WITH THE RTL
+BUILD ?= build
+EQ_BUILD = $(BUILD)/eq
+EQ_THREADS ?= 3
+EQ_WALL_S ?= 1800
+EQ_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQ_CELL_LIBS = $(sort $(foreach vt,RVT LVT SLVT,$(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+EQ_MACRO_LIBS = $(EQ_LIB_DIR)/fakeregfile_128x64.lib $(EQ_LIB_DIR)/fakeram7_128x64.lib
+# The RTL ties the scan outputs low and the layout drives them from the chains,
+# so they come off both sides; the jobs hold scan_en at 0.
+EQ_SCAN_OUTPUTS = scan_out
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# The newest placed or routed database of a level, else its synthesized netlist.
+latest_netlist = $(firstword $(if $(wildcard $(1)),$(shell ls -t $(wildcard $(1)))) $(2))
+
+# TILE
+EQ_TILE_RTL ?= $(call design_files,designs/cpr_tile.json)
+EQ_TILE_LAYOUTS = $(addprefix $(BUILD)/cpr_tile/stages/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
+EQ_TILE_NETLIST ?= $(call latest_netlist,$(EQ_TILE_LAYOUTS),$(BUILD)/cpr_tile/synth/cpr_tile.v)
+EQ_TILE_WORK ?= $(EQ_BUILD)/tile
+
+# TOP
+EQ_TOP_RTL ?= $(call design_files,designs/cpr.json)
+EQ_TOP_LAYOUTS = $(addprefix $(BUILD)/flow_top/orfs/results/asap7/cpr/base/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
+EQ_TOP_NETLIST ?= $(call latest_netlist,$(EQ_TOP_LAYOUTS),$(BUILD)/flow_top/synth/cpr.v)
+EQ_TOP_WORK ?= $(EQ_BUILD)/top
+
+.PHONY: eq-tile eq-top eq-tile-fault
+
+eq-tile:
+	$(call eq_prove,$(EQ_TILE_WORK),cpr_tile,tools/eqcheck/cpr_tile.job,$(EQ_TILE_NETLIST),$(EQ_TILE_RTL),,)
+
+eq-top:
+	$(call eq_prove,$(EQ_TOP_WORK),cpr,tools/eqcheck/cpr.job,$(EQ_TOP_NETLIST),$(EQ_TOP_RTL),$(EQ_MACRO_LIBS),cpr_tile)
+
+# FAULT
+# A netlist with one gate swapped must come out not equivalent (exit 1), not merely fail.
+eq-tile-fault:
+	mkdir -p $(EQ_BUILD)/fault
+	python3 tests/faults/swap_gate.py $(BUILD)/cpr_tile/synth/cpr_tile.v $(EQ_BUILD)/fault/cpr_tile.v
+	$(call eq_prove,$(EQ_BUILD)/fault/tile,cpr_tile,tools/eqcheck/cpr_tile.job,$(EQ_BUILD)/fault/cpr_tile.v,$(EQ_TILE_RTL),,,1)
+
+# PROOF
+# Arguments: work folder, top, job template, netlist (.v or .odb), RTL files,
+# macro libraries, black boxes and the exit code expected (0 if none). The
+# checker refuses paths through links and inputs in its own folder, so it runs
+# in the resolved work folder and reads everything from in/.
+define eq_prove
+	@test -n "$(EQ_CELL_LIBS)" || { echo "eq: no cell libraries in '$(EQ_LIB_DIR)'"; exit 1; }
+	@test -s "$(4)" || { echo "eq: $(2): no netlist '$(4)'"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)/in
+
+	@echo "eq: reference of $(2)"
+	@$(GATESYN) ref --top $(2) $(addprefix --lib ,$(EQ_CELL_LIBS) $(6)) $(addprefix --blackbox ,$(7)) \
+		$(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(5) \
+		> $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+
+	case "$(4)" in \
+	*.odb) EQ_ODB=$(4) EQ_NETLIST=$(1)/netlist.v $(LAYPNR) -no_init -exit tools/eqcheck/write_netlist.tcl \
+		> $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; } ;; \
+	*) cp $(4) $(1)/netlist.v ;; \
+	esac
+	python3 tools/eqcheck/drop_ports.py $(1)/netlist.v $(1)/in/net.v --top $(2) $(addprefix --port ,$(EQ_SCAN_OUTPUTS))
+
+	@sed -e "s|@LIBERTY@|$$(printf "'%s', " $(EQ_CELL_LIBS) $(6) | sed 's/, $$//')|" \
+		-e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@WALL@|$(EQ_WALL_S)|" $(3) > $(1)/job.yaml
+
+	@cd "$$(realpath $(1))" || exit 1; \
+	start=$$SECONDS; \
+	timeout $$(( $(EQ_WALL_S) + 300 )) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	code=$$?; \
+	echo $$code > exit_code; \
+	echo "eq: $(2) against $(4): exit $$code after $$(( SECONDS - start )) s, $(or $(8),0) expected"; \
+	grep -o "Verdict.*" eqcheck.out || tail -5 eqcheck.out; \
+	test $$code -eq $(or $(8),0)
+endef

@@ -1,0 +1,20 @@
+# SYNTHESIS
+GATESYN ?= gatesyn
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+SYNTH_SDC_DIR ?= /opt/signoff
+
+# PLACE AND ROUTE
+LAYPNR ?= laypnr
+PNR_EXE := $(shell command -v $(LAYPNR))
+
+# SIMULATION AND EQUIVALENCE
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# VERSIONS
+.PHONY: tool-versions
+tool-versions:
+	@$(GATESYN) --version
+	@$(PNR_EXE) --version
+	@$(POPPY) --version
+	@$(EQCHECK) --version
