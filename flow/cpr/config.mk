@@ -1,0 +1,56 @@
+CPR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export CPR_FLOW_DIR = $(CPR_ROOT)/flow/cpr
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = cpr
+export DESIGN_NICKNAME = cpr
+export SYNTH_NETLIST_FILES = $(CPR_TOP_NETLIST)
+export SDC_FILE = $(CPR_ROOT)/constraints/cpr_func.sdc
+export ASAP7_USE_VT = LVT RVT
+
+# MACROS
+# The tile's views come from its own run, the SRAMs' from the kit.
+TILE_LEF ?= $(CPR_ROOT)/build/cpr_tile/views/cpr_tile.lef
+TILE_SLOW_LIB ?= $(CPR_ROOT)/build/cpr_tile/views/cpr_tile_ss.lib
+TILE_FAST_LIB ?= $(CPR_ROOT)/build/cpr_tile/views/cpr_tile_ff.lib
+MEMORY_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(TILE_LEF) $(MEMORY_LEFS)
+export ADDITIONAL_LIBS = $(TILE_SLOW_LIB) $(MEMORY_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(MEMORY_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(MEMORY_LIBS)
+
+# FLOORPLAN
+-include $(CPR_ROOT)/build/flow_top/outline.mk
+export CPR_TOP_UTILIZATION = 62
+export CPR_COLUMN_CHANNEL = 2.7
+export CPR_ROW_CHANNEL = 4.32
+export CPR_SOUTH_STRIP = 4.32
+export CPR_MIDDLE_BAND = 2.16
+export CPR_NORTH_BAND = 2.16
+export CPR_PAIR_GAP = 10.8
+export CPR_MACRO_HALO = 1.0
+export MACRO_PLACEMENT_TCL = $(CPR_FLOW_DIR)/macros.tcl
+# The macros are placed by script, so the macro placer must add no halos of its own.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 0.216
+export MACRO_ROWS_HALO_Y = 0.54
+export PRE_IO_PLACEMENT_TCL = $(CPR_FLOW_DIR)/pins.tcl
+export POST_MACRO_PLACE_TCL = $(CPR_FLOW_DIR)/regions.tcl
+export PDN_TCL = $(CPR_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(CPR_FLOW_DIR)/scan_swap.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CPR_FLOW_DIR)/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,95 @@
+TOP_BUILD = $(BUILD)/flow_top
+TOP_ORFS = $(TOP_BUILD)/orfs
+TOP_RESULTS = $(TOP_ORFS)/results/asap7/cpr/base
+TOP_THREADS ?= 6
+CPR_TOP_NETLIST ?= $(abspath $(TOP_BUILD)/synth/cpr.v)
+
+TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/cpr/config.mk) WORK_HOME=$(abspath $(TOP_ORFS)) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) CPR_TOP_NETLIST=$(CPR_TOP_NETLIST) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+TOP_VT ?= LVT RVT
+TOP_SYNTH_FILES = $(filter-out rtl/cpr_pkg.sv rtl/cpr_rotator.sv rtl/cpr_slicer.sv rtl/cpr_detector.sv,$(wildcard rtl/*.sv))
+TILE_LEF ?= $(abspath $(BUILD)/cpr_tile/views/cpr_tile.lef)
+TILE_SLOW_LIB ?= $(abspath $(BUILD)/cpr_tile/views/cpr_tile_ss.lib)
+TILE_FAST_LIB ?= $(abspath $(BUILD)/cpr_tile/views/cpr_tile_ff.lib)
+TOP_MACRO_LIBS = $(TILE_SLOW_LIB) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+# The reset synchronizers need the kit's only flop with an asynchronous reset.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDF* ICG*
+TOP_FLOW = flow/cpr/config.mk $(wildcard flow/cpr/*.tcl) constraints/cpr_func.sdc
+
+# Each stage reruns when the checksum of its inputs changes, not their dates. A stamp holds the
+# checksums of its stage, so the next stage sees a change upstream as new content.
+define content_sum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+.PHONY: synth-top floorplan-top place-top FORCE
+FORCE:
+
+synth-top: $(TOP_BUILD)/synth.stamp
+floorplan-top: $(TOP_BUILD)/floorplan.stamp
+place-top: $(TOP_BUILD)/place.stamp
+
+# SYNTHESIS
+$(TOP_BUILD)/synth.sum: FORCE
+	$(call content_sum,rtl/cpr_pkg.sv $(TOP_SYNTH_FILES) tools/synth.tcl constraints/cpr_func.sdc $(TOP_MACRO_LIBS))
+
+$(TOP_BUILD)/synth.stamp: $(TOP_BUILD)/synth.sum
+	@mkdir -p $(TOP_BUILD)/synth
+	SYNTH_TOP=cpr SYNTH_FILES="$(TOP_SYNTH_FILES)" SYNTH_SDC=constraints/cpr_func.sdc \
+	SYNTH_NETLIST=$(CPR_TOP_NETLIST) SYNTH_REPORTS=$(TOP_BUILD)/synth SYNTH_VT="$(TOP_VT)" \
+	SYNTH_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	SYNTH_BLACKBOXES=cpr_tile SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" \
+	SYNTH_THREADS=$(TOP_THREADS) $(SYNTHESIZE) > $(TOP_BUILD)/synth/synth.log 2>&1 \
+	|| { tail -20 $(TOP_BUILD)/synth/synth.log; exit 1; }
+	@cat $(TOP_BUILD)/synth/counts.txt
+	@cp $< $@
+
+# FLOORPLAN
+$(TOP_BUILD)/outline.mk: $(TOP_BUILD)/synth.stamp flow/cpr/outline.tcl flow/cpr/geometry.tcl flow/cpr/config.mk
+	$(TOP_ORFS_MAKE) synth
+	OUTLINE_NETLIST=$(CPR_TOP_NETLIST) OUTLINE_FILE=$(abspath $@) OUTLINE_REPORT=$(abspath $(TOP_BUILD)/outline.txt) \
+	$(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/outline.tcl) run > $(TOP_BUILD)/outline.log 2>&1 || \
+	{ tail -20 $(TOP_BUILD)/outline.log; exit 1; }
+	@cat $(TOP_BUILD)/outline.txt
+
+$(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.stamp $(TOP_BUILD)/outline.mk FORCE
+	$(call content_sum,$(TOP_FLOW) $(CPR_TOP_NETLIST) $(TILE_LEF) $(TILE_FAST_LIB))
+
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/floorplan.sum
+	$(TOP_ORFS_MAKE) synth
+	$(TOP_ORFS_MAKE) do-floorplan
+	$(TOP_ORFS_MAKE) 2_floorplan.odb.def
+	@cp $< $@
+
+# PLACEMENT
+$(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.stamp FORCE
+	$(call content_sum,$(TOP_FLOW))
+
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/place.sum
+	$(TOP_ORFS_MAKE) do-place
+	$(TOP_ORFS_MAKE) 3_place.odb.def
+	@cp $< $@
+
+$(TOP_BUILD)/place.txt: $(TOP_BUILD)/place.stamp flow/cpr/report.tcl
+	REPORT_STAGE=3_place REPORT_FILE=$(abspath $@) $(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/report.tcl) run > $(TOP_BUILD)/report.log 2>&1 || \
+	{ tail -20 $(TOP_BUILD)/report.log; exit 1; }
+
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.stamp flow/cpr/picture.tcl
+	PICTURE_DEF=$(abspath $(TOP_RESULTS)/3_place.odb.def) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	$(TOP_ORFS_MAKE) OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(abspath flow/cpr/picture.tcl) run > $(TOP_BUILD)/picture.log 2>&1
+
+# FLOORPLAN CHECK
+.PHONY: check-floorplan-top check-floorplan-top-fault
+check-floorplan-top: $(TOP_BUILD)/place.stamp
+	CHECK_DEF=$(abspath $(TOP_RESULTS)/3_place.odb.def) $(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) run
+
+# The check must fail on the fixture's faults.
+check-floorplan-top-fault: $(TOP_BUILD)/place.stamp
+	! CHECK_DEF=$(abspath $(TOP_RESULTS)/3_place.odb.def) CHECK_FAULT=$(abspath tests/fixtures/misplaced_top.tcl) \
+	$(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) run

@@ -1,0 +1,49 @@
+TILE_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+REPO := $(abspath $(TILE_FLOW)/../..)
+
+export DESIGN_NAME = cpr_tile
+export DESIGN_NICKNAME = cpr_tile
+export PLATFORM = asap7
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(REPO)/build/cpr_tile/synth/cpr_tile.v
+export SDC_FILE = $(REPO)/constraints/cpr_tile_func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export VERILOG_FILES = $(REPO)/rtl/cpr_tile.sv
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = ss ff
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+# The outline is computed from the netlist in floorplan.tcl: fixed width, height for the utilization.
+export TILE_CORE_WIDTH = 36.072
+export TILE_UTILIZATION = 0.70
+export TILE_MARGIN = 0.54
+export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(REPO)/flow/scripts/scan_swap.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TILE_FLOW)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# SCAN
+export SCAN_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]
+export SCAN_SKIP = *u_reset_sync*
+export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/scripts/scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.76
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(REPO)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0

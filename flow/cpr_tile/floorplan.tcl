@@ -1,0 +1,29 @@
+# OUTLINE
+# The netlist's area, with every flop already counted as its scan twin, sets the
+# height of a core of fixed width at the starting utilization.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> size flavour]} {
+        set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+        incr flops
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set row_height 0.27
+set width $::env(TILE_CORE_WIDTH)
+set rows [expr {int(ceil($area / $::env(TILE_UTILIZATION) / $width / $row_height))}]
+set height [expr {$rows * $row_height}]
+set margin $::env(TILE_MARGIN)
+
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+puts [format "tile outline: %.1f um2 of cells with %d scan flops, core %.3f x %.3f um in %d rows" \
+    $area $flops $width $height $rows]

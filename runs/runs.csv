@@ -1,0 +1,10 @@
+date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+2026-12-22,cpr_tile,first-layout,place,-11.7,-55.0,-10.6,,,1412.6
+2026-12-22,cpr_tile,first-layout,route,34.0,0.0,-4.3,7,0,
+2026-12-22,cpr_tile,hold-margin,route,38.2,0.0,6.9,1,0,1489.8
+2026-12-22,cpr_tile,pin-spacing,place,-1.9,-1.9,-10.5,,,1413.3
+2026-12-22,cpr_tile,pin-spacing,route,33.8,0.0,1.0,6,0,1487.3
+2026-12-22,cpr_tile,scan-out-buffer,place,-1.5,-1.5,-10.5,,,1413.4
+2026-12-22,cpr_tile,scan-out-buffer,route,36.1,0.0,6.3,9,0,1499.5
+2026-12-22,cpr,standin-floorplan,place,-743.2,-159982.0,-6.8,,,5610.5
+2026-12-22,cpr,first-place,place,-606.6,-76905.2,-4.3,,,5225.0

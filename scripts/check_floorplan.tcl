@@ -1,0 +1,201 @@
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { fail "setting $name is missing"; finish }
+  return $::env($name)
+}
+
+set failures 0
+proc fail {text} { puts "FAIL $text"; incr ::failures }
+proc pass {text} { puts "ok   $text" }
+proc finish {} {
+  puts [expr {$::failures ? "floorplan check: $::failures failed" : "floorplan check: all passed"}]
+  exit [expr {$::failures ? 1 : 0}]
+}
+
+# INPUTS
+set level [need DESIGN_NAME]
+set def [need CHECK_DEF]
+if {![file readable $def]} { fail "cannot read $def"; finish }
+if {[catch {
+  read_lef [need TECH_LEF]
+  foreach lef [concat [need SC_LEF] [need ADDITIONAL_LEFS]] { read_lef $lef }
+  read_def $def
+} message]} { fail "cannot load the design: $message"; finish }
+set block [ord::get_db_block]
+if {$block eq "NULL"} { fail "no design in $def"; finish }
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) ne ""} { source $::env(CHECK_FAULT) }
+
+# ROUTING LAYERS
+set top_layer [need MAX_ROUTING_LAYER]
+set allowed [dict get {cpr M7 cpr_tile M6} $level]
+if {$top_layer eq $allowed} { pass "signals route up to $top_layer" } else { fail "signals route up to $top_layer, the limit is $allowed" }
+set high_wires 0
+set limit [[[$block getTech] findLayer $allowed] getRoutingLevel]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] { if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $limit} { incr high_wires } }
+}
+if {$high_wires} { fail "$high_wires signal wire shapes above $allowed" } else { pass "no signal wire above $allowed" }
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+set halo [expr {$level eq "cpr" ? [need CPR_MACRO_HALO] : 0.0}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {[$master isBlock]} {
+    set grown [expr {([$master getWidth] / double($dbu) + 2 * $halo) * ([$master getHeight] / double($dbu) + 2 * $halo)}]
+    set macro_area [expr {$macro_area + ([$master getName] eq "cpr_tile" ? $area : $grown)}]
+  } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP} && ![string match TAPCELL* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set free [expr {[$die dx] * [$die dy] / double($dbu) / $dbu - $macro_area}]
+set utilization [expr {100.0 * $cell_area / $free}]
+if {$level eq "cpr"} {
+  set target [need CPR_TOP_UTILIZATION]
+  set ::env(CPR_FLOW_DIR) [file dirname [file normalize [info script]]]/../flow/cpr
+  source $::env(CPR_FLOW_DIR)/geometry.tcl
+  set height [expr {[$die dy] / double($dbu)}]
+  # The outline may stand at its least height with less than the target, never above it.
+  if {$utilization >= $target - 2.0 || abs($height - $least_height) < 0.01} {
+    pass [format "top utilization %.1f %% (target %s %%, outline %.2f um tall, least %.2f um)" $utilization $target $height $least_height]
+  } else {
+    fail [format "top utilization %.1f %% under the target %s %% with an outline %.2f um taller than needed" $utilization $target [expr {$height - $least_height}]]
+  }
+} else {
+  set target [expr {100 * [need TILE_UTILIZATION]}]
+  if {abs($utilization - $target) <= 10.0} { pass [format "tile utilization %.1f %%" $utilization] } else { fail [format "tile utilization %.1f %%, target %.0f %%" $utilization $target] }
+}
+
+# PIN SIDES
+proc side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMin] <= [$die yMin]} { return south }
+      if {[$box yMax] >= [$die yMax]} { return north }
+      if {[$box xMin] <= [$die xMin]} { return west }
+      if {[$box xMax] >= [$die xMax]} { return east }
+    }
+  }
+  return none
+}
+set rules [dict get {
+  cpr {in_* south out_* north scan_in* south scan_out* north clk west pclk west rst_n west presetn west scan_en west p* west}
+  cpr_tile {in_valid south in_data* south clk west scan_in* south *scan_out* north in_* north out_* north scan_en north}
+} $level]
+set wrong {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  foreach {pattern wanted} $rules {
+    if {[string match $pattern $name]} {
+      if {[side $bterm] ne $wanted} { lappend wrong "$name ([side $bterm], not $wanted)" }
+      break
+    }
+  }
+}
+if {[llength $wrong]} { fail "[llength $wrong] pins on the wrong side: [lrange $wrong 0 4]" } else { pass "every pin on its side" }
+
+# MACROS
+if {$level eq "cpr"} {
+  set misplaced {}
+  set buffer_count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {cpr_tile fakeregfile_128x64 fakeram7_128x64}} continue
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend misplaced "[$inst getName] is not fixed" }
+    set box [$inst getBBox]
+    if {$master eq "cpr_tile"} {
+      set index [macro_index $inst]
+      set column [expr {$index % $columns}]
+      set x [expr {$edge + $column * $column_pitch}]
+      set y [expr {$south_strip + ($index / $columns) * $row_pitch}]
+      if {abs([$box xMin] / double($dbu) - $x) > 0.01 || abs([$box yMin] / double($dbu) - $y) > 0.01 || [$inst getOrient] ne "R0"} {
+        lappend misplaced "[$inst getName] not at column $column, row [expr {$index / $columns}], R0"
+      }
+    } elseif {$master eq "fakeregfile_128x64"} {
+      incr buffer_count
+      set index [macro_index $inst]
+      set column [expr {$index % $columns}]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set low [expr {$edge + $column * $column_pitch - $column_channel}]
+      set orient [expr {$index < $columns ? "MY" : "R0"}]
+      if {$centre < $low || $centre > $low + $column_pitch + $column_channel || [$inst getOrient] ne $orient} {
+        lappend misplaced "[$inst getName] not above column $column as $orient"
+      }
+      if {[$box yMax] / double($dbu) < $array_top} { lappend misplaced "[$inst getName] below the north strip" }
+    } elseif {[$inst getOrient] ne "R0"} {
+      lappend misplaced "[$inst getName] turned [$inst getOrient]"
+    }
+  }
+  if {[llength $misplaced]} { fail "macros: [lrange $misplaced 0 4]" } else { pass "tiles, $buffer_count buffers and the pilot store placed and oriented" }
+
+  # KEEP-OUTS
+  set soft 0
+  foreach blockage [$block getBlockages] { if {[$blockage isSoft]} { incr soft } }
+  if {$soft >= $columns - 2} { pass "$soft soft blockages between buffer pairs" } else { fail "$soft soft blockages between buffer pairs, expected [expr {$columns - 2}]" }
+  set channel_limit 10.0
+  if {$column_channel <= $channel_limit && $row_channel <= $channel_limit} {
+    pass [format "channels %.3f um between columns and %.3f um between rows" $column_channel $row_channel]
+  } else {
+    fail [format "channels %.3f and %.3f um, the limit is %.1f um" $column_channel $row_channel $channel_limit]
+  }
+}
+
+# SCAN CHAINS
+# Each chain is traced from its input port through buffers and SI pins to its output port.
+proc chain_step {net} {
+  set found {}
+  foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] } }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[chain_step [$output getNet]] }
+      }
+    }
+  }
+  return $found
+}
+
+set chains [dict get {cpr {16 17 18 19 20 21 22 23 24} cpr_tile {0 1}} $level]
+set lengths {}
+set on_chain 0
+foreach chain $chains {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set ended 0
+  while {$net ne "NULL" && $length < 100000} {
+    set steps [chain_step $net]
+    if {[list port "scan_out\[$chain\]"] in $steps} { set ended 1; break }
+    set flops [lmap step $steps { expr {[lindex $step 0] eq "flop" ? [lindex $step 1] : [continue]} }]
+    if {[llength $flops] != 1} break
+    set flop [lindex $flops 0]
+    if {[string match *u_reset_sync* [$flop getName]]} { fail "chain $chain holds the reset synchronizer [$flop getName]" }
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {!$ended} { fail "chain $chain does not reach scan_out\[$chain\] after $length flops" }
+  dict set lengths $chain $length
+  incr on_chain $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops } }
+set core [lmap chain [lrange $chains 0 end-[expr {$level eq "cpr" ? 1 : 0}]] { dict get $lengths $chain }]
+set longest [tcl::mathfunc::max {*}$core]
+set shortest [tcl::mathfunc::min {*}$core]
+if {$shortest > 0 && $longest <= $shortest * 1.05 + 1} { pass "chains of $shortest to $longest flops: $lengths" } else { fail "chains unbalanced: $lengths" }
+if {$on_chain == $scan_flops} { pass "all $scan_flops scan flops on a chain" } else { fail "$on_chain of $scan_flops scan flops on a chain" }
+
+finish
