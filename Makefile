@@ -1,8 +1,16 @@
 SHELL := /bin/bash
 BUILD ?= build
 
-.PHONY: all help
+.PHONY: all help test model-test cases
 all: help
+
+test: model-test bench
+
+model-test:
+	python3 -m unittest discover -s model -t .
+
+cases:
+	python3 tests/gen_cases.py
 
 help:
 	@echo "make test           model unit tests and the bench on RTL"
@@ -12,7 +20,8 @@ help:
 	@echo "make synth-top      synthesis of cpr with the tile as a hardened block"
 	@echo "make place-top      cpr through placement"
 
-include tools/tools.mk
+-include tools/tools.mk
+-include tools/eqcheck.mk
 -include tb/bench.mk
 -include flow/cpr_tile/cpr_tile.mk
 -include flow/cpr/cpr.mk

@@ -1,0 +1,977 @@
+module cpr_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import cpr_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_CTRL   = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_INFO   = 12'h008;
+  localparam logic [11:0] ADDR_PILOT  = 12'h400;
+
+  localparam logic [11:0] SETTING_ADDR  [4] = '{12'h010, 12'h014, 12'h018, 12'h01C};
+  localparam logic [31:0] SETTING_RESET [4] = '{32'h0000_1006, 32'h0000_0000, 32'h0020_0040, 32'h0004_1008};
+  localparam logic [31:0] SETTING_MASK  [4] = '{32'h0000_1F1F, 32'h00FF_FFFF, 32'h03FF_00FF, 32'h000F_FF7F};
+
+  localparam logic [31:0] INFO_RESERVED = 32'hFFFF_00F8;
+  localparam logic [11:0] UNMAPPED [5]  = '{12'h00C, 12'h020, 12'h3FC, 12'h800, 12'hFFC};
+
+  // TIMING
+  localparam real PCLK_PERIOD_NS   = 5.0;
+  localparam real APB_SAMPLE_NS    = 2.0;      // after the falling edge
+  localparam int  CORE_RESET_CLK   = 32;
+  localparam int  CORE_RESET_PCLK  = 4;
+  localparam int  APB_RESET_PCLK   = 4;
+  localparam int  ENABLE_WAIT      = 100;
+  localparam int  DISABLE_LIMIT    = 24;
+  localparam int  DISABLE_SETTLE   = 64;
+  localparam int  APB_RESET_LIMIT  = 100;      // clk cycles from presetn rising to out_valid low
+  localparam int  DISABLE_LEAD     = 64;       // disable this many cycles before the end of traffic
+  localparam int  APB_RESET_LEAD   = 150;
+  localparam int  APB_WAIT_LIMIT   = 400;      // pclk cycles with pready low
+  localparam int  POLL_LIMIT       = 200;
+  localparam int  EVENT_GUARD      = 200;      // clk cycles kept free of pilot traffic before an event
+  localparam int  DRAIN_CYCLES     = 40;
+  localparam int  LATENCY_LIMIT    = 20;
+  localparam int  LATENCY_WORDS    = 64;
+
+  // CASE FORMAT
+  localparam int MAX_LINES = 1 << 16;
+  localparam int CFG_WORDS = 7 + 256;
+  localparam int NO_EVENT  = 32'hFFFF_FFFF;
+  localparam logic [31:0] CFG_SENTINEL = 32'h8080_8080;    // no lattice point has -128 coordinates
+
+  typedef enum int {END_PLAIN, END_CORE_RESET, END_DISABLE, END_APB_RESET} ending_t;
+
+  // PORTS
+  logic                   clk      = 1'b0;
+  logic                   rst_n    = 1'b0;
+  logic                   in_valid = 1'b0;
+  logic [STREAM_BITS-1:0] in_data  = '0;
+  wire                    out_valid;
+  wire  [STREAM_BITS-1:0] out_data;
+  logic                   pclk     = 1'b0;
+  logic                   presetn  = 1'b0;
+  logic [11:0]            paddr    = '0;
+  logic                   psel     = 1'b0;
+  logic                   penable  = 1'b0;
+  logic                   pwrite   = 1'b0;
+  logic [31:0]            pwdata   = '0;
+  wire  [31:0]            prdata;
+  wire                    pready;
+  wire                    pslverr;
+  logic                   scan_en  = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in  = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+
+  cpr dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (in_valid),
+    .in_data   (in_data),
+    .out_valid (out_valid),
+    .out_data  (out_data),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .paddr     (paddr),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // RUN STATE
+  string test      = "";
+  string case_dir  = "tests/cases";
+  real   period_ns = 0.7407;
+  int    cycle      = 0;          // clk rising edges
+  int    pclk_cycle = 0;          // pclk rising edges
+  real   pclk_fall_time = -1.0;
+  bit    checking   = 1'b0;       // out_valid is watched once the first reset has acted
+  bit    x_check_core = 1'b0;
+  bit    x_check_apb  = 1'b0;
+  bit    apb_busy   = 1'b0;
+  int    apb_done_cycle = 0;
+  int    watchdog_limit = 200000;
+  string watchdog_phase = "reset";
+
+  // Programmed state as far as the bench knows it
+  bit          enabled      = 1'b0;
+  bit          need_clear   = 1'b0;
+  logic [31:0] settings_now [4];
+  logic [31:0] store        [256];
+  bit          store_known  [256];
+  int          setting_writes = 0;
+
+  // SEGMENT DATA
+  logic [STREAM_BITS:0]    in_lines  [MAX_LINES];
+  logic [STREAM_BITS+31:0] out_lines [MAX_LINES];
+  logic [31:0]             cfg_words [CFG_WORDS];
+  logic [31:0]             event_words [4];
+
+  string seg_name      = "";
+  int    seg_index     = 0;
+  int    seg_cycles    = 0;
+  int    seg_words     = 0;
+  int    seg_event     = NO_EVENT;
+  bit    settings_event = 1'b0;
+  bit    event_pending = 1'b0;
+  int    end_cycle     = 0;
+  int    seg_base      = 0;
+  bit    seg_open      = 1'b0;
+  int    tolerate_from = 32'h7FFF_FFFF;
+  int    next_word     = 0;
+  int    seen_words    = 0;
+  int    first_seen    = -1;
+  int    last_seen     = -1;
+  int    missed_words  = 0;
+  int    pilot_done_in_traffic = 0;
+  logic [STREAM_BITS-1:0] seen_log [LATENCY_WORDS];
+
+  // REPORTING
+  function automatic void fail(string why);
+    $display("BENCH FAIL %s: %s", test, why);
+    $fatal(1, "%s", why);
+  endfunction
+
+  function automatic string symbol_diff(logic [STREAM_BITS-1:0] expected, logic [STREAM_BITS-1:0] seen);
+    int differing = 0;
+    int first = -1;
+    for (int s = 0; s < STREAM_BITS / 32; s++) begin
+      if (seen[32*s +: 32] !== expected[32*s +: 32]) begin
+        differing++;
+        if (first < 0)
+          first = s;
+      end
+    end
+    if (first < 0)
+      return "no difference";
+    return $sformatf("%0d symbols differ, first symbol %0d expected %08h seen %08h",
+                     differing, first, expected[32*first +: 32], seen[32*first +: 32]);
+  endfunction
+
+  // CLOCKS
+  task automatic run_clk(real offset_ns);
+    int  period_ps = int'(period_ns * 1000.0);
+    real high_ns   = (period_ps / 2) / 1000.0;
+    real low_ns    = (period_ps - period_ps / 2) / 1000.0;
+    #(offset_ns);
+    forever begin
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+      #(low_ns);
+    end
+  endtask
+
+  task automatic run_pclk(real offset_ns);
+    #(offset_ns);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk_fall_time = $realtime;
+      pclk = 1'b0;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  endtask
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge pclk)
+    pclk_cycle <= pclk_cycle + 1;
+
+  // WATCHDOG
+  task automatic arm_watchdog(string phase, int cycles);
+    watchdog_phase = phase;
+    watchdog_limit = cycle + cycles;
+  endtask
+
+  always @(posedge clk)
+    if (cycle > watchdog_limit)
+      fail($sformatf("watchdog expired in %s at cycle %0d", watchdog_phase, cycle));
+
+  // OUTPUT CHECK
+  function automatic int expected_cycle(int index);
+    return int'(out_lines[index][STREAM_BITS +: 32]);
+  endfunction
+
+  always @(negedge clk) begin
+    int s;
+    if (checking) begin
+      if ($isunknown(out_valid))
+        fail($sformatf("out_valid unknown at cycle %0d", cycle));
+      s = cycle - seg_base;
+      if (seg_open && s >= 0)
+        check_output(s);
+      else if (out_valid)
+        fail($sformatf("out_valid high outside a segment at cycle %0d (after %s)", cycle, seg_name));
+    end
+  end
+
+  function automatic void check_output(int s);
+    while (next_word < seg_words && expected_cycle(next_word) < s) begin
+      if (expected_cycle(next_word) < tolerate_from)
+        fail($sformatf("%s cycle %0d: expected word %0d missing", seg_name, expected_cycle(next_word), next_word));
+      missed_words++;
+      next_word++;
+    end
+    if (out_valid) begin
+      if (next_word >= seg_words || expected_cycle(next_word) != s)
+        fail($sformatf("%s cycle %0d: unexpected word %h...", seg_name, s, out_data[STREAM_BITS-1 -: 64]));
+      if (out_data !== out_lines[next_word][STREAM_BITS-1:0])
+        fail($sformatf("%s cycle %0d word %0d: %s", seg_name, s, next_word,
+                       symbol_diff(out_lines[next_word][STREAM_BITS-1:0], out_data)));
+      if (seen_words < LATENCY_WORDS)
+        seen_log[seen_words] = out_data;
+      if (first_seen < 0)
+        first_seen = s;
+      last_seen = s;
+      seen_words++;
+      next_word++;
+    end
+  endfunction
+
+  // X CHECK
+  always @(negedge clk)
+    if (x_check_core && $isunknown({out_valid, out_data, scan_out[SCAN_CHAINS-2:0]}))
+      fail($sformatf("unknown value on a clk output at cycle %0d", cycle));
+
+  always @(negedge pclk)
+    if (x_check_apb && $isunknown({prdata, pready, pslverr, scan_out[SCAN_CHAINS-1]}))
+      fail($sformatf("unknown value on a pclk output at pclk cycle %0d", pclk_cycle));
+
+  // APB
+  task automatic apb_lock();
+    while (apb_busy)
+      @(negedge pclk);
+    apb_busy = 1'b1;
+  endtask
+
+  task automatic apb_unlock();
+    apb_busy = 1'b0;
+  endtask
+
+  // Starts at a falling pclk edge, so that transfers follow each other without idle cycles.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output logic error);
+    int   waited = 0;
+    logic ready;
+    if ($realtime != pclk_fall_time)
+      @(negedge pclk);
+    paddr   = address;
+    pwrite  = write;
+    pwdata  = write ? data : 32'h0;
+    psel    = 1'b1;
+    penable = 1'b0;
+    @(negedge pclk);
+    penable = 1'b1;
+    forever begin
+      #(APB_SAMPLE_NS);
+      ready     = pready;
+      read_data = prdata;
+      error     = pslverr;
+      @(posedge pclk);
+      if ($isunknown(ready))
+        fail($sformatf("pready unknown in an access to %03h", address));
+      if (ready)
+        break;
+      waited++;
+      if (waited > APB_WAIT_LIMIT)
+        fail($sformatf("pready low for %0d pclk cycles in an access to %03h", waited, address));
+      @(negedge pclk);
+    end
+    apb_done_cycle = cycle;
+    if ($isunknown(error))
+      fail($sformatf("pslverr unknown in an access to %03h", address));
+    @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic        error;
+    apb_access(1'b1, address, data, unused, error);
+    if (error)
+      fail($sformatf("pslverr on a write of %08h to %03h", data, address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error)
+      fail($sformatf("pslverr on a read of %03h", address));
+    if ($isunknown(data))
+      fail($sformatf("unknown read data %08h from %03h", data, address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: %03h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  task automatic write_setting(int index, logic [31:0] value);
+    apb_write(SETTING_ADDR[index], value);
+    settings_now[index] = value & SETTING_MASK[index];
+    setting_writes++;
+  endtask
+
+  task automatic write_pilot(int entry, logic [31:0] low, logic [31:0] high);
+    apb_write(ADDR_PILOT + 12'(8 * entry), low);
+    apb_write(ADDR_PILOT + 12'(8 * entry + 4), high);
+    store[2 * entry]           = low;
+    store[2 * entry + 1]       = high;
+    store_known[2 * entry]     = 1'b1;
+    store_known[2 * entry + 1] = 1'b1;
+  endtask
+
+  task automatic expect_settings(string what);
+    for (int r = 0; r < 4; r++)
+      apb_expect(SETTING_ADDR[r], settings_now[r], what);
+  endtask
+
+  task automatic expect_info(logic [2:0] flags, string what);
+    logic [31:0] data;
+    apb_read(ADDR_INFO, data);
+    if ((data & INFO_RESERVED) != 0 || data[15:8] != 8'(LANES) || data[2:0] != flags)
+      fail($sformatf("%s: INFO reads %08h, expected %08h", what, data, {16'h0, 8'(LANES), 5'h0, flags}));
+  endtask
+
+  // Polls INFO until its flags settle to the given value.
+  task automatic wait_info(logic [2:0] flags, string what);
+    logic [31:0] data;
+    for (int poll = 0; poll < POLL_LIMIT; poll++) begin
+      apb_read(ADDR_INFO, data);
+      if ((data & INFO_RESERVED) != 0 || data[15:8] != 8'(LANES))
+        fail($sformatf("%s: INFO reads %08h", what, data));
+      if (data[2:0] == flags)
+        return;
+    end
+    fail($sformatf("%s: INFO still %08h after %0d reads, waiting for flags %03b", what, data, POLL_LIMIT, flags));
+  endtask
+
+  // WAITS
+  task automatic wait_cycles(int count);
+    int target = cycle + count;
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  // Returns at the falling clk edge of segment cycle s.
+  task automatic wait_drive_slot(int s);
+    do
+      @(negedge clk);
+    while (cycle - seg_base < s);
+  endtask
+
+  // RESETS
+  task automatic hold_core_reset();
+    int clk_start  = cycle;
+    int pclk_start = pclk_cycle;
+    while (cycle < clk_start + CORE_RESET_CLK || pclk_cycle < pclk_start + CORE_RESET_PCLK)
+      @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic hold_apb_reset();
+    int pclk_start = pclk_cycle;
+    while (pclk_cycle < pclk_start + APB_RESET_PCLK)
+      @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  task automatic apb_defaults();
+    enabled = 1'b0;
+    for (int r = 0; r < 4; r++)
+      settings_now[r] = SETTING_RESET[r];
+  endtask
+
+  // Both resets from time 0 at their minimum lengths.
+  task automatic initial_reset();
+    apb_defaults();
+    for (int w = 0; w < 256; w++)
+      store_known[w] = 1'b0;
+    fork
+      begin
+        hold_core_reset();
+        checking = 1'b1;
+        if (test == "both_resets")
+          x_check_core = 1'b1;
+      end
+      begin
+        hold_apb_reset();
+        if (test == "both_resets")
+          x_check_apb = 1'b1;
+      end
+    join
+  endtask
+
+  // CASE FILES
+  function automatic bit file_exists(string path);
+    int fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic string case_path(string name, string kind);
+    return $sformatf("%s/%s.%s.hex", case_dir, name, kind);
+  endfunction
+
+  task automatic find_segments(string run, ref string names[$]);
+    names.delete();
+    if (file_exists(case_path(run, "cfg"))) begin
+      names.push_back(run);
+      return;
+    end
+    for (int k = 1; file_exists(case_path($sformatf("%s_%0d", run, k), "cfg")); k++)
+      names.push_back($sformatf("%s_%0d", run, k));
+    if (names.size() == 0)
+      fail($sformatf("no case files for %s in %s", run, case_dir));
+  endtask
+
+  task automatic load_segment(string name);
+    seg_name = name;
+    foreach (cfg_words[i])
+      cfg_words[i] = CFG_SENTINEL;
+    $readmemh(case_path(name, "cfg"), cfg_words);
+    if (cfg_words[CFG_WORDS-1] === CFG_SENTINEL || $isunknown(cfg_words[CFG_WORDS-1]))
+      fail($sformatf("%s: settings file shorter than %0d lines", case_path(name, "cfg"), CFG_WORDS));
+    seg_cycles = int'(cfg_words[4]);
+    seg_words  = int'(cfg_words[5]);
+    seg_event  = int'(cfg_words[6]);
+    if (seg_cycles < 1 || seg_cycles > MAX_LINES || seg_words < 0 || seg_words > MAX_LINES)
+      fail($sformatf("%s: %0d traffic cycles and %0d words do not fit the bench", name, seg_cycles, seg_words));
+
+    if (!file_exists(case_path(name, "in")))
+      fail($sformatf("%s is missing", case_path(name, "in")));
+    in_lines[seg_cycles-1] = {1'b0, {STREAM_BITS{1'b1}}};
+    $readmemh(case_path(name, "in"), in_lines, 0, seg_cycles - 1);
+    if (in_lines[seg_cycles-1] === {1'b0, {STREAM_BITS{1'b1}}} || $isunknown(in_lines[seg_cycles-1]))
+      fail($sformatf("%s holds fewer than %0d lines", case_path(name, "in"), seg_cycles));
+
+    if (seg_words > 0) begin
+      if (!file_exists(case_path(name, "out")))
+        fail($sformatf("%s is missing", case_path(name, "out")));
+      out_lines[seg_words-1][STREAM_BITS +: 32] = 32'hFFFF_FFFF;
+      $readmemh(case_path(name, "out"), out_lines, 0, seg_words - 1);
+      if (expected_cycle(seg_words - 1) == -1 || $isunknown(out_lines[seg_words-1]))
+        fail($sformatf("%s holds fewer than %0d lines", case_path(name, "out"), seg_words));
+      for (int i = 1; i < seg_words; i++)
+        if (expected_cycle(i) <= expected_cycle(i - 1))
+          fail($sformatf("%s: cycles out of order at line %0d", case_path(name, "out"), i + 1));
+    end
+
+    settings_event = 1'b0;
+    if (seg_event != NO_EVENT && file_exists(case_path(name, "ev"))) begin
+      event_words[3] = CFG_SENTINEL;
+      $readmemh(case_path(name, "ev"), event_words);
+      if (event_words[3] === CFG_SENTINEL || $isunknown(event_words[3]))
+        fail($sformatf("%s holds fewer than 4 lines", case_path(name, "ev")));
+      settings_event = 1'b1;
+    end
+  endtask
+
+  // SEGMENT SET-UP
+  task automatic disable_subcarrier();
+    apb_lock();
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_unlock();
+    enabled    = 1'b0;
+    need_clear = 1'b0;
+    wait_cycles(DISABLE_SETTLE);
+  endtask
+
+  // The checker reads only entry 0 and the pilot words of its spacing, so only those are loaded.
+  function automatic bit entry_used(int entry);
+    int spacing       = int'(cfg_words[3][6:0]);
+    int event_spacing = settings_event ? int'(event_words[3][6:0]) : spacing;
+    if (entry > 111)
+      return 1'b0;
+    return spacing <= 1 || event_spacing <= 1 || entry % spacing == 0 || entry % event_spacing == 0;
+  endfunction
+
+  function automatic bit entry_differs(int entry);
+    return !store_known[2*entry] || !store_known[2*entry+1] ||
+           store[2*entry] !== cfg_words[7 + 2*entry] || store[2*entry+1] !== cfg_words[8 + 2*entry];
+  endfunction
+
+  task automatic prepare_segment();
+    bit differs = need_clear;
+    arm_watchdog({seg_name, " set-up"}, 60000);
+    for (int r = 0; r < 4; r++)
+      if (settings_now[r] !== (cfg_words[r] & SETTING_MASK[r]))
+        differs = 1'b1;
+    for (int k = 0; k < 128; k++)
+      if (entry_used(k) && entry_differs(k))
+        differs = 1'b1;
+
+    // Settings written while the port is open would wait for a span boundary, so clear first.
+    if (enabled && differs)
+      disable_subcarrier();
+
+    apb_lock();
+    for (int r = 0; r < 4; r++)
+      write_setting(r, cfg_words[r]);
+    for (int k = 0; k < 128; k++)
+      if (entry_used(k) && entry_differs(k))
+        write_pilot(k, cfg_words[7 + 2*k], cfg_words[8 + 2*k]);
+    expect_settings({seg_name, " settings"});
+    if (!enabled) begin
+      apb_write(ADDR_CTRL, 32'h1);
+      enabled = 1'b1;
+    end
+    else begin
+      wait_info(3'b100, {seg_name, " after the core reset"});
+    end
+    apb_unlock();
+    while (cycle < apb_done_cycle + ENABLE_WAIT)
+      @(posedge clk);
+  endtask
+
+  // TRAFFIC
+  task automatic drive_traffic(int last);
+    for (int s = 0; s < last; s++) begin
+      @(negedge clk);
+      if (cycle - seg_base != s)
+        fail($sformatf("%s: traffic line %0d driven in cycle %0d", seg_name, s, cycle - seg_base));
+      {in_valid, in_data} = in_lines[s];
+    end
+    @(negedge clk);
+    in_valid = 1'b0;
+    in_data  = '0;
+  endtask
+
+  task automatic settings_event_thread();
+    if (settings_event) begin
+      while (cycle - seg_base <= seg_event)
+        @(posedge clk);
+      apb_lock();
+      for (int r = 0; r < 4; r++)
+        write_setting(r, event_words[r]);
+      apb_unlock();
+      event_pending = 1'b0;
+    end
+  endtask
+
+  // Keeps the bus free for a settings event that is due soon.
+  task automatic yield_to_event();
+    if (event_pending && cycle - seg_base + EVENT_GUARD >= seg_event)
+      wait (!event_pending);
+  endtask
+
+  // All pilot words rewritten with their values and read back while traffic runs.
+  task automatic pilot_access_thread();
+    logic [31:0] data;
+    for (int k = 0; k < 128; k++) begin
+      yield_to_event();
+      apb_lock();
+      write_pilot(k, cfg_words[7 + 2*k], cfg_words[8 + 2*k]);
+      apb_unlock();
+      if (cycle - seg_base < seg_cycles)
+        pilot_done_in_traffic += 2;
+    end
+    for (int w = 0; w < 256; w++) begin
+      yield_to_event();
+      apb_lock();
+      apb_read(ADDR_PILOT + 12'(4 * w), data);
+      apb_unlock();
+      if (data !== cfg_words[7 + w])
+        fail($sformatf("%s: pilot word %0d reads %08h, expected %08h", seg_name, w, data, cfg_words[7 + w]));
+      if (cycle - seg_base < seg_cycles)
+        pilot_done_in_traffic++;
+    end
+  endtask
+
+  // One extra settings write before the reset, so that the first reset follows an odd number of
+  // settings writes and the second an even number. It is still crossing when the reset starts.
+  task automatic parity_write_thread();
+    bit want_odd = (seg_index % 2 == 0);
+    wait (!event_pending);
+    if ((setting_writes % 2 == 1) != want_odd) begin
+      while (cycle - seg_base < end_cycle - 16)
+        @(posedge clk);
+      apb_lock();
+      write_setting(3, settings_now[3]);
+      apb_unlock();
+    end
+  endtask
+
+  // SEGMENT ENDINGS
+  task automatic close_segment();
+    for (int i = next_word; i < seg_words; i++) begin
+      if (expected_cycle(i) < tolerate_from)
+        fail($sformatf("%s cycle %0d: expected word %0d missing", seg_name, expected_cycle(i), i));
+      missed_words++;
+    end
+    next_word = seg_words;
+    seg_open  = 1'b0;
+  endtask
+
+  task automatic core_reset_ending();
+    logic [31:0] data;
+    logic        error;
+    bit          during_done = 1'b0;
+    wait_drive_slot(end_cycle);
+    $display("%s: core reset after %0d settings writes", seg_name, setting_writes);
+    rst_n    = 1'b0;
+    in_valid = 1'b0;
+    in_data  = '0;
+    fork
+      begin
+        apb_lock();
+        apb_access(1'b0, ADDR_STATUS, 32'h0, data, error);
+        apb_unlock();
+        if (error !== 1'b1)
+          fail($sformatf("%s: STATUS read during the core reset ends without pslverr", seg_name));
+        during_done = 1'b1;
+      end
+    join_none
+    hold_core_reset();
+    close_segment();
+    if (apb_busy)
+      fail($sformatf("%s: STATUS read from the core reset still waits when the reset ends", seg_name));
+
+    // Words offered as the reset ends must be dropped.
+    fork
+      begin
+        in_valid = 1'b1;
+        in_data  = in_lines[0][STREAM_BITS-1:0];
+        @(negedge clk);
+        @(negedge clk);
+        in_valid = 1'b0;
+        in_data  = '0;
+      end
+      begin
+        apb_lock();
+        apb_access(1'b0, ADDR_STATUS, 32'h0, data, error);
+        if (!error && data !== 32'h0)
+          fail($sformatf("%s: STATUS after the core reset reads %08h", seg_name, data));
+        $display("%s: STATUS read as the reset ends %s", seg_name, error ? "gives pslverr" : "reads 0");
+        expect_settings({seg_name, " settings after the core reset"});
+        apb_unlock();
+      end
+    join
+    wait (during_done);
+    need_clear = 1'b0;
+  endtask
+
+  task automatic disable_ending();
+    while (cycle - seg_base <= end_cycle)
+      @(posedge clk);
+    apb_lock();
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_unlock();
+    enabled = 1'b0;
+    while (cycle < apb_done_cycle + DISABLE_LIMIT)
+      @(posedge clk);
+    @(negedge clk);
+    if (out_valid)
+      fail($sformatf("%s: out_valid still high %0d cycles after the disable", seg_name, DISABLE_LIMIT));
+    close_segment();
+  endtask
+
+  task automatic apb_reset_ending();
+    int release_cycle;
+    wait_drive_slot(end_cycle);
+    apb_lock();
+    presetn = 1'b0;
+    hold_apb_reset();
+    release_cycle = cycle;
+    apb_defaults();
+    fork
+      begin
+        logic [31:0] data;
+        @(negedge pclk);
+        apb_expect(ADDR_CTRL, 32'h0, "first reads after the APB reset");
+        expect_settings("first reads after the APB reset");
+        apb_read(ADDR_INFO, data);
+        if ((data & INFO_RESERVED) != 0 || data[15:8] != 8'(LANES))
+          fail($sformatf("first read of INFO after the APB reset gives %08h", data));
+        apb_unlock();
+      end
+      begin
+        while (cycle < release_cycle + APB_RESET_LIMIT)
+          @(posedge clk);
+        @(negedge clk);
+        if (out_valid)
+          fail($sformatf("%s: out_valid still high %0d cycles after the APB reset", seg_name, APB_RESET_LIMIT));
+        close_segment();
+      end
+    join
+  endtask
+
+  // SEGMENTS
+  function automatic ending_t ending_of(int index, int count);
+    case (test)
+      "search":               return END_CORE_RESET;
+      "core_reset":           return (index < count - 1) ? END_CORE_RESET : END_PLAIN;
+      "enable":               return (index < count - 1) ? END_DISABLE : END_PLAIN;
+      "apb_reset":            return (index < count - 1) ? END_APB_RESET : END_PLAIN;
+      default:                return END_PLAIN;
+    endcase
+  endfunction
+
+  function automatic string ending_text(ending_t ending);
+    case (ending)
+      END_CORE_RESET: return "the core reset";
+      END_DISABLE:    return "the disable";
+      END_APB_RESET:  return "the APB reset";
+      default:        return "the end of traffic";
+    endcase
+  endfunction
+
+  task automatic play_segment(ending_t ending);
+    int traffic_end;
+    int last_expected = (seg_words > 0) ? expected_cycle(seg_words - 1) : 0;
+
+    // A disable or an APB reset comes while words still arrive, so that out_valid has to fall
+    // because of it. A core reset stops the traffic, because words taken after it would leave
+    // unmodelled once the port opens again.
+    end_cycle = seg_cycles;
+    if (ending != END_PLAIN && seg_event != NO_EVENT && !settings_event)
+      end_cycle = seg_event;
+    else if (ending == END_DISABLE && seg_cycles > 4 * DISABLE_LEAD)
+      end_cycle = seg_cycles - DISABLE_LEAD;
+    else if (ending == END_APB_RESET && seg_cycles >= 2 * APB_RESET_LEAD)
+      end_cycle = seg_cycles - APB_RESET_LEAD;
+    tolerate_from = (ending == END_PLAIN) ? 32'h7FFF_FFFF : end_cycle;
+    traffic_end   = (ending == END_CORE_RESET) ? end_cycle : seg_cycles;
+    event_pending = settings_event;
+
+    next_word    = 0;
+    seen_words   = 0;
+    first_seen   = -1;
+    last_seen    = -1;
+    missed_words = 0;
+    pilot_done_in_traffic = 0;
+    arm_watchdog(seg_name, seg_cycles + last_expected + 40000);
+
+    @(negedge clk);
+    seg_base = cycle + 1;
+    seg_open = 1'b1;
+    fork
+      drive_traffic(traffic_end);
+      settings_event_thread();
+      if (test == "access")
+        pilot_access_thread();
+      if (test == "core_reset")
+        parity_write_thread();
+      case (ending)
+        END_CORE_RESET: core_reset_ending();
+        END_DISABLE:    disable_ending();
+        END_APB_RESET:  apb_reset_ending();
+        default: ;
+      endcase
+    join
+
+    if (ending == END_PLAIN) begin
+      while (cycle - seg_base < last_expected + DRAIN_CYCLES || cycle - seg_base < seg_cycles + DRAIN_CYCLES)
+        @(posedge clk);
+      @(negedge clk);
+      close_segment();
+      need_clear = 1'b1;
+    end
+    $display("%s: %0d cycles, %0d words checked, %0d missing after %s at cycle %0d", seg_name, seg_cycles,
+             seen_words, missed_words, ending_text(ending), end_cycle);
+    if (test == "access")
+      $display("%s: %0d of 512 pilot accesses during traffic", seg_name, pilot_done_in_traffic);
+  endtask
+
+  // RUN-SPECIFIC CHECKS
+  task automatic report_throughput();
+    real per_cycle;
+    if (seen_words < 2)
+      fail($sformatf("%s: %0d output words, no throughput", seg_name, seen_words));
+    per_cycle = 32.0 * seen_words / (last_seen - first_seen + 1);
+    if (32 * seen_words % (last_seen - first_seen + 1) == 0)
+      $display("FIGURE symbols_per_cycle %0d", 32 * seen_words / (last_seen - first_seen + 1));
+    else
+      $display("FIGURE symbols_per_cycle %.3f", per_cycle);
+  endtask
+
+  task automatic check_latency();
+    int changed = -1;
+    for (int s = 0; s < LATENCY_WORDS; s++)
+      if (!in_lines[s][STREAM_BITS])
+        fail($sformatf("%s: traffic is not at full rate", seg_name));
+    for (int w = 1; w < LATENCY_WORDS && w < seen_words; w++)
+      if (seen_log[w] != seen_log[0]) begin
+        changed = w;
+        break;
+      end
+    if (changed < 0)
+      fail($sformatf("%s: no rotation change within %0d words", seg_name, LATENCY_WORDS));
+    $display("%s: first output word rotated differently from word 0 is word %0d", seg_name, changed);
+    if (changed > LATENCY_LIMIT)
+      fail($sformatf("%s: loop latency of %0d words exceeds %0d", seg_name, changed, LATENCY_LIMIT));
+  endtask
+
+  // RUNS
+  task automatic run_segments();
+    string names[$];
+    find_segments(test, names);
+    for (int i = 0; i < names.size(); i++) begin
+      seg_index = i;
+      load_segment(names[i]);
+      prepare_segment();
+      play_segment(ending_of(i, names.size()));
+      if (i == 0 && test == "full")
+        report_throughput();
+      if (i == 0 && test == "latency")
+        check_latency();
+    end
+  endtask
+
+  // Subcarrier left disabled while traffic is offered and the registers are polled.
+  task automatic run_idle();
+    string       names[$];
+    logic [31:0] data;
+    logic        error;
+    bit          traffic_done = 1'b0;
+    find_segments(test, names);
+    load_segment(names[0]);
+    if (seg_words != 0)
+      fail($sformatf("%s expects %0d output words from a disabled subcarrier", seg_name, seg_words));
+    arm_watchdog("idle set-up", 60000);
+
+    apb_lock();
+    for (int r = 0; r < 4; r++)
+      write_setting(r, cfg_words[r]);
+    for (int k = 0; k < 128; k++)
+      write_pilot(k, cfg_words[7 + 2*k], cfg_words[8 + 2*k]);
+
+    // Unmapped addresses
+    foreach (UNMAPPED[a]) begin
+      logic [11:0] address = UNMAPPED[a];
+      apb_access(1'b0, address, 32'h0, data, error);
+      if (error !== 1'b1 || data !== 32'h0)
+        fail($sformatf("read of unmapped %03h gives pslverr %b and %08h", address, error, data));
+      apb_access(1'b1, address, 32'hFFFF_FFFF, data, error);
+      if (error !== 1'b1)
+        fail($sformatf("write to unmapped %03h ends without pslverr", address));
+    end
+
+    // Reserved bits
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    apb_expect(ADDR_CTRL, 32'h0, "CTRL with only reserved bits written");
+    for (int r = 0; r < 4; r++) begin
+      apb_write(SETTING_ADDR[r], 32'hFFFF_FFFF);
+      apb_expect(SETTING_ADDR[r], SETTING_MASK[r], "setting written with ones");
+      write_setting(r, cfg_words[r]);
+    end
+    expect_settings("idle settings");
+
+    // A high word without a new low word takes the last staged low word.
+    apb_write(ADDR_PILOT + 12'(8 * 127), 32'h01FF_02FE);
+    apb_write(ADDR_PILOT + 12'(8 * 126 + 4), ~cfg_words[8 + 252]);
+    apb_expect(ADDR_PILOT + 12'(8 * 126), 32'h01FF_02FE, "pilot entry 126 after a lone high word");
+    apb_expect(ADDR_PILOT + 12'(8 * 126 + 4), ~cfg_words[8 + 252], "pilot entry 126 after a lone high word");
+    write_pilot(126, cfg_words[7 + 252], cfg_words[8 + 252]);
+    apb_unlock();
+
+    arm_watchdog("idle traffic", seg_cycles + 40000);
+    @(negedge clk);
+    seg_base = cycle + 1;
+    fork
+      begin
+        drive_traffic(seg_cycles);
+        traffic_done = 1'b1;
+      end
+      begin
+        int word = 0;
+        apb_lock();
+        wait_info(3'b000, "idle");
+        while (!traffic_done) begin
+          apb_expect(ADDR_CTRL, 32'h0, "idle");
+          expect_settings("idle");
+          apb_expect(ADDR_STATUS, 32'h0, "idle STATUS");
+          for (int n = 0; n < 8; n++) begin
+            apb_expect(ADDR_PILOT + 12'(4 * word), cfg_words[7 + word], "idle pilot store");
+            word = (word + 1) % 256;
+          end
+        end
+        expect_info(3'b000, "idle");
+        apb_unlock();
+      end
+    join
+    $display("%s: %0d cycles offered to a disabled subcarrier, no output", seg_name, seg_cycles);
+  endtask
+
+  // Defaults after both resets: nothing unknown, and words offered to the disabled subcarrier
+  // do not leave.
+  task automatic run_both_resets();
+    string       names[$];
+    logic [31:0] data;
+    find_segments(test, names);
+    load_segment(names[0]);
+    if (seg_words != 0)
+      fail($sformatf("%s expects %0d output words from a disabled subcarrier", seg_name, seg_words));
+    arm_watchdog("both resets", seg_cycles + 40000);
+
+    apb_lock();
+    apb_expect(ADDR_CTRL, 32'h0, "after both resets");
+    expect_settings("after both resets");
+    apb_read(ADDR_INFO, data);
+    if ((data & INFO_RESERVED) != 0 || data[15:8] != 8'(LANES) || data[0] || data[2])
+      fail($sformatf("after both resets INFO reads %08h", data));
+    apb_expect(ADDR_STATUS, 32'h0, "after both resets");
+    wait_info(3'b000, "after both resets");
+    apb_unlock();
+
+    @(negedge clk);
+    seg_base = cycle + 1;
+    drive_traffic(seg_cycles);
+    wait_cycles(200);
+    $display("%s: defaults read back, %0d cycles offered, no output and nothing unknown", seg_name, seg_cycles);
+  endtask
+
+  // MAIN
+  initial begin
+    int  seed;
+    real clk_offset_ns;
+    real pclk_offset_ns;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (period_ns <= 0.0)
+      fail($sformatf("clk period of %f ns", period_ns));
+    clk_offset_ns  = $urandom_range(int'(period_ns * 1000.0) - 1) / 1000.0;
+    pclk_offset_ns = $urandom_range(4999) / 1000.0;
+    $display("%s: clk %.4f ns from %.3f ns, pclk %.1f ns from %.3f ns", test, period_ns, clk_offset_ns,
+             PCLK_PERIOD_NS, pclk_offset_ns);
+    fork
+      run_clk(clk_offset_ns);
+      run_pclk(pclk_offset_ns);
+    join_none
+
+    initial_reset();
+    case (test)
+      "full", "half", "enable", "core_reset", "apb_reset", "access", "search", "slips", "table", "latency":
+        run_segments();
+      "idle":        run_idle();
+      "both_resets": run_both_resets();
+      default:       fail($sformatf("unknown run '%s'", test));
+    endcase
+
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
