@@ -8,3 +8,5 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,cpr_tile,scan-out-buffer,route,36.1,0.0,6.3,9,0,1499.5
 2026-12-22,cpr,standin-floorplan,place,-743.2,-159982.0,-6.8,,,5610.5
 2026-12-22,cpr,first-place,place,-606.6,-76905.2,-4.3,,,5225.0
+2026-12-22,cpr_tile,three-lanes,place,-1.4,-1.4,-9.8,,,2132.0
+2026-12-22,cpr_tile,three-lanes,route,17.9,0.0,0.4,14,0,2255.4

@@ -19,3 +19,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# PORT BUDGETS
+# The top's share of each path: stream and broadcast inputs 40% of the period,
+# settings 30% because they feed the slicer directly, outputs 55% because
+# they run up to 200 um over the tiles to the north strip.
+[[timing.port]]
+name = ["in_valid", "in_data", "in_cos", "in_sin", "in_clear"]
+modes = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["in_inv_scale", "in_radius_sq", "in_clip_max"]
+modes = ["func"]
+input_pct = [0, 30]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+optional = true
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# DRIVERS AND LOADS
+# As at the top: the tile's ports are driven and loaded by the top's cells.
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -58,11 +58,12 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TILE_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/picture.tcl
 
-.PHONY: floorplan-tile place-tile cts-tile route-tile views-tile
+.PHONY: floorplan-tile place-tile cts-tile route-tile final-tile views-tile
 floorplan-tile: $(TILE_BUILD)/floorplan.done
 place-tile: $(TILE_BUILD)/place.done
 cts-tile: $(TILE_BUILD)/cts.done
 route-tile: $(TILE_BUILD)/route.done
+final-tile: $(TILE_BUILD)/final.done
 
 $(TILE_BUILD)/floorplan.done: $(TILE_SYNTH)/cpr_tile.v $(TILE_BUILD)/floorplan.inputs
 	rm -rf $(TILE_RESULTS) $(TILE_WORK)/logs $(TILE_WORK)/reports
@@ -73,6 +74,7 @@ $(TILE_BUILD)/floorplan.done: $(TILE_SYNTH)/cpr_tile.v $(TILE_BUILD)/floorplan.i
 $(TILE_BUILD)/place.done: $(TILE_BUILD)/floorplan.done $(TILE_BUILD)/place.inputs
 	$(TILE_ORFS) do-place
 	$(call tile_snapshot,3_place)
+	cp $(TILE_BUILD)/stages/3_place.def $(TILE_BUILD)/placed.def
 	touch $@
 
 $(TILE_BUILD)/cts.done: $(TILE_BUILD)/place.done $(TILE_BUILD)/cts.inputs
@@ -85,6 +87,19 @@ $(TILE_BUILD)/route.done: $(TILE_BUILD)/cts.done
 	$(call tile_snapshot,5_route)
 	touch $@
 
+# FILL, FINAL DEF AND GDS
+# Sign-off takes the flow's own final DEF, written before extraction, because the
+# stage report's DEF comes after it and has lost the router's patches.
+$(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done
+	$(TILE_ORFS) do-finish do-gds
+	$(call tile_snapshot,6_final)
+	mkdir -p $(TILE_BUILD)/final
+	cp $(TILE_RESULTS)/6_final.def $(TILE_BUILD)/final/cpr_tile.def
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final/cpr_tile.gds
+	RESOLUTION=0.08 LEF_LIST=$(TILE_BUILD)/stages/lefs.txt DEF=$(TILE_BUILD)/stages/6_final.def OUT=$(TILE_BUILD)/final/cpr_tile $(TILE_PICTURE) \
+		> $(TILE_BUILD)/final/picture.log 2>&1 || { tail -20 $(TILE_BUILD)/final/picture.log; exit 1; }
+	touch $@
+
 # Each stage leaves its database, a DEF for sign-off and pictures, and a timing report.
 define tile_snapshot
 	mkdir -p $(TILE_BUILD)/stages
@@ -93,7 +108,7 @@ define tile_snapshot
 		> $(TILE_BUILD)/stages/$(1).log 2>&1 || { tail -20 $(TILE_BUILD)/stages/$(1).log; exit 1; }
 	DEF=$(TILE_BUILD)/stages/$(1).def OUT=$(TILE_BUILD)/stages/$(1) $(TILE_PICTURE) \
 		> $(TILE_BUILD)/stages/$(1).picture.log 2>&1 || { tail -20 $(TILE_BUILD)/stages/$(1).picture.log; exit 1; }
-	grep -E "^(stage|wns|tns|hold|cells|flops|area|utilization|gated_flops|chain)" $(TILE_BUILD)/stages/$(1).log
+	grep -E "^(stage|wns|tns|hold|cells|flops|area|slvt_share|utilization|gated_flops|chain)" $(TILE_BUILD)/stages/$(1).log
 endef
 
 # VIEWS FOR THE TOP

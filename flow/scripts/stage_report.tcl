@@ -25,6 +25,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set flops 0
+set slvt 0
 set area 0.0
 set physical 0.0
 foreach inst [$block getInsts] {
@@ -38,12 +39,14 @@ foreach inst [$block getInsts] {
     incr cells
     set area [expr {$area + $size}]
     if {[regexp {^(DFF|SDF)} [$master getName]]} { incr flops }
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts "cells $cells"
 puts "flops $flops"
 puts "area [format %.1f $area]"
+puts "slvt_share [format %.1f [expr {100.0 * $slvt / $cells}]]"
 puts "utilization [format %.1f [expr {100 * ($area + $physical) / $core_area}]]"
 puts "core [format %.3f [expr {double([$core dx]) / $dbu}]] x [format %.3f [expr {double([$core dy]) / $dbu}]]"
 
