@@ -2,11 +2,12 @@ Saar-CPR interface
 ==================
 
 Saar-CPR removes the common carrier phase from one subcarrier of a coherent
-optical receiver and corrects quarter-turn cycle slips. It takes 32
+optical receiver and corrects quarter-turn cycle slips. It takes 48
 dual-polarization symbols per cycle from the equalizer on the south edge and
 hands them, in the same format, to the FEC demapper on the north edge. It is
 configured over APB3 on its own clock. The figures below are for the planned
-size, ``LANES = 2`` in ``cpr_pkg``.
+size, ``LANES = 3`` in ``cpr_pkg`` (the specification's Sizing section gives the
+choice).
 
 Ports
 -----
@@ -17,9 +18,9 @@ port          dir    width    clock    meaning
 clk           in     1                 core clock, 1.35 GHz
 rst_n         in     1        async    core reset, asserted low
 in_valid      in     1        clk      ``in_data`` holds a word
-in_data       in     1,024    clk      32 symbols, symbol s in bits 32s+31..32s
+in_data       in     1,536    clk      48 symbols, symbol s in bits 32s+31..32s
 out_valid     out    1        clk      ``out_data`` holds a word
-out_data      out    1,024    clk      same layout as ``in_data``
+out_data      out    1,536    clk      same layout as ``in_data``
 pclk          in     1                 APB clock, 200 MHz, asynchronous to ``clk``
 presetn       in     1        async    APB reset, asserted low
 paddr         in     12       pclk     byte address
@@ -36,7 +37,7 @@ scan_out      out    25       clk/pclk chain outputs
 ============  =====  =======  =======  ===========================================
 
 A symbol is four 8-bit two's complement coordinates, XI in bits 31..24, then
-XQ, YI and YQ in bits 7..0. Symbol s belongs to tile s / 2 and lane s mod 2.
+XQ, YI and YQ in bits 7..0. Symbol s belongs to tile s / 3 and lane s mod 3.
 
 The stream is valid-only. There is no backpressure and no frame marker. A word
 is taken on every rising ``clk`` edge with ``in_valid`` high while the input

@@ -2,7 +2,7 @@ Saar-CPR specification
 ======================
 
 Saar-CPR is the carrier phase recovery block of one subcarrier of a coherent
-optical DSP, hardened as one macro on ASAP7 at 1.35 GHz. It takes 32
+optical DSP, hardened as one macro on ASAP7 at 1.35 GHz. It takes 48
 dual-polarization 4D symbols per cycle from the equalizer, removes the common
 carrier phase with a decision-directed loop, corrects quarter-turn cycle slips
 span by span from known pilots, and hands the stream to the FEC demapper. Ports,
@@ -34,6 +34,40 @@ unit               function
 
 SRAMs, clock gates and synchronizers stand behind wrappers: ``cpr_ram_1r1w_128x64``,
 ``cpr_ram_1p_128x64``, ``cpr_clock_gate``, ``cpr_sync`` and ``cpr_reset_sync``.
+
+Sizing
+------
+
+``LANES`` in ``cpr_pkg`` sets the size: 16 x LANES symbols a word, a stream of
+16 x LANES x 32 bits, and buffer SRAMs of 16 x LANES / 2 rounded up to whole
+64-bit words per tile. The plan asked for the value in 1 to 3 whose placed
+cell count over all levels (16 tiles and the top, without fill, decap or taps)
+comes nearest 340,000. We synthesized and placed both levels at LANES = 2 and
+synthesized the tile at LANES = 3 (runs of 22 December 2026, recorded in
+``runs/``):
+
+==========================  ============  ==========  ===========================
+figure                      LANES = 2     LANES = 3   source
+==========================  ============  ==========  ===========================
+tile, synthesized cells     9,062         about       tile flow; unit synthesis
+                                          13,600      at LANES = 3
+tile, placed cells          9,606         about
+                                          14,400
+top, synthesized cells      18,696        about       first top synthesis
+                                          27,000
+top, placed cells           41,365        about       first top placement, 18,000
+                                          50,000      of them repair buffers
+all levels, placed          about         about
+                            195,000       280,000
+==========================  ============  ==========  ===========================
+
+The LANES = 3 figures are the LANES = 2 figures scaled by the tile's measured
+ratio of 1.5, and the top's placed count will fall once its long paths are
+broken in the RTL. LANES = 3 comes nearer 340,000 (about 60,000 short,
+against 145,000 at LANES = 2), so we set ``LANES = 3``: 48 symbols a cycle, a
+1,536-bit stream and 32 buffer SRAMs plus the pilot store. The throughput
+target of 32 symbols a cycle is then exceeded. The measured counts at
+LANES = 3 replace the estimates above once both levels are placed.
 
 Arithmetic
 ----------
@@ -175,8 +209,8 @@ the limit of 20. Two cycles are spare. A testbench assertion measures it.
 Span buffer
 -----------
 
-The buffer holds 128 words in 16 SRAMs of 128 x 64 bits (``fakeregfile_128x64``,
-one per tile, both ports on ``clk``). A 7-bit write pointer counts the words
+The buffer holds 128 words in 32 SRAMs of 128 x 64 bits (``fakeregfile_128x64``,
+two per tile for its 96 bits, both ports on ``clk``). A 7-bit write pointer counts the words
 written since the last clear. On each valid word from register 7 the word is
 written at the write pointer, and the word at the next address, written 127
 valid words earlier, is read in the same cycle, so no address is read and
@@ -185,6 +219,14 @@ registered before any logic, then goes through the correction register and the
 output register. ``out_valid`` is low until 127 words have been written, so
 word j leaves in the seventh cycle after word j + 127 is taken at the input
 port.
+
+Every tile column keeps its own copy of the pointers, of the valids that open
+the read, correction and output registers, and of the one-hot applied turn,
+next to its four SRAMs, and each
+tile's SRAMs are written on that tile's own register 7 valid. A further copy of
+the pointers and valids beside the control block drives ``out_valid``, the span
+boundary and the checker. All copies load on the same edges, because every tile
+carries the same valid pattern.
 
 Cycle slips
 -----------
@@ -209,8 +251,9 @@ Search and lock
 ~~~~~~~~~~~~~~~
 
 The checker has four states. Each word's span word and whether it counts are
-fixed when the word is written to the buffer, and the word's decisions are
-compared when they leave tile 0.
+fixed when the word is written to the buffer. Tile 0's two pilot decisions
+pass one register in the north strip above column 0, and the checker compares
+them one cycle after they leave tile 0, together with the word's tags.
 
 =========  ===========================================================================
 state      behaviour
@@ -269,8 +312,12 @@ register and returns an acknowledge through ``cpr_sync``, and the four-phase
 handshake returns to idle. The shadow becomes the active settings at once
 while the input port is closed, and otherwise in the cycle after a word is
 written at the span origin. The tiles read the scale, radius and clip bound
-through one more register in the north strip, so a new copy reaches them one
-cycle after the checker and the loop filter.
+through one more register in each column of the north strip, so a new copy
+reaches them one cycle after the checker and the loop filter. That register
+loads on the clear and on a one-cycle pulse that the settings receiver sends
+after each change of the active settings. A pulse sent while the root gate is
+shut is lost, which is harmless because the enable sequence applies the clear
+before the input port opens.
 
 The subcarrier enable crosses through its own ``cpr_sync``. The APB side
 changes the level that it sends only when no copy is due or in flight, so an
@@ -291,8 +338,9 @@ Each reset passes ``cpr_reset_sync`` (asserted asynchronously, released after
 two flops) and then two plain flops, and only their output drives synchronous
 resets and clock-gate enables, so that both its edges are synchronous to the
 flops that it resets. The core reset and the clear travel together to the north
-strip and the tiles through a register pipeline of three stages (root, column,
-tile input). All flops other than the synchronizers take a synchronous reset,
+strip and the tiles through a register pipeline of three stages: the root in
+the sequencer, a copy for each column and each control unit (loop, reduction,
+span buffer and checker) placed next to its loads, and the tile input. All flops other than the synchronizers take a synchronous reset,
 because ASAP7 scan flops have no asynchronous reset.
 
 The sequencer at the SW corner is on the always-on branch. It holds the root

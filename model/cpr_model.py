@@ -15,6 +15,7 @@ SPAN_WORDS = 128
 LAST_PILOT_WORD = 111
 SETTINGS_DELAY = 96                 # cycles from a settings event to its first possible boundary
 ENTRY_READ_CYCLES = 2               # entry 0 is held two cycles after entering SEARCH
+COMPARE_STAGE = 13                  # tile 0's decisions pass one register after stage 12 to the checker
 
 SEARCH, ARMED, TEST, LOCKED = range(4)
 STATE_NAMES = ("SEARCH", "ARMED", "TEST", "LOCKED")
@@ -286,9 +287,10 @@ class Model:
         self.proportional_valid = False
         self.integrator = to_signed(settings.init_freq, 24)
 
-        # data pipeline, S and 5 to 17, with the checker's tags beside 8 to 12
+        # data pipeline, S and 5 to 17, with the checker's tags beside 8 to COMPARE_STAGE
         self.stage = {key: Stage() for key in PIPELINE}
-        self.tags = {key: None for key in range(8, 13)}
+        self.tags = {key: None for key in range(8, COMPARE_STAGE + 1)}
+        self.pilot_decisions = Stage()
 
         # span buffer and output path
         self.memory = [None] * SPAN_WORDS
@@ -410,9 +412,9 @@ class Model:
         if self.state == ARMED and boundary:
             state = TEST
 
-        decided, compared = now[12], self.tags[12]
+        decided, compared = self.pilot_decisions, self.tags[COMPARE_STAGE]
         if decided.valid:
-            first, second = decided.data[1][0], decided.data[1][1]
+            first, second = decided.data
         if decided.valid and self.state == SEARCH and self.entry_wait == 0:
             entry = self.pilots[0]
             both = zip(turn_matches(first, entry[0]), turn_matches(second, entry[1]))
@@ -452,7 +454,9 @@ class Model:
         # RISING EDGE
         self.tags = {8: tag if written.valid else self.tags[8],
                      **{key: self.tags[key - 1] if now[key - 1].valid else self.tags[key]
-                        for key in range(9, 13)}}
+                        for key in range(9, COMPARE_STAGE + 1)}}
+        self.pilot_decisions = Stage(now[12].valid, tuple(now[12].data[1][:2]) if now[12].valid
+                                     else self.pilot_decisions.data)
         self.stage = stage
         self.lookup, self.trig, self.broadcast = table_lookup(self.phase), quadrant_signs(*self.lookup), self.trig
         self.phase, self.started = phase, self.started or take

@@ -4,10 +4,16 @@ import random
 import unittest
 
 from model.cpr_model import (
-    LAST_PILOT_WORD, SEARCH, SPAN_WORDS, SYMBOLS, TABLE, TEST, Model, Settings, cosine_sine, detect,
-    is_pilot_word, pack_word, quarter_turn, rotate, sat8, slice_symbol, unpack_word)
+    COMPARE_STAGE, LANES, LAST_PILOT_WORD, SEARCH, SPAN_WORDS, SYMBOLS, TABLE, TEST, Model, Settings,
+    cosine_sine, detect, is_pilot_word, pack_word, quarter_turn, rotate, sat8, slice_symbol, unpack_word)
 
-CLEAN = Settings(kp_shift=4, ki_shift=5, init_freq=0, inv_scale=64, radius_sq=32,
+# One more shift for each doubling of LANES, because the total error grows with the lane count
+GAIN_SHIFT = (LANES - 1).bit_length()
+
+# A word taken in cycle t changes the checker state at the edge that ends cycle t + DECIDED
+DECIDED = COMPARE_STAGE - 3
+
+CLEAN = Settings(kp_shift=3 + GAIN_SHIFT, ki_shift=4 + GAIN_SHIFT, init_freq=0, inv_scale=64, radius_sq=32,
                  pilot_spacing=8, lock_threshold=16, miss_limit=4)
 
 
@@ -160,7 +166,7 @@ class ModelTest(unittest.TestCase):
         pilots, traffic, sent = clean_workload(4 * SPAN_WORDS, phase=500, freq=6)
         model, outputs, statuses = run_full_rate(CLEAN, pilots, traffic)
         lock = next(cycle for cycle, status in enumerate(statuses) if status["locked"])
-        self.assertEqual(lock, SPAN_WORDS + LAST_PILOT_WORD + 9)
+        self.assertEqual(lock, SPAN_WORDS + LAST_PILOT_WORD + DECIDED)
         self.assertEqual(statuses[-1]["best_count"], 28)
         self.assertEqual(model.origin, 0)
         for index in range(SPAN_WORDS, len(outputs)):
@@ -179,9 +185,15 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(decided, sent[len(outputs) - 1])
 
     def test_loop_latency(self):
-        word = pack_word([quarter_turn((64, 4, 16, 48), s) for s in range(SYMBOLS)])
+        symbols = [quarter_turn((64, 4, 16, 48), s) for s in range(SYMBOLS)]
+        for symbol in symbols:
+            rotated = rotate(symbol, *cosine_sine(0))
+            self.assertEqual(detect(rotated, slice_symbol(rotated, 64, 32)), 16)
+
+        # A shift of 2 makes the first step at least 64 for every LANES, so it moves the table index.
+        word = pack_word(symbols)
         pilots = [((0, 0, 0, 0), (0, 0, 0, 0))] * SPAN_WORDS
-        model = Model(Settings(kp_shift=3, ki_shift=8), pilots)
+        model = Model(Settings(kp_shift=2, ki_shift=8), pilots)
         phases, outputs = [], []
         for _ in range(180):
             out_valid, out_word = model.step(True, word)
@@ -189,7 +201,8 @@ class ModelTest(unittest.TestCase):
             if out_valid:
                 outputs.append(out_word)
         self.assertEqual(phases[:15], [0] * 15)
-        self.assertEqual(phases[15], 64)
+        self.assertEqual(phases[15], (16 * SYMBOLS) >> 2)
+        self.assertEqual(phases[16], 2 * ((16 * SYMBOLS) >> 2))
         changed = next(index for index, out in enumerate(outputs) if out != outputs[0])
         self.assertEqual(changed, 18)
 
@@ -229,6 +242,6 @@ class ModelTest(unittest.TestCase):
         for _ in range(2 * SPAN_WORDS + 20):
             model.step(True, word)
             states.append(model.state)
-        self.assertEqual(states[SPAN_WORDS + LAST_PILOT_WORD + 8], TEST)
-        self.assertEqual(states[SPAN_WORDS + LAST_PILOT_WORD + 9], SEARCH)
+        self.assertEqual(states[SPAN_WORDS + LAST_PILOT_WORD + DECIDED - 1], TEST)
+        self.assertEqual(states[SPAN_WORDS + LAST_PILOT_WORD + DECIDED], SEARCH)
         self.assertEqual(model.origin, LAST_PILOT_WORD + 3)

@@ -26,6 +26,7 @@ module cpr
   localparam int ROWS = TILES / COLUMNS;
   localparam int DEC_WORD_BITS = LANES * 4 * DEC_BITS;
   localparam int PILOT_DEC_BITS = 2 * 4 * DEC_BITS;  // symbols 0 and 1 of tile 0
+  localparam int CONTROL_TILE = COLUMNS * (ROWS - 1) + COLUMNS / 2;  // north row, below the control block
 
   // SEQUENCER
   logic clk_core;
@@ -96,6 +97,7 @@ module cpr
 
   // SETTINGS AND ACCESS RECEIVER
   settings_t   active;
+  logic        active_loaded;
   logic        span_boundary;
   logic        access_start;
   logic        access_write;
@@ -116,6 +118,7 @@ module cpr
     .port_open      (port_open),
     .span_boundary  (span_boundary),
     .active         (active),
+    .active_loaded  (active_loaded),
     .settings_valid (settings_valid),
     .acc_req        (acc_req),
     .acc_write      (acc_write),
@@ -135,20 +138,29 @@ module cpr
     .access_rdata   (access_rdata)
   );
 
-  // CONTROL CLEAR AND LOOP START
+  // CLEAR COPIES
+  // Each unit here and each column below takes its own copy of the clear, placed next to its loads.
+  logic loop_clear;
+  logic reduce_clear;
+  logic span_clear;
+  logic checker_clear;
+
+  always_ff @(posedge clk_core) begin
+    loop_clear <= clear;
+    reduce_clear <= clear;
+    span_clear <= clear;
+    checker_clear <= clear;
+  end
+
+  // LOOP START
   // The valid copies drop a word taken while the clear is still active, as the tiles do.
   logic word_take;
-  logic control_clear;
   logic word_taken;
 
   assign word_take = in_valid & port_open;
 
   always_ff @(posedge clk_core) begin
-    control_clear <= clear;
-  end
-
-  always_ff @(posedge clk_core) begin
-    word_taken <= word_take & ~control_clear;
+    word_taken <= word_take & ~loop_clear;
   end
 
   // CARRIER LOOP
@@ -159,7 +171,7 @@ module cpr
 
   cpr_loop u_loop (
     .clk_core    (clk_core),
-    .clear       (control_clear),
+    .clear       (loop_clear),
     .scan_en     (scan_en),
     .word_taken  (word_taken),
     .kp_shift    (active.kp_shift),
@@ -178,25 +190,30 @@ module cpr
   logic [TILES*DEC_WORD_BITS-1:0] dec;
   logic [TILES-1:0]               err_valid;
   logic [TILES*TILE_ERR_BITS-1:0] err;
+  logic [COLUMNS-1:0]             north_clear;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : column
     logic                                column_clear;
+    logic                                strip_clear;
     logic                                word_valid;
     logic                                input_clock;
     logic [ROWS-1:0][TILE_BITS-1:0]      word;
     logic [TRIG_BITS-1:0]                cosine;
     logic [TRIG_BITS-1:0]                sine;
     logic                                settings_clock;
-    logic                                settings_change;
     logic [SCALE_BITS-1:0]               inv_scale;
     logic [RADIUS_BITS-1:0]              radius_sq;
     logic [CLIP_BITS-1:0]                clip_max;
     logic [ROWS:0][TILE_CHAINS-1:0]      chain;
 
     // clear, column stage
+    // One copy serves the input register and the tiles, the other the column's part of the north strip.
     always_ff @(posedge clk_core) begin
       column_clear <= clear;
+      strip_clear <= clear;
     end
+
+    assign north_clear[c] = strip_clear;
 
     // register S
     always_ff @(posedge clk_core) begin
@@ -223,12 +240,11 @@ module cpr
     end
 
     // tile settings
-    // The copy loads only when the active settings differ from it, and on every clear.
-    assign settings_change = {inv_scale, radius_sq, clip_max} != {active.inv_scale, active.radius_sq, active.clip_max};
-
+    // The copy loads one cycle after the active settings and on every clear. A load pulse sent
+    // while the root gate is shut is lost, and the clear of the next enable reloads the copy.
     cpr_clock_gate u_gate_settings (
       .clk         (clk_core),
-      .enable      (settings_change | column_clear),
+      .enable      (active_loaded | strip_clear),
       .test_enable (scan_en),
       .gated_clk   (settings_clock)
     );
@@ -275,13 +291,35 @@ module cpr
   // ERROR REDUCTION
   cpr_reduce u_reduce (
     .clk_core     (clk_core),
-    .clear        (control_clear),
+    .clear        (reduce_clear),
+    .column_clear (north_clear),
     .scan_en      (scan_en),
     .column_valid (err_valid[COLUMNS-1:0]),
     .tile_error   (err),
     .error_valid  (error_valid),
     .error        (error)
   );
+
+  // PILOT DECISIONS
+  // Tile 0's pilot decisions take one register above column 0 on their way to the checker.
+  logic                      pilot_dec_valid;
+  logic [PILOT_DEC_BITS-1:0] pilot_dec;
+  logic                      pilot_dec_clock;
+
+  cpr_clock_gate u_gate_pilot_dec (
+    .clk         (clk_core),
+    .enable      (dec_valid[0] | north_clear[0]),
+    .test_enable (scan_en),
+    .gated_clk   (pilot_dec_clock)
+  );
+
+  always_ff @(posedge pilot_dec_clock) begin
+    pilot_dec <= dec[PILOT_DEC_BITS-1:0];
+  end
+
+  always_ff @(posedge clk_core) begin
+    pilot_dec_valid <= dec_valid[0] & ~north_clear[0];
+  end
 
   // SPAN BUFFER AND CHECKER
   logic [6:0]            wr_addr;
@@ -292,9 +330,11 @@ module cpr
 
   cpr_span u_span (
     .clk_core      (clk_core),
-    .clear         (control_clear),
+    .clear         (span_clear),
+    .column_clear  (north_clear),
     .scan_en       (scan_en),
-    .wr_valid      (rot_valid[0]),
+    .wr_valid      (rot_valid[CONTROL_TILE]),
+    .tile_valid    (rot_valid),
     .wr_data       (rot_data),
     .wr_addr       (wr_addr),
     .origin        (origin),
@@ -308,16 +348,16 @@ module cpr
   cpr_checker u_checker (
     .clk            (clk),
     .clk_core       (clk_core),
-    .clear          (control_clear),
+    .clear          (checker_clear),
     .core_reset     (core_reset),
     .scan_en        (scan_en),
     .pilot_spacing  (active.pilot_spacing),
     .lock_threshold (active.lock_threshold),
     .miss_limit     (active.miss_limit),
-    .wr_valid       (rot_valid[0]),
+    .wr_valid       (rot_valid[CONTROL_TILE]),
     .wr_addr        (wr_addr),
-    .dec_valid      (dec_valid[0]),
-    .dec            (dec[PILOT_DEC_BITS-1:0]),
+    .dec_valid      (pilot_dec_valid),
+    .dec            (pilot_dec),
     .origin         (origin),
     .pending_turn   (pending_turn),
     .locked         (locked),
@@ -335,6 +375,6 @@ module cpr
   // Every tile repeats the valids of tile 0, and only tile 0 carries pilots.
   logic unused_outputs;
 
-  assign unused_outputs = ^{rot_valid[TILES-1:1], dec_valid[TILES-1:1], dec[TILES*DEC_WORD_BITS-1:PILOT_DEC_BITS], err_valid[TILES-1:COLUMNS], scan_in[SCAN_CHAINS-1:COLUMN_CHAINS], locked, best_count};
+  assign unused_outputs = ^{dec_valid[TILES-1:1], dec[TILES*DEC_WORD_BITS-1:PILOT_DEC_BITS], err_valid[TILES-1:COLUMNS], scan_in[SCAN_CHAINS-1:COLUMN_CHAINS], locked, best_count};
 
 endmodule

@@ -26,7 +26,7 @@ module cpr_checker import cpr_pkg::*; (
   output logic [31:0]             access_rdata
 );
 
-  localparam int TAG_STAGES = 5;       // write edge up to the edge that loads the decision
+  localparam int TAG_STAGES = 6;       // write edge up to the edge that loads the decision register
 
   typedef enum logic [1:0] {
     SEARCH = 2'd0,
@@ -133,15 +133,14 @@ module cpr_checker import cpr_pkg::*; (
   logic        access_issued;
   logic        store_read_done;
   logic        enter_search;
-  logic [63:0] pilot_delay_2;                // pilots by tag stage
-  logic [63:0] pilot_delay_3;
+  logic [63:0] pilot_delay [1:TAG_STAGES-1]; // pilots by tag stage
   logic [63:0] pilot_aligned;
 
   // CLOCK GATES
   logic tag_clk;
   logic fsm_clk;
   logic count_clk;
-  logic [4:2] pilot_clk;
+  logic [TAG_STAGES-1:2] pilot_clk;
   logic store_clk;
   logic store_data_clk;
   logic entry_zero_clk;
@@ -167,7 +166,7 @@ module cpr_checker import cpr_pkg::*; (
     .gated_clk   (count_clk)
   );
 
-  for (genvar k = 2; k <= 4; k++) begin : g_pilot_gate
+  for (genvar k = 2; k < TAG_STAGES; k++) begin : g_pilot_gate
     cpr_clock_gate u_gate_pilot (
       .clk         (clk_core),
       .enable      (tag_pilot[k-1] || clear),
@@ -219,17 +218,19 @@ module cpr_checker import cpr_pkg::*; (
 
   // PILOT ALIGNMENT
   // The pilot of a word is read at its write edge and waits here for the word's decision.
-  always_ff @(posedge pilot_clk[2]) begin
-    pilot_delay_2 <= store_data;
+  assign pilot_delay[1] = store_data;
+
+  for (genvar k = 2; k < TAG_STAGES; k++) begin : g_pilot_delay
+    logic [63:0] pilot;
+
+    always_ff @(posedge pilot_clk[k]) begin
+      pilot <= pilot_delay[k-1];
+    end
+
+    assign pilot_delay[k] = pilot;
   end
 
-  always_ff @(posedge pilot_clk[3]) begin
-    pilot_delay_3 <= pilot_delay_2;
-  end
-
-  always_ff @(posedge pilot_clk[4]) begin
-    pilot_aligned <= pilot_delay_3;
-  end
+  assign pilot_aligned = pilot_delay[TAG_STAGES-1];
 
   // COMPARE
   logic [3:0] pilot_low;
@@ -351,7 +352,7 @@ module cpr_checker import cpr_pkg::*; (
   // Checker reads win. Entry 0 is fetched on the always-on clock, so that a fetch still
   // finishes when the root gate shuts right after a clear. On a return to SEARCH the held
   // entry serves until the new read lands two cycles later, because the span decision here
-  // comes two cycles after the decision edge and the search must start two cycles after it.
+  // comes two cycles after the compare edge and the search must start two cycles after it.
   logic       store_write;
   logic [6:0] store_addr;
 

@@ -11,6 +11,7 @@ module cpr_link
   input  logic        port_open,
   input  logic        span_boundary,
   output settings_t   active,
+  output logic        active_loaded,    // active took a new value at the last edge
   output logic        settings_valid,
   input  logic        acc_req,
   input  logic        acc_write,
@@ -113,6 +114,11 @@ module cpr_link
     end else begin
       active <= shadow;
     end
+  end
+
+  // Load pulse for the tiles' copies
+  always_ff @(posedge clk) begin
+    active_loaded <= core_reset || apply;
   end
 
   // ACCESS RECEIVER

@@ -2,7 +2,7 @@
 package cpr_pkg;
 
   // SIZING
-  localparam int LANES         = 2;                   // lanes per tile, 1 to 3
+  localparam int LANES         = 3;                   // lanes per tile, 1 to 3
   localparam int TILES         = 16;
   localparam int COLUMNS       = 8;
   localparam int SYMBOL_BITS   = 32;                  // XI, XQ, YI, YQ, 8 bits each

@@ -4,6 +4,7 @@ module cpr_reduce
 (
   input  logic                             clk_core,
   input  logic                             clear,
+  input  logic [COLUMNS-1:0]               column_clear,  // the clear of each column's north strip
   input  logic                             scan_en,
   input  logic [COLUMNS-1:0]               column_valid,  // register 14 valid of each column
   input  logic [TILES*TILE_ERR_BITS-1:0]   tile_error,    // tile t in bits TILE_ERR_BITS*t+...
@@ -35,7 +36,7 @@ module cpr_reduce
 
     cpr_clock_gate u_gate_sum (
       .clk         (clk_core),
-      .enable      (column_valid[c] | clear),
+      .enable      (column_valid[c] | column_clear[c]),
       .test_enable (scan_en),
       .gated_clk   (sum_clock)
     );

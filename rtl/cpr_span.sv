@@ -2,8 +2,10 @@
 module cpr_span import cpr_pkg::*; (
   input  logic                   clk_core,
   input  logic                   clear,
+  input  logic [COLUMNS-1:0]     column_clear,  // the clear of each column's slice
   input  logic                   scan_en,
-  input  logic                   wr_valid,
+  input  logic                   wr_valid,      // register 7 valid of the tile next to the control block
+  input  logic [TILES-1:0]       tile_valid,    // register 7 valid of each tile
   input  logic [STREAM_BITS-1:0] wr_data,
   output logic [6:0]             wr_addr,
   input  logic [6:0]             origin,
@@ -14,8 +16,9 @@ module cpr_span import cpr_pkg::*; (
   output logic [STREAM_BITS-1:0] out_data
 );
 
-  localparam int SLOT_BITS = WORDS_PER_TILE * 64;     // one tile's share of the buffer
-  localparam int SYMBOLS   = STREAM_BITS / SYMBOL_BITS;
+  localparam int ROWS           = TILES / COLUMNS;
+  localparam int SLOT_BITS      = WORDS_PER_TILE * 64;     // one tile's share of the buffer
+  localparam int COLUMN_SYMBOLS = ROWS * LANES;
 
   // Negation that maps -128 to +127.
   function automatic logic [7:0] negate(input logic [7:0] value);
@@ -41,59 +44,29 @@ module cpr_span import cpr_pkg::*; (
          | ({32{turn[3]}} & {xq, negate(xi), yq, negate(yi)});
   endfunction
 
+  // CONTROL COPY
+  // The checker, the settings receiver and out_valid take the pointers and valids of this copy.
+  // Every column keeps its own copy below, so that no register drives more than one column.
   logic [6:0] write_pointer;
-  logic [6:0] read_pointer;            // always write_pointer + 1
   logic       filled;                  // 127 words written since the clear
   logic       write_enable;
   logic       read_enable;
-
-  logic       issued_valid;            // a buffer read was issued at the last edge
-  logic       issued_origin;           // and its address was the origin
+  logic       issued_valid;
   logic       read_word_valid;
-  logic [STREAM_BITS-1:0] read_word;
   logic       corrected_valid;
-  logic [STREAM_BITS-1:0] corrected_word;
-  logic [1:0] applied_turn;            // turn of the word in the read register
-  logic [3:0] turn_select;             // the same turn, one-hot
+  logic       write_clk;
+  logic       valid_clk;
 
   assign write_enable = wr_valid && !clear;
-  assign read_enable  = write_enable && filled;
+  assign read_enable = write_enable && filled;
   assign wr_addr = write_pointer;
   assign span_boundary = wr_valid && (write_pointer == origin);
-
-  // CLOCK GATES
-  logic write_clk;
-  logic read_clk;
-  logic correct_clk;
-  logic output_clk;
-  logic valid_clk;
 
   cpr_clock_gate u_gate_write (
     .clk         (clk_core),
     .enable      (wr_valid || clear),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
-  );
-
-  cpr_clock_gate u_gate_read (
-    .clk         (clk_core),
-    .enable      (issued_valid || clear),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  cpr_clock_gate u_gate_correct (
-    .clk         (clk_core),
-    .enable      (read_word_valid || clear),
-    .test_enable (scan_en),
-    .gated_clk   (correct_clk)
-  );
-
-  cpr_clock_gate u_gate_output (
-    .clk         (clk_core),
-    .enable      (corrected_valid || clear),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
   );
 
   cpr_clock_gate u_gate_valid (
@@ -103,7 +76,17 @@ module cpr_span import cpr_pkg::*; (
     .gated_clk   (valid_clk)
   );
 
-  // VALID PIPELINE
+  // The write gate opens only on a valid word or the clear, so no other enable is needed here.
+  always_ff @(posedge write_clk) begin
+    if (clear) begin
+      write_pointer <= 7'd0;
+      filled        <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + 7'd1;
+      filled        <= filled || (write_pointer == 7'd126);
+    end
+  end
+
   always_ff @(posedge valid_clk) begin
     issued_valid    <= read_enable;
     read_word_valid <= issued_valid && !clear;
@@ -111,25 +94,12 @@ module cpr_span import cpr_pkg::*; (
     out_valid       <= corrected_valid && out_open && !clear;
   end
 
-  // POINTERS
-  // The write gate opens only on a valid word or the clear, so no other enable is needed here.
-  always_ff @(posedge write_clk) begin
-    if (clear) begin
-      write_pointer <= 7'd0;
-      read_pointer  <= 7'd1;
-      filled        <= 1'b0;
-    end else begin
-      write_pointer <= write_pointer + 7'd1;
-      read_pointer  <= read_pointer + 7'd1;
-      filled        <= filled || (write_pointer == 7'd126);
-    end
-  end
-
-  always_ff @(posedge write_clk) begin
-    issued_origin <= (read_pointer == origin);
-  end
-
-  // BUFFER
+  // COLUMN SLICES
+  logic [6:0]             column_write_pointer [COLUMNS];
+  logic [6:0]             column_read_pointer [COLUMNS];
+  logic [COLUMNS-1:0]     buffer_clk;
+  logic [TILES-1:0]       tile_write_enable;
+  logic [TILES-1:0]       tile_read_enable;
   logic [TILES*SLOT_BITS-1:0] buffer_in;
   logic [TILES*SLOT_BITS-1:0] buffer_out;
 
@@ -137,89 +107,185 @@ module cpr_span import cpr_pkg::*; (
     assign buffer_in[t*SLOT_BITS +: SLOT_BITS] = SLOT_BITS'(wr_data[t*TILE_BITS +: TILE_BITS]);
   end
 
-  cpr_ram_1r1w_128x64 u_buffer_0_0  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(0*WORDS_PER_TILE)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(0*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_1_0  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(1*WORDS_PER_TILE)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(1*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_2_0  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(2*WORDS_PER_TILE)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(2*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_3_0  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(3*WORDS_PER_TILE)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(3*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_4_0  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(4*WORDS_PER_TILE)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(4*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_5_0  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(5*WORDS_PER_TILE)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(5*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_6_0  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(6*WORDS_PER_TILE)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(6*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_7_0  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(7*WORDS_PER_TILE)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(7*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_8_0  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(8*WORDS_PER_TILE)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(8*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_9_0  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(9*WORDS_PER_TILE)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(9*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_10_0 (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(10*WORDS_PER_TILE)*64 +: 64]), .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(10*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_11_0 (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(11*WORDS_PER_TILE)*64 +: 64]), .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(11*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_12_0 (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(12*WORDS_PER_TILE)*64 +: 64]), .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(12*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_13_0 (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(13*WORDS_PER_TILE)*64 +: 64]), .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(13*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_14_0 (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(14*WORDS_PER_TILE)*64 +: 64]), .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(14*WORDS_PER_TILE)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_15_0 (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(15*WORDS_PER_TILE)*64 +: 64]), .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(15*WORDS_PER_TILE)*64 +: 64]));
+  for (genvar c = 0; c < COLUMNS; c++) begin : column
+    localparam int NORTH_TILE = COLUMNS * (ROWS - 1) + c;
+
+    logic                              slice_clear;
+    logic                              slice_valid;       // register 7 valid of the column's north tile
+    logic [6:0]                        slice_write_pointer;
+    logic [6:0]                        slice_read_pointer;  // always the write pointer + 1
+    logic                              slice_filled;
+    logic                              issued;            // a buffer read was issued at the last edge
+    logic                              issued_origin;     // and its address was the origin
+    logic                              read_valid;
+    logic                              correct_valid;
+    logic [3:0]                        turn_select;       // turn of the word in the read register, one-hot
+    logic [ROWS-1:0][TILE_BITS-1:0]    read_word;
+    logic [ROWS-1:0][TILE_BITS-1:0]    corrected_word;
+    logic [ROWS-1:0][TILE_BITS-1:0]    output_word;
+    logic                              stage_clk;
+    logic                              read_clk;
+    logic                              correct_clk;
+    logic                              output_clk;
+
+    assign slice_clear = column_clear[c];
+    assign slice_valid = tile_valid[NORTH_TILE];
+
+    // Gates
+    cpr_clock_gate u_gate_buffer (
+      .clk         (clk_core),
+      .enable      (slice_valid || slice_clear),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk[c])
+    );
+
+    cpr_clock_gate u_gate_stage (
+      .clk         (clk_core),
+      .enable      (slice_valid || issued || read_valid || correct_valid || slice_clear),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    cpr_clock_gate u_gate_read (
+      .clk         (clk_core),
+      .enable      (issued || slice_clear),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    cpr_clock_gate u_gate_correct (
+      .clk         (clk_core),
+      .enable      (read_valid || slice_clear),
+      .test_enable (scan_en),
+      .gated_clk   (correct_clk)
+    );
+
+    cpr_clock_gate u_gate_output (
+      .clk         (clk_core),
+      .enable      (correct_valid || slice_clear),
+      .test_enable (scan_en),
+      .gated_clk   (output_clk)
+    );
+
+    // Pointers
+    always_ff @(posedge buffer_clk[c]) begin
+      if (slice_clear) begin
+        slice_write_pointer <= 7'd0;
+        slice_read_pointer  <= 7'd1;
+        slice_filled        <= 1'b0;
+      end else begin
+        slice_write_pointer <= slice_write_pointer + 7'd1;
+        slice_read_pointer  <= slice_read_pointer + 7'd1;
+        slice_filled        <= slice_filled || (slice_write_pointer == 7'd126);
+      end
+    end
+
+    always_ff @(posedge buffer_clk[c]) begin
+      issued_origin <= (slice_read_pointer == origin);
+    end
+
+    assign column_write_pointer[c] = slice_write_pointer;
+    assign column_read_pointer[c] = slice_read_pointer;
+
+    // Each tile's buffers are written on that tile's own valid.
+    for (genvar r = 0; r < ROWS; r++) begin : row
+      localparam int T = COLUMNS * r + c;
+
+      assign tile_write_enable[T] = tile_valid[T] && !slice_clear;
+      assign tile_read_enable[T] = tile_write_enable[T] && slice_filled;
+    end
+
+    // Valids
+    always_ff @(posedge stage_clk) begin
+      issued        <= slice_valid && !slice_clear && slice_filled;
+      read_valid    <= issued && !slice_clear;
+      correct_valid <= read_valid && !slice_clear;
+    end
+
+    // Read register
+    // The word read from the origin takes the pending turn, and every later word keeps it.
+    // The turn is chosen one stage ahead of the correction so that its fanout starts at a
+    // register. The pending turn is settled at least 16 words before the origin word is read,
+    // so sampling it one cycle early changes nothing.
+    always_ff @(posedge read_clk) begin
+      for (int r = 0; r < ROWS; r++) begin
+        read_word[r] <= buffer_out[(COLUMNS*r+c)*SLOT_BITS +: TILE_BITS];
+      end
+    end
+
+    always_ff @(posedge read_clk) begin
+      if (slice_clear) begin
+        turn_select <= 4'b0001;
+      end else if (issued_origin) begin
+        turn_select <= 4'b0001 << pending_turn;
+      end
+    end
+
+    // Correction register
+    always_ff @(posedge correct_clk) begin
+      for (int s = 0; s < COLUMN_SYMBOLS; s++) begin
+        corrected_word[s/LANES][(s%LANES)*SYMBOL_BITS +: SYMBOL_BITS] <=
+          turn_symbol(read_word[s/LANES][(s%LANES)*SYMBOL_BITS +: SYMBOL_BITS], turn_select);
+      end
+    end
+
+    // Output register
+    always_ff @(posedge output_clk) begin
+      if (slice_clear) begin
+        output_word <= '0;
+      end else begin
+        output_word <= corrected_word;
+      end
+    end
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_out
+      assign out_data[(COLUMNS*r+c)*TILE_BITS +: TILE_BITS] = output_word[r];
+    end
+
+    // R6: the word that moved the turn was read from the origin two edges earlier.
+    turn_moves_at_origin: assert property (
+      @(posedge clk_core) disable iff (slice_clear !== 1'b0) $past(slice_clear) || (turn_select == $past(turn_select))
+        || $past(tile_read_enable[NORTH_TILE] && (slice_read_pointer == origin), 2)
+    );
+  end
+
+  // BUFFER
+  // Buffer t_w holds word w of tile t and sits above the tile's column.
+  cpr_ram_1r1w_128x64 u_buffer_0_0  (.clk(buffer_clk[0]), .write_enable(tile_write_enable[0]), .write_addr(column_write_pointer[0]), .write_data(buffer_in[(0*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[0]), .read_addr(column_read_pointer[0]), .read_data(buffer_out[(0*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_1_0  (.clk(buffer_clk[1]), .write_enable(tile_write_enable[1]), .write_addr(column_write_pointer[1]), .write_data(buffer_in[(1*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[1]), .read_addr(column_read_pointer[1]), .read_data(buffer_out[(1*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_2_0  (.clk(buffer_clk[2]), .write_enable(tile_write_enable[2]), .write_addr(column_write_pointer[2]), .write_data(buffer_in[(2*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[2]), .read_addr(column_read_pointer[2]), .read_data(buffer_out[(2*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_3_0  (.clk(buffer_clk[3]), .write_enable(tile_write_enable[3]), .write_addr(column_write_pointer[3]), .write_data(buffer_in[(3*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[3]), .read_addr(column_read_pointer[3]), .read_data(buffer_out[(3*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_4_0  (.clk(buffer_clk[4]), .write_enable(tile_write_enable[4]), .write_addr(column_write_pointer[4]), .write_data(buffer_in[(4*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[4]), .read_addr(column_read_pointer[4]), .read_data(buffer_out[(4*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_5_0  (.clk(buffer_clk[5]), .write_enable(tile_write_enable[5]), .write_addr(column_write_pointer[5]), .write_data(buffer_in[(5*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[5]), .read_addr(column_read_pointer[5]), .read_data(buffer_out[(5*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_6_0  (.clk(buffer_clk[6]), .write_enable(tile_write_enable[6]), .write_addr(column_write_pointer[6]), .write_data(buffer_in[(6*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[6]), .read_addr(column_read_pointer[6]), .read_data(buffer_out[(6*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_7_0  (.clk(buffer_clk[7]), .write_enable(tile_write_enable[7]), .write_addr(column_write_pointer[7]), .write_data(buffer_in[(7*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[7]), .read_addr(column_read_pointer[7]), .read_data(buffer_out[(7*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_8_0  (.clk(buffer_clk[0]), .write_enable(tile_write_enable[8]), .write_addr(column_write_pointer[0]), .write_data(buffer_in[(8*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[8]), .read_addr(column_read_pointer[0]), .read_data(buffer_out[(8*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_9_0  (.clk(buffer_clk[1]), .write_enable(tile_write_enable[9]), .write_addr(column_write_pointer[1]), .write_data(buffer_in[(9*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[9]), .read_addr(column_read_pointer[1]), .read_data(buffer_out[(9*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_10_0 (.clk(buffer_clk[2]), .write_enable(tile_write_enable[10]), .write_addr(column_write_pointer[2]), .write_data(buffer_in[(10*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[10]), .read_addr(column_read_pointer[2]), .read_data(buffer_out[(10*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_11_0 (.clk(buffer_clk[3]), .write_enable(tile_write_enable[11]), .write_addr(column_write_pointer[3]), .write_data(buffer_in[(11*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[11]), .read_addr(column_read_pointer[3]), .read_data(buffer_out[(11*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_12_0 (.clk(buffer_clk[4]), .write_enable(tile_write_enable[12]), .write_addr(column_write_pointer[4]), .write_data(buffer_in[(12*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[12]), .read_addr(column_read_pointer[4]), .read_data(buffer_out[(12*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_13_0 (.clk(buffer_clk[5]), .write_enable(tile_write_enable[13]), .write_addr(column_write_pointer[5]), .write_data(buffer_in[(13*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[13]), .read_addr(column_read_pointer[5]), .read_data(buffer_out[(13*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_14_0 (.clk(buffer_clk[6]), .write_enable(tile_write_enable[14]), .write_addr(column_write_pointer[6]), .write_data(buffer_in[(14*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[14]), .read_addr(column_read_pointer[6]), .read_data(buffer_out[(14*WORDS_PER_TILE+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_15_0 (.clk(buffer_clk[7]), .write_enable(tile_write_enable[15]), .write_addr(column_write_pointer[7]), .write_data(buffer_in[(15*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[15]), .read_addr(column_read_pointer[7]), .read_data(buffer_out[(15*WORDS_PER_TILE+0)*64 +: 64]));
 
   // Three lanes need a second word per tile.
   if (WORDS_PER_TILE > 1) begin : g_upper
-    cpr_ram_1r1w_128x64 u_buffer_0_1  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(0*WORDS_PER_TILE+1)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(0*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_1_1  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(1*WORDS_PER_TILE+1)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(1*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_2_1  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(2*WORDS_PER_TILE+1)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(2*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_3_1  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(3*WORDS_PER_TILE+1)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(3*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_4_1  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(4*WORDS_PER_TILE+1)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(4*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_5_1  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(5*WORDS_PER_TILE+1)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(5*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_6_1  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(6*WORDS_PER_TILE+1)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(6*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_7_1  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(7*WORDS_PER_TILE+1)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(7*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_8_1  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(8*WORDS_PER_TILE+1)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(8*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_9_1  (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(9*WORDS_PER_TILE+1)*64 +: 64]),  .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(9*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_10_1 (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(10*WORDS_PER_TILE+1)*64 +: 64]), .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(10*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_11_1 (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(11*WORDS_PER_TILE+1)*64 +: 64]), .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(11*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_12_1 (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(12*WORDS_PER_TILE+1)*64 +: 64]), .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(12*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_13_1 (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(13*WORDS_PER_TILE+1)*64 +: 64]), .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(13*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_14_1 (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(14*WORDS_PER_TILE+1)*64 +: 64]), .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(14*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_15_1 (.clk(write_clk), .write_enable, .write_addr(write_pointer), .write_data(buffer_in[(15*WORDS_PER_TILE+1)*64 +: 64]), .read_enable, .read_addr(read_pointer), .read_data(buffer_out[(15*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_0_1  (.clk(buffer_clk[0]), .write_enable(tile_write_enable[0]), .write_addr(column_write_pointer[0]), .write_data(buffer_in[(0*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[0]), .read_addr(column_read_pointer[0]), .read_data(buffer_out[(0*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_1_1  (.clk(buffer_clk[1]), .write_enable(tile_write_enable[1]), .write_addr(column_write_pointer[1]), .write_data(buffer_in[(1*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[1]), .read_addr(column_read_pointer[1]), .read_data(buffer_out[(1*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_2_1  (.clk(buffer_clk[2]), .write_enable(tile_write_enable[2]), .write_addr(column_write_pointer[2]), .write_data(buffer_in[(2*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[2]), .read_addr(column_read_pointer[2]), .read_data(buffer_out[(2*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_3_1  (.clk(buffer_clk[3]), .write_enable(tile_write_enable[3]), .write_addr(column_write_pointer[3]), .write_data(buffer_in[(3*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[3]), .read_addr(column_read_pointer[3]), .read_data(buffer_out[(3*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_4_1  (.clk(buffer_clk[4]), .write_enable(tile_write_enable[4]), .write_addr(column_write_pointer[4]), .write_data(buffer_in[(4*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[4]), .read_addr(column_read_pointer[4]), .read_data(buffer_out[(4*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_5_1  (.clk(buffer_clk[5]), .write_enable(tile_write_enable[5]), .write_addr(column_write_pointer[5]), .write_data(buffer_in[(5*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[5]), .read_addr(column_read_pointer[5]), .read_data(buffer_out[(5*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_6_1  (.clk(buffer_clk[6]), .write_enable(tile_write_enable[6]), .write_addr(column_write_pointer[6]), .write_data(buffer_in[(6*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[6]), .read_addr(column_read_pointer[6]), .read_data(buffer_out[(6*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_7_1  (.clk(buffer_clk[7]), .write_enable(tile_write_enable[7]), .write_addr(column_write_pointer[7]), .write_data(buffer_in[(7*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[7]), .read_addr(column_read_pointer[7]), .read_data(buffer_out[(7*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_8_1  (.clk(buffer_clk[0]), .write_enable(tile_write_enable[8]), .write_addr(column_write_pointer[0]), .write_data(buffer_in[(8*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[8]), .read_addr(column_read_pointer[0]), .read_data(buffer_out[(8*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_9_1  (.clk(buffer_clk[1]), .write_enable(tile_write_enable[9]), .write_addr(column_write_pointer[1]), .write_data(buffer_in[(9*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[9]), .read_addr(column_read_pointer[1]), .read_data(buffer_out[(9*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_10_1 (.clk(buffer_clk[2]), .write_enable(tile_write_enable[10]), .write_addr(column_write_pointer[2]), .write_data(buffer_in[(10*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[10]), .read_addr(column_read_pointer[2]), .read_data(buffer_out[(10*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_11_1 (.clk(buffer_clk[3]), .write_enable(tile_write_enable[11]), .write_addr(column_write_pointer[3]), .write_data(buffer_in[(11*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[11]), .read_addr(column_read_pointer[3]), .read_data(buffer_out[(11*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_12_1 (.clk(buffer_clk[4]), .write_enable(tile_write_enable[12]), .write_addr(column_write_pointer[4]), .write_data(buffer_in[(12*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[12]), .read_addr(column_read_pointer[4]), .read_data(buffer_out[(12*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_13_1 (.clk(buffer_clk[5]), .write_enable(tile_write_enable[13]), .write_addr(column_write_pointer[5]), .write_data(buffer_in[(13*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[13]), .read_addr(column_read_pointer[5]), .read_data(buffer_out[(13*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_14_1 (.clk(buffer_clk[6]), .write_enable(tile_write_enable[14]), .write_addr(column_write_pointer[6]), .write_data(buffer_in[(14*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[14]), .read_addr(column_read_pointer[6]), .read_data(buffer_out[(14*WORDS_PER_TILE+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_15_1 (.clk(buffer_clk[7]), .write_enable(tile_write_enable[15]), .write_addr(column_write_pointer[7]), .write_data(buffer_in[(15*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[15]), .read_addr(column_read_pointer[7]), .read_data(buffer_out[(15*WORDS_PER_TILE+1)*64 +: 64]));
   end
-
-  // READ REGISTER
-  logic [STREAM_BITS-1:0] buffer_word;
-
-  for (genvar t = 0; t < TILES; t++) begin : g_unpack
-    assign buffer_word[t*TILE_BITS +: TILE_BITS] = buffer_out[t*SLOT_BITS +: TILE_BITS];
-  end
-
-  always_ff @(posedge read_clk) begin
-    read_word <= buffer_word;
-  end
-
-  // The word read from the origin takes the pending turn, and every later word keeps it.
-  // The turn is chosen one stage ahead of the correction so that its wide fanout starts at
-  // a register. The pending turn is settled at least 16 words before the origin word is
-  // read, so sampling it one cycle early changes nothing.
-  always_ff @(posedge read_clk) begin
-    if (clear) begin
-      applied_turn <= 2'd0;
-      turn_select  <= 4'b0001;
-    end else if (issued_origin) begin
-      applied_turn <= pending_turn;
-      turn_select  <= 4'b0001 << pending_turn;
-    end
-  end
-
-  // CORRECTION REGISTER
-  for (genvar s = 0; s < SYMBOLS; s++) begin : g_turn
-    always_ff @(posedge correct_clk) begin
-      corrected_word[s*SYMBOL_BITS +: SYMBOL_BITS] <= turn_symbol(read_word[s*SYMBOL_BITS +: SYMBOL_BITS], turn_select);
-    end
-  end
-
-  // OUTPUT REGISTER
-  always_ff @(posedge output_clk) begin
-    if (clear) begin
-      out_data <= '0;
-    end else begin
-      out_data <= corrected_word;
-    end
-  end
-
-  // ASSERTIONS
-  // R6: the word that moved the applied turn was read from the origin two edges earlier.
-  turn_moves_at_origin: assert property (
-    @(posedge clk_core) disable iff (clear !== 1'b0) $past(clear) || (applied_turn == $past(applied_turn))
-      || $past(read_enable && (read_pointer == origin), 2)
-  );
 
 endmodule

@@ -31,12 +31,21 @@ module span_pair import cpr_pkg::*; (
 
   logic [6:0] wr_addr;
   logic [6:0] origin;
+  logic                    dec_valid_q;
+  logic [2*4*DEC_BITS-1:0] dec_q;
+
+  always_ff @(posedge clk_core) begin
+    dec_valid_q <= dec_valid && !clear;
+    dec_q <= dec;
+  end
 
   cpr_span u_span (
     .clk_core,
     .clear,
+    .column_clear ({COLUMNS{clear}}),
     .scan_en,
     .wr_valid,
+    .tile_valid   ({TILES{wr_valid}}),
     .wr_data,
     .wr_addr,
     .origin,
@@ -58,8 +67,8 @@ module span_pair import cpr_pkg::*; (
     .miss_limit,
     .wr_valid,
     .wr_addr,
-    .dec_valid,
-    .dec,
+    .dec_valid    (dec_valid_q),
+    .dec          (dec_q),
     .origin,
     .pending_turn,
     .locked,
