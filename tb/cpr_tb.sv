@@ -5,6 +5,7 @@ module cpr_tb;
   import cpr_pkg::*;
 
   // REGISTER MAP
+  localparam int SYMBOLS = STREAM_BITS / SYMBOL_BITS;
   localparam logic [11:0] ADDR_CTRL   = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam logic [11:0] ADDR_INFO   = 12'h008;
@@ -444,6 +445,23 @@ module cpr_tb;
       fail($sformatf("no case files for %s in %s", run, case_dir));
   endtask
 
+  // The words of a case must have the width of the ports.
+  task automatic check_line_width(string path, int digits);
+    string line;
+    int    fd = $fopen(path, "r");
+    int    length;
+    do begin
+      line = "";
+      void'($fgets(line, fd));
+    end while (line.len() > 0 && line.substr(0, 1) == "//");
+    $fclose(fd);
+    length = line.len();
+    while (length > 0 && (line[length-1] == "\n" || line[length-1] == "\r" || line[length-1] == " "))
+      length--;
+    if (length != digits)
+      fail($sformatf("%s: lines of %0d digits, the ports take %0d (LANES = %0d)", path, length, digits, LANES));
+  endtask
+
   task automatic load_segment(string name);
     seg_name = name;
     foreach (cfg_words[i])
@@ -459,6 +477,7 @@ module cpr_tb;
 
     if (!file_exists(case_path(name, "in")))
       fail($sformatf("%s is missing", case_path(name, "in")));
+    check_line_width(case_path(name, "in"), STREAM_BITS / 4 + 1);
     in_lines[seg_cycles-1] = {1'b0, {STREAM_BITS{1'b1}}};
     $readmemh(case_path(name, "in"), in_lines, 0, seg_cycles - 1);
     if (in_lines[seg_cycles-1] === {1'b0, {STREAM_BITS{1'b1}}} || $isunknown(in_lines[seg_cycles-1]))
@@ -797,9 +816,9 @@ module cpr_tb;
     real per_cycle;
     if (seen_words < 2)
       fail($sformatf("%s: %0d output words, no throughput", seg_name, seen_words));
-    per_cycle = 32.0 * seen_words / (last_seen - first_seen + 1);
-    if (32 * seen_words % (last_seen - first_seen + 1) == 0)
-      $display("FIGURE symbols_per_cycle %0d", 32 * seen_words / (last_seen - first_seen + 1));
+    per_cycle = real'(SYMBOLS) * seen_words / (last_seen - first_seen + 1);
+    if (SYMBOLS * seen_words % (last_seen - first_seen + 1) == 0)
+      $display("FIGURE symbols_per_cycle %0d", SYMBOLS * seen_words / (last_seen - first_seen + 1));
     else
       $display("FIGURE symbols_per_cycle %.3f", per_cycle);
   endtask
