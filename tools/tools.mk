@@ -18,3 +18,6 @@ tool-versions:
 	@$(PNR_EXE) --version
 	@$(POPPY) --version
 	@$(EQCHECK) --version
+
+# FOUR-STATE BENCH
+BENCH_SIM ?= $(POPPY) sim --threads 1 --timescale 1ns/1ps
