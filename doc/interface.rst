@@ -50,9 +50,10 @@ Data path
 ---------
 
 Every taken word leaves exactly once, in order, with the same valid pattern as
-it came in. Word j (counted from the first word after a clear) leaves in the
-seventh cycle after word j + 127 is taken, so at full rate the latency is
-134 cycles. The first 127 words after a clear fill the span
+it came in. Word j (counted from the first word after a clear) is on
+``out_data`` in the eighth cycle after the cycle in which word j + 127 was on
+``in_data``, so at full rate a word leaves 135 cycles after it came in. The
+first 127 words after a clear fill the span
 buffer and nothing leaves until word 127 is taken. Words that are in the block
 when a reset, a disable or a clear occurs are lost.
 

@@ -217,8 +217,9 @@ valid words earlier, is read in the same cycle, so no address is read and
 written at once. Invalid cycles neither write nor read. The read data is
 registered before any logic, then goes through the correction register and the
 output register. ``out_valid`` is low until 127 words have been written, so
-word j leaves in the seventh cycle after word j + 127 is taken at the input
-port.
+word j is on ``out_data`` in the eighth cycle after the cycle in which word
+j + 127 was on ``in_data`` (the output register loads at the seventh edge after
+the input register took word j + 127).
 
 Every tile column keeps its own copy of the pointers, of the valids that open
 the read, correction and output registers, and of the one-hot applied turn,

@@ -85,7 +85,11 @@ run                 what it does and checks                                     
                     lock, pilot spacing 3 in one of them
 ``slips``           slips of every quarter turn, a change of turn between         R6, R9
                     consecutive spans at pilot spacing 1, full-scale symbols
-                    with -128 coordinates
+                    with -128 coordinates. Words with -128 in every
+                    coordinate that turns 1, 2 and 3 negate, in every symbol.
+                    Points outside the shell in every lane, with each
+                    coordinate first at the clip bound with either sign, at
+                    ``radius_sq`` 32 and 200
 ``table``           phase held at 0x0000, quarter-turn steps through 0x4000, and  R5
                     a ramp through every table entry
 ``latency``         constant symbols at a phase offset; the bench finds the       loop
