@@ -21,3 +21,16 @@ tool-versions:
 
 # FOUR-STATE BENCH
 BENCH_SIM ?= $(POPPY) sim --threads 1 --timescale 1ns/1ps
+
+# FOUR-STATE UNIT BENCHES
+export FOUR_STATE_SIM ?= $(POPPY) sim --threads 1 --build-threads 2
+
+# EQUIVALENCE
+include tools/eqcheck.mk
+
+# TOOLS PRESENT
+.PHONY: tool-check
+tool-check:
+	@for tool in signoff $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) verilator openroad; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
