@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 
-.PHONY: all help test model-test cases
+.PHONY: all help test model-test cases unit-tests
 all: help
 
 test: model-test bench
@@ -12,6 +12,12 @@ model-test:
 cases:
 	python3 tests/gen_cases.py
 
+unit-tests:
+	bash tests/tile/run.sh
+	bash tests/ctrl/run.sh
+	bash tests/span/run.sh
+	bash tests/top/run.sh
+
 help:
 	@echo "make test           model unit tests and the bench on RTL"
 	@echo "make cases          regenerate tests/cases from the reference model"
@@ -19,9 +25,11 @@ help:
 	@echo "make place-tile     cpr_tile through placement"
 	@echo "make synth-top      synthesis of cpr with the tile as a hardened block"
 	@echo "make place-top      cpr through placement"
+	@echo "make checks         scan shift, four-state reset and figures of the placed levels"
 
 -include tools/tools.mk
--include tools/eqcheck.mk
+-include tools/checks.mk
 -include tb/bench.mk
 -include flow/cpr_tile/cpr_tile.mk
 -include flow/cpr/cpr.mk
+-include scripts/checks.mk

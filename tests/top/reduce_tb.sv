@@ -13,6 +13,7 @@ module reduce_tb;
   cpr_reduce u_dut (
     .clk_core     (clk_core),
     .clear        (clear),
+    .column_clear ({COLUMNS{clear}}),
     .scan_en      (scan_en),
     .column_valid (column_valid),
     .tile_error   (tile_error),
