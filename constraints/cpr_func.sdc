@@ -5,6 +5,7 @@ set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
+# Functional mode keeps every scan flop on its data input.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS

@@ -5,6 +5,7 @@ set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
+# Every scan flop takes its scan input while the chains shift.
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS

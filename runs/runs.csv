@@ -10,3 +10,10 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,cpr,first-place,place,-606.6,-76905.2,-4.3,,,5225.0
 2026-12-22,cpr_tile,three-lanes,place,-1.4,-1.4,-9.8,,,2132.0
 2026-12-22,cpr_tile,three-lanes,route,17.9,0.0,0.4,14,0,2255.4
+2026-12-22,cpr,lanes3-no-place-repair,place,-332.9,-29302.6,-3.5,,,7808.5
+2026-12-22,cpr,lanes3-place-repair,place,-256.7,-1603.2,-3.3,,,7587.1
+2026-12-22,cpr,lanes3-apb-in-control,place,-77.8,-666.6,-6.3,,,8034.2
+2026-12-22,cpr,lanes3-north-band,place,-84.5,-84.5,-6.4,,,8074.5
+2026-12-22,cpr,lanes3-scan-order,place,11.5,0.0,-8.2,,,6096.8
+2026-12-22,cpr,lanes3-stock-tree,cts,-95.9,-2657.5,1.1,,,7177.3
+2026-12-22,cpr,lanes3-tree-m5,cts,-55.1,-1371.3,3.9,,,7167.6

@@ -88,7 +88,7 @@ proc side {bterm} {
 }
 set rules [dict get {
   cpr {in_* south out_* north scan_in* south scan_out* north clk west pclk west rst_n west presetn west scan_en west p* west}
-  cpr_tile {in_valid south in_data* south clk west scan_in* south *scan_out* north in_* north out_* north scan_en north}
+  cpr_tile {in_valid south in_data* south scan_en south clk west scan_in* south *scan_out* north in_* north out_* north}
 } $level]
 set wrong {}
 foreach bterm [$block getBTerms] {
@@ -106,7 +106,7 @@ if {[llength $wrong]} { fail "[llength $wrong] pins on the wrong side: [lrange $
 # MACROS
 if {$level eq "cpr"} {
   set misplaced {}
-  set buffer_count 0
+  set buffer_boxes {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni {cpr_tile fakeregfile_128x64 fakeram7_128x64}} continue
@@ -121,26 +121,35 @@ if {$level eq "cpr"} {
         lappend misplaced "[$inst getName] not at column $column, row [expr {$index / $columns}], R0"
       }
     } elseif {$master eq "fakeregfile_128x64"} {
-      incr buffer_count
-      set index [macro_index $inst]
+      lassign [buffer_index $inst] index word
       set column [expr {$index % $columns}]
       set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set low [expr {$edge + $column * $column_pitch - $column_channel}]
-      set orient [expr {$index < $columns ? "MY" : "R0"}]
+      set orient [expr {$word ? "R0" : "MY"}]
       if {$centre < $low || $centre > $low + $column_pitch + $column_channel || [$inst getOrient] ne $orient} {
         lappend misplaced "[$inst getName] not above column $column as $orient"
       }
-      if {[$box yMax] / double($dbu) < $array_top} { lappend misplaced "[$inst getName] below the north strip" }
+      if {[$box yMin] / double($dbu) < $array_top} { lappend misplaced "[$inst getName] below the north strip" }
+      # The pins of an upright SRAM reach M4 tracks only from a y on the 0.048 um pitch.
+      if {[$box yMin] % round(0.048 * $dbu) != 0} { lappend misplaced "[$inst getName] pins off the M4 tracks" }
+      dict set buffer_boxes $index $word $box
     } elseif {[$inst getOrient] ne "R0"} {
       lappend misplaced "[$inst getName] turned [$inst getOrient]"
     }
   }
+  # Both words of a tile face their pins into the gap between them.
+  set narrow {}
+  dict for {index words} $buffer_boxes {
+    if {[dict size $words] != 2} { lappend misplaced "tile $index has [dict size $words] buffers"; continue }
+    set gap [expr {([[dict get $words 1] xMin] - [[dict get $words 0] xMax]) / double($dbu)}]
+    if {$gap < 2.0} { lappend narrow [format "tile %d %.3f um" $index $gap] }
+  }
+  if {[dict size $buffer_boxes] != $columns * $rows} { lappend misplaced "buffers for [dict size $buffer_boxes] of [expr {$columns * $rows}] tiles" }
+  set buffer_count [expr {2 * [dict size $buffer_boxes]}]
   if {[llength $misplaced]} { fail "macros: [lrange $misplaced 0 4]" } else { pass "tiles, $buffer_count buffers and the pilot store placed and oriented" }
+  if {[llength $narrow]} { fail "pairs with less than 2 um between their pins: [lrange $narrow 0 4]" } else { pass "every buffer pair faces a gap of 2 um or more" }
 
-  # KEEP-OUTS
-  set soft 0
-  foreach blockage [$block getBlockages] { if {[$blockage isSoft]} { incr soft } }
-  if {$soft >= $columns - 2} { pass "$soft soft blockages between buffer pairs" } else { fail "$soft soft blockages between buffer pairs, expected [expr {$columns - 2}]" }
+  # CHANNELS
   set channel_limit 10.0
   if {$column_channel <= $channel_limit && $row_channel <= $channel_limit} {
     pass [format "channels %.3f um between columns and %.3f um between rows" $column_channel $row_channel]

@@ -27,14 +27,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(MEMORY_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(MEMORY_LIBS)
 
 # FLOORPLAN
--include $(CPR_ROOT)/build/flow_top/outline.mk
+-include $(CPR_ROOT)/build/cpr/outline.mk
 export CPR_TOP_UTILIZATION = 62
 export CPR_COLUMN_CHANNEL = 2.7
-export CPR_ROW_CHANNEL = 4.32
+export CPR_ROW_CHANNEL = 3.0
 export CPR_SOUTH_STRIP = 4.32
-export CPR_MIDDLE_BAND = 2.16
-export CPR_NORTH_BAND = 2.16
-export CPR_PAIR_GAP = 10.8
+export CPR_MIDDLE_BAND = 23.76
+export CPR_BACK_GAP = 0.432
+export CPR_NORTH_BAND = 15.12
 export CPR_MACRO_HALO = 1.0
 export MACRO_PLACEMENT_TCL = $(CPR_FLOW_DIR)/macros.tcl
 # The macros are placed by script, so the macro placer must add no halos of its own.
@@ -48,8 +48,23 @@ export POST_FLOORPLAN_TCL = $(CPR_FLOW_DIR)/scan_swap.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CPR_FLOW_DIR)/scan_stitch.tcl
+# The chains are stitched on the global placement with the pins in place, so that neighbours on a
+# chain stay neighbours on the die.
+export POST_GLOBAL_PLACE_TCL = $(CPR_FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(CPR_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# Port budgets count from the built tree, so the constraints are read again after it and timing
+# is repaired there rather than inside the tree step.
+export LEVEL_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(CPR_FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL = $(CPR_ROOT)/flow/scripts/post_cts.tcl
+# The builder trades skew for slack unless it is bounded.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 100
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

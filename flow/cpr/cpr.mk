@@ -1,7 +1,7 @@
-TOP_BUILD = $(BUILD)/flow_top
+TOP_BUILD = $(BUILD)/cpr
 TOP_ORFS = $(TOP_BUILD)/orfs
 TOP_RESULTS = $(TOP_ORFS)/results/asap7/cpr/base
-TOP_THREADS ?= 6
+TOP_THREADS ?= $(or $(NUM_CORES),6)
 CPR_TOP_NETLIST ?= $(abspath $(TOP_BUILD)/synth/cpr.v)
 
 TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -17,7 +17,8 @@ TILE_FAST_LIB ?= $(abspath $(BUILD)/cpr_tile/views/cpr_tile_ff.lib)
 TOP_MACRO_LIBS = $(TILE_SLOW_LIB) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 # The reset synchronizers need the kit's only flop with an asynchronous reset.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDF* ICG*
-TOP_FLOW = flow/cpr/config.mk $(wildcard flow/cpr/*.tcl) constraints/cpr_func.sdc
+TOP_HOOKS = geometry macros pins regions pdn scan_swap scan_stitch place_repair
+TOP_FLOW = flow/cpr/config.mk $(TOP_HOOKS:%=flow/cpr/%.tcl) constraints/cpr_func.sdc
 
 # Each stage reruns when the checksum of its inputs changes, not their dates. A stamp holds the
 # checksums of its stage, so the next stage sees a change upstream as new content.
@@ -28,12 +29,13 @@ define content_sum
 	@rm -f $@.new
 endef
 
-.PHONY: synth-top floorplan-top place-top FORCE
+.PHONY: synth-top floorplan-top place-top placed-def-top cts-top FORCE
 FORCE:
 
 synth-top: $(TOP_BUILD)/synth.stamp
 floorplan-top: $(TOP_BUILD)/floorplan.stamp
-place-top: $(TOP_BUILD)/place.stamp
+place-top: $(TOP_BUILD)/place.stamp $(TOP_BUILD)/placed.def
+placed-def-top: $(TOP_BUILD)/placed.def
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.sum: FORCE
@@ -76,6 +78,25 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/place.sum
 	$(TOP_ORFS_MAKE) 3_place.odb.def
 	@cp $< $@
 
+# The early sign-off run reads the placed DEF from a fixed place.
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.stamp
+	cp $(TOP_RESULTS)/3_place.odb.def $@
+
+# CLOCK TREE
+$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.stamp FORCE
+	$(call content_sum,flow/scripts/post_cts.tcl flow/cpr/cts_setup.tcl)
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/cts.sum
+	$(TOP_ORFS_MAKE) do-cts
+	@cp $< $@
+
+cts-top: $(TOP_BUILD)/cts.txt
+
+$(TOP_BUILD)/cts.txt: $(TOP_BUILD)/cts.stamp flow/cpr/report.tcl
+	REPORT_STAGE=4_cts REPORT_FILE=$(abspath $@) $(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/report.tcl) run > $(TOP_BUILD)/report_cts.log 2>&1 || \
+	{ tail -20 $(TOP_BUILD)/report_cts.log; exit 1; }
+
+# REPORTS
 $(TOP_BUILD)/place.txt: $(TOP_BUILD)/place.stamp flow/cpr/report.tcl
 	REPORT_STAGE=3_place REPORT_FILE=$(abspath $@) $(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/report.tcl) run > $(TOP_BUILD)/report.log 2>&1 || \
 	{ tail -20 $(TOP_BUILD)/report.log; exit 1; }
@@ -84,8 +105,18 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place.stamp flow/cpr/picture.tcl
 	PICTURE_DEF=$(abspath $(TOP_RESULTS)/3_place.odb.def) PICTURE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	$(TOP_ORFS_MAKE) OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(abspath flow/cpr/picture.tcl) run > $(TOP_BUILD)/picture.log 2>&1
 
+# PIN ACCESS
+.PHONY: pin-access-top
+pin-access-top: $(TOP_BUILD)/place.stamp
+	REPORT_STAGE=3_place $(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/pin_access.tcl) run
+
 # FLOORPLAN CHECK
-.PHONY: check-floorplan-top check-floorplan-top-fault
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-top-fault
+check-floorplan: check-floorplan-tile check-floorplan-top check-floorplan-top-fault
+
+check-floorplan-tile:
+	CHECK_DEF=$(abspath $(TILE_BUILD)/placed.def) $(TILE_ORFS) RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) run
+
 check-floorplan-top: $(TOP_BUILD)/place.stamp
 	CHECK_DEF=$(abspath $(TOP_RESULTS)/3_place.odb.def) $(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) run
 

@@ -9,4 +9,4 @@ foreach net [[ord::get_db_block] getNets] {
     foreach bterm [$net getBTerms] { foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin } }
   }
 }
-save_image -resolution 0.2 $::env(PICTURE_FILE)
+save_image -resolution 0.25 $::env(PICTURE_FILE)

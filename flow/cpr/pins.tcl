@@ -1,40 +1,39 @@
 source $::env(CPR_FLOW_DIR)/geometry.tcl
 set die [$block getDieArea]
 set die_height [expr {[$die dy] / double($dbu)}]
+set tile_count [expr {$columns * $rows}]
+set tile_bits [expr {[llength [get_ports {in_data[*]}]] / $tile_count}]
+
+proc tile_bits {name index width} {
+  set names {}
+  for {set bit [expr {$width * $index}]} {$bit < $width * ($index + 1)} {incr bit} { lappend names "$name\[$bit\]" }
+  return $names
+}
+
+proc span {low high} { return [format %.3f-%.3f $low $high] }
 
 # SOUTH EDGE
-# Each column gets the input words of its two tiles and their scan inputs.
+# Each column gets the input words of its two tiles and the scan inputs of its chains.
 for {set column 0} {$column < $columns} {incr column} {
   set low [expr {$edge + $column * $column_pitch}]
-  set high [expr {$low + $tile_width}]
-  set names {}
-  foreach index [list $column [expr {$column + $columns}]] {
-    for {set bit [expr {64 * $index}]} {$bit < 64 * ($index + 1)} {incr bit} { lappend names "in_data\[$bit\]" }
-  }
+  set names [concat [tile_bits in_data $column $tile_bits] [tile_bits in_data [expr {$column + $columns}] $tile_bits]]
   lappend names "scan_in\[[expr {2 * $column}]\]" "scan_in\[[expr {2 * $column + 1}]\]" "scan_in\[[expr {16 + $column}]\]"
-  set_io_pin_constraint -pin_names [get_ports $names] -region bottom:[format %.3f-%.3f $low $high]
+  set_io_pin_constraint -pin_names [get_ports $names] -region bottom:[span $low [expr {$low + $tile_width}]]
 }
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports in_valid] -region bottom:[format %.3f-%.3f [expr {$middle - 2}] [expr {$middle + 2}]]
+set_io_pin_constraint -pin_names [get_ports in_valid] -region bottom:[span [expr {$middle - 2}] [expr {$middle + 2}]]
 
 # NORTH EDGE
-# Output words leave above the buffer that holds them, the scan outputs above their column.
-set buffers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} { dict set buffers [macro_index $inst] $inst }
-}
-dict for {index inst} $buffers {
-  set box [$inst getBBox]
-  set names {}
-  for {set bit [expr {64 * $index}]} {$bit < 64 * ($index + 1)} {incr bit} { lappend names "out_data\[$bit\]" }
-  set_io_pin_constraint -pin_names [get_ports $names] -region top:[format %.3f-%.3f [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+# Each tile's output word leaves above its pair of buffers, the scan outputs above their column.
+for {set index 0} {$index < $tile_count} {incr index} {
+  set low [pair_x $index]
+  set_io_pin_constraint -pin_names [get_ports [tile_bits out_data $index $tile_bits]] -region top:[span $low [expr {$low + $pair_span}]]
 }
 for {set column 0} {$column < $columns} {incr column} {
   set low [expr {$edge + $column * $column_pitch}]
   set names [list "scan_out\[[expr {2 * $column}]\]" "scan_out\[[expr {2 * $column + 1}]\]" "scan_out\[[expr {16 + $column}]\]"]
-  set_io_pin_constraint -pin_names [get_ports $names] -region top:[format %.3f-%.3f $low [expr {$low + $tile_width}]]
+  set_io_pin_constraint -pin_names [get_ports $names] -region top:[span $low [expr {$low + $tile_width}]]
 }
-set_io_pin_constraint -pin_names [get_ports out_valid] -region top:[format %.3f-%.3f [expr {$middle - 2}] [expr {$middle + 2}]]
+set_io_pin_constraint -pin_names [get_ports out_valid] -region top:[span [expr {$middle - 2}] [expr {$middle + 2}]]
 set_io_pin_constraint -pin_names [get_ports {scan_out[24]}] -region top:0-[format %.3f $edge]
 
 # SOUTH-WEST CORNER

@@ -1,7 +1,6 @@
 source $::env(CPR_FLOW_DIR)/geometry.tcl
 set die [$block getDieArea]
 set die_top [$die yMax]
-set middle [expr {[$die xMax] / 2}]
 
 proc to_dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 
@@ -23,14 +22,16 @@ proc fence {name boxes patterns} {
 }
 
 # SOUTH-WEST CORNER
-# The APB block and the sequencer sit in the south strip and the west channel next to their pins.
-set corner_width [to_dbu [expr {$edge + 2 * $column_pitch}]]
+# The sequencer and the root gate sit in the west channel next to the clock and reset pins.
 set corner_height [to_dbu [expr {$south_strip + $tile_height}]]
-fence corner [list [list 0 0 $corner_width [to_dbu $south_strip]] [list 0 0 [to_dbu $edge] $corner_height]] {u_apb.* u_seq.*}
+fence corner [list [list 0 0 [to_dbu $edge] $corner_height]] {u_seq.*}
 
 # CONTROL BLOCK
-# The loop, the reduction root and the settings copy share the middle of the north strip with the pilot store. The checker stays free, so that its comparators can sit between tile 0 and the pilot store.
-set control_half [to_dbu [expr {$column_pitch * 1.5}]]
-set control_bottom [to_dbu $array_top]
-fence control [list [list [expr {$middle - $control_half}] $control_bottom [expr {$middle + $control_half}] $die_top]] {u_loop.* u_link.* u_reduce.half* u_reduce.error*}
-
+# The loop, the reduction root, the settings receiver and the APB registers share the band above
+# the tiles with the pilot store, one column pitch to each side of it. The APB block sits here
+# rather than at its pins because its own paths have half the APB period, while the crossings into
+# the core have one core period. The checker stays free, so that its comparators can sit between
+# tile 0 and the pilot store.
+set control_half [to_dbu $column_pitch]
+set middle_dbu [to_dbu $middle]
+fence control [list [list [expr {$middle_dbu - $control_half}] [to_dbu $array_top] [expr {$middle_dbu + $control_half}] [to_dbu $buffer_bottom]]] {u_apb.* u_loop.* u_link.* u_reduce.half* u_reduce.error*}

@@ -22,7 +22,7 @@ proc snake {flops band} {
     set row [expr {$y / $band}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
-  return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]] { lindex $entry 2 }]
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
 proc stitch {block flops input output} {

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 set -euo pipefail
+: "${UNIT_SIM:?set by tools/tools.mk; run through make unit-tests}"
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out="$root/build/ctrl_rtl"
@@ -129,7 +130,7 @@ for module in cpr_apb cpr_seq cpr_link; do
   for start in $random_starts; do
     status=0
     log="$out/four_state_${module}_$start.log"
-    $FOUR_STATE_SIM --top ctrl_tb --seed "$start" \
+    $UNIT_SIM --top ctrl_tb --seed "$start" \
       --two-state="random:$start" --two-state-no-assert --two-state-module "$module" \
       "${rtl[@]}" "${gate_files[@]}" "$here/ctrl_tb.sv" +seed="$start" +rounds=4 \
       > "$log" 2>&1 || status=$?
@@ -207,7 +208,7 @@ random_start_mutant() {
   local caught=1
   local start
   for start in $random_starts; do
-    if $FOUR_STATE_SIM --top ctrl_tb --seed "$start" \
+    if $UNIT_SIM --top ctrl_tb --seed "$start" \
          --two-state="random:$start" --two-state-no-assert --two-state-module "$module" \
          "${files[@]}" "${gate_files[@]}" "$here/ctrl_tb.sv" +seed="$start" +rounds=4 \
          > "$folder/start$start.log" 2>&1 && grep -q "^PASS" "$folder/start$start.log"; then
