@@ -23,7 +23,7 @@ tool-versions:
 BENCH_SIM ?= $(POPPY) sim --threads 1 --timescale 1ns/1ps
 
 # FOUR-STATE UNIT BENCHES
-export FOUR_STATE_SIM ?= $(POPPY) sim --threads 1 --build-threads 2
+export UNIT_SIM ?= $(POPPY) sim --threads 1 --build-threads 2
 
 # EQUIVALENCE
 include tools/eqcheck.mk
