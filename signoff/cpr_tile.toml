@@ -62,3 +62,13 @@ driver = "BUFx4_ASAP7_75t_R"
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The tile is tested where it stands, by the top's bench, whose files hold the
+# SRAM wrappers; the SRAMs themselves are not in the tile.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
