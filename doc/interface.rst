@@ -32,8 +32,8 @@ prdata        out    32       pclk     APB3
 pready        out    1        pclk     APB3, low while an access waits for the core
 pslverr       out    1        pclk     APB3, see the register map
 scan_en       in     1                 scan shift enable, 0 in functional mode
-scan_in       in     25       clk/pclk chain inputs, see Test
-scan_out      out    25       clk/pclk chain outputs
+scan_in       in     25       both     chain inputs, see Test
+scan_out      out    25       both     chain outputs
 ============  =====  =======  =======  ===========================================
 
 A symbol is four 8-bit two's complement coordinates, XI in bits 31..24, then
@@ -71,23 +71,23 @@ store) are served through a handshake to the core clock and hold ``pready``
 low for about 3 to 5 ``pclk`` cycles, longer while the pilot checker is reading
 the pilot store (at most 120 core cycles in a span).
 
-==========  =========  ======  ==========================================  ============
-address     name       access  fields                                      reset
-==========  =========  ======  ==========================================  ============
-0x000       CTRL       RW      [0] enable of the subcarrier                0x00000000
-0x004       STATUS     RO      [0] locked, [2:1] pending quarter turn,     core
+==========  =========  ======  ============================================  ============
+address     name       access  fields                                        reset
+==========  =========  ======  ============================================  ============
+0x000       CTRL       RW      [0] enable of the subcarrier                  0x00000000
+0x004       STATUS     RO      [0] locked, [2:1] pending quarter turn,       core
                                [15:8] best pilot count of the last span
-0x008       INFO       RO      [0] core in reset, [1] settings copy in     local
+0x008       INFO       RO      [0] core in reset, [1] settings copy in       local
                                flight, [2] enable in effect, [15:8] LANES
-0x010       LOOP_GAIN  RW      [4:0] kp_shift, [12:8] ki_shift             0x00001006
-0x014       LOOP_FREQ  RW      [23:0] init_freq, two's complement          0x00000000
-0x018       SLICER     RW      [7:0] inv_scale, [25:16] radius_sq          0x00200040
-0x01C       CHECKER    RW      [6:0] pilot_spacing, [15:8] lock_threshold, 0x00041008
+0x010       LOOP_GAIN  RW      [4:0] kp_shift, [12:8] ki_shift               0x00001006
+0x014       LOOP_FREQ  RW      [23:0] init_freq, two's complement            0x00000000
+0x018       SLICER     RW      [7:0] inv_scale, [25:16] radius_sq            0x00200040
+0x01C       CHECKER    RW      [6:0] pilot_spacing, [15:8] lock_threshold,   0x00041008
                                [19:16] miss_limit
-0x400-7FF   PILOT      RW      entry k at 0x400 + 8k: low word at +0       not reset
+0x400-7FF   PILOT      RW      entry k at 0x400 + 8k: low word at +0         not reset
                                (pilot of symbol 0), high word at +4
                                (pilot of symbol 1)
-==========  =========  ======  ==========================================  ============
+==========  =========  ======  ============================================  ============
 
 Any other address ends with ``pslverr`` high, reads 0 and writes nothing.
 An access to ``STATUS`` or the pilot store while ``INFO.core_in_reset`` is 1,

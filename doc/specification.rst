@@ -43,31 +43,33 @@ Sizing
 64-bit words per tile. The plan asked for the value in 1 to 3 whose placed
 cell count over all levels (16 tiles and the top, without fill, decap or taps)
 comes nearest 340,000. We synthesized and placed both levels at LANES = 2 and
-synthesized the tile at LANES = 3 (runs of 22 December 2026, recorded in
-``runs/``):
+again at LANES = 3:
 
-==========================  ============  ==========  ===========================
-figure                      LANES = 2     LANES = 3   source
-==========================  ============  ==========  ===========================
-tile, synthesized cells     9,062         about       tile flow; unit synthesis
-                                          13,600      at LANES = 3
-tile, placed cells          9,606         about
-                                          14,400
-top, synthesized cells      18,696        about       first top synthesis
-                                          27,000
-top, placed cells           41,365        about       first top placement, 18,000
-                                          50,000      of them repair buffers
-all levels, placed          about         about
-                            195,000       280,000
-==========================  ============  ==========  ===========================
+==========================  =========  =========  ======================================
+figure                      LANES = 2  LANES = 3  run (LANES = 2, LANES = 3)
+==========================  =========  =========  ======================================
+tile, synthesized cells     9,062      13,720     ``tile-first-layout``,
+                                                  ``tile-three-lanes``
+tile, placed cells          9,606      14,541     ``tile-pin-spacing``,
+                                                  ``tile-three-lanes``
+top, synthesized cells      18,696     25,476     ``top-first-place``,
+                                                  ``top-lanes3-place``
+top, placed cells           41,365     44,993     ``top-first-place``,
+                                                  ``top-lanes3-place``
+all levels, placed          195,061    277,649    16 x tile placed + top placed
+==========================  =========  =========  ======================================
 
-The LANES = 3 figures are the LANES = 2 figures scaled by the tile's measured
-ratio of 1.5, and the top's placed count will fall once its long paths are
-broken in the RTL. LANES = 3 comes nearer 340,000 (about 60,000 short,
-against 145,000 at LANES = 2), so we set ``LANES = 3``: 48 symbols a cycle, a
-1,536-bit stream and 32 buffer SRAMs plus the pilot store. The throughput
-target of 32 symbols a cycle is then exceeded. The measured counts at
-LANES = 3 replace the estimates above once both levels are placed.
+The placed counts are those of the stage reports, which leave out the macro
+instances (the 16 tiles and the 17 or 33 SRAMs) and the tap and end cap
+cells. No fill or decap is inserted before routing. The top's synthesized
+count at LANES = 3 includes its 49 macro instances. Of the top's 44,993
+placed cells, 13,608 are repair buffers and 2,052 are tie cells for the
+buffers' write masks.
+
+LANES = 3 is 62,351 cells short of 340,000, against 144,939 at LANES = 2, so
+we set ``LANES = 3``: 48 symbols a cycle, a 1,536-bit stream and 32 buffer
+SRAMs plus the pilot store. The throughput target of 32 symbols a cycle is
+then exceeded (48 in the bench run ``full``).
 
 Arithmetic
 ----------
@@ -177,8 +179,8 @@ S     top, south strip    input word and its valid (one valid copy per column)  
 3     top control         signed cosine and sine                                    every cycle
 4     north strip         broadcast copy of 3, one per tile column                  every cycle
 5     tile input          symbol from S, cosine and sine from 4                     on valid
-6     tile                the four products of each polarization (may be           on valid
-                          carry-save)
+6     tile                the four products of each polarization                    on valid
+                          (may be carry-save)
 7     tile output         rotated symbol (to the span buffer)                       on valid
 8     tile                y for each coordinate                                     on valid
 9     tile                n, e, w and parity                                        on valid
@@ -364,3 +366,213 @@ The root gate stops everything but the always-on branch while the subcarrier
 is disabled. Below it, leaf gates enabled by each stage's valid, or the local
 clear, drive the register groups of every pipeline stage, the buffer and the
 output registers. Every gate passes the clock while ``scan_en`` is 1.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile has a fixed core width of 36.072 um and as many rows as its netlist
+needs at the starting utilization of 70%, with every flop counted at the size
+of its scan twin. At LANES = 3 the netlist needs 2,063.9 um2, which gives 303
+rows, a core of 36.072 x 81.810 um and, with margins of 0.54 um, a die of
+37.152 x 82.890 um (``tile-three-lanes``). The floorplan starts at 70.7% and
+the routed tile ends at 77.2%.
+
+The stream input (``in_data``, ``in_valid``), the scan inputs and
+``scan_en`` are on the south edge. The
+rotated data, decisions, error sum, scan outputs, broadcast, clear and
+settings are on the north edge, each lane's bits above its own part of the
+tile and the shared ports between them. All of these sit on M5 tracks clear
+of the M5 straps, at least two tracks apart, and the pin script stops when an
+edge has too few tracks (``tile-pin-spacing``). The 233 north pins fill the
+free tracks at that minimum pitch. The clock is on M4 at the middle of the
+west edge. The tile routes on M2 to M6 and its supply pins are its M6 straps.
+
+Top
+~~~
+
+The top's outline follows from the tile views and the strips that the data
+flow needs. Tiles stand in 8 columns and 2 rows. The column pitch is the tile
+width plus the channel, rounded up to 0.432 um so that rows and M4 and M5
+tracks line up in every tile copy, and the row pitch is rounded up to 2.16 um.
+The west and east edges keep a channel as wide as those between columns.
+From south to north:
+
+====================  ==========  ==================================================
+strip                 height um   contains
+====================  ==========  ==================================================
+south strip           4.320       input registers, one valid copy per column
+tile rows             169.290     two rows of 8 tiles, row channel 3.510 um
+middle band           25.110      pilot store, control block, checker, column sums,
+                                  broadcast and settings copies
+buffer row            33.600      32 buffer SRAMs, read registers in the face gaps
+north band            16.080      correction and output registers
+====================  ==========  ==================================================
+
+This gives 324.432 x 248.400 um (``top-lanes3-north-strip``). The outline
+grows beyond that least height only if the top's cells would exceed 62% of
+the free area, which is the outline less the tiles and the SRAMs with a halo
+of 1 um. The top's own cells are 3,929.5 um2 after synthesis, so it does not
+grow:
+
+=========================  =============  ================================
+figure                     top            run
+=========================  =============  ================================
+free area                  19,072.5 um2   ``top-lanes3-north-strip``
+cells after synthesis      20.6%          ``top-lanes3-north-strip``
+cells after placement      32.0%          ``top-lanes3-place``
+target                     62%
+=========================  =============  ================================
+
+The 62% target is out of reach with two rows of tiles below a row of SRAMs.
+The channels, the south strip and the row channel alone hold about 7,050 um2
+of free area, and the north strip about 12,000 um2 more, because the buffers
+(33.6 um) and the pilot store (21.6 um) stack 57 um of height before any logic
+band. At 62% the placed cells would need 9,834 um2 of free area, so the north
+strip would have to lose about 28 um of height. Turned buffers would save 17 um and fail pin access
+(below). Face gaps of 1.9 um would leave room for the pilot store in the
+buffer row and save about 18 um, at the risk of routing about 290 pins into
+each gap. Neither closes the gap, and the miss is listed as pending for
+sign-off.
+
+Channels
+~~~~~~~~
+
+The flow asks for 2.7 um between columns and 3.0 um between rows, which the
+rounding of the pitches makes 3.024 um and 3.510 um, against a limit of 10 um.
+They are kept this narrow because every micron of channel lowers the top's
+utilization. Whether the H-tree and its repeaters fit them is not known
+until the tree is built (section Clocking).
+
+SRAM row
+~~~~~~~~
+
+All 32 buffers stand upright in one row. Word 0 of a tile is mirrored (MY)
+and word 1 is not (R0), so that both face their pins into a gap of 3.072 um
+between them, and neighbouring pairs stand back to back 0.432 um apart. Pair
+2c holds tile c and pair 2c + 1 tile c + 8, so every column has its four
+buffers above it. The SRAMs sit at a y on the 0.048 um grid, where all their
+pins have access points.
+
+We first turned the buffers R90 and R270 into rows of four above each column,
+which gave the lowest outline (324.4 x 224.6 um). The router's pin-access
+check rejected it (``top-lanes3-north-strip``): 48 pins of every buffer, 1,536
+in all, had no access point. These pins sit next to the ends of the SRAM's own
+M4 supply stripes, where only a planar M4 wire reaches them, and that needs
+the pin edge upright.
+
+The pilot store stands in the middle of the middle band, with its pins facing
+west towards tile 0. The loop, the reduction root, the settings receiver and
+the APB registers share a fence there, one column pitch to each side of it.
+The checker is left free, so that its comparators can sit between tile 0 and
+the pilot store. The sequencer and the root gate are fenced into the west
+channel next to the clock and reset pins (``top-lanes3-place``).
+
+Layers
+~~~~~~
+
+The top routes signals on M2 to M7. M7 carries the buses over the tiles: the
+upper row's inputs over the lower tiles, and the lower row's outputs, the
+broadcast and the settings over the upper tiles. M8 and M9 carry the supply
+mesh only. The grid and the block's supply pins are given in the integration
+notes (Saar-CPR integration notes, section Power grid).
+
+Clocking
+--------
+
+The clock enters at the south-west corner. The plan puts a root gate next to
+the pin, a trunk of our own to the middle of the tile array and an H-tree in
+the channels to the 16 tile clock pins and the north strip, with the
+always-on branch delayed to match. The plan's budget at SS, against what has
+been measured:
+
+===========================================  ========  ======================  ======================
+segment                                      plan      measured                run
+===========================================  ========  ======================  ======================
+pin to root gate output                      60 ps     not built
+trunk to the array middle, about 250 um      130 ps    not built
+on M7
+H-tree to a tile clock pin or the far end    140 ps    not built
+of the north strip, up to 270 um
+tile from its clock pin, leaf gate           180 ps    182 ps, skew 21 ps      ``tile-three-lanes``
+included
+farthest register                            510 ps    642 ps with the stock   ``top-lanes3-place``
+                                                       tree
+margin to the 650 ps limit                   140 ps    8 ps with the stock
+                                                       tree
+===========================================  ========  ======================  ======================
+
+The tile figure is sign-off's clock group on the routed tile, with a clock
+slew of 27 ps. The flow's own tree reaches the tile's 1,921 sinks at 196 to
+210 ps.
+
+The trunk and the H-tree are not built yet. As a baseline we built the top's
+tree with the flow's own builder, with the clock wires estimated on M5 and
+the skew bounded at 100 ps (``top-lanes3-place``, rows ``lanes3-stock-tree``
+and ``lanes3-tree-m5`` of the run table). Latencies include the tiles' own
+trees.
+
+============================  ================  ========  ========  ========
+tree                          ``clk`` latency   skew      WNS       hold
+============================  ================  ========  ========  ========
+stock                         237.5 to 656.8    419.2     -95.9     +1.1
+clock wires on M5, skew       256.9 to 642.2    385.3     -55.1     +3.9
+bound
+============================  ================  ========  ========  ========
+
+All figures are in ps at SS, and ``pclk`` reaches its registers at 197.7 to
+417.3 ps. Without the tiles' own trees the clock reaches the earliest tile
+pin (tile 1) at 200 ps and the top's latest flop at 631 ps, against the plan's
+330 ps from the pin to the farthest tile pin. The skew is three times the 120 ps limit, and the builder did not
+hold the bound. The earliest and the latest clock pins are both tiles, so the
+tiles are not balanced against each other. The builder also balanced the
+sequencer's always-on flops with the leaves, so the root gate's enable arrives
+about 600 ps after the gate's own clock and misses its gating check by 55 ps.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+tree's latency does not eat into the 300 ps and 370 ps budgets. The chip's
+clock spine must match the block's insertion delay instead, which is not
+measured yet (Saar-CPR integration notes, section Port budgets and clock
+arrival). No script of our own measures insertion delay and skew flat across
+the hierarchy yet.
+
+Port budgets of the tile
+------------------------
+
+Every tile port meets a register or an SRAM of the top at its other end, so
+each path between the levels is shared out between them as a fraction of the
+740.7 ps period, counted from the mean clock arrival at the tile's port
+registers:
+
+================================================  ========  =========  ===========
+ports                                             top       tile       mode
+================================================  ========  =========  ===========
+``in_valid``, ``in_data``, ``in_cos``,            40%       60%        func
+``in_sin``, ``in_clear``, ``scan_in``             296.3 ps  444.4 ps
+``in_inv_scale``, ``in_radius_sq``,               30%       70%        func
+``in_clip_max``                                   222.2 ps  518.5 ps
+``out_*``, ``scan_out``                           55%       45%        func
+                                                  407.4 ps  333.3 ps
+every port                                        40%       60%        shift
+================================================  ========  =========  ===========
+
+The stream and broadcast inputs go straight into register 5, and the top's
+side crosses at most one tile (the upper row's stream over the lower tiles,
+the broadcast to the lower row over the upper tiles), so 40% outside is
+ample.
+The settings feed the slicer's multiplier on the way to register 8, so the
+tile keeps 70% for them. The outputs leave the tile's registers directly and
+run up to 200 um over the tiles to the north strip, so the top gets 55%.
+
+The runs bear this out. In the first layout at LANES = 2 the stream inputs
+had 120 ps and the outputs 63 ps to spare, while the settings path
+(``in_inv_scale`` through the multiplier to register 8) was the worst placed
+path at -11.7 ps (``tile-first-layout``). At LANES = 3 the same path is the
+worst at sign-off, with +6.0 ps of setup slack (``tile-three-lanes``). On the
+top's side the closest port paths at placement are the settings copies into
+the tiles' ``in_clip_max`` at +33.9 ps and the tile errors into the column
+sums at +28 ps, with ideal clocks (``top-lanes3-place``). Whether the two
+shares add up on the built trees needs flat timing across the hierarchy,
+which has not been run.

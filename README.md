@@ -36,7 +36,7 @@ record in `runs/`) and the commit that made it.
 | static IR drop | 0.8% tile, 2.2% top | not run | | open |
 | idle power | 15% of full load | not measured | | open |
 | half-load power | 58% of full load | not measured | | open |
-| placed cells, all levels | about 340,000 | about 277,600 (16 x 14,541 + 44,945) | tile-three-lanes, top-lanes3-place | see Sizing |
+| placed cells, all levels | about 340,000 | 277,649 (16 x 14,541 + 44,993, without taps and macros) | tile-three-lanes, top-lanes3-place | see Sizing |
 
 Sign-off runs so far: `--only lock,design,bench,coverage,mutants` passes at the
 top (mutants 28 of 30 and 14 of 20 in control logic), `--early` is partial and
