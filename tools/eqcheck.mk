@@ -23,8 +23,8 @@ EQ_TILE_WORK ?= $(EQ_BUILD)/tile
 
 # TOP
 EQ_TOP_RTL ?= $(call design_files,designs/cpr.json)
-EQ_TOP_LAYOUTS = $(addprefix $(BUILD)/flow_top/orfs/results/asap7/cpr/base/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
-EQ_TOP_NETLIST ?= $(call latest_netlist,$(EQ_TOP_LAYOUTS),$(BUILD)/flow_top/synth/cpr.v)
+EQ_TOP_LAYOUTS = $(addprefix $(TOP_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
+EQ_TOP_NETLIST ?= $(call latest_netlist,$(EQ_TOP_LAYOUTS),$(TOP_BUILD)/synth/cpr.v)
 EQ_TOP_WORK ?= $(EQ_BUILD)/top
 
 .PHONY: eq-tile eq-top eq-tile-fault
