@@ -17,3 +17,6 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,cpr,lanes3-scan-order,place,11.5,0.0,-8.2,,,6096.8
 2026-12-22,cpr,lanes3-stock-tree,cts,-95.9,-2657.5,1.1,,,7177.3
 2026-12-22,cpr,lanes3-tree-m5,cts,-55.1,-1371.3,3.9,,,7167.6
+2026-12-22,cpr,lanes3-planned-taps,cts,-96.4,-7732.4,-103.0,,,7495.4
+2026-12-22,cpr,lanes3-planned-balanced,cts,-12.2,-24.5,12.1,,,7313.8
+2026-12-22,cpr,lanes3-planned-balanced,grt,,,,48725,,

@@ -27,7 +27,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(MEMORY_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(MEMORY_LIBS)
 
 # FLOORPLAN
--include $(CPR_ROOT)/build/cpr/outline.mk
+CPR_TOP_BUILD ?= $(CPR_ROOT)/build/cpr
+-include $(CPR_TOP_BUILD)/outline.mk
 export CPR_TOP_UTILIZATION = 62
 export CPR_COLUMN_CHANNEL = 2.7
 export CPR_ROW_CHANNEL = 3.0
@@ -59,10 +60,18 @@ export TNS_END_PERCENT = 100
 # is repaired there rather than inside the tree step.
 export LEVEL_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+# The trunk and H-tree are placed by script and the builder works below their taps. The
+# always-on branch leaves ahead of the root gate and gets delay cells of its own.
 export PRE_CTS_TCL = $(CPR_FLOW_DIR)/cts_setup.tcl
-export POST_CTS_TCL = $(CPR_ROOT)/flow/scripts/post_cts.tcl
-# The builder trades skew for slack unless it is bounded.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 100
+export CPR_SEQUENCER_DELAYS = 16
+export CPR_CONTROL_DELAYS = 8
+# After the tree, delay cells even out the branches below the taps. The tiles' own tree is
+# 155 ps at SS for the 40 ps clock slew at their pins, 164 ps with the late derate.
+export CPR_TILE_INTERNAL_LATENCY = 164
+export POST_CTS_TCL = $(CPR_FLOW_DIR)/post_cts.tcl
+# The builder trades skew for slack unless it is bounded. It picks RVT buffers of its own accord,
+# and the trees below the gates are shorter in LVT.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 100 -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 

@@ -6,7 +6,7 @@ CPR_TOP_NETLIST ?= $(abspath $(TOP_BUILD)/synth/cpr.v)
 
 TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/cpr/config.mk) WORK_HOME=$(abspath $(TOP_ORFS)) \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) CPR_TOP_NETLIST=$(CPR_TOP_NETLIST) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOP_THREADS) CPR_TOP_NETLIST=$(CPR_TOP_NETLIST) CPR_TOP_BUILD=$(abspath $(TOP_BUILD)) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 TOP_VT ?= LVT RVT
@@ -84,7 +84,7 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.stamp
 
 # CLOCK TREE
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.stamp FORCE
-	$(call content_sum,flow/scripts/post_cts.tcl flow/cpr/cts_setup.tcl)
+	$(call content_sum,flow/scripts/post_cts.tcl flow/cpr/post_cts.tcl flow/cpr/cts_setup.tcl flow/cpr/geometry.tcl flow/cpr/config.mk)
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/cts.sum
 	$(TOP_ORFS_MAKE) do-cts
@@ -95,6 +95,14 @@ cts-top: $(TOP_BUILD)/cts.txt
 $(TOP_BUILD)/cts.txt: $(TOP_BUILD)/cts.stamp flow/cpr/report.tcl
 	REPORT_STAGE=4_cts REPORT_FILE=$(abspath $@) $(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/report.tcl) run > $(TOP_BUILD)/report_cts.log 2>&1 || \
 	{ tail -20 $(TOP_BUILD)/report_cts.log; exit 1; }
+
+# GLOBAL ROUTE
+.PHONY: grt-top
+grt-top: $(TOP_BUILD)/grt.stamp
+
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.stamp
+	$(TOP_ORFS_MAKE) do-grt
+	@cp $< $@
 
 # REPORTS
 $(TOP_BUILD)/place.txt: $(TOP_BUILD)/place.stamp flow/cpr/report.tcl
