@@ -52,7 +52,13 @@ proc stitch {block flops input output} {
     if {[llength $iterms] == 1 && [string match TIELO* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
       odb::dbInst_destroy [[lindex $iterms 0] getInst]
     }
-    if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
+    if {[llength [$tied getITerms]] == 0} {
+      odb::dbNet_destroy $tied
+    } elseif {[$tied getName] eq $output} {
+      # A tie net that keeps other loads must not keep the port's name, or a
+      # netlist written from the layout joins it to the port again.
+      $tied rename "[string map {[ _ ] {}} $output]_tie"
+    }
   }
 }
 

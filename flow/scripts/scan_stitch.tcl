@@ -114,6 +114,10 @@ foreach clock [array names chains] {
             if {!$loads && [llength [$old getBTerms]] == 0} {
                 foreach iterm [$old getITerms] { odb::dbInst_destroy [$iterm getInst] }
                 odb::dbNet_destroy $old
+            } elseif {[$old getName] eq $output} {
+                # A tie net that keeps other loads must not keep the port's name,
+                # or a netlist written from the layout joins it to the port again.
+                $old rename "[string map {[ _ ] {}} $output]_tie"
             }
         }
 
