@@ -26,19 +26,25 @@ For segment NAME (for example ``core_reset_1``):
 =====================  ==========================================================
 file                   content, one line each, hexadecimal
 =====================  ==========================================================
-``NAME.in.hex``        one line a cycle: 257 digits, bit 1024 the valid, bits
-                       1023..0 the word (zero on invalid cycles)
+``NAME.in.hex``        one line a cycle: 385 digits, bit 1536 the valid, bits
+                       1535..0 the word (zero on invalid cycles)
 ``NAME.out.hex``       one line an expected output word: 8 digits of the cycle
-                       in which ``out_valid`` is high with it, then 256 digits of
+                       in which ``out_valid`` is high with it, then 384 digits of
                        the word
 ``NAME.cfg.hex``       settings and scenario, one 32-bit value a line:
                        LOOP_GAIN, LOOP_FREQ, SLICER, CHECKER, the number of
-                       traffic cycles, the number of expected words, the event
+                       traffic lines, the number of expected words, the event
                        cycle (or ffffffff), then 256 pilot words (entry 0 low,
-                       entry 0 high, entry 1 low, ...)
+                       entry 0 high, entry 1 low, ...), then the first line of
+                       the repeated block, its length in lines and the number
+                       of times it is driven (0, 0 and 1 without a block)
 ``NAME.ev.hex``        the settings written at the event cycle, if any:
                        LOOP_GAIN, LOOP_FREQ, SLICER, CHECKER
+``NAME.status.hex``    optional STATUS samples: 8 digits of the sample cycle,
+                       then 8 digits of the expected ``STATUS`` value
 =====================  ==========================================================
+
+The digit counts are those of ``LANES`` = 3.
 
 Words are checked at their cycle. Where a segment ends in a reset or a
 disable, words expected in or after the cycle of that event may be missing,
@@ -48,6 +54,41 @@ A settings event at cycle C writes the four settings registers starting in the
 first ``pclk`` cycle after ``clk`` cycle C. The model applies them at the first
 span boundary at least 96 cycles after C, and the generator puts no span
 boundary between C and C + 96.
+
+Repeated blocks
+~~~~~~~~~~~~~~~
+
+A block of B lines starting at line A can be driven R times, so that a long run
+of traffic needs one copy of it in the files. Segment cycle s drives line s
+before the block, line A + (s - A) mod B during the R copies, and line
+s - (R - 1) B after them, and the expected output cycles are mapped the same
+way. The generator only writes a block whose end leaves the model in exactly
+the state in which its start found it, so the mapping is exact. It allows a
+block only at full load, in a segment that ends normally and has no settings
+event. The test case notes in ``tests/cases`` give the details.
+
+STATUS samples
+~~~~~~~~~~~~~~
+
+At each cycle listed in ``NAME.status.hex`` the bench starts a ``STATUS`` read.
+The read must end within 96 ``clk`` cycles and return the listed value. The
+generator lists only cycles from which the model's ``STATUS`` holds for the
+whole window, with 8 cycles to spare on both sides, so the time that the read
+takes to cross to the core does not change the value.
+
+Interface checks in every run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Besides the words themselves, the bench checks these outputs in every cycle:
+
+* ``out_data`` is 0 at the start of a segment and holds its value while
+  ``out_valid`` is low, up to the event that ends the segment.
+* ``prdata`` holds its value between transfers, from the fifth ``pclk`` edge
+  after ``presetn`` rises.
+* Outside ``both_resets`` the first core reset is held until ``INFO`` has been
+  read with the core in reset and the bus has then been idle for 6 ``pclk``
+  cycles, so that ``prdata`` is watched while the APB side sees the core in
+  reset.
 
 Runs
 ----
@@ -65,7 +106,8 @@ run                 what it does and checks                                     
 ``half``            valid on alternate cycles, same data; half-load workload
 ``idle``            subcarrier disabled, APB reads of local registers, STATUS     R1, case 4
                     and the pilot store continue; ``out_valid`` stays 0; idle
-                    workload
+                    workload. ``INFO`` shows no settings copy right after a
+                    write to ``CTRL`` and after a pilot low word
 ``enable``          disable and enable in mid-traffic: ``out_valid`` low within   R1
                     24 cycles of the write, every word after the enable checked
 ``core_reset``      core reset alone in mid-traffic, with a non-zero integrator,  R2, R3
@@ -78,11 +120,18 @@ run                 what it does and checks                                     
 ``both_resets``     both resets together at minimum length from a random start    R1
                     state, then the default registers: no output unknown, no
                     ``out_valid``
-``access``          all 256 pilot words written and read back during full-load    R7, R14
-                    traffic; a settings event taking effect at a span boundary
-``search``          span search from word offsets 0, 1, 5 and 127 (four           R4, R15,
-                    segments, each ended by a core reset), a slip after each      case 3
-                    lock, pilot spacing 3 in one of them
+``access``          a settings event taking effect at a span boundary             R7, R14
+                    (``access_1``). All 256 pilot words written and read back
+                    during full-load traffic (``access_2``, one span driven 170
+                    times, 22,152 cycles). The run fails unless all 512
+                    accesses end during traffic
+``search``          span search from word offsets 0, 1, 5 and 127, a slip after   R4, R15,
+                    each lock, pilot spacing 3 in one of them. A fifth segment    case 3
+                    loses lock over two spans without pilots, with a pause
+                    behind the first miss, and locks again after a slip. Each
+                    segment ends in a core reset, held until a pilot high-word
+                    write launched as it starts has ended with ``pslverr``.
+                    The entry must keep its value
 ``slips``           slips of every quarter turn, a change of turn between         R6, R9
                     consecutive spans at pilot spacing 1, full-scale symbols
                     with -128 coordinates. Words with -128 in every
@@ -96,6 +145,10 @@ run                 what it does and checks                                     
                     first output word whose rotation differs from word 0 and
                     fails if it is more than 20 words after it at full rate
 ==================  ============================================================  ===========
+
+The ``search`` and ``slips`` segments also compare ``STATUS`` with the model
+at the sample cycles of their cases, ``search_5`` among them while the lock is
+held through a miss, after it is lost and after it is found again.
 
 Assertions in the RTL check that the broadcast cosine and sine stay within
 -511..511 (R5), that every decision's squared norm is within ``radius_sq``

@@ -1,3 +1,4 @@
+import copy
 import math
 import re
 from dataclasses import dataclass
@@ -315,6 +316,13 @@ class Model:
         """Settings event in the current cycle."""
         self.shadow = settings
         self.shadow_edge = self.cycle + SETTINGS_DELAY
+
+    def snapshot(self):
+        """Every register and the buffer, for comparing the state at two cycles."""
+        state = dict(vars(self))
+        del state["cycle"]
+        state["shadow_edge"] = self.shadow_edge - self.cycle if self.shadow is not None else None
+        return copy.deepcopy(state)
 
     def status(self):
         return {"locked": self.state == LOCKED,

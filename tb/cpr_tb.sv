@@ -36,12 +36,22 @@ module cpr_tb;
   localparam int  DRAIN_CYCLES     = 40;
   localparam int  LATENCY_LIMIT    = 20;
   localparam int  LATENCY_WORDS    = 64;
+  localparam int  STATUS_WINDOW    = 96;       // clk cycles from a STATUS sample cycle to the end of its read
+  localparam int  APB_RESET_SETTLE = 5;        // pclk edges from presetn rising to the end of the APB reset
+  localparam int  RESET_IDLE_PCLK  = 6;
 
   // CASE FORMAT
   localparam int MAX_LINES = 1 << 16;
-  localparam int CFG_WORDS = 7 + 256;
+  localparam int MAX_STATUS = 64;
+  localparam int CFG_WORDS = 7 + 256 + 3;
   localparam int NO_EVENT  = 32'hFFFF_FFFF;
   localparam logic [31:0] CFG_SENTINEL = 32'h8080_8080;    // no lattice point has -128 coordinates
+  localparam logic [63:0] STATUS_SENTINEL = '1;
+
+  // Entry 127 is never a pilot word, so the core reset probe can change it during traffic.
+  localparam int          PROBE_ENTRY = 127;
+  localparam logic [31:0] PROBE_LOW   = 32'h0102_0304;
+  localparam logic [31:0] PROBE_HIGH  = 32'h0506_0708;
 
   typedef enum int {END_PLAIN, END_CORE_RESET, END_DISABLE, END_APB_RESET} ending_t;
 
@@ -116,12 +126,20 @@ module cpr_tb;
   logic [STREAM_BITS+31:0] out_lines [MAX_LINES];
   logic [31:0]             cfg_words [CFG_WORDS];
   logic [31:0]             event_words [4];
+  logic [63:0]             status_lines [MAX_STATUS];
 
   string seg_name      = "";
   int    seg_index     = 0;
   int    seg_cycles    = 0;
   int    seg_words     = 0;
   int    seg_event     = NO_EVENT;
+  int    repeat_start  = 0;
+  int    repeat_lines  = 0;
+  int    repeat_count  = 1;
+  int    driven_cycles = 0;
+  int    first_repeated_word = 0;
+  int    last_file_cycle = 0;
+  int    status_count  = 0;
   bit    settings_event = 1'b0;
   bit    event_pending = 1'b0;
   int    end_cycle     = 0;
@@ -134,7 +152,9 @@ module cpr_tb;
   int    last_seen     = -1;
   int    missed_words  = 0;
   int    pilot_done_in_traffic = 0;
+  int    pilot_last_cycle = 0;
   logic [STREAM_BITS-1:0] seen_log [LATENCY_WORDS];
+  logic [STREAM_BITS-1:0] held_out;
 
   // REPORTING
   function automatic void fail(string why);
@@ -204,6 +224,16 @@ module cpr_tb;
     return int'(out_lines[index][STREAM_BITS +: 32]);
   endfunction
 
+  // Case file line of segment cycle s. The repeated block is driven repeat_count times, and the
+  // expected words of its cycles repeat with it.
+  function automatic int file_cycle(int s);
+    if (repeat_count <= 1 || s < repeat_start + repeat_lines)
+      return s;
+    if (s < repeat_start + repeat_count * repeat_lines)
+      return repeat_start + (s - repeat_start) % repeat_lines;
+    return s - (repeat_count - 1) * repeat_lines;
+  endfunction
+
   always @(negedge clk) begin
     int s;
     if (checking) begin
@@ -218,14 +248,24 @@ module cpr_tb;
   end
 
   function automatic void check_output(int s);
-    while (next_word < seg_words && expected_cycle(next_word) < s) begin
+    int f = file_cycle(s);
+    if (f < last_file_cycle)
+      next_word = first_repeated_word;
+    last_file_cycle = f;
+    while (next_word < seg_words && expected_cycle(next_word) < f) begin
       if (expected_cycle(next_word) < tolerate_from)
         fail($sformatf("%s cycle %0d: expected word %0d missing", seg_name, expected_cycle(next_word), next_word));
       missed_words++;
       next_word++;
     end
+
+    // The output register loads only with a word, and the clear of each segment empties it.
+    if (!out_valid && s < tolerate_from && out_data !== held_out)
+      fail($sformatf("%s cycle %0d: out_data changes while out_valid is low, %s", seg_name, s,
+                     symbol_diff(held_out, out_data)));
     if (out_valid) begin
-      if (next_word >= seg_words || expected_cycle(next_word) != s)
+      held_out = out_data;
+      if (next_word >= seg_words || expected_cycle(next_word) != f)
         fail($sformatf("%s cycle %0d: unexpected word %h...", seg_name, s, out_data[STREAM_BITS-1 -: 64]));
       if (out_data !== out_lines[next_word][STREAM_BITS-1:0])
         fail($sformatf("%s cycle %0d word %0d: %s", seg_name, s, next_word,
@@ -248,6 +288,22 @@ module cpr_tb;
   always @(negedge pclk)
     if (x_check_apb && $isunknown({prdata, pready, pslverr, scan_out[SCAN_CHAINS-1]}))
       fail($sformatf("unknown value on a pclk output at pclk cycle %0d", pclk_cycle));
+
+  // PRDATA BETWEEN TRANSFERS
+  // prdata loads only in a transfer. The value after edge e - 1 is compared with the one after
+  // edge e - 2 when psel was low at edge e - 1.
+  int          presetn_high = 0;
+  bit          idle_before  = 1'b0;
+  logic [31:0] idle_prdata  = '0;
+
+  always @(posedge pclk) begin
+    presetn_high = presetn ? presetn_high + 1 : 0;
+    if (idle_before && presetn_high > APB_RESET_SETTLE && prdata !== idle_prdata)
+      fail($sformatf("prdata changes from %08h to %08h between transfers at pclk cycle %0d", idle_prdata, prdata,
+                     pclk_cycle));
+    idle_before = !psel;
+    idle_prdata = prdata;
+  end
 
   // APB
   task automatic apb_lock();
@@ -377,13 +433,21 @@ module cpr_tb;
   endtask
 
   // RESETS
-  task automatic hold_core_reset();
+  task automatic wait_core_reset_minimum();
     int clk_start  = cycle;
     int pclk_start = pclk_cycle;
     while (cycle < clk_start + CORE_RESET_CLK || pclk_cycle < pclk_start + CORE_RESET_PCLK)
       @(posedge clk);
+  endtask
+
+  task automatic release_core_reset();
     @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  task automatic hold_core_reset();
+    wait_core_reset_minimum();
+    release_core_reset();
   endtask
 
   task automatic hold_apb_reset();
@@ -400,14 +464,18 @@ module cpr_tb;
       settings_now[r] = SETTING_RESET[r];
   endtask
 
-  // Both resets from time 0 at their minimum lengths.
+  // Both resets from time 0. Outside both_resets the core reset is held while INFO is read and the
+  // bus then idles, so that prdata is watched between transfers while the core is in reset.
   task automatic initial_reset();
+    bit probe_done = (test == "both_resets");
     apb_defaults();
     for (int w = 0; w < 256; w++)
       store_known[w] = 1'b0;
     fork
       begin
-        hold_core_reset();
+        wait_core_reset_minimum();
+        wait (probe_done);
+        release_core_reset();
         checking = 1'b1;
         if (test == "both_resets")
           x_check_core = 1'b1;
@@ -416,6 +484,14 @@ module cpr_tb;
         hold_apb_reset();
         if (test == "both_resets")
           x_check_apb = 1'b1;
+        if (!probe_done) begin
+          apb_lock();
+          wait_info(3'b011, "INFO during the first core reset");
+          apb_unlock();
+          repeat (RESET_IDLE_PCLK)
+            @(posedge pclk);
+          probe_done = 1'b1;
+        end
       end
     join
   endtask
@@ -469,11 +545,19 @@ module cpr_tb;
     $readmemh(case_path(name, "cfg"), cfg_words);
     if (cfg_words[CFG_WORDS-1] === CFG_SENTINEL || $isunknown(cfg_words[CFG_WORDS-1]))
       fail($sformatf("%s: settings file shorter than %0d lines", case_path(name, "cfg"), CFG_WORDS));
-    seg_cycles = int'(cfg_words[4]);
-    seg_words  = int'(cfg_words[5]);
-    seg_event  = int'(cfg_words[6]);
+    seg_cycles   = int'(cfg_words[4]);
+    seg_words    = int'(cfg_words[5]);
+    seg_event    = int'(cfg_words[6]);
+    repeat_start = int'(cfg_words[7 + 256]);
+    repeat_lines = int'(cfg_words[8 + 256]);
+    repeat_count = int'(cfg_words[9 + 256]);
     if (seg_cycles < 1 || seg_cycles > MAX_LINES || seg_words < 0 || seg_words > MAX_LINES)
       fail($sformatf("%s: %0d traffic cycles and %0d words do not fit the bench", name, seg_cycles, seg_words));
+    if (repeat_count < 1 || (repeat_count > 1 && (repeat_lines < 1 || repeat_start < 0
+                                                  || repeat_start + repeat_lines > seg_cycles)))
+      fail($sformatf("%s: block of %0d lines from line %0d driven %0d times does not fit %0d lines", name,
+                     repeat_lines, repeat_start, repeat_count, seg_cycles));
+    driven_cycles = seg_cycles + (repeat_count - 1) * repeat_lines;
 
     if (!file_exists(case_path(name, "in")))
       fail($sformatf("%s is missing", case_path(name, "in")));
@@ -493,6 +577,22 @@ module cpr_tb;
       for (int i = 1; i < seg_words; i++)
         if (expected_cycle(i) <= expected_cycle(i - 1))
           fail($sformatf("%s: cycles out of order at line %0d", case_path(name, "out"), i + 1));
+    end
+    first_repeated_word = 0;
+    while (first_repeated_word < seg_words && expected_cycle(first_repeated_word) < repeat_start)
+      first_repeated_word++;
+
+    status_count = 0;
+    if (file_exists(case_path(name, "status"))) begin
+      foreach (status_lines[i])
+        status_lines[i] = STATUS_SENTINEL;
+      $readmemh(case_path(name, "status"), status_lines);
+      while (status_count < MAX_STATUS && status_lines[status_count] !== STATUS_SENTINEL)
+        status_count++;
+      if (status_count == 0)
+        fail($sformatf("%s holds no STATUS sample", case_path(name, "status")));
+      if (repeat_count > 1)
+        fail($sformatf("%s: STATUS samples in a segment with a repeated block", name));
     end
 
     settings_event = 1'b0;
@@ -529,7 +629,7 @@ module cpr_tb;
            store[2*entry] !== cfg_words[7 + 2*entry] || store[2*entry+1] !== cfg_words[8 + 2*entry];
   endfunction
 
-  task automatic prepare_segment();
+  task automatic prepare_segment(ending_t ending);
     bit differs = need_clear;
     arm_watchdog({seg_name, " set-up"}, 60000);
     for (int r = 0; r < 4; r++)
@@ -549,6 +649,10 @@ module cpr_tb;
     for (int k = 0; k < 128; k++)
       if (entry_used(k) && entry_differs(k))
         write_pilot(k, cfg_words[7 + 2*k], cfg_words[8 + 2*k]);
+    if (reset_probe(ending)) begin
+      write_pilot(PROBE_ENTRY, PROBE_LOW, PROBE_HIGH);
+      apb_write(ADDR_PILOT + 12'(8 * PROBE_ENTRY), ~PROBE_LOW);
+    end
     expect_settings({seg_name, " settings"});
     if (!enabled) begin
       apb_write(ADDR_CTRL, 32'h1);
@@ -568,7 +672,7 @@ module cpr_tb;
       @(negedge clk);
       if (cycle - seg_base != s)
         fail($sformatf("%s: traffic line %0d driven in cycle %0d", seg_name, s, cycle - seg_base));
-      {in_valid, in_data} = in_lines[s];
+      {in_valid, in_data} = in_lines[file_cycle(s)];
     end
     @(negedge clk);
     in_valid = 1'b0;
@@ -601,7 +705,7 @@ module cpr_tb;
       apb_lock();
       write_pilot(k, cfg_words[7 + 2*k], cfg_words[8 + 2*k]);
       apb_unlock();
-      if (cycle - seg_base < seg_cycles)
+      if (cycle - seg_base < driven_cycles)
         pilot_done_in_traffic += 2;
     end
     for (int w = 0; w < 256; w++) begin
@@ -611,9 +715,32 @@ module cpr_tb;
       apb_unlock();
       if (data !== cfg_words[7 + w])
         fail($sformatf("%s: pilot word %0d reads %08h, expected %08h", seg_name, w, data, cfg_words[7 + w]));
-      if (cycle - seg_base < seg_cycles)
+      if (cycle - seg_base < driven_cycles)
         pilot_done_in_traffic++;
     end
+    pilot_last_cycle = cycle - seg_base;
+  endtask
+
+  // STATUS read at each sample cycle. The model's value holds from the sample cycle for the whole
+  // window, so the cycle at which the core answers within it does not matter.
+  task automatic status_thread();
+    logic [31:0] data;
+    for (int i = 0; i < status_count; i++) begin
+      int sample = int'(status_lines[i][63:32]);
+      while (cycle - seg_base < sample)
+        @(posedge clk);
+      apb_lock();
+      apb_read(ADDR_STATUS, data);
+      apb_unlock();
+      if (apb_done_cycle - seg_base > sample + STATUS_WINDOW)
+        fail($sformatf("%s: STATUS read from cycle %0d ends in cycle %0d, after its window of %0d", seg_name,
+                       sample, apb_done_cycle - seg_base, STATUS_WINDOW));
+      if (data !== status_lines[i][31:0])
+        fail($sformatf("%s cycle %0d: STATUS reads %08h, expected %08h", seg_name, sample, data,
+                       status_lines[i][31:0]));
+    end
+    if (status_count > 0)
+      $display("%s: %0d STATUS reads match the model", seg_name, status_count);
   endtask
 
   // One extra settings write before the reset, so that the first reset follows an odd number of
@@ -641,9 +768,18 @@ module cpr_tb;
     seg_open  = 1'b0;
   endtask
 
+  // The probe writes the high word of PROBE_ENTRY as the core reset starts. The request reaches a
+  // core that is already in reset, and the core takes a request only after seeing it low since the
+  // reset, so the entry keeps its value. The reset is then held until the accesses end, which is
+  // longer than the minimum that the core_reset run keeps.
+  function automatic bit reset_probe(ending_t ending);
+    return ending == END_CORE_RESET && test != "core_reset";
+  endfunction
+
   task automatic core_reset_ending();
     logic [31:0] data;
     logic        error;
+    bit          probe = reset_probe(END_CORE_RESET);
     bit          during_done = 1'b0;
     wait_drive_slot(end_cycle);
     $display("%s: core reset after %0d settings writes", seg_name, setting_writes);
@@ -653,6 +789,11 @@ module cpr_tb;
     fork
       begin
         apb_lock();
+        if (probe) begin
+          apb_access(1'b1, ADDR_PILOT + 12'(8 * PROBE_ENTRY + 4), ~PROBE_HIGH, data, error);
+          if (error !== 1'b1)
+            fail($sformatf("%s: pilot write at the start of the core reset ends without pslverr", seg_name));
+        end
         apb_access(1'b0, ADDR_STATUS, 32'h0, data, error);
         apb_unlock();
         if (error !== 1'b1)
@@ -660,7 +801,12 @@ module cpr_tb;
         during_done = 1'b1;
       end
     join_none
-    hold_core_reset();
+    fork
+      wait_core_reset_minimum();
+      if (probe)
+        wait (during_done);
+    join
+    release_core_reset();
     close_segment();
     if (apb_busy)
       fail($sformatf("%s: STATUS read from the core reset still waits when the reset ends", seg_name));
@@ -682,6 +828,11 @@ module cpr_tb;
           fail($sformatf("%s: STATUS after the core reset reads %08h", seg_name, data));
         $display("%s: STATUS read as the reset ends %s", seg_name, error ? "gives pslverr" : "reads 0");
         expect_settings({seg_name, " settings after the core reset"});
+        if (probe) begin
+          apb_expect(ADDR_PILOT + 12'(8 * PROBE_ENTRY), PROBE_LOW, {seg_name, " entry after the write in the reset"});
+          apb_expect(ADDR_PILOT + 12'(8 * PROBE_ENTRY + 4), PROBE_HIGH,
+                     {seg_name, " entry after the write in the reset"});
+        end
         apb_unlock();
       end
     join
@@ -769,16 +920,22 @@ module cpr_tb;
     else if (ending == END_APB_RESET && seg_cycles >= 2 * APB_RESET_LEAD)
       end_cycle = seg_cycles - APB_RESET_LEAD;
     tolerate_from = (ending == END_PLAIN) ? 32'h7FFF_FFFF : end_cycle;
-    traffic_end   = (ending == END_CORE_RESET) ? end_cycle : seg_cycles;
+    traffic_end   = (ending == END_CORE_RESET) ? end_cycle : driven_cycles;
     event_pending = settings_event;
+    if (repeat_count > 1 && (ending != END_PLAIN || settings_event))
+      fail($sformatf("%s: a repeated block needs a segment without events", seg_name));
+    if (repeat_count > 1 && last_expected >= repeat_start)
+      last_expected += (repeat_count - 1) * repeat_lines;
 
     next_word    = 0;
+    last_file_cycle = 0;
+    held_out     = '0;
     seen_words   = 0;
     first_seen   = -1;
     last_seen    = -1;
     missed_words = 0;
     pilot_done_in_traffic = 0;
-    arm_watchdog(seg_name, seg_cycles + last_expected + 40000);
+    arm_watchdog(seg_name, driven_cycles + last_expected + 40000);
 
     @(negedge clk);
     seg_base = cycle + 1;
@@ -786,7 +943,8 @@ module cpr_tb;
     fork
       drive_traffic(traffic_end);
       settings_event_thread();
-      if (test == "access")
+      status_thread();
+      if (test == "access" && repeat_count > 1)
         pilot_access_thread();
       if (test == "core_reset")
         parity_write_thread();
@@ -799,16 +957,20 @@ module cpr_tb;
     join
 
     if (ending == END_PLAIN) begin
-      while (cycle - seg_base < last_expected + DRAIN_CYCLES || cycle - seg_base < seg_cycles + DRAIN_CYCLES)
+      while (cycle - seg_base < last_expected + DRAIN_CYCLES || cycle - seg_base < driven_cycles + DRAIN_CYCLES)
         @(posedge clk);
       @(negedge clk);
       close_segment();
       need_clear = 1'b1;
     end
-    $display("%s: %0d cycles, %0d words checked, %0d missing after %s at cycle %0d", seg_name, seg_cycles,
+    $display("%s: %0d cycles, %0d words checked, %0d missing after %s at cycle %0d", seg_name, driven_cycles,
              seen_words, missed_words, ending_text(ending), end_cycle);
-    if (test == "access")
-      $display("%s: %0d of 512 pilot accesses during traffic", seg_name, pilot_done_in_traffic);
+    if (test == "access" && repeat_count > 1) begin
+      $display("%s: %0d of 512 pilot accesses during traffic, the last ending in cycle %0d", seg_name,
+               pilot_done_in_traffic, pilot_last_cycle);
+      if (pilot_done_in_traffic != 512)
+        fail($sformatf("%s: only %0d of 512 pilot accesses end during traffic", seg_name, pilot_done_in_traffic));
+    end
   endtask
 
   // RUN-SPECIFIC CHECKS
@@ -847,7 +1009,7 @@ module cpr_tb;
     for (int i = 0; i < names.size(); i++) begin
       seg_index = i;
       load_segment(names[i]);
-      prepare_segment();
+      prepare_segment(ending_of(i, names.size()));
       play_segment(ending_of(i, names.size()));
       if (i == 0 && test == "full")
         report_throughput();
@@ -894,6 +1056,13 @@ module cpr_tb;
       write_setting(r, cfg_words[r]);
     end
     expect_settings("idle settings");
+
+    // Writes outside the settings start no copy
+    wait_info(3'b000, "idle before the other writes");
+    apb_write(ADDR_CTRL, 32'h0);
+    expect_info(3'b000, "INFO right after a CTRL write");
+    apb_write(ADDR_PILOT + 12'(8 * 126), cfg_words[7 + 252]);
+    expect_info(3'b000, "INFO right after a pilot low word write");
 
     // A high word without a new low word takes the last staged low word.
     apb_write(ADDR_PILOT + 12'(8 * 127), 32'h01FF_02FE);

@@ -17,6 +17,9 @@ TURN = 65536
 DRAIN = 8
 LATENCY_LIMIT = 20                  # words from a decision to the first output that it can move
 NO_EVENT = 0xFFFFFFFF
+STATUS_WINDOW = 96                  # cycles that a STATUS read may take from its sample cycle
+STATUS_GUARD = 8                    # cycles kept from a STATUS change on either side of a window
+MAX_COPIES = 8                      # blocks tried before a repeated segment must have settled
 
 # LOOP GAINS
 # The total error grows with the lane count, so both shifts rise by one for each doubling of LANES.
@@ -82,6 +85,13 @@ class Segment:
     clean_words: list = field(default_factory=list)   # word ranges that must decide to the sent points
     payload_sq: int = None              # largest norm of the payload points, radius_sq if None
     outliers: dict = field(default_factory=dict)      # word index: minus_i, minus_q or clip
+    pauses: dict = field(default_factory=dict)        # word index: idle cycles before it
+    blank_spans: tuple = ()             # spans whose pilot words carry payload
+    period: int = 0                     # words after which the symbols repeat
+    repeat: int = 1                     # times the bench drives the last block of `period` words
+    repeat_start: int = 0               # first line of that block, found by the generator
+    status: bool = False                # STATUS samples for the bench
+    expect_status: list = None          # classes of the STATUS samples, in order
 
 
 @dataclass
@@ -95,6 +105,7 @@ class Result:
     boundaries: list
     rotated: list                       # register 7 words in write order
     turns: list                         # quarter turn applied to each output word
+    snapshots: dict                     # model state at chosen cycles
 
 
 # TRANSMITTER AND CHANNEL
@@ -130,14 +141,17 @@ def transmit(segment, pilots):
     spacing = settings.pilot_spacing
     constant = [generator.choice(points) for _ in range(SYMBOLS)]
 
-    cycles = segment.words if segment.pattern in ("full", "closed") else 2 * segment.words
+    schedule = []
+    for word in range(segment.words):
+        schedule += [False] * segment.pauses.get(word, 0)
+        schedule += [True, False] if segment.pattern == "half" else [True]
+
     traffic, transmitted = [], []
     phase, slip = segment.phase, 0
     locked_quadrant = round(segment.phase / QUARTER) * QUARTER     # where the loop settles
     word_index = 0
-    for cycle in range(cycles):
+    for valid in schedule:
         phase += segment.freq + generator.gauss(0.0, segment.phase_noise)
-        valid = segment.pattern != "half" or cycle % 2 == 0
         if not valid:
             traffic.append((False, 0))
             continue
@@ -165,11 +179,14 @@ def transmit(segment, pilots):
             transmitted.append(None)
             word_index += 1
             continue
+        span = (segment.offset + word_index) // SPAN_WORDS
         if segment.symbols == "constant":
             symbols = list(constant)
+        elif segment.period and word_index >= segment.period:
+            symbols = list(transmitted[word_index - segment.period])
         else:
             symbols = [generator.choice(points) for _ in range(SYMBOLS)]
-        if segment.symbols == "codebook" and is_pilot_word(span_word, spacing):
+        if segment.symbols == "codebook" and is_pilot_word(span_word, spacing) and span not in segment.blank_spans:
             symbols[0], symbols[1] = pilots[span_word]
         codes = channel(symbols, unit, carrier, generator, segment.noise)
         traffic.append((True, pack_word(codes)))
@@ -179,15 +196,18 @@ def transmit(segment, pilots):
 
 
 # MODEL RUN
-def run(segment, pilots):
+def run(segment, pilots, snapshot_cycles=()):
     traffic, transmitted = transmit(segment, pilots)
     if not segment.ends_in_event:
         traffic += [(False, 0)] * DRAIN
     model = Model(segment.settings, pilots)
     model.port_open = segment.pattern != "closed"
     outputs, statuses, phases, events, boundaries, rotated, turns = [], [], [], [], [], [], []
+    snapshots = {}
     extra = DRAIN if segment.ends_in_event else 0
     for cycle in range(len(traffic) + extra):
+        if cycle in snapshot_cycles:
+            snapshots[cycle] = model.snapshot()
         if segment.event and cycle == segment.event[0]:
             model.write_settings(segment.event[1])
         valid, word = traffic[cycle] if cycle < len(traffic) else (False, 0)
@@ -205,7 +225,22 @@ def run(segment, pilots):
             turns.append(model.applied_turn)
         statuses.append(model.status())
         phases.append(model.phase)
-    return Result(traffic, outputs, transmitted, statuses, phases, events, boundaries, rotated, turns)
+    return Result(traffic, outputs, transmitted, statuses, phases, events, boundaries, rotated, turns, snapshots)
+
+
+# REPEATED BLOCK
+# The bench drives the last block of a repeated segment `repeat` times. That is exact only if the
+# model leaves the block in the state in which it entered it, so the segment is cut after the first
+# block that does.
+def settle(segment, pilots):
+    check(segment.pattern == "full" and not segment.pauses and not segment.ends_in_event and segment.period,
+          segment, "a repeated block needs full load, no pauses and a normal end")
+    starts = [segment.period * k for k in range(MAX_COPIES + 1)]
+    trial = run(replace(segment, words=segment.period * MAX_COPIES), pilots, starts)
+    for k in range(1, MAX_COPIES):
+        if trial.snapshots[starts[k]] == trial.snapshots[starts[k + 1]]:
+            return replace(segment, words=segment.period * (k + 1), repeat_start=starts[k])
+    raise SystemExit(f"{segment.name}: no block of {segment.period} words repeats the model state")
 
 
 def decision_errors(result, settings, first, last):
@@ -218,6 +253,39 @@ def decision_errors(result, settings, first, last):
         for symbol, point in zip(symbols, sent):
             errors += slice_symbol(symbol, settings.inv_scale, settings.radius_sq) != point
     return errors
+
+
+# STATUS SAMPLES
+def status_register(status):
+    return status["best_count"] << 8 | status["pending_turn"] << 1 | int(status["locked"])
+
+
+# A sample is placed in every stretch of constant STATUS that holds a whole read window with a guard
+# on both sides. The value during cycle c is the one after the edge that ends cycle c - 1.
+def status_samples(segment, result):
+    during = [0] + [status_register(status) for status in result.statuses]
+    last = len(result.traffic) - (2 * DRAIN if segment.ends_in_event else DRAIN)
+    samples, start = [], 0
+    for cycle in range(1, last + 1):
+        if cycle == last or during[cycle] != during[start]:
+            if cycle - start >= STATUS_WINDOW + 2 * STATUS_GUARD:
+                samples.append((start + STATUS_GUARD, during[start]))
+            start = cycle
+    return samples
+
+
+def status_class(value, settings):
+    if not value & 1:
+        return "unlocked"
+    return "locked" if value >> 8 >= settings.lock_threshold else "missed"
+
+
+def check_status(segment, samples):
+    check(samples, segment, "no STATUS sample")
+    if segment.expect_status:
+        classes = [status_class(value, segment.settings) for _, value in samples]
+        merged = [c for k, c in enumerate(classes) if k == 0 or classes[k - 1] != c]
+        check(merged == segment.expect_status, segment, f"STATUS samples {merged}, expected {segment.expect_status}")
 
 
 # SCENARIO CHECKS
@@ -344,7 +412,20 @@ def search_segment(index, offset, quadrant, slip, settings=NORMAL):
     return Segment(f"search_{index}", settings, words=origin_word + 448, seed=40 + index,
                    offset=offset, phase=quadrant * QUARTER + 500, freq=6.0,
                    slips={slip_word: slip}, ends_in_event=True, expect_turns=turns,
-                   clean_words=[(corrected, corrected + 64)])
+                   clean_words=[(corrected, corrected + 64)], status=True)
+
+
+# Lock is lost over two spans without pilots and found again after a slip. The pause follows the last
+# pilot word of the first missed span, so the checker sees that miss with the pipeline empty behind it.
+# inv_scale 72 has a bit set that no other segment sets.
+def relock_segment(index):
+    settings = replace(NORMAL, inv_scale=72, miss_limit=2)
+    first_miss = 2 * SPAN_WORDS
+    return Segment(f"search_{index}", settings, words=7 * SPAN_WORDS + 32, seed=40 + index,
+                   phase=QUARTER + 300, freq=6.0, slips={first_miss + 40: 1}, blank_spans=(2, 3),
+                   pauses={first_miss + LAST_PILOT_WORD + 1: 24}, ends_in_event=True, expect_turns=[3, 2],
+                   clean_words=[(6 * SPAN_WORDS, 6 * SPAN_WORDS + 32)], status=True,
+                   expect_status=["unlocked", "locked", "missed", "unlocked", "locked"])
 
 
 def segments():
@@ -364,19 +445,22 @@ def segments():
         Segment("access_1", NORMAL, words=1024, seed=11, freq=10.0, clean_words=[(128, 897)],
                 event=(270, replace(NORMAL, kp_shift=NORMAL.kp_shift + 1, ki_shift=NORMAL.ki_shift + 1,
                                             lock_threshold=20))),
+        Segment("access_2", NORMAL, words=0, seed=12, phase=QUARTER, freq=0.0, phase_noise=0.0, noise=0.0,
+                period=SPAN_WORDS, repeat=170, clean_words=[(SPAN_WORDS, 8 * SPAN_WORDS)]),
         search_segment(1, 0, 0, 1),
         search_segment(2, 1, 1, 2),
         search_segment(3, 5, 2, 3, replace(NORMAL, pilot_spacing=3, lock_threshold=40)),
         search_segment(4, 127, 3, 1),
+        relock_segment(5),
         Segment("slips_1", DENSE, words=680, seed=50, phase=400, freq=5.0,
                 slips={244: 1, 372: 2, 500: 3}, expect_turns=[0, 3, 1, 2],
-                clean_words=[(256, 372), (384, 500), (512, 553)]),
+                clean_words=[(256, 372), (384, 500), (512, 553)], status=True),
         Segment("slips_2", FULL_SCALE, words=512, seed=51, phase=-300, freq=4.0,
-                slips={244: 2}, expect_turns=[0, 2], clean_words=[(258, 385)]),
+                slips={244: 2}, expect_turns=[0, 2], clean_words=[(258, 385)], status=True),
         Segment("slips_3", DENSE, words=640, seed=52, phase=QUARTER + 600, freq=4.0, slips={244: 1, 372: 1},
-                outliers=TAILS, expect_turns=[3, 2, 1], clean_words=[(128, 512)]),
+                outliers=TAILS, expect_turns=[3, 2, 1], clean_words=[(128, 512)], status=True),
         Segment("slips_4", WIDE, words=312, seed=53, payload_sq=NORMAL.radius_sq,
-                outliers={w: "clip" for w in range(100, 164, 2)}, clean_words=[(64, 185)]),
+                outliers={w: "clip" for w in range(100, 164, 2)}, clean_words=[(64, 185)], status=True),
         Segment("table_1", TABLE, words=200, seed=60, symbols="raw", noise=0.0),
         Segment("table_2", replace(TABLE, init_freq=0x4000 << 8), words=200, seed=61, symbols="raw"),
         Segment("table_3", replace(TABLE, init_freq=0x4040 << 8), words=384, seed=62, symbols="raw"),
@@ -390,16 +474,23 @@ def hex_lines(values, digits):
     return [HEADER] + [f"{value:0{digits}x}" for value in values]
 
 
-def write_case(segment, pilots, result):
+def write_case(segment, pilots, result, samples):
     settings = segment.settings
     event_cycle, event_settings = segment.event or (NO_EVENT, settings)
     traffic = [(int(valid) << WORD_BITS) | word for valid, word in result.traffic]
     outputs = [(cycle << WORD_BITS) | word for cycle, word in result.outputs]
-    config = [*settings.registers(), len(traffic), len(outputs), event_cycle, *pilot_words(pilots)]
+    block = segment.period if segment.repeat > 1 else 0
+    config = [*settings.registers(), len(traffic), len(outputs), event_cycle, *pilot_words(pilots),
+              segment.repeat_start, block, segment.repeat]
     files = {"in": hex_lines(traffic, WORD_BITS // 4 + 1),
              "out": hex_lines(outputs, WORD_BITS // 4 + 8),
              "cfg": hex_lines(config, 8),
              "ev": hex_lines(event_settings.registers(), 8)}
+    status = CASES / f"{segment.name}.status.hex"
+    if samples:
+        files["status"] = hex_lines([cycle << 32 | value for cycle, value in samples], 16)
+    elif status.exists():
+        status.unlink()
     for kind, lines in files.items():
         (CASES / f"{segment.name}.{kind}.hex").write_text("\n".join(lines) + "\n")
 
@@ -409,12 +500,19 @@ def main():
     total = 0
     for segment in segments():
         pilots = make_pilots(1000 + segment.seed, segment.settings.radius_sq)
+        if segment.repeat > 1:
+            segment = settle(segment, pilots)
         result = run(segment, pilots)
         check_segment(segment, result)
-        write_case(segment, pilots, result)
-        total += len(result.traffic)
-        print(f"{segment.name:14s} {len(result.traffic):5d} cycles {len(result.outputs):5d} words")
-    print(f"{'total':14s} {total:5d} cycles")
+        samples = status_samples(segment, result) if segment.status else []
+        if segment.status:
+            check_status(segment, samples)
+        write_case(segment, pilots, result, samples)
+        driven = len(result.traffic) + (segment.repeat - 1) * segment.period
+        total += driven
+        print(f"{segment.name:14s} {len(result.traffic):5d} lines {driven:6d} cycles {len(result.outputs):5d} words"
+              f" {len(samples):3d} STATUS samples")
+    print(f"{'total':14s} {total:18d} cycles")
 
 
 if __name__ == "__main__":

@@ -35,6 +35,8 @@ cat > "$out/lint.vlt" <<'VLT'
 lint_off -rule UNUSEDPARAM -file "*/cpr_pkg.sv"
 lint_off -file "*/tb/models/*"
 lint_off -rule SYNCASYNCNET
+// The tile's scan inputs are stitched in the layout flow.
+lint_off -rule UNUSEDSIGNAL -file "*/cpr_tile.sv" -match "*scan_in*"
 VLT
 for top in cpr_loop cpr_reduce; do
   status=0
