@@ -75,7 +75,7 @@
  },
  "goal": {
   "figure": "bench_symbols_per_cycle",
-  "claimed": 32
+  "claimed": 48
  },
  "lineage": {
   "kind": "own",

@@ -20,3 +20,9 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,cpr,lanes3-planned-taps,cts,-96.4,-7732.4,-103.0,,,7495.4
 2026-12-22,cpr,lanes3-planned-balanced,cts,-12.2,-24.5,12.1,,,7313.8
 2026-12-22,cpr,lanes3-planned-balanced,grt,,,,48725,,
+2026-12-22,cpr,lanes3-upper-layer-estimate,grt,-3.2,-3.2,3.5,24920,,7299.7
+2026-12-22,cpr,lanes3-placement-buffers-dropped,grt,-33.8,-303.4,8.2,33370,,7363.3
+2026-12-22,cpr,lanes3-channels-blocked,grt,-3.0,-3.0,-45.8,1659,,6904.1
+2026-12-22,cpr,lanes3-row-channel-hold-pass,grt,-81.8,-952.4,6.0,202,,7099.9
+2026-12-22,cpr,lanes3-global-route,grt,-82.0,-152.2,7.5,213,,7129.6
+2026-12-22,cpr,lanes3-narrow-row-channel,grt,-39.1,-250.0,3.1,2529,,7700.0

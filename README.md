@@ -10,8 +10,9 @@ edge. It is configured over APB3 on its own 200 MHz clock.
 
 ![Placed top: 16 tiles, 32 buffer SRAMs and the pilot store](doc/images/cpr_place.png)
 
-The design is **not signed off**. Both levels are placed at full size and the
-top has its planned clock tree; the tile is routed to GDS. The top's global
+The design is **not signed off**. The tile passes the whole sign-off run
+(`SIGNOFF PASS cpr_tile`, runs/2026-12-22-tile-signoff.rst). The top is placed at
+full size and has its planned clock tree. The top's global
 routing overflows in its 3 um channels, and the whole sign-off run is still to
 come. The open items stand in `signoff/pending` and below.
 
@@ -23,18 +24,18 @@ record in `runs/`) and the commit that made it.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, tile | 740.7 ps | +6.0 ps setup (SS), +16.4 ps hold (FF), routed, sign-off slack check | tile-three-lanes, b83a38c | met |
+| core clock, tile | 740.7 ps | +6.0 ps setup (SS), +16.4 ps hold (FF) | tile-signoff | met, signed off |
 | core clock, top | 740.7 ps | +11.5 ps placed, ideal clocks; -12.2 ps after the tree | top-lanes3-place, top-lanes3-clock-tree | open |
 | loop latency | 20 cycles | 18 cycles (bench run `latency`) | bench, 234eaef | met |
 | throughput | 32 symbols a cycle | 48 (bench run `full`) | bench, aef6056 | met |
 | insertion delay | 650 ps | tile 182 ps; top 474 to 645 ps with the planned trunk and H-tree, before routing | top-lanes3-clock-tree | met at the tree stage |
 | skew | 120 ps | tile 21 ps; top 103 ps, or 171 ps counting the root gate's enable register, clocked 68 ps early on purpose | top-lanes3-clock-tree | open |
 | starting utilization | tile 70%, top 62% | tile 70.7%; top 23.4% (32.0% placed) | own check, 78b376c | top missed |
-| channels | 10 um | 3.02 um between columns, 3.51 um between rows | top-lanes3-place | met |
+| channels | 10 um | 3.02 um between columns, 5.67 um between rows | top-lanes3-global-route | met |
 | SLVT share | 35% | tile 23.2% (routed), top 0.0% (placed) | own check, 78b376c | met so far |
 | gated flops | 92% | tile 99.4%, top 98.9% | own check, 78b376c | met |
 | routing layers | tile M1-M6, top M7, M8-M9 supply | tile routed M1-M6; top not routed | tile-three-lanes | tile only |
-| static IR drop | 0.8% tile, 2.2% top | not run | | open |
+| static IR drop | 0.8% tile, 2.2% top | tile 0.14%; top not run | tile-signoff | tile met |
 | idle power | 15% of full load | not measured | | open |
 | half-load power | 58% of full load | not measured | | open |
 | placed cells, all levels | about 340,000 | 277,649 (16 x 14,541 + 44,993, without taps and macros) | tile-three-lanes, top-lanes3-place | see Sizing |
