@@ -120,6 +120,19 @@ The latest register clock now arrives at 671 ps, over the 650 ps limit.
 Not checked
 -----------
 
-Detailed routing (``make route-top`` is added but was not run), the fast
-corner and the shift mode after the tree, the sign-off run, and the floorplan
-check on the last layout.
+The floorplan check passed on the kept layout and failed on the fixture's
+faults. Detailed routing (``make route-top`` is added but was not run), the
+fast corner and the shift mode after the tree, and the sign-off run were not
+checked. The clock tree's latest arrival (671 ps) and the ``in_valid`` gate
+paths are left to the tree and the RTL.
+
+Decision
+--------
+
+The kept layout places at -42.75 ps (the goal for placement is -37 ps) and
+misses the insertion-delay limit after the tree, against +11.5 ps placed for
+the earlier floorplan. We therefore did not take these hook and setting
+changes into the landed flow: they wait for the ``in_valid`` gate paths to be
+fixed in the RTL (the register-S gates are clocked one tree depth early, so the
+300 ps input budget, counted from the registers' mean arrival, is too short for
+them), and are then tried again together with the tree.

@@ -12,9 +12,10 @@ edge. It is configured over APB3 on its own 200 MHz clock.
 
 The design is **not signed off**. The tile passes the whole sign-off run
 (`SIGNOFF PASS cpr_tile`, runs/2026-12-22-tile-signoff.rst). The top is placed at
-full size and has its planned clock tree. The top's global
-routing overflows in its 3 um channels, and the whole sign-off run is still to
-come. The open items stand in `signoff/pending` and below.
+full size and has its planned clock tree. Its global routing overflows in the
+3 um channels (a trial that blocks them came down to 213 tracks, at a cost in
+timing that keeps it out of the landed flow), and the whole sign-off run is
+still to come. The open items stand in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -31,7 +32,7 @@ record in `runs/`) and the commit that made it.
 | insertion delay | 650 ps | tile 182 ps; top 474 to 645 ps with the planned trunk and H-tree, before routing | top-lanes3-clock-tree | met at the tree stage |
 | skew | 120 ps | tile 21 ps; top 103 ps, or 171 ps counting the root gate's enable register, clocked 68 ps early on purpose | top-lanes3-clock-tree | open |
 | starting utilization | tile 70%, top 62% | tile 70.7%; top 23.4% (32.0% placed) | own check, 78b376c | top missed |
-| channels | 10 um | 3.02 um between columns, 5.67 um between rows | top-lanes3-global-route | met |
+| channels | 10 um | 3.02 um between columns, 3.51 um between rows | top-lanes3-place | met |
 | SLVT share | 35% | tile 23.2% (routed), top 0.0% (placed) | own check, 78b376c | met so far |
 | gated flops | 92% | tile 99.4%, top 98.9% | own check, 78b376c | met |
 | routing layers | tile M1-M6, top M7, M8-M9 supply | tile routed M1-M6; top not routed | tile-three-lanes | tile only |
