@@ -96,23 +96,28 @@ input registers at the equalizer, and to the north-band output registers at
 the demapper. With a minimum delay of 0 ps on both sides, any skew left
 between the two sides falls on hold at the boundary.
 
-That insertion delay is not measured yet at the top. The planned trunk and
-H-tree are not built (specification, section Clocking), and the figures that
-exist are these:
+That insertion delay is not final yet, because the top is not routed. The
+planned trunk and H-tree are built (specification, section Clocking), and the
+figures that exist are these:
 
 =========================================  ================  ======================
 figure                                     value at SS       run
 =========================================  ================  ======================
 tile, clock pin to its registers           182 ps (skew 21)  ``tile-three-lanes``
-top, stock tree, ``clk`` pin to every      257 to 642 ps     ``top-lanes3-place``
-register, tiles' trees included            (skew 385)        (``lanes3-tree-m5``)
+top, planned tree, ``clk`` pin to every    474 to 645 ps     ``top-lanes3-clock-``
+register, tiles' trees included            (skew 103, or 171 ``tree``
+                                           with the root
+                                           gate's enable)
+top, stock tree, the same                  257 to 642 ps     ``top-lanes3-place``
+                                           (skew 385)        (``lanes3-tree-m5``)
 top, stock tree, ``pclk``                  198 to 417 ps     ``top-lanes3-place``
 plan, farthest register                    510 ps            specification
 limit                                      650 ps            specification
 =========================================  ================  ======================
 
 The stock tree is far from balanced (385 ps of skew), so its figures give a
-range and not a value for the spine. The value to match at
+range and not a value for the spine; the planned tree's latest arrival of
+645 ps is the nearest figure so far. The value to match at
 each corner will be measured on the built tree and given here.
 
 Power grid

@@ -40,7 +40,7 @@ Sizing
 
 ``LANES`` in ``cpr_pkg`` sets the size: 16 x LANES symbols a word, a stream of
 16 x LANES x 32 bits, and buffer SRAMs of 16 x LANES / 2 rounded up to whole
-64-bit words per tile. The plan asked for the value in 1 to 3 whose placed
+64-bit words per tile. The rule takes the value in 1 to 3 whose placed
 cell count over all levels (16 tiles and the top, without fill, decap or taps)
 comes nearest 340,000. We synthesized and placed both levels at LANES = 2 and
 again at LANES = 3:
@@ -491,25 +491,29 @@ been measured:
 ===========================================  ========  ======================  ======================
 segment                                      plan      measured                run
 ===========================================  ========  ======================  ======================
-pin to root gate output                      60 ps     not built
-trunk to the array middle, about 250 um      130 ps    not built
-on M7
-H-tree to a tile clock pin or the far end    140 ps    not built
-of the north strip, up to 270 um
+pin to root gate output                      60 ps     root gate placed at     ``top-lanes3-clock-``
+                                                       the pin                 ``tree``
+trunk to the array middle, about 250 um      130 ps    four BUFx12f up the     ``top-lanes3-clock-``
+on M7                                                  west channel            ``tree``
+H-tree to a tile clock pin or the far end    140 ps    three levels in the     ``top-lanes3-clock-``
+of the north strip, up to 270 um                       row channel             ``tree``
 tile from its clock pin, leaf gate           180 ps    182 ps, skew 21 ps      ``tile-three-lanes``
 included
-farthest register                            510 ps    642 ps with the stock   ``top-lanes3-place``
-                                                       tree
-margin to the 650 ps limit                   140 ps    8 ps with the stock
-                                                       tree
+farthest register                            510 ps    645 ps                  ``top-lanes3-clock-``
+                                                                               ``tree``
+margin to the 650 ps limit                   140 ps    5 ps                    ``top-lanes3-clock-``
+                                                                               ``tree``
 ===========================================  ========  ======================  ======================
 
 The tile figure is sign-off's clock group on the routed tile, with a clock
 slew of 27 ps. The flow's own tree reaches the tile's 1,921 sinks at 196 to
 210 ps.
 
-The trunk and the H-tree are not built yet. As a baseline we built the top's
-tree with the flow's own builder, with the clock wires estimated on M5 and
+The trunk and the H-tree are built (``top-lanes3-clock-tree``): latencies run
+from 474 to 645 ps, the skew is 103 ps over every ``clk`` sink but the root
+gate's enable register, which is clocked 68 ps early so that the gating check
+passes (+17.3 ps), and 171 ps with it. WNS after repair is -12.2 ps. Before
+that, as a baseline, we built the top's tree with the flow's own builder, with the clock wires estimated on M5 and
 the skew bounded at 100 ps (``top-lanes3-place``, rows ``lanes3-stock-tree``
 and ``lanes3-tree-m5`` of the run table). Latencies include the tiles' own
 trees.
