@@ -105,7 +105,7 @@ figure                                     value at SS       run
 =========================================  ================  ======================
 tile, clock pin to its registers           182 ps (skew 21)  ``tile-three-lanes``
 top, planned tree, ``clk`` pin to every    474 to 645 ps     ``top-lanes3-clock-``
-register, tiles' trees included            (skew 103, or 171 ``tree``
+register, tiles' trees included            (skew 103, 171    ``tree``
                                            with the root
                                            gate's enable)
 top, stock tree, the same                  257 to 642 ps     ``top-lanes3-place``
