@@ -41,10 +41,11 @@ record in `runs/`) and the commit that made it.
 | half-load power | 58% of full load | not measured | | open |
 | placed cells, all levels | about 340,000 | 277,649 (16 x 14,541 + 44,993, without taps and macros) | tile-three-lanes, top-lanes3-place | see Sizing |
 
-Sign-off runs so far: `--only lock,design,bench,coverage,mutants` passes at the
-top (mutants 28 of 30 and 14 of 20 in control logic), `--early` is partial and
-clean at both levels, and the tile's layout groups (placement, routing, slack,
-electrical, clocks, sdc, constrained, exceptions) pass.
+Sign-off runs so far: the whole run passes at the tile (26 checks, DRC and LVS
+included); at the top `--only lock,design,bench,coverage,mutants` passes
+(coverage 99.1% of lines and 98.9% of branches, mutants 29 of 30 and 19 of 20
+in control logic) and `--early` is partial and clean. Misses of our own checks
+stand in `signoff/pending`.
 
 ## Layout of the repository
 
