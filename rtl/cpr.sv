@@ -196,7 +196,6 @@ module cpr
     logic                                column_clear;
     logic                                strip_clear;
     logic                                word_valid;
-    logic                                input_clock;
     logic [ROWS-1:0][TILE_BITS-1:0]      word;
     logic [TRIG_BITS-1:0]                cosine;
     logic [TRIG_BITS-1:0]                sine;
@@ -220,17 +219,26 @@ module cpr
       word_valid <= word_take & ~column_clear;
     end
 
-    cpr_clock_gate u_gate_input (
-      .clk         (clk_core),
-      .enable      (word_take),
-      .test_enable (scan_en),
-      .gated_clk   (input_clock)
-    );
+    // The word registers load on every cycle while the port is open. Gated by in_valid, the input
+    // port's path ended on a gate clocked one tree level ahead of the registers and missed its
+    // budget. The tiles' own input registers still load on valid words only. Each row has its own
+    // gate, because the two rows' registers stand in different strips.
+    for (genvar r = 0; r < ROWS; r++) begin : input_row
+      logic                 input_clock;
+      logic [TILE_BITS-1:0] row_word;
 
-    always_ff @(posedge input_clock) begin
-      for (int r = 0; r < ROWS; r++) begin
-        word[r] <= in_data[TILE_BITS*(COLUMNS*r+c) +: TILE_BITS];
+      cpr_clock_gate u_gate_input (
+        .clk         (clk_core),
+        .enable      (port_open),
+        .test_enable (scan_en),
+        .gated_clk   (input_clock)
+      );
+
+      always_ff @(posedge input_clock) begin
+        row_word <= in_data[TILE_BITS*(COLUMNS*r+c) +: TILE_BITS];
       end
+
+      assign word[r] = row_word;
     end
 
     // register 4
