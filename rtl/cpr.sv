@@ -199,10 +199,6 @@ module cpr
     logic [ROWS-1:0][TILE_BITS-1:0]      word;
     logic [TRIG_BITS-1:0]                cosine;
     logic [TRIG_BITS-1:0]                sine;
-    logic                                settings_clock;
-    logic [SCALE_BITS-1:0]               inv_scale;
-    logic [RADIUS_BITS-1:0]              radius_sq;
-    logic [CLIP_BITS-1:0]                clip_max;
     logic [ROWS:0][TILE_CHAINS-1:0]      chain;
 
     // clear, column stage
@@ -247,28 +243,35 @@ module cpr
       sine <= loop_sine;
     end
 
-    // tile settings
-    // The copy loads one cycle after the active settings and on every clear. A load pulse sent
-    // while the root gate is shut is lost, and the clear of the next enable reloads the copy.
-    cpr_clock_gate u_gate_settings (
-      .clk         (clk_core),
-      .enable      (active_loaded | strip_clear),
-      .test_enable (scan_en),
-      .gated_clk   (settings_clock)
-    );
-
-    always_ff @(posedge settings_clock) begin
-      inv_scale <= active.inv_scale;
-      radius_sq <= active.radius_sq;
-      clip_max <= active.clip_max;
-    end
-
     // tiles, lower row first on each scan chain
     assign chain[0] = scan_in[TILE_CHAINS*c +: TILE_CHAINS];
     assign scan_out[TILE_CHAINS*c +: TILE_CHAINS] = chain[ROWS];
 
     for (genvar r = 0; r < ROWS; r++) begin : row
       localparam int T = COLUMNS * r + c;
+
+      logic                   settings_clock;
+      logic [SCALE_BITS-1:0]  inv_scale;
+      logic [RADIUS_BITS-1:0] radius_sq;
+      logic [CLIP_BITS-1:0]   clip_max;
+
+      // tile settings
+      // The copy loads one cycle after the active settings and on every clear. A load pulse sent
+      // while the root gate is shut is lost, and the clear of the next enable reloads the copy.
+      // Each tile has its own copy next to its pins, because a copy shared by both rows of a
+      // column stood between them and gave its gate the deepest tree of the top.
+      cpr_clock_gate u_gate_settings (
+        .clk         (clk_core),
+        .enable      (active_loaded | strip_clear),
+        .test_enable (scan_en),
+        .gated_clk   (settings_clock)
+      );
+
+      always_ff @(posedge settings_clock) begin
+        inv_scale <= active.inv_scale;
+        radius_sq <= active.radius_sq;
+        clip_max <= active.clip_max;
+      end
 
       cpr_tile u_tile (
         .clk           (clk_core),
