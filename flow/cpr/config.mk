@@ -10,11 +10,15 @@ export SDC_FILE = $(CPR_ROOT)/constraints/cpr_func.sdc
 export ASAP7_USE_VT = LVT RVT
 
 # MACROS
+CPR_TOP_BUILD ?= $(CPR_ROOT)/build/cpr
 # The tile's views come from its own run, the SRAMs' from the kit.
 TILE_LEF ?= $(CPR_ROOT)/build/cpr_tile/views/cpr_tile.lef
 TILE_SLOW_LIB ?= $(CPR_ROOT)/build/cpr_tile/views/cpr_tile_ss.lib
 TILE_FAST_LIB ?= $(CPR_ROOT)/build/cpr_tile/views/cpr_tile_ff.lib
-MEMORY_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+# The register file's abstract is a run-time copy whose M4 obstruction reaches its pin edge. The kit's
+# stops 0.1 um short of it, next to the ends of the macro's own supply stripes, and the router
+# patched pins into that strip and shorted them to the stripes.
+MEMORY_LEFS = $(CPR_TOP_BUILD)/macros/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export ADDITIONAL_LEFS = $(TILE_LEF) $(MEMORY_LEFS)
 export ADDITIONAL_LIBS = $(TILE_SLOW_LIB) $(MEMORY_LIBS)
@@ -26,12 +30,16 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB) $(MEMORY_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(MEMORY_LIBS)
 
+# PARASITICS
+export LAYER_PARASITICS_FILE = $(CPR_FLOW_DIR)/parasitics.tcl
+
 # FLOORPLAN
-CPR_TOP_BUILD ?= $(CPR_ROOT)/build/cpr
 -include $(CPR_TOP_BUILD)/outline.mk
 export CPR_TOP_UTILIZATION = 62
 export CPR_COLUMN_CHANNEL = 2.7
-export CPR_ROW_CHANNEL = 3.0
+# The row channel holds the upper row's input word registers, their hold buffers and the pins of
+# both rows' facing edges. At 3.51 um its horizontal tracks overflowed.
+export CPR_ROW_CHANNEL = 5.0
 export CPR_SOUTH_STRIP = 4.32
 export CPR_MIDDLE_BAND = 23.76
 export CPR_BACK_GAP = 0.432
@@ -44,6 +52,7 @@ export MACRO_ROWS_HALO_X = 0.216
 export MACRO_ROWS_HALO_Y = 0.54
 export PRE_IO_PLACEMENT_TCL = $(CPR_FLOW_DIR)/pins.tcl
 export POST_MACRO_PLACE_TCL = $(CPR_FLOW_DIR)/regions.tcl
+export POST_TAPCELL_TCL = $(CPR_FLOW_DIR)/channels.tcl
 export PDN_TCL = $(CPR_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(CPR_FLOW_DIR)/scan_swap.tcl
 
@@ -64,17 +73,26 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # always-on branch leaves ahead of the root gate and gets delay cells of its own.
 export PRE_CTS_TCL = $(CPR_FLOW_DIR)/cts_setup.tcl
 export CPR_SEQUENCER_DELAYS = 16
-export CPR_CONTROL_DELAYS = 8
+export CPR_CONTROL_DELAYS = 6
 # After the tree, delay cells even out the branches below the taps. The tiles' own tree is
 # 155 ps at SS for the 40 ps clock slew at their pins, 164 ps with the late derate.
 export CPR_TILE_INTERNAL_LATENCY = 164
+# The root gate's enable register is clocked this many ps ahead of the other registers.
+export CPR_ENABLE_LEAD = 40
+export CPR_ENABLE_DELAYS = 16
 export POST_CTS_TCL = $(CPR_FLOW_DIR)/post_cts.tcl
-# The builder trades skew for slack unless it is bounded. It picks RVT buffers of its own accord,
-# and the trees below the gates are shorter in LVT.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 100 -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
+# The builder trades skew for slack unless it is bounded. At 100 ps it clocked the span pointers
+# 80 ps after their SRAMs, and the balance then delayed every other branch to match. It picks RVT
+# buffers of its own accord, and the trees below the gates are shorter in LVT.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The repair after global routing buffers every long wire over the tiles against its neighbours'
+# coupling. On this top it tripled the cell area and could not be legalized, so timing
+# is repaired after the tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(CPR_FLOW_DIR)/global_route.tcl

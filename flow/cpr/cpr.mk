@@ -17,7 +17,7 @@ TILE_FAST_LIB ?= $(abspath $(BUILD)/cpr_tile/views/cpr_tile_ff.lib)
 TOP_MACRO_LIBS = $(TILE_SLOW_LIB) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 # The reset synchronizers need the kit's only flop with an asynchronous reset.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDF* ICG*
-TOP_HOOKS = geometry macros pins regions pdn scan_swap scan_stitch place_repair
+TOP_HOOKS = geometry macros pins regions channels pdn scan_swap scan_stitch place_repair parasitics
 TOP_FLOW = flow/cpr/config.mk $(TOP_HOOKS:%=flow/cpr/%.tcl) constraints/cpr_func.sdc
 
 # Each stage reruns when the checksum of its inputs changes, not their dates. A stamp holds the
@@ -52,16 +52,23 @@ $(TOP_BUILD)/synth.stamp: $(TOP_BUILD)/synth.sum
 	@cat $(TOP_BUILD)/synth/counts.txt
 	@cp $< $@
 
+# MACRO ABSTRACTS
+REGFILE_LEF = $(TOP_BUILD)/macros/fakeregfile_128x64.lef
+
+$(REGFILE_LEF): flow/cpr/regfile_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	@mkdir -p $(@D)
+	python3 $^ $@
+
 # FLOORPLAN
-$(TOP_BUILD)/outline.mk: $(TOP_BUILD)/synth.stamp flow/cpr/outline.tcl flow/cpr/geometry.tcl flow/cpr/config.mk
+$(TOP_BUILD)/outline.mk: $(TOP_BUILD)/synth.stamp flow/cpr/outline.tcl flow/cpr/geometry.tcl flow/cpr/config.mk $(REGFILE_LEF)
 	$(TOP_ORFS_MAKE) synth
 	OUTLINE_NETLIST=$(CPR_TOP_NETLIST) OUTLINE_FILE=$(abspath $@) OUTLINE_REPORT=$(abspath $(TOP_BUILD)/outline.txt) \
 	$(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/outline.tcl) run > $(TOP_BUILD)/outline.log 2>&1 || \
 	{ tail -20 $(TOP_BUILD)/outline.log; exit 1; }
 	@cat $(TOP_BUILD)/outline.txt
 
-$(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.stamp $(TOP_BUILD)/outline.mk FORCE
-	$(call content_sum,$(TOP_FLOW) $(CPR_TOP_NETLIST) $(TILE_LEF) $(TILE_FAST_LIB))
+$(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.stamp $(TOP_BUILD)/outline.mk $(REGFILE_LEF) FORCE
+	$(call content_sum,$(TOP_FLOW) $(CPR_TOP_NETLIST) $(TILE_LEF) $(TILE_FAST_LIB) $(REGFILE_LEF))
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/floorplan.sum
 	$(TOP_ORFS_MAKE) synth
@@ -100,8 +107,41 @@ $(TOP_BUILD)/cts.txt: $(TOP_BUILD)/cts.stamp flow/cpr/report.tcl
 .PHONY: grt-top
 grt-top: $(TOP_BUILD)/grt.stamp
 
-$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.stamp
+$(TOP_BUILD)/grt.sum: $(TOP_BUILD)/cts.stamp FORCE
+	$(call content_sum,flow/cpr/global_route.tcl flow/cpr/config.mk)
+
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/grt.sum
 	$(TOP_ORFS_MAKE) do-grt
+	@cp $< $@
+
+# DETAILED ROUTE
+.PHONY: route-top
+route-top: $(TOP_BUILD)/route.stamp
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.stamp
+	$(TOP_ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS_MAKE) 5_2_route.odb.def
+	@cp $< $@
+
+# FINISH
+# Fill, the final DEF and the merged GDS. Sign-off takes the flow's own final DEF, written before
+# extraction.
+.PHONY: final-top
+final-top: $(TOP_BUILD)/final.stamp
+
+TILE_GDS ?= $(abspath $(BUILD)/cpr_tile/final/cpr_tile.gds)
+
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/route.stamp FORCE
+	$(call content_sum,flow/cpr/final.mk flow/cpr/final_report.tcl $(TILE_GDS))
+
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/final.sum
+	$(TOP_ORFS_MAKE) DESIGN_CONFIG=$(abspath flow/cpr/final.mk) TILE_GDS=$(TILE_GDS) do-finish do-gds
+	mkdir -p $(TOP_BUILD)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final/cpr.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/cpr.gds
+	PICTURE_DEF=$(abspath $(TOP_BUILD)/final/cpr.def) PICTURE_FILE=$(abspath $(TOP_BUILD)/final/cpr.png) QT_QPA_PLATFORM=offscreen \
+	$(TOP_ORFS_MAKE) OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(abspath flow/cpr/picture.tcl) run > $(TOP_BUILD)/final/picture.log 2>&1 || \
+	{ tail -20 $(TOP_BUILD)/final/picture.log; exit 1; }
 	@cp $< $@
 
 # REPORTS

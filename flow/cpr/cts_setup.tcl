@@ -117,10 +117,34 @@ foreach iterm [$core_net getITerms] {
   if {[$iterm isOutputSignal]} { set root_gate [$iterm getInst] }
 }
 
+# TRUNK
+# It runs from the clock pin up the west channel to the row channel and along it to the middle of
+# the tile pins, where the root gate takes it.
+set row_channel_y [expr {$south_strip + $tile_height + $row_channel / 2}]
+set pin_channels {}
+for {set column 0} {$column < $columns} {incr column} {
+  lappend pin_channels [expr {$edge + $column * $column_pitch - $column_channel / 2}]
+}
+set tree_root_x [expr {([lindex $pin_channels 0] + [lindex $pin_channels end]) / 2}]
+
+set gate_clock [$root_gate findITerm CLK]
+$gate_clock disconnect
+set net [clock_buffer clock_trunk_0 $trunk_cell 0.6 [expr {$port_y + 0.8}] $port_net]
+set trunk_x [lindex $pin_channels 0]
+set net [clock_buffer clock_trunk_1 $trunk_cell $trunk_x $row_channel_y $net]
+set trunk_step [expr {($tree_root_x - $trunk_x) / 3}]
+for {set stage 2} {$stage < 4} {incr stage} {
+  set net [clock_buffer clock_trunk_$stage $trunk_cell [expr {$trunk_x + ($stage - 1) * $trunk_step}] $row_channel_y $net]
+}
+$gate_clock connect $net
+
 # ROOT GATE
-# The gate and its enable register stand at the clock pin, so that the enable has no wire to
-# cross and the trunk starts where the clock enters.
-place_at $root_gate 0.6 [expr {$port_y + 0.3}]
+# The gate stands at the end of the trunk with its enable register beside it. At the clock pin the
+# gate's check would leave the register less time than its clock-to-output and the gate's setup
+# need, unless the register were clocked about 150 ps ahead of every other register.
+set gate_x [expr {$tree_root_x - 1.5}]
+if {[$root_gate getGroup] ne "NULL"} { [$root_gate getGroup] removeInst $root_gate }
+place_at $root_gate $gate_x $row_channel_y
 # Repair may have buffered the enable, so the register is found through any buffers.
 set enable_register $root_gate
 set enable_pin ENA
@@ -129,27 +153,19 @@ while {[$enable_register findITerm CLK] eq "NULL" || $enable_register eq $root_g
     if {[$iterm isOutputSignal]} { set enable_register [$iterm getInst] }
   }
   set enable_pin A
-  place_at $enable_register 0.6 [expr {$port_y + 1.4}]
+  if {[$enable_register getGroup] ne "NULL"} { [$enable_register getGroup] removeInst $enable_register }
+  place_at $enable_register [expr {$gate_x - 1.0}] $row_channel_y
 }
 
-# TRUNK
-# It runs up the west channel to the row channel and along it to the middle of the tile pins.
-set row_channel_y [expr {$south_strip + $tile_height + $row_channel / 2}]
-set pin_channels {}
-for {set column 0} {$column < $columns} {incr column} {
-  lappend pin_channels [expr {$edge + $column * $column_pitch - $column_channel / 2}]
-}
-set tree_root_x [expr {([lindex $pin_channels 0] + [lindex $pin_channels end]) / 2}]
+# The register takes the clock from the end of the trunk through a delay line of its own. The
+# sequencer's branch is 140 um away, and hung on the control block's tap it stretched that tap's
+# tree down to the row channel.
+set net [delay_chain clock_enable $::env(CPR_ENABLE_DELAYS) [expr {$gate_x - 1.0}] $row_channel_y [$gate_clock getNet]]
+move_sinks [list [$enable_register findITerm CLK]] $net
 
 set core_sinks [lmap iterm [$core_net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
 $core_net setSigType CLOCK
-set net [clock_buffer clock_trunk_0 $trunk_cell 0.6 [expr {$port_y + 0.8}] $core_net]
-set trunk_x [lindex $pin_channels 0]
-set net [clock_buffer clock_trunk_1 $trunk_cell $trunk_x $row_channel_y $net]
-set trunk_step [expr {($tree_root_x - $trunk_x) / 3}]
-for {set stage 2} {$stage < 4} {incr stage} {
-  set net [clock_buffer clock_trunk_$stage $trunk_cell [expr {$trunk_x + ($stage - 1) * $trunk_step}] $row_channel_y $net]
-}
+set net $core_net
 
 # H-TREE
 # Each level halves the span of pin channels below a node, down to one channel a column.
@@ -227,7 +243,7 @@ dict for {key sinks} $groups {
 set sequencer_sinks {}
 set control_sinks {}
 foreach iterm [$port_net getITerms] {
-  if {[$iterm getInst] eq $root_gate} continue
+  if {[string match clock_trunk* [[$iterm getInst] getName]]} continue
   lassign [$iterm getAvgXY] found x y
   if {$x < [dbu $edge]} {
     lappend sequencer_sinks $iterm
@@ -238,13 +254,8 @@ foreach iterm [$port_net getITerms] {
 $port_net setSigType CLOCK
 set always_on [clock_buffer clock_always_on $trunk_cell 0.6 [expr {$port_y - 0.8}] $port_net]
 
-# The root gate's enable register takes the end of the sequencer's delay line, ahead of the tap's
-# tree, so that its enable reaches the gate well before the next edge there.
-set enable_clock [$enable_register findITerm CLK]
-set sequencer_sinks [lsearch -all -inline -not -exact $sequencer_sinks $enable_clock]
 lassign [center $sequencer_sinks] x y
 set net [delay_chain clock_sequencer $sequencer_delays 0.6 $y $always_on]
-move_sinks [list $enable_clock] $net
 set net [clock_buffer clock_tap_sequencer $tap_cell 0.6 $y $net]
 move_sinks $sequencer_sinks $net
 lappend clock_nets [$net getName]

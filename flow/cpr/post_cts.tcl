@@ -38,7 +38,8 @@ proc branch_of {iterm} {
     if {$driver eq ""} break
     set inst [$driver getInst]
     if {[is_gate $inst]} {
-      if {[llength [[[$inst findITerm CLK] getNet] getBTerms]] == 0} { return [list gate [$inst getName]] }
+      set source [driver_of [[$inst findITerm CLK] getNet]]
+      if {$source eq "" || ![string match clock_trunk* [[$source getInst] getName]]} { return [list gate [$inst getName]] }
       break
     }
     set net [[$inst findITerm A] getNet]
@@ -54,14 +55,17 @@ proc latency {pins offset} {
   return $latest
 }
 
-# The root gate's enable register is clocked early on purpose, so that the gate's own check keeps
-# the time that the delayed branches would take from it.
+# The root gate's enable register is clocked a little ahead of the rest, so that its enable reaches
+# the gate at the end of the trunk within the gate's setup time.
+set enable_lead $::env(CPR_ENABLE_LEAD)
+set enable_register ""
 foreach inst [$block getInsts] {
-  if {[is_gate $inst] && [llength [[[$inst findITerm CLK] getNet] getBTerms]]} {
-    set enable_register [[driver_of [[$inst findITerm ENA] getNet]] getInst]
-    while {[$enable_register findITerm CLK] eq "NULL"} {
-      set enable_register [[driver_of [[$enable_register findITerm A] getNet]] getInst]
-    }
+  if {![is_gate $inst]} continue
+  set source [driver_of [[$inst findITerm CLK] getNet]]
+  if {$source eq "" || ![string match clock_trunk* [[$source getInst] getName]]} continue
+  set enable_register [[driver_of [[$inst findITerm ENA] getNet]] getInst]
+  while {[$enable_register findITerm CLK] eq "NULL"} {
+    set enable_register [[driver_of [[$enable_register findITerm A] getNet]] getInst]
   }
 }
 
@@ -70,9 +74,11 @@ foreach clock {clk pclk} {
   foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_register_clock == 1"] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
-    if {[is_gate $inst] || $inst eq $enable_register} continue
+    if {[is_gate $inst]} continue
     if {[[$inst getMaster] getName] eq "cpr_tile"} {
       dict lappend branches [list tiles [[$iterm getNet] getName]] [pin_name $iterm]
+    } elseif {$inst eq $enable_register} {
+      dict lappend branches [list enable [$inst getName]] [pin_name $iterm]
     } else {
       dict lappend branches [branch_of $iterm] [pin_name $iterm]
     }
@@ -93,8 +99,11 @@ foreach clock {clk pclk} {
     # Where the branch has its leaf net to itself, the delay goes ahead of the net's driver, so that
     # the driver keeps the edge sharp at the pins. The tiles' own tree grows with a slow edge.
     set driver ""
+    set target [expr {$kind eq "enable" ? $latest - $enable_lead : $latest}]
     if {$kind eq "gate"} {
       set entry [list $name/CLK]
+    } elseif {$kind eq "enable"} {
+      set entry $pins
     } elseif {[llength $pins] == [llength [[$block findNet $name] getITerms]] - 1} {
       set driver [[driver_of [$block findNet $name]] getInst]
       set entry [list "[$driver getName]/A"]
@@ -106,7 +115,7 @@ foreach clock {clk pclk} {
     set place [[[sta::sta_to_db_pin [get_pins [lindex $entry 0]]] getInst] getLocation]
     set now [dict get $latencies $branch]
     set chain {}
-    for {set count 0} {$latest - $now > $tolerance && $count < $most_pads} {incr count} {
+    for {set count 0} {$target - $now > $tolerance && $count < $most_pads} {incr count} {
       set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $entry] -buffer_name clock_pad \
         -location [lmap value $place { expr {$value / double($dbu)} }]]
       lappend chain $pad
@@ -120,4 +129,30 @@ foreach clock {clk pclk} {
   puts [format "clock balance: %s, %d branches, latest %.1f ps, %d delay cells" $clock [dict size $branches] $latest $pads]
 }
 
+# The balanced tree's cells and the registers are legalized, then locked while the repairs' buffers
+# are legalized, so that the clock keeps the wires that the balance measured. Without this the hold
+# buffers pushed the tree's buffers out of the control fence, and one gated branch came out 130 ps
+# later than measured.
+detailed_placement
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[string match clkbuf* $name] || [string match clock_* $name] || [is_gate $inst] || [[$inst getMaster] isSequential]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "clock balance: [llength $locked] cells of the tree and registers locked during repair"
+
 source $::env(CPR_FLOW_DIR)/../scripts/post_cts.tcl
+
+# HOLD
+# Hold repair stops at a fifth of the instance count, and the top needs about 12,500 hold
+# buffers, more than that. A second pass with a higher cap takes the rest and wins back the setup
+# slack that their legalization costs.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+
+foreach inst $locked { $inst setPlacementStatus PLACED }
