@@ -73,10 +73,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # always-on branch leaves ahead of the root gate and gets delay cells of its own.
 export PRE_CTS_TCL = $(CPR_FLOW_DIR)/cts_setup.tcl
 export CPR_SEQUENCER_DELAYS = 16
-export CPR_CONTROL_DELAYS = 6
-# After the tree, delay cells even out the branches below the taps. The tiles' own tree is
-# 155 ps at SS for the 40 ps clock slew at their pins, 164 ps with the late derate.
-export CPR_TILE_INTERNAL_LATENCY = 164
+export CPR_CONTROL_DELAYS = 3
+# After the tree, delay cells even out the branches below the taps. A tile's latest register is
+# clocked 216 ps after its pin at SS with the late derate, in flat timing of the routed levels.
+# Balanced to the 164 ps of the tile's early views, which were written without wires, the tiles'
+# registers came 52 ps after the top's.
+export CPR_TILE_INTERNAL_LATENCY = 216
 # The root gate's enable register is clocked this many ps ahead of the other registers.
 export CPR_ENABLE_LEAD = 40
 export CPR_ENABLE_DELAYS = 16

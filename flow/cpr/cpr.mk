@@ -91,7 +91,7 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.stamp
 
 # CLOCK TREE
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.stamp FORCE
-	$(call content_sum,flow/scripts/post_cts.tcl flow/cpr/post_cts.tcl flow/cpr/cts_setup.tcl flow/cpr/geometry.tcl flow/cpr/config.mk)
+	$(call content_sum,flow/cpr/post_cts.tcl flow/cpr/cts_setup.tcl flow/cpr/geometry.tcl flow/cpr/config.mk)
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/cts.sum
 	$(TOP_ORFS_MAKE) do-cts
@@ -121,6 +121,22 @@ route-top: $(TOP_BUILD)/route.stamp
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.stamp
 	$(TOP_ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_ORFS_MAKE) 5_2_route.odb.def
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
+	@cp $< $@
+
+# ECO
+# The last timing misses and the reset port's buffer are mended on the routed database, which the
+# stage reads from its own copy and writes back as the routed result.
+.PHONY: eco-top
+eco-top: $(TOP_BUILD)/eco.stamp
+
+$(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.stamp FORCE
+	$(call content_sum,flow/cpr/eco.tcl)
+
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/eco.sum
+	$(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run > $(TOP_BUILD)/eco.log 2>&1 || \
+	{ tail -20 $(TOP_BUILD)/eco.log; exit 1; }
+	grep "^eco:" $(TOP_BUILD)/eco.log
 	@cp $< $@
 
 # FINISH
@@ -131,7 +147,7 @@ final-top: $(TOP_BUILD)/final.stamp
 
 TILE_GDS ?= $(abspath $(BUILD)/cpr_tile/final/cpr_tile.gds)
 
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/route.stamp FORCE
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.stamp FORCE
 	$(call content_sum,flow/cpr/final.mk flow/cpr/final_report.tcl $(TILE_GDS))
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/final.sum

@@ -260,12 +260,13 @@ set net [clock_buffer clock_tap_sequencer $tap_cell 0.6 $y $net]
 move_sinks $sequencer_sinks $net
 lappend clock_nets [$net getName]
 
-# The receiver's branch climbs the west channel to the band above the tiles and runs east in it.
+# The receiver's branch leaves the trunk at its end, ahead of the root gate, and climbs over the
+# tiles to the band above them. Taken from the pin, it shared nothing with the gated clock, and the
+# derates of two separate 600 ps branches cost its paths into the loop filter 20 ps of setup.
 set band_y [expr {$array_top + 1.0}]
-set net [clock_buffer clock_control_0 $trunk_cell [lindex $pin_channels 0] $row_channel_y $always_on]
-set net [clock_buffer clock_control_1 $trunk_cell [lindex $pin_channels 0] $band_y $net]
 lassign [clear_of_macros {*}[center $control_sinks]] control_x control_y
-set net [clock_buffer clock_control_2 $trunk_cell [expr {$control_x / 2}] $band_y $net]
+set net [clock_buffer clock_control_0 $trunk_cell [expr {$tree_root_x + 1.5}] $row_channel_y [$gate_clock getNet]]
+set net [clock_buffer clock_control_1 $trunk_cell $control_x $band_y $net]
 set net [delay_chain clock_control $control_delays $control_x $band_y $net]
 set net [clock_buffer clock_tap_control $tap_cell $control_x $control_y $net]
 move_sinks $control_sinks $net

@@ -10,6 +10,9 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pad_cell BUFx2_ASAP7_75t_R
+# A chain that ends at the registers themselves ends in a stronger cell, so that their clock slew
+# stays sharp. BUFx2 driving 20 registers gave 71 ps at the typical corner, against 60 ps.
+set drive_cell BUFx6f_ASAP7_75t_R
 set tolerance 8.0
 set most_pads 40
 # The tiles' Liberty views give their own tree as a clock tree path, which arrival times leave out.
@@ -116,7 +119,8 @@ foreach clock {clk pclk} {
     set now [dict get $latencies $branch]
     set chain {}
     for {set count 0} {$target - $now > $tolerance && $count < $most_pads} {incr count} {
-      set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $entry] -buffer_name clock_pad \
+      set cell [expr {$count == 0 && [llength $entry] > 2 ? $drive_cell : $pad_cell}]
+      set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $entry] -buffer_name clock_pad \
         -location [lmap value $place { expr {$value / double($dbu)} }]]
       lappend chain $pad
       set entry [list "[get_full_name $pad]/A"]
@@ -145,7 +149,17 @@ foreach inst [$block getInsts] {
 }
 puts "clock balance: [llength $locked] cells of the tree and registers locked during repair"
 
-source $::env(CPR_FLOW_DIR)/../scripts/post_cts.tcl
+# PORT BUDGETS ON THE BUILT TREE
+# The constraints are read again now that the tree exists, so that port delays count from the
+# registers' mean clock arrival; repair follows.
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
 
 # HOLD
 # Hold repair stops at a fifth of the instance count, and the top needs about 12,500 hold

@@ -5,7 +5,7 @@ load_design $stage.odb $stage.sdc
 
 if {[string index $stage 0] >= 4} { set_propagated_clock [all_clocks] }
 if {[string index $stage 0] >= 5} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 } else {
     estimate_parasitics -placement
 }

@@ -1,0 +1,56 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_routed.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# TIMING ON EXTRACTED WIRES
+# Each corner reads the extracted wires itself, so that hold at the fast corner is timed on them too.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_route_eco.spef
+write_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+puts "eco: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+
+# EDITS
+# Placement repair left the core reset without a port buffer, because the shift mode holds it by
+# case analysis. The flop reads it at the pin, so the buffer stands beside the port.
+set unchanged [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; $inst getName }]
+remove_fillers
+global_route -start_incremental
+
+set port_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set location [list [expr {[$port_box xMax] / double($dbu) + 0.5}] [expr {[$port_box yMin] / double($dbu)}]]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net rst_n -location $location -buffer_name rst_n_buffer -net_name rst_n_buffered
+
+# The margins cover the few ps by which the sign-off run reads setup and hold worse than this
+# session does.
+repair_timing -setup -setup_margin 5 -skip_cell_moves
+repair_timing -hold -hold_margin 5 -skip_cell_moves
+
+# Only the new and resized cells move.
+set locked {}
+foreach name $unchanged {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# RESULT
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+puts "eco: after, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
