@@ -26,6 +26,10 @@ help:
 	@echo "make synth-top      synthesis of cpr with the tile as a hardened block"
 	@echo "make place-top      cpr through placement"
 	@echo "make checks         scan shift, four-state reset and figures of the placed levels"
+	@echo "make final-top      cpr through routing, the ECO stage, fill and GDS"
+	@echo "make power          idle and half-load power of the routed top, against full load"
+	@echo "make flat-timing    timing of both routed levels as one hierarchy"
+	@echo "make signoff        every level to GDS, the whole sign-off run of each, and our own scripts"
 
 -include tools/tools.mk
 -include tools/checks.mk
@@ -33,3 +37,5 @@ help:
 -include flow/cpr_tile/cpr_tile.mk
 -include flow/cpr/cpr.mk
 -include scripts/checks.mk
+-include scripts/power/power.mk
+-include scripts/flat/flat.mk

@@ -147,3 +147,17 @@ figures-fault:
 	$(call figure_fault,slvt_share,$(TILE_CHECK_DATABASE),$(SLVT_SHARE_MAX),slvt_everywhere)
 	$(call figure_fault,gated_flops,$(TILE_CHECK_DATABASE),$(GATED_FLOPS_MIN),bypass_gates)
 	$(call figure_fault,utilization,$(TILE_FLOORPLAN_DATABASE),$(TILE_UTILIZATION_MIN),half_the_cells)
+
+# LOOP LATENCY
+# The bench's latency run measures it; the figure must also fail on a log that reads one cycle over.
+.PHONY: loop-latency loop-latency-fault
+LATENCY_LOG := $(BENCH_DIR)/logs/latency.log
+
+loop-latency: bench-build
+	@$(MAKE) --no-print-directory bench-run RUNS=latency
+	python3 scripts/loop_latency.py $(LATENCY_LOG)
+
+loop-latency-fault: loop-latency
+	@mkdir -p $(CHECKS_DIR)
+	sed -E 's/(rotated differently from word 0 is word )[0-9]+/\121/' $(LATENCY_LOG) > $(CHECKS_DIR)/latency_over.log
+	! python3 scripts/loop_latency.py $(CHECKS_DIR)/latency_over.log
