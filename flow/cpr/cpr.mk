@@ -160,6 +160,35 @@ $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/final.sum
 	{ tail -20 $(TOP_BUILD)/final/picture.log; exit 1; }
 	@cp $< $@
 
+# VIEWS
+# The block's abstract and one Liberty view a corner, each corner in a session of its own, from the
+# final database and its extracted wires.
+.PHONY: views-top
+views-top: $(TOP_BUILD)/views.stamp
+
+TOP_VIEWS = $(TOP_BUILD)/views
+TOP_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_MEMORY_LIBS = $(TOP_NLDM)/fakeregfile_128x64.lib $(TOP_NLDM)/fakeram7_128x64.lib
+top_corner_libs = $(foreach group,AO OA INVBUF SIMPLE SEQ,$(foreach flavour,RVT LVT SLVT,\
+	$(wildcard $(TOP_NLDM)/asap7sc7p5t_$(group)_$(flavour)_$(1)_*.lib*)))
+
+$(TOP_BUILD)/views.sum: $(TOP_BUILD)/final.stamp FORCE
+	$(call content_sum,flow/cpr/views.tcl constraints/cpr_func.sdc $(TILE_SLOW_LIB) $(TILE_FAST_LIB))
+
+$(TOP_BUILD)/views.stamp: $(TOP_BUILD)/views.sum
+	mkdir -p $(TOP_VIEWS)
+	$(call top_view,ss,$(call top_corner_libs,SS) $(TILE_SLOW_LIB))
+	$(call top_view,ff,$(call top_corner_libs,FF) $(TILE_FAST_LIB))
+	$(call top_view,tt,$(call top_corner_libs,TT) $(TILE_VIEWS)/cpr_tile_tt.lib)
+	ls -l $(TOP_VIEWS)/cpr.lef $(TOP_VIEWS)/cpr_ss.lib $(TOP_VIEWS)/cpr_ff.lib $(TOP_VIEWS)/cpr_tt.lib
+	@cp $< $@
+
+define top_view
+	TOP_VIEWS_CORNER=$(1) TOP_VIEWS_DIR=$(abspath $(TOP_VIEWS)) TOP_VIEWS_SDC=$(abspath constraints/cpr_func.sdc) \
+	TOP_VIEWS_LIBS="$(2) $(TOP_MEMORY_LIBS)" $(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/views.tcl) \
+	RUN_LOG_NAME_STEM=views_$(1) run > $(TOP_VIEWS)/views_$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/views_$(1).log; exit 1; }
+endef
+
 # REPORTS
 $(TOP_BUILD)/place.txt: $(TOP_BUILD)/place.stamp flow/cpr/report.tcl
 	REPORT_STAGE=3_place REPORT_FILE=$(abspath $@) $(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/report.tcl) run > $(TOP_BUILD)/report.log 2>&1 || \

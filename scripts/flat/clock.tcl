@@ -76,6 +76,24 @@ puts [format "FIGURE clock_skew_ps_%s %.1f" $corner $skew]
 puts [format "FIGURE clock_skew_without_early_ps_%s %.1f" $corner [expr {$later_latest - $later_earliest}]]
 puts "flat: arrivals by level in $report"
 
+# PORT REGISTERS
+# The chip's clock spine matches the mean arrival at the stream's port registers, since the port
+# budgets count from it.
+foreach {side ports} {in {in_valid in_data*} out {out_valid out_data*}} {
+    if {$side eq "in"} {
+        set pins [get_fanout -from [get_ports $ports] -endpoints_only]
+    } else {
+        set pins [get_fanin -to [get_ports $ports] -startpoints_only]
+    }
+    set registers [lsort -unique [lmap pin $pins { get_full_name [get_property $pin instance] }]]
+    set clock_pins [lmap register $registers { expr {[dict exists $arrivals $register/CLK] ? "$register/CLK" : [continue]} }]
+    if {[llength $clock_pins] == 0} { error "flat: no registers on the $side ports" }
+    set sum 0.0
+    foreach pin $clock_pins { set sum [expr {$sum + [dict get $arrivals $pin]}] }
+    puts [format "FIGURE port_registers_%s_mean_arrival_ps_%s %.1f" $side $corner [expr {$sum / [llength $clock_pins]}]]
+    puts [format "flat: %d registers on the %s ports" [llength $clock_pins] $side]
+}
+
 set failed 0
 if {$latest > $insertion_max} {
     puts [format "flat: insertion_delay_ps_%s is %.1f at %s, over %s" $corner $latest $last $insertion_max]
