@@ -33,6 +33,14 @@ module cpr_tile import cpr_pkg::*; (
     clear <= in_clear;
   end
 
+  // The slicer's assertions start with the first clear. From a random start state the pipeline
+  // can hold a valid word of unrelated stage values until then.
+  logic checks_on = 1'b0;   // assertions only
+
+  always_ff @(posedge clk) begin
+    checks_on <= checks_on | clear;
+  end
+
   always_ff @(posedge clk) begin
     if (clear)
       valid <= '0;
@@ -105,7 +113,7 @@ module cpr_tile import cpr_pkg::*; (
       .clk_9     (stage_clk[9]),
       .clk_10    (stage_clk[10]),
       .clk_11    (stage_clk[11]),
-      .valid_10  (valid[10]),
+      .valid_10  (valid[10] & checks_on),
       .rotated   (rotated),
       .inv_scale (in_inv_scale),
       .radius_sq (in_radius_sq),
