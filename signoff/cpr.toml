@@ -16,10 +16,11 @@ name = "shift"
 sdc = ["constraints/cpr_shift.sdc"]
 
 [power]
-# The bump map that the integration notes assume, one bump a 43.2 um pitch and net, staggered.
-# Written by scripts/power_grid/bump_sources.py from the floorplan DEF: three feed points a bump
-# on its own net's M9 strap, over the height of the pad.
-# VDD: 48 bumps, 8 columns by 6 rows
+# The bump map that the integration notes assume: bump sites on every pair of M9 straps, one row
+# every 21.6 um, the two nets in turn like a chessboard. Written by
+# scripts/power_grid/bump_sources.py from the floorplan DEF, three feed points a bump on its own
+# net's M9 strap, over the height of the pad.
+# VDD: 83 bumps
 sources.VDD = [
   ["M9", 6.600, 14.100],
   ["M9", 6.600, 21.600],
@@ -39,6 +40,21 @@ sources.VDD = [
   ["M9", 6.600, 230.100],
   ["M9", 6.600, 237.600],
   ["M9", 6.600, 245.100],
+  ["M9", 28.200, 35.700],
+  ["M9", 28.200, 43.200],
+  ["M9", 28.200, 50.700],
+  ["M9", 28.200, 78.900],
+  ["M9", 28.200, 86.400],
+  ["M9", 28.200, 93.900],
+  ["M9", 28.200, 122.100],
+  ["M9", 28.200, 129.600],
+  ["M9", 28.200, 137.100],
+  ["M9", 28.200, 165.300],
+  ["M9", 28.200, 172.800],
+  ["M9", 28.200, 180.300],
+  ["M9", 28.200, 208.500],
+  ["M9", 28.200, 216.000],
+  ["M9", 28.200, 223.500],
   ["M9", 49.800, 14.100],
   ["M9", 49.800, 21.600],
   ["M9", 49.800, 29.100],
@@ -57,6 +73,21 @@ sources.VDD = [
   ["M9", 49.800, 230.100],
   ["M9", 49.800, 237.600],
   ["M9", 49.800, 245.100],
+  ["M9", 71.400, 35.700],
+  ["M9", 71.400, 43.200],
+  ["M9", 71.400, 50.700],
+  ["M9", 71.400, 78.900],
+  ["M9", 71.400, 86.400],
+  ["M9", 71.400, 93.900],
+  ["M9", 71.400, 122.100],
+  ["M9", 71.400, 129.600],
+  ["M9", 71.400, 137.100],
+  ["M9", 71.400, 165.300],
+  ["M9", 71.400, 172.800],
+  ["M9", 71.400, 180.300],
+  ["M9", 71.400, 208.500],
+  ["M9", 71.400, 216.000],
+  ["M9", 71.400, 223.500],
   ["M9", 93.000, 14.100],
   ["M9", 93.000, 21.600],
   ["M9", 93.000, 29.100],
@@ -75,6 +106,21 @@ sources.VDD = [
   ["M9", 93.000, 230.100],
   ["M9", 93.000, 237.600],
   ["M9", 93.000, 245.100],
+  ["M9", 114.600, 35.700],
+  ["M9", 114.600, 43.200],
+  ["M9", 114.600, 50.700],
+  ["M9", 114.600, 78.900],
+  ["M9", 114.600, 86.400],
+  ["M9", 114.600, 93.900],
+  ["M9", 114.600, 122.100],
+  ["M9", 114.600, 129.600],
+  ["M9", 114.600, 137.100],
+  ["M9", 114.600, 165.300],
+  ["M9", 114.600, 172.800],
+  ["M9", 114.600, 180.300],
+  ["M9", 114.600, 208.500],
+  ["M9", 114.600, 216.000],
+  ["M9", 114.600, 223.500],
   ["M9", 136.200, 14.100],
   ["M9", 136.200, 21.600],
   ["M9", 136.200, 29.100],
@@ -93,6 +139,21 @@ sources.VDD = [
   ["M9", 136.200, 230.100],
   ["M9", 136.200, 237.600],
   ["M9", 136.200, 245.100],
+  ["M9", 157.800, 35.700],
+  ["M9", 157.800, 43.200],
+  ["M9", 157.800, 50.700],
+  ["M9", 157.800, 78.900],
+  ["M9", 157.800, 86.400],
+  ["M9", 157.800, 93.900],
+  ["M9", 157.800, 122.100],
+  ["M9", 157.800, 129.600],
+  ["M9", 157.800, 137.100],
+  ["M9", 157.800, 165.300],
+  ["M9", 157.800, 172.800],
+  ["M9", 157.800, 180.300],
+  ["M9", 157.800, 208.500],
+  ["M9", 157.800, 216.000],
+  ["M9", 157.800, 223.500],
   ["M9", 179.400, 14.100],
   ["M9", 179.400, 21.600],
   ["M9", 179.400, 29.100],
@@ -111,6 +172,21 @@ sources.VDD = [
   ["M9", 179.400, 230.100],
   ["M9", 179.400, 237.600],
   ["M9", 179.400, 245.100],
+  ["M9", 201.000, 35.700],
+  ["M9", 201.000, 43.200],
+  ["M9", 201.000, 50.700],
+  ["M9", 201.000, 78.900],
+  ["M9", 201.000, 86.400],
+  ["M9", 201.000, 93.900],
+  ["M9", 201.000, 122.100],
+  ["M9", 201.000, 129.600],
+  ["M9", 201.000, 137.100],
+  ["M9", 201.000, 165.300],
+  ["M9", 201.000, 172.800],
+  ["M9", 201.000, 180.300],
+  ["M9", 201.000, 208.500],
+  ["M9", 201.000, 216.000],
+  ["M9", 201.000, 223.500],
   ["M9", 222.600, 14.100],
   ["M9", 222.600, 21.600],
   ["M9", 222.600, 29.100],
@@ -129,6 +205,21 @@ sources.VDD = [
   ["M9", 222.600, 230.100],
   ["M9", 222.600, 237.600],
   ["M9", 222.600, 245.100],
+  ["M9", 244.200, 35.700],
+  ["M9", 244.200, 43.200],
+  ["M9", 244.200, 50.700],
+  ["M9", 244.200, 78.900],
+  ["M9", 244.200, 86.400],
+  ["M9", 244.200, 93.900],
+  ["M9", 244.200, 122.100],
+  ["M9", 244.200, 129.600],
+  ["M9", 244.200, 137.100],
+  ["M9", 244.200, 165.300],
+  ["M9", 244.200, 172.800],
+  ["M9", 244.200, 180.300],
+  ["M9", 244.200, 208.500],
+  ["M9", 244.200, 216.000],
+  ["M9", 244.200, 223.500],
   ["M9", 265.800, 14.100],
   ["M9", 265.800, 21.600],
   ["M9", 265.800, 29.100],
@@ -147,6 +238,21 @@ sources.VDD = [
   ["M9", 265.800, 230.100],
   ["M9", 265.800, 237.600],
   ["M9", 265.800, 245.100],
+  ["M9", 287.400, 35.700],
+  ["M9", 287.400, 43.200],
+  ["M9", 287.400, 50.700],
+  ["M9", 287.400, 78.900],
+  ["M9", 287.400, 86.400],
+  ["M9", 287.400, 93.900],
+  ["M9", 287.400, 122.100],
+  ["M9", 287.400, 129.600],
+  ["M9", 287.400, 137.100],
+  ["M9", 287.400, 165.300],
+  ["M9", 287.400, 172.800],
+  ["M9", 287.400, 180.300],
+  ["M9", 287.400, 208.500],
+  ["M9", 287.400, 216.000],
+  ["M9", 287.400, 223.500],
   ["M9", 309.000, 14.100],
   ["M9", 309.000, 21.600],
   ["M9", 309.000, 29.100],
@@ -166,113 +272,254 @@ sources.VDD = [
   ["M9", 309.000, 237.600],
   ["M9", 309.000, 245.100],
 ]
-# VSS: 35 bumps, 7 columns by 5 rows
+# VSS: 82 bumps
 sources.VSS = [
-  ["M9", 25.600, 35.700],
-  ["M9", 25.600, 43.200],
-  ["M9", 25.600, 50.700],
-  ["M9", 25.600, 78.900],
-  ["M9", 25.600, 86.400],
-  ["M9", 25.600, 93.900],
-  ["M9", 25.600, 122.100],
-  ["M9", 25.600, 129.600],
-  ["M9", 25.600, 137.100],
-  ["M9", 25.600, 165.300],
-  ["M9", 25.600, 172.800],
-  ["M9", 25.600, 180.300],
-  ["M9", 25.600, 208.500],
-  ["M9", 25.600, 216.000],
-  ["M9", 25.600, 223.500],
-  ["M9", 68.800, 35.700],
-  ["M9", 68.800, 43.200],
-  ["M9", 68.800, 50.700],
-  ["M9", 68.800, 78.900],
-  ["M9", 68.800, 86.400],
-  ["M9", 68.800, 93.900],
-  ["M9", 68.800, 122.100],
-  ["M9", 68.800, 129.600],
-  ["M9", 68.800, 137.100],
-  ["M9", 68.800, 165.300],
-  ["M9", 68.800, 172.800],
-  ["M9", 68.800, 180.300],
-  ["M9", 68.800, 208.500],
-  ["M9", 68.800, 216.000],
-  ["M9", 68.800, 223.500],
-  ["M9", 112.000, 35.700],
-  ["M9", 112.000, 43.200],
-  ["M9", 112.000, 50.700],
-  ["M9", 112.000, 78.900],
-  ["M9", 112.000, 86.400],
-  ["M9", 112.000, 93.900],
-  ["M9", 112.000, 122.100],
-  ["M9", 112.000, 129.600],
-  ["M9", 112.000, 137.100],
-  ["M9", 112.000, 165.300],
-  ["M9", 112.000, 172.800],
-  ["M9", 112.000, 180.300],
-  ["M9", 112.000, 208.500],
-  ["M9", 112.000, 216.000],
-  ["M9", 112.000, 223.500],
-  ["M9", 155.200, 35.700],
-  ["M9", 155.200, 43.200],
-  ["M9", 155.200, 50.700],
-  ["M9", 155.200, 78.900],
-  ["M9", 155.200, 86.400],
-  ["M9", 155.200, 93.900],
-  ["M9", 155.200, 122.100],
-  ["M9", 155.200, 129.600],
-  ["M9", 155.200, 137.100],
-  ["M9", 155.200, 165.300],
-  ["M9", 155.200, 172.800],
-  ["M9", 155.200, 180.300],
-  ["M9", 155.200, 208.500],
-  ["M9", 155.200, 216.000],
-  ["M9", 155.200, 223.500],
-  ["M9", 198.400, 35.700],
-  ["M9", 198.400, 43.200],
-  ["M9", 198.400, 50.700],
-  ["M9", 198.400, 78.900],
-  ["M9", 198.400, 86.400],
-  ["M9", 198.400, 93.900],
-  ["M9", 198.400, 122.100],
-  ["M9", 198.400, 129.600],
-  ["M9", 198.400, 137.100],
-  ["M9", 198.400, 165.300],
-  ["M9", 198.400, 172.800],
-  ["M9", 198.400, 180.300],
-  ["M9", 198.400, 208.500],
-  ["M9", 198.400, 216.000],
-  ["M9", 198.400, 223.500],
-  ["M9", 241.600, 35.700],
-  ["M9", 241.600, 43.200],
-  ["M9", 241.600, 50.700],
-  ["M9", 241.600, 78.900],
-  ["M9", 241.600, 86.400],
-  ["M9", 241.600, 93.900],
-  ["M9", 241.600, 122.100],
-  ["M9", 241.600, 129.600],
-  ["M9", 241.600, 137.100],
-  ["M9", 241.600, 165.300],
-  ["M9", 241.600, 172.800],
-  ["M9", 241.600, 180.300],
-  ["M9", 241.600, 208.500],
-  ["M9", 241.600, 216.000],
-  ["M9", 241.600, 223.500],
-  ["M9", 284.800, 35.700],
-  ["M9", 284.800, 43.200],
-  ["M9", 284.800, 50.700],
-  ["M9", 284.800, 78.900],
-  ["M9", 284.800, 86.400],
-  ["M9", 284.800, 93.900],
-  ["M9", 284.800, 122.100],
-  ["M9", 284.800, 129.600],
-  ["M9", 284.800, 137.100],
-  ["M9", 284.800, 165.300],
-  ["M9", 284.800, 172.800],
-  ["M9", 284.800, 180.300],
-  ["M9", 284.800, 208.500],
-  ["M9", 284.800, 216.000],
-  ["M9", 284.800, 223.500],
+  ["M9", 4.000, 35.700],
+  ["M9", 4.000, 43.200],
+  ["M9", 4.000, 50.700],
+  ["M9", 4.000, 78.900],
+  ["M9", 4.000, 86.400],
+  ["M9", 4.000, 93.900],
+  ["M9", 4.000, 122.100],
+  ["M9", 4.000, 129.600],
+  ["M9", 4.000, 137.100],
+  ["M9", 4.000, 165.300],
+  ["M9", 4.000, 172.800],
+  ["M9", 4.000, 180.300],
+  ["M9", 4.000, 208.500],
+  ["M9", 4.000, 216.000],
+  ["M9", 4.000, 223.500],
+  ["M9", 25.600, 14.100],
+  ["M9", 25.600, 21.600],
+  ["M9", 25.600, 29.100],
+  ["M9", 25.600, 57.300],
+  ["M9", 25.600, 64.800],
+  ["M9", 25.600, 72.300],
+  ["M9", 25.600, 100.500],
+  ["M9", 25.600, 108.000],
+  ["M9", 25.600, 115.500],
+  ["M9", 25.600, 143.700],
+  ["M9", 25.600, 151.200],
+  ["M9", 25.600, 158.700],
+  ["M9", 25.600, 186.900],
+  ["M9", 25.600, 194.400],
+  ["M9", 25.600, 201.900],
+  ["M9", 25.600, 230.100],
+  ["M9", 25.600, 237.600],
+  ["M9", 25.600, 245.100],
+  ["M9", 47.200, 35.700],
+  ["M9", 47.200, 43.200],
+  ["M9", 47.200, 50.700],
+  ["M9", 47.200, 78.900],
+  ["M9", 47.200, 86.400],
+  ["M9", 47.200, 93.900],
+  ["M9", 47.200, 122.100],
+  ["M9", 47.200, 129.600],
+  ["M9", 47.200, 137.100],
+  ["M9", 47.200, 165.300],
+  ["M9", 47.200, 172.800],
+  ["M9", 47.200, 180.300],
+  ["M9", 47.200, 208.500],
+  ["M9", 47.200, 216.000],
+  ["M9", 47.200, 223.500],
+  ["M9", 68.800, 14.100],
+  ["M9", 68.800, 21.600],
+  ["M9", 68.800, 29.100],
+  ["M9", 68.800, 57.300],
+  ["M9", 68.800, 64.800],
+  ["M9", 68.800, 72.300],
+  ["M9", 68.800, 100.500],
+  ["M9", 68.800, 108.000],
+  ["M9", 68.800, 115.500],
+  ["M9", 68.800, 143.700],
+  ["M9", 68.800, 151.200],
+  ["M9", 68.800, 158.700],
+  ["M9", 68.800, 186.900],
+  ["M9", 68.800, 194.400],
+  ["M9", 68.800, 201.900],
+  ["M9", 68.800, 230.100],
+  ["M9", 68.800, 237.600],
+  ["M9", 68.800, 245.100],
+  ["M9", 90.400, 35.700],
+  ["M9", 90.400, 43.200],
+  ["M9", 90.400, 50.700],
+  ["M9", 90.400, 78.900],
+  ["M9", 90.400, 86.400],
+  ["M9", 90.400, 93.900],
+  ["M9", 90.400, 122.100],
+  ["M9", 90.400, 129.600],
+  ["M9", 90.400, 137.100],
+  ["M9", 90.400, 165.300],
+  ["M9", 90.400, 172.800],
+  ["M9", 90.400, 180.300],
+  ["M9", 90.400, 208.500],
+  ["M9", 90.400, 216.000],
+  ["M9", 90.400, 223.500],
+  ["M9", 112.000, 14.100],
+  ["M9", 112.000, 21.600],
+  ["M9", 112.000, 29.100],
+  ["M9", 112.000, 57.300],
+  ["M9", 112.000, 64.800],
+  ["M9", 112.000, 72.300],
+  ["M9", 112.000, 100.500],
+  ["M9", 112.000, 108.000],
+  ["M9", 112.000, 115.500],
+  ["M9", 112.000, 143.700],
+  ["M9", 112.000, 151.200],
+  ["M9", 112.000, 158.700],
+  ["M9", 112.000, 186.900],
+  ["M9", 112.000, 194.400],
+  ["M9", 112.000, 201.900],
+  ["M9", 112.000, 230.100],
+  ["M9", 112.000, 237.600],
+  ["M9", 112.000, 245.100],
+  ["M9", 133.600, 35.700],
+  ["M9", 133.600, 43.200],
+  ["M9", 133.600, 50.700],
+  ["M9", 133.600, 78.900],
+  ["M9", 133.600, 86.400],
+  ["M9", 133.600, 93.900],
+  ["M9", 133.600, 122.100],
+  ["M9", 133.600, 129.600],
+  ["M9", 133.600, 137.100],
+  ["M9", 133.600, 165.300],
+  ["M9", 133.600, 172.800],
+  ["M9", 133.600, 180.300],
+  ["M9", 133.600, 208.500],
+  ["M9", 133.600, 216.000],
+  ["M9", 133.600, 223.500],
+  ["M9", 155.200, 14.100],
+  ["M9", 155.200, 21.600],
+  ["M9", 155.200, 29.100],
+  ["M9", 155.200, 57.300],
+  ["M9", 155.200, 64.800],
+  ["M9", 155.200, 72.300],
+  ["M9", 155.200, 100.500],
+  ["M9", 155.200, 108.000],
+  ["M9", 155.200, 115.500],
+  ["M9", 155.200, 143.700],
+  ["M9", 155.200, 151.200],
+  ["M9", 155.200, 158.700],
+  ["M9", 155.200, 186.900],
+  ["M9", 155.200, 194.400],
+  ["M9", 155.200, 201.900],
+  ["M9", 155.200, 230.100],
+  ["M9", 155.200, 237.600],
+  ["M9", 155.200, 245.100],
+  ["M9", 176.800, 35.700],
+  ["M9", 176.800, 43.200],
+  ["M9", 176.800, 50.700],
+  ["M9", 176.800, 78.900],
+  ["M9", 176.800, 86.400],
+  ["M9", 176.800, 93.900],
+  ["M9", 176.800, 122.100],
+  ["M9", 176.800, 129.600],
+  ["M9", 176.800, 137.100],
+  ["M9", 176.800, 165.300],
+  ["M9", 176.800, 172.800],
+  ["M9", 176.800, 180.300],
+  ["M9", 176.800, 208.500],
+  ["M9", 176.800, 216.000],
+  ["M9", 176.800, 223.500],
+  ["M9", 198.400, 14.100],
+  ["M9", 198.400, 21.600],
+  ["M9", 198.400, 29.100],
+  ["M9", 198.400, 57.300],
+  ["M9", 198.400, 64.800],
+  ["M9", 198.400, 72.300],
+  ["M9", 198.400, 100.500],
+  ["M9", 198.400, 108.000],
+  ["M9", 198.400, 115.500],
+  ["M9", 198.400, 143.700],
+  ["M9", 198.400, 151.200],
+  ["M9", 198.400, 158.700],
+  ["M9", 198.400, 186.900],
+  ["M9", 198.400, 194.400],
+  ["M9", 198.400, 201.900],
+  ["M9", 198.400, 230.100],
+  ["M9", 198.400, 237.600],
+  ["M9", 198.400, 245.100],
+  ["M9", 220.000, 35.700],
+  ["M9", 220.000, 43.200],
+  ["M9", 220.000, 50.700],
+  ["M9", 220.000, 78.900],
+  ["M9", 220.000, 86.400],
+  ["M9", 220.000, 93.900],
+  ["M9", 220.000, 122.100],
+  ["M9", 220.000, 129.600],
+  ["M9", 220.000, 137.100],
+  ["M9", 220.000, 165.300],
+  ["M9", 220.000, 172.800],
+  ["M9", 220.000, 180.300],
+  ["M9", 220.000, 208.500],
+  ["M9", 220.000, 216.000],
+  ["M9", 220.000, 223.500],
+  ["M9", 241.600, 14.100],
+  ["M9", 241.600, 21.600],
+  ["M9", 241.600, 29.100],
+  ["M9", 241.600, 57.300],
+  ["M9", 241.600, 64.800],
+  ["M9", 241.600, 72.300],
+  ["M9", 241.600, 100.500],
+  ["M9", 241.600, 108.000],
+  ["M9", 241.600, 115.500],
+  ["M9", 241.600, 143.700],
+  ["M9", 241.600, 151.200],
+  ["M9", 241.600, 158.700],
+  ["M9", 241.600, 186.900],
+  ["M9", 241.600, 194.400],
+  ["M9", 241.600, 201.900],
+  ["M9", 241.600, 230.100],
+  ["M9", 241.600, 237.600],
+  ["M9", 241.600, 245.100],
+  ["M9", 263.200, 35.700],
+  ["M9", 263.200, 43.200],
+  ["M9", 263.200, 50.700],
+  ["M9", 263.200, 78.900],
+  ["M9", 263.200, 86.400],
+  ["M9", 263.200, 93.900],
+  ["M9", 263.200, 122.100],
+  ["M9", 263.200, 129.600],
+  ["M9", 263.200, 137.100],
+  ["M9", 263.200, 165.300],
+  ["M9", 263.200, 172.800],
+  ["M9", 263.200, 180.300],
+  ["M9", 263.200, 208.500],
+  ["M9", 263.200, 216.000],
+  ["M9", 263.200, 223.500],
+  ["M9", 284.800, 14.100],
+  ["M9", 284.800, 21.600],
+  ["M9", 284.800, 29.100],
+  ["M9", 284.800, 57.300],
+  ["M9", 284.800, 64.800],
+  ["M9", 284.800, 72.300],
+  ["M9", 284.800, 100.500],
+  ["M9", 284.800, 108.000],
+  ["M9", 284.800, 115.500],
+  ["M9", 284.800, 143.700],
+  ["M9", 284.800, 151.200],
+  ["M9", 284.800, 158.700],
+  ["M9", 284.800, 186.900],
+  ["M9", 284.800, 194.400],
+  ["M9", 284.800, 201.900],
+  ["M9", 284.800, 230.100],
+  ["M9", 284.800, 237.600],
+  ["M9", 284.800, 245.100],
+  ["M9", 306.400, 35.700],
+  ["M9", 306.400, 43.200],
+  ["M9", 306.400, 50.700],
+  ["M9", 306.400, 78.900],
+  ["M9", 306.400, 86.400],
+  ["M9", 306.400, 93.900],
+  ["M9", 306.400, 122.100],
+  ["M9", 306.400, 129.600],
+  ["M9", 306.400, 137.100],
+  ["M9", 306.400, 165.300],
+  ["M9", 306.400, 172.800],
+  ["M9", 306.400, 180.300],
+  ["M9", 306.400, 208.500],
+  ["M9", 306.400, 216.000],
+  ["M9", 306.400, 223.500],
 ]
 
 [[macro]]

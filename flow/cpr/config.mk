@@ -82,6 +82,10 @@ export CPR_TILE_INTERNAL_LATENCY = 216
 # The root gate's enable register is clocked this many ps ahead of the other registers.
 export CPR_ENABLE_LEAD = 40
 export CPR_ENABLE_DELAYS = 16
+# The settings receiver's active copy launches the top's longest paths, through the loop filter's
+# shifts into its integrator, and loads only from the receiver's own shadow copy. Its branch is
+# clocked 30 ps ahead.
+export CPR_GATE_LEADS = u_link.u_active_gate.u_cell 30
 export POST_CTS_TCL = $(CPR_FLOW_DIR)/post_cts.tcl
 # The builder trades skew for slack unless it is bounded. At 100 ps it clocked the span pointers
 # 80 ps after their SRAMs, and the balance then delayed every other branch to match. It picks RVT

@@ -28,7 +28,7 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net rst_n -location $location -buf
 
 # The margins cover the few ps by which the sign-off run reads setup and hold worse than this
 # session does.
-repair_timing -setup -setup_margin 5 -skip_cell_moves
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -skip_cell_moves
 
 # Only the new and resized cells move.

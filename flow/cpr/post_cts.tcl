@@ -61,6 +61,8 @@ proc latency {pins offset} {
 # The root gate's enable register is clocked a little ahead of the rest, so that its enable reaches
 # the gate at the end of the trunk within the gate's setup time.
 set enable_lead $::env(CPR_ENABLE_LEAD)
+# Gates whose branches are clocked ahead of the rest by the given ps, as pairs of gate and lead.
+set gate_leads $::env(CPR_GATE_LEADS)
 set enable_register ""
 foreach inst [$block getInsts] {
   if {![is_gate $inst]} continue
@@ -103,6 +105,7 @@ foreach clock {clk pclk} {
     # the driver keeps the edge sharp at the pins. The tiles' own tree grows with a slow edge.
     set driver ""
     set target [expr {$kind eq "enable" ? $latest - $enable_lead : $latest}]
+    if {$kind eq "gate" && [dict exists $gate_leads $name]} { set target [expr {$latest - [dict get $gate_leads $name]}] }
     if {$kind eq "gate"} {
       set entry [list $name/CLK]
     } elseif {$kind eq "enable"} {

@@ -28,18 +28,23 @@ def main():
     die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
     height = (int(die.group(4)) - int(die.group(2))) / units
 
-    # VDD bumps stand on every other VDD strap and VSS bumps on the straps between, half a pitch
-    # higher, so that the two nets' bumps form one staggered field.
+    # Bump sites stand on a grid of half the bump pitch, over a pair of M9 straps, and take the two
+    # nets in turn like the squares of a chessboard, so that each net has a bump every 43.2 um
+    # along both axes and the two nets reach every edge alike.
+    pitch = BUMP_PITCH / 2
+    straps_of = {net: [x / units for x in straps(text, net)] for net in ("VDD", "VSS")}
+    strap_pitch = straps_of["VDD"][1] - straps_of["VDD"][0]
+    stride = max(1, round(pitch / strap_pitch))
+    columns = straps_of["VDD"][::stride]
+    rows = [pitch * (row + 1) for row in range(int((height - PAD_HALF) / pitch))]
     print("[power]")
-    for net, column_offset, row_offset in (("VDD", 0, BUMP_PITCH / 2), ("VSS", 1, BUMP_PITCH)):
-        columns = [x / units for x in straps(text, net)][column_offset::2]
-        rows = []
-        y = row_offset
-        while y < height - PAD_HALF:
-            rows.append(y)
-            y += BUMP_PITCH
-        points = [(x, y + dy) for x in columns for y in rows for dy in (-PAD_HALF, 0.0, PAD_HALF)]
-        print(f"# {net}: {len(columns) * len(rows)} bumps, {len(columns)} columns by {len(rows)} rows")
+    for parity, net in enumerate(("VDD", "VSS")):
+        sites = []
+        for column, x in enumerate(columns):
+            strap = min(straps_of[net], key=lambda candidate: abs(candidate - x))
+            sites += [(strap, y) for row, y in enumerate(rows) if (column + row) % 2 == parity]
+        points = [(x, y + dy) for x, y in sites for dy in (-PAD_HALF, 0.0, PAD_HALF)]
+        print(f"# {net}: {len(sites)} bumps")
         print(f"sources.{net} = [")
         for x, y in points:
             print(f'  ["M9", {x:.3f}, {y:.3f}],')
