@@ -39,3 +39,21 @@ help:
 -include scripts/checks.mk
 -include scripts/power/power.mk
 -include scripts/flat/flat.mk
+
+# SIGN-OFF
+# Every level from the committed files to GDS and views, the whole sign-off run of each level,
+# one at a time, then our own scripts. A failing step is reported and the rest still run, so that
+# the list of misses is whole.
+SIGNOFF_OWN := checks checks-top flat-timing flat-clock flat-fault power power-fault loop-latency loop-latency-fault eq-tile eq-top
+
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory place-tile final-tile views-tile || failed=1; \
+	$(MAKE) --no-print-directory place-top final-top views-top || failed=1; \
+	signoff run signoff/cpr_tile.toml --out $(BUILD)/signoff/cpr_tile || failed=1; \
+	signoff run signoff/cpr.toml --out $(BUILD)/signoff/cpr || failed=1; \
+	for target in $(SIGNOFF_OWN); do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
+	done; \
+	exit $$failed

@@ -15,6 +15,12 @@ sdc = ["constraints/cpr_func.sdc"]
 name = "shift"
 sdc = ["constraints/cpr_shift.sdc"]
 
+# OUTLINE AT RTL FREEZE
+# The die area that the utilization targets give from the frozen netlists (runs/2026-12-23-rtl-freeze.rst).
+[[goal]]
+figure = "die_area_um2"
+max = 67951
+
 [power]
 # The bump map that the integration notes assume: bump sites on every pair of M9 straps, one row
 # every 21.6 um, the two nets in turn like a chessboard. Written by
