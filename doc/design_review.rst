@@ -44,23 +44,24 @@ R8     One clip step of two units can leave the point         moderate  The clip
 R9     A quarter turn negates -128, which wraps.              moderate  A negated -128 saturates to +127.                      ``slips_2`` (full scale with -128 codes) and
                                                                                                                                ``slips_3`` (-128 in every symbol under turns 3,
                                                                                                                                2 and 1)
-R10    A 370 ps output delay counted from the clock pin       serious   None in the architecture. Port budgets count from the  sign-off ``sdc`` and ``clocks`` on the routed
-       fails when the north strip is clocked 370 ps late.     as        mean clock arrival at the port registers, and the      tile (``tile-three-lanes``), ``sdc`` in the
-                                                              reported  integration notes give the insertion delay.            early run of the placed top
-                                                                                                                               (``top-lanes3-place``). The top's ``clocks``
-                                                                                                                               group needs the built tree, and the flat
-                                                                                                                               insertion-delay script is not written yet.
+R10    A 370 ps output delay counted from the clock pin       serious   None in the architecture. Port budgets count from the  sign-off ``sdc`` and ``clocks`` pass at the tile
+       fails when the north strip is clocked 370 ps late.     as        mean clock arrival at the port registers, and the      and at the routed top (``signoff``); the flat
+                                                              reported  integration notes give the insertion delay.            clock script gives 641.2 ps to the latest
+                                                                                                                               register at SS and the mean arrival at the port
+                                                                                                                               registers for the spine (``top-clock-closure``).
 R11    The first outline leaves the top far below 62%         serious   The outline is derived from the trial synthesis at     utilization check of ``make checks-top`` and the
-       utilization.                                                     70% and 62%, with channels as narrow as the tree       floorplan check in CI. The top misses 62% (32.0%
-                                                                        allows.                                                placed, ``top-lanes3-place``) and is listed as
-                                                                                                                               pending. The die-area goal is not set yet.
-R12    The always-on branch leaves the tree about 450 ps      moderate  The always-on branch is delayed to match the rest.     Not there yet: the flat skew script is not
-       ahead of the tile flops.                                                                                                written and the top has no built tree. The stock
-                                                                                                                               tree (``top-lanes3-place``) shows the always-on
-                                                                                                                               enable 55 ps late at the root gate.
-R13    A 10% derate of the typical SRAM view shows false      moderate  SRAM read data is registered before any logic and      Not there yet: no corner timing from the SRAM
-       margin at SS.                                                    SRAM paths are budgeted at 330 ps and 75 ps.           clock pins has been run. The SRAMs carry 10%
-                                                                                                                               derates and the top's SRAM figures are marked as
+       utilization.                                                     70% and 62%, with channels as narrow as the tree       floorplan check in CI. The top misses 62% (21.7%
+                                                                        allows.                                                at the floorplan) and the die-area goal of RTL
+                                                                                                                               freeze (``rtl-freeze``); both are listed as
+                                                                                                                               pending.
+R12    The always-on branch leaves the tree about 450 ps      moderate  The always-on branch is delayed to match the rest.     flat clock script over every ``clk`` sink: 58.1
+       ahead of the tile flops.                                                                                                ps of skew at SS and 42.9 ps at FF, the
+                                                                                                                               always-on registers included; fast-corner hold passes
+                                                                                                                               in sign-off and flat (``top-clock-closure``,
+                                                                                                                               ``signoff``).
+R13    A 10% derate of the typical SRAM view shows false      moderate  SRAM read data is registered before any logic and      sign-off slack at SS and FF from the SRAM clock
+       margin at SS.                                                    SRAM paths are budgeted at 330 ps and 75 ps.           pins, with the 10% derates, passes at the routed
+                                                                                                                               top (``signoff``). The SRAM figures remain
                                                                                                                                estimates.
 R14    A core reset just after a performed pilot-store write  moderate  The interface document states that such a write may    control unit bench (``make unit-tests``), core
        ends with ``pslverr`` although the entry changed.                have taken effect.                                     resets at random moments of pilot-store writes,
@@ -83,9 +84,9 @@ C2     The enable crosses faster than a settings copy, so     serious   The APB 
 C3     The first span after lock leaves with the wrong turn   serious   Lock is declared after one complete span counted at    ``search_2`` and ``search_4`` (first lock under
        and counts as a miss.                                            the new origin, and correction starts with that span.  turns 3 and 1, spacing 8) and ``search_3`` (turn
                                                                                                                                2, spacing 3)
-C4     Status polling while disabled opens the root gate and  moderate  The access handshake and the pilot store sit on the    ``idle_1`` is the workload. The idle power
-       every leaf gate through the held clear.                          always-on branch with a gate of their own, and the     figure is not measured yet.
-                                                                        clear is not held while disabled.
+C4     Status polling while disabled opens the root gate and  moderate  The access handshake and the pilot store sit on the    ``idle_1`` is the workload. Idle power is 2.55%
+       every leaf gate through the held clear.                          always-on branch with a gate of their own, and the     of full load by the power scripts on the final
+                                                                        clear is not held while disabled.                      netlists (``top-clock-closure``).
 =====  =====================================================  ========  =====================================================  ================================================
 
 The R10 fault rests on a budget counted from the clock pin. Sign-off counts

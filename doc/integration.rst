@@ -96,29 +96,23 @@ input registers at the equalizer, and to the north-band output registers at
 the demapper. With a minimum delay of 0 ps on both sides, any skew left
 between the two sides falls on hold at the boundary.
 
-That insertion delay is not final yet, because the top is not routed. The
-planned trunk and H-tree are built (specification, section Clocking), and the
-figures that exist are these:
+Flat timing of the routed levels gives the clock arrival at the block's
+stream registers (``scripts/flat``, run ``top-clock-closure``), as the late
+arrival with the 5% derate:
 
-=========================================  ================  ======================
-figure                                     value at SS       run
-=========================================  ================  ======================
-tile, clock pin to its registers           182 ps (skew 21)  ``tile-three-lanes``
-top, planned tree, ``clk`` pin to every    474 to 645 ps     ``top-lanes3-clock-``
-register, tiles' trees included            (skew 103, 171    ``tree``
-                                           with the root
-                                           gate's enable)
-top, stock tree, the same                  257 to 642 ps     ``top-lanes3-place``
-                                           (skew 385)        (``lanes3-tree-m5``)
-top, stock tree, ``pclk``                  198 to 417 ps     ``top-lanes3-place``
-plan, farthest register                    510 ps            specification
-limit                                      650 ps            specification
-=========================================  ================  ======================
+====================================  ==========  ==========
+registers                             SS          FF
+====================================  ==========  ==========
+input registers (1,545), mean         617.9 ps    345.1 ps
+output registers (1,537), mean        617.8 ps    354.3 ps
+every ``clk`` register, latest        641.2 ps    366.7 ps
+skew over every ``clk`` sink          58.1 ps     42.9 ps
+====================================  ==========  ==========
 
-The stock tree is far from balanced (385 ps of skew), so its figures give a
-range and not a value for the spine; the planned tree's latest arrival of
-645 ps is the nearest figure so far. The value to match at
-each corner will be measured on the built tree and given here.
+The tiles' registers are included, and the limit on the latest arrival is
+650 ps. The spine must deliver the clock to the equalizer's output registers
+and the demapper's input registers with these delays after the block's
+``clk`` pin, at each corner.
 
 Power grid
 ----------
@@ -141,13 +135,37 @@ get M5 straps of their own on a 2.16 um pitch. The top routes signals on M2
 to M7, so M8 and M9 carry nothing but supply.
 
 The static drop is shared out between the levels, 0.8% inside a tile from
-its M6 pins and 2.2% in the top from the chip's bumps. No bump map is set yet. The
-top's sign-off configuration gives no power sources, so the drop check will
-feed each net along the whole length of its 15 M9 pins, which assumes that
-the chip's bumps and redistribution reach every M9 strap. A coarser bump map
-must be entered as sources before the figure means anything for the chip.
-The drop has not been run at either level, and neither has power, so the
-current per strap is not known. Each SRAM is counted at 1.5 mW.
+its M6 pins and 2.2% in the top from the chip's bumps. We assume a bump map
+over the block: bump sites on a 21.6 um grid, each over a pair of M9 straps,
+which take the two nets in turn like the squares of a chessboard, so that each
+net has a bump every 43.2 um along both axes (83 VDD and 82 VSS bumps).
+Sign-off takes each bump as three feed points on its own net's M9 strap, over
+the 15 um height of a pad, and ``scripts/power_grid/bump_sources.py`` writes
+them from the floorplan. With one bump a net every 43.2 um on a staggered grid
+and the M8 and M9 straps every 21.6 um, the north strip dropped 3.6% on VSS,
+so the straps now stand every 10.8 um. A coarser bump map must be entered as
+sources before the drop figure means
+anything for the chip. Each SRAM is counted at 1.5 mW.
+
+Power
+-----
+
+The power scripts run the bench's workloads on the final netlists over 256
+cycles each and report standard-cell power at TT, the SRAMs apart
+(``make power``, run ``top-clock-closure``):
+
+==============  =========  ========  ==========  ========  ========
+workload        total      clock     registers   logic     leakage
+==============  =========  ========  ==========  ========  ========
+full load       275.9 mW   37.0 mW   101.9 mW    136.3 mW  0.62 mW
+half load       153.3 mW   21.7 mW   55.5 mW     75.5 mW   0.63 mW
+idle            7.03 mW    0.49 mW   0.61 mW     5.38 mW   0.55 mW
+==============  =========  ========  ==========  ========  ========
+
+Half load is 55.6% of full load and idle 2.55%. The idle figure is mostly
+the input stream's buffers, which the equalizer's traffic still toggles while
+the subcarrier is disabled. The SRAMs' own views give 238 mW at full load,
+against the 1.5 mW each that the specification counts.
 
 Hand-off views
 --------------
@@ -158,29 +176,28 @@ The views are built by make into ``build/``, and the SDC files are in
 ==================  ==================================  ==================================
 view                tile (``cpr_tile``)                 top (``cpr``)
 ==================  ==================================  ==================================
-netlist             ``make synth-tile``, synthesized    ``make synth-top``, synthesized,
-                                                        the tile as a black box
-LEF abstract        ``make views-tile``                 not built
-Liberty, SS FF TT   ``make views-tile``, one corner a   not built
-                    session, from the routed database
-DEF                 ``make final-tile``, after fill     ``make place-top``, placed only
-GDS                 ``make final-tile``                 not built
-SPEF                not written                         not written
+netlist             ``make final-tile``, routed         ``make final-top``, routed, the
+                                                        tile as an instance
+LEF abstract        ``make views-tile``                 ``make views-top``
+Liberty, SS FF TT   ``make views-tile``, one corner a   ``make views-top``, one corner a
+                    session, on extracted wires         session, on the final SPEF
+DEF                 ``make final-tile``, after fill     ``make final-top``, after fill
+GDS                 ``make final-tile``                 ``make final-top``, the tiles'
+                                                        GDS merged in
+SPEF                ``make final-tile``                 ``make final-top``
 SDC                 ``cpr_tile_func.sdc`` and           ``cpr_func.sdc`` and
                     ``cpr_tile_shift.sdc``              ``cpr_shift.sdc``
 ==================  ==================================  ==================================
 
-The tile's views are those that the top reads. They are written from the
-routed database before fill, and the SRAM figures in the top rest on the
-SRAMs' typical-only view, so they are estimates.
+The files are in ``build/cpr_tile/orfs/results/asap7/cpr_tile/base/`` and
+``build/cpr/orfs/results/asap7/cpr/base/`` (``6_final.*``), the views in
+``build/cpr_tile/views/`` and ``build/cpr/views/``. The views are written
+from the constraints without their driving cells, and the SRAM figures in
+them rest on the SRAMs' typical-only view, so they are estimates. The SRAMs
+themselves have no GDS in the kit, and the merged GDS leaves them empty.
 
 Not yet delivered
 -----------------
 
-* The top's trunk and H-tree, its routing, fill and GDS, and its LEF and
-  Liberty views.
-* SPEF at either level.
-* The insertion delay at each corner, which the clock spine must match.
-* A bump map, the static drop and the power figures (full, half and idle
-  load).
-* DRC, LVS and the full sign-off run at either level.
+* A bump map from the chip. The drop figures rest on the map assumed above.
+* Sign-off of the top: the misses stand in ``signoff/pending``.

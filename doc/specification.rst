@@ -71,6 +71,16 @@ we set ``LANES = 3``: 48 symbols a cycle, a 1,536-bit stream and 32 buffer
 SRAMs plus the pilot store. The throughput target of 32 symbols a cycle is
 then exceeded (48 in the bench run ``full``).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 75cae7a. A later change needs a reason from a
+report, a review or a failing test, and its commit names it. The outline that
+the utilization targets give from the frozen netlists is 67,951 um2, or
+319.3 x 212.8 um at 1.5 to 1 (``rtl-freeze``). It is a goal of the top's
+sign-off configuration, which the built outline of 324.432 x 250.560 um
+misses (section Floorplan).
+
 Arithmetic
 ----------
 
@@ -367,6 +377,15 @@ is disabled. Below it, leaf gates enabled by each stage's valid, or the local
 clear, drive the register groups of every pipeline stage, the buffer and the
 output registers. Every gate passes the clock while ``scan_en`` is 1.
 
+The input word registers (register S) are the exception. Their gates, one for
+each row of a column, are enabled by the open port, so the registers load on
+every cycle while the port is open. Enabled by ``in_valid``, the input port's
+path ended on a gate that is clocked one tree level ahead of its registers, and
+the 300 ps input budget left it 82 ps short. The tiles' own input registers
+(register 5) still load on valid words only, so the rotators' inputs stay
+quiet on invalid cycles. Each tile also has its own copy of the slicer
+settings, behind a gate of its own next to its pins.
+
 Floorplan
 ---------
 
@@ -404,14 +423,14 @@ From south to north:
 strip                 height um   contains
 ====================  ==========  ==================================================
 south strip           4.320       input registers, one valid copy per column
-tile rows             169.290     two rows of 8 tiles, row channel 3.510 um
+tile rows             171.450     two rows of 8 tiles, row channel 5.670 um
 middle band           25.110      pilot store, control block, checker, column sums,
                                   broadcast and settings copies
 buffer row            33.600      32 buffer SRAMs, read registers in the face gaps
 north band            16.080      correction and output registers
 ====================  ==========  ==================================================
 
-This gives 324.432 x 248.400 um (``top-lanes3-north-strip``). The outline
+This gives 324.432 x 250.560 um (``top-lanes3-global-route``). The outline
 grows beyond that least height only if the top's cells would exceed 62% of
 the free area, which is the outline less the tiles and the SRAMs with a halo
 of 1 um. The top's own cells are 3,929.5 um2 after synthesis, so it does not
@@ -440,11 +459,14 @@ sign-off.
 Channels
 ~~~~~~~~
 
-The flow asks for 2.7 um between columns and 3.0 um between rows, which the
-rounding of the pitches makes 3.024 um and 3.510 um, against a limit of 10 um.
-They are kept this narrow because every micron of channel lowers the top's
-utilization. Whether the H-tree and its repeaters fit them is not known
-until the tree is built (section Clocking).
+The flow asks for 2.7 um between columns and 5.0 um between rows, which the
+rounding of the pitches makes 3.024 um and 5.670 um, against a limit of 10 um.
+The column channels hold no logic: their rows are removed and a hard blockage
+covers them, because repair buffers placed there pulled the buses down from M7
+and overflowed the channels' few tracks. The row channel holds the upper row's
+input word registers with their hold buffers, the pins of both rows' facing
+edges and the H-tree. At 3.51 um its horizontal tracks overflowed
+(``top-lanes3-global-route``).
 
 SRAM row
 ~~~~~~~~
@@ -470,6 +492,13 @@ The checker is left free, so that its comparators can sit between tile 0 and
 the pilot store. The sequencer and the root gate are fenced into the west
 channel next to the clock and reset pins (``top-lanes3-place``).
 
+The register file's abstract from the kit leaves M4 open for 0.1 um inside its
+pin edge, where the macro's own supply stripes end 0.048 um from the edge. The
+router ran pin wires up and down that strip and shorted them to the stripes
+(3,955 violations). The flow therefore reads a copy of the abstract, made at
+run time, whose M4 obstruction covers the whole macro as the single-port
+SRAM's does, and routes clean (``top-route``).
+
 Layers
 ~~~~~~
 
@@ -482,65 +511,49 @@ notes (Saar-CPR integration notes, section Power grid).
 Clocking
 --------
 
-The clock enters at the south-west corner. The plan puts a root gate next to
-the pin, a trunk of our own to the middle of the tile array and an H-tree in
-the channels to the 16 tile clock pins and the north strip, with the
-always-on branch delayed to match. The plan's budget at SS, against what has
-been measured:
+The clock enters at the south-west corner. A trunk of our own runs from the pin
+up the west channel and along the row channel to the middle of the tile array,
+where the root gate takes it. An H-tree of three levels in the row channel
+reaches a buffer for each column, which drives the clock pins of that column's
+two tiles, and a tap for each column below the tiles, in the row channel and in
+the north strip. Below the taps the tree builder makes the trees of the leaf
+gates and of the free registers, with its skew bound at 20 ps. A balance step
+then puts delay cells ahead of every branch that ends early, until all end
+with the latest. A tile counts with its latest register, 216 ps after its pin.
 
-===========================================  ========  ======================  ======================
-segment                                      plan      measured                run
-===========================================  ========  ======================  ======================
-pin to root gate output                      60 ps     root gate placed at     ``top-lanes3-clock-``
-                                                       the pin                 ``tree``
-trunk to the array middle, about 250 um      130 ps    four BUFx12f up the     ``top-lanes3-clock-``
-on M7                                                  west channel            ``tree``
-H-tree to a tile clock pin or the far end    140 ps    three levels in the     ``top-lanes3-clock-``
-of the north strip, up to 270 um                       row channel             ``tree``
-tile from its clock pin, leaf gate           180 ps    182 ps, skew 21 ps      ``tile-three-lanes``
-included
-farthest register                            510 ps    645 ps                  ``top-lanes3-clock-``
-                                                                               ``tree``
-margin to the 650 ps limit                   140 ps    5 ps                    ``top-lanes3-clock-``
-                                                                               ``tree``
-===========================================  ========  ======================  ======================
+The always-on branch leaves ahead of the root gate in two places. The
+sequencer's flops take it from a buffer at the pin, and the settings
+receiver's take it from the end of the trunk, so that its paths into the loop
+filter share 118 ps of clock path with their captures. The root gate's enable
+register stands beside the gate on a delay line of its own and is clocked
+40 ps ahead of the other registers. At the pin, the gate's own check would
+have needed it about 150 ps early (``top-clock-closure``). The receiver's
+active copy, which launches the top's longest paths into the loop filter's
+integrator, is clocked 30 ps ahead as well.
 
-The tile figure is sign-off's clock group on the routed tile, with a clock
-slew of 27 ps. The flow's own tree reaches the tile's 1,921 sinks at 196 to
-210 ps.
+Flat timing of the routed levels (``scripts/flat``, run ``top-clock-closure``)
+gives these arrivals at SS with the late derate:
 
-The trunk and the H-tree are built (``top-lanes3-clock-tree``): latencies run
-from 474 to 645 ps, the skew is 103 ps over every ``clk`` sink but the root
-gate's enable register, which is clocked 68 ps early so that the gating check
-passes (+17.3 ps), and 171 ps with it. WNS after repair is -12.2 ps. Before
-that, as a baseline, we built the top's tree with the flow's own builder, with the clock wires estimated on M5 and
-the skew bounded at 100 ps (``top-lanes3-place``, rows ``lanes3-stock-tree``
-and ``lanes3-tree-m5`` of the run table). Latencies include the tiles' own
-trees.
+==========================  =====================  ====================
+point                       plan                   built
+==========================  =====================  ====================
+end of the trunk            190 ps, with the gate  118 ps
+root gate output                                   162 ps
+end of the H-tree           330 ps                 264 to 292 ps
+tile clock pins             330 ps                 about 390 ps
+tile registers              510 ps                 583 to 631 ps
+top registers               510 ps                 587 to 641 ps
+skew, every ``clk`` sink    120 ps                 58.1 ps
+==========================  =====================  ====================
 
-============================  ================  ========  ========  ========
-tree                          ``clk`` latency   skew      WNS       hold
-============================  ================  ========  ========  ========
-stock                         237.5 to 656.8    419.2     -95.9     +1.1
-clock wires on M5, skew       256.9 to 642.2    385.3     -55.1     +3.9
-bound
-============================  ================  ========  ========  ========
-
-All figures are in ps at SS, and ``pclk`` reaches its registers at 197.7 to
-417.3 ps. Without the tiles' own trees the clock reaches the earliest tile
-pin (tile 1) at 200 ps and the top's latest flop at 631 ps, against the plan's
-330 ps from the pin to the farthest tile pin. The skew is three times the 120 ps limit, and the builder did not
-hold the bound. The earliest and the latest clock pins are both tiles, so the
-tiles are not balanced against each other. The builder also balanced the
-sequencer's always-on flops with the leaves, so the root gate's enable arrives
-about 600 ps after the gate's own clock and misses its gating check by 55 ps.
+At FF the registers are clocked at 324 to 367 ps, with 42.9 ps of skew. The
+tile's own figure is 182 ps with 21 ps of skew in its sign-off run, for the
+clock slew of its own run.
 
 Port budgets count from the mean clock arrival at the port registers, so the
 tree's latency does not eat into the 300 ps and 370 ps budgets. The chip's
-clock spine must match the block's insertion delay instead, which is not
-measured yet (Saar-CPR integration notes, section Port budgets and clock
-arrival). No script of our own measures insertion delay and skew flat across
-the hierarchy yet.
+clock spine must match the block's insertion delay instead (Saar-CPR
+integration notes, section Port budgets and clock arrival).
 
 Port budgets of the tile
 ------------------------

@@ -159,3 +159,31 @@ Power workloads
 
 ``full``, ``half`` and ``idle`` give the activity for full-load, half-load and
 idle power. Sign-off takes full-load power from ``full``.
+The project's power scripts (``make power``) run these three on the final
+netlists, the tile's inside the top's, over 256 cycles of steady traffic
+each, and report standard-cell power at TT with every pin's activity taken
+from the simulation. They fail when idle power exceeds 15% or half-load power
+58% of full load, and ``make power-fault`` shows both failing on bad
+activity.
+
+Checks of our own on the layout
+-------------------------------
+
+Sign-off has no figure for these, so scripts of ours measure them, and each is
+seen to fail once on a bad input:
+
+======================  ================================================  ===============================
+check                   what it measures                                  make targets
+======================  ================================================  ===============================
+scan shift              a pattern through every chain of both levels      ``scan-shift-tile``,
+                                                                          ``scan-shift-top``
+four-state reset        no control output unknown after both resets       ``reset-4state``
+flat timing             setup and hold of both routed netlists as one     ``flat-timing``, ``flat-fault``
+                        hierarchy, both modes, SS and FF
+flat clock              insertion delay and skew over every ``clk`` sink  ``flat-clock``, ``flat-fault``
+                        of the top and the 16 tiles
+figures                 SLVT share, gated flops, utilization              ``figures-tile``, ``figures-top``
+power                   idle and half-load power against full load        ``power``, ``power-fault``
+loop latency            the bench's latency run against 20 cycles         ``loop-latency``,
+                                                                          ``loop-latency-fault``
+======================  ================================================  ===============================

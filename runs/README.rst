@@ -27,4 +27,6 @@ level and run, and the documents cite a run by level and name (for example
 lines of the table when it tried several changes in turn.
 
 Sign-off figures are given in the records where sign-off was run. The table
-holds the flow's figures only.
+holds the flow's figures, except that the top's routed rows from 2026-12-23 on
+give flat timing of the routed levels (``scripts/flat``), setup at SS and hold
+at FF.

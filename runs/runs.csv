@@ -26,3 +26,16 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,cpr,lanes3-row-channel-hold-pass,grt,-81.8,-952.4,6.0,202,,7099.9
 2026-12-22,cpr,lanes3-global-route,grt,-82.0,-152.2,7.5,213,,7129.6
 2026-12-22,cpr,lanes3-narrow-row-channel,grt,-39.1,-250.0,3.1,2529,,7700.0
+2026-12-23,cpr,port-open-gates,cts,-10.1,-43.2,1.7,243,,7217.6
+2026-12-23,cpr,skew-bound-20,cts,-3.4,-12.5,10.1,332,,7202.2
+2026-12-23,cpr,root-gate-with-sequencer,cts,-107.0,-147.6,7.1,302,,7204.2
+2026-12-23,cpr,root-gate-at-trunk-end,cts,4.4,0.0,6.6,401,,7221.5
+2026-12-23,cpr,root-gate-at-trunk-end,route,,,,380,3955,
+2026-12-23,cpr,regfile-pin-strip-blocked,route,,,,,12021,
+2026-12-23,cpr,m5-out-of-pin-gaps,route,,,,1230,4843,
+2026-12-23,cpr,regfile-abstract-copy,route,,,,434,2,
+2026-12-23,cpr,tile-settings-per-tile,cts,9.4,0.0,10.5,521,,7318.3
+2026-12-23,cpr,tree-locked,cts,3.8,0.0,12.2,480,,7312.0
+2026-12-23,cpr,tile-views-with-wires,route,3.6,0.0,6.6,,0,
+2026-12-23,cpr,dense-m8-m9,route,-16.5,,-3.9,,0,
+2026-12-23,cpr,receiver-clocked-ahead,route,3.3,0.0,3.5,,0,

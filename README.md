@@ -8,44 +8,47 @@ decision-directed loop over 16 tiles, corrects quarter-turn cycle slips span by
 span from known pilots, and hands the stream to the FEC demapper on the north
 edge. It is configured over APB3 on its own 200 MHz clock.
 
-![Placed top: 16 tiles, 32 buffer SRAMs and the pilot store](doc/images/cpr_place.png)
+![Routed top: 16 tiles, 32 buffer SRAMs and the pilot store](doc/images/cpr_route.png)
 
-The design is **not signed off**. The tile passes the whole sign-off run
-(`SIGNOFF PASS cpr_tile`, runs/2026-12-22-tile-signoff.rst). The top is placed at
-full size and has its planned clock tree. Its global routing overflows in the
-3 um channels (a trial that blocks them came down to 213 tracks, at a cost in
-timing that keeps it out of the landed flow), and the whole sign-off run is
-still to come. The open items stand in `signoff/pending` and below.
+The design is **not signed off**. Both levels are routed to GDS and have had a
+whole sign-off run. The tile passes it (`SIGNOFF PASS cpr_tile`); the top's
+run leaves misses that `signoff/pending` lists, among them the starting
+utilization (21.7% against 62%) and the outline goal. The RTL is frozen at
+commit 75cae7a (specification, section RTL freeze). The records are in
+`runs/`, the sign-off runs in `runs/2026-12-23-signoff.rst`.
 
 ## Targets and results
 
-Figures are at SS, 0.63 V, 100 C unless a row says otherwise. Figures that rest
-on the SRAMs' typical-only view are estimates. Each row names the run (a
-record in `runs/`) and the commit that made it.
+Figures are at SS, 0.63 V, 100 C unless a row says otherwise, and clock
+arrivals include the 5% late derate. Figures that rest on the SRAMs'
+typical-only view are estimates. Each row names the run (a record in `runs/`)
+and the commit of the layout that made it.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, tile | 740.7 ps | +6.0 ps setup (SS), +16.4 ps hold (FF) | tile-signoff | met, signed off |
-| core clock, top | 740.7 ps | +11.5 ps placed, ideal clocks; -12.2 ps after the tree | top-lanes3-place, top-lanes3-clock-tree | open |
-| loop latency | 20 cycles | 18 cycles (bench run `latency`) | bench, 234eaef | met |
-| throughput | 32 symbols a cycle | 48 (bench run `full`) | bench, aef6056 | met |
-| insertion delay | 650 ps | tile 182 ps; top 474 to 645 ps with the planned trunk and H-tree, before routing | top-lanes3-clock-tree | met at the tree stage |
-| skew | 120 ps | tile 21 ps; top 103 ps, or 171 ps counting the root gate's enable register, clocked 68 ps early on purpose | top-lanes3-clock-tree | open |
-| starting utilization | tile 70%, top 62% | tile 70.7%; top 23.4% (32.0% placed) | own check, 78b376c | top missed |
-| channels | 10 um | 3.02 um between columns, 3.51 um between rows | top-lanes3-place | met |
-| SLVT share | 35% | tile 23.2% (routed), top 0.0% (placed) | own check, 78b376c | met so far |
-| gated flops | 92% | tile 99.4%, top 98.9% | own check, 78b376c | met |
-| routing layers | tile M1-M6, top M7, M8-M9 supply | tile routed M1-M6; top not routed | tile-three-lanes | tile only |
-| static IR drop | 0.8% tile, 2.2% top | tile 0.14%; top not run | tile-signoff | tile met |
-| idle power | 15% of full load | not measured | | open |
-| half-load power | 58% of full load | not measured | | open |
-| placed cells, all levels | about 340,000 | 277,649 (16 x 14,541 + 44,993, without taps and macros) | tile-three-lanes, top-lanes3-place | see Sizing |
+| core clock, tile | 740.7 ps | sign-off slack met at SS and FF | signoff, 673d328 | met |
+| core clock, top alone | 740.7 ps | sign-off slack met in both modes at SS and FF | signoff, 673d328 | met |
+| core clock, flat | 740.7 ps | setup +3.3 ps (SS), hold +3.5 ps (FF), both modes | top-clock-closure, 673d328 | met |
+| loop latency | 20 cycles | 18 cycles (bench run `latency`, `make loop-latency`) | rtl-freeze, 75cae7a | met |
+| throughput | 32 symbols a cycle | 48 (bench run `full`) | signoff, 75cae7a | met |
+| insertion delay | 650 ps | 641.2 ps SS, 366.7 ps FF (flat, every clk sink) | top-clock-closure, 673d328 | met |
+| skew | 120 ps | 58.1 ps SS, 42.9 ps FF (flat, every clk sink) | top-clock-closure, 673d328 | met |
+| starting utilization | tile 70%, top 62% | tile 70.7%; top 21.7% at the floorplan | own check, 673d328 | top missed |
+| outline at RTL freeze | 67,951 um2 | 81,290 um2 (324.432 x 250.560 um) | rtl-freeze | missed |
+| channels | 10 um | 3.024 um between columns, 5.670 um between rows | top-route | met |
+| SLVT share | 35% | tile 19.4% (synthesized), top 0.0% | own check | met |
+| gated flops | 92% | tile 99.4%, top 98.9% | own check | met |
+| routing layers | tile M1-M6, top M7, M8-M9 supply | as stated, router clean at both levels | signoff, 673d328 | met |
+| static IR drop | 0.8% tile, 2.2% top | tile 0.14%; top 1.91% with the assumed bump map | signoff, 673d328 | met |
+| idle power | 15% of full load | 2.55% (7.0 of 275.9 mW, TT, SRAMs apart) | top-clock-closure | met |
+| half-load power | 58% of full load | 55.58% (153.3 mW) | top-clock-closure | met |
+| placed cells, all levels | about 340,000 | about 307,000 with fill, taps and buffers in flat timing | top-clock-closure | specification, section Sizing |
 
-Sign-off runs so far: the whole run passes at the tile (26 checks, DRC and LVS
-included); at the top `--only lock,design,bench,coverage,mutants` passes
-(coverage 99.1% of lines and 98.9% of branches, mutants 29 of 30 and 19 of 20
-in control logic) and `--early` is partial and clean. Misses of our own checks
-stand in `signoff/pending`.
+Our own scripts cover what sign-off does not measure: scan shift through every
+chain, the four-state reset run, flat timing and clock arrival across the
+hierarchy, utilization, SLVT share, gated flops, loop latency and the power
+ratios. Each is seen to fail once on a bad input (`make checks flat-fault
+power-fault loop-latency-fault`).
 
 ## Layout of the repository
 
@@ -57,7 +60,7 @@ stand in `signoff/pending`.
 | `tb/` | the top-level bench (twelve runs) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, placement and clock scripts of both levels |
-| `scripts/` | our own checks: floorplan, scan shift, four-state reset, SLVT share, gated flops, utilization |
+| `scripts/` | our own checks: floorplan, scan shift, four-state reset, SLVT share, gated flops, utilization, flat timing and clock, power, loop latency, the bump map |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -70,9 +73,10 @@ Verilator and Python 3.
     make test                 # model unit tests and the bench on the RTL
     make unit-tests           # unit benches of the tile, control, span and top units
     make place-tile final-tile views-tile
-    make place-top
-    make check-floorplan checks
+    make place-top final-top views-top
+    make check-floorplan checks checks-top
+    make flat-timing flat-clock power loop-latency
     make eq-tile eq-top       # equivalence of the last netlists with the RTL
-    signoff run signoff/cpr.toml --only lock,design,bench,mutants
+    make signoff              # every level to GDS, both whole sign-off runs, our scripts
 
 `build/` holds every result and is rebuilt from the committed files.
