@@ -7,7 +7,7 @@ cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,2
 cpr_tile,hold_slack_ns,0.016434
 cpr_tile,period_ns,0.7407
-cpr_tile,power_mw,4.72954
+cpr_tile,power_mw,4.72978
 cpr_tile,setup_slack_ns,0.005979
 cpr_tile,synth_cells,13720
 cpr_tile,timed_endpoints,7964
