@@ -152,17 +152,17 @@ Power
 
 The power scripts run the bench's workloads on the final netlists over 256
 cycles each and report standard-cell power at TT, the SRAMs apart
-(``make power``, run ``top-clock-closure``):
+(``make power``, in the CI run of commit 1bd0b91, record ``signoff``):
 
 ==============  =========  ========  ==========  ========  ========
 workload        total      clock     registers   logic     leakage
 ==============  =========  ========  ==========  ========  ========
-full load       275.9 mW   37.0 mW   101.9 mW    136.3 mW  0.62 mW
-half load       153.3 mW   21.7 mW   55.5 mW     75.5 mW   0.63 mW
-idle            7.03 mW    0.49 mW   0.61 mW     5.38 mW   0.55 mW
+full load       277.8 mW   37.4 mW   101.9 mW    137.8 mW  0.63 mW
+half load       154.8 mW   22.1 mW   55.5 mW     76.6 mW   0.63 mW
+idle            7.77 mW    0.54 mW   0.62 mW     6.06 mW   0.55 mW
 ==============  =========  ========  ==========  ========  ========
 
-Half load is 55.6% of full load and idle 2.55%. The idle figure is mostly
+Half load is 55.74% of full load and idle 2.80%. The idle figure is mostly
 the input stream's buffers, which the equalizer's traffic still toggles while
 the subcarrier is disabled. The SRAMs' own views give 238 mW at full load,
 against the 1.5 mW each that the specification counts.

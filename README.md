@@ -11,11 +11,14 @@ edge. It is configured over APB3 on its own 200 MHz clock.
 ![Routed top: 16 tiles, 32 buffer SRAMs and the pilot store](doc/images/cpr_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had a
-whole sign-off run. The tile passes it (`SIGNOFF PASS cpr_tile`); the top's
-run leaves misses that `signoff/pending` lists, among them the starting
-utilization (21.7% against 62%) and the outline goal. The RTL is frozen at
-commit 75cae7a (specification, section RTL freeze). The records are in
-`runs/`, the sign-off runs in `runs/2026-12-23-signoff.rst`.
+whole sign-off run. The tile passes it (`SIGNOFF PASS cpr_tile`). The top's run
+passes 26 checks, DRC, clocks, static drop and gate-level runs among them, and
+leaves three items that `signoff/pending` lists: one setup path 4.05 ps short
+through the tile's timing view (flat timing of both levels meets it), the
+outline goal of RTL freeze with the starting utilization (21.7% against 62%),
+and an lvs item whose check does not see the taps inside the hardened tiles.
+The RTL is frozen at commit 75cae7a (specification, section RTL freeze). The
+runs are recorded in `runs/`, the sign-off runs in `runs/2026-12-23-signoff.rst`.
 
 ## Targets and results
 
@@ -26,8 +29,8 @@ and the commit of the layout that made it.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, tile | 740.7 ps | sign-off slack met at SS and FF | signoff, 673d328 | met |
-| core clock, top alone | 740.7 ps | sign-off slack met in both modes at SS and FF | signoff, 673d328 | met |
+| core clock, tile | 740.7 ps | setup +5.98 ps (SS), hold +16.4 ps (FF) | signoff, 673d328 | met, signed off |
+| core clock, top alone | 740.7 ps | setup -4.05 ps on one path (func, SS), every other item met; hold +13.8 ps | signoff, 673d328 | open |
 | core clock, flat | 740.7 ps | setup +3.3 ps (SS), hold +3.5 ps (FF), both modes | top-clock-closure, 673d328 | met |
 | loop latency | 20 cycles | 18 cycles (bench run `latency`, `make loop-latency`) | rtl-freeze, 75cae7a | met |
 | throughput | 32 symbols a cycle | 48 (bench run `full`) | signoff, 75cae7a | met |
@@ -39,10 +42,10 @@ and the commit of the layout that made it.
 | SLVT share | 35% | tile 19.4% (synthesized), top 0.0% | own check | met |
 | gated flops | 92% | tile 99.4%, top 98.9% | own check | met |
 | routing layers | tile M1-M6, top M7, M8-M9 supply | as stated, router clean at both levels | signoff, 673d328 | met |
-| static IR drop | 0.8% tile, 2.2% top | tile 0.14%; top 1.91% with the assumed bump map | signoff, 673d328 | met |
-| idle power | 15% of full load | 2.55% (7.0 of 275.9 mW, TT, SRAMs apart) | top-clock-closure | met |
-| half-load power | 58% of full load | 55.58% (153.3 mW) | top-clock-closure | met |
-| placed cells, all levels | about 340,000 | about 307,000 with fill, taps and buffers in flat timing | top-clock-closure | specification, section Sizing |
+| static IR drop | 0.8% tile, 2.2% top | tile met; top 1.91% with the assumed bump map | signoff, 673d328 | met |
+| idle power | 15% of full load | 2.80% (7.8 of 277.8 mW, TT, SRAMs apart) | signoff (CI run of 1bd0b91) | met |
+| half-load power | 58% of full load | 55.74% (154.8 mW) | signoff (CI run of 1bd0b91) | met |
+| placed cells, all levels | about 340,000 | about 310,000: 16 x 15,886 routed tile cells and about 56,000 top cells after the tree, without fill and taps | top-clock-closure | met within the sizing rule (specification, section Sizing) |
 
 Our own scripts cover what sign-off does not measure: scan shift through every
 chain, the four-state reset run, flat timing and clock arrival across the
