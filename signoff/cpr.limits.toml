@@ -78,7 +78,12 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Throughput of the sustained full-load run
+# Throughput of the sustained full-load run, 16 symbols a cycle per lane at three lanes
 [[goal]]
 figure = "bench_symbols_per_cycle"
-min = 32
+min = 48
+
+# Outline at RTL freeze: tiles at 70% and the top's cells at 62% of the area left to them
+[[goal]]
+figure = "die_area_um2"
+max = 67951
