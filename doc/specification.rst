@@ -39,8 +39,9 @@ Sizing
 ------
 
 ``LANES`` in ``cpr_pkg`` sets the size: 16 x LANES symbols a word, a stream of
-16 x LANES x 32 bits, and buffer SRAMs of 16 x LANES / 2 rounded up to whole
-64-bit words per tile. The rule takes the value in 1 to 3 whose placed
+16 x LANES x 32 bits, and as many 64-bit buffer SRAMs above each of the 8 tile
+columns as its two tiles' 2 x LANES x 32 bits need, which is LANES
+(``BUFFERS_PER_COLUMN``). The rule takes the value in 1 to 3 whose placed
 cell count over all levels (16 tiles and the top, without fill, decap or taps)
 comes nearest 340,000. We synthesized and placed both levels at LANES = 2 and
 again at LANES = 3:
@@ -67,9 +68,11 @@ placed cells, 13,608 are repair buffers and 2,052 are tie cells for the
 buffers' write masks.
 
 LANES = 3 is 62,351 cells short of 340,000, against 144,939 at LANES = 2, so
-we set ``LANES = 3``: 48 symbols a cycle, a 1,536-bit stream and 32 buffer
-SRAMs plus the pilot store. The throughput target of 32 symbols a cycle is
-then exceeded (48 in the bench run ``full``).
+we set ``LANES = 3``: 48 symbols a cycle, a 1,536-bit stream and 24 buffer
+SRAMs, which with the pilot store makes 25 SRAMs in all. The runs above were
+made with two buffer SRAMs per tile, 32 in all, a quarter of whose bits held no
+data. The throughput target of 32 symbols a cycle is then exceeded (48 in the
+bench run ``full``).
 
 RTL freeze
 ----------
@@ -221,8 +224,8 @@ the limit of 20. Two cycles are spare. A testbench assertion measures it.
 Span buffer
 -----------
 
-The buffer holds 128 words in 32 SRAMs of 128 x 64 bits (``fakeregfile_128x64``,
-two per tile for its 96 bits, both ports on ``clk``). A 7-bit write pointer counts the words
+The buffer holds 128 words in 24 SRAMs of 128 x 64 bits (``fakeregfile_128x64``,
+both ports on ``clk``), three above each tile column. A 7-bit write pointer counts the words
 written since the last clear. On each valid word from register 7 the word is
 written at the write pointer, and the word at the next address, written 127
 valid words earlier, is read in the same cycle, so no address is read and
@@ -233,13 +236,31 @@ word j is on ``out_data`` in the eighth cycle after the cycle in which word
 j + 127 was on ``in_data`` (the output register loads at the seventh edge after
 the input register took word j + 127).
 
+Each column's three SRAMs hold one 192-bit column word. Tile c (row 0) takes
+bits 95 to 0 and tile c + 8 (row 1) bits 191 to 96, each in the bit order of
+its part of ``in_data``. SRAM k of column c (``u_buffer_<c>_<k>`` in
+``cpr_span``, k = 0 to 2) holds bits 64k + 63 to 64k of the column word:
+
+======  ================  ================================================
+SRAM    column word bits  contents
+======  ================  ================================================
+k = 0   63 to 0           tile c bits 63 to 0
+k = 1   127 to 64         tile c bits 95 to 64, tile c + 8 bits 31 to 0
+k = 2   191 to 128        tile c + 8 bits 95 to 32
+======  ================  ================================================
+
 Every tile column keeps its own copy of the pointers, of the valids that open
 the read, correction and output registers, and of the one-hot applied turn,
-next to its four SRAMs, and each
-tile's SRAMs are written on that tile's own register 7 valid. A further copy of
-the pointers and valids beside the control block drives ``out_valid``, the span
-boundary and the checker. All copies load on the same edges, because every tile
-carries the same valid pattern.
+next to its three SRAMs. Because each SRAM holds bits of both tiles, all three
+are written and read together on one enable, the register 7 valid of the
+column's north tile (c + 8), blocked while the column's clear is active. The
+lower tile's valid is not used. It equals the north tile's from the first clear
+on, because both tiles of a column take the same input valid and the same clear
+and their valid pipelines run on the free clock. A scan load or the start state
+before the first clear can make the two differ until the next clear. A further
+copy of the pointers and valids beside the control block drives ``out_valid``,
+the span boundary and the checker. All copies load on the same edges, because
+every tile carries the same valid pattern.
 
 Cycle slips
 -----------
@@ -426,7 +447,7 @@ south strip           4.320       input registers, one valid copy per column
 tile rows             171.450     two rows of 8 tiles, row channel 5.670 um
 middle band           25.110      pilot store, control block, checker, column sums,
                                   broadcast and settings copies
-buffer row            33.600      32 buffer SRAMs, read registers in the face gaps
+buffer row            33.600      24 buffer SRAMs, read registers in the face gaps
 north band            16.080      correction and output registers
 ====================  ==========  ==================================================
 
@@ -471,7 +492,7 @@ edges and the H-tree. At 3.51 um its horizontal tracks overflowed
 SRAM row
 ~~~~~~~~
 
-All 32 buffers stand upright in one row. Word 0 of a tile is mirrored (MY)
+All 24 buffers stand upright in one row. Word 0 of a tile is mirrored (MY)
 and word 1 is not (R0), so that both face their pins into a gap of 3.072 um
 between them, and neighbouring pairs stand back to back 0.432 um apart. Pair
 2c holds tile c and pair 2c + 1 tile c + 8, so every column has its four

@@ -345,7 +345,7 @@ module cpr
     .column_clear  (north_clear),
     .scan_en       (scan_en),
     .wr_valid      (rot_valid[CONTROL_TILE]),
-    .tile_valid    (rot_valid),
+    .column_valid  (rot_valid[TILES-1 -: COLUMNS]),
     .wr_data       (rot_data),
     .wr_addr       (wr_addr),
     .origin        (origin),
@@ -386,6 +386,6 @@ module cpr
   // Every tile repeats the valids of tile 0, and only tile 0 carries pilots.
   logic unused_outputs;
 
-  assign unused_outputs = ^{dec_valid[TILES-1:1], dec[TILES*DEC_WORD_BITS-1:PILOT_DEC_BITS], err_valid[TILES-1:COLUMNS], scan_in[SCAN_CHAINS-1:COLUMN_CHAINS], locked, best_count};
+  assign unused_outputs = ^{rot_valid[COLUMNS*(ROWS-1)-1:0], dec_valid[TILES-1:1], dec[TILES*DEC_WORD_BITS-1:PILOT_DEC_BITS], err_valid[TILES-1:COLUMNS], scan_in[SCAN_CHAINS-1:COLUMN_CHAINS], locked, best_count};
 
 endmodule

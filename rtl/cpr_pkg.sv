@@ -8,7 +8,7 @@ package cpr_pkg;
   localparam int SYMBOL_BITS   = 32;                  // XI, XQ, YI, YQ, 8 bits each
   localparam int TILE_BITS     = LANES * SYMBOL_BITS;
   localparam int STREAM_BITS   = TILES * TILE_BITS;   // 1,024 at LANES = 2
-  localparam int WORDS_PER_TILE = (TILE_BITS + 63) / 64;  // buffer SRAMs per tile
+  localparam int BUFFERS_PER_COLUMN = (TILES / COLUMNS * TILE_BITS + 63) / 64;  // buffer SRAMs above each column
 
   // DATA PATH WIDTHS
   localparam int TRIG_BITS     = 10;                  // cosine and sine, scale 512

@@ -5,7 +5,7 @@ module cpr_span import cpr_pkg::*; (
   input  logic [COLUMNS-1:0]     column_clear,  // the clear of each column's slice
   input  logic                   scan_en,
   input  logic                   wr_valid,      // register 7 valid of the tile next to the control block
-  input  logic [TILES-1:0]       tile_valid,    // register 7 valid of each tile
+  input  logic [COLUMNS-1:0]     column_valid,  // register 7 valid of each column's north tile
   input  logic [STREAM_BITS-1:0] wr_data,
   output logic [6:0]             wr_addr,
   input  logic [6:0]             origin,
@@ -17,7 +17,7 @@ module cpr_span import cpr_pkg::*; (
 );
 
   localparam int ROWS           = TILES / COLUMNS;
-  localparam int SLOT_BITS      = WORDS_PER_TILE * 64;     // one tile's share of the buffer
+  localparam int BUFFER_BITS    = BUFFERS_PER_COLUMN * 64;  // one column's share of the buffer
   localparam int COLUMN_SYMBOLS = ROWS * LANES;
 
   // Negation that maps -128 to +127.
@@ -98,18 +98,12 @@ module cpr_span import cpr_pkg::*; (
   logic [6:0]             column_write_pointer [COLUMNS];
   logic [6:0]             column_read_pointer [COLUMNS];
   logic [COLUMNS-1:0]     buffer_clk;
-  logic [TILES-1:0]       tile_write_enable;
-  logic [TILES-1:0]       tile_read_enable;
-  logic [TILES*SLOT_BITS-1:0] buffer_in;
-  logic [TILES*SLOT_BITS-1:0] buffer_out;
-
-  for (genvar t = 0; t < TILES; t++) begin : g_pack
-    assign buffer_in[t*SLOT_BITS +: SLOT_BITS] = SLOT_BITS'(wr_data[t*TILE_BITS +: TILE_BITS]);
-  end
+  logic [COLUMNS-1:0]     column_write_enable;
+  logic [COLUMNS-1:0]     column_read_enable;
+  logic [COLUMNS*BUFFER_BITS-1:0] buffer_in;
+  logic [COLUMNS*BUFFER_BITS-1:0] buffer_out;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : column
-    localparam int NORTH_TILE = COLUMNS * (ROWS - 1) + c;
-
     logic                              slice_clear;
     logic                              slice_valid;       // register 7 valid of the column's north tile
     logic [6:0]                        slice_write_pointer;
@@ -120,6 +114,7 @@ module cpr_span import cpr_pkg::*; (
     logic                              read_valid;
     logic                              correct_valid;
     logic [3:0]                        turn_select;       // turn of the word in the read register, one-hot
+    logic [ROWS-1:0][TILE_BITS-1:0]    write_word;        // row 0 in the low bits
     logic [ROWS-1:0][TILE_BITS-1:0]    read_word;
     logic [ROWS-1:0][TILE_BITS-1:0]    corrected_word;
     logic [ROWS-1:0][TILE_BITS-1:0]    output_word;
@@ -129,7 +124,7 @@ module cpr_span import cpr_pkg::*; (
     logic                              output_clk;
 
     assign slice_clear = column_clear[c];
-    assign slice_valid = tile_valid[NORTH_TILE];
+    assign slice_valid = column_valid[c];
 
     // Gates
     cpr_clock_gate u_gate_buffer (
@@ -187,13 +182,18 @@ module cpr_span import cpr_pkg::*; (
     assign column_write_pointer[c] = slice_write_pointer;
     assign column_read_pointer[c] = slice_read_pointer;
 
-    // Each tile's buffers are written on that tile's own valid.
-    for (genvar r = 0; r < ROWS; r++) begin : row
-      localparam int T = COLUMNS * r + c;
+    // Buffer ports
+    // Every SRAM of the column holds bits of both rows, so all of them follow the north tile's
+    // valid. Both tiles of a column take the same input valid and clear, so their valids agree
+    // from the first clear on.
+    assign column_write_enable[c] = slice_valid && !slice_clear;
+    assign column_read_enable[c] = column_write_enable[c] && slice_filled;
 
-      assign tile_write_enable[T] = tile_valid[T] && !slice_clear;
-      assign tile_read_enable[T] = tile_write_enable[T] && slice_filled;
+    for (genvar r = 0; r < ROWS; r++) begin : g_in
+      assign write_word[r] = wr_data[(COLUMNS*r+c)*TILE_BITS +: TILE_BITS];
     end
+
+    assign buffer_in[c*BUFFER_BITS +: BUFFER_BITS] = BUFFER_BITS'(write_word);
 
     // Valids
     always_ff @(posedge stage_clk) begin
@@ -209,7 +209,7 @@ module cpr_span import cpr_pkg::*; (
     // so sampling it one cycle early changes nothing.
     always_ff @(posedge read_clk) begin
       for (int r = 0; r < ROWS; r++) begin
-        read_word[r] <= buffer_out[(COLUMNS*r+c)*SLOT_BITS +: TILE_BITS];
+        read_word[r] <= buffer_out[c*BUFFER_BITS + r*TILE_BITS +: TILE_BITS];
       end
     end
 
@@ -245,47 +245,42 @@ module cpr_span import cpr_pkg::*; (
     // R6: the word that moved the turn was read from the origin two edges earlier.
     turn_moves_at_origin: assert property (
       @(posedge clk_core) disable iff (slice_clear !== 1'b0) $past(slice_clear) || (turn_select == $past(turn_select))
-        || $past(tile_read_enable[NORTH_TILE] && (slice_read_pointer == origin), 2)
+        || $past(column_read_enable[c] && (slice_read_pointer == origin), 2)
     );
   end
 
   // BUFFER
-  // Buffer t_w holds word w of tile t and sits above the tile's column.
-  cpr_ram_1r1w_128x64 u_buffer_0_0  (.clk(buffer_clk[0]), .write_enable(tile_write_enable[0]), .write_addr(column_write_pointer[0]), .write_data(buffer_in[(0*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[0]), .read_addr(column_read_pointer[0]), .read_data(buffer_out[(0*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_1_0  (.clk(buffer_clk[1]), .write_enable(tile_write_enable[1]), .write_addr(column_write_pointer[1]), .write_data(buffer_in[(1*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[1]), .read_addr(column_read_pointer[1]), .read_data(buffer_out[(1*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_2_0  (.clk(buffer_clk[2]), .write_enable(tile_write_enable[2]), .write_addr(column_write_pointer[2]), .write_data(buffer_in[(2*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[2]), .read_addr(column_read_pointer[2]), .read_data(buffer_out[(2*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_3_0  (.clk(buffer_clk[3]), .write_enable(tile_write_enable[3]), .write_addr(column_write_pointer[3]), .write_data(buffer_in[(3*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[3]), .read_addr(column_read_pointer[3]), .read_data(buffer_out[(3*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_4_0  (.clk(buffer_clk[4]), .write_enable(tile_write_enable[4]), .write_addr(column_write_pointer[4]), .write_data(buffer_in[(4*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[4]), .read_addr(column_read_pointer[4]), .read_data(buffer_out[(4*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_5_0  (.clk(buffer_clk[5]), .write_enable(tile_write_enable[5]), .write_addr(column_write_pointer[5]), .write_data(buffer_in[(5*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[5]), .read_addr(column_read_pointer[5]), .read_data(buffer_out[(5*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_6_0  (.clk(buffer_clk[6]), .write_enable(tile_write_enable[6]), .write_addr(column_write_pointer[6]), .write_data(buffer_in[(6*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[6]), .read_addr(column_read_pointer[6]), .read_data(buffer_out[(6*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_7_0  (.clk(buffer_clk[7]), .write_enable(tile_write_enable[7]), .write_addr(column_write_pointer[7]), .write_data(buffer_in[(7*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[7]), .read_addr(column_read_pointer[7]), .read_data(buffer_out[(7*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_8_0  (.clk(buffer_clk[0]), .write_enable(tile_write_enable[8]), .write_addr(column_write_pointer[0]), .write_data(buffer_in[(8*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[8]), .read_addr(column_read_pointer[0]), .read_data(buffer_out[(8*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_9_0  (.clk(buffer_clk[1]), .write_enable(tile_write_enable[9]), .write_addr(column_write_pointer[1]), .write_data(buffer_in[(9*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[9]), .read_addr(column_read_pointer[1]), .read_data(buffer_out[(9*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_10_0 (.clk(buffer_clk[2]), .write_enable(tile_write_enable[10]), .write_addr(column_write_pointer[2]), .write_data(buffer_in[(10*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[10]), .read_addr(column_read_pointer[2]), .read_data(buffer_out[(10*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_11_0 (.clk(buffer_clk[3]), .write_enable(tile_write_enable[11]), .write_addr(column_write_pointer[3]), .write_data(buffer_in[(11*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[11]), .read_addr(column_read_pointer[3]), .read_data(buffer_out[(11*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_12_0 (.clk(buffer_clk[4]), .write_enable(tile_write_enable[12]), .write_addr(column_write_pointer[4]), .write_data(buffer_in[(12*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[12]), .read_addr(column_read_pointer[4]), .read_data(buffer_out[(12*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_13_0 (.clk(buffer_clk[5]), .write_enable(tile_write_enable[13]), .write_addr(column_write_pointer[5]), .write_data(buffer_in[(13*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[13]), .read_addr(column_read_pointer[5]), .read_data(buffer_out[(13*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_14_0 (.clk(buffer_clk[6]), .write_enable(tile_write_enable[14]), .write_addr(column_write_pointer[6]), .write_data(buffer_in[(14*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[14]), .read_addr(column_read_pointer[6]), .read_data(buffer_out[(14*WORDS_PER_TILE+0)*64 +: 64]));
-  cpr_ram_1r1w_128x64 u_buffer_15_0 (.clk(buffer_clk[7]), .write_enable(tile_write_enable[15]), .write_addr(column_write_pointer[7]), .write_data(buffer_in[(15*WORDS_PER_TILE+0)*64 +: 64]), .read_enable(tile_read_enable[15]), .read_addr(column_read_pointer[7]), .read_data(buffer_out[(15*WORDS_PER_TILE+0)*64 +: 64]));
+  // Buffer c_k holds bits 64k + 63 to 64k of column c's word and sits above the column.
+  cpr_ram_1r1w_128x64 u_buffer_0_0 (.clk(buffer_clk[0]), .write_enable(column_write_enable[0]), .write_addr(column_write_pointer[0]), .write_data(buffer_in[(0*BUFFERS_PER_COLUMN+0)*64 +: 64]), .read_enable(column_read_enable[0]), .read_addr(column_read_pointer[0]), .read_data(buffer_out[(0*BUFFERS_PER_COLUMN+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_1_0 (.clk(buffer_clk[1]), .write_enable(column_write_enable[1]), .write_addr(column_write_pointer[1]), .write_data(buffer_in[(1*BUFFERS_PER_COLUMN+0)*64 +: 64]), .read_enable(column_read_enable[1]), .read_addr(column_read_pointer[1]), .read_data(buffer_out[(1*BUFFERS_PER_COLUMN+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_2_0 (.clk(buffer_clk[2]), .write_enable(column_write_enable[2]), .write_addr(column_write_pointer[2]), .write_data(buffer_in[(2*BUFFERS_PER_COLUMN+0)*64 +: 64]), .read_enable(column_read_enable[2]), .read_addr(column_read_pointer[2]), .read_data(buffer_out[(2*BUFFERS_PER_COLUMN+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_3_0 (.clk(buffer_clk[3]), .write_enable(column_write_enable[3]), .write_addr(column_write_pointer[3]), .write_data(buffer_in[(3*BUFFERS_PER_COLUMN+0)*64 +: 64]), .read_enable(column_read_enable[3]), .read_addr(column_read_pointer[3]), .read_data(buffer_out[(3*BUFFERS_PER_COLUMN+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_4_0 (.clk(buffer_clk[4]), .write_enable(column_write_enable[4]), .write_addr(column_write_pointer[4]), .write_data(buffer_in[(4*BUFFERS_PER_COLUMN+0)*64 +: 64]), .read_enable(column_read_enable[4]), .read_addr(column_read_pointer[4]), .read_data(buffer_out[(4*BUFFERS_PER_COLUMN+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_5_0 (.clk(buffer_clk[5]), .write_enable(column_write_enable[5]), .write_addr(column_write_pointer[5]), .write_data(buffer_in[(5*BUFFERS_PER_COLUMN+0)*64 +: 64]), .read_enable(column_read_enable[5]), .read_addr(column_read_pointer[5]), .read_data(buffer_out[(5*BUFFERS_PER_COLUMN+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_6_0 (.clk(buffer_clk[6]), .write_enable(column_write_enable[6]), .write_addr(column_write_pointer[6]), .write_data(buffer_in[(6*BUFFERS_PER_COLUMN+0)*64 +: 64]), .read_enable(column_read_enable[6]), .read_addr(column_read_pointer[6]), .read_data(buffer_out[(6*BUFFERS_PER_COLUMN+0)*64 +: 64]));
+  cpr_ram_1r1w_128x64 u_buffer_7_0 (.clk(buffer_clk[7]), .write_enable(column_write_enable[7]), .write_addr(column_write_pointer[7]), .write_data(buffer_in[(7*BUFFERS_PER_COLUMN+0)*64 +: 64]), .read_enable(column_read_enable[7]), .read_addr(column_read_pointer[7]), .read_data(buffer_out[(7*BUFFERS_PER_COLUMN+0)*64 +: 64]));
 
-  // Three lanes need a second word per tile.
-  if (WORDS_PER_TILE > 1) begin : g_upper
-    cpr_ram_1r1w_128x64 u_buffer_0_1  (.clk(buffer_clk[0]), .write_enable(tile_write_enable[0]), .write_addr(column_write_pointer[0]), .write_data(buffer_in[(0*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[0]), .read_addr(column_read_pointer[0]), .read_data(buffer_out[(0*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_1_1  (.clk(buffer_clk[1]), .write_enable(tile_write_enable[1]), .write_addr(column_write_pointer[1]), .write_data(buffer_in[(1*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[1]), .read_addr(column_read_pointer[1]), .read_data(buffer_out[(1*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_2_1  (.clk(buffer_clk[2]), .write_enable(tile_write_enable[2]), .write_addr(column_write_pointer[2]), .write_data(buffer_in[(2*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[2]), .read_addr(column_read_pointer[2]), .read_data(buffer_out[(2*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_3_1  (.clk(buffer_clk[3]), .write_enable(tile_write_enable[3]), .write_addr(column_write_pointer[3]), .write_data(buffer_in[(3*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[3]), .read_addr(column_read_pointer[3]), .read_data(buffer_out[(3*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_4_1  (.clk(buffer_clk[4]), .write_enable(tile_write_enable[4]), .write_addr(column_write_pointer[4]), .write_data(buffer_in[(4*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[4]), .read_addr(column_read_pointer[4]), .read_data(buffer_out[(4*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_5_1  (.clk(buffer_clk[5]), .write_enable(tile_write_enable[5]), .write_addr(column_write_pointer[5]), .write_data(buffer_in[(5*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[5]), .read_addr(column_read_pointer[5]), .read_data(buffer_out[(5*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_6_1  (.clk(buffer_clk[6]), .write_enable(tile_write_enable[6]), .write_addr(column_write_pointer[6]), .write_data(buffer_in[(6*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[6]), .read_addr(column_read_pointer[6]), .read_data(buffer_out[(6*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_7_1  (.clk(buffer_clk[7]), .write_enable(tile_write_enable[7]), .write_addr(column_write_pointer[7]), .write_data(buffer_in[(7*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[7]), .read_addr(column_read_pointer[7]), .read_data(buffer_out[(7*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_8_1  (.clk(buffer_clk[0]), .write_enable(tile_write_enable[8]), .write_addr(column_write_pointer[0]), .write_data(buffer_in[(8*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[8]), .read_addr(column_read_pointer[0]), .read_data(buffer_out[(8*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_9_1  (.clk(buffer_clk[1]), .write_enable(tile_write_enable[9]), .write_addr(column_write_pointer[1]), .write_data(buffer_in[(9*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[9]), .read_addr(column_read_pointer[1]), .read_data(buffer_out[(9*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_10_1 (.clk(buffer_clk[2]), .write_enable(tile_write_enable[10]), .write_addr(column_write_pointer[2]), .write_data(buffer_in[(10*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[10]), .read_addr(column_read_pointer[2]), .read_data(buffer_out[(10*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_11_1 (.clk(buffer_clk[3]), .write_enable(tile_write_enable[11]), .write_addr(column_write_pointer[3]), .write_data(buffer_in[(11*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[11]), .read_addr(column_read_pointer[3]), .read_data(buffer_out[(11*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_12_1 (.clk(buffer_clk[4]), .write_enable(tile_write_enable[12]), .write_addr(column_write_pointer[4]), .write_data(buffer_in[(12*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[12]), .read_addr(column_read_pointer[4]), .read_data(buffer_out[(12*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_13_1 (.clk(buffer_clk[5]), .write_enable(tile_write_enable[13]), .write_addr(column_write_pointer[5]), .write_data(buffer_in[(13*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[13]), .read_addr(column_read_pointer[5]), .read_data(buffer_out[(13*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_14_1 (.clk(buffer_clk[6]), .write_enable(tile_write_enable[14]), .write_addr(column_write_pointer[6]), .write_data(buffer_in[(14*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[14]), .read_addr(column_read_pointer[6]), .read_data(buffer_out[(14*WORDS_PER_TILE+1)*64 +: 64]));
-    cpr_ram_1r1w_128x64 u_buffer_15_1 (.clk(buffer_clk[7]), .write_enable(tile_write_enable[15]), .write_addr(column_write_pointer[7]), .write_data(buffer_in[(15*WORDS_PER_TILE+1)*64 +: 64]), .read_enable(tile_read_enable[15]), .read_addr(column_read_pointer[7]), .read_data(buffer_out[(15*WORDS_PER_TILE+1)*64 +: 64]));
+  // Two or three lanes need more SRAMs per column.
+  if (BUFFERS_PER_COLUMN > 1) begin : g_word_1
+    cpr_ram_1r1w_128x64 u_buffer_0_1 (.clk(buffer_clk[0]), .write_enable(column_write_enable[0]), .write_addr(column_write_pointer[0]), .write_data(buffer_in[(0*BUFFERS_PER_COLUMN+1)*64 +: 64]), .read_enable(column_read_enable[0]), .read_addr(column_read_pointer[0]), .read_data(buffer_out[(0*BUFFERS_PER_COLUMN+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_1_1 (.clk(buffer_clk[1]), .write_enable(column_write_enable[1]), .write_addr(column_write_pointer[1]), .write_data(buffer_in[(1*BUFFERS_PER_COLUMN+1)*64 +: 64]), .read_enable(column_read_enable[1]), .read_addr(column_read_pointer[1]), .read_data(buffer_out[(1*BUFFERS_PER_COLUMN+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_2_1 (.clk(buffer_clk[2]), .write_enable(column_write_enable[2]), .write_addr(column_write_pointer[2]), .write_data(buffer_in[(2*BUFFERS_PER_COLUMN+1)*64 +: 64]), .read_enable(column_read_enable[2]), .read_addr(column_read_pointer[2]), .read_data(buffer_out[(2*BUFFERS_PER_COLUMN+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_3_1 (.clk(buffer_clk[3]), .write_enable(column_write_enable[3]), .write_addr(column_write_pointer[3]), .write_data(buffer_in[(3*BUFFERS_PER_COLUMN+1)*64 +: 64]), .read_enable(column_read_enable[3]), .read_addr(column_read_pointer[3]), .read_data(buffer_out[(3*BUFFERS_PER_COLUMN+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_4_1 (.clk(buffer_clk[4]), .write_enable(column_write_enable[4]), .write_addr(column_write_pointer[4]), .write_data(buffer_in[(4*BUFFERS_PER_COLUMN+1)*64 +: 64]), .read_enable(column_read_enable[4]), .read_addr(column_read_pointer[4]), .read_data(buffer_out[(4*BUFFERS_PER_COLUMN+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_5_1 (.clk(buffer_clk[5]), .write_enable(column_write_enable[5]), .write_addr(column_write_pointer[5]), .write_data(buffer_in[(5*BUFFERS_PER_COLUMN+1)*64 +: 64]), .read_enable(column_read_enable[5]), .read_addr(column_read_pointer[5]), .read_data(buffer_out[(5*BUFFERS_PER_COLUMN+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_6_1 (.clk(buffer_clk[6]), .write_enable(column_write_enable[6]), .write_addr(column_write_pointer[6]), .write_data(buffer_in[(6*BUFFERS_PER_COLUMN+1)*64 +: 64]), .read_enable(column_read_enable[6]), .read_addr(column_read_pointer[6]), .read_data(buffer_out[(6*BUFFERS_PER_COLUMN+1)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_7_1 (.clk(buffer_clk[7]), .write_enable(column_write_enable[7]), .write_addr(column_write_pointer[7]), .write_data(buffer_in[(7*BUFFERS_PER_COLUMN+1)*64 +: 64]), .read_enable(column_read_enable[7]), .read_addr(column_read_pointer[7]), .read_data(buffer_out[(7*BUFFERS_PER_COLUMN+1)*64 +: 64]));
+  end
+
+  if (BUFFERS_PER_COLUMN > 2) begin : g_word_2
+    cpr_ram_1r1w_128x64 u_buffer_0_2 (.clk(buffer_clk[0]), .write_enable(column_write_enable[0]), .write_addr(column_write_pointer[0]), .write_data(buffer_in[(0*BUFFERS_PER_COLUMN+2)*64 +: 64]), .read_enable(column_read_enable[0]), .read_addr(column_read_pointer[0]), .read_data(buffer_out[(0*BUFFERS_PER_COLUMN+2)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_1_2 (.clk(buffer_clk[1]), .write_enable(column_write_enable[1]), .write_addr(column_write_pointer[1]), .write_data(buffer_in[(1*BUFFERS_PER_COLUMN+2)*64 +: 64]), .read_enable(column_read_enable[1]), .read_addr(column_read_pointer[1]), .read_data(buffer_out[(1*BUFFERS_PER_COLUMN+2)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_2_2 (.clk(buffer_clk[2]), .write_enable(column_write_enable[2]), .write_addr(column_write_pointer[2]), .write_data(buffer_in[(2*BUFFERS_PER_COLUMN+2)*64 +: 64]), .read_enable(column_read_enable[2]), .read_addr(column_read_pointer[2]), .read_data(buffer_out[(2*BUFFERS_PER_COLUMN+2)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_3_2 (.clk(buffer_clk[3]), .write_enable(column_write_enable[3]), .write_addr(column_write_pointer[3]), .write_data(buffer_in[(3*BUFFERS_PER_COLUMN+2)*64 +: 64]), .read_enable(column_read_enable[3]), .read_addr(column_read_pointer[3]), .read_data(buffer_out[(3*BUFFERS_PER_COLUMN+2)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_4_2 (.clk(buffer_clk[4]), .write_enable(column_write_enable[4]), .write_addr(column_write_pointer[4]), .write_data(buffer_in[(4*BUFFERS_PER_COLUMN+2)*64 +: 64]), .read_enable(column_read_enable[4]), .read_addr(column_read_pointer[4]), .read_data(buffer_out[(4*BUFFERS_PER_COLUMN+2)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_5_2 (.clk(buffer_clk[5]), .write_enable(column_write_enable[5]), .write_addr(column_write_pointer[5]), .write_data(buffer_in[(5*BUFFERS_PER_COLUMN+2)*64 +: 64]), .read_enable(column_read_enable[5]), .read_addr(column_read_pointer[5]), .read_data(buffer_out[(5*BUFFERS_PER_COLUMN+2)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_6_2 (.clk(buffer_clk[6]), .write_enable(column_write_enable[6]), .write_addr(column_write_pointer[6]), .write_data(buffer_in[(6*BUFFERS_PER_COLUMN+2)*64 +: 64]), .read_enable(column_read_enable[6]), .read_addr(column_read_pointer[6]), .read_data(buffer_out[(6*BUFFERS_PER_COLUMN+2)*64 +: 64]));
+    cpr_ram_1r1w_128x64 u_buffer_7_2 (.clk(buffer_clk[7]), .write_enable(column_write_enable[7]), .write_addr(column_write_pointer[7]), .write_data(buffer_in[(7*BUFFERS_PER_COLUMN+2)*64 +: 64]), .read_enable(column_read_enable[7]), .read_addr(column_read_pointer[7]), .read_data(buffer_out[(7*BUFFERS_PER_COLUMN+2)*64 +: 64]));
   end
 
 endmodule

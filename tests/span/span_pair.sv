@@ -45,7 +45,7 @@ module span_pair import cpr_pkg::*; (
     .column_clear ({COLUMNS{clear}}),
     .scan_en,
     .wr_valid,
-    .tile_valid   ({TILES{wr_valid}}),
+    .column_valid ({COLUMNS{wr_valid}}),
     .wr_data,
     .wr_addr,
     .origin,
