@@ -160,11 +160,23 @@ Power workloads
 ``full``, ``half`` and ``idle`` give the activity for full-load, half-load and
 idle power. Sign-off takes full-load power from ``full``.
 The project's power scripts (``make power``) run these three on the final
-netlists, the tile's inside the top's, over 256 cycles of steady traffic
-each, and report standard-cell power at TT with every pin's activity taken
-from the simulation. They fail when idle power exceeds 15% or half-load power
-58% of full load, and ``make power-fault`` shows both failing on bad
-activity.
+netlists and their parasitics, the tile's inside the top's, over 256 cycles
+of steady traffic each, with every pin's activity taken from the simulation.
+Each workload is reported as standard-cell, clock-tree and SRAM power, at SS
+(0.63 V, 100 C), where the targets are judged, and again at TT for
+information. The SRAMs have a typical view only, so their figures are
+estimates at both corners. The table goes to ``build/power/power.txt``.
+
+* Idle power is the standard cells with the clock tree, SRAMs left out,
+  against the same at full load, and must not exceed 15%.
+* Half-load power is the total with the SRAMs against the full-load total,
+  and must not exceed 58%.
+
+The check also fails on a cell without a Liberty view, on a report line that
+it cannot read and when less than 95% of the pins take their activity from
+the simulation. ``make power-fault`` shows both figures failing on the
+full-load activity, the idle figure failing with free-running clock pins, and
+the check stopping on a spoiled report line.
 
 Checks of our own on the layout
 -------------------------------
@@ -182,7 +194,8 @@ flat timing             setup and hold of both routed netlists as one     ``flat
                         hierarchy, both modes, SS and FF
 flat clock              insertion delay and skew over every ``clk`` sink  ``flat-clock``, ``flat-fault``
                         of the top and the 16 tiles
-figures                 SLVT share, gated flops, utilization              ``figures-tile``, ``figures-top``
+figures                 SLVT share on the final databases of each level   ``figures-tile``, ``figures-top``
+                        and of the whole block, gated flops, utilization  (``slvt-share-block``)
 power                   idle and half-load power against full load        ``power``, ``power-fault``
 loop latency            the bench's latency run against 20 cycles         ``loop-latency``,
                                                                           ``loop-latency-fault``

@@ -103,25 +103,32 @@ reset-4state-fault:
 	grep -m1 "pslverr x" $(RESET_DIR)/fault.log
 
 # FIGURES
-# Share of SLVT cells and of flops behind clock gates on the latest placed
-# database, and the starting utilization on the floorplan, each against its target.
-.PHONY: figures-tile figures-top figures-fault top-placed slvt-share-tile gated-flops-tile utilization-tile slvt-share-top gated-flops-top utilization-top
+# Share of flops behind clock gates on the latest placed database, the starting utilization on
+# the floorplan, and the SLVT share on the final databases, after repair and the top's ECO, each
+# against its target.
+.PHONY: figures-tile figures-top figures-fault top-placed slvt-share-tile gated-flops-tile utilization-tile slvt-share-top gated-flops-top utilization-top slvt-share-block
 SLVT_SHARE_MAX := 35
+SLVT_TILE_DATABASE ?= $(TILE_RESULTS)/6_final.odb
+SLVT_TOP_DATABASE ?= $(TOP_RESULTS)/6_final.odb
+SLVT_TILE_COUNTS := $(CHECKS_DIR)/slvt_share_tile.txt
 GATED_FLOPS_MIN := 92
 TILE_UTILIZATION_MIN := 70
 TOP_UTILIZATION_MIN := 62
 TILE_FLOORPLAN_DATABASE ?= $(TILE_BUILD)/stages/2_floorplan.odb
 TOP_FLOORPLAN_DATABASE ?= $(TOP_RESULTS)/2_floorplan.odb
 
-# $(1) script, $(2) level, $(3) database, $(4) target, $(5) fault script
-figure = FIGURE_DATABASE=$(3) FIGURE_LEVEL=$(2) FIGURE_LIMIT=$(4) FIGURE_FAULT=$(5) \
+# $(1) script, $(2) level, $(3) database, $(4) target, $(5) fault script, $(6) further settings
+figure = FIGURE_DATABASE=$(3) FIGURE_LEVEL=$(2) FIGURE_LIMIT=$(4) FIGURE_FAULT=$(5) $(6) \
 	$(DATABASE_RUN) scripts/figures/$(1).tcl 2>&1 | grep -v -e "^generated-by" -e "^read "; exit $${PIPESTATUS[0]}
 
 figures-tile: slvt-share-tile gated-flops-tile utilization-tile
-figures-top: slvt-share-top gated-flops-top utilization-top
+figures-top: slvt-share-top slvt-share-block gated-flops-top utilization-top
 
+# The tile's run leaves its counts, which the whole block takes once for each instance in the top.
 slvt-share-tile:
-	@$(call figure,slvt_share,tile,$(TILE_CHECK_DATABASE),$(SLVT_SHARE_MAX))
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(SLVT_TILE_COUNTS)
+	@$(call figure,slvt_share,tile,$(SLVT_TILE_DATABASE),$(SLVT_SHARE_MAX),,FIGURE_COUNTS=$(SLVT_TILE_COUNTS))
 gated-flops-tile:
 	@$(call figure,gated_flops,tile,$(TILE_CHECK_DATABASE),$(GATED_FLOPS_MIN))
 utilization-tile:
@@ -129,8 +136,10 @@ utilization-tile:
 
 top-placed:
 	@test -n "$(TOP_CHECK_DATABASE)" || { echo "figures: the top has no placed database yet"; exit 1; }
-slvt-share-top: top-placed
-	@$(call figure,slvt_share,top,$(TOP_CHECK_DATABASE),$(SLVT_SHARE_MAX))
+slvt-share-top:
+	@$(call figure,slvt_share,top,$(SLVT_TOP_DATABASE),$(SLVT_SHARE_MAX))
+slvt-share-block: slvt-share-tile
+	@$(call figure,slvt_share,block,$(SLVT_TOP_DATABASE),$(SLVT_SHARE_MAX),,FIGURE_BLOCK_COUNTS=$(SLVT_TILE_COUNTS))
 gated-flops-top: top-placed
 	@$(call figure,gated_flops,top,$(TOP_CHECK_DATABASE),$(GATED_FLOPS_MIN))
 utilization-top: top-placed
@@ -144,7 +153,7 @@ endef
 
 figures-fault:
 	@mkdir -p $(CHECKS_DIR)
-	$(call figure_fault,slvt_share,$(TILE_CHECK_DATABASE),$(SLVT_SHARE_MAX),slvt_everywhere)
+	$(call figure_fault,slvt_share,$(SLVT_TILE_DATABASE),$(SLVT_SHARE_MAX),slvt_everywhere)
 	$(call figure_fault,gated_flops,$(TILE_CHECK_DATABASE),$(GATED_FLOPS_MIN),bypass_gates)
 	$(call figure_fault,utilization,$(TILE_FLOORPLAN_DATABASE),$(TILE_UTILIZATION_MIN),half_the_cells)
 

@@ -1,20 +1,54 @@
 set workload $::env(POWER_WORKLOAD)
+set corner $::env(POWER_CORNER)
 set top_netlist $::env(POWER_TOP_NETLIST)
 set top_spef $::env(POWER_TOP_SPEF)
 set block_netlist $::env(POWER_BLOCK_NETLIST)
 set block_spef $::env(POWER_BLOCK_SPEF)
 set activity $::env(POWER_ACTIVITY)
-foreach file [list $top_netlist $top_spef $block_netlist $block_spef $activity $::env(POWER_SDC) {*}$::env(POWER_LIBERTY)] {
+set cell_libraries $::env(POWER_LIBERTY)
+set sram_libraries $::env(POWER_SRAM_LIBERTY)
+if {[llength $cell_libraries] == 0} { error "power: no cell Liberty for corner $corner" }
+if {[llength $sram_libraries] == 0} { error "power: no SRAM Liberty" }
+foreach file [list $top_netlist $top_spef $block_netlist $block_spef $activity $::env(POWER_SDC) {*}$cell_libraries {*}$sram_libraries] {
   if {![file readable $file]} { error "power: cannot read $file" }
 }
 set_thread_count $::env(POWER_THREADS)
+puts "POWER CORNER $corner"
+
+# LIBRARIES
+foreach library $cell_libraries {
+  read_liberty $library
+  puts "POWER LIBERTY cells $library"
+}
+set sram_masters {}
+foreach library $sram_libraries {
+  read_liberty $library
+  puts "POWER LIBERTY sram $library"
+  set handle [open $library]
+  set text [read $handle]
+  close $handle
+  foreach {match name} [regexp -all -inline -line {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $text] {
+    lappend sram_masters $name
+  }
+}
+if {[llength $sram_masters] == 0} { error "power: no cell in the SRAM Liberty" }
 
 # DESIGN
 # The block's routed netlist is linked inside the top, so that each of its cells is counted.
-foreach library $::env(POWER_LIBERTY) { read_liberty $library }
 read_verilog $block_netlist
 read_verilog $top_netlist
 link_design -hier $::env(POWER_TOP)
+
+# A master that no Liberty holds is linked as an empty box, which would drop its power unseen.
+set masters [dict create]
+foreach instance [get_cells -hier -filter "is_hierarchical == false" *] {
+  dict incr masters [get_property $instance ref_name]
+}
+set unlinked {}
+dict for {master count} $masters {
+  if {[llength [get_lib_cells -quiet */$master]] == 0} { lappend unlinked "$master ($count)" }
+}
+if {[llength $unlinked] > 0} { error "power: no Liberty cell for [join $unlinked {, }]" }
 
 # CONSTRAINTS
 set ::clock_tree_built $::env(POWER_CLOCK_TREE_BUILT)
@@ -73,5 +107,17 @@ puts "POWER CLOCK DENSITY [format %.6g [expr {$toggles / [llength $clock_pins]}]
 puts "POWER CLOCK GATED OWN $gated_own"
 
 # POWER
+# The Clock group holds every cell whose outputs all drive the clock network (tree buffers and
+# clock gates) with the wires it drives. The SRAMs fall into the Macro group, and are listed
+# one by one below so that the group can be checked against them.
+puts "POWER GROUPS"
 report_power -digits 6
+
+set srams {}
+foreach master $sram_masters {
+  lappend srams {*}[get_cells -quiet -hier -filter "ref_name == $master" *]
+}
+if {[llength $srams] == 0} { error "power: no instance of [join $sram_masters {, }] in $top_netlist" }
+puts "POWER SRAM INSTANCES [llength $srams]"
+report_power -instances $srams -digits 6
 puts "POWER DONE $workload"
