@@ -29,6 +29,8 @@ help:
 	@echo "make final-top      cpr through routing, the ECO stage, fill and GDS"
 	@echo "make power          idle and half-load power of the routed top, against full load"
 	@echo "make flat-timing    timing of both routed levels as one hierarchy"
+	@echo "make handoff        GDS, abstracts, Liberty, netlists, SPEF and SDC of both levels, with a manifest"
+	@echo "make handoff-compare the top's Liberty at its ports against flat timing, at SS and FF"
 	@echo "make signoff        every level to GDS, the whole sign-off run of each, and our own scripts"
 
 -include tools/tools.mk
@@ -39,6 +41,7 @@ help:
 -include scripts/checks.mk
 -include scripts/power/power.mk
 -include scripts/flat/flat.mk
+-include flow/handoff.mk
 
 # SIGN-OFF
 # Every level from the committed files to GDS and views, the whole sign-off run of each level,

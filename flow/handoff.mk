@@ -1,0 +1,91 @@
+# HAND-OFF
+# The files that chip integration receives for the top and for the tile, which the top holds as
+# its macro, copied into one folder with a manifest of their sizes and checksums.
+.PHONY: handoff handoff-compare handoff-compare-fault handoff-supply-fault
+HANDOFF_DIR ?= $(BUILD)/handoff
+# The layouts are brought up to date first. With HANDOFF_LAYOUTS empty they are taken as they stand.
+HANDOFF_LAYOUTS ?= final-tile views-tile final-top views-top
+HANDOFF_CORNERS := ss tt ff
+
+# $(1) source, $(2) copy in the hand-off folder, $(3) what made the source
+define handoff_copy
+	cp $(1) $(HANDOFF_DIR)/$(2)
+	printf '%s\t%s\t%s\n' '$(2)' '$(1)' '$(3)' >> $(HANDOFF_DIR)/files.txt
+endef
+
+# $(1) level, $(2) flow results, $(3) views, $(4) final folder, $(5) supply pin layer,
+# $(6) layout target, $(7) views target, $(8) constraints
+define handoff_level
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	python3 scripts/handoff/supply_pins.py $(3)/$(1).lef $(5)
+	$(call handoff_copy,$(4)/$(1).gds,$(1)/$(1).gds,make $(6))
+	$(call handoff_copy,$(3)/$(1).lef,$(1)/$(1).lef,make $(7))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(3)/$(1)_$(corner).lib,$(1)/$(1)_$(corner).lib,make $(7) corner $(corner))
+	)
+	$(call handoff_copy,$(2)/6_final.spef,$(1)/$(1).spef,make $(6))
+	$(foreach sdc,$(8),$(call handoff_copy,$(sdc),$(1)/$(notdir $(sdc)),committed)
+	)
+	HANDOFF_DATABASE=$(2)/6_final.odb HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SUPPLY_NETLIST=$(HANDOFF_DIR)/$(1)/$(1)_supply.v \
+	$(DATABASE_RUN) flow/handoff/netlist.tcl > $(HANDOFF_DIR)/netlist_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/netlist_$(1).log; exit 1; }
+	printf '%s\t%s\t%s\n' '$(1)/$(1).v' '$(2)/6_final.odb' 'make handoff from 6_final.odb' '$(1)/$(1)_supply.v' '$(2)/6_final.odb' 'make handoff from 6_final.odb' >> $(HANDOFF_DIR)/files.txt
+endef
+
+handoff:
+	$(if $(strip $(HANDOFF_LAYOUTS)),$(MAKE) --no-print-directory $(HANDOFF_LAYOUTS))
+	rm -rf $(HANDOFF_DIR)/cpr $(HANDOFF_DIR)/cpr_tile $(HANDOFF_DIR)/files.txt $(HANDOFF_DIR)/manifest.rst
+	mkdir -p $(HANDOFF_DIR)
+	$(call handoff_level,cpr_tile,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_BUILD)/final,M6,final-tile,views-tile,constraints/cpr_tile_func.sdc constraints/cpr_tile_shift.sdc)
+	$(call handoff_level,cpr,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_BUILD)/final,M9,final-top,views-top,constraints/cpr_func.sdc constraints/cpr_shift.sdc)
+	python3 flow/handoff/manifest.py $(HANDOFF_DIR) flow/handoff/notes.rst $(BUILD)
+	@cat $(HANDOFF_DIR)/manifest.rst
+
+$(HANDOFF_DIR)/manifest.rst:
+	@echo "handoff: no hand-off in $(HANDOFF_DIR), run make handoff first"
+	@exit 1
+
+# An abstract of the tile read as the top's must fail the supply pin check.
+handoff-supply-fault: $(HANDOFF_DIR)/manifest.rst
+	! python3 scripts/handoff/supply_pins.py $(HANDOFF_DIR)/cpr_tile/cpr_tile.lef M9 > $(HANDOFF_DIR)/supply_fault.txt
+	grep "is not on M9 alone" $(HANDOFF_DIR)/supply_fault.txt
+
+# LIBERTY AGAINST FLAT TIMING
+# The top's Liberty at its ports against the hand-off netlists and SPEF of both levels timed as
+# one, at SS and FF, for a sample of every port group.
+HANDOFF_COMPARE = $(HANDOFF_DIR)/compare
+HANDOFF_SAMPLE := clk {in_data[0] in_data[767] in_data[768] in_data[1535] in_valid \
+	out_data[0] out_data[767] out_data[768] out_data[1535] out_valid} \
+	pclk {paddr[0] paddr[11] psel penable pwrite pwdata[0] pwdata[31] prdata[0] prdata[31] pready pslverr}
+
+# The views are written from the constraints without their drivers, so the ports are timed the same way.
+$(HANDOFF_COMPARE)/flat_%.log: $(HANDOFF_DIR)/manifest.rst scripts/handoff/port_timing.tcl scripts/flat/load.tcl
+	@mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $(HANDOFF_DIR)/cpr/cpr_func.sdc > $(@D)/cpr_func.sdc
+	FLAT_MODE=func FLAT_CORNER=$(if $(filter ss,$*),slow,fast) FLAT_OUT=$(@D) FLAT_SOURCE="the hand-off of $$(date -r $< '+%F %H:%M')" \
+	FLAT_LIBERTY="$(if $(filter ss,$*),$(FLAT_SLOW_LIBERTY),$(FLAT_FAST_LIBERTY))" FLAT_MACRO_LIBERTY="$(FLAT_MACRO_LIBERTY)" \
+	FLAT_TILE_NETLIST=$(HANDOFF_DIR)/cpr_tile/cpr_tile.v FLAT_TILE_SPEF=$(HANDOFF_DIR)/cpr_tile/cpr_tile.spef \
+	FLAT_TOP_NETLIST=$(HANDOFF_DIR)/cpr/cpr.v FLAT_TOP_SPEF=$(HANDOFF_DIR)/cpr/cpr.spef FLAT_SDC=$(@D)/cpr_func.sdc \
+	HANDOFF_SAMPLE="$(HANDOFF_SAMPLE)" $(DATABASE_RUN) scripts/handoff/port_timing.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+HANDOFF_COMPARE_RUN = python3 scripts/handoff/compare.py
+
+handoff-compare: $(HANDOFF_COMPARE)/flat_ss.log $(HANDOFF_COMPARE)/flat_ff.log
+	$(HANDOFF_COMPARE_RUN) --corner ss $(HANDOFF_DIR)/cpr/cpr_ss.lib $(HANDOFF_COMPARE)/flat_ss.log \
+		--corner ff $(HANDOFF_DIR)/cpr/cpr_ff.lib $(HANDOFF_COMPARE)/flat_ff.log > $(HANDOFF_COMPARE)/compare.txt 2>&1; \
+	status=$$?; cat $(HANDOFF_COMPARE)/compare.txt; exit $$status
+
+# The comparison must stop on a Liberty without out_valid, on a flat run without in_data and
+# on a flat line that it cannot read.
+HANDOFF_FAULT = $(HANDOFF_COMPARE)/fault
+
+handoff-compare-fault: $(HANDOFF_COMPARE)/flat_ss.log
+	@mkdir -p $(HANDOFF_FAULT)
+	python3 tests/faults/liberty_drop_pin.py $(HANDOFF_DIR)/cpr/cpr_ss.lib $(HANDOFF_FAULT)/cpr_ss.lib out_valid
+	! $(HANDOFF_COMPARE_RUN) --corner ss $(HANDOFF_FAULT)/cpr_ss.lib $< > $(HANDOFF_FAULT)/liberty.txt 2>&1
+	grep "no pin out_valid" $(HANDOFF_FAULT)/liberty.txt
+	grep -v '^PORT in_data' $< > $(HANDOFF_FAULT)/flat_without_in_data.log
+	! $(HANDOFF_COMPARE_RUN) --corner ss $(HANDOFF_DIR)/cpr/cpr_ss.lib $(HANDOFF_FAULT)/flat_without_in_data.log > $(HANDOFF_FAULT)/group.txt 2>&1
+	grep "no sampled port of in_data" $(HANDOFF_FAULT)/group.txt
+	sed '0,/^PORT in_valid clk setup /s//PORT in_valid clk setup n\/a /' $< > $(HANDOFF_FAULT)/flat_unreadable.log
+	! $(HANDOFF_COMPARE_RUN) --corner ss $(HANDOFF_DIR)/cpr/cpr_ss.lib $(HANDOFF_FAULT)/flat_unreadable.log > $(HANDOFF_FAULT)/line.txt 2>&1
+	grep "cannot read line" $(HANDOFF_FAULT)/line.txt
