@@ -66,16 +66,17 @@ R13    A 10% derate of the typical SRAM view shows false      moderate  SRAM rea
 R14    A core reset just after a performed pilot-store write  moderate  The interface document states that such a write may    control unit bench (``make unit-tests``), core
        ends with ``pslverr`` although the entry changed.                have taken effect.                                     resets at random moments of pilot-store writes,
                                                                                                                                with an entry whose write ended in ``pslverr``
-                                                                                                                               left unchecked; ``access_1``. The reset is not
-                                                                                                                               moved cycle by cycle across one write yet.
+                                                                                                                               left unchecked; ``access_1``; ``reset_sweep``,
+                                                                                                                               with the core reset moved cycle by cycle over
+                                                                                                                               40 cycles of one write.
 R15    A pilot spacing counted on a wrapping span index.      moderate  Superseded by R4: pilots are spaced by words within    ``search_3`` (pilot spacing 3)
                                                                         every span.
 C1     An asynchronously asserted reset reaches               serious   Each reset synchronizer is followed by two plain       control unit bench (``make unit-tests``), core
        synchronous-reset logic and the root gate at no fixed            flops, and only their output drives resets and gate    resets at random moments of settings copies and
        time to the clock, so an APB request flop can survive            enables.                                               core accesses over 6 seeds of 16 rounds, and
-       the reset.                                                                                                              random start states against four-state runs. A
-                                                                                                                               sweep over every cycle of an access is not there
-                                                                                                                               yet.
+       the reset.                                                                                                              random start states against four-state runs;
+                                                                                                                               ``reset_sweep`` moves each reset cycle by cycle
+                                                                                                                               across core accesses.
 C2     The enable crosses faster than a settings copy, so     serious   The APB side changes the enable that it sends only     control unit bench, an enable written right
        the clear can be released with old settings.                     with no copy due or in flight; copies apply at once    after a settings write (mutant
                                                                         while the port is closed.                              ``enable_overtakes`` caught); the bench programs

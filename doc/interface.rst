@@ -68,8 +68,10 @@ Register map
 All registers are 32 bits. Reserved bits read 0 and ignore writes. Local
 registers answer with no wait state. Core resources (``STATUS`` and the pilot
 store) are served through a handshake to the core clock and hold ``pready``
-low for about 3 to 5 ``pclk`` cycles, longer while the pilot checker is reading
-the pilot store (at most 120 core cycles in a span).
+low for about 3 to 5 ``pclk`` cycles. An access to them waits longer while a
+settings copy is in flight, and a pilot-store access also while the pilot
+checker is reading the store (at most 120 core cycles in a span). A write of a
+pilot low word is local.
 
 ==========  =========  ======  ============================================  ============
 address     name       access  fields                                        reset
@@ -91,8 +93,9 @@ address     name       access  fields                                        res
 
 Any other address ends with ``pslverr`` high, reads 0 and writes nothing.
 An access to ``STATUS`` or the pilot store while ``INFO.core_in_reset`` is 1,
-or one that the core reset interrupts, ends with ``pslverr`` high. ``pslverr``
-is low otherwise.
+or one that the core reset interrupts, ends with ``pslverr`` high and reads 0.
+A pilot low-word write is the exception, because it only loads the staging
+register. ``pslverr`` is low otherwise.
 
 Pilot entries
 ~~~~~~~~~~~~~
@@ -106,7 +109,8 @@ and ``pwdata`` into the entry together. Software must therefore write the low
 word first and then the high word of the same entry. Writing a high word
 without a new low word writes the last staged low word, whatever entry it was
 meant for. Reads of either word read the entry and leave the staging register
-alone. The pilot store is not reset.
+alone. The pilot store is not reset. The staging register is cleared by
+``presetn`` and keeps its value through a core reset.
 
 Settings
 ~~~~~~~~
@@ -127,22 +131,67 @@ apply from the first word.
 Where requests meet
 -------------------
 
-============================================  ======================================================
-requests                                      outcome
-============================================  ======================================================
-APB access and checker read of the pilot      the checker wins; the APB access waits with ``pready``
-store in one cycle                            low for the first cycle without a checker read
-settings copy and span boundary in one        the copy takes effect at the following span boundary
-cycle
-core reset and an APB access to a core        ``pslverr``; a pilot-store write that the core had
-resource                                      performed before the reset stays written
-core reset and a settings copy                the copy is sent again after the reset
-APB reset and a copy or access in flight      the core finishes its side; the APB side restarts
-                                              from its defaults and sends a new copy
-two APB writes to the same settings register  the later value wins (APB is serial)
-APB write and checker read of one entry       order is free: the checker reads either the old or
-                                              the new entry for that pilot word
-============================================  ======================================================
+Each place where two requests can meet on one register, handshake or memory
+is listed below, with its outcome and the testbench run that shows it
+(Saar-CPR verification plan, section Runs). Words offered at the input port
+follow the rules of the sections above and are not repeated here.
+
+==========================================  ========================================================  =========================
+case                                        outcome                                                   bench run
+==========================================  ========================================================  =========================
+settings write while a copy is in flight    The copy in flight keeps its values. The write goes with  ``access`` (``access_1``)
+                                            the next copy, which is sent once the first has been
+                                            acknowledged.
+one register written twice during a copy    The later value wins, in the register and in the core.    ``enable``
+copy taken while an earlier copy waits      The later copy replaces the earlier one, which never      ``copy_sweep``,
+                                            takes effect.                                             ``access`` (``access_1``)
+copy taken in the cycle of a span boundary  The copy takes effect at the following boundary. A copy   ``copy_sweep``
+                                            that was already waiting takes effect at this one.
+enable written while a copy is due          The enable waits until the copy has been acknowledged,    ``enable``
+                                            so every setting written before it applies from the
+                                            first word.
+enable cleared while a copy is in flight    The disable does not wait for the copy. ``out_valid`` is  ``enable`` (``enable_1``)
+                                            low within 24 ``clk`` cycles of the write.
+core access while a copy is due             ``STATUS`` and pilot-store accesses wait with ``pready``  ``enable``, ``apb_reset``
+                                            low until the copy has been acknowledged.
+APB and checker access the store at once    The checker wins. The APB access waits with ``pready``    ``access`` (``access_2``)
+                                            low for the first cycle without a checker read.
+APB write to an entry the checker reads     The order is free. The checker reads either the old or    ``access`` (``access_2``)
+                                            the new entry for that pilot word, never a mix.
+two pilot-store accesses back to back       The second waits until the handshake of the first has     ``idle``, ``access``
+                                            returned to idle. A read after a write returns the new
+                                            entry.
+core access while the subcarrier is off     Served as usual, because the handshake and the pilot      ``idle``
+                                            store run on the ungated clock. ``STATUS`` reads 0.
+``STATUS`` read during the enable           Reads 0, because the enable starts with a clear.          ``enable``
+``STATUS`` read during the disable          The order is free. The read returns the value from        ``slips``
+                                            before the disable or 0, and 0 once the disable is over.
+core reset during a settings copy           The APB side withdraws the request and sends the whole    ``core_reset``
+                                            copy again after the reset. The core never takes a
+                                            request from before the reset.
+core reset during a pilot high-word write   ``pslverr`` unless the core acknowledged first. A write   ``reset_sweep``,
+                                            that ends with ``pslverr`` may have taken effect, but     ``search``
+                                            always as a whole entry.
+core reset during a read                    ``pslverr`` and 0, or the value if the core answered      ``reset_sweep``,
+                                            first.                                                    ``core_reset``
+pilot low-word write during a core reset    No ``pslverr``. The staged word is kept for the next      ``reset_sweep``
+                                            high-word write.
+core access as ``rst_n`` rises              ``pslverr``, because ``INFO.core_in_reset`` stays 1 for   ``core_reset``
+                                            5 ``clk`` and 2 to 3 ``pclk`` cycles more. A pilot write
+                                            then leaves the entry as it was.
+APB reset during an access or a copy        The core finishes a request that it has taken, so a       ``reset_sweep``
+                                            dropped pilot write can still take effect. A write still
+                                            waiting behind a copy is lost with the copy. The APB
+                                            side restarts from its defaults and sends a new copy,
+                                            and the next access gets its own result.
+access as ``presetn`` rises                 ``pready`` stays low until the APB side's own reset has   ``apb_reset``
+                                            ended (4 ``pclk`` edges). Local registers then read
+                                            their reset values, and a core access waits for the copy
+                                            of the defaults.
+access as both resets end                   As for the reset that ends later. A core access ends      ``both_resets``
+                                            with ``pslverr`` while ``INFO.core_in_reset`` is 1, and
+                                            otherwise waits for the copy of the defaults.
+==========================================  ========================================================  =========================
 
 Resets
 ------
@@ -163,8 +212,9 @@ presetn    4 ``pclk`` cycles                    returns the registers to their r
 =========  ===================================  ===================================================
 
 The first APB access may start in the first ``pclk`` cycle after ``presetn``
-rises. Local registers answer at once. Core resources answer once the core is
-out of reset and the settings copy has been sent.
+rises. Local registers answer once the APB side's reset has passed its flops,
+and core resources once the core is out of reset and the settings copy has
+been sent.
 
 Enable and disable
 ------------------
@@ -174,7 +224,8 @@ event       sequence in the core
 ==========  ================================================================================
 enable      the root clock gate opens, the clear is applied for 8 cycles, then the input port
             opens; the port is open at most 64 ``clk`` cycles after the write to ``CTRL``
-            completes
+            completes or, if a settings copy is due then, after ``INFO`` last shows it in
+            flight
 disable     the input port closes and ``out_valid`` goes low, the clear is applied for 8
             cycles, and the root clock gate closes; ``out_valid`` is low at most 24 ``clk``
             cycles after the write to ``CTRL`` completes

@@ -109,22 +109,36 @@ run                 what it does and checks                                     
                     workload. ``INFO`` shows no settings copy right after a
                     write to ``CTRL`` and after a pilot low word
 ``enable``          disable and enable in mid-traffic: ``out_valid`` low within   R1
-                    24 cycles of the write, every word after the enable checked
+                    24 cycles of the write, which follows a settings write whose
+                    copy is still in flight, and every word after the enable
+                    checked. Before each enable every setting is written twice,
+                    a decoy first, and CTRL follows at once. The words show the
+                    second values. INFO shows the enable in effect within 64
+                    cycles of the last INFO read with a copy in flight
+                    (``enable_1``), and a STATUS read behind the copies reads 0
+                    during the enable (``enable_2``)
 ``core_reset``      core reset alone in mid-traffic, with a non-zero integrator,  R2, R3
                     at its minimum length, after an odd and after an even number
-                    of settings writes; settings read back; an input word and a
-                    STATUS read in the first cycle after the reset ends
-``apb_reset``       APB reset alone in mid-traffic at its minimum length;         R3
-                    registers read back at reset values in the first ``pclk``
-                    cycle after it; ``out_valid`` falls; reprogram and restart
+                    of settings writes; settings read back; an input word in the
+                    first cycle after the reset ends, and a STATUS read
+                    (``core_reset_1``) or a pilot high-word write
+                    (``core_reset_2``) in the first ``pclk`` cycle, which must
+                    end with ``pslverr`` and leave the entry as it was
+``apb_reset``       APB reset alone in mid-traffic at its minimum length; CTRL    R3
+                    read back at its reset value in the first ``pclk`` cycle
+                    after it, then INFO with the copy of the defaults in flight,
+                    a pilot read and a STATUS read that wait for it, and the
+                    settings; ``out_valid`` falls; reprogram and restart
 ``both_resets``     both resets together at minimum length from a random start    R1
-                    state, then the default registers: no output unknown, no
+                    state, a STATUS read in the first ``pclk`` cycle after them,
+                    then the default registers: no output unknown, no
                     ``out_valid``
 ``access``          a settings event taking effect at a span boundary             R7, R14
-                    (``access_1``). All 256 pilot words written and read back
-                    during full-load traffic (``access_2``, one span driven 170
-                    times, 22,152 cycles). The run fails unless all 512
-                    accesses end during traffic
+                    (``access_1``). All 256 pilot words written with their own
+                    values and read back during full-load traffic (``access_2``,
+                    one span driven 170 times, 22,152 cycles). The run fails
+                    unless all 512 accesses end during traffic and at least one
+                    of them waited for a checker read of the store
 ``search``          span search from word offsets 0, 1, 5 and 127, a slip after   R4, R15,
                     each lock, pilot spacing 3 in one of them. A fifth segment    case 3
                     loses lock over two spans without pilots, with a pause
@@ -144,11 +158,38 @@ run                 what it does and checks                                     
 ``latency``         constant symbols at a phase offset; the bench finds the       loop
                     first output word whose rotation differs from word 0 and
                     fails if it is more than 20 words after it at full rate
+``reset_sweep``     subcarrier disabled; the core reset asserted in each of 40    R14, C1
+                    clk cycles from the setup phase of a pilot high-word write,
+                    a pilot read and a STATUS read, and the APB reset likewise
+                    across a pilot read and a high-word write, alone and behind
+                    a settings copy. A write takes effect as a whole entry or
+                    not at all, without ``pslverr`` it has taken effect, and the
+                    first read after an APB reset gets its own result. The run
+                    fails unless every outcome occurs. A pilot low word written
+                    in the core reset ends without ``pslverr`` and is kept
+``copy_sweep``      the traffic of ``access_2`` for 96 spans, with CHECKER
+                    writes that change only ``miss_limit`` swept over span
+                    boundaries. Every word is checked, and every copy must take
+                    effect at the first span boundary after the core took it.
+                    The run fails unless some copies are taken in the cycle of a
+                    boundary, with and without an earlier copy waiting
 ==================  ============================================================  ===========
 
 The ``search`` and ``slips`` segments also compare ``STATUS`` with the model
 at the sample cycles of their cases, ``search_5`` among them while the lock is
-held through a miss, after it is lost and after it is found again.
+held through a miss, after it is lost and after it is found again. Where a
+set-up disables the subcarrier after the traffic has ended, ``STATUS`` is read
+before the write to ``CTRL``, right after it and once the disable is over. The
+second read must return the first value or 0, the third 0.
+
+Some cases cannot be seen at the ports, so the bench's own build binds
+monitors into the RTL (``tb/cpr_probes.sv``). In every run they check that
+each settings copy becomes active at the first span boundary after the core
+took it, or at once while the input port is closed, and they count the pilot
+accesses that waited for a checker read (``access``) and the copies taken in
+the cycle of a span boundary (``copy_sweep``). A build without them, such as
+the one on the netlists for power, runs the same bench without these checks,
+and ``copy_sweep`` then fails.
 
 Assertions in the RTL check that the broadcast cosine and sine stay within
 -511..511 (R5), that every decision's squared norm is within ``radius_sq``

@@ -1,9 +1,10 @@
 BENCH_DIR    := $(BUILD)/bench
-BENCH_RUNS   := full half idle enable core_reset apb_reset both_resets access search slips table latency
+BENCH_RUNS   := full half idle enable core_reset apb_reset both_resets access search slips table latency \
+                reset_sweep copy_sweep
 BENCH_PERIOD ?= 0.7407
 BENCH_JOBS   ?= 4
 BENCH_FILES  = rtl/cpr_pkg.sv $(filter-out rtl/cpr_pkg.sv,$(wildcard rtl/*.sv)) \
-               $(wildcard macros/*.sv) $(wildcard tb/models/*.v) tb/cpr_tb.sv
+               $(wildcard macros/*.sv) $(wildcard tb/models/*.v) tb/cpr_tb.sv tb/cpr_probes.sv
 
 .PHONY: bench bench-build bench-run bench-files bench-4state
 

@@ -1,3 +1,14 @@
+// Set by the monitors of tb/cpr_probes.sv, which only the RTL builds of the bench bind into the block.
+package cpr_tb_probes;
+  bit bound              = 1'b0;
+  bit boundary           = 1'b0;   // a word is written at the span origin in this clk cycle
+  int accesses_held      = 0;      // pilot-store accesses held back by a checker read
+  int copies_taken       = 0;
+  int copies_replaced    = 0;      // taken while an earlier copy waited for a boundary
+  int copies_at_boundary = 0;      // taken in the cycle of a span boundary
+  int copies_behind_one  = 0;      // of those, at a boundary where an earlier copy took effect
+endpackage
+
 module cpr_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -14,6 +25,9 @@ module cpr_tb;
   localparam logic [11:0] SETTING_ADDR  [4] = '{12'h010, 12'h014, 12'h018, 12'h01C};
   localparam logic [31:0] SETTING_RESET [4] = '{32'h0000_1006, 32'h0000_0000, 32'h0020_0040, 32'h0004_1008};
   localparam logic [31:0] SETTING_MASK  [4] = '{32'h0000_1F1F, 32'h00FF_FFFF, 32'h03FF_00FF, 32'h000F_FF7F};
+
+  // Bits flipped in the decoys of the enable run. Each flip alone changes the segment's words.
+  localparam logic [31:0] SETTING_DECOY [4] = '{32'h0000_0101, 32'h0000_4000, 32'h0008_0010, 32'h0000_0100};
 
   localparam logic [31:0] INFO_RESERVED = 32'hFFFF_00F8;
   localparam logic [11:0] UNMAPPED [5]  = '{12'h00C, 12'h020, 12'h3FC, 12'h800, 12'hFFC};
@@ -39,6 +53,11 @@ module cpr_tb;
   localparam int  STATUS_WINDOW    = 96;       // clk cycles from a STATUS sample cycle to the end of its read
   localparam int  APB_RESET_SETTLE = 5;        // pclk edges from presetn rising to the end of the APB reset
   localparam int  RESET_IDLE_PCLK  = 6;
+  localparam int  ENABLE_LIMIT     = 64;       // clk cycles from the end of a copy to the enable in effect
+  localparam int  SWEEP_CYCLES     = 40;       // reset moved over this many clk cycles of an access
+  localparam int  COPY_SPANS       = 96;       // copies of the repeated span driven in copy_sweep
+  localparam int  COPY_LEAD        = 19;       // clk cycles before a span boundary that the swept write starts
+  localparam int  COPY_OFFSETS     = 7;        // clk cycles in a pclk period
 
   // CASE FORMAT
   localparam int MAX_LINES = 1 << 16;
@@ -551,6 +570,8 @@ module cpr_tb;
     repeat_start = int'(cfg_words[7 + 256]);
     repeat_lines = int'(cfg_words[8 + 256]);
     repeat_count = int'(cfg_words[9 + 256]);
+    if (test == "copy_sweep" && repeat_count > COPY_SPANS)
+      repeat_count = COPY_SPANS;
     if (seg_cycles < 1 || seg_cycles > MAX_LINES || seg_words < 0 || seg_words > MAX_LINES)
       fail($sformatf("%s: %0d traffic cycles and %0d words do not fit the bench", name, seg_cycles, seg_words));
     if (repeat_count < 1 || (repeat_count > 1 && (repeat_lines < 1 || repeat_start < 0
@@ -606,13 +627,67 @@ module cpr_tb;
   endtask
 
   // SEGMENT SET-UP
+  // The traffic has ended, so STATUS holds still until the clear of the disable empties it. A read
+  // that crosses with the disable may see either value.
   task automatic disable_subcarrier();
+    logic [31:0] earlier;
+    logic [31:0] crossing;
     apb_lock();
+    apb_read(ADDR_STATUS, earlier);
     apb_write(ADDR_CTRL, 32'h0);
+    apb_read(ADDR_STATUS, crossing);
     apb_unlock();
     enabled    = 1'b0;
     need_clear = 1'b0;
+    if (crossing !== earlier && crossing !== 32'h0)
+      fail($sformatf("before %s: STATUS reads %08h during the disable, %08h before it", seg_name, crossing, earlier));
     wait_cycles(DISABLE_SETTLE);
+    apb_lock();
+    apb_expect(ADDR_STATUS, 32'h0, {"STATUS after the disable before ", seg_name});
+    apb_unlock();
+    $display("before %s: STATUS %08h before the disable, %08h during it, 0 after it", seg_name, earlier, crossing);
+  endtask
+
+  // Each setting is written twice, a decoy first, and the enable follows at once, so that the second
+  // write and the enable meet a copy in flight. The segment's words show which values the core took.
+  // In the first segment the enable's limit counts from the last INFO read that still shows a copy in
+  // flight, and INFO shows the open port a few pclk cycles late, which the limit absorbs. In the
+  // second a STATUS read waits behind the copies, so it starts together with the enable.
+  task automatic enable_behind_copies();
+    logic [31:0] data;
+    int          written;
+    int          copied;
+    int          polls = 0;
+    for (int r = 0; r < 4; r++) begin
+      write_setting(r, cfg_words[r] ^ SETTING_DECOY[r]);
+      write_setting(r, cfg_words[r]);
+    end
+    apb_write(ADDR_CTRL, 32'h1);
+    enabled = 1'b1;
+    written = apb_done_cycle;
+    if (seg_index % 2 == 1) begin
+      apb_expect(ADDR_STATUS, 32'h0, {seg_name, " STATUS during the enable"});
+      expect_settings({seg_name, " settings"});
+      return;
+    end
+
+    apb_read(ADDR_INFO, data);
+    if (!data[1])
+      fail($sformatf("%s: INFO reads %08h, no copy in flight for the enable to meet", seg_name, data));
+    while (!data[2] && polls < POLL_LIMIT) begin
+      if (data[1])
+        copied = apb_done_cycle;
+      apb_read(ADDR_INFO, data);
+      polls++;
+    end
+    if (!data[2])
+      fail($sformatf("%s: INFO still %08h after %0d reads, the enable never takes effect", seg_name, data, polls));
+    $display("%s: INFO shows the enable in effect %0d cycles after the CTRL write, %0d after the copies",
+             seg_name, apb_done_cycle - written, apb_done_cycle - copied);
+    if (apb_done_cycle - copied > ENABLE_LIMIT)
+      fail($sformatf("%s: enable in effect %0d cycles after the copies, limit %0d", seg_name,
+                     apb_done_cycle - copied, ENABLE_LIMIT));
+    expect_settings({seg_name, " settings"});
   endtask
 
   // The checker reads only entry 0 and the pilot words of its spacing, so only those are loaded.
@@ -631,6 +706,7 @@ module cpr_tb;
 
   task automatic prepare_segment(ending_t ending);
     bit differs = need_clear;
+    bit race;
     arm_watchdog({seg_name, " set-up"}, 60000);
     for (int r = 0; r < 4; r++)
       if (settings_now[r] !== (cfg_words[r] & SETTING_MASK[r]))
@@ -642,24 +718,31 @@ module cpr_tb;
     // Settings written while the port is open would wait for a span boundary, so clear first.
     if (enabled && differs)
       disable_subcarrier();
+    race = (test == "enable") && !enabled;
 
     apb_lock();
-    for (int r = 0; r < 4; r++)
-      write_setting(r, cfg_words[r]);
+    if (!race)
+      for (int r = 0; r < 4; r++)
+        write_setting(r, cfg_words[r]);
     for (int k = 0; k < 128; k++)
       if (entry_used(k) && entry_differs(k))
         write_pilot(k, cfg_words[7 + 2*k], cfg_words[8 + 2*k]);
-    if (reset_probe(ending)) begin
+    if (ending == END_CORE_RESET) begin
       write_pilot(PROBE_ENTRY, PROBE_LOW, PROBE_HIGH);
       apb_write(ADDR_PILOT + 12'(8 * PROBE_ENTRY), ~PROBE_LOW);
     end
-    expect_settings({seg_name, " settings"});
-    if (!enabled) begin
-      apb_write(ADDR_CTRL, 32'h1);
-      enabled = 1'b1;
+    if (race) begin
+      enable_behind_copies();
     end
     else begin
-      wait_info(3'b100, {seg_name, " after the core reset"});
+      expect_settings({seg_name, " settings"});
+      if (!enabled) begin
+        apb_write(ADDR_CTRL, 32'h1);
+        enabled = 1'b1;
+      end
+      else begin
+        wait_info(3'b100, {seg_name, " after the core reset"});
+      end
     end
     apb_unlock();
     while (cycle < apb_done_cycle + ENABLE_WAIT)
@@ -757,6 +840,38 @@ module cpr_tb;
     end
   endtask
 
+  // CHECKER writes that change only miss_limit, which a locked stream without misses never uses. In
+  // every second span an early write leaves a copy waiting. The swept write starts one clk cycle
+  // later in each span, over one pclk period, so that the core takes some copies in the cycle of a
+  // span boundary. The spans follow each other at full load, 128 cycles apart.
+  task automatic copy_sweep_thread();
+    int pass   = 0;
+    int writes = 0;
+    int boundary;
+    if (!cpr_tb_probes::bound)
+      fail("copy_sweep needs the monitors of tb/cpr_probes.sv bound into the block");
+    do
+      @(negedge clk);
+    while (!cpr_tb_probes::boundary);
+    boundary = cycle;
+    while (cycle - seg_base < driven_cycles - 3 * SPAN_WORDS) begin
+      apb_lock();
+      if (pass % 2 == 1) begin
+        while (cycle < boundary + 32)
+          @(negedge clk);
+        writes++;
+        write_setting(3, {settings_now[3][31:20], 4'(4 + writes % 12), settings_now[3][15:0]});
+      end
+      while (cycle < boundary + SPAN_WORDS - COPY_LEAD + pass % COPY_OFFSETS)
+        @(negedge clk);
+      writes++;
+      write_setting(3, {settings_now[3][31:20], 4'(4 + writes % 12), settings_now[3][15:0]});
+      apb_unlock();
+      boundary += SPAN_WORDS;
+      pass++;
+    end
+  endtask
+
   // SEGMENT ENDINGS
   task automatic close_segment();
     for (int i = next_word; i < seg_words; i++) begin
@@ -780,6 +895,7 @@ module cpr_tb;
     logic [31:0] data;
     logic        error;
     bit          probe = reset_probe(END_CORE_RESET);
+    bit          pilot_first = (test == "core_reset") && (seg_index % 2 == 1);
     bit          during_done = 1'b0;
     wait_drive_slot(end_cycle);
     $display("%s: core reset after %0d settings writes", seg_name, setting_writes);
@@ -821,14 +937,25 @@ module cpr_tb;
         in_valid = 1'b0;
         in_data  = '0;
       end
+      // INFO.core_in_reset stays 1 for some cycles after rst_n rises, so a core access in the first
+      // pclk cycle ends with pslverr. Every second core_reset segment tries a pilot write there.
       begin
         apb_lock();
-        apb_access(1'b0, ADDR_STATUS, 32'h0, data, error);
-        if (!error && data !== 32'h0)
-          fail($sformatf("%s: STATUS after the core reset reads %08h", seg_name, data));
-        $display("%s: STATUS read as the reset ends %s", seg_name, error ? "gives pslverr" : "reads 0");
+        if (pilot_first) begin
+          apb_access(1'b1, ADDR_PILOT + 12'(8 * PROBE_ENTRY + 4), ~PROBE_HIGH, data, error);
+          if (error !== 1'b1)
+            fail($sformatf("%s: pilot write as the core reset ends gives no pslverr", seg_name));
+          $display("%s: pilot write as the reset ends gives pslverr", seg_name);
+        end
+        else begin
+          apb_access(1'b0, ADDR_STATUS, 32'h0, data, error);
+          if (error !== 1'b1 || data !== 32'h0)
+            fail($sformatf("%s: STATUS read as the core reset ends gives pslverr %b and %08h", seg_name, error,
+                           data));
+          $display("%s: STATUS read as the reset ends gives pslverr", seg_name);
+        end
         expect_settings({seg_name, " settings after the core reset"});
-        if (probe) begin
+        if (probe || pilot_first) begin
           apb_expect(ADDR_PILOT + 12'(8 * PROBE_ENTRY), PROBE_LOW, {seg_name, " entry after the write in the reset"});
           apb_expect(ADDR_PILOT + 12'(8 * PROBE_ENTRY + 4), PROBE_HIGH,
                      {seg_name, " entry after the write in the reset"});
@@ -840,10 +967,12 @@ module cpr_tb;
     need_clear = 1'b0;
   endtask
 
+  // The settings write just ahead starts a copy with unchanged values, which the disable must not wait for.
   task automatic disable_ending();
     while (cycle - seg_base <= end_cycle)
       @(posedge clk);
     apb_lock();
+    write_setting(3, settings_now[3]);
     apb_write(ADDR_CTRL, 32'h0);
     apb_unlock();
     enabled = 1'b0;
@@ -866,12 +995,15 @@ module cpr_tb;
     fork
       begin
         logic [31:0] data;
+        // The copy of the defaults is still in flight when the pilot read starts, which waits for it.
         @(negedge pclk);
         apb_expect(ADDR_CTRL, 32'h0, "first reads after the APB reset");
-        expect_settings("first reads after the APB reset");
         apb_read(ADDR_INFO, data);
-        if ((data & INFO_RESERVED) != 0 || data[15:8] != 8'(LANES))
-          fail($sformatf("first read of INFO after the APB reset gives %08h", data));
+        if ((data & INFO_RESERVED) != 0 || data[15:8] != 8'(LANES) || !data[1])
+          fail($sformatf("INFO right after the APB reset reads %08h, with no copy in flight", data));
+        apb_expect(ADDR_PILOT, store[0], "pilot word 0 read right after the APB reset");
+        apb_expect(ADDR_STATUS, 32'h0, "STATUS right after the APB reset");
+        expect_settings("first reads after the APB reset");
         apb_unlock();
       end
       begin
@@ -935,6 +1067,7 @@ module cpr_tb;
     last_seen    = -1;
     missed_words = 0;
     pilot_done_in_traffic = 0;
+    cpr_tb_probes::accesses_held = 0;
     arm_watchdog(seg_name, driven_cycles + last_expected + 40000);
 
     @(negedge clk);
@@ -948,6 +1081,8 @@ module cpr_tb;
         pilot_access_thread();
       if (test == "core_reset")
         parity_write_thread();
+      if (test == "copy_sweep")
+        copy_sweep_thread();
       case (ending)
         END_CORE_RESET: core_reset_ending();
         END_DISABLE:    disable_ending();
@@ -970,6 +1105,24 @@ module cpr_tb;
                pilot_done_in_traffic, pilot_last_cycle);
       if (pilot_done_in_traffic != 512)
         fail($sformatf("%s: only %0d of 512 pilot accesses end during traffic", seg_name, pilot_done_in_traffic));
+      if (cpr_tb_probes::bound) begin
+        $display("%s: %0d pilot accesses waited for a checker read", seg_name, cpr_tb_probes::accesses_held);
+        if (cpr_tb_probes::accesses_held == 0)
+          fail($sformatf("%s: no pilot access met a checker read", seg_name));
+      end
+      else begin
+        $display("%s: pilot accesses held by checker reads not counted, no probes in this build", seg_name);
+      end
+    end
+    if (test == "copy_sweep") begin
+      $display("%s: %0d copies taken, %0d replaced a waiting copy, %0d taken in the cycle of a span boundary",
+               seg_name, cpr_tb_probes::copies_taken, cpr_tb_probes::copies_replaced,
+               cpr_tb_probes::copies_at_boundary);
+      $display("%s: %0d copies taken in the cycle of a boundary at which an earlier copy took effect", seg_name,
+               cpr_tb_probes::copies_behind_one);
+      if (cpr_tb_probes::copies_replaced == 0 || cpr_tb_probes::copies_at_boundary == 0
+          || cpr_tb_probes::copies_behind_one == 0)
+        fail($sformatf("%s: the sweep missed a case of copy timing", seg_name));
     end
   endtask
 
@@ -1003,9 +1156,10 @@ module cpr_tb;
   endtask
 
   // RUNS
+  // copy_sweep drives the traffic of access_2, which has no misses, for fewer spans.
   task automatic run_segments();
     string names[$];
-    find_segments(test, names);
+    find_segments((test == "copy_sweep") ? "access_2" : test, names);
     for (int i = 0; i < names.size(); i++) begin
       seg_index = i;
       load_segment(names[i]);
@@ -1105,13 +1259,23 @@ module cpr_tb;
   task automatic run_both_resets();
     string       names[$];
     logic [31:0] data;
+    logic        error;
     find_segments(test, names);
     load_segment(names[0]);
     if (seg_words != 0)
       fail($sformatf("%s expects %0d output words from a disabled subcarrier", seg_name, seg_words));
     arm_watchdog("both resets", seg_cycles + 40000);
 
+    // STATUS in the first pclk cycle ends with pslverr while the core reset is still seen, and
+    // otherwise waits for the copy of the defaults.
     apb_lock();
+    apb_access(1'b0, ADDR_STATUS, 32'h0, data, error);
+    if (data !== 32'h0)
+      fail($sformatf("STATUS read as both resets end gives %08h", data));
+    if (error)
+      $display("%s: STATUS read as both resets end gives pslverr", seg_name);
+    else
+      $display("%s: STATUS read as both resets end reads 0", seg_name);
     apb_expect(ADDR_CTRL, 32'h0, "after both resets");
     expect_settings("after both resets");
     apb_read(ADDR_INFO, data);
@@ -1126,6 +1290,219 @@ module cpr_tb;
     drive_traffic(seg_cycles);
     wait_cycles(200);
     $display("%s: defaults read back, %0d cycles offered, no output and nothing unknown", seg_name, seg_cycles);
+  endtask
+
+  // RESET SWEEPS
+  // A reset is asserted in each clk cycle of a window that starts with the setup phase of an access.
+  // The subcarrier stays disabled, so no checker read delays the access.
+  localparam int SWEEP_ENTRY = 120;
+  localparam int OTHER_ENTRY = 121;
+
+  // A transfer in progress when presetn falls is dropped, as the master's own reset would drop it.
+  task automatic sweep_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error, output bit dropped);
+    int   waited = 0;
+    logic ready;
+    dropped   = 1'b0;
+    error     = 1'b0;
+    read_data = '0;
+    if ($realtime != pclk_fall_time)
+      @(negedge pclk);
+    paddr   = address;
+    pwrite  = write;
+    pwdata  = write ? data : 32'h0;
+    psel    = 1'b1;
+    penable = 1'b0;
+    @(negedge pclk);
+    dropped = !presetn;
+    penable = !dropped;
+    while (!dropped) begin
+      #(APB_SAMPLE_NS);
+      ready     = pready;
+      read_data = prdata;
+      error     = pslverr;
+      @(posedge pclk);
+      if (ready)
+        break;
+      dropped = !presetn;
+      waited++;
+      if (waited > APB_WAIT_LIMIT)
+        fail($sformatf("pready low for %0d pclk cycles in an access to %03h", waited, address));
+      if (!dropped)
+        @(negedge pclk);
+    end
+    if (!dropped)
+      @(negedge pclk);
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+  endtask
+
+  task automatic reset_across(input bit apb_side, input bit write, input logic [11:0] address,
+                              input logic [31:0] data, input int delay, output logic [31:0] read_data,
+                              output logic error, output bit dropped);
+    bit done = 1'b0;
+    fork
+      begin
+        sweep_access(write, address, data, read_data, error, dropped);
+        done = 1'b1;
+      end
+      begin
+        wait (psel);
+        repeat (delay)
+          @(posedge clk);
+        if (apb_side) begin
+          presetn = 1'b0;
+          hold_apb_reset();
+        end
+        else begin
+          rst_n = 1'b0;
+          wait_core_reset_minimum();
+          wait (done);
+          release_core_reset();
+        end
+      end
+    join
+    wait_info(3'b000, "after a reset across an access");
+  endtask
+
+  task automatic read_entry(int entry, output logic [63:0] value);
+    apb_read(ADDR_PILOT + 12'(8 * entry), value[31:0]);
+    apb_read(ADDR_PILOT + 12'(8 * entry + 4), value[63:32]);
+  endtask
+
+  task automatic run_reset_sweep();
+    logic [63:0] known;
+    logic [63:0] other;
+    logic [63:0] fresh;
+    logic [63:0] seen;
+    logic [31:0] data;
+    logic        error;
+    bit          dropped;
+    int          write_kept = 0;
+    int          write_lost = 0;
+    int          write_kept_error = 0;
+    int          read_served = 0;
+    int          read_error = 0;
+    int          status_served = 0;
+    int          status_error = 0;
+    int          apb_write_done = 0;
+    int          apb_write_lost = 0;
+    int          apb_read_dropped = 0;
+    arm_watchdog("reset sweep", 200000);
+
+    apb_lock();
+    known = 64'h1122_3344_5566_7788;
+    other = 64'h0A0B_0C0D_0E0F_0102;
+    apb_write(ADDR_PILOT + 12'(8 * SWEEP_ENTRY), known[31:0]);
+    apb_write(ADDR_PILOT + 12'(8 * SWEEP_ENTRY + 4), known[63:32]);
+    apb_write(ADDR_PILOT + 12'(8 * OTHER_ENTRY), other[31:0]);
+    apb_write(ADDR_PILOT + 12'(8 * OTHER_ENTRY + 4), other[63:32]);
+
+    // Low word during a core reset: it only loads the staging register, so it ends without pslverr
+    // and the next high-word write takes it. The high word itself ends with pslverr.
+    rst_n = 1'b0;
+    wait_info(3'b011, "in the core reset");
+    apb_access(1'b1, ADDR_PILOT + 12'(8 * SWEEP_ENTRY), 32'hC0DE_0001, data, error);
+    if (error !== 1'b0)
+      fail("low pilot word written during the core reset ends with pslverr");
+    apb_access(1'b1, ADDR_PILOT + 12'(8 * SWEEP_ENTRY + 4), 32'hC0DE_0002, data, error);
+    if (error !== 1'b1)
+      fail("high pilot word written during the core reset ends without pslverr");
+    release_core_reset();
+    wait_info(3'b000, "after the core reset");
+    read_entry(SWEEP_ENTRY, seen);
+    if (seen !== known)
+      fail($sformatf("entry %0d reads %h after writes in the core reset, expected %h", SWEEP_ENTRY, seen, known));
+    apb_write(ADDR_PILOT + 12'(8 * SWEEP_ENTRY + 4), known[63:32]);
+    read_entry(SWEEP_ENTRY, seen);
+    if (seen !== {known[63:32], 32'hC0DE_0001})
+      fail($sformatf("entry %0d reads %h, the low word staged in the core reset is lost", SWEEP_ENTRY, seen));
+    known = seen;
+
+    // CORE RESET ACROSS A HIGH-WORD WRITE
+    // The write takes effect whole or not at all. Without pslverr it must have taken effect.
+    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+      fresh = {32'h5A00_0000 | 32'(delay), 32'hA500_0000 | 32'(delay)};
+      apb_write(ADDR_PILOT + 12'(8 * SWEEP_ENTRY), fresh[31:0]);
+      reset_across(1'b0, 1'b1, ADDR_PILOT + 12'(8 * SWEEP_ENTRY + 4), fresh[63:32], delay, data, error, dropped);
+      read_entry(SWEEP_ENTRY, seen);
+      if (seen !== fresh && (!error || seen !== known))
+        fail($sformatf("core reset %0d cycles into a pilot write: pslverr %b, entry %h, before %h, written %h",
+                       delay, error, seen, known, fresh));
+      if (!error)
+        write_kept++;
+      else if (seen === fresh)
+        write_kept_error++;
+      else
+        write_lost++;
+      known = seen;
+    end
+
+    // CORE RESET ACROSS READS
+    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+      reset_across(1'b0, 1'b0, ADDR_PILOT + 12'(8 * SWEEP_ENTRY + 4), 32'h0, delay, data, error, dropped);
+      if (data !== (error ? 32'h0 : known[63:32]))
+        fail($sformatf("core reset %0d cycles into a pilot read: pslverr %b, data %08h", delay, error, data));
+      if (error)
+        read_error++;
+      else
+        read_served++;
+      reset_across(1'b0, 1'b0, ADDR_STATUS, 32'h0, delay, data, error, dropped);
+      if (data !== 32'h0)
+        fail($sformatf("core reset %0d cycles into a STATUS read: pslverr %b, data %08h", delay, error, data));
+      if (error)
+        status_error++;
+      else
+        status_served++;
+    end
+
+    // APB RESET ACROSS ACCESSES
+    // The core finishes a request that it has taken, even when the master has dropped the transfer.
+    // A write still waiting behind a settings copy is lost with the copy. The first accesses after
+    // the reset get their own results.
+    for (int delay = 0; delay < SWEEP_CYCLES; delay++) begin
+      for (int behind_copy = 0; behind_copy < 2; behind_copy++) begin
+        fresh = {32'h6900_0000 | 32'(2 * delay + behind_copy), 32'h9600_0000 | 32'(2 * delay + behind_copy)};
+        apb_write(ADDR_PILOT + 12'(8 * SWEEP_ENTRY), fresh[31:0]);
+        if (behind_copy)
+          apb_write(SETTING_ADDR[0], 32'h0000_0A03);
+        reset_across(1'b1, 1'b1, ADDR_PILOT + 12'(8 * SWEEP_ENTRY + 4), fresh[63:32], delay, data, error, dropped);
+        apb_expect(ADDR_CTRL, 32'h0, "after an APB reset across a pilot write");
+        apb_expect(SETTING_ADDR[0], SETTING_RESET[0], "LOOP_GAIN after an APB reset across its copy");
+        read_entry(SWEEP_ENTRY, seen);
+        if (seen !== fresh && (!dropped || seen !== known))
+          fail($sformatf("APB reset %0d cycles into a pilot write: dropped %b, entry %h, before %h, written %h",
+                         delay, dropped, seen, known, fresh));
+        if (dropped && seen === fresh)
+          apb_write_done++;
+        if (seen !== fresh)
+          apb_write_lost++;
+        known = seen;
+      end
+
+      reset_across(1'b1, 1'b0, ADDR_PILOT + 12'(8 * SWEEP_ENTRY), 32'h0, delay, data, error, dropped);
+      if (dropped)
+        apb_read_dropped++;
+      apb_expect(ADDR_PILOT + 12'(8 * OTHER_ENTRY + 4), other[63:32],
+                 "first read after an APB reset across a read");
+    end
+
+    // The APB reset clears the staging register.
+    apb_write(ADDR_PILOT + 12'(8 * SWEEP_ENTRY + 4), known[63:32]);
+    apb_expect(ADDR_PILOT + 12'(8 * SWEEP_ENTRY), 32'h0, "low word staged before the APB reset");
+    apb_unlock();
+
+    $display("core reset across a pilot write: %0d acknowledged, %0d taken effect with pslverr, %0d lost",
+             write_kept, write_kept_error, write_lost);
+    $display("core reset across a pilot read: %0d served, %0d pslverr; across a STATUS read: %0d served, %0d pslverr",
+             read_served, read_error, status_served, status_error);
+    $display("APB reset across a pilot write: %0d dropped and taken effect, %0d lost; %0d reads dropped",
+             apb_write_done, apb_write_lost, apb_read_dropped);
+    if (write_kept == 0 || write_kept_error == 0 || write_lost == 0 || read_served == 0 || read_error == 0
+        || status_served == 0 || status_error == 0 || apb_write_done == 0 || apb_write_lost == 0
+        || apb_read_dropped == 0)
+      fail("the sweep missed an outcome");
   endtask
 
   // MAIN
@@ -1151,10 +1528,12 @@ module cpr_tb;
 
     initial_reset();
     case (test)
-      "full", "half", "enable", "core_reset", "apb_reset", "access", "search", "slips", "table", "latency":
+      "full", "half", "enable", "core_reset", "apb_reset", "access", "search", "slips", "table", "latency",
+      "copy_sweep":
         run_segments();
       "idle":        run_idle();
       "both_resets": run_both_resets();
+      "reset_sweep": run_reset_sweep();
       default:       fail($sformatf("unknown run '%s'", test));
     endcase
 

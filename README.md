@@ -60,7 +60,7 @@ power-fault loop-latency-fault`).
 | `doc/` | specification, interface, verification plan, design review, integration notes |
 | `rtl/`, `macros/` | the RTL, one module per file, and models of the two SRAM macros |
 | `model/`, `tests/` | the bit-exact reference model, its case generator and cases, unit benches, fault scripts |
-| `tb/` | the top-level bench (twelve runs) |
+| `tb/` | the top-level bench (fourteen runs) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, placement and clock scripts of both levels |
 | `scripts/` | our own checks: floorplan, scan shift, four-state reset, SLVT share, gated flops, utilization, flat timing and clock, power, loop latency, the bump map |
