@@ -30,6 +30,9 @@ export POST_PDN_TCL = $(TILE_FLOW)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+# The top's rows take the LVT tap. With the RVT one here, sign-off's well check of the merged layout
+# counted none of the tile's taps, so the tile takes the top's master (run lvs-wells-probe).
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 
 # SCAN
 export SCAN_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]

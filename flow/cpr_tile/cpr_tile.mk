@@ -35,7 +35,7 @@ $(TILE_BUILD)/cts.inputs: stamps-always
 	$(call stamp_inputs,$@,flow/scripts/post_cts.tcl,)
 
 $(TILE_BUILD)/views.inputs: stamps-always
-	$(call stamp_inputs,$@,flow/cpr_tile/views.tcl $(TILE_SDC),$(TILE_VIEWS_STAGE))
+	$(call stamp_inputs,$@,flow/cpr_tile/views.tcl flow/cpr_tile/extract.tcl $(TILE_SDC),$(TILE_VIEWS_STAGE))
 
 # SYNTHESIS
 .PHONY: synth-tile
@@ -114,14 +114,21 @@ endef
 # VIEWS FOR THE TOP
 # Written from the latest stage given, each corner in a session of its own and
 # from the constraints without their drivers.
-TILE_VIEWS_STAGE ?= 5_route
+TILE_VIEWS_STAGE ?= 6_final
 TILE_STAGE_DONE := $(TILE_BUILD)/$(word 2,$(subst _, ,$(TILE_VIEWS_STAGE))).done
 TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/,cpr_tile.lef cpr_tile_ss.lib cpr_tile_ff.lib cpr_tile_tt.lib)
+
+# A routed stage is timed on OpenROAD's extraction of its DEF, which is how sign-off extracts it.
+# The router's own extraction gave the tile's nets about 12% more capacitance from the same rules,
+# and the view then read 4 ps slower than flat timing on sign-off's wires (run tile-view-vs-flat).
+TILE_VIEWS_DEF = $(if $(filter 6_final,$(TILE_VIEWS_STAGE)),$(TILE_BUILD)/final/cpr_tile.def,$(TILE_BUILD)/stages/$(TILE_VIEWS_STAGE).def)
+TILE_VIEWS_SPEF = $(TILE_VIEWS)/cpr_tile.spef
 
 views-tile: $(TILE_BUILD)/views.done
 
 $(TILE_BUILD)/views.done: $(TILE_STAGE_DONE) $(TILE_BUILD)/views.inputs
 	mkdir -p $(TILE_VIEWS)
+	$(if $(filter 5_% 6_%,$(TILE_VIEWS_STAGE)),$(tile_extract))
 	$(call tile_view,ss,WC)
 	$(call tile_view,ff,BC)
 	$(call tile_view,tt,TC)
@@ -129,8 +136,16 @@ $(TILE_BUILD)/views.done: $(TILE_STAGE_DONE) $(TILE_BUILD)/views.inputs
 	echo "$(TILE_VIEWS_STAGE)" > $(TILE_VIEWS)/stage.txt
 	touch $@
 
+define tile_extract
+	EXTRACT_LEFS="$$(cat $(TILE_BUILD)/stages/lefs.txt)" EXTRACT_DEF=$(TILE_VIEWS_DEF) EXTRACT_SPEF=$(TILE_VIEWS_SPEF) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		openroad -no_init -exit -threads $(TILE_THREADS) flow/cpr_tile/extract.tcl > $(TILE_VIEWS)/extract.log 2>&1 \
+		|| { tail -20 $(TILE_VIEWS)/extract.log; exit 1; }
+	grep "^extract:" $(TILE_VIEWS)/extract.log
+endef
+
 define tile_view
-	TILE_VIEWS=1 TILE_VIEWS_STAGE=$(TILE_VIEWS_STAGE) TILE_VIEWS_CORNER=$(1) TILE_VIEWS_DIR=$(abspath $(TILE_VIEWS)) \
+	TILE_VIEWS=1 TILE_VIEWS_STAGE=$(TILE_VIEWS_STAGE) TILE_VIEWS_CORNER=$(1) TILE_VIEWS_DIR=$(abspath $(TILE_VIEWS)) TILE_VIEWS_SPEF=$(abspath $(TILE_VIEWS_SPEF)) \
 		$(TILE_ORFS) CORNERS= CORNER=$(2) run RUN_SCRIPT=$(CURDIR)/flow/cpr_tile/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
 		> $(TILE_VIEWS)/views_$(1).log 2>&1 || { tail -20 $(TILE_VIEWS)/views_$(1).log; exit 1; }
 endef

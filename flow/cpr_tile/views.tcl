@@ -12,7 +12,7 @@ if {[string index $stage 0] >= 4} { set ::clock_tree_built 1 }
 read_sdc $::env(LEVEL_SDC)
 if {[string index $stage 0] >= 4} { set_propagated_clock [all_clocks] }
 if {[string index $stage 0] >= 5} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    read_spef $::env(TILE_VIEWS_SPEF)
 } else {
     estimate_parasitics -placement
 }
