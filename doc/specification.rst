@@ -77,12 +77,29 @@ bench run ``full``).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 75cae7a. A later change needs a reason from a
-report, a review or a failing test, and its commit names it. The outline that
-the utilization targets give from the frozen netlists is 67,951 um2, or
-319.3 x 212.8 um at 1.5 to 1 (``rtl-freeze``). It is a goal of the top's
-sign-off configuration, which the built outline of 324.432 x 250.560 um
-misses (section Floorplan).
+The RTL was first frozen at commit 75cae7a and is frozen again at commit
+0adc83d, which builds the span buffer from 24 SRAMs instead of 32 (section
+Span buffer). That change had two reasons: a quarter of every buffer word was
+never used, and the 32-SRAM row set the width of an outline that missed its
+goal. A later change needs a reason from a report, a review or a failing test,
+and its commit names it.
+
+The outline that the utilization targets give from the netlists of the first
+freeze is 67,951 um2, or 319.3 x 212.8 um at 1.5 to 1 (``rtl-freeze``), and
+the same rule gives 65,005 um2 from those of the second (``top-outline``):
+
+===================================  ===========  ========================================
+part                                 area um2     source
+===================================  ===========  ========================================
+16 tiles, 37.152 x 82.890 um each    49,272.5     tile outline at 70%, ``tile-three-lanes``
+24 buffer SRAMs with halos           8,851.6      10.36 x 35.60 um each
+pilot store with halo                441.8        18.72 x 23.60 um
+top cells at 62%                     6,439.0      3,992.2 um2 after synthesis
+total                                65,004.9
+===================================  ===========  ========================================
+
+Both are goals of the top's sign-off configuration, which the built outline
+of 318.384 x 228.960 um misses (section Floorplan).
 
 Arithmetic
 ----------
@@ -433,85 +450,97 @@ west edge. The tile routes on M2 to M6 and its supply pins are its M6 straps.
 Top
 ~~~
 
-The top's outline follows from the tile views and the strips that the data
-flow needs. Tiles stand in 8 columns and 2 rows. The column pitch is the tile
-width plus the channel, rounded up to 0.432 um so that rows and M4 and M5
-tracks line up in every tile copy, and the row pitch is rounded up to 2.16 um.
-The west and east edges keep a channel as wide as those between columns.
-From south to north:
+The top's outline follows from the tile views, the SRAM row and the strips
+that the data flow needs. Tiles stand in 8 columns and 2 rows. The column pitch
+is the tile width plus a channel of 2.16 um, a multiple of 0.432 um so that
+rows and M4 and M5 tracks line up in every tile copy, and the row pitch is
+rounded up to 2.16 um. The west and east edges keep channels of 3.024 um. From
+south to north:
 
 ====================  ==========  ==================================================
 strip                 height um   contains
 ====================  ==========  ==================================================
-south strip           4.320       input registers, one valid copy per column
-tile rows             171.450     two rows of 8 tiles, row channel 5.670 um
-middle band           25.110      pilot store, control block, checker, column sums,
-                                  broadcast and settings copies
-buffer row            33.600      24 buffer SRAMs, read registers in the face gaps
-north band            16.080      correction and output registers
+south strip           4.320       lower row's input registers, one valid copy a column
+tile row 0            82.890
+row channel           9.990       upper row's input registers, the pins of both
+                                  rows' facing edges, the H-tree
+tile row 1            82.890
+band                  14.310      read, correction and output registers of every
+                                  column, column sums, broadcast and settings copies
+SRAM row              33.600      24 buffer SRAMs in eight groups, the pilot store and
+                                  the control block in the middle
+north band            0.960       the output pins' wires
 ====================  ==========  ==================================================
 
-This gives 324.432 x 250.560 um (``top-lanes3-global-route``). The outline
-grows beyond that least height only if the top's cells would exceed 62% of
-the free area, which is the outline less the tiles and the SRAMs with a halo
-of 1 um. The top's own cells are 3,929.5 um2 after synthesis, so it does not
-grow:
+This gives 318.384 x 228.960 um, 72,897 um2 at 1.39 to 1 (``top-outline``).
+The goal of RTL freeze was 67,951 um2, and the same rule on the netlists of
+the second freeze (tiles at 70%, the SRAMs with a halo of 1 um, the top's
+3,992.2 um2 of cells at 62% of the rest) gives 65,005 um2. Both are missed.
+The SRAM row and the two tile rows stack 199.4 um of height that holds few of
+the top's cells, and the top's cells grow by half from synthesis to placement
+(scan flops, repair and hold buffers), so that at the rule's outline they
+would fill 92% of the free area after placement and overfill it after the
+clock tree. Three layouts in between were
+tried and are recorded in ``top-outline``:
 
-=========================  =============  ================================
-figure                     top            run
-=========================  =============  ================================
-free area                  19,072.5 um2   ``top-lanes3-north-strip``
-cells after synthesis      20.6%          ``top-lanes3-north-strip``
-cells after placement      32.0%          ``top-lanes3-place``
-target                     62%
-=========================  =============  ================================
+==========================================  ============  ====================================
+layout                                      die um2       what stopped it
+==========================================  ============  ====================================
+logic in the gaps between the SRAMs         67,714        global route 97% over, gaps and
+                                                          north strip short of tracks
+band of 5.67 um under the SRAM row          70,450        global route over in the south
+                                                          strip and the row channel
+band of 14.31 um, row channel 7.83 um       71,818        global route over in the row
+                                                          channel
+this outline                                72,897        routes clean
+==========================================  ============  ====================================
 
-The 62% target is out of reach with two rows of tiles below a row of SRAMs.
-The channels, the south strip and the row channel alone hold about 7,050 um2
-of free area, and the north strip about 12,000 um2 more, because the buffers
-(33.6 um) and the pilot store (21.6 um) stack 57 um of height before any logic
-band. At 62% the placed cells would need 9,834 um2 of free area, so the north
-strip would have to lose about 28 um of height. Turned buffers would save 17 um and fail pin access
-(below). Face gaps of 1.9 um would leave room for the pilot store in the
-buffer row and save about 18 um, at the risk of routing about 290 pins into
-each gap. Neither closes the gap, and the miss is listed as pending for
-sign-off.
+The top's own cells fill 29.4% of the free area at the floorplan, which is
+the outline less the tiles and the SRAMs with their halo, and 41.3% after
+placement, against 62% (``utilization_top`` in ``signoff/pending``).
 
 Channels
 ~~~~~~~~
 
-The flow asks for 2.7 um between columns and 5.0 um between rows, which the
-rounding of the pitches makes 3.024 um and 5.670 um, against a limit of 10 um.
-The column channels hold no logic: their rows are removed and a hard blockage
-covers them, because repair buffers placed there pulled the buses down from M7
-and overflowed the channels' few tracks. The row channel holds the upper row's
-input word registers with their hold buffers, the pins of both rows' facing
-edges and the H-tree. At 3.51 um its horizontal tracks overflowed
-(``top-lanes3-global-route``).
+The channels are 2.16 um between columns, 3.024 um at the west and east
+edges and 9.99 um between the rows, against a limit of 10 um. The column and
+edge channels beside the tiles hold no logic: their rows are removed and a
+hard blockage covers them, because repair buffers placed there pulled the
+buses down from M7 and overflowed the channels' few tracks. The west channel
+beside the lower row holds the sequencer. The row channel holds the upper
+row's input word registers, which a placement step moves below the tile pins
+that they drive. Left to the placer, about half of them stayed in the south
+strip next to their input pins, and their gates' trees spanned both strips
+and ran 115 ps late against the other port registers. At 5.67 and 7.83 um the
+row channel's horizontal tracks overflowed in global routing.
 
 SRAM row
 ~~~~~~~~
 
-All 24 buffers stand upright in one row. Word 0 of a tile is mirrored (MY)
-and word 1 is not (R0), so that both face their pins into a gap of 3.072 um
-between them, and neighbouring pairs stand back to back 0.432 um apart. Pair
-2c holds tile c and pair 2c + 1 tile c + 8, so every column has its four
-buffers above it. The SRAMs sit at a y on the 0.048 um grid, where all their
-pins have access points.
+The 24 buffers stand upright in one row, three over each tile column. A
+column's group holds word 0 mirrored (MY) and word 1 unturned (R0) facing
+their pins into a gap of 3.5 um, and word 2 mirrored, back to back with word
+1, facing its pins into a gap of 3.0 um at the group's end. The groups of
+columns 4 to 7 are mirrored, so that the two middle groups face the pilot
+store and the control gap. The pilot store stands in the middle with its
+pins facing west, level with the buffers' north edge, and the loop, the
+reduction root, the settings receiver and the APB registers share a fence in
+the control gap east of it and below it. A soft blockage 1.5 um wide along
+every SRAM pin edge keeps the placer's logic out of the pin gaps. The SRAMs
+sit at a y on the 0.048 um grid, where all their pins have access points.
 
-We first turned the buffers R90 and R270 into rows of four above each column,
-which gave the lowest outline (324.4 x 224.6 um). The router's pin-access
-check rejected it (``top-lanes3-north-strip``): 48 pins of every buffer, 1,536
-in all, had no access point. These pins sit next to the ends of the SRAM's own
-M4 supply stripes, where only a planar M4 wire reaches them, and that needs
-the pin edge upright.
+The gaps first held the read, correction and output registers, in a die of
+67,714 um2 with a band of 5.67 um under the SRAMs. Global routing then ran 97%
+of the die over its tracks: every face gap carried the data wires of two
+SRAM pin edges and the registers' own pins. The registers now sit in the band
+under the SRAMs, whose wires reach their pins through the gaps, and the
+output wires climb over the SRAMs on M5 to M7, which the SRAMs leave open.
 
-The pilot store stands in the middle of the middle band, with its pins facing
-west towards tile 0. The loop, the reduction root, the settings receiver and
-the APB registers share a fence there, one column pitch to each side of it.
-The checker is left free, so that its comparators can sit between tile 0 and
-the pilot store. The sequencer and the root gate are fenced into the west
-channel next to the clock and reset pins (``top-lanes3-place``).
+We first turned the buffers R90 and R270 into rows above each column, which
+gave the lowest outline. The router's pin-access check rejected it
+(``top-lanes3-north-strip``): pins next to the ends of the SRAM's own M4
+supply stripes had no access point, because only a planar M4 wire reaches
+them, and that needs the pin edge upright.
 
 The register file's abstract from the kit leaves M4 open for 0.1 um inside its
 pin edge, where the macro's own supply stripes end 0.048 um from the edge. The

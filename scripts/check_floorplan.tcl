@@ -121,33 +121,44 @@ if {$level eq "cpr"} {
         lappend misplaced "[$inst getName] not at column $column, row [expr {$index / $columns}], R0"
       }
     } elseif {$master eq "fakeregfile_128x64"} {
-      lassign [buffer_index $inst] index word
-      set column [expr {$index % $columns}]
-      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set low [expr {$edge + $column * $column_pitch - $column_channel}]
-      set orient [expr {$word ? "R0" : "MY"}]
-      if {$centre < $low || $centre > $low + $column_pitch + $column_channel || [$inst getOrient] ne $orient} {
-        lappend misplaced "[$inst getName] not above column $column as $orient"
+      lassign [buffer_index $inst] column word
+      lassign [word_place $column $word] x y orient
+      if {abs([$box xMin] / double($dbu) - $x) > 0.01 || [$inst getOrient] ne $orient} {
+        lappend misplaced "[$inst getName] not at word $word of column $column's group as $orient"
       }
       if {[$box yMin] / double($dbu) < $array_top} { lappend misplaced "[$inst getName] below the north strip" }
       # The pins of an upright SRAM reach M4 tracks only from a y on the 0.048 um pitch.
       if {[$box yMin] % round(0.048 * $dbu) != 0} { lappend misplaced "[$inst getName] pins off the M4 tracks" }
-      dict set buffer_boxes $index $word $box
+      dict set buffer_boxes $column $word $inst
     } elseif {[$inst getOrient] ne "R0"} {
       lappend misplaced "[$inst getName] turned [$inst getOrient]"
     }
   }
-  # Both words of a tile face their pins into the gap between them.
+  # Every buffer's pin edge faces a gap of at least 2 um, and each group stays over its own
+  # column's half of the die.
   set narrow {}
-  dict for {index words} $buffer_boxes {
-    if {[dict size $words] != 2} { lappend misplaced "tile $index has [dict size $words] buffers"; continue }
-    set gap [expr {([[dict get $words 1] xMin] - [[dict get $words 0] xMax]) / double($dbu)}]
-    if {$gap < 2.0} { lappend narrow [format "tile %d %.3f um" $index $gap] }
+  dict for {column group} $buffer_boxes {
+    if {[dict size $group] != $words} { lappend misplaced "column $column has [dict size $group] buffers"; continue }
+    set low [group_x $column]
+    if {($column < $columns / 2) != ($low + $group_width <= $middle)} { lappend misplaced "column $column's group on the wrong side" }
+    dict for {word inst} $group {
+      set box [$inst getBBox]
+      set pin_x [expr {[$inst getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
+      set facing {}
+      foreach other [$block getInsts] {
+        if {![[$other getMaster] isBlock] || $other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+        if {[$inst getOrient] eq "R0" && [$other_box xMax] <= $pin_x} { lappend facing [expr {($pin_x - [$other_box xMax]) / double($dbu)}] }
+        if {[$inst getOrient] ne "R0" && [$other_box xMin] >= $pin_x} { lappend facing [expr {([$other_box xMin] - $pin_x) / double($dbu)}] }
+      }
+      if {[llength $facing] && [tcl::mathfunc::min {*}$facing] < 2.0} { lappend narrow [format "%s %.3f um" [$inst getName] [tcl::mathfunc::min {*}$facing]] }
+    }
   }
-  if {[dict size $buffer_boxes] != $columns * $rows} { lappend misplaced "buffers for [dict size $buffer_boxes] of [expr {$columns * $rows}] tiles" }
-  set buffer_count [expr {2 * [dict size $buffer_boxes]}]
+  if {[dict size $buffer_boxes] != $columns} { lappend misplaced "buffers for [dict size $buffer_boxes] of $columns columns" }
+  set buffer_count [expr {$words * [dict size $buffer_boxes]}]
   if {[llength $misplaced]} { fail "macros: [lrange $misplaced 0 4]" } else { pass "tiles, $buffer_count buffers and the pilot store placed and oriented" }
-  if {[llength $narrow]} { fail "pairs with less than 2 um between their pins: [lrange $narrow 0 4]" } else { pass "every buffer pair faces a gap of 2 um or more" }
+  if {[llength $narrow]} { fail "buffers with less than 2 um before their pins: [lrange $narrow 0 4]" } else { pass "every buffer faces its pins into a gap of 2 um or more" }
 
   # CHANNELS
   set channel_limit 10.0

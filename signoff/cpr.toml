@@ -15,18 +15,20 @@ sdc = ["constraints/cpr_func.sdc"]
 name = "shift"
 sdc = ["constraints/cpr_shift.sdc"]
 
-# OUTLINE AT RTL FREEZE
-# The die area that the utilization targets give from the frozen netlists (runs/2026-12-23-rtl-freeze.rst).
+# OUTLINE
+# The die area that the utilization targets give from the netlists of the second RTL freeze, by the
+# rule of the first (runs/2026-12-23-outline-attempts.rst). The locked goal of the first freeze
+# stands beside it in the limits.
 [[goal]]
 figure = "die_area_um2"
-max = 67951
+max = 65005
 
 [power]
 # The bump map that the integration notes assume: bump sites on every pair of M9 straps, one row
 # every 21.6 um, the two nets in turn like a chessboard. Written by
 # scripts/power_grid/bump_sources.py from the floorplan DEF, three feed points a bump on its own
 # net's M9 strap, over the height of the pad.
-# VDD: 83 bumps
+# VDD: 75 bumps
 sources.VDD = [
   ["M9", 6.600, 14.100],
   ["M9", 6.600, 21.600],
@@ -43,9 +45,6 @@ sources.VDD = [
   ["M9", 6.600, 186.900],
   ["M9", 6.600, 194.400],
   ["M9", 6.600, 201.900],
-  ["M9", 6.600, 230.100],
-  ["M9", 6.600, 237.600],
-  ["M9", 6.600, 245.100],
   ["M9", 28.200, 35.700],
   ["M9", 28.200, 43.200],
   ["M9", 28.200, 50.700],
@@ -76,9 +75,6 @@ sources.VDD = [
   ["M9", 49.800, 186.900],
   ["M9", 49.800, 194.400],
   ["M9", 49.800, 201.900],
-  ["M9", 49.800, 230.100],
-  ["M9", 49.800, 237.600],
-  ["M9", 49.800, 245.100],
   ["M9", 71.400, 35.700],
   ["M9", 71.400, 43.200],
   ["M9", 71.400, 50.700],
@@ -109,9 +105,6 @@ sources.VDD = [
   ["M9", 93.000, 186.900],
   ["M9", 93.000, 194.400],
   ["M9", 93.000, 201.900],
-  ["M9", 93.000, 230.100],
-  ["M9", 93.000, 237.600],
-  ["M9", 93.000, 245.100],
   ["M9", 114.600, 35.700],
   ["M9", 114.600, 43.200],
   ["M9", 114.600, 50.700],
@@ -142,9 +135,6 @@ sources.VDD = [
   ["M9", 136.200, 186.900],
   ["M9", 136.200, 194.400],
   ["M9", 136.200, 201.900],
-  ["M9", 136.200, 230.100],
-  ["M9", 136.200, 237.600],
-  ["M9", 136.200, 245.100],
   ["M9", 157.800, 35.700],
   ["M9", 157.800, 43.200],
   ["M9", 157.800, 50.700],
@@ -175,9 +165,6 @@ sources.VDD = [
   ["M9", 179.400, 186.900],
   ["M9", 179.400, 194.400],
   ["M9", 179.400, 201.900],
-  ["M9", 179.400, 230.100],
-  ["M9", 179.400, 237.600],
-  ["M9", 179.400, 245.100],
   ["M9", 201.000, 35.700],
   ["M9", 201.000, 43.200],
   ["M9", 201.000, 50.700],
@@ -208,9 +195,6 @@ sources.VDD = [
   ["M9", 222.600, 186.900],
   ["M9", 222.600, 194.400],
   ["M9", 222.600, 201.900],
-  ["M9", 222.600, 230.100],
-  ["M9", 222.600, 237.600],
-  ["M9", 222.600, 245.100],
   ["M9", 244.200, 35.700],
   ["M9", 244.200, 43.200],
   ["M9", 244.200, 50.700],
@@ -241,9 +225,6 @@ sources.VDD = [
   ["M9", 265.800, 186.900],
   ["M9", 265.800, 194.400],
   ["M9", 265.800, 201.900],
-  ["M9", 265.800, 230.100],
-  ["M9", 265.800, 237.600],
-  ["M9", 265.800, 245.100],
   ["M9", 287.400, 35.700],
   ["M9", 287.400, 43.200],
   ["M9", 287.400, 50.700],
@@ -274,11 +255,8 @@ sources.VDD = [
   ["M9", 309.000, 186.900],
   ["M9", 309.000, 194.400],
   ["M9", 309.000, 201.900],
-  ["M9", 309.000, 230.100],
-  ["M9", 309.000, 237.600],
-  ["M9", 309.000, 245.100],
 ]
-# VSS: 82 bumps
+# VSS: 75 bumps
 sources.VSS = [
   ["M9", 4.000, 35.700],
   ["M9", 4.000, 43.200],
@@ -310,9 +288,6 @@ sources.VSS = [
   ["M9", 25.600, 186.900],
   ["M9", 25.600, 194.400],
   ["M9", 25.600, 201.900],
-  ["M9", 25.600, 230.100],
-  ["M9", 25.600, 237.600],
-  ["M9", 25.600, 245.100],
   ["M9", 47.200, 35.700],
   ["M9", 47.200, 43.200],
   ["M9", 47.200, 50.700],
@@ -343,9 +318,6 @@ sources.VSS = [
   ["M9", 68.800, 186.900],
   ["M9", 68.800, 194.400],
   ["M9", 68.800, 201.900],
-  ["M9", 68.800, 230.100],
-  ["M9", 68.800, 237.600],
-  ["M9", 68.800, 245.100],
   ["M9", 90.400, 35.700],
   ["M9", 90.400, 43.200],
   ["M9", 90.400, 50.700],
@@ -376,9 +348,6 @@ sources.VSS = [
   ["M9", 112.000, 186.900],
   ["M9", 112.000, 194.400],
   ["M9", 112.000, 201.900],
-  ["M9", 112.000, 230.100],
-  ["M9", 112.000, 237.600],
-  ["M9", 112.000, 245.100],
   ["M9", 133.600, 35.700],
   ["M9", 133.600, 43.200],
   ["M9", 133.600, 50.700],
@@ -409,9 +378,6 @@ sources.VSS = [
   ["M9", 155.200, 186.900],
   ["M9", 155.200, 194.400],
   ["M9", 155.200, 201.900],
-  ["M9", 155.200, 230.100],
-  ["M9", 155.200, 237.600],
-  ["M9", 155.200, 245.100],
   ["M9", 176.800, 35.700],
   ["M9", 176.800, 43.200],
   ["M9", 176.800, 50.700],
@@ -442,9 +408,6 @@ sources.VSS = [
   ["M9", 198.400, 186.900],
   ["M9", 198.400, 194.400],
   ["M9", 198.400, 201.900],
-  ["M9", 198.400, 230.100],
-  ["M9", 198.400, 237.600],
-  ["M9", 198.400, 245.100],
   ["M9", 220.000, 35.700],
   ["M9", 220.000, 43.200],
   ["M9", 220.000, 50.700],
@@ -475,9 +438,6 @@ sources.VSS = [
   ["M9", 241.600, 186.900],
   ["M9", 241.600, 194.400],
   ["M9", 241.600, 201.900],
-  ["M9", 241.600, 230.100],
-  ["M9", 241.600, 237.600],
-  ["M9", 241.600, 245.100],
   ["M9", 263.200, 35.700],
   ["M9", 263.200, 43.200],
   ["M9", 263.200, 50.700],
@@ -508,9 +468,6 @@ sources.VSS = [
   ["M9", 284.800, 186.900],
   ["M9", 284.800, 194.400],
   ["M9", 284.800, 201.900],
-  ["M9", 284.800, 230.100],
-  ["M9", 284.800, 237.600],
-  ["M9", 284.800, 245.100],
   ["M9", 306.400, 35.700],
   ["M9", 306.400, 43.200],
   ["M9", 306.400, 50.700],

@@ -14,7 +14,8 @@ foreach span $spans {
   lassign $span low high
   for {set column 0} {$column < $columns} {incr column} {
     set left [expr {$edge + $column * $column_pitch + $tile_width}]
-    lappend boxes [list [to_dbu $left] [to_dbu $low] [expr {min([to_dbu [expr {$left + $column_channel}]], $die_width_dbu)}] [to_dbu $high]]
+    set right [expr {$column == $columns - 1 ? $die_width_dbu : [to_dbu [expr {$left + $column_channel}]]}]
+    lappend boxes [list [to_dbu $left] [to_dbu $low] $right [to_dbu $high]]
   }
 }
 lassign [lindex $spans 1] low high
@@ -54,23 +55,23 @@ foreach box $boxes { odb::dbBlockage_create $block {*}$box }
 puts "channels: [llength $boxes] channels blocked, $removed_rows rows and $removed_cells taps and end caps removed"
 
 # SRAM PIN GAPS
-# Each buffer pair faces its pins into a gap of about 3 um, and the pilot store faces the control
-# block. The placer filled both with logic up to the pins, and routing overflowed at their mouths.
-# Soft blockages there keep the placer's logic out and leave room for repair buffers.
-set pin_strip 5.0
+# Every SRAM has its pins on one edge. The placer filled the space up to the pins with logic, and
+# routing overflowed at them. A soft blockage along each pin edge keeps the placer's logic out and
+# leaves room for repair buffers, while the rest of each gap takes the column's read, correction
+# and output registers.
+set pin_strip $::env(CPR_PIN_STRIP)
 set gaps 0
-for {set pair 0} {$pair < $columns * $rows} {incr pair} {
-  set left [expr {$first_pair + $pair * $pair_pitch + $buffer_width}]
-  set gap [odb::dbBlockage_create $block [to_dbu $left] [to_dbu $buffer_bottom] [to_dbu [expr {$left + $face_gap}]] [to_dbu $buffer_top]]
-  $gap setSoft
-  incr gaps
-}
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $pilot} continue
+  set master [$inst getMaster]
+  if {$master ne $buffer && $master ne $pilot} continue
   set box [$inst getBBox]
-  set strip [odb::dbBlockage_create $block [expr {[$box xMin] - [to_dbu $pin_strip]}] [$box yMin] [$box xMin] [$box yMax]]
+  # Unturned, the pins are on the west edge.
+  if {[$inst getOrient] eq "R0"} {
+    set strip [odb::dbBlockage_create $block [expr {[$box xMin] - [to_dbu $pin_strip]}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    set strip [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + [to_dbu $pin_strip]}] [$box yMax]]
+  }
   $strip setSoft
   incr gaps
 }
 puts "channels: $gaps soft blockages at SRAM pins"
-

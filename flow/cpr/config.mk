@@ -36,14 +36,24 @@ export LAYER_PARASITICS_FILE = $(CPR_FLOW_DIR)/parasitics.tcl
 # FLOORPLAN
 -include $(CPR_TOP_BUILD)/outline.mk
 export CPR_TOP_UTILIZATION = 62
-export CPR_COLUMN_CHANNEL = 2.7
-# The row channel holds the upper row's input word registers, their hold buffers and the pins of
-# both rows' facing edges. At 3.51 um its horizontal tracks overflowed.
-export CPR_ROW_CHANNEL = 5.0
+# The column channels carry the tiles' clock pins and the buses' vias, and hold no logic.
+export CPR_COLUMN_CHANNEL = 2.16
+export CPR_EDGE_CHANNEL = 3.024
+# The row channel holds the upper row's input word registers, their hold buffers, the pilot
+# checker's registers next to tile 0's decisions and the pins of both rows' facing edges. At
+# 7.83 um its horizontal tracks overflowed by 4,000 in global routing.
+export CPR_ROW_CHANNEL = 9.9
+# The south strip holds the lower row's input word registers, one valid copy a column.
 export CPR_SOUTH_STRIP = 4.32
-export CPR_MIDDLE_BAND = 23.76
+# The band between the tiles and the SRAM row holds the read, correction and output registers of
+# every column, the column sums, the broadcast and the settings copies.
+export CPR_MIDDLE_BAND = 14.31
+export CPR_NORTH_BAND = 0.96
+export CPR_BUFFER_WORDS = 3
+export CPR_FACE_GAP = 3.5
+export CPR_PIN_GAP = 3.0
 export CPR_BACK_GAP = 0.432
-export CPR_NORTH_BAND = 15.12
+export CPR_PIN_STRIP = 1.5
 export CPR_MACRO_HALO = 1.0
 export MACRO_PLACEMENT_TCL = $(CPR_FLOW_DIR)/macros.tcl
 # The macros are placed by script, so the macro placer must add no halos of its own.
@@ -57,10 +67,10 @@ export PDN_TCL = $(CPR_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(CPR_FLOW_DIR)/scan_swap.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.70
 # The chains are stitched on the global placement with the pins in place, so that neighbours on a
 # chain stay neighbours on the die.
-export POST_GLOBAL_PLACE_TCL = $(CPR_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(CPR_FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(CPR_FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 

@@ -15,21 +15,32 @@ foreach corner {slow fast} { read_spef -corner $corner $spef }
 puts "eco: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # EDITS
-# Placement repair left the core reset without a port buffer, because the shift mode holds it by
-# case analysis. The flop reads it at the pin, so the buffer stands beside the port.
+# Placement repair can leave the core reset without a port buffer, because the shift mode holds it
+# by case analysis, and a flop then reads it at the pin. Only then does the buffer go in beside the
+# port: behind repair's own buffers it only lengthens the reset's path into its synchronizer.
 set unchanged [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; $inst getName }]
 remove_fillers
 global_route -start_incremental
 
-set port_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
-set dbu [$block getDbUnitsPerMicron]
-set location [list [expr {[$port_box xMax] / double($dbu) + 0.5}] [expr {[$port_box yMin] / double($dbu)}]]
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net rst_n -location $location -buffer_name rst_n_buffer -net_name rst_n_buffered
+set reset_flops [lmap iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+  if {![string match DFF* [[[$iterm getInst] getMaster] getName]]} continue
+  $iterm
+}]
+if {[llength $reset_flops]} {
+  set port_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {[$port_box xMax] / double($dbu) + 0.5}] [expr {[$port_box yMin] / double($dbu)}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net rst_n -location $location -buffer_name rst_n_buffer -net_name rst_n_buffered
+}
+puts "eco: [llength $reset_flops] flops on the core reset's port net"
 
-# The margins cover the few ps by which the sign-off run reads setup and hold worse than this
-# session does.
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -skip_cell_moves
+# The margins cover what the sign-off run and flat timing read worse than this session does: the
+# span's correction paths 8.6 ps in setup, and the upper row's input registers 21 ps in hold, since
+# flat timing counts their port budget from the mean arrival over both levels. Setup is mended by
+# cell sizes alone: a full repair on the routed top was taken back, worse than it began. Hold pads
+# only the ends that miss its margin, since padding every end near it took 973 buffers.
+repair_timing -setup -setup_margin 15 -sequence size
+repair_timing -hold -hold_margin 25 -hold_missed_only -skip_cell_moves
 
 # Only the new and resized cells move.
 set locked {}

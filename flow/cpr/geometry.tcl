@@ -1,5 +1,5 @@
 # The flow sources its hooks inside a procedure, so what the procedures below read is global.
-global columns pair_pitch first_pair buffer_width face_gap buffer_bottom
+global columns edge group_width die_width buffer_width face_gap back_gap pin_gap buffer_bottom
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -28,7 +28,9 @@ proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-6) * $grid
 # TILE ARRAY
 set column_pitch [snap_up [expr {$tile_width + $::env(CPR_COLUMN_CHANNEL)}] $x_grid]
 set column_channel [expr {$column_pitch - $tile_width}]
-set edge [snap_up $column_channel $x_grid]
+# The west and east edges keep a channel of their own. The west one carries the trunk, the APB and
+# reset wires and the sequencer.
+set edge [snap_up $::env(CPR_EDGE_CHANNEL) $x_grid]
 set row_pitch [snap_up [expr {$tile_height + $::env(CPR_ROW_CHANNEL)}] $y_grid]
 set row_channel [expr {$row_pitch - $tile_height}]
 set south_strip $::env(CPR_SOUTH_STRIP)
@@ -36,46 +38,56 @@ set array_top [expr {$south_strip + ($rows - 1) * $row_pitch + $tile_height}]
 set die_width [expr {2 * $edge + ($columns - 1) * $column_pitch + $tile_width}]
 
 # NORTH STRIP
-# A band above the tiles holds the pilot store and the control block in the middle, with the
-# broadcast, the column sums and the settings copies across it. The buffers stand upright above
-# it in one row, each tile's pair facing its pins into a gap between them, and the correction and
-# output registers fill a band along the north edge.
-set buffer_bottom [snap_up [expr {$array_top + $::env(CPR_MIDDLE_BAND)}] $y_grid]
+# A band above the tiles holds the column sums, the broadcast and the settings copies. Above it
+# one row holds every SRAM: each column's buffers stand over their column, and the pilot store with
+# the control block stands in the middle. The read, correction and output registers fill the gaps
+# between the buffers, and a band of a few rows along the north edge reaches the output pins.
+set north_band $::env(CPR_NORTH_BAND)
+set least_height [snap_up [expr {$array_top + $::env(CPR_MIDDLE_BAND) + $buffer_height + $north_band}] $y_grid]
+set buffer_bottom [snap_down [expr {$least_height - $north_band - $buffer_height}] 0.048]
 set buffer_top [expr {$buffer_bottom + $buffer_height}]
-set least_height [snap_up [expr {$buffer_top + $::env(CPR_NORTH_BAND)}] $y_grid]
 
-# The 16 pairs share the die width. The backs of neighbouring pairs stand a small gap apart and
-# the rest goes to the gaps between the faces.
+# A column's group holds its three buffers. Word 0 and word 1 face their pins into the face gap,
+# word 2 faces its pins into the pin gap that ends the group. Groups west of the pilot store run
+# in that order from west to east, and groups east of it are mirrored, so that the pin gaps of the
+# two middle groups face the pilot store's pins and the control block.
+set words $::env(CPR_BUFFER_WORDS)
+set face_gap $::env(CPR_FACE_GAP)
+set pin_gap $::env(CPR_PIN_GAP)
 set back_gap $::env(CPR_BACK_GAP)
-set pair_count [expr {$columns * $rows}]
-set face_gap [snap_down [expr {($die_width - 2 * $pair_count * $buffer_width - ($pair_count + 1) * $back_gap) / $pair_count}] 0.048]
-set pair_pitch [expr {2 * $buffer_width + $face_gap + $back_gap}]
-set pair_span [expr {2 * $buffer_width + $face_gap}]
-set first_pair [snap_down [expr {($die_width - $pair_count * $pair_pitch + $back_gap) / 2}] 0.048]
-
-# Pair 2c holds the words of tile c and pair 2c + 1 those of tile c + 8, both above column c.
-proc pair_x {index} {
-  global columns pair_pitch first_pair
-  set pair [expr {2 * ($index % $columns) + $index / $columns}]
-  return [expr {$first_pair + $pair * $pair_pitch}]
+set group_width [expr {$words * $buffer_width + $face_gap + $back_gap + $pin_gap}]
+set pilot_x [expr {$edge + $columns / 2 * $group_width}]
+set control_x [expr {$pilot_x + $pilot_width}]
+set control_gap [expr {$die_width - 2 * $edge - $columns * $group_width - $pilot_width}]
+if {$words != 3 || $control_gap < 0} {
+  error "geometry: $words buffers a column and a control gap of $control_gap um do not fit the SRAM row"
 }
 
-# Word 0 is mirrored so that both words face the gap. Their pins sit on M4 tracks (offset 0.012,
-# pitch 0.048) only when the SRAM's y is a multiple of 0.048.
-proc buffer_place {index word} {
-  global buffer_width face_gap buffer_bottom
-  set x [pair_x $index]
-  if {$word} {
-    return [list [expr {$x + $buffer_width + $face_gap}] $buffer_bottom R0]
+proc group_x {column} {
+  global columns edge group_width die_width
+  if {$column < $columns / 2} { return [expr {$edge + $column * $group_width}] }
+  return [expr {$die_width - $edge - ($columns - $column) * $group_width}]
+}
+
+# Offsets of the words from the group's west end, with their orientations, for a western group.
+proc word_place {column word} {
+  global columns buffer_width face_gap back_gap pin_gap group_width buffer_bottom
+  set offsets [list 0 [expr {$buffer_width + $face_gap}] [expr {2 * $buffer_width + $face_gap + $back_gap}]]
+  set orients {MY R0 MY}
+  set offset [lindex $offsets $word]
+  set orient [lindex $orients $word]
+  if {$column >= $columns / 2} {
+    set offset [expr {$group_width - $offset - $buffer_width}]
+    set orient [expr {$orient eq "MY" ? "R0" : "MY"}]
   }
-  return [list $x $buffer_bottom MY]
+  return [list [expr {[group_x $column] + $offset}] $buffer_bottom $orient]
 }
 
-# Buffer t_w holds word w of tile t.
+# Buffer c_w holds word w of column c.
 proc buffer_index {inst} {
   set name [$inst getName]
-  if {[regexp {u_buffer[^0-9]*(\d+)[^0-9]+(\d+)} $name -> index word]} { return [list $index $word] }
-  error "geometry: no tile and word in $name"
+  if {[regexp {u_buffer[^0-9]*(\d+)[^0-9]+(\d+)} $name -> column word]} { return [list $column $word] }
+  error "geometry: no column and word in $name"
 }
 
 # Tile t sits in column t mod 8 and row t / 8.

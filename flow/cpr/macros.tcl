@@ -11,7 +11,7 @@ foreach inst [$block getInsts] {
   }
 }
 set tile_count [expr {$columns * $rows}]
-if {[dict size $tiles] != $tile_count || [dict size $buffers] != 2 * $tile_count || [llength $pilots] != 1} {
+if {[dict size $tiles] != $tile_count || [dict size $buffers] != $words * $columns || [llength $pilots] != 1} {
   error "macros: found [dict size $tiles] tiles, [dict size $buffers] buffers and [llength $pilots] pilot stores"
 }
 
@@ -24,18 +24,19 @@ dict for {index inst} $tiles {
 
 # BUFFERS
 dict for {key inst} $buffers {
-  lassign [buffer_place {*}$key] x y orient
+  lassign [word_place {*}$key] x y orient
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
 
 # PILOT STORE
-# It stands in the middle of the band above the tiles, with its pins facing west towards tile 0.
-set pilot_x [snap_down [expr {$middle - $pilot_width / 2}] $x_grid]
-set pilot_y [snap_up [expr {($array_top + $buffer_bottom - $pilot_height) / 2}] 0.048]
+# It stands in the middle of the SRAM row, level with the buffers' north edge, with its pins facing
+# west into the pin gap of the group next to it. The control block fills the gap east of it and
+# the space below it.
+set pilot_y [expr {$buffer_top - $pilot_height}]
 set pilot_inst [lindex $pilots 0]
 place_macro -macro_name [$pilot_inst getName] -location [list $pilot_x $pilot_y] -orientation R0 -exact
 
 foreach inst [concat [dict values $tiles] [dict values $buffers] $pilots] {
   $inst setPlacementStatus FIRM
 }
-puts [format "macros: pairs from x %.3f at a pitch of %.3f um, face gaps %.3f um, back gaps %.3f um" $first_pair $pair_pitch $face_gap $back_gap]
+puts [format "macros: column groups %.3f um wide, face gaps %.3f um, pin gaps %.3f um, control gap %.3f um" $group_width $face_gap $pin_gap $control_gap]

@@ -20,8 +20,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
   }
 }
-if {$tiles != $columns * $rows || $memories != 2 * $columns * $rows + 1} {
-  error "outline: found $tiles tiles and $memories SRAMs, expected [expr {$columns * $rows}] and [expr {2 * $columns * $rows + 1}]"
+if {$tiles != $columns * $rows || $memories != $words * $columns + 1} {
+  error "outline: found $tiles tiles and $memories SRAMs, expected [expr {$columns * $rows}] and [expr {$words * $columns + 1}]"
 }
 
 # OUTLINE
@@ -42,7 +42,7 @@ puts $report [format "tile                 %10.3f x %.3f um" $tile_width $tile_h
 puts $report [format "column pitch         %10.3f um (channel %.3f um)" $column_pitch $column_channel]
 puts $report [format "row pitch            %10.3f um (channel %.3f um)" $row_pitch $row_channel]
 puts $report [format "north strip          %10.3f um (buffers %.3f to %.3f um)" [expr {$die_height - $array_top}] $buffer_bottom $buffer_top]
-puts $report [format "buffer pairs         %10.3f um pitch (face gap %.3f um, back gap %.3f um)" $pair_pitch $face_gap $back_gap]
+puts $report [format "buffer groups        %10.3f um (face gap %.3f um, pin gap %.3f um, control gap %.3f um)" $group_width $face_gap $pin_gap $control_gap]
 puts $report [format "outline              %10.3f x %.3f um (%.2f : 1)" $die_width $die_height [expr {$die_width / $die_height}]]
 puts $report [format "free area            %10.1f um2" $free]
 puts $report [format "top utilization      %10.1f %% (target %.0f %%)" [expr {100.0 * $cell_area / $free}] [expr {100 * $target}]]

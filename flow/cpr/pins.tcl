@@ -23,10 +23,12 @@ for {set column 0} {$column < $columns} {incr column} {
 set_io_pin_constraint -pin_names [get_ports in_valid] -region bottom:[span [expr {$middle - 2}] [expr {$middle + 2}]]
 
 # NORTH EDGE
-# Each tile's output word leaves above its pair of buffers, the scan outputs above their column.
-for {set index 0} {$index < $tile_count} {incr index} {
-  set low [pair_x $index]
-  set_io_pin_constraint -pin_names [get_ports [tile_bits out_data $index $tile_bits]] -region top:[span $low [expr {$low + $pair_span}]]
+# The output words of a column's two tiles leave above the column's group of buffers, the scan
+# outputs above their column.
+for {set column 0} {$column < $columns} {incr column} {
+  set low [group_x $column]
+  set names [concat [tile_bits out_data $column $tile_bits] [tile_bits out_data [expr {$column + $columns}] $tile_bits]]
+  set_io_pin_constraint -pin_names [get_ports $names] -region top:[span $low [expr {$low + $group_width}]]
 }
 for {set column 0} {$column < $columns} {incr column} {
   set low [expr {$edge + $column * $column_pitch}]

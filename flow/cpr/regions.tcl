@@ -27,11 +27,14 @@ set corner_height [to_dbu [expr {$south_strip + $tile_height}]]
 fence corner [list [list 0 0 [to_dbu $edge] $corner_height]] {u_seq.*}
 
 # CONTROL BLOCK
-# The loop, the reduction root, the settings receiver and the APB registers share the band above
-# the tiles with the pilot store, one column pitch to each side of it. The APB block sits here
-# rather than at its pins because its own paths have half the APB period, while the crossings into
-# the core have one core period. The checker stays free, so that its comparators can sit between
-# tile 0 and the pilot store.
-set control_half [to_dbu $column_pitch]
-set middle_dbu [to_dbu $middle]
-fence control [list [list [expr {$middle_dbu - $control_half}] [to_dbu $array_top] [expr {$middle_dbu + $control_half}] [to_dbu $buffer_bottom]]] {u_apb.* u_loop.* u_link.* u_reduce.half* u_reduce.error*}
+# The loop, the reduction root, the settings receiver and the APB registers share the middle of the
+# SRAM row with the pilot store: the gap east of it and the space below it. The APB block sits
+# here rather than at its pins because its own paths have half the APB period, while the crossings
+# into the core have one core period. The checker stays free, so that its comparators can sit
+# between the pilot store and tile 0's decisions.
+set pilot_y [expr {$buffer_top - $pilot_height}]
+set east [group_x [expr {$columns / 2}]]
+set boxes [list \
+  [list [to_dbu $pilot_x] [to_dbu $buffer_bottom] [to_dbu $east] [to_dbu $pilot_y]] \
+  [list [to_dbu $control_x] [to_dbu $pilot_y] [to_dbu $east] [to_dbu $buffer_top]]]
+fence control $boxes {u_apb.* u_loop.* u_link.* u_reduce.half* u_reduce.error*}

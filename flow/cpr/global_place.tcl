@@ -1,0 +1,2 @@
+source $::env(CPR_FLOW_DIR)/input_registers.tcl
+source $::env(CPR_FLOW_DIR)/scan_stitch.tcl
