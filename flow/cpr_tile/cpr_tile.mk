@@ -35,7 +35,7 @@ $(TILE_BUILD)/cts.inputs: stamps-always
 	$(call stamp_inputs,$@,flow/scripts/post_cts.tcl,)
 
 $(TILE_BUILD)/views.inputs: stamps-always
-	$(call stamp_inputs,$@,flow/cpr_tile/views.tcl flow/cpr_tile/extract.tcl $(TILE_SDC),$(TILE_VIEWS_STAGE))
+	$(call stamp_inputs,$@,flow/cpr_tile/views.tcl flow/scripts/extract.tcl $(TILE_SDC),$(TILE_VIEWS_STAGE))
 
 # SYNTHESIS
 .PHONY: synth-tile
@@ -139,7 +139,7 @@ $(TILE_BUILD)/views.done: $(TILE_STAGE_DONE) $(TILE_BUILD)/views.inputs
 define tile_extract
 	EXTRACT_LEFS="$$(cat $(TILE_BUILD)/stages/lefs.txt)" EXTRACT_DEF=$(TILE_VIEWS_DEF) EXTRACT_SPEF=$(TILE_VIEWS_SPEF) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-		openroad -no_init -exit -threads $(TILE_THREADS) flow/cpr_tile/extract.tcl > $(TILE_VIEWS)/extract.log 2>&1 \
+		openroad -no_init -exit -threads $(TILE_THREADS) flow/scripts/extract.tcl > $(TILE_VIEWS)/extract.log 2>&1 \
 		|| { tail -20 $(TILE_VIEWS)/extract.log; exit 1; }
 	grep "^extract:" $(TILE_VIEWS)/extract.log
 endef

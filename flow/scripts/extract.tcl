@@ -1,4 +1,10 @@
-foreach lef $::env(EXTRACT_LEFS) { read_lef $lef }
+# Inside the flow's own run the LEFs are those of the design's configuration.
+if {[info exists ::env(EXTRACT_LEFS)]} {
+    set lefs $::env(EXTRACT_LEFS)
+} else {
+    set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+}
+foreach lef $lefs { read_lef $lef }
 read_def $::env(EXTRACT_DEF)
 
 # VIA RESISTANCE

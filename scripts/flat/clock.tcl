@@ -14,13 +14,23 @@ foreach {register reason} [concat $early_sinks $excluded_sinks] {
 # checks but no output arc, which leaves them out of the register pins, so every clock pin of
 # an SRAM is added.
 set sinks [all_registers -clock clk -edge_triggered -clock_pins]
+# The register file has a read and a write clock, the single-port SRAM one clock, and every one of
+# them must be found on clk.
 set macro_pins {}
-foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+set clock_pins_of {fakeregfile_128x64 2 fakeram7_128x64 1}
+set macros [get_cells -hierarchical -filter "ref_name =~ fake*"]
+if {[llength $macros] == 0} { error "flat: no SRAM in the design" }
+foreach macro $macros {
+    set master [get_property $macro ref_name]
+    if {![dict exists $clock_pins_of $master]} { error "flat: no clock pin count for $master" }
+    set found 0
     foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
-        if {[get_property $pin is_clock]} { lappend macro_pins $pin }
+        if {[get_property $pin is_clock]} { lappend macro_pins $pin; incr found }
+    }
+    if {$found != [dict get $clock_pins_of $master]} {
+        error "flat: [get_full_name $macro] has $found clock pins, [dict get $clock_pins_of $master] expected"
     }
 }
-if {[llength $macro_pins] != 65} { error "flat: [llength $macro_pins] SRAM clock pins, 65 expected" }
 
 set arrivals {}
 foreach pin [concat $sinks $macro_pins] {

@@ -7,8 +7,10 @@ FLAT_CORNERS := slow fast
 FLAT_INSERTION_MAX := 650
 FLAT_SKEW_MAX := 120
 
+# Both levels are timed on OpenROAD's extraction of their final DEF, which is how sign-off extracts
+# them: the router's own extraction gave the tile's nets about 12% more capacitance.
 FLAT_TILE_NETLIST ?= $(TILE_RESULTS)/6_final.v
-FLAT_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
+FLAT_TILE_SPEF ?= $(TILE_VIEWS)/cpr_tile.spef
 
 # The top's newest stage is taken, so that a later stage left from an earlier run is not. Its
 # SPEF is the last file of the final stage. Giving FLAT_TOP_DATABASE picks a database instead.
@@ -40,8 +42,12 @@ $(FLAT_DIR)/%/top.done: $(if $(FLAT_ROUTED),$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
 # $(1) folder
 define flat_copy_top
 	cp -p $(FLAT_TOP_NETLIST) $(1)/cpr.v
-	cp -p $(FLAT_TOP_SPEF) $(1)/cpr.spef
-	@echo "$(notdir $(FLAT_TOP_NETLIST)) of $$(date -r $(1)/cpr.spef '+%F %H:%M'), parasitics from its SPEF" > $(1)/source.txt
+	cp -p $(TOP_RESULTS)/6_final.def $(1)/cpr.def
+	EXTRACT_DEF=$(abspath $(1)/cpr.def) EXTRACT_SPEF=$(abspath $(1)/cpr.spef) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	$(TOP_ORFS_MAKE) OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(abspath flow/scripts/extract.tcl) run > $(1)/extract.log 2>&1 \
+		|| { tail -20 $(1)/extract.log; exit 1; }
+	@grep "^extract:" $(1)/extract.log
+	@echo "$(notdir $(FLAT_TOP_NETLIST)) of $$(date -r $(1)/cpr.v '+%F %H:%M'), parasitics extracted from its DEF" > $(1)/source.txt
 endef
 
 define flat_write_top

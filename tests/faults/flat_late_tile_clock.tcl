@@ -19,7 +19,7 @@ foreach line $lines {
     if {[regexp {^\*D_NET (\S+)} $line -> net]} { set section [expr {$net eq $clock_id ? "net" : ""}] }
     if {$section ne "" && $line eq "*RES"} { set section res }
     if {$section ne "" && $line eq "*END"} { set section "" }
-    if {$section eq "res" && [regexp {^(\d+ \S+ \S+) (\S+)$} $line -> head ohms]} {
+    if {$section eq "res" && [regexp {^(\d+ \S+ \S+) (\S+)\s*$} $line -> head ohms]} {
         set line "$head [expr {200 * $ohms}]"
         incr scaled
     }
