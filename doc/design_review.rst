@@ -94,3 +94,59 @@ The R10 fault rests on a budget counted from the clock pin. Sign-off counts
 port budgets from the mean arrival at the port registers, so the plan was left
 as it was, and the chip's clock spine is given the block's insertion delay
 (Saar-CPR integration notes, section Port budgets and clock arrival).
+
+Review of the routed layout
+---------------------------
+
+A review of what had landed, after both levels were routed and signed off
+once, gave findings D1 to D8. The span buffer and the top's floorplan were then
+changed, and a reviewer with no part in the change worked concrete cases
+through it on the placed and routed top, which gave E1 to E6. Layout runs are
+the records in ``runs/`` (``top-outline``, ``tile-view-vs-flat``,
+``lvs-wells-probe``).
+
+=====  =====================================================  ========  =====================================================  ================================================
+id     failing case                                           severity  fix                                                    test or run
+=====  =====================================================  ========  =====================================================  ================================================
+D1     32 buffer SRAMs hold a 1,536-bit word in 2,048 bits,   serious   24 SRAMs, three over each column, holding its two      the bench, unchanged and bit-exact; the span
+       so 8 macros serve no function.                                   tiles' 192 bits on the north tile's valid; RTL         unit bench (fails with rows swapped on read and
+                                                                        frozen again at 0adc83d.                               with a broken write enable); equivalence of the
+                                                                                                                               synthesized top; sign-off's macros check on 25
+                                                                                                                               macros
+D2     The outline is 81,290 um2 against 67,951 um2 and the   serious   The top was laid out again around one SRAM row:        ``top-outline``: four layouts; the goals and
+       top's starting utilization 21.7% against 62%.                    72,897 um2 at 29.4%. Both goals and the utilization    ``utilization_top`` stay in ``signoff/pending``
+                                                                        stay missed after three smaller layouts overflowed
+                                                                        global routing.
+D3     The top misses setup by 4.05 ps through the tile's     serious   The tile's views and flat timing both read OpenROAD's  ``tile-view-vs-flat``; sign-off's slack at both
+       view, where flat timing reads +3.3 ps.                           extraction of the final layouts, as sign-off does.     levels; ``make flat-timing``
+                                                                        The router's own extraction gave the tile 12% more
+                                                                        capacitance.
+D4     The lvs ``wells`` item was listed as a fault of the    serious   The tile takes the top's tap master; the check counts  ``lvs-wells-probe``; lvs of the top's whole
+       check.                                                           only the master that the top places.                   sign-off run
+D5     The power ratios were measured at TT, with the SRAMs   moderate  Judged at SS on the final netlists and parasitics,     ``make power`` and ``make power-fault``
+       apart, where the targets are stated at SS.                       TT kept as information; cell, clock-tree and SRAM
+                                                                        power apart.
+D6     The insertion delay left 8.8 ps to its limit.          moderate  The new floorplan shortens the north branches.         ``make flat-clock``: 631.3 ps at SS
+D7     The SLVT share of the tile was counted on its          minor     Counted on the final databases after repair and the    ``slvt-share-tile``, ``slvt-share-top`` and
+       synthesized netlist.                                             ECO, per level and over the block.                     ``slvt-share-block``
+D8     CI took 43 minutes against 30.                         minor     Independent steps run side by side on at most 15       the CI run's own timing
+                                                                        threads.
+E1     Flat timing missed hold by 9.2 ps at SS on the upper   serious   The ECO pads the ends that miss a hold margin of       ``make flat-timing``: hold +8.7 ps at FF
+       row's input registers, which the ECO's own timing                25 ps, since flat timing counts the port budget from
+       read at +11.8 ps.                                                the mean arrival over both levels.
+E2     The band under the SRAMs is 73% full after placement,  moderate  None in this layout: flat timing and sign-off meet      ``make flat-timing`` (boundary paths); global
+       and 347 um2 of its registers (span, broadcast,                   every path, and a band tall enough for them costs      route of ``top-outline``
+       settings copies, column sums) stand in the row                   about 690 um2 more die. Listed as a weakness.
+       channel, up to 153 um from their pins.
+E3     Some top-side crossings use more than the share that   moderate  None in this layout: the tile's side is shorter than   ``make flat-timing``, worst boundary path +3.6 ps
+       the specification gives them (broadcast 398 ps                   its share, so flat timing across the boundary meets.   at SS
+       against 296 ps), so a tile re-closed to its full                 A tile re-closed to its shares must be timed flat
+       shares would fail.                                               again before it is used.
+E4     The flat clock script counted 65 SRAM clock pins,      moderate  It checks that every SRAM has all of its clock pins    ``make flat-clock`` and ``make flat-fault``
+       where the design has 49, and stopped.                            on ``clk``.
+E5     The utilization counts blocked channels as free        minor     None: the rule counts the area left to the top's       the specification, section Floorplan
+       area: the synthesized cells fill 36.1% of the area               cells. The specification gives both figures.
+       that can take cells.
+E6     The integration notes and the specification's strip    minor     Both documents rewritten from the final layout.        none
+       table describe the old layout.
+=====  =====================================================  ========  =====================================================  ================================================

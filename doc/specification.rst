@@ -495,9 +495,12 @@ band of 14.31 um, row channel 7.83 um       71,818        global route over in t
 this outline                                72,897        routes clean
 ==========================================  ============  ====================================
 
-The top's own cells fill 29.4% of the free area at the floorplan, which is
-the outline less the tiles and the SRAMs with their halo, and 41.3% after
-placement, against 62% (``utilization_top`` in ``signoff/pending``).
+The rule's figure, the synthesized cells over the outline less the tiles and
+the SRAMs with their halo, is 27.9%, and 36.1% if the 3,258.6 um2 of blocked
+channels beside the tiles are left out of the free area. Our own check counts
+the cells of the floorplan, taps and scan flops included, over the die less
+the tiles and SRAMs, and gives 29.4% (``utilization_top`` in
+``signoff/pending``), 41.3% after placement, against 62%.
 
 Channels
 ~~~~~~~~
@@ -581,24 +584,22 @@ have needed it about 150 ps early (``top-clock-closure``). The receiver's
 active copy, which launches the top's longest paths into the loop filter's
 integrator, is clocked 30 ps ahead as well.
 
-Flat timing of the routed levels (``scripts/flat``, run ``top-clock-closure``)
-gives these arrivals at SS with the late derate:
+Flat timing of the routed levels (``scripts/flat`` on the layout of the
+floorplan in ``top-outline``) gives these arrivals with the late derate:
 
-==========================  =====================  ====================
-point                       plan                   built
-==========================  =====================  ====================
-end of the trunk            190 ps, with the gate  118 ps
-root gate output                                   162 ps
-end of the H-tree           330 ps                 264 to 292 ps
-tile clock pins             330 ps                 about 390 ps
-tile registers              510 ps                 583 to 631 ps
-top registers               510 ps                 587 to 641 ps
-skew, every ``clk`` sink    120 ps                 58.1 ps
-==========================  =====================  ====================
+==========================  =====================  ====================  ====================
+point                       plan, SS               built, SS             built, FF
+==========================  =====================  ====================  ====================
+tile registers              510 ps                 582.3 to 626.9 ps     326.6 to 356.9 ps
+top registers               510 ps                 558.6 to 631.3 ps     331.6 to 378.1 ps
+skew, every ``clk`` sink    120 ps                 72.7 ps               51.5 ps
+==========================  =====================  ====================  ====================
 
-At FF the registers are clocked at 324 to 367 ps, with 42.9 ps of skew. The
-tile's own figure is 182 ps with 21 ps of skew in its sign-off run, for the
-clock slew of its own run.
+The earliest top register is the root gate's enable register, 40 ps ahead on
+purpose. The latest sinks are the output registers of column 7, at the east
+end of the band. On the layout of RTL freeze the latest sink was at 641.2 ps.
+The tile's own figure is 182 ps with 21 ps of skew in its sign-off run, for
+the clock slew of its own run.
 
 Port budgets count from the mean clock arrival at the port registers, so the
 tree's latency does not eat into the 300 ps and 370 ps budgets. The chip's
