@@ -1,73 +1,107 @@
 Saar-CPR integration notes
 ==========================
 
-Saar-CPR is one hard macro of 324.432 x 248.400 um on ASAP7. The equalizer
-abuts its south edge and drives the 1,536-bit input stream straight into it,
-the output stream leaves on the north edge towards the demapper, and the
-clocks, resets, APB and scan enable come in at the south-west corner. The
-block is not signed off. The tile is routed to GDS, while the top is placed
-with a stock clock tree and is not yet routed, so the figures below come from
-the placed top (run ``top-lanes3-place``) unless a row names another run.
+Saar-CPR is one hard macro of 318.384 x 228.960 um (72,897 um2) on ASAP7. The
+equalizer abuts its south edge and drives the 1,536-bit input stream straight
+into it, the output stream leaves on the north edge towards the demapper, and
+the clocks, resets, APB and scan enable come in on the west edge near the
+south-west corner. Inside, 16 tiles stand in 8 columns and 2 rows, and one
+SRAM row above them holds the 24 buffer SRAMs, three over each column, with
+the pilot store and the control block in the middle (Saar-CPR specification,
+section Floorplan). The block is not signed off (section Open items).
+
+Every layout figure below is from the layout of commit 37fd94e, which ``make
+final-top`` and ``make views-top`` built and run ``top-outline`` records. The
+flat timing, power and hand-off figures were made from that layout at commit
+e504654, and each table names its make target.
 
 Outline and pins
 ----------------
 
-The outline is the one derived in the specification (section Floorplan).
-Signal pins sit on every second M5 track (0.096 um apart) on the north and
-south edges and on M4 on the west edge. Positions are from the placed DEF of
-``top-lanes3-place`` and are set by the top's pin script, which finds the
-tile columns and buffer pairs by query, so they follow the outline if it
-changes.
+The die is 318.384 x 228.960 um. The 3,210 signal pins are read from
+``build/cpr/final/cpr.def`` (``make final-top``, layout of 37fd94e). Every pin
+is 0.024 um wide and 0.084 um deep, and neighbouring pins are at least 0.096 um
+apart, which is every second track of the 0.048 um M4 and M5 pitch. Tile
+column c stands at x = 3.024 + 39.312 c um and is 37.152 um wide.
 
-=====================================  =====  =====  ========================================
-pins                                   edge   layer  place
-=====================================  =====  =====  ========================================
-``in_data`` of tiles c and c + 8       south  M5     above column c, x = 3.024 + 40.176 c to
-                                                     37.152 um further east
-``in_valid``                           south  M5     middle of the edge (x = 160.236 um)
-``scan_in`` 2c, 2c + 1 and 16 + c      south  M5     among the data pins of column c
-``scan_in[24]``                        south  M5     west end, x below 3.024 um
-``out_data`` of tile t                 north  M5     above the buffer pair of tile t (pair 2c
-                                                     for tile c, 2c + 1 for tile c + 8)
-``out_valid``                          north  M5     middle of the edge (x = 160.236 um)
-``scan_out`` 2c, 2c + 1 and 16 + c     north  M5     above column c
-``scan_out[24]``                       north  M5     west end, x below 3.024 um
-``clk``, ``pclk``, ``rst_n``,          west   M4     y = 37.5 to 45.8 um
+=====================================  =====  =====  =====  ========================================
+pins                                   edge   layer  count  place
+=====================================  =====  =====  =====  ========================================
+``in_data`` of tiles c and c + 8       south  M5     1,536  under tile column c, table below
+``in_valid``                           south  M5     1      x = 158.124 um
+``scan_in`` 2c, 2c + 1 and 16 + c      south  M5     24     under tile column c
+``scan_in[24]``                        south  M5     1      x = 0.780 um
+``out_data`` of tiles c and c + 8      north  M5     1,536  over column c's buffer group, table
+                                                            below
+``out_valid``                          north  M5     1      x = 157.452 um
+``scan_out`` 2c, 2c + 1 and 16 + c     north  M5     24     over tile column c
+``scan_out[24]``                       north  M5     1      x = 2.988 um
+``clk``, ``pclk``, ``rst_n``,          west   M4     86     y = 37.548 to 45.708 um
 ``presetn``, ``scan_en``, APB
-=====================================  =====  =====  ========================================
+=====================================  =====  =====  =====  ========================================
 
-The data pins of the two tiles of a column share that column's stretch of the
-edge, so each bus runs straight north into the south strip and on to its tile.
+Tile t carries ``in_data`` and ``out_data`` bits 96t + 95 to 96t. The input
+pins of a column's two tiles share the stretch under that column, so each bus
+runs straight north into the south strip. The output pins of a column's two
+tiles share the stretch over that column's group of three buffers, which
+includes the group's pin gap. The groups of columns 0 to 3 start at the west
+edge and those of columns 4 to 7 end at the east edge, so an output stretch
+lies west of its tile column in the western half and east of it in the
+eastern half. Over the pilot store and the control gap (x = 131.072 to
+187.312 um) the north edge carries only ``out_valid`` and ``scan_out`` 7, 8,
+19 and 20. The bits of the two tiles are interleaved within each stretch, and
+the abstract gives every pin's place.
+
+======  =========================  ======================  =====================  ======================
+column  bits of ``in_data`` and    ``in_data`` x, um       buffer group x, um     ``out_data`` x, um
+        ``out_data``
+======  =========================  ======================  =====================  ======================
+0       95 to 0, 863 to 768        3.084 to 37.164         3.024 to 35.036        3.084 to 25.740
+1       191 to 96, 959 to 864      42.348 to 76.524        35.036 to 67.048       35.052 to 67.020
+2       287 to 192, 1055 to 960    81.708 to 118.764       67.048 to 99.060       67.116 to 98.988
+3       383 to 288, 1151 to 1056   120.972 to 158.028      99.060 to 131.072      99.084 to 131.052
+4       479 to 384, 1247 to 1152   160.332 to 197.388      187.312 to 219.324     187.404 to 219.276
+5       575 to 480, 1343 to 1248   199.596 to 236.652      219.324 to 251.336     219.372 to 251.244
+6       671 to 576, 1439 to 1344   240.204 to 276.012      251.336 to 283.348     252.396 to 283.308
+7       767 to 672, 1535 to 1440   279.468 to 315.276      283.348 to 315.360     293.964 to 315.276
+======  =========================  ======================  =====================  ======================
+
+The pin positions are set by the top's pin script (``flow/cpr/pins.tcl``)
+from the floorplan, so they follow the outline if it changes.
 
 Clocks and resets
 -----------------
 
 ``clk`` (1.35 GHz) and ``pclk`` (200 MHz) are asynchronous to each other and
-enter at the west edge 2.5 um apart (y = 40.620 and 38.124 um). The ``clk``
-root gate and the always-on sequencer are fenced into the west channel next
-to the pins, and the block's own tree reaches every other sink of either
-clock. The chip drives each clock with the equivalent of a
-BUFx4_ASAP7_75t_R, which is what sign-off assumes.
+enter on the west edge at y = 40.620 um and y = 41.388 um. The ``clk`` trunk
+runs from the pin up the west channel and along the row channel to the root
+gate in the middle of the tile array, and an H-tree in the row channel feeds
+each column (Saar-CPR specification, section Clocking). The chip drives each
+clock with the equivalent of a BUFx4_ASAP7_75t_R, which is what the
+constraints assume.
 
 ``rst_n`` and ``presetn`` are asserted low at any time and released through
-synchronizers inside the block, each in its own clock domain. Their minimum
-low times, the need for both clocks to run during either reset and what each
-reset clears are given in the interface document (Saar-CPR interface, section
-Resets). After ``presetn`` the subcarrier is disabled until software enables
-it (section Enable and disable), and the input port stays closed until then.
-The equalizer need not stop its stream, because words offered to a closed
-port are dropped (section Ports). Neither reset needs a timing relation to
+synchronizers inside the block, each in its own clock domain. Both clocks must
+run during either reset. ``rst_n`` must stay low for at least 32 ``clk``
+cycles and 4 ``pclk`` rising edges, and ``presetn`` for 4 ``pclk`` cycles
+(Saar-CPR interface, section Resets). Neither reset needs a timing relation to
 either clock at the pin, so the chip may drive them from any clock or none.
 
-``scan_en`` is held at 0 in functional operation. The 25 chains are listed in
-the interface document (section Test).
+After ``presetn`` the subcarrier is disabled and the input port stays closed
+until software sets ``CTRL.enable``. The enable opens the root clock gate,
+clears the core for 8 cycles and then opens the port, at most 64 ``clk``
+cycles after the write to ``CTRL`` completes or, if a settings copy is due
+then, after the copy. A disable closes the port, drives ``out_valid`` low
+within 24 ``clk`` cycles of the write and then closes the root gate (Saar-CPR
+interface, section Enable and disable). The equalizer need not stop its
+stream at any time, because words offered to a closed port are dropped.
 
 Port budgets and clock arrival
 ------------------------------
 
-Every port budget counts from the mean clock arrival at the block's own port
-registers, as sign-off times them, and not from the clock pin. The table
-gives what the chip may spend outside the block at the slow corner.
+Every port budget counts from the mean clock arrival at the block's registers,
+as sign-off times them, and not from the clock pin. The table gives what the
+chip may spend outside the block at the slow corner.
 
 ============================================  =====  ===========  ===========
 ports                                         clock  max delay    min delay
@@ -88,116 +122,255 @@ sees 4 fF. The constraints that carry these figures are
 mean arrival from the sign-off command's ``at_mean_arrival`` procedure, which a
 chip-level timing run must also provide.
 
+``make flat-clock`` at commit e504654 times both routed levels as one netlist
+on the layout of 37fd94e, with the BUFx4 driver at the ``clk`` pin and the late
+derate of 5%, and writes ``build/flat/6_final/clock_func_slow.log`` and
+``clock_func_fast.log``:
+
+==========================================  ============  ============
+``clk`` arrival after the pin               SS            FF
+==========================================  ============  ============
+input port registers (1,545), mean          594.3 ps      340.5 ps
+output port registers (1,537), mean         598.8 ps      349.2 ps
+tile registers                              582.3 to      326.6 to
+                                            626.9 ps      356.9 ps
+top registers                               558.6 to      331.6 to
+                                            631.3 ps      378.1 ps
+insertion delay, latest of 38,863 sinks     631.3 ps      378.1 ps
+skew over every sink                        72.7 ps       51.5 ps
+==========================================  ============  ============
+
+The earliest sink at SS is the root gate's enable register, which is clocked
+40 ps ahead of the others on purpose. Without it the skew is 68.2 ps.
+
 The 300 ps and 370 ps budgets hold only if the equalizer's output registers
 and the demapper's input registers are clocked at the same time as the
-block's input and output registers. The chip's clock spine must therefore
-match the block's insertion delay from the ``clk`` pin to the south-strip
-input registers at the equalizer, and to the north-band output registers at
-the demapper. With a minimum delay of 0 ps on both sides, any skew left
-between the two sides falls on hold at the boundary.
+block's own port registers. The chip's clock spine must therefore deliver
+``clk`` to the equalizer's output registers 594.3 ps after the block's ``clk``
+pin at SS and 340.5 ps after it at FF, and to the demapper's input registers
+598.8 ps and 349.2 ps after it. With a minimum delay of 0 ps on both sides,
+any skew left between the two sides falls on hold at the boundary. The APB
+budgets leave far more room, and ``pclk`` reaches its 304 registers 255.0 to
+300.2 ps after the pin at SS and 159.7 to 180.9 ps at FF in the top's Liberty
+view (section Liberty view against flat timing), without a driver or derate.
 
-Flat timing of the routed levels gives the clock arrival at the block's
-stream registers (``scripts/flat``, run ``top-clock-closure``), as the late
-arrival with the 5% derate:
+Liberty view against flat timing
+--------------------------------
 
-====================================  ==========  ==========
-registers                             SS          FF
-====================================  ==========  ==========
-input registers (1,545), mean         617.9 ps    345.1 ps
-output registers (1,537), mean        617.8 ps    354.3 ps
-every ``clk`` register, latest        641.2 ps    366.7 ps
-skew over every ``clk`` sink          58.1 ps     42.9 ps
-====================================  ==========  ==========
+The top's Liberty views are timing models of the routed top with its tiles.
+``make handoff HANDOFF_LAYOUTS=`` and then ``make handoff-compare`` at commit
+e504654, on the layout of 37fd94e, compare the views at their ports with the
+hand-off netlists and SPEF of both levels timed as one. The comparison samples
+the ends and middle of both stream buses, the valids and every APB port
+group, and writes ``build/handoff/compare/compare.txt``. Both sides are
+timed without driving cells, as the views are written, and without clock
+uncertainty. The table gives the largest difference, Liberty less flat, in
+each group:
 
-The tiles' registers are included, and the limit on the latest arrival is
-650 ps. The spine must deliver the clock to the equalizer's output registers
-and the demapper's input registers with these delays after the block's
-``clk`` pin, at each corner.
+==============================================  ==========  ==========
+figure                                          SS          FF
+==============================================  ==========  ==========
+input setup, stream and APB                     0.13 ps     0.08 ps
+input hold, stream and APB                      0.00 ps     0.00 ps
+clock to output, stream and APB                 1.14 ps     0.43 ps
+``clk`` insertion, every register (38,839)      0.00 ps     0.84 ps
+``clk`` insertion, input registers (1,545)      21.45 ps    15.95 ps
+``clk`` insertion, output registers (1,537)     15.60 ps    10.36 ps
+``pclk`` insertion, every register (304)        0.00 ps     0.00 ps
+``pclk`` insertion, output registers (34)       26.01 ps    10.25 ps
+==============================================  ==========  ==========
+
+The port timing agrees to within 1.2 ps at both corners. The view carries one
+insertion range for each clock pin, taken over all of its registers (``clk``
+490.4 to 576.2 ps at SS and 282.9 to 339.6 ps at FF), so it cannot show the
+narrower spread of the port registers, and the spine above is set from flat
+timing. The view's insertion figures are taken without the driver and the
+derate that ``make flat-clock`` includes, and on the hand-off SPEF rather than
+a fresh extraction, so the two sets of figures differ.
+
+At SS the view gives the stream inputs a setup of -197 to -307 ps and a hold
+of 408 to 433 ps at the pin, and the stream outputs a clock to output of 672
+to 806 ps. At FF the same figures are -121 to -185 ps, 246 to 255 ps and 371
+to 443 ps.
 
 Power grid
 ----------
 
-The block's supply pins are the top straps of its mesh on M9:
+The block's supply pins are the top straps of its mesh on M9, read from
+``build/cpr/views/cpr.lef`` (``make views-top``, layout of 37fd94e):
 
 =====  ====  ========================  ======  =========  ==================================
-net    pins  direction                 width   pitch      position
+net    pins  direction                 width   pitch      left edge
 =====  ====  ========================  ======  =========  ==================================
-VSS    15    north-south, full height  1.6 um  21.6 um    x = 3.2 + 21.6 k um, k = 0 to 14
-VDD    15    north-south, full height  1.6 um  21.6 um    x = 5.8 + 21.6 k um, k = 0 to 14
+VSS    30    north-south, full height  1.6 um  10.8 um    x = 3.2 + 10.8 k um, k = 0 to 29
+VDD    29    north-south, full height  1.6 um  10.8 um    x = 5.8 + 10.8 k um, k = 0 to 28
 =====  ====  ========================  ======  =========  ==================================
 
-Below them M8 carries east-west straps of the same width and pitch (12 a net,
-at y = 3.2 + 21.6 k um for VSS and 5.8 + 21.6 k um for VDD), and M7 straps of
-0.544 um on a 10.8 um pitch run over the whole block. The M7 straps join the
-tiles' own grids at their M6 pins, which are 19 straps a net, 0.288 um wide,
-across each tile on a 4.32 um pitch. The SRAMs have supply pins on M4 only and
-get M5 straps of their own on a 2.16 um pitch. The top routes signals on M2
-to M7, so M8 and M9 carry nothing but supply.
+Below them M8 carries east-west straps of the same width and pitch across the
+whole die, 21 a net, centred at y = 4.0 + 10.8 k um for VSS and 6.6 + 10.8 k um
+for VDD (``flow/cpr/pdn.tcl``). M7 straps of 0.544 um on a 10.8 um pitch join
+the tiles' own grids at their M6 pins, which are 19 straps a net, 0.288 um
+wide, across each tile on a 4.32 um pitch. The SRAMs have supply pins on M4
+only and get M5 straps of their own on a 2.16 um pitch. The top routes signals
+on M2 to M7, so M8 and M9 carry nothing but supply.
 
-The static drop is shared out between the levels, 0.8% inside a tile from
-its M6 pins and 2.2% in the top from the chip's bumps. We assume a bump map
-over the block: bump sites on a 21.6 um grid, each over a pair of M9 straps,
-which take the two nets in turn like the squares of a chessboard, so that each
-net has a bump every 43.2 um along both axes (83 VDD and 82 VSS bumps).
-Sign-off takes each bump as three feed points on its own net's M9 strap, over
-the 15 um height of a pad, and ``scripts/power_grid/bump_sources.py`` writes
-them from the floorplan. With one bump a net every 43.2 um on a staggered grid
-and the M8 and M9 straps every 21.6 um, the north strip dropped 3.6% on VSS,
-so the straps now stand every 10.8 um. A coarser bump map must be entered as
-sources before the drop figure means
-anything for the chip. Each SRAM is counted at 1.5 mW.
+The static drop is shared out between the levels, 0.8% inside a tile from its
+M6 pins and 2.2% in the top from the chip's bumps. The top's figure assumes
+this bump map over the block, which ``scripts/power_grid/bump_sources.py``
+writes from the DEF into the ``[power]`` section of ``signoff/cpr.toml``:
+
+* Bump sites stand on a 21.6 um grid of 15 columns and 10 rows. Site (k, r)
+  is at y = 21.6 + 21.6 r um, over the VSS strap centred at x = 4.0 + 21.6 k
+  um and the VDD strap beside it at x = 6.6 + 21.6 k um.
+* The sites take the two nets in turn like the squares of a chessboard, VDD
+  where k + r is even, so that each net has a bump every 43.2 um along both
+  axes (75 VDD and 75 VSS bumps).
+* Sign-off feeds each bump at three points on its own net's M9 strap, at the
+  bump's centre and 7.5 um above and below it.
+
+The chip must bring each supply to the block's M9 straps at least as densely,
+a bump every 43.2 um a net on both axes in this chessboard. A coarser map must
+be entered as sources and the drop run again before the figure means anything
+for the chip. Sign-off counts each SRAM at 1.5 mW in the drop (the
+specification's figure). The static drop of the top on this layout is pending
+(whole sign-off run of the top, to come).
 
 Power
 -----
 
-The power scripts run the bench's workloads on the final netlists over 256
-cycles each and report standard-cell power at TT, the SRAMs apart
-(``make power``, in the CI run of commit 1bd0b91, record ``signoff``):
+``make power`` at commit e504654, on the layout of 37fd94e, simulates the
+bench's workloads on the routed netlists over 256 cycles each at 740.7 ps, and
+reports the power of the whole block in ``build/power/power.txt``. SS (0.63 V,
+100 C) is judged and TT (0.7 V, 25 C) is for information. The SRAMs have a
+typical view only, which both corners read, so their figures are estimates.
 
-==============  =========  ========  ==========  ========  ========
-workload        total      clock     registers   logic     leakage
-==============  =========  ========  ==========  ========  ========
-full load       277.8 mW   37.4 mW   101.9 mW    137.8 mW  0.63 mW
-half load       154.8 mW   22.1 mW   55.5 mW     76.6 mW   0.63 mW
-idle            7.77 mW    0.54 mW   0.62 mW     6.06 mW   0.55 mW
-==============  =========  ========  ==========  ========  ========
+=======  ==========  =========  ==========  ==========  =========  ========
+corner   workload    cells      clock tree  SRAMs       total      leakage
+                                            (estimate)
+=======  ==========  =========  ==========  ==========  =========  ========
+SS       full load   205.50 mW  29.22 mW    178.68 mW   413.40 mW  4.26 mW
+SS       half load   115.04 mW  17.07 mW    91.80 mW    223.91 mW  4.29 mW
+SS       idle        9.43 mW    0.48 mW     3.28 mW     13.18 mW   4.03 mW
+TT       full load   243.27 mW  37.31 mW    178.69 mW   459.27 mW  0.63 mW
+TT       half load   134.72 mW  21.74 mW    91.80 mW    248.26 mW  0.63 mW
+TT       idle        7.47 mW    0.51 mW     3.28 mW     11.26 mW   0.55 mW
+=======  ==========  =========  ==========  ==========  =========  ========
 
-Half load is 55.74% of full load and idle 2.80%. The idle figure is mostly
-the input stream's buffers, which the equalizer's traffic still toggles while
-the subcarrier is disabled. The SRAMs' own views give 238 mW at full load,
-against the 1.5 mW each that the specification counts.
+Cells are the registers and logic of both levels, and the clock tree is the
+tree's buffers, inverters and clock gates with the wires that they drive.
+Flops count their clock pins under cells. Leakage is that of the cells and
+the tree. At SS the idle figure of the cells and the tree is 4.22% of full
+load, against a limit of 15%, and the half-load total is 54.16% of full load,
+against 58% (Saar-CPR verification plan, section Power workloads). Both are
+met. The SRAMs' view gives 178.7 mW at full load for the 25 SRAMs, about
+7.1 mW each, against the 1.5 mW each that the drop counts.
+
+APB
+---
+
+The registers take a 12-bit byte address. The control and settings registers
+sit at 0x000 to 0x01C and the pilot store at 0x400 to 0x7FF, and every other
+address ends with ``pslverr``. Local registers answer with no wait state. A
+``STATUS`` or pilot-store access holds ``pready`` low for about 3 to 5 ``pclk``
+cycles, and longer while a settings copy is in flight or the checker reads the
+store. Settings written before ``CTRL.enable`` apply from the first word,
+because the enable waits until their copy has been acknowledged. ``INFO``
+reads back LANES (3). The map and the outcome of every access that meets
+another are given in the interface document (Saar-CPR interface, sections
+Register map and Where requests meet).
+
+Test
+----
+
+``scan_en`` selects the scan input of every scan flop and opens every clock
+gate. It is held at 0 in functional operation, and the constraints take it as
+a constant in each mode, so it has no timing budget of its own. In shift both
+clocks are timed at 10 ns, and every scan port has 4.0 ns outside the block.
+The flops of the reset synchronizers are on no chain.
+
+The chain lengths are those of ``make check-floorplan`` on the placed layout of
+37fd94e (lines ``chains of 960 to 961 flops`` for the tile and ``chains of 1009
+to 1010 flops`` for the top):
+
+=========  =====  ========================  ===============================================
+chains     clock  flops                     contents
+=========  =====  ========================  ===============================================
+2c         clk    1,920                     chain 0 of tile c, then of tile c + 8, 960 each
+2c + 1     clk    1,922                     chain 1 of tile c, then of tile c + 8, 961 each
+16 to 23   clk    1,009 or 1,010            the top's ``clk`` flops, in 8 slices from west
+                                            to east
+24         pclk   302                       the top's ``pclk`` flops
+=========  =====  ========================  ===============================================
+
+``make flat-timing`` at commit e504654 gives the shift mode +4.539 ns of setup
+slack at SS and +8.7 ps of hold slack at FF on the layout of 37fd94e.
 
 Hand-off views
 --------------
 
-The views are built by make into ``build/``, and the SDC files are in
-``constraints/``.
+``make handoff`` copies the views of both levels into ``build/handoff/`` and
+writes ``build/handoff/manifest.rst`` with each file's size, SHA-256, the make
+target that built its source and the commit. With ``HANDOFF_LAYOUTS=`` empty
+it takes the layouts as they stand, and otherwise it first brings them up to
+date (``flow/handoff.mk``).
 
 ==================  ==================================  ==================================
 view                tile (``cpr_tile``)                 top (``cpr``)
 ==================  ==================================  ==================================
-netlist             ``make final-tile``, routed         ``make final-top``, routed, the
-                                                        tile as an instance
-LEF abstract        ``make views-tile``                 ``make views-top``
-Liberty, SS FF TT   ``make views-tile``, one corner a   ``make views-top``, one corner a
-                    session, on extracted wires         session, on the final SPEF
-DEF                 ``make final-tile``, after fill     ``make final-top``, after fill
-GDS                 ``make final-tile``                 ``make final-top``, the tiles'
-                                                        GDS merged in
+GDS                 ``make final-tile``, with filler    ``make final-top``, with filler
+                    and decap cells                     and decap cells, the tiles' GDS
+                                                        merged in
+LEF abstract        ``make views-tile``, supply pins    ``make views-top``, supply pins
+                    on M6                               on M9
+Liberty, SS TT FF   ``make views-tile``, one corner a   ``make views-top``, one corner a
+                    session                             session
 SPEF                ``make final-tile``                 ``make final-top``
+netlist             written by ``make handoff`` from    written by ``make handoff`` from
+                    the final database, with and        the final database, with and
+                    without supply connections          without supply connections
 SDC                 ``cpr_tile_func.sdc`` and           ``cpr_func.sdc`` and
                     ``cpr_tile_shift.sdc``              ``cpr_shift.sdc``
 ==================  ==================================  ==================================
 
-The files are in ``build/cpr_tile/orfs/results/asap7/cpr_tile/base/`` and
-``build/cpr/orfs/results/asap7/cpr/base/`` (``6_final.*``), the views in
-``build/cpr_tile/views/`` and ``build/cpr/views/``. The views are written
-from the constraints without their driving cells, and the SRAM figures in
-them rest on the SRAMs' typical-only view, so they are estimates. The SRAMs
-themselves have no GDS in the kit, and the merged GDS leaves them empty.
+Each abstract obstructs its whole outline on every layer that its level uses.
+The Liberty views include the block's derate in setup and hold and leave it
+out of clock to output and the clock paths, so that the parent's own derate
+covers them. Clock uncertainty is left out. One SPEF serves every corner,
+because the kit has a single set of extraction rules. The netlists leave out
+filler, decap and tap cells. The flow adds no metal fill.
 
-Not yet delivered
------------------
+The SRAMs' typical view
+-----------------------
 
-* A bump map from the chip. The drop figures rest on the map assumed above.
-* Sign-off of the top: the misses stand in ``signoff/pending``.
+The kit gives the buffer SRAMs and the pilot store one Liberty view, at TT.
+The following rest on it:
+
+* Timing through the SRAMs at SS and FF, in sign-off, in flat timing and in
+  the top's Liberty views. The constraints give the SRAMs' own delays twice
+  the derate of the cells (10% early and late), because they have no slow or
+  fast view.
+* The SRAM column of the power table, which is the same at both corners.
+
+The static drop does not read the view, because the specification counts
+each SRAM at 1.5 mW. The SRAMs also have no GDS in the kit, so the merged GDS leaves their area
+empty.
+
+Open items
+----------
+
+The block is not signed off. The whole sign-off run of the top on the layout
+of 37fd94e is still to come, and with it the static drop figure. Two items
+stand in ``signoff/pending`` for the top:
+
+* Die area. The outline is 72,897 um2, against the locked goal of 67,951 um2
+  of the first RTL freeze and 65,005 um2, which the same rule gives on the
+  netlists of the second. Three smaller layouts overflowed global routing,
+  and at 65,005 um2 the top's placed cells would fill 92% of the free area and
+  overfill it after the clock tree (run ``top-outline``).
+* Top utilization. The top's own cells fill 29.4% of the area left to them at
+  the floorplan, against 62%. The two tile rows and the SRAM row stack 199.4 um
+  of height that holds few of the top's cells, and the channels that the tiles
+  need hold none.
+
+The chip has not given a bump map yet, so the drop rests on the map assumed
+in section Power grid.

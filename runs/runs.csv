@@ -39,3 +39,11 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,cpr,tile-views-with-wires,route,3.6,0.0,6.6,,0,
 2026-12-23,cpr,dense-m8-m9,route,-16.5,,-3.9,,0,
 2026-12-23,cpr,receiver-clocked-ahead,route,3.3,0.0,3.5,,0,
+2026-12-23,cpr,outline-a-sram-gaps,place,-224.5,-1268.1,-10.9,,,5832.6
+2026-12-23,cpr,outline-a-sram-gaps,grt,,,,743888,,
+2026-12-23,cpr,outline-b-band,cts,4.4,0.0,-128.1,61447,,6402.3
+2026-12-23,cpr,outline-c-row-channel-7.83,grt,,,,6468,,
+2026-12-23,cpr,outline-c-input-registers-moved,cts,1.3,0.0,20.0,7365,,7168.5
+2026-12-23,cpr,outline-d,cts,3.6,0.0,13.2,1119,,7065.8
+2026-12-23,cpr,outline-d,route,6.9,0.0,11.8,,0,
+2026-12-23,cpr,outline-d-tile-taps-views,route,0.7,0.0,21.1,,0,
