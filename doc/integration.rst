@@ -232,8 +232,9 @@ The chip must bring each supply to the block's M9 straps at least as densely,
 a bump every 43.2 um a net on both axes in this chessboard. A coarser map must
 be entered as sources and the drop run again before the figure means anything
 for the chip. Sign-off counts each SRAM at 1.5 mW in the drop (the
-specification's figure). The static drop of the top on this layout is pending
-(whole sign-off run of the top, to come).
+specification's figure). On the layout of 37fd94e the top drops 1.64% on VSS
+and 1.52% on VDD against its 2.2% (whole sign-off run of ``make signoff``,
+``release-1.0``), and the tile 0.14% against 0.8%.
 
 Power
 -----
@@ -358,9 +359,10 @@ empty.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off run of the top on the layout
-of 37fd94e is still to come, and with it the static drop figure. Two items
-stand in ``signoff/pending`` for the top:
+The block is not signed off. The whole sign-off run of the tile passes, and
+that of the top passes every check but the die-area goals and the record of
+figures, which held the old layout's and was written again (``release-1.0``).
+Two items stand in ``signoff/pending`` for the top:
 
 * Die area. The outline is 72,897 um2, against the locked goal of 67,951 um2
   of the first RTL freeze and 65,005 um2, which the same rule gives on the
