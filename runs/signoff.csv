@@ -1,18 +1,18 @@
 name,figure,value
 cpr,bench_symbols_per_cycle,48
-cpr,cell_area_um2,7146.18
-cpr,core_area_um2,81289.7
-cpr,die_area_um2,81289.7
+cpr,cell_area_um2,7324.22
+cpr,core_area_um2,72897.2
+cpr,die_area_um2,72897.2
 cpr,excepted_endpoints,768
 cpr,exceptions,16
-cpr,hold_slack_ns,0.013773
+cpr,hold_slack_ns,0.008906
 cpr,max_delays_ns,18.2407
 cpr,period_ns,0.7407
-cpr,power_mw,236.962
-cpr,setup_slack_ns,-0.004051
-cpr,synth_cells,25780
-cpr,timed_endpoints,45716
-cpr,wire_length_um,658185
+cpr,power_mw,202.114
+cpr,setup_slack_ns,0.003407
+cpr,synth_cells,25804
+cpr,timed_endpoints,45460
+cpr,wire_length_um,710410
 cpr_tile,bench_symbols_per_cycle,48
 cpr_tile,cell_area_um2,2255.35
 cpr_tile,core_area_um2,2951.05
