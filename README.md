@@ -8,50 +8,55 @@ decision-directed loop over 16 tiles, corrects quarter-turn cycle slips span by
 span from known pilots, and hands the stream to the FEC demapper on the north
 edge. It is configured over APB3 on its own 200 MHz clock.
 
-![Routed top: 16 tiles, 32 buffer SRAMs and the pilot store](doc/images/cpr_route.png)
+![Routed top: 16 tiles, one row of 24 buffer SRAMs with the pilot store](doc/images/cpr_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had a
-whole sign-off run. The tile passes it (`SIGNOFF PASS cpr_tile`). The top's run
-passes 26 checks, DRC, clocks, static drop and gate-level runs among them, and
-leaves three items that `signoff/pending` lists: one setup path 4.05 ps short
-through the tile's timing view (flat timing of both levels meets it), the
-outline goal of RTL freeze with the starting utilization (21.7% against 62%),
-and an lvs item whose check does not see the taps inside the hardened tiles.
-The RTL is frozen at commit 75cae7a (specification, section RTL freeze). The
-runs are recorded in `runs/`, the sign-off runs in `runs/2026-12-23-signoff.rst`.
+The design is **not signed off**. Release 1.0 is commit ababbfb
+(`doc/release.rst`). Both levels are routed to GDS and had a whole sign-off run
+from `make signoff` on a clean checkout. The tile passes it (`SIGNOFF PASS
+cpr_tile`). The top's run passes 27 checks, DRC, LVS,
+clocks, the static drop and the gate-level runs among them, and fails
+`record`, whose figures were those of the old layout; they were written
+again by a run of their own (`runs/2026-12-23-release-1.0.rst`). The die area misses its goals: 72,897 um2 against the
+locked 67,951 um2 and the 65,005 um2 that the same rule gives after the span
+buffer went from 32 to 24 SRAMs, with the top's starting utilization at 29.4%
+against 62%. Four layouts were tried (`runs/2026-12-23-top-outline.rst`), and
+both items stay in `signoff/pending`. The RTL is frozen at commit 0adc83d
+(specification, section RTL freeze).
 
 ## Targets and results
 
 Figures are at SS, 0.63 V, 100 C unless a row says otherwise, and clock
 arrivals include the 5% late derate. Figures that rest on the SRAMs'
-typical-only view are estimates. Each row names the run (a record in `runs/`)
-and the commit of the layout that made it.
+typical-only view are estimates. Each row names the run (a record in `runs/`,
+or the make target) and the commit of the layout that made it. The layout of
+both levels is that of commit 37fd94e, and the checks of e504654 and later
+read it unchanged.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, tile | 740.7 ps | setup +5.98 ps (SS), hold +16.4 ps (FF) | signoff, 673d328 | met, signed off |
-| core clock, top alone | 740.7 ps | setup -4.05 ps on one path (func, SS), every other item met; hold +13.8 ps | signoff, 673d328 | open |
-| core clock, flat | 740.7 ps | setup +3.3 ps (SS), hold +3.5 ps (FF), both modes | top-clock-closure, 673d328 | met |
-| loop latency | 20 cycles | 18 cycles (bench run `latency`, `make loop-latency`) | rtl-freeze, 75cae7a | met |
-| throughput | 32 symbols a cycle | 48 (bench run `full`) | signoff, 75cae7a | met |
-| insertion delay | 650 ps | 641.2 ps SS, 366.7 ps FF (flat, every clk sink) | top-clock-closure, 673d328 | met |
-| skew | 120 ps | 58.1 ps SS, 42.9 ps FF (flat, every clk sink) | top-clock-closure, 673d328 | met |
-| starting utilization | tile 70%, top 62% | tile 70.7%; top 21.7% at the floorplan | own check, 673d328 | top missed |
-| outline at RTL freeze | 67,951 um2 | 81,290 um2 (324.432 x 250.560 um) | rtl-freeze | missed |
-| channels | 10 um | 3.024 um between columns, 5.670 um between rows | top-route | met |
-| SLVT share | 35% | tile 19.4% (synthesized), top 0.0% | own check | met |
-| gated flops | 92% | tile 99.4%, top 98.9% | own check | met |
-| routing layers | tile M1-M6, top M7, M8-M9 supply | as stated, router clean at both levels | signoff, 673d328 | met |
-| static IR drop | 0.8% tile, 2.2% top | tile met; top 1.91% with the assumed bump map | signoff, 673d328 | met |
-| idle power | 15% of full load | 2.80% (7.8 of 277.8 mW, TT, SRAMs apart) | signoff (CI run of 1bd0b91) | met |
-| half-load power | 58% of full load | 55.74% (154.8 mW) | signoff (CI run of 1bd0b91) | met |
-| placed cells, all levels | about 340,000 | about 310,000: 16 x 15,886 routed tile cells and about 56,000 top cells after the tree, without fill and taps | top-clock-closure | met within the sizing rule (specification, section Sizing) |
+| core clock, tile | 740.7 ps | setup +5.98 ps (SS), hold +16.4 ps (FF) | release-1.0, 8a637bf | met, signed off |
+| core clock, top alone | 740.7 ps | setup +3.41 ps (func, SS), hold +8.91 ps | release-1.0, 8a637bf | met |
+| core clock, flat | 740.7 ps | setup +3.6 ps (SS), hold +8.7 ps (FF), both modes | `make flat-timing`, e504654 | met |
+| loop latency | 20 cycles | 18 cycles (bench run `latency`) | `make loop-latency`, 8a637bf | met |
+| throughput | 48 symbols a cycle | 48 (bench run `full`) | release-1.0, 8a637bf | met |
+| insertion delay | 650 ps | 631.3 ps SS, 378.1 ps FF (flat, every clk sink) | `make flat-clock`, e504654 | met |
+| skew | 120 ps | 72.7 ps SS, 51.5 ps FF (flat, every clk sink) | `make flat-clock`, e504654 | met |
+| starting utilization | tile 70%, top 62% | tile 70.7%; top 29.4% at the floorplan | own check, 37fd94e | top missed |
+| outline | 67,951 um2 locked, 65,005 um2 by the rule | 72,897 um2 (318.384 x 228.960 um, 1.39 to 1) | top-outline, 37fd94e | missed |
+| channels | 10 um | 2.16 um between columns, 3.024 um at the edges, 9.99 um between rows | top-outline, 37fd94e | met |
+| SLVT share | 35% | tile 23.2%, top 0.0%, block 19.0% (final databases) | own check, 37fd94e | met |
+| gated flops | 92% | tile 99.4%, top 99.0% | own check, 37fd94e | met |
+| routing layers | tile M1-M6, top M7, M8-M9 supply | as stated, router clean at both levels | release-1.0, 8a637bf | met |
+| static IR drop | 0.8% tile, 2.2% top | tile 0.14%; top 1.64% (VSS), 1.52% (VDD) with the assumed bump map | release-1.0, 8a637bf | met |
+| idle power | 15% of full load | 4.22% (standard cells with the clock tree, 9.9 of 234.7 mW) | `make power`, e504654 | met |
+| half-load power | 58% of full load | 54.16% (223.9 of 413.4 mW, SRAMs included as estimates) | `make power`, e504654 | met |
+| placed cells, all levels | about 340,000 | about 310,000: 16 x 15,886 routed tile cells and 56,459 top cells, without fill and taps | own check, 37fd94e | met within the sizing rule (specification, section Sizing) |
 
 Our own scripts cover what sign-off does not measure: scan shift through every
 chain, the four-state reset run, flat timing and clock arrival across the
 hierarchy, utilization, SLVT share, gated flops, loop latency and the power
 ratios. Each is seen to fail once on a bad input (`make checks flat-fault
-power-fault loop-latency-fault`).
+power-fault loop-latency-fault handoff-compare-fault`).
 
 ## Layout of the repository
 
@@ -81,5 +86,6 @@ Verilator and Python 3.
     make flat-timing flat-clock power loop-latency
     make eq-tile eq-top       # equivalence of the last netlists with the RTL
     make signoff              # every level to GDS, both whole sign-off runs, our scripts
+    make handoff              # GDS, LEF, Liberty by corner, netlists, SPEF and SDC in build/handoff
 
 `build/` holds every result and is rebuilt from the committed files.
