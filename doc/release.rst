@@ -17,17 +17,18 @@ stage ran again. It ran the whole sign-off of the tile and then of the top,
 and our own scripts. A whole run of the top with ``--record`` then wrote its
 figures again for the new layout, and ``signoff run --release`` ran on the
 tile, from a checkout of 63c2eb9 that reads the same build. The top's release
-run was not made in the time left; a release run allows nothing open, and the
-top's die-area goals are open. The runs and short
-excerpts of their reports are in ``runs/2026-12-23-release-1.0.rst`` and
-``runs/excerpts/``.
+run followed on a checkout of 8e404a0, after a whole run of the tile on the
+same build. It fails on the die-area goals alone, since a release run allows
+nothing open; its other 29 checks pass. The runs and short excerpts of their
+reports are in ``runs/2026-12-23-release-1.0.rst`` and ``runs/excerpts/``.
 
 ==========  ==========================================  ==========================================
 level       ``make signoff``                            release and record runs
 ==========  ==========================================  ==========================================
 cpr_tile    SIGNOFF PASS, 26 checks passed              ``--release``: SIGNOFF PASS, 27 passed
 cpr         SIGNOFF FAIL, 27 passed; ``record`` held    ``--record``: SIGNOFF OPEN, 28 passed,
-            the old layout's figures; ``goals`` open    ``goals`` open; ``--release`` not run
+            the old layout's figures; ``goals`` open    ``goals`` open; ``--release``: SIGNOFF
+                                                        FAIL, 29 passed, ``goals`` failed
 ==========  ==========================================  ==========================================
 
 Hand-off views

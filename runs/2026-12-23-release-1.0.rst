@@ -74,11 +74,30 @@ the same build, wrote the figures of the new layout to ``runs/signoff.csv``::
     SIGNOFF OPEN cpr (not signed off): 28 passed; open: goals; not applicable:
     frozen, antenna, rebuilt, faults, record
 
-Not run
--------
+Release run of the top
+----------------------
 
-The top's ``--release`` run was not made: after the record run there was no
-longer time for a whole run of the top (about 45 minutes) before the session's
-end. Its outcome is bound by the open die-area goals, since a release run
-allows nothing open, so it would not pass. The record run above is the last
-whole run of the top; its excerpt is ``runs/excerpts/2026-12-23-record-cpr.txt``.
+The top's ``--release`` run was made in the next session, on a checkout of
+8e404a0 (release 1.0 with its notes) reading the same build. A first attempt
+failed ``levels``, because that build held no whole run of the tile: its
+folder ``build/signoff/cpr_tile`` had been emptied by a later partial run, so
+the tile's power was missing from the top's figures too (126.44 mW against the
+recorded 202.11 mW)::
+
+    fail cpr_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    fail power_mw: 126.44, recorded as 202.11 (within 4.04)
+
+A whole run of the tile on the same build passed (``SIGNOFF PASS cpr_tile: 27
+passed``, setup +5.98 ps, hold +16.4 ps), and the top's release run then
+failed on the die-area goals alone::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  goals        1 of 3 items passed, 0 s
+            fail die_area_um2: 72897 (at most 67951)
+            fail die_area_um2: 72897 (at most 65005)
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL cpr (not signed off): 29 passed; failed: goals
+
+Its excerpt is ``runs/excerpts/2026-12-23-release-cpr.txt``. A release run
+allows nothing open, so the two goals that ``signoff/pending`` lists fail it;
+every other check passed, with the same figures as the record run.

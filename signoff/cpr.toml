@@ -17,7 +17,7 @@ sdc = ["constraints/cpr_shift.sdc"]
 
 # OUTLINE
 # The die area that the utilization targets give from the netlists of the second RTL freeze, by the
-# rule of the first (runs/2026-12-23-outline-attempts.rst). The locked goal of the first freeze
+# rule of the first (runs/2026-12-23-top-outline.rst). The locked goal of the first freeze
 # stands beside it in the limits.
 [[goal]]
 figure = "die_area_um2"

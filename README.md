@@ -16,7 +16,9 @@ from `make signoff` on a clean checkout. The tile passes it (`SIGNOFF PASS
 cpr_tile`). The top's run passes 27 checks, DRC, LVS,
 clocks, the static drop and the gate-level runs among them, and fails
 `record`, whose figures were those of the old layout; they were written
-again by a run of their own (`runs/2026-12-23-release-1.0.rst`). The die area misses its goals: 72,897 um2 against the
+again by a run of their own. The top's `signoff run --release` then passes 29
+checks and fails the die-area goals alone (`runs/2026-12-23-release-1.0.rst`).
+The die area misses its goals: 72,897 um2 against the
 locked 67,951 um2 and the 65,005 um2 that the same rule gives after the span
 buffer went from 32 to 24 SRAMs, with the top's starting utilization at 29.4%
 against 62%. Four layouts were tried (`runs/2026-12-23-top-outline.rst`), and
