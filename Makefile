@@ -47,7 +47,7 @@ help:
 # Every level from the committed files to GDS and views, the whole sign-off run of each level,
 # one at a time, then our own scripts. A failing step is reported and the rest still run, so that
 # the list of misses is whole.
-SIGNOFF_OWN := checks checks-top flat-timing flat-clock flat-fault power power-fault loop-latency loop-latency-fault eq-tile eq-top
+SIGNOFF_OWN := checks checks-top flat-timing flat-clock flat-budgets flat-fault power power-fault loop-latency loop-latency-fault eq-tile eq-top
 
 .PHONY: signoff
 signoff:

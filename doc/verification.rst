@@ -235,6 +235,9 @@ flat timing             setup and hold of both routed netlists as one     ``flat
                         hierarchy, both modes, SS and FF
 flat clock              insertion delay and skew over every ``clk`` sink  ``flat-clock``, ``flat-fault``
                         of the top and the 16 tiles
+tile port budgets       the top's use of each tile port in flat timing    ``flat-budgets``, ``flat-fault``
+                        against the share that the tile's constraints
+                        leave it, at SS
 figures                 SLVT share on the final databases of each level   ``figures-tile``, ``figures-top``
                         and of the whole block, gated flops, utilization  (``slvt-share-block``)
 power                   idle and half-load power against full load        ``power``, ``power-fault``

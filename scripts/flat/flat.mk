@@ -1,6 +1,6 @@
 # FLAT TIMING
 # The top and its 16 tiles are timed as one netlist, in one session for each mode and corner.
-.PHONY: flat-top flat-timing flat-clock flat-fault
+.PHONY: flat-top flat-timing flat-clock flat-budgets flat-fault
 FLAT_DIR := $(BUILD)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
@@ -77,6 +77,10 @@ flat-timing: flat-top
 	( $(call flat_run,timing,$(mode),$(corner),$(FLAT_WORK)) ) || failed=1;)) \
 	exit $$failed
 
+# The top's use of each tile port against the share that the tile's constraints leave it.
+flat-budgets: flat-top
+	@$(call flat_run,budgets,func,slow,$(FLAT_WORK),,FLAT_TILE_SDC=$(TILE_SDC))
+
 # The insertion delay and skew are the worst of the two corners.
 flat-clock: flat-top
 	@failed=0; \
@@ -90,7 +94,8 @@ flat-clock: flat-top
 
 # One tile's clock comes late through a spoiled SPEF. Hold into it must then fail at the fast
 # corner by more than 50 ps, and every sink of that tile must come after those of all other
-# tiles. A tile SPEF without one clock net must stop the load.
+# tiles. Tile constraints that leave the top a tenth of the period must fail the budgets on the
+# stream. A tile SPEF without one clock net must stop the load.
 FLAT_FAULT_TILE := column[3].row[1].u_tile
 flat-fault: flat-top
 	@mkdir -p $(FLAT_WORK)/fault
@@ -100,6 +105,9 @@ flat-fault: flat-top
 	@! ( $(call flat_run,clock,func,slow,$(FLAT_WORK)/fault,tests/faults/flat_late_tile_clock.tcl,FLAT_FAULT_TILE="$(FLAT_FAULT_TILE)") ) > $(FLAT_WORK)/fault/clock.txt
 	@awk -v tile="$(FLAT_FAULT_TILE)" '$$1 == tile { late = $$3; print } $$1 ~ /u_tile$$/ && $$1 != tile && $$4 > others { others = $$4 } \
 		END { printf "other tiles up to %.1f ps\n", others; exit !(late > others) }' $(FLAT_WORK)/fault/clock_slow.txt
+	@sed -E 's/expr \{0\.[0-9]+ \* \$$period\}/expr {0.10 * $$period}/' $(TILE_SDC) > $(FLAT_WORK)/fault/cpr_tile_func.sdc
+	@! ( $(call flat_run,budgets,func,slow,$(FLAT_WORK)/fault,,FLAT_TILE_SDC=$(FLAT_WORK)/fault/cpr_tile_func.sdc) ) > $(FLAT_WORK)/fault/budgets.txt
+	@grep "^flat: the top takes .* of in_data against its share of 74.1 ps" $(FLAT_WORK)/fault/budgets.txt
 	@python3 tests/faults/spef_drop_net.py $(FLAT_TILE_SPEF) $(FLAT_WORK)/fault/cpr_tile.spef clknet_leaf_7_clk
 	@! ( $(call flat_run,clock,func,slow,$(FLAT_WORK)/fault,,FLAT_TILE_SPEF=$(FLAT_WORK)/fault/cpr_tile.spef) ) > $(FLAT_WORK)/fault/spef.txt
 	@grep "loaded nets without parasitics, such as .*clkbuf_leaf_7_clk/Y" $(FLAT_WORK)/fault/spef.txt
