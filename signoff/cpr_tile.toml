@@ -21,13 +21,21 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # PORT BUDGETS
-# The top's share of each path: stream and broadcast inputs 40% of the period,
-# settings 30% because they feed the slicer directly, outputs 55% because
-# they run up to 200 um over the tiles to the north strip.
+# The top's share of each path (the specification, section Port budgets of the tile): the stream
+# 40% of the period, the broadcast and clear 55% because one copy serves both tiles of a column,
+# settings 30% because they feed the slicer directly, outputs 55% because they run up to 200 um
+# over the tiles to the north strip, and the error sum and rotated valid 70% because they meet the
+# column adder and the span buffer's write side there. The scan inputs get 60% in functional mode,
+# because the lower tile's chains start at the top's own scan inputs on the south edge.
 [[timing.port]]
-name = ["in_valid", "in_data", "in_cos", "in_sin", "in_clear"]
+name = ["in_valid", "in_data"]
 modes = ["func"]
 input_pct = [0, 40]
+
+[[timing.port]]
+name = ["in_cos", "in_sin", "in_clear"]
+modes = ["func"]
+input_pct = [0, 55]
 
 [[timing.port]]
 name = ["in_inv_scale", "in_radius_sq", "in_clip_max"]
@@ -40,9 +48,14 @@ modes = ["func"]
 output_pct = [0, 55]
 
 [[timing.port]]
+name = ["out_err", "out_rot_valid"]
+modes = ["func"]
+output_pct = [0, 70]
+
+[[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [0, 40]
+input_pct = [0, 60]
 output_pct = [0, 40]
 optional = true
 

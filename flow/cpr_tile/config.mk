@@ -19,8 +19,10 @@ export SS_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FF_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-# The outline is computed from the netlist in floorplan.tcl: fixed width, height for the utilization.
+# The outline of the second RTL freeze: its netlist's cells at the starting utilization of 70%
+# took 303 rows of this width.
 export TILE_CORE_WIDTH = 36.072
+export TILE_CORE_ROWS = 303
 export TILE_UTILIZATION = 0.70
 export TILE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl

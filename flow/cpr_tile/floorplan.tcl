@@ -1,6 +1,5 @@
 # OUTLINE
-# The netlist's area, with every flop already counted as its scan twin, sets the
-# height of a core of fixed width at the starting utilization.
+# The netlist's area is counted with every flop as its scan twin.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,11 +18,12 @@ foreach inst [$block getInsts] {
 
 set row_height 0.27
 set width $::env(TILE_CORE_WIDTH)
-set rows [expr {int(ceil($area / $::env(TILE_UTILIZATION) / $width / $row_height))}]
+# The rows were fixed at RTL freeze, so that a new synthesis moves nothing at the top.
+set rows $::env(TILE_CORE_ROWS)
 set height [expr {$rows * $row_height}]
 set margin $::env(TILE_MARGIN)
 
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
-puts [format "tile outline: %.1f um2 of cells with %d scan flops, core %.3f x %.3f um in %d rows" \
-    $area $flops $width $height $rows]
+puts [format "tile outline: %.1f um2 of cells with %d scan flops, core %.3f x %.3f um in %d rows, %.1f%% used" \
+    $area $flops $width $height $rows [expr {100 * $area / $width / $height}]]
