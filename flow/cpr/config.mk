@@ -102,7 +102,10 @@ export POST_CTS_TCL = $(CPR_FLOW_DIR)/post_cts.tcl
 # buffers of its own accord, and the trees below the gates are shorter in LVT.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# Repair after the tree keeps the setup margin of the ECO, which covers what flat timing reads worse
+# than the tiles' views. With none, its hold pads took a column sum, where a tile's error arrives,
+# 7 ps short in flat timing.
+export SETUP_SLACK_MARGIN = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

@@ -38,9 +38,10 @@ puts "eco: [llength $reset_flops] flops on the core reset's port net"
 # span's correction paths 8.6 ps in setup, and the upper row's input registers 21 ps in hold, since
 # flat timing counts their port budget from the mean arrival over both levels. Setup is mended by
 # cell sizes alone: a full repair on the routed top was taken back, worse than it began. Hold pads
-# only the ends that miss its margin, since padding every end near it took 973 buffers.
+# only the ends that miss its margin, since padding every end near it took 973 buffers. A pad
+# leaves its end the same setup margin.
 repair_timing -setup -setup_margin 15 -sequence size
-repair_timing -hold -hold_margin 25 -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_margin 25 -setup_margin 15 -hold_missed_only -skip_cell_moves
 
 # Only the new and resized cells move.
 set locked {}
