@@ -134,14 +134,16 @@ D8     CI took 43 minutes against 30.                         minor     Independ
 E1     Flat timing missed hold by 9.2 ps at SS on the upper   serious   The ECO pads the ends that miss a hold margin of       ``make flat-timing``: hold +8.7 ps at FF
        row's input registers, which the ECO's own timing                25 ps, since flat timing counts the port budget from
        read at +11.8 ps.                                                the mean arrival over both levels.
-E2     The band under the SRAMs is 73% full after placement,  moderate  None in this layout: flat timing and sign-off meet      ``make flat-timing`` (boundary paths); global
-       and 347 um2 of its registers (span, broadcast,                   every path, and a band tall enough for them costs      route of ``top-outline``
-       settings copies, column sums) stand in the row                   about 690 um2 more die. Listed as a weakness.
-       channel, up to 153 um from their pins.
-E3     Some top-side crossings use more than the share that   moderate  None in this layout: the tile's side is shorter than   ``make flat-timing``, worst boundary path +3.6 ps
-       the specification gives them (broadcast 398 ps                   its share, so flat timing across the boundary meets.   at SS
-       against 296 ps), so a tile re-closed to its full                 A tile re-closed to its shares must be timed flat
-       shares would fail.                                               again before it is used.
+E2     The band under the SRAMs is 73% full after placement,  moderate  Partly fixed. A step after global placement puts       ``make flat-budgets``: settings at most 189 ps
+       and 347 um2 of its registers (span, broadcast,                   every tile's settings copy just north of its           of 222 ps; ``make flat-timing``
+       settings copies, column sums) stand in the row                   settings pins. The span, broadcast and column-sum      (``tile-budgets``)
+       channel, up to 153 um from their pins.                           registers stay where the placer puts them, and flat
+                                                                        timing meets every path through them.
+E3     Some top-side crossings use more than the share that   moderate  The shares were derived again from the routed top:     ``make flat-budgets`` (every tile port within
+       the specification gives them (broadcast 398 ps                   the broadcast and clear give the top 55%, the error    its share), ``make flat-fault``, the tile's
+       against 296 ps), so a tile re-closed to its full                 sum and rotated valid 70%, the scan inputs 60%.        whole sign-off run at its new constraints
+       shares would fail.                                               ``make flat-budgets`` holds the top's use of every     (``tile-budgets``)
+                                                                        tile port to the tile's own constraints.
 E4     The flat clock script counted 65 SRAM clock pins,      moderate  It checks that every SRAM has all of its clock pins    ``make flat-clock`` and ``make flat-fault``
        where the design has 49, and stopped.                            on ``clk``.
 E5     The utilization counts blocked channels as free        minor     None: the rule counts the area left to the top's       the specification, section Floorplan

@@ -611,36 +611,46 @@ Port budgets of the tile
 
 Every tile port meets a register or an SRAM of the top at its other end, so
 each path between the levels is shared out between them as a fraction of the
-740.7 ps period, counted from the mean clock arrival at the tile's port
-registers:
+740.7 ps period, counted from the clock at the tile's registers:
 
-================================================  ========  =========  ===========
-ports                                             top       tile       mode
-================================================  ========  =========  ===========
-``in_valid``, ``in_data``, ``in_cos``,            40%       60%        func
-``in_sin``, ``in_clear``, ``scan_in``             296.3 ps  444.4 ps
-``in_inv_scale``, ``in_radius_sq``,               30%       70%        func
-``in_clip_max``                                   222.2 ps  518.5 ps
-``out_*``, ``scan_out``                           55%       45%        func
-                                                  407.4 ps  333.3 ps
-every port                                        40%       60%        shift
-================================================  ========  =========  ===========
+======================================================  ========  =========  ===========
+ports                                                   top       tile       mode
+======================================================  ========  =========  ===========
+``in_valid``, ``in_data``                               40%       60%        func
+                                                        296.3 ps  444.4 ps
+``in_cos``, ``in_sin``, ``in_clear``                    55%       45%        func
+                                                        407.4 ps  333.3 ps
+``in_inv_scale``, ``in_radius_sq``, ``in_clip_max``     30%       70%        func
+                                                        222.2 ps  518.5 ps
+``scan_in``                                             60%       40%        func
+                                                        444.4 ps  296.3 ps
+``out_rot_data``, ``out_dec``, ``out_dec_valid``,       55%       45%        func
+``out_err_valid``, ``scan_out``                         407.4 ps  333.3 ps
+``out_err``, ``out_rot_valid``                          70%       30%        func
+                                                        518.5 ps  222.2 ps
+every port                                              40%       60%        shift
+======================================================  ========  =========  ===========
 
-The stream and broadcast inputs go straight into register 5, and the top's
-side crosses at most one tile (the upper row's stream over the lower tiles,
-the broadcast to the lower row over the upper tiles), so 40% outside is
-ample.
-The settings feed the slicer's multiplier on the way to register 8, so the
-tile keeps 70% for them. The outputs leave the tile's registers directly and
-run up to 200 um over the tiles to the north strip, so the top gets 55%.
+The stream goes straight into register 5 from input registers that stand
+below the tile pins they drive, so 40% outside is ample. The broadcast and
+the clear have one copy a column, which serves both tiles, so its wires to one
+of them cross the other tile; they also go straight into registers, and the
+tile keeps 45%. Each tile has its own settings copy next to its settings pins,
+and the settings feed the slicer's multiplier on the way to register 8, so
+the tile keeps 70% for them. The outputs leave the tile's registers directly
+and run up to 200 um over the tiles to the north strip, so the top gets 55%.
+The error sum then meets the column adder and the rotated valid the span
+buffer's write side, so those two give the top 70%. In functional mode the
+lower tile's scan chains start at the top's own scan inputs on the south edge,
+whose budget comes first, so ``scan_in`` gives the top 60%.
 
-The runs bear this out. In the first layout at LANES = 2 the stream inputs
-had 120 ps and the outputs 63 ps to spare, while the settings path
-(``in_inv_scale`` through the multiplier to register 8) was the worst placed
-path at -11.7 ps (``tile-first-layout``). At LANES = 3 the same path is the
-worst at sign-off, with +6.0 ps of setup slack (``tile-three-lanes``). On the
-top's side the closest port paths at placement are the settings copies into
-the tiles' ``in_clip_max`` at +33.9 ps and the tile errors into the column
-sums at +28 ps, with ideal clocks (``top-lanes3-place``). Whether the two
-shares add up on the built trees needs flat timing across the hierarchy,
-which has not been run.
+The runs bear this out. The settings path (``in_inv_scale`` through the
+multiplier to register 8) is the tile's worst path at sign-off, with +6.0 ps
+of setup slack (``tile-three-lanes``). ``make flat-budgets`` measures the
+top's use of every tile port in flat timing of the routed levels at SS, and
+``make flat-timing`` the slack across the boundary. On the release 1.0 layout
+the top took more than the shares of the first plan on six groups (the
+broadcast 349 ps against 296 ps, the error sum 460 ps against 407 ps), and
+the settings copies of the upper row stood 85 um from their pins
+(``tile-budgets``). With the shares above and the copies next to their pins,
+every group is within its share, the broadcast by 3.6 ps the closest.

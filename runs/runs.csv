@@ -47,3 +47,10 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,cpr,outline-d,cts,3.6,0.0,13.2,1119,,7065.8
 2026-12-23,cpr,outline-d,route,6.9,0.0,11.8,,0,
 2026-12-23,cpr,outline-d-tile-taps-views,route,0.7,0.0,21.1,,0,
+2026-12-23,cpr_tile,tile-budgets,place,-9.7,-61.2,-11.1,,,2152.1
+2026-12-23,cpr_tile,tile-budgets,cts,5.1,0.0,20.0,,,2265.2
+2026-12-23,cpr_tile,tile-budgets,route,11.5,0.0,18.8,,0,2269.1
+2026-12-23,cpr,tile-budgets-clear-40,route,2.5,0.0,20.6,,0,
+2026-12-23,cpr,tile-budgets-clear-55,route,0.7,0.0,8.8,,0,
+2026-12-23,cpr,tile-budgets-margin,cts,41.7,0.0,20.0,,,
+2026-12-23,cpr,tile-budgets-margin,route,13.8,0.0,24.2,374,0,
