@@ -21,12 +21,14 @@ TOP_HOOKS = geometry macros pins regions channels pdn scan_swap input_registers 
 TOP_FLOW = flow/cpr/config.mk $(TOP_HOOKS:%=flow/cpr/%.tcl) constraints/cpr_func.sdc
 
 # Each stage reruns when the checksum of its inputs changes, not their dates. A stamp holds the
-# checksums of its stage, so the next stage sees a change upstream as new content.
+# checksums of its stage, so the next stage sees a change upstream as new content. It holds no
+# paths, so that a checkout elsewhere that reads the same build sees the same stamps.
 define content_sum
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $(1) > $@.new
+	@sha256sum $(filter-out FORCE,$^) $(1) > $@.files
+	@cut -d' ' -f1 $@.files > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@rm -f $@.new $@.files
 endef
 
 .PHONY: synth-top floorplan-top place-top placed-def-top cts-top FORCE
