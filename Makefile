@@ -43,6 +43,16 @@ help:
 -include scripts/flat/flat.mk
 -include flow/handoff.mk
 
+# DOCUMENT PICTURES
+# doc/images is written by this target from the routed layouts of both levels, and committed.
+.PHONY: doc-images
+doc-images:
+	PICTURE_DEF=$(abspath $(TOP_BUILD)/final/cpr.def) PICTURE_FILE=$(abspath doc/images/cpr_route.png) PICTURE_RESOLUTION=0.455 \
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS_MAKE) OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(abspath flow/cpr/picture.tcl) run \
+	> $(BUILD)/doc-images.log 2>&1 || { tail -20 $(BUILD)/doc-images.log; exit 1; }
+	RESOLUTION=0.124 LEF_LIST=$(TILE_BUILD)/stages/lefs.txt DEF=$(TILE_BUILD)/stages/6_final.def OUT=doc/images/cpr_tile $(TILE_PICTURE) \
+	>> $(BUILD)/doc-images.log 2>&1 || { tail -20 $(BUILD)/doc-images.log; exit 1; }
+
 # SIGN-OFF
 # Every level from the committed files to GDS and views, the whole sign-off run of each level,
 # one at a time, then our own scripts. A failing step is reported and the rest still run, so that

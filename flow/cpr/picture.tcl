@@ -9,4 +9,5 @@ foreach net [[ord::get_db_block] getNets] {
     foreach bterm [$net getBTerms] { foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin } }
   }
 }
-save_image -resolution 0.25 $::env(PICTURE_FILE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution $::env(PICTURE_FILE)
