@@ -103,7 +103,8 @@ once, gave findings D1 to D8. The span buffer and the top's floorplan were then
 changed, and a reviewer with no part in the change worked concrete cases
 through it on the placed and routed top, which gave E1 to E6. Layout runs are
 the records in ``runs/`` (``top-outline``, ``tile-view-vs-flat``,
-``lvs-wells-probe``).
+``lvs-wells-probe``, ``tile-budgets``), and the figures in the last column are
+those of the layout of ``tile-budgets``.
 
 =====  =====================================================  ========  =====================================================  ================================================
 id     failing case                                           severity  fix                                                    test or run
@@ -126,12 +127,12 @@ D4     The lvs ``wells`` item was listed as a fault of the    serious   The tile
 D5     The power ratios were measured at TT, with the SRAMs   moderate  Judged at SS on the final netlists and parasitics,     ``make power`` and ``make power-fault``
        apart, where the targets are stated at SS.                       TT kept as information; cell, clock-tree and SRAM
                                                                         power apart.
-D6     The insertion delay left 8.8 ps to its limit.          moderate  The new floorplan shortens the north branches.         ``make flat-clock``: 631.3 ps at SS
+D6     The insertion delay left 8.8 ps to its limit.          moderate  The new floorplan shortens the north branches.         ``make flat-clock``: 599.7 ps at SS
 D7     The SLVT share of the tile was counted on its          minor     Counted on the final databases after repair and the    ``slvt-share-tile``, ``slvt-share-top`` and
        synthesized netlist.                                             ECO, per level and over the block.                     ``slvt-share-block``
 D8     CI took 43 minutes against 30.                         minor     Independent steps run side by side on at most 15       the CI run's own timing
                                                                         threads.
-E1     Flat timing missed hold by 9.2 ps at SS on the upper   serious   The ECO pads the ends that miss a hold margin of       ``make flat-timing``: hold +8.7 ps at FF
+E1     Flat timing missed hold by 9.2 ps at SS on the upper   serious   The ECO pads the ends that miss a hold margin of       ``make flat-timing``: hold +15.3 ps at FF
        row's input registers, which the ECO's own timing                25 ps, since flat timing counts the port budget from
        read at +11.8 ps.                                                the mean arrival over both levels.
 E2     The band under the SRAMs is 73% full after placement,  moderate  Partly fixed. A step after global placement puts       ``make flat-budgets``: settings at most 189 ps

@@ -10,16 +10,17 @@ SRAM row above them holds the 24 buffer SRAMs, three over each column, with
 the pilot store and the control block in the middle (Saar-CPR specification,
 section Floorplan). The block is not signed off (section Open items).
 
-Every layout figure below is from the layout of commit 37fd94e, which ``make
-final-top`` and ``make views-top`` built and run ``top-outline`` records. The
-flat timing, power and hand-off figures were made from that layout at commit
-e504654, and each table names its make target.
+Every layout figure below is from the layout of commit 7f1269f, which ``make
+final-top`` and ``make views-top`` built on the outline of run
+``top-outline``, and run ``tile-budgets`` records. Each table names the make
+target that made it. Release 1.0 (commit ababbfb) is the earlier layout of
+37fd94e on the same outline and pins; its figures are in its release notes.
 
 Outline and pins
 ----------------
 
 The die is 318.384 x 228.960 um. The 3,210 signal pins are read from
-``build/cpr/final/cpr.def`` (``make final-top``, layout of 37fd94e). Every pin
+``build/cpr/final/cpr.def`` (``make final-top``, layout of 7f1269f). Every pin
 is 0.024 um wide and 0.084 um deep, and neighbouring pins are at least 0.096 um
 apart, which is every second track of the 0.048 um M4 and M5 pitch. Tile
 column c stands at x = 3.024 + 39.312 c um and is 37.152 um wide.
@@ -33,7 +34,7 @@ pins                                   edge   layer  count  place
 ``scan_in[24]``                        south  M5     1      x = 0.780 um
 ``out_data`` of tiles c and c + 8      north  M5     1,536  over column c's buffer group, table
                                                             below
-``out_valid``                          north  M5     1      x = 157.452 um
+``out_valid``                          north  M5     1      x = 161.100 um
 ``scan_out`` 2c, 2c + 1 and 16 + c     north  M5     24     over tile column c
 ``scan_out[24]``                       north  M5     1      x = 2.988 um
 ``clk``, ``pclk``, ``rst_n``,          west   M4     86     y = 37.548 to 45.708 um
@@ -56,24 +57,25 @@ the abstract gives every pin's place.
 column  bits of ``in_data`` and    ``in_data`` x, um       buffer group x, um     ``out_data`` x, um
         ``out_data``
 ======  =========================  ======================  =====================  ======================
-0       95 to 0, 863 to 768        3.084 to 37.164         3.024 to 35.036        3.084 to 25.740
-1       191 to 96, 959 to 864      42.348 to 76.524        35.036 to 67.048       35.052 to 67.020
+0       95 to 0, 863 to 768        3.084 to 37.164         3.024 to 35.036        3.084 to 25.452
+1       191 to 96, 959 to 864      42.348 to 77.196        35.036 to 67.048       35.052 to 67.020
 2       287 to 192, 1055 to 960    81.708 to 118.764       67.048 to 99.060       67.116 to 98.988
 3       383 to 288, 1151 to 1056   120.972 to 158.028      99.060 to 131.072      99.084 to 131.052
 4       479 to 384, 1247 to 1152   160.332 to 197.388      187.312 to 219.324     187.404 to 219.276
 5       575 to 480, 1343 to 1248   199.596 to 236.652      219.324 to 251.336     219.372 to 251.244
-6       671 to 576, 1439 to 1344   240.204 to 276.012      251.336 to 283.348     252.396 to 283.308
-7       767 to 672, 1535 to 1440   279.468 to 315.276      283.348 to 315.360     293.964 to 315.276
+6       671 to 576, 1439 to 1344   240.108 to 276.012      251.336 to 283.348     254.124 to 283.308
+7       767 to 672, 1535 to 1440   279.276 to 315.276      283.348 to 315.360     296.556 to 315.276
 ======  =========================  ======================  =====================  ======================
 
-The pin positions are set by the top's pin script (``flow/cpr/pins.tcl``)
-from the floorplan, so they follow the outline if it changes.
+The pin script (``flow/cpr/pins.tcl``) sets each bus's stretch from the
+floorplan, and the placer orders the pins within it, so single pins move by a
+few tracks between layouts.
 
 Clocks and resets
 -----------------
 
 ``clk`` (1.35 GHz) and ``pclk`` (200 MHz) are asynchronous to each other and
-enter on the west edge at y = 40.620 um and y = 41.388 um. The ``clk`` trunk
+enter on the west edge at y = 40.620 um and y = 41.484 um. The ``clk`` trunk
 runs from the pin up the west channel and along the row channel to the root
 gate in the middle of the tile array, and an H-tree in the row channel feeds
 each column (Saar-CPR specification, section Clocking). The chip drives each
@@ -122,33 +124,33 @@ sees 4 fF. The constraints that carry these figures are
 mean arrival from the sign-off command's ``at_mean_arrival`` procedure, which a
 chip-level timing run must also provide.
 
-``make flat-clock`` at commit e504654 times both routed levels as one netlist
-on the layout of 37fd94e, with the BUFx4 driver at the ``clk`` pin and the late
-derate of 5%, and writes ``build/flat/6_final/clock_func_slow.log`` and
-``clock_func_fast.log``:
+``make flat-clock`` at commit 7f1269f times both routed levels as one netlist,
+with the BUFx4 driver at the ``clk`` pin and the late derate of 5%, and writes
+``build/flat/6_final/clock_func_slow.log`` and ``clock_func_fast.log``:
 
 ==========================================  ============  ============
 ``clk`` arrival after the pin               SS            FF
 ==========================================  ============  ============
-input port registers (1,545), mean          594.3 ps      340.5 ps
-output port registers (1,537), mean         598.8 ps      349.2 ps
-tile registers                              582.3 to      326.6 to
-                                            626.9 ps      356.9 ps
-top registers                               558.6 to      331.6 to
-                                            631.3 ps      378.1 ps
-insertion delay, latest of 38,863 sinks     631.3 ps      378.1 ps
-skew over every sink                        72.7 ps       51.5 ps
+input port registers (1,545), mean          576.2 ps      329.7 ps
+output port registers (1,537), mean         572.6 ps      333.4 ps
+tile registers                              527.7 to      301.9 to
+                                            586.5 ps      337.7 ps
+top registers                               546.3 to      319.2 to
+                                            599.7 ps      348.0 ps
+insertion delay, latest of 38,863 sinks     599.7 ps      348.0 ps
+skew over every sink                        72.0 ps       46.1 ps
 ==========================================  ============  ============
 
-The earliest sink at SS is the root gate's enable register, which is clocked
-40 ps ahead of the others on purpose. Without it the skew is 68.2 ps.
+The latest sink is the pilot store's clock pin, and the earliest are the
+tiles of columns 6 and 7. The root gate's enable register, clocked 40 ps
+ahead of the others on purpose, stands at 547.5 ps at SS.
 
 The 300 ps and 370 ps budgets hold only if the equalizer's output registers
 and the demapper's input registers are clocked at the same time as the
 block's own port registers. The chip's clock spine must therefore deliver
-``clk`` to the equalizer's output registers 594.3 ps after the block's ``clk``
-pin at SS and 340.5 ps after it at FF, and to the demapper's input registers
-598.8 ps and 349.2 ps after it. With a minimum delay of 0 ps on both sides,
+``clk`` to the equalizer's output registers 576.2 ps after the block's ``clk``
+pin at SS and 329.7 ps after it at FF, and to the demapper's input registers
+572.6 ps and 333.4 ps after it. With a minimum delay of 0 ps on both sides,
 any skew left between the two sides falls on hold at the boundary. The APB
 budgets leave far more room, and ``pclk`` reaches its 304 registers 255.0 to
 300.2 ps after the pin at SS and 159.7 to 180.9 ps at FF in the top's Liberty
@@ -159,45 +161,45 @@ Liberty view against flat timing
 
 The top's Liberty views are timing models of the routed top with its tiles.
 ``make handoff HANDOFF_LAYOUTS=`` and then ``make handoff-compare`` at commit
-e504654, on the layout of 37fd94e, compare the views at their ports with the
-hand-off netlists and SPEF of both levels timed as one. The comparison samples
-the ends and middle of both stream buses, the valids and every APB port
-group, and writes ``build/handoff/compare/compare.txt``. Both sides are
-timed without driving cells, as the views are written, and without clock
-uncertainty. The table gives the largest difference, Liberty less flat, in
-each group:
+7f1269f compare the views at their ports with the hand-off netlists and SPEF
+of both levels timed as one. The comparison samples the ends and middle of
+both stream buses, the valids and every APB port group, and writes
+``build/handoff/compare/compare.txt``. Both sides are timed without driving
+cells, as the views are written, and without clock uncertainty. The table
+gives the largest difference, Liberty less flat, in each group, as a
+magnitude over the latest and earliest register of each insertion figure:
 
 ==============================================  ==========  ==========
 figure                                          SS          FF
 ==============================================  ==========  ==========
-input setup, stream and APB                     0.13 ps     0.08 ps
+input setup, stream and APB                     0.06 ps     0.03 ps
 input hold, stream and APB                      0.00 ps     0.00 ps
-clock to output, stream and APB                 1.14 ps     0.43 ps
-``clk`` insertion, every register (38,839)      0.00 ps     0.84 ps
-``clk`` insertion, input registers (1,545)      21.45 ps    15.95 ps
-``clk`` insertion, output registers (1,537)     15.60 ps    10.36 ps
+clock to output, stream and APB                 1.01 ps     0.42 ps
+``clk`` insertion, every register (38,839)      0.93 ps     0.49 ps
+``clk`` insertion, input registers (1,545)      39.90 ps    21.82 ps
+``clk`` insertion, output registers (1,537)     30.54 ps    25.33 ps
 ``pclk`` insertion, every register (304)        0.00 ps     0.00 ps
-``pclk`` insertion, output registers (34)       26.01 ps    10.25 ps
+``pclk`` insertion, output registers (34)       25.95 ps    11.24 ps
 ==============================================  ==========  ==========
 
-The port timing agrees to within 1.2 ps at both corners. The view carries one
+The port timing agrees to within 1.1 ps at both corners. The view carries one
 insertion range for each clock pin, taken over all of its registers (``clk``
-490.4 to 576.2 ps at SS and 282.9 to 339.6 ps at FF), so it cannot show the
+454.1 to 550.7 ps at SS and 261.7 to 316.2 ps at FF), so it cannot show the
 narrower spread of the port registers, and the spine above is set from flat
 timing. The view's insertion figures are taken without the driver and the
 derate that ``make flat-clock`` includes, and on the hand-off SPEF rather than
 a fresh extraction, so the two sets of figures differ.
 
-At SS the view gives the stream inputs a setup of -197 to -307 ps and a hold
-of 408 to 433 ps at the pin, and the stream outputs a clock to output of 672
-to 806 ps. At FF the same figures are -121 to -185 ps, 246 to 255 ps and 371
-to 443 ps.
+At SS the view gives the stream inputs a setup of -246 to -277 ps and a hold
+of 382 to 402 ps at the pin, and the stream outputs a clock to output of 633
+to 725 ps. At FF the same figures are -166 to -175 ps, 235 to 243 ps and 359
+to 391 ps.
 
 Power grid
 ----------
 
 The block's supply pins are the top straps of its mesh on M9, read from
-``build/cpr/views/cpr.lef`` (``make views-top``, layout of 37fd94e):
+``build/cpr/views/cpr.lef`` (``make views-top``, layout of 7f1269f):
 
 =====  ====  ========================  ======  =========  ==================================
 net    pins  direction                 width   pitch      left edge
@@ -232,14 +234,14 @@ The chip must bring each supply to the block's M9 straps at least as densely,
 a bump every 43.2 um a net on both axes in this chessboard. A coarser map must
 be entered as sources and the drop run again before the figure means anything
 for the chip. Sign-off counts each SRAM at 1.5 mW in the drop (the
-specification's figure). On the layout of 37fd94e the top drops 1.64% on VSS
-and 1.52% on VDD against its 2.2% (whole sign-off run of ``make signoff``,
-``release-1.0``), and the tile 0.14% against 0.8%.
+specification's figure). On the layout of 7f1269f the top drops 1.62% on VSS
+and 1.63% on VDD against its 2.2%, and the tile 0.15% against 0.8% (whole
+sign-off runs of both levels, ``tile-budgets``).
 
 Power
 -----
 
-``make power`` at commit e504654, on the layout of 37fd94e, simulates the
+``make power`` at commit 7f1269f, on the layout of that commit, simulates the
 bench's workloads on the routed netlists over 256 cycles each at 740.7 ps, and
 reports the power of the whole block in ``build/power/power.txt``. SS (0.63 V,
 100 C) is judged and TT (0.7 V, 25 C) is for information. The SRAMs have a
@@ -249,19 +251,19 @@ typical view only, which both corners read, so their figures are estimates.
 corner   workload    cells      clock tree  SRAMs       total      leakage
                                             (estimate)
 =======  ==========  =========  ==========  ==========  =========  ========
-SS       full load   205.50 mW  29.22 mW    178.68 mW   413.40 mW  4.26 mW
-SS       half load   115.04 mW  17.07 mW    91.80 mW    223.91 mW  4.29 mW
-SS       idle        9.43 mW    0.48 mW     3.28 mW     13.18 mW   4.03 mW
-TT       full load   243.27 mW  37.31 mW    178.69 mW   459.27 mW  0.63 mW
-TT       half load   134.72 mW  21.74 mW    91.80 mW    248.26 mW  0.63 mW
-TT       idle        7.47 mW    0.51 mW     3.28 mW     11.26 mW   0.55 mW
+SS       full load   205.72 mW  28.00 mW    178.66 mW   412.38 mW  4.09 mW
+SS       half load   114.97 mW  16.43 mW    91.78 mW    223.18 mW  4.12 mW
+SS       idle        9.24 mW    0.44 mW     3.28 mW     12.97 mW   3.85 mW
+TT       full load   244.55 mW  35.76 mW    178.67 mW   458.98 mW  0.60 mW
+TT       half load   135.25 mW  20.93 mW    91.79 mW    247.97 mW  0.60 mW
+TT       idle        7.46 mW    0.47 mW     3.28 mW     11.21 mW   0.53 mW
 =======  ==========  =========  ==========  ==========  =========  ========
 
 Cells are the registers and logic of both levels, and the clock tree is the
 tree's buffers, inverters and clock gates with the wires that they drive.
 Flops count their clock pins under cells. Leakage is that of the cells and
-the tree. At SS the idle figure of the cells and the tree is 4.22% of full
-load, against a limit of 15%, and the half-load total is 54.16% of full load,
+the tree. At SS the idle figure of the cells and the tree is 4.14% of full
+load, against a limit of 15%, and the half-load total is 54.12% of full load,
 against 58% (Saar-CPR verification plan, section Power workloads). Both are
 met. The SRAMs' view gives 178.7 mW at full load for the 25 SRAMs, about
 7.1 mW each, against the 1.5 mW each that the drop counts.
@@ -290,7 +292,7 @@ clocks are timed at 10 ns, and every scan port has 4.0 ns outside the block.
 The flops of the reset synchronizers are on no chain.
 
 The chain lengths are those of ``make check-floorplan`` on the placed layout of
-37fd94e (lines ``chains of 960 to 961 flops`` for the tile and ``chains of 1009
+7f1269f (lines ``chains of 960 to 961 flops`` for the tile and ``chains of 1009
 to 1010 flops`` for the top):
 
 =========  =====  ========================  ===============================================
@@ -303,8 +305,8 @@ chains     clock  flops                     contents
 24         pclk   302                       the top's ``pclk`` flops
 =========  =====  ========================  ===============================================
 
-``make flat-timing`` at commit e504654 gives the shift mode +4.539 ns of setup
-slack at SS and +8.7 ps of hold slack at FF on the layout of 37fd94e.
+``make flat-timing`` at commit 7f1269f gives the shift mode +4.719 ns of setup
+slack at SS and +15.3 ps of hold slack at FF.
 
 Hand-off views
 --------------
@@ -359,9 +361,9 @@ empty.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off run of the tile passes, and
-that of the top passes every check but the die-area goals and the record of
-figures, which held the old layout's and was written again (``release-1.0``).
+The block is not signed off. On the layout of 7f1269f the whole sign-off run
+of the tile passes, and that of the top ends SIGNOFF OPEN with every check
+passed but the die-area goals (``tile-budgets``).
 Two items stand in ``signoff/pending`` for the top:
 
 * Die area. The outline is 72,897 um2, against the locked goal of 67,951 um2

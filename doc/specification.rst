@@ -584,20 +584,22 @@ have needed it about 150 ps early (``top-clock-closure``). The receiver's
 active copy, which launches the top's longest paths into the loop filter's
 integrator, is clocked 30 ps ahead as well.
 
-Flat timing of the routed levels (``scripts/flat`` on the layout of the
-floorplan in ``top-outline``) gives these arrivals with the late derate:
+Flat timing of the routed levels (``scripts/flat`` on the layout of
+``tile-budgets``, on the floorplan of ``top-outline``) gives these arrivals
+with the late derate:
 
 ==========================  =====================  ====================  ====================
 point                       plan, SS               built, SS             built, FF
 ==========================  =====================  ====================  ====================
-tile registers              510 ps                 582.3 to 626.9 ps     326.6 to 356.9 ps
-top registers               510 ps                 558.6 to 631.3 ps     331.6 to 378.1 ps
-skew, every ``clk`` sink    120 ps                 72.7 ps               51.5 ps
+tile registers              510 ps                 527.7 to 586.5 ps     301.9 to 337.7 ps
+top registers               510 ps                 546.3 to 599.7 ps     319.2 to 348.0 ps
+skew, every ``clk`` sink    120 ps                 72.0 ps               46.1 ps
 ==========================  =====================  ====================  ====================
 
-The earliest top register is the root gate's enable register, 40 ps ahead on
-purpose. The latest sinks are the output registers of column 7, at the east
-end of the band. On the layout of RTL freeze the latest sink was at 641.2 ps.
+The latest sink is the pilot store's clock pin, and the earliest are the
+tiles of columns 6 and 7. The root gate's enable register, 40 ps ahead on
+purpose, is at 547.5 ps. On the release 1.0 layout the latest sink was at
+631.3 ps, and on the layout of RTL freeze at 641.2 ps.
 The tile's own figure is 182 ps with 21 ps of skew in its sign-off run, for
 the clock slew of its own run.
 

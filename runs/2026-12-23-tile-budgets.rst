@@ -125,3 +125,35 @@ clear and the scan inputs and 407.4 ps for every output. The broadcast is now
 the closest, ``in_sin`` 3.6 ps under its share. The stream, the broadcast and
 the clear read 16 to 73 ps higher than on the release layout; the cause was
 not traced.
+
+Sign-off
+--------
+
+Both levels had a whole sign-off run with ``--record`` on commit 7f1269f, the
+tile first, on the build of the kept layout (excerpts
+``runs/excerpts/2026-12-23-tile-budgets-cpr_tile.txt`` and
+``-cpr.txt``)::
+
+    SIGNOFF PASS cpr_tile: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN cpr (not signed off): 28 passed; open: goals; not applicable:
+    frozen, antenna, rebuilt, faults, record
+
+==========================  ===================  =====================
+figure                      release 1.0          this layout
+==========================  ===================  =====================
+tile setup / hold           +5.98 / +16.4 ps     +12.98 / +18.3 ps
+top setup / hold            +3.41 / +8.91 ps     +12.03 / +17.99 ps
+top clock port skew, SS     32.3 ps of 37.0      17.5 ps of 37.0
+top drop VDD / VSS          1.52% / 1.64%        1.63% / 1.62%
+tile drop                   0.14%                0.15%
+top power (sign-off)        202.11 mW            201.88 mW
+top wire length             710,410 um           680,050 um
+==========================  ===================  =====================
+
+The record runs wrote these figures to ``runs/signoff.csv``. No
+``--release`` run was made on this layout; release 1.0 stays commit ababbfb.
+Our own scripts on the same build passed: scan shift through all 27 chains,
+the four-state reset runs, flat timing, clock and budgets with their fault
+runs, equivalence of both routed netlists, power and its fault run, and loop
+latency (18 cycles); ``utilization-top`` fails as ``signoff/pending`` lists.

@@ -1,28 +1,28 @@
 name,figure,value
 cpr,bench_symbols_per_cycle,48
-cpr,cell_area_um2,7324.22
+cpr,cell_area_um2,7284.12
 cpr,core_area_um2,72897.2
 cpr,die_area_um2,72897.2
 cpr,excepted_endpoints,768
 cpr,exceptions,16
-cpr,hold_slack_ns,0.008906
+cpr,hold_slack_ns,0.017989
 cpr,max_delays_ns,18.2407
 cpr,period_ns,0.7407
-cpr,power_mw,202.114
-cpr,setup_slack_ns,0.003407
-cpr,synth_cells,25804
+cpr,power_mw,201.882
+cpr,setup_slack_ns,0.012031
+cpr,synth_cells,25751
 cpr,timed_endpoints,45460
-cpr,wire_length_um,710410
+cpr,wire_length_um,680045
 cpr_tile,bench_symbols_per_cycle,48
-cpr_tile,cell_area_um2,2255.35
+cpr_tile,cell_area_um2,2269.06
 cpr_tile,core_area_um2,2951.05
 cpr_tile,die_area_um2,3079.53
 cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,2
-cpr_tile,hold_slack_ns,0.016434
+cpr_tile,hold_slack_ns,0.018327
 cpr_tile,period_ns,0.7407
-cpr_tile,power_mw,4.72978
-cpr_tile,setup_slack_ns,0.005979
-cpr_tile,synth_cells,13720
+cpr_tile,power_mw,4.72391
+cpr_tile,setup_slack_ns,0.012984
+cpr_tile,synth_cells,13991
 cpr_tile,timed_endpoints,7964
-cpr_tile,wire_length_um,58762.2
+cpr_tile,wire_length_um,59013.3
