@@ -83,7 +83,7 @@ load_ff = 4.0
 figure = "bench_symbols_per_cycle"
 min = 48
 
-# Outline at RTL freeze: tiles at 70% and the top's cells at 62% of the area left to them
+# Outline at the second RTL freeze: tiles at 70% and the top's cells at 62% of the area left to them
 [[goal]]
 figure = "die_area_um2"
-max = 67951
+max = 65005

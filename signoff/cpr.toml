@@ -15,14 +15,6 @@ sdc = ["constraints/cpr_func.sdc"]
 name = "shift"
 sdc = ["constraints/cpr_shift.sdc"]
 
-# OUTLINE
-# The die area that the utilization targets give from the netlists of the second RTL freeze, by the
-# rule of the first (runs/2026-12-23-top-outline.rst). The locked goal of the first freeze
-# stands beside it in the limits.
-[[goal]]
-figure = "die_area_um2"
-max = 65005
-
 [power]
 # The bump map that the integration notes assume: bump sites on every pair of M9 straps, one row
 # every 21.6 um, the two nets in turn like a chessboard. Written by
