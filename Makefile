@@ -27,6 +27,7 @@ help:
 	@echo "make place-top      cpr through placement"
 	@echo "make checks         scan shift, four-state reset and figures of the placed levels"
 	@echo "make final-top      cpr through routing, the ECO stage, fill and GDS"
+	@echo "make area-table     the top's cell area by origin at every stage of the layout, into build/cpr/area"
 	@echo "make power          idle and half-load power of the routed top, against full load"
 	@echo "make flat-timing    timing of both routed levels as one hierarchy"
 	@echo "make handoff        GDS, abstracts, Liberty, netlists, SPEF and SDC of both levels, with a manifest"
@@ -39,6 +40,7 @@ help:
 -include flow/cpr_tile/cpr_tile.mk
 -include flow/cpr/cpr.mk
 -include scripts/checks.mk
+-include scripts/area/area.mk
 -include scripts/power/power.mk
 -include scripts/flat/flat.mk
 -include flow/handoff.mk
