@@ -88,7 +88,7 @@ proc side {bterm} {
 }
 set rules [dict get {
   cpr {in_* south out_* north scan_in* south scan_out* north clk west pclk west rst_n west presetn west scan_en west p* west}
-  cpr_tile {in_valid south in_data* south scan_en south clk west scan_in* south *scan_out* north in_* north out_* north}
+  cpr_tile {in_valid south in_data* south scan_en south clk north scan_in* south *scan_out* north in_* north out_* north}
 } $level]
 set wrong {}
 foreach bterm [$block getBTerms] {

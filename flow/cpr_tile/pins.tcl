@@ -75,11 +75,10 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 if {$lanes == 1} { lappend north {*}$shared }
 lappend north {scan_out[1]}
+# The clock enters at the middle of the north edge, so that the columns abut and the top reaches
+# the pin from the band above the tile.
+set north [linsert $north [expr {[llength $north] / 2}] clk]
 place_edge $north $die_height $free
-
-# WEST EDGE
-set clock_y [expr {0.012 + 0.048 * round(($die_height / 2 - 0.012) / 0.048)}]
-place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -force_to_die_boundary
 
 # Every port must now have a place.
 set unplaced {}
@@ -92,4 +91,4 @@ foreach bterm [$block getBTerms] {
     if {!$placed} { lappend unplaced [$bterm getName] }
 }
 if {[llength $unplaced]} { error "pins: no place for [join $unplaced {, }]" }
-puts "pins: [llength $south] south, [llength $north] north, clock at y $clock_y"
+puts "pins: [llength $south] south, [llength $north] north"
