@@ -5,17 +5,17 @@ proc to_dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUni
 # CHANNELS BETWEEN TILES
 # Nothing of the top's own logic belongs between the tiles. Repair buffers put there pulled the
 # buses down from M7 over the tiles into the channels, whose few tracks then overflowed. The rows
-# there go, with their taps, and a blockage keeps the placer out. The west channel beside the lower
-# row stays, since it holds the sequencer's fence.
+# there go, with their taps, and a blockage keeps the placer out. Abutted columns leave none; the
+# west channel beside the upper row is blocked, and beside the lower row it holds the sequencer.
 set die_width_dbu [[$block getDieArea] xMax]
 set spans [list [list $south_strip [expr {$south_strip + $tile_height}]] [list [expr {$south_strip + $row_pitch}] $array_top]]
 set boxes {}
 foreach span $spans {
   lassign $span low high
   for {set column 0} {$column < $columns} {incr column} {
-    set left [expr {$edge + $column * $column_pitch + $tile_width}]
-    set right [expr {$column == $columns - 1 ? $die_width_dbu : [to_dbu [expr {$left + $column_channel}]]}]
-    lappend boxes [list [to_dbu $left] [to_dbu $low] $right [to_dbu $high]]
+    set left [to_dbu [expr {$edge + $column * $column_pitch + $tile_width}]]
+    set right [expr {$column == $columns - 1 ? $die_width_dbu : [to_dbu [expr {$edge + ($column + 1) * $column_pitch}]]}]
+    if {$right > $left} { lappend boxes [list $left [to_dbu $low] $right [to_dbu $high]] }
   }
 }
 lassign [lindex $spans 1] low high

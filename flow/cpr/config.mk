@@ -36,9 +36,14 @@ export LAYER_PARASITICS_FILE = $(CPR_FLOW_DIR)/parasitics.tcl
 # FLOORPLAN
 -include $(CPR_TOP_BUILD)/outline.mk
 export CPR_TOP_UTILIZATION = 62
-# The column channels carry the tiles' clock pins and the buses' vias, and hold no logic.
-export CPR_COLUMN_CHANNEL = 2.16
+# The columns abut. The tiles take their clock on the north edge, and the buses cross the tiles on
+# M7, so nothing of the top's routes between two columns. The west edge keeps a channel for the
+# clock trunk, the APB and reset wires and the sequencer, next to their pins. With those pins at
+# the west end of the south strip instead, the APB wires crowded it and global routing ended
+# 32,409 tracks over.
+export CPR_COLUMN_CHANNEL = 0
 export CPR_EDGE_CHANNEL = 3.024
+export CPR_EAST_CHANNEL = 0
 # The row channel holds the upper row's input word registers, their hold buffers, the pilot
 # checker's registers next to tile 0's decisions and the pins of both rows' facing edges. At
 # 7.83 um its horizontal tracks overflowed by 4,000 in global routing.

@@ -118,19 +118,22 @@ foreach iterm [$core_net getITerms] {
 }
 
 # TRUNK
-# It runs from the clock pin up the west channel to the row channel and along it to the middle of
-# the tile pins, where the root gate takes it.
+# It runs from the clock pin up the west channel to the row channel and along it to the
+# middle of the tile clock pins, where the root gate takes it. Each column's pins stand at the
+# middle of its tiles' north edges.
 set row_channel_y [expr {$south_strip + $tile_height + $row_channel / 2}]
 set pin_channels {}
 for {set column 0} {$column < $columns} {incr column} {
-  lappend pin_channels [expr {$edge + $column * $column_pitch - $column_channel / 2}]
+  lassign [[[dict get $tiles $column] findITerm clk] getAvgXY] found pin_x pin_y
+  if {!$found} { error "cts setup: no location for the clock pin of tile $column" }
+  lappend pin_channels [expr {$pin_x / double($dbu)}]
 }
 set tree_root_x [expr {([lindex $pin_channels 0] + [lindex $pin_channels end]) / 2}]
 
 set gate_clock [$root_gate findITerm CLK]
 $gate_clock disconnect
 set net [clock_buffer clock_trunk_0 $trunk_cell 0.6 [expr {$port_y + 0.8}] $port_net]
-set trunk_x [lindex $pin_channels 0]
+set trunk_x [expr {$edge / 2}]
 set net [clock_buffer clock_trunk_1 $trunk_cell $trunk_x $row_channel_y $net]
 set trunk_step [expr {($tree_root_x - $trunk_x) / 3}]
 for {set stage 2} {$stage < 4} {incr stage} {

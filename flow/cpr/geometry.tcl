@@ -1,5 +1,5 @@
 # The flow sources its hooks inside a procedure, so what the procedures below read is global.
-global columns edge group_width die_width buffer_width face_gap back_gap pin_gap buffer_bottom
+global columns edge east_edge group_width die_width buffer_width face_gap back_gap pin_gap buffer_bottom
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -28,14 +28,14 @@ proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-6) * $grid
 # TILE ARRAY
 set column_pitch [snap_up [expr {$tile_width + $::env(CPR_COLUMN_CHANNEL)}] $x_grid]
 set column_channel [expr {$column_pitch - $tile_width}]
-# The west and east edges keep a channel of their own. The west one carries the trunk, the APB and
-# reset wires and the sequencer.
+# The west edge keeps a channel for the trunk, the APB and reset wires and the sequencer.
 set edge [snap_up $::env(CPR_EDGE_CHANNEL) $x_grid]
+set east_edge [snap_up $::env(CPR_EAST_CHANNEL) $x_grid]
 set row_pitch [snap_up [expr {$tile_height + $::env(CPR_ROW_CHANNEL)}] $y_grid]
 set row_channel [expr {$row_pitch - $tile_height}]
 set south_strip $::env(CPR_SOUTH_STRIP)
 set array_top [expr {$south_strip + ($rows - 1) * $row_pitch + $tile_height}]
-set die_width [expr {2 * $edge + ($columns - 1) * $column_pitch + $tile_width}]
+set die_width [expr {$edge + ($columns - 1) * $column_pitch + $tile_width + $east_edge}]
 
 # NORTH STRIP
 # A band above the tiles holds the column sums, the broadcast and the settings copies. Above it
@@ -58,13 +58,13 @@ set back_gap $::env(CPR_BACK_GAP)
 set group_width [expr {$words * $buffer_width + $face_gap + $back_gap + $pin_gap}]
 set pilot_x [expr {$edge + $columns / 2 * $group_width}]
 set control_x [expr {$pilot_x + $pilot_width}]
-set control_gap [expr {$die_width - 2 * $edge - $columns * $group_width - $pilot_width}]
+set control_gap [expr {$die_width - $edge - $east_edge - $columns * $group_width - $pilot_width}]
 if {$words != 3 || $control_gap < 0} {
   error "geometry: $words buffers a column and a control gap of $control_gap um do not fit the SRAM row"
 }
 
 proc group_x {column} {
-  global columns edge group_width die_width
+  global columns edge east_edge group_width die_width
   if {$column < $columns / 2} { return [expr {$edge + $column * $group_width}] }
   return [expr {$die_width - $edge - ($columns - $column) * $group_width}]
 }
