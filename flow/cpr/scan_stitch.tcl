@@ -25,6 +25,34 @@ proc snake {flops band} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# Flops of one clock net follow each other, and the nets follow in the snake order of their
+# middles. Neighbours on different leaf gates took most of the top's shift-mode hold buffers.
+proc by_clock {flops band} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {net members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set row [expr {$sum_y / $count / $band}]
+    set x [expr {$sum_x / $count}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[snake [lindex $entry 2] $band]
+  }
+  return $ordered
+}
+
 proc stitch {block flops input output} {
   # A chain must not end on the first stage of a synchronizer, so such a flop moves one place forward.
   set last [lindex $flops end]
@@ -71,13 +99,13 @@ set count [llength $sorted]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set low [expr {$chain * $count / $core_chains}]
   set high [expr {($chain + 1) * $count / $core_chains - 1}]
-  set flops [snake [lrange $sorted $low $high] $band]
+  set flops [by_clock [lrange $sorted $low $high] $band]
   set index [expr {$first_core_chain + $chain}]
   stitch $block $flops "scan_in\[$index\]" "scan_out\[$index\]"
   puts "scan: chain $index has [llength $flops] flops"
 }
 
 # PCLK CHAIN
-set apb [snake [scan_flops pclk] $band]
+set apb [by_clock [scan_flops pclk] $band]
 stitch $block $apb "scan_in\[$pclk_chain\]" "scan_out\[$pclk_chain\]"
 puts "scan: chain $pclk_chain has [llength $apb] flops"
