@@ -106,7 +106,11 @@ export POST_CTS_TCL = $(CPR_FLOW_DIR)/post_cts.tcl
 # 80 ps after their SRAMs, and the balance then delayed every other branch to match. It picks RVT
 # buffers of its own accord, and the trees below the gates are shorter in LVT.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
-export HOLD_SLACK_MARGIN = 20
+# Hold repair after the tree and in the ECO keeps 10 ps in hand. The upper row's input registers
+# get 21 ps more (hold_targets.tcl), which flat timing reads worse there. With 20 ps after the tree
+# and 25 in the ECO, the ECO padded again 4,199 ends that the first repair had left at 20.
+export HOLD_SLACK_MARGIN = 10
+export CPR_UPPER_INPUT_HOLD = 21
 # Repair after the tree keeps the setup margin of the ECO, which covers what flat timing reads worse
 # than the tiles' views. With none, its hold pads took a column sum, where a tile's error arrives,
 # 7 ps short in flat timing.

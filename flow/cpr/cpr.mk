@@ -93,7 +93,7 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/place.stamp
 
 # CLOCK TREE
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.stamp FORCE
-	$(call content_sum,flow/cpr/post_cts.tcl flow/cpr/cts_setup.tcl flow/cpr/geometry.tcl flow/cpr/config.mk)
+	$(call content_sum,flow/cpr/post_cts.tcl flow/cpr/cts_setup.tcl flow/cpr/hold_targets.tcl flow/cpr/geometry.tcl flow/cpr/config.mk)
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/cts.sum
 	$(TOP_ORFS_MAKE) do-cts
@@ -133,7 +133,7 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.stamp
 eco-top: $(TOP_BUILD)/eco.stamp
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.stamp FORCE
-	$(call content_sum,flow/cpr/eco.tcl)
+	$(call content_sum,flow/cpr/eco.tcl flow/cpr/hold_targets.tcl flow/cpr/config.mk)
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/eco.sum
 	$(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run > $(TOP_BUILD)/eco.log 2>&1 || \

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+source $::env(CPR_FLOW_DIR)/hold_targets.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_route_eco.spef
 write_spef $spef
@@ -34,14 +35,14 @@ if {[llength $reset_flops]} {
 }
 puts "eco: [llength $reset_flops] flops on the core reset's port net"
 
-# The margins cover what the sign-off run and flat timing read worse than this session does: the
-# span's correction paths 8.6 ps in setup, and the upper row's input registers 21 ps in hold, since
-# flat timing counts their port budget from the mean arrival over both levels. Setup is mended by
+# The setup margin covers what the sign-off run and flat timing read worse than this session does
+# on the span's correction paths, 8.6 ps. The upper row's input registers carry their own hold
+# uncertainty, so one hold margin with the flow's serves every other end. Setup is mended by
 # cell sizes alone: a full repair on the routed top was taken back, worse than it began. Hold pads
 # only the ends that miss its margin, since padding every end near it took 973 buffers. A pad
 # leaves its end the same setup margin.
 repair_timing -setup -setup_margin 15 -sequence size
-repair_timing -hold -hold_margin 25 -setup_margin 15 -hold_missed_only -skip_cell_moves
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 15 -hold_missed_only -skip_cell_moves
 
 # Only the new and resized cells move.
 set locked {}

@@ -158,6 +158,7 @@ puts "clock balance: [llength $locked] cells of the tree and registers locked du
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+source $::env(CPR_FLOW_DIR)/hold_targets.tcl
 estimate_parasitics -placement
 
 repair_timing_helper
