@@ -41,6 +41,12 @@ puts "eco: [llength $reset_flops] flops on the core reset's port net"
 # cell sizes alone: a full repair on the routed top was taken back, worse than it began. Hold pads
 # only the ends that miss its margin, since padding every end near it took 973 buffers. A pad
 # leaves its end the same setup margin.
+# Flat timing counts the output budget from the mean clock arrival over every register, tiles
+# included. That mean comes about 20 ps before the top's own port registers and shares less clock
+# path with them, so flat timing read an output 51 ps worse than this session. The outputs are
+# sized here against a budget 40 ps shorter than the constraints give.
+set core [at_mean_arrival clk]
+set_output_delay {*}$core -max [expr {370 + 40}] [get_ports out_*]
 repair_timing -setup -setup_margin 15 -sequence size
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 15 -hold_missed_only -skip_cell_moves
 
