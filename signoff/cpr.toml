@@ -20,7 +20,7 @@ sdc = ["constraints/cpr_shift.sdc"]
 # every 21.6 um, the two nets in turn like a chessboard. Written by
 # scripts/power_grid/bump_sources.py from the floorplan DEF, three feed points a bump on its own
 # net's M9 strap, over the height of the pad.
-# VDD: 75 bumps
+# VDD: 70 bumps
 sources.VDD = [
   ["M9", 6.600, 14.100],
   ["M9", 6.600, 21.600],
@@ -232,23 +232,8 @@ sources.VDD = [
   ["M9", 287.400, 208.500],
   ["M9", 287.400, 216.000],
   ["M9", 287.400, 223.500],
-  ["M9", 309.000, 14.100],
-  ["M9", 309.000, 21.600],
-  ["M9", 309.000, 29.100],
-  ["M9", 309.000, 57.300],
-  ["M9", 309.000, 64.800],
-  ["M9", 309.000, 72.300],
-  ["M9", 309.000, 100.500],
-  ["M9", 309.000, 108.000],
-  ["M9", 309.000, 115.500],
-  ["M9", 309.000, 143.700],
-  ["M9", 309.000, 151.200],
-  ["M9", 309.000, 158.700],
-  ["M9", 309.000, 186.900],
-  ["M9", 309.000, 194.400],
-  ["M9", 309.000, 201.900],
 ]
-# VSS: 75 bumps
+# VSS: 70 bumps
 sources.VSS = [
   ["M9", 4.000, 35.700],
   ["M9", 4.000, 43.200],
@@ -460,21 +445,6 @@ sources.VSS = [
   ["M9", 284.800, 186.900],
   ["M9", 284.800, 194.400],
   ["M9", 284.800, 201.900],
-  ["M9", 306.400, 35.700],
-  ["M9", 306.400, 43.200],
-  ["M9", 306.400, 50.700],
-  ["M9", 306.400, 78.900],
-  ["M9", 306.400, 86.400],
-  ["M9", 306.400, 93.900],
-  ["M9", 306.400, 122.100],
-  ["M9", 306.400, 129.600],
-  ["M9", 306.400, 137.100],
-  ["M9", 306.400, 165.300],
-  ["M9", 306.400, 172.800],
-  ["M9", 306.400, 180.300],
-  ["M9", 306.400, 208.500],
-  ["M9", 306.400, 216.000],
-  ["M9", 306.400, 223.500],
 ]
 
 [[macro]]
