@@ -106,6 +106,12 @@ the records in ``runs/`` (``top-outline``, ``tile-view-vs-flat``,
 ``lvs-wells-probe``, ``tile-budgets``), and the figures in the last column are
 those of the layout of ``tile-budgets``.
 
+The tile's clock pin then moved to its north edge and the tile columns were
+abutted. A reviewer with no part in that change worked concrete cases through
+the briefed version (no edge channels, the APB pins on the south edge) and
+through the built top, which gave F1 to F6. F1 to F3 and F5 were faults of the
+briefed version, which the layout of ``top-abutted`` no longer has.
+
 =====  =====================================================  ========  =====================================================  ================================================
 id     failing case                                           severity  fix                                                    test or run
 =====  =====================================================  ========  =====================================================  ================================================
@@ -152,4 +158,23 @@ E5     The utilization counts blocked channels as free        minor     None: th
        that can take cells.
 E6     The integration notes and the specification's strip    minor     Both documents rewritten from the final layout.        none
        table describe the old layout.
+F1     With the tile columns abutted and the APB pins on the  serious   The west channel of 3.024 um stays for the trunk,      ``top-abutted``: global route 3,893 tracks over,
+       south edge west of column 0, global routing ended                the APB and reset wires and the sequencer, with the    router DRC 0
+       32,409 tracks over: the APB wires and column 0's                 corner pins on the west edge as before. Only the
+       input words crowded the south strip, and the row                 column channels and the east channel go.
+       channel ran 17,185 tracks over.
+F2     Without the west channel, four M5 supply straps were   serious   Same fix: the straps stand in the west channel         sign-off's ``grid``, ``drc`` and ``lvs`` at
+       stretched across tile 0 and touched its pins                     again.                                                 the top (``release-1.1``)
+       ``in_data[0]`` and ``out_rot_data[0..2]``.
+F3     The floorplan check still wanted the APB pins on the   moderate  Same fix: the APB pins are on the west edge again.     ``make check-floorplan``
+       west edge, where the briefed change put them south.
+F4     The tile's clock path is about 26 ps longer than the   moderate  None needed: the new tile's own run reads 217 ps to    ``make flat-clock``: insertion 625.8 ps, skew
+       one that ``CPR_TILE_INTERNAL_LATENCY`` was last                  its latest register, so 216 ps fits it, and the        67.0 ps at SS (``top-abutted``)
+       checked on, and the upper tile's pin comes 14 ps                 routed top reads 625.8 ps at SS against 650. The
+       after the lower one's. The projection gave 649 ps                14 ps between the rows stays inside the skew.
+       of insertion delay against 650.
+F5     The first trunk buffer was placed inside tile 0 and    minor     Same fix as F1: the trunk climbs the west channel      the placed top (``top-abutted``)
+       legalized 12 um away.                                            again.
+F6     The specification and the integration notes still      minor     Both rewritten from the abutted layout.                none
+       described the old channels and clock pin.
 =====  =====================================================  ========  =====================================================  ================================================

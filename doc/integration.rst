@@ -1,7 +1,7 @@
 Saar-CPR integration notes
 ==========================
 
-Saar-CPR is one hard macro of 318.384 x 228.960 um (72,897 um2) on ASAP7. The
+Saar-CPR is one hard macro of 300.240 x 228.960 um (68,743 um2) on ASAP7. The
 equalizer abuts its south edge and drives the 1,536-bit input stream straight
 into it, the output stream leaves on the north edge towards the demapper, and
 the clocks, resets, APB and scan enable come in on the west edge near the
@@ -10,31 +10,33 @@ SRAM row above them holds the 24 buffer SRAMs, three over each column, with
 the pilot store and the control block in the middle (Saar-CPR specification,
 section Floorplan). The block is not signed off (section Open items).
 
-Every layout figure below is from the layout of commit 7f1269f, which ``make
-final-top`` and ``make views-top`` built on the outline of run
-``top-outline``, and run ``tile-budgets`` records. Each table names the make
-target that made it. Release 1.0 (commit ababbfb) is the earlier layout of
-37fd94e on the same outline and pins; its figures are in its release notes.
+Every layout figure below is from the layout of release 1.1, which ``make
+signoff`` built from a clean checkout on the abutted outline of run
+``top-abutted``, and run ``release-1.1`` records. Each table names the make
+target that made it. Release 1.0 (commit ababbfb) is the earlier layout on an
+outline 18.144 um wider, with the tile's clock pin on its west edge; its
+figures are in its release notes.
 
 Outline and pins
 ----------------
 
-The die is 318.384 x 228.960 um. The 3,210 signal pins are read from
-``build/cpr/final/cpr.def`` (``make final-top``, layout of 7f1269f). Every pin
+The die is 300.240 x 228.960 um. The 3,210 signal pins are read from
+``build/cpr/final/cpr.def`` (``make final-top``, release 1.1). Every pin
 is 0.024 um wide and 0.084 um deep, and neighbouring pins are at least 0.096 um
 apart, which is every second track of the 0.048 um M4 and M5 pitch. Tile
-column c stands at x = 3.024 + 39.312 c um and is 37.152 um wide.
+column c stands at x = 3.024 + 37.152 c um and is 37.152 um wide, so the
+columns abut.
 
 =====================================  =====  =====  =====  ========================================
 pins                                   edge   layer  count  place
 =====================================  =====  =====  =====  ========================================
 ``in_data`` of tiles c and c + 8       south  M5     1,536  under tile column c, table below
-``in_valid``                           south  M5     1      x = 158.124 um
+``in_valid``                           south  M5     1      x = 151.692 um
 ``scan_in`` 2c, 2c + 1 and 16 + c      south  M5     24     under tile column c
 ``scan_in[24]``                        south  M5     1      x = 0.780 um
 ``out_data`` of tiles c and c + 8      north  M5     1,536  over column c's buffer group, table
                                                             below
-``out_valid``                          north  M5     1      x = 161.100 um
+``out_valid``                          north  M5     1      x = 148.140 um
 ``scan_out`` 2c, 2c + 1 and 16 + c     north  M5     24     over tile column c
 ``scan_out[24]``                       north  M5     1      x = 2.988 um
 ``clk``, ``pclk``, ``rst_n``,          west   M4     86     y = 37.548 to 45.708 um
@@ -49,22 +51,23 @@ includes the group's pin gap. The groups of columns 0 to 3 start at the west
 edge and those of columns 4 to 7 end at the east edge, so an output stretch
 lies west of its tile column in the western half and east of it in the
 eastern half. Over the pilot store and the control gap (x = 131.072 to
-187.312 um) the north edge carries only ``out_valid`` and ``scan_out`` 7, 8,
-19 and 20. The bits of the two tiles are interleaved within each stretch, and
+172.192 um) the north edge carries only ``out_valid``, ``scan_out`` 7, 8, 19
+and 20, and 13 bits of column 4's outputs within 2.5 um of its group, where the
+pin placer put them. The bits of the two tiles are interleaved within each stretch, and
 the abstract gives every pin's place.
 
 ======  =========================  ======================  =====================  ======================
 column  bits of ``in_data`` and    ``in_data`` x, um       buffer group x, um     ``out_data`` x, um
         ``out_data``
 ======  =========================  ======================  =====================  ======================
-0       95 to 0, 863 to 768        3.084 to 37.164         3.024 to 35.036        3.084 to 25.452
-1       191 to 96, 959 to 864      42.348 to 77.196        35.036 to 67.048       35.052 to 67.020
-2       287 to 192, 1055 to 960    81.708 to 118.764       67.048 to 99.060       67.116 to 98.988
-3       383 to 288, 1151 to 1056   120.972 to 158.028      99.060 to 131.072      99.084 to 131.052
-4       479 to 384, 1247 to 1152   160.332 to 197.388      187.312 to 219.324     187.404 to 219.276
-5       575 to 480, 1343 to 1248   199.596 to 236.652      219.324 to 251.336     219.372 to 251.244
-6       671 to 576, 1439 to 1344   240.108 to 276.012      251.336 to 283.348     254.124 to 283.308
-7       767 to 672, 1535 to 1440   279.276 to 315.276      283.348 to 315.360     296.556 to 315.276
+0       95 to 0, 863 to 768        3.084 to 36.972         3.024 to 35.036        3.084 to 24.492
+1       191 to 96, 959 to 864      40.236 to 74.316        35.036 to 67.048       35.052 to 66.828
+2       287 to 192, 1055 to 960    77.388 to 114.156       67.048 to 99.060       67.116 to 98.604
+3       383 to 288, 1151 to 1056   114.540 to 151.308      99.060 to 131.072      99.084 to 131.052
+4       479 to 384, 1247 to 1152   151.788 to 188.460      172.192 to 204.204     169.740 to 201.132
+5       575 to 480, 1343 to 1248   188.844 to 225.612      204.204 to 236.216     203.340 to 233.100
+6       671 to 576, 1439 to 1344   227.244 to 262.764      236.216 to 268.228     234.252 to 265.164
+7       767 to 672, 1535 to 1440   264.300 to 298.476      268.228 to 300.240     277.356 to 297.132
 ======  =========================  ======================  =====================  ======================
 
 The pin script (``flow/cpr/pins.tcl``) sets each bus's stretch from the
@@ -75,7 +78,7 @@ Clocks and resets
 -----------------
 
 ``clk`` (1.35 GHz) and ``pclk`` (200 MHz) are asynchronous to each other and
-enter on the west edge at y = 40.620 um and y = 41.484 um. The ``clk`` trunk
+enter on the west edge at y = 38.988 um and y = 40.812 um. The ``clk`` trunk
 runs from the pin up the west channel and along the row channel to the root
 gate in the middle of the tile array, and an H-tree in the row channel feeds
 each column (Saar-CPR specification, section Clocking). The chip drives each
@@ -124,44 +127,46 @@ sees 4 fF. The constraints that carry these figures are
 mean arrival from the sign-off command's ``at_mean_arrival`` procedure, which a
 chip-level timing run must also provide.
 
-``make flat-clock`` at commit 7f1269f times both routed levels as one netlist,
-with the BUFx4 driver at the ``clk`` pin and the late derate of 5%, and writes
-``build/flat/6_final/clock_func_slow.log`` and ``clock_func_fast.log``:
+``make flat-clock`` on the layout of release 1.1 times both routed levels as
+one netlist, with the BUFx4 driver at the ``clk`` pin and the late derate of
+5%, and writes ``build/flat/6_final/clock_func_slow.log`` and
+``clock_func_fast.log``:
 
 ==========================================  ============  ============
 ``clk`` arrival after the pin               SS            FF
 ==========================================  ============  ============
-input port registers (1,545), mean          576.2 ps      329.7 ps
-output port registers (1,537), mean         572.6 ps      333.4 ps
-tile registers                              527.7 to      301.9 to
-                                            586.5 ps      337.7 ps
-top registers                               546.3 to      319.2 to
-                                            599.7 ps      348.0 ps
-insertion delay, latest of 38,863 sinks     599.7 ps      348.0 ps
-skew over every sink                        72.0 ps       46.1 ps
+input port registers (1,545), mean          593.4 ps      340.1 ps
+output port registers (1,537), mean         603.7 ps      353.6 ps
+tile registers                              558.8 to      317.4 to
+                                            605.1 ps      357.0 ps
+top registers                               566.3 to      329.3 to
+                                            625.8 ps      374.9 ps
+insertion delay, latest of 38,863 sinks     625.8 ps      374.9 ps
+skew over every sink                        67.0 ps       57.4 ps
 ==========================================  ============  ============
 
-The latest sink is the pilot store's clock pin, and the earliest are the
-tiles of columns 6 and 7. The root gate's enable register, clocked 40 ps
-ahead of the others on purpose, stands at 547.5 ps at SS.
+The latest sink is a read pointer of column 7's span slice, and the earliest
+are registers of the lower tiles, whose clock pins come about 20 ps before
+those of the upper tiles. The root gate's enable register, clocked 40 ps
+ahead of the others on purpose, is the top's earliest at 566.3 ps at SS.
 
 The 300 ps and 370 ps budgets hold only if the equalizer's output registers
 and the demapper's input registers are clocked at the same time as the
 block's own port registers. The chip's clock spine must therefore deliver
-``clk`` to the equalizer's output registers 576.2 ps after the block's ``clk``
-pin at SS and 329.7 ps after it at FF, and to the demapper's input registers
-572.6 ps and 333.4 ps after it. With a minimum delay of 0 ps on both sides,
+``clk`` to the equalizer's output registers 593.4 ps after the block's ``clk``
+pin at SS and 340.1 ps after it at FF, and to the demapper's input registers
+603.7 ps and 353.6 ps after it. With a minimum delay of 0 ps on both sides,
 any skew left between the two sides falls on hold at the boundary. The APB
-budgets leave far more room, and ``pclk`` reaches its 304 registers 255.0 to
-300.2 ps after the pin at SS and 159.7 to 180.9 ps at FF in the top's Liberty
+budgets leave far more room, and ``pclk`` reaches its 304 registers 265.1 to
+305.5 ps after the pin at SS and 163.7 to 183.4 ps at FF in the top's Liberty
 view (section Liberty view against flat timing), without a driver or derate.
 
 Liberty view against flat timing
 --------------------------------
 
 The top's Liberty views are timing models of the routed top with its tiles.
-``make handoff HANDOFF_LAYOUTS=`` and then ``make handoff-compare`` at commit
-7f1269f compare the views at their ports with the hand-off netlists and SPEF
+``make handoff`` and then ``make handoff-compare`` on the layout of release
+1.1 compare the views at their ports with the hand-off netlists and SPEF
 of both levels timed as one. The comparison samples the ends and middle of
 both stream buses, the valids and every APB port group, and writes
 ``build/handoff/compare/compare.txt``. Both sides are timed without driving
@@ -172,40 +177,40 @@ magnitude over the latest and earliest register of each insertion figure:
 ==============================================  ==========  ==========
 figure                                          SS          FF
 ==============================================  ==========  ==========
-input setup, stream and APB                     0.06 ps     0.03 ps
+input setup, stream and APB                     0.05 ps     0.01 ps
 input hold, stream and APB                      0.00 ps     0.00 ps
-clock to output, stream and APB                 1.01 ps     0.42 ps
-``clk`` insertion, every register (38,839)      0.93 ps     0.49 ps
-``clk`` insertion, input registers (1,545)      39.90 ps    21.82 ps
-``clk`` insertion, output registers (1,537)     30.54 ps    25.33 ps
+clock to output, stream and APB                 1.15 ps     0.42 ps
+``clk`` insertion, every register (38,839)      0.01 ps     0.44 ps
+``clk`` insertion, input registers (1,545)      25.54 ps    15.28 ps
+``clk`` insertion, output registers (1,537)     23.16 ps    22.39 ps
 ``pclk`` insertion, every register (304)        0.00 ps     0.00 ps
-``pclk`` insertion, output registers (34)       25.95 ps    11.24 ps
+``pclk`` insertion, output registers (34)       22.19 ps    8.80 ps
 ==============================================  ==========  ==========
 
-The port timing agrees to within 1.1 ps at both corners. The view carries one
+The port timing agrees to within 1.2 ps at both corners. The view carries one
 insertion range for each clock pin, taken over all of its registers (``clk``
-454.1 to 550.7 ps at SS and 261.7 to 316.2 ps at FF), so it cannot show the
+484.8 to 572.0 ps at SS and 278.0 to 333.4 ps at FF), so it cannot show the
 narrower spread of the port registers, and the spine above is set from flat
 timing. The view's insertion figures are taken without the driver and the
 derate that ``make flat-clock`` includes, and on the hand-off SPEF rather than
 a fresh extraction, so the two sets of figures differ.
 
-At SS the view gives the stream inputs a setup of -246 to -277 ps and a hold
-of 382 to 402 ps at the pin, and the stream outputs a clock to output of 633
-to 725 ps. At FF the same figures are -166 to -175 ps, 235 to 243 ps and 359
-to 391 ps.
+At SS the view gives the stream inputs a setup of -236 to -297 ps and a hold
+of 386 to 454 ps at the pin, and the stream outputs a clock to output of 668
+to 792 ps. At FF the same figures are -141 to -194 ps, 234 to 261 ps and 375
+to 436 ps.
 
 Power grid
 ----------
 
 The block's supply pins are the top straps of its mesh on M9, read from
-``build/cpr/views/cpr.lef`` (``make views-top``, layout of 7f1269f):
+``build/cpr/views/cpr.lef`` (``make views-top``, release 1.1):
 
 =====  ====  ========================  ======  =========  ==================================
 net    pins  direction                 width   pitch      left edge
 =====  ====  ========================  ======  =========  ==================================
-VSS    30    north-south, full height  1.6 um  10.8 um    x = 3.2 + 10.8 k um, k = 0 to 29
-VDD    29    north-south, full height  1.6 um  10.8 um    x = 5.8 + 10.8 k um, k = 0 to 28
+VSS    28    north-south, full height  1.6 um  10.8 um    x = 3.2 + 10.8 k um, k = 0 to 27
+VDD    28    north-south, full height  1.6 um  10.8 um    x = 5.8 + 10.8 k um, k = 0 to 27
 =====  ====  ========================  ======  =========  ==================================
 
 Below them M8 carries east-west straps of the same width and pitch across the
@@ -221,12 +226,12 @@ M6 pins and 2.2% in the top from the chip's bumps. The top's figure assumes
 this bump map over the block, which ``scripts/power_grid/bump_sources.py``
 writes from the DEF into the ``[power]`` section of ``signoff/cpr.toml``:
 
-* Bump sites stand on a 21.6 um grid of 15 columns and 10 rows. Site (k, r)
+* Bump sites stand on a 21.6 um grid of 14 columns and 10 rows. Site (k, r)
   is at y = 21.6 + 21.6 r um, over the VSS strap centred at x = 4.0 + 21.6 k
   um and the VDD strap beside it at x = 6.6 + 21.6 k um.
 * The sites take the two nets in turn like the squares of a chessboard, VDD
   where k + r is even, so that each net has a bump every 43.2 um along both
-  axes (75 VDD and 75 VSS bumps).
+  axes (70 VDD and 70 VSS bumps).
 * Sign-off feeds each bump at three points on its own net's M9 strap, at the
   bump's centre and 7.5 um above and below it.
 

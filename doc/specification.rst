@@ -98,8 +98,8 @@ top cells at 62%                     6,439.0      3,992.2 um2 after synthesis
 total                                65,004.9
 ===================================  ===========  ========================================
 
-Both are goals of the top's sign-off configuration, which the built outline
-of 318.384 x 228.960 um misses (section Floorplan).
+The locked limits carry the second as the top's goal, which the built outline
+of 300.240 x 228.960 um misses (section Floorplan).
 
 Arithmetic
 ----------
@@ -444,18 +444,21 @@ settings are on the north edge, each lane's bits above its own part of the
 tile and the shared ports between them. All of these sit on M5 tracks clear
 of the M5 straps, at least two tracks apart, and the pin script stops when an
 edge has too few tracks (``tile-pin-spacing``). The 233 north pins fill the
-free tracks at that minimum pitch. The clock is on M4 at the middle of the
-west edge. The tile routes on M2 to M6 and its supply pins are its M6 straps.
+free tracks at that minimum pitch, and the clock takes the middle of the north
+edge, on M5 like the rest. Its own run reads 217 ps from the clock pin to the
+latest register at SS. The east and west edges carry no pins, so the tile
+columns abut, and every shape of the tile stays at least 0.54 um inside those
+edges. The tile routes on M2 to M6 and its supply pins are its M6 straps.
 
 Top
 ~~~
 
 The top's outline follows from the tile views, the SRAM row and the strips
-that the data flow needs. Tiles stand in 8 columns and 2 rows. The column pitch
-is the tile width plus a channel of 2.16 um, a multiple of 0.432 um so that
+that the data flow needs. Tiles stand in 8 columns and 2 rows. The columns
+abut, so the column pitch is the tile width, a multiple of 0.432 um so that
 rows and M4 and M5 tracks line up in every tile copy, and the row pitch is
-rounded up to 2.16 um. The west and east edges keep channels of 3.024 um. From
-south to north:
+rounded up to 2.16 um. The west edge keeps a channel of 3.024 um for the clock
+trunk, the APB and reset wires and the sequencer. From south to north:
 
 ====================  ==========  ==================================================
 strip                 height um   contains
@@ -463,59 +466,74 @@ strip                 height um   contains
 south strip           4.320       lower row's input registers, one valid copy a column
 tile row 0            82.890
 row channel           9.990       upper row's input registers, the pins of both
-                                  rows' facing edges, the H-tree
+                                  rows' facing edges, the H-tree, the broadcast,
+                                  the column sums, the pilot checker
 tile row 1            82.890
 band                  14.310      read, correction and output registers of every
-                                  column, column sums, broadcast and settings copies
+                                  column, the upper row's settings copies
 SRAM row              33.600      24 buffer SRAMs in eight groups, the pilot store and
                                   the control block in the middle
 north band            0.960       the output pins' wires
 ====================  ==========  ==================================================
 
-This gives 318.384 x 228.960 um, 72,897 um2 at 1.39 to 1 (``top-outline``).
-The goal of RTL freeze was 67,951 um2, and the same rule on the netlists of
-the second freeze (tiles at 70%, the SRAMs with a halo of 1 um, the top's
-3,992.2 um2 of cells at 62% of the rest) gives 65,005 um2. Both are missed.
-The SRAM row and the two tile rows stack 199.4 um of height that holds few of
-the top's cells, and the top's cells grow by half from synthesis to placement
-(scan flops, repair and hold buffers), so that at the rule's outline they
-would fill 92% of the free area after placement and overfill it after the
-clock tree. Three layouts in between were
-tried and are recorded in ``top-outline``:
+This gives 300.240 x 228.960 um, 68,743 um2 at 1.31 to 1 (``top-abutted``).
+The goal, the rule of RTL freeze on the netlists of the second freeze (tiles
+at 70%, the SRAMs with a halo of 1 um, the top's 3,992.2 um2 of cells at 62%
+of the rest), is 65,005 um2, and it is missed by 3,738 um2. The SRAM row and
+the two tile rows stack 199.4 um of height that holds few of the top's cells,
+and the top's cells grow from 3,991 um2 after synthesis to 5,818 um2 after
+placement and 6,750 um2 in the final layout (scan flops, repair and hold
+buffers, the clock tree; ``top-area``). At the rule's outline the free area is
+6,439 um2, which the placed cells would fill to 90% and the final cells
+overfill. Five layouts before this one were tried and are recorded in
+``top-outline`` and ``top-abutted``:
 
 ==========================================  ============  ====================================
 layout                                      die um2       what stopped it
 ==========================================  ============  ====================================
 logic in the gaps between the SRAMs         67,714        global route 97% over, gaps and
                                                           north strip short of tracks
+columns abutted, no edge channels, APB      68,050        global route 32,409 tracks over in
+pins on the south edge                                    the south strip and row channel
 band of 5.67 um under the SRAM row          70,450        global route over in the south
                                                           strip and the row channel
 band of 14.31 um, row channel 7.83 um       71,818        global route over in the row
                                                           channel
-this outline                                72,897        routes clean
+channels of 2.16 um between columns         72,897        routes clean (release 1.0 and
+                                                          7f1269f)
+columns abutted, west channel only          68,743        routes clean, this outline
 ==========================================  ============  ====================================
 
 The rule's figure, the synthesized cells over the outline less the tiles and
-the SRAMs with their halo, is 27.9%, and 36.1% if the 3,258.6 um2 of blocked
-channels beside the tiles are left out of the free area. Our own check counts
-the cells of the floorplan, taps and scan flops included, over the die less
-the tiles and SRAMs, and gives 29.4% (``utilization_top`` in
-``signoff/pending``), 41.3% after placement, against 62%.
+the SRAMs with their halo, is 39.2%, and 40.2% if the 250.7 um2 of the blocked
+west channel beside the upper row are left out of the free area. Our own check
+counts the cells of the floorplan, taps and scan flops included, over the die
+less the tiles and SRAMs, and gives 39.2% (``utilization_top`` in
+``signoff/pending``), 48.5% after placement, against 62%.
 
 Channels
 ~~~~~~~~
 
-The channels are 2.16 um between columns, 3.024 um at the west and east
-edges and 9.99 um between the rows, against a limit of 10 um. The column and
-edge channels beside the tiles hold no logic: their rows are removed and a
-hard blockage covers them, because repair buffers placed there pulled the
-buses down from M7 and overflowed the channels' few tracks. The west channel
-beside the lower row holds the sequencer. The row channel holds the upper
-row's input word registers, which a placement step moves below the tile pins
-that they drive. Left to the placer, about half of them stayed in the south
-strip next to their input pins, and their gates' trees spanned both strips
-and ran 115 ps late against the other port registers. At 5.67 and 7.83 um the
-row channel's horizontal tracks overflowed in global routing.
+The tile columns abut, and the only plain channel is the west one, 3.024 um
+wide, against a limit of 10 um. It carries the clock trunk from the pin up to
+the row channel, the APB, reset and scan-enable wires from their pins at the
+south-west corner, and beside the lower row the sequencer. Beside the upper
+row its rows are removed and a hard blockage covers it. With that channel gone
+too and the APB pins moved to the south edge, global routing ended 32,409
+tracks over, and four M5 supply straps were stretched across tile 0
+(``top-abutted``). The column channels of 2.16 um held only the tiles' clock
+pins and some vertical wires. The tile's clock pin is now on its north edge,
+and the top's vertical wires cross the tiles on M7.
+
+The row channel, 9.99 um between the rows, holds the upper row's input word
+registers, which a placement step moves below the tile pins that they drive,
+the H-tree, the lower row's settings copies, and, where the placer puts them,
+the broadcast registers, the column sums and most of the pilot checker. Left to the placer, about half of the input registers stayed in the
+south strip next to their input pins, and their gates' trees spanned both
+strips and ran 115 ps late against the other port registers. At 5.67 and
+7.83 um the row channel's horizontal tracks overflowed in global routing, and
+at 9.99 um it is where the abutted layout's 3,893 tracks of overflow lie
+after global routing. Detailed routing ends clean.
 
 SRAM row
 ~~~~~~~~
@@ -569,10 +587,14 @@ up the west channel and along the row channel to the middle of the tile array,
 where the root gate takes it. An H-tree of three levels in the row channel
 reaches a buffer for each column, which drives the clock pins of that column's
 two tiles, and a tap for each column below the tiles, in the row channel and in
-the north strip. Below the taps the tree builder makes the trees of the leaf
+the north strip. The column's buffer stands in the row channel at the x of the
+tiles' clock pins, at the middle of their north edges, so that the lower
+tile's pin is beside it and the upper tile's is reached over that tile on M7,
+about 14 ps later. Below the taps the tree builder makes the trees of the leaf
 gates and of the free registers, with its skew bound at 20 ps. A balance step
 then puts delay cells ahead of every branch that ends early, until all end
-with the latest. A tile counts with its latest register, 216 ps after its pin.
+with the latest. A tile counts with its latest register, 216 ps after its pin
+(217 ps in the tile's own run with the clock pin on the north edge).
 
 The always-on branch leaves ahead of the root gate in two places. The
 sequencer's flops take it from a buffer at the pin, and the settings
@@ -585,23 +607,24 @@ active copy, which launches the top's longest paths into the loop filter's
 integrator, is clocked 30 ps ahead as well.
 
 Flat timing of the routed levels (``scripts/flat`` on the layout of
-``tile-budgets``, on the floorplan of ``top-outline``) gives these arrivals
-with the late derate:
+``top-abutted``, commit d770e47) gives these arrivals with the late derate:
 
 ==========================  =====================  ====================  ====================
 point                       plan, SS               built, SS             built, FF
 ==========================  =====================  ====================  ====================
-tile registers              510 ps                 527.7 to 586.5 ps     301.9 to 337.7 ps
-top registers               510 ps                 546.3 to 599.7 ps     319.2 to 348.0 ps
-skew, every ``clk`` sink    120 ps                 72.0 ps               46.1 ps
+tile registers              510 ps                 558.8 to 605.1 ps     317.4 to 357.0 ps
+top registers               510 ps                 566.3 to 625.8 ps     329.3 to 374.9 ps
+skew, every ``clk`` sink    120 ps                 67.0 ps               57.4 ps
 ==========================  =====================  ====================  ====================
 
-The latest sink is the pilot store's clock pin, and the earliest are the
-tiles of columns 6 and 7. The root gate's enable register, 40 ps ahead on
-purpose, is at 547.5 ps. On the release 1.0 layout the latest sink was at
-631.3 ps, and on the layout of RTL freeze at 641.2 ps.
-The tile's own figure is 182 ps with 21 ps of skew in its sign-off run, for
-the clock slew of its own run.
+The latest sink is a read pointer of column 7's span slice, and the earliest
+are registers of the lower tiles, whose clock pins come about 20 ps before
+those of the upper tiles. The root gate's enable register, 40 ps ahead on
+purpose, is the top's earliest at 566.3 ps. On the layout of ``tile-budgets``
+the latest sink was at 599.7 ps, on the release 1.0 layout at 631.3 ps, and on
+the layout of RTL freeze at 641.2 ps. The tile's own figure, the mean arrival at
+its registers in its sign-off run of release 1.1, is 192.7 ps with 12.3 ps of
+skew, for the clock slew of its own run.
 
 Port budgets count from the mean clock arrival at the port registers, so the
 tree's latency does not eat into the 300 ps and 370 ps budgets. The chip's

@@ -54,3 +54,8 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,cpr,tile-budgets-clear-55,route,0.7,0.0,8.8,,0,
 2026-12-23,cpr,tile-budgets-margin,cts,41.7,0.0,20.0,,,
 2026-12-23,cpr,tile-budgets-margin,route,13.8,0.0,24.2,374,0,
+2026-12-23,cpr,top-abutted-e0,place,,,,,,5850.0
+2026-12-23,cpr_tile,top-abutted,route,7.8,0.0,19.0,,0,2292.0
+2026-12-23,cpr,top-abutted,place,-6.8,-6.8,-10.6,,,5818.1
+2026-12-23,cpr,top-abutted,cts,27.3,0.0,10.4,,,6745.8
+2026-12-23,cpr,top-abutted,route,10.2,0.0,3.9,3893,0,6750.1

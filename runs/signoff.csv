@@ -1,18 +1,18 @@
 name,figure,value
 cpr,bench_symbols_per_cycle,48
-cpr,cell_area_um2,7284.12
-cpr,core_area_um2,72897.2
-cpr,die_area_um2,72897.2
+cpr,cell_area_um2,6750.15
+cpr,core_area_um2,68743
+cpr,die_area_um2,68743
 cpr,excepted_endpoints,768
 cpr,exceptions,16
-cpr,hold_slack_ns,0.017989
+cpr,hold_slack_ns,0.003935
 cpr,max_delays_ns,18.2407
 cpr,period_ns,0.7407
-cpr,power_mw,201.882
-cpr,setup_slack_ns,0.012031
-cpr,synth_cells,25751
+cpr,power_mw,201.51
+cpr,setup_slack_ns,0.010335
+cpr,synth_cells,25804
 cpr,timed_endpoints,45460
-cpr,wire_length_um,680045
+cpr,wire_length_um,669690
 cpr_tile,bench_symbols_per_cycle,48
 cpr_tile,cell_area_um2,2269.06
 cpr_tile,core_area_um2,2951.05
