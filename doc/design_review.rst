@@ -169,7 +169,7 @@ F2     Without the west channel, four M5 supply straps were   serious   Same fix
 F3     The floorplan check still wanted the APB pins on the   moderate  Same fix: the APB pins are on the west edge again.     ``make check-floorplan``
        west edge, where the briefed change put them south.
 F4     The tile's clock path is about 26 ps longer than the   moderate  None needed: the new tile's own run reads 217 ps to    ``make flat-clock``: insertion 625.8 ps, skew
-       one that ``CPR_TILE_INTERNAL_LATENCY`` was last                  its latest register, so 216 ps fits it, and the        67.0 ps at SS (``top-abutted``)
+       one that ``CPR_TILE_INTERNAL_LATENCY`` was last                  its latest register, so 216 ps fits it, and the        67.1 ps at SS (``release-1.1``)
        checked on, and the upper tile's pin comes 14 ps                 routed top reads 625.8 ps at SS against 650. The
        after the lower one's. The projection gave 649 ps                14 ps between the rows stays inside the skew.
        of insertion delay against 650.

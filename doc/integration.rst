@@ -142,7 +142,7 @@ tile registers                              558.8 to      317.4 to
 top registers                               566.3 to      329.3 to
                                             625.8 ps      374.9 ps
 insertion delay, latest of 38,863 sinks     625.8 ps      374.9 ps
-skew over every sink                        67.0 ps       57.4 ps
+skew over every sink                        67.1 ps       57.5 ps
 ==========================================  ============  ============
 
 The latest sink is a read pointer of column 7's span slice, and the earliest
@@ -239,14 +239,14 @@ The chip must bring each supply to the block's M9 straps at least as densely,
 a bump every 43.2 um a net on both axes in this chessboard. A coarser map must
 be entered as sources and the drop run again before the figure means anything
 for the chip. Sign-off counts each SRAM at 1.5 mW in the drop (the
-specification's figure). On the layout of 7f1269f the top drops 1.62% on VSS
-and 1.63% on VDD against its 2.2%, and the tile 0.15% against 0.8% (whole
-sign-off runs of both levels, ``tile-budgets``).
+specification's figure). On the layout of release 1.1 the top drops 1.82% on
+VSS and 1.50% on VDD against its 2.2%, and the tile 0.14% against 0.8% (whole
+sign-off runs of both levels in ``make signoff``, ``release-1.1``).
 
 Power
 -----
 
-``make power`` at commit 7f1269f, on the layout of that commit, simulates the
+``make power`` in ``make signoff`` of release 1.1 simulates the
 bench's workloads on the routed netlists over 256 cycles each at 740.7 ps, and
 reports the power of the whole block in ``build/power/power.txt``. SS (0.63 V,
 100 C) is judged and TT (0.7 V, 25 C) is for information. The SRAMs have a
@@ -256,19 +256,19 @@ typical view only, which both corners read, so their figures are estimates.
 corner   workload    cells      clock tree  SRAMs       total      leakage
                                             (estimate)
 =======  ==========  =========  ==========  ==========  =========  ========
-SS       full load   205.72 mW  28.00 mW    178.66 mW   412.38 mW  4.09 mW
-SS       half load   114.97 mW  16.43 mW    91.78 mW    223.18 mW  4.12 mW
-SS       idle        9.24 mW    0.44 mW     3.28 mW     12.97 mW   3.85 mW
-TT       full load   244.55 mW  35.76 mW    178.67 mW   458.98 mW  0.60 mW
-TT       half load   135.25 mW  20.93 mW    91.79 mW    247.97 mW  0.60 mW
-TT       idle        7.46 mW    0.47 mW     3.28 mW     11.21 mW   0.53 mW
+SS       full load   202.97 mW  29.27 mW    178.73 mW   410.97 mW  4.02 mW
+SS       half load   113.73 mW  17.20 mW    91.82 mW    222.75 mW  4.06 mW
+SS       idle        9.46 mW    0.45 mW     3.28 mW     13.19 mW   3.75 mW
+TT       full load   241.04 mW  37.43 mW    178.74 mW   457.21 mW  0.59 mW
+TT       half load   133.66 mW  21.93 mW    91.83 mW    247.42 mW  0.59 mW
+TT       idle        7.81 mW    0.48 mW     3.28 mW     11.56 mW   0.51 mW
 =======  ==========  =========  ==========  ==========  =========  ========
 
 Cells are the registers and logic of both levels, and the clock tree is the
 tree's buffers, inverters and clock gates with the wires that they drive.
 Flops count their clock pins under cells. Leakage is that of the cells and
-the tree. At SS the idle figure of the cells and the tree is 4.14% of full
-load, against a limit of 15%, and the half-load total is 54.12% of full load,
+the tree. At SS the idle figure of the cells and the tree is 4.27% of full
+load, against a limit of 15%, and the half-load total is 54.20% of full load,
 against 58% (Saar-CPR verification plan, section Power workloads). Both are
 met. The SRAMs' view gives 178.7 mW at full load for the 25 SRAMs, about
 7.1 mW each, against the 1.5 mW each that the drop counts.
@@ -297,7 +297,7 @@ clocks are timed at 10 ns, and every scan port has 4.0 ns outside the block.
 The flops of the reset synchronizers are on no chain.
 
 The chain lengths are those of ``make check-floorplan`` on the placed layout of
-7f1269f (lines ``chains of 960 to 961 flops`` for the tile and ``chains of 1009
+release 1.1 (lines ``chains of 960 to 961 flops`` for the tile and ``chains of 1009
 to 1010 flops`` for the top):
 
 =========  =====  ========================  ===============================================
@@ -310,8 +310,8 @@ chains     clock  flops                     contents
 24         pclk   302                       the top's ``pclk`` flops
 =========  =====  ========================  ===============================================
 
-``make flat-timing`` at commit 7f1269f gives the shift mode +4.719 ns of setup
-slack at SS and +15.3 ps of hold slack at FF.
+``make flat-timing`` in ``make signoff`` of release 1.1 gives the shift mode
++4.637 ns of setup slack at SS and +3.9 ps of hold slack at FF.
 
 Hand-off views
 --------------
@@ -366,20 +366,19 @@ empty.
 Open items
 ----------
 
-The block is not signed off. On the layout of 7f1269f the whole sign-off run
-of the tile passes, and that of the top ends SIGNOFF OPEN with every check
-passed but the die-area goals (``tile-budgets``).
-Two items stand in ``signoff/pending`` for the top:
+The block is not signed off. In ``make signoff`` of release 1.1 the whole
+sign-off run of the tile passes, and that of the top ends SIGNOFF OPEN with
+every check passed but the die-area goal (``release-1.1``). Two items stand in
+``signoff/pending`` for the top:
 
-* Die area. The outline is 72,897 um2, against the locked goal of 67,951 um2
-  of the first RTL freeze and 65,005 um2, which the same rule gives on the
-  netlists of the second. Three smaller layouts overflowed global routing,
-  and at 65,005 um2 the top's placed cells would fill 92% of the free area and
-  overfill it after the clock tree (run ``top-outline``).
-* Top utilization. The top's own cells fill 29.4% of the area left to them at
+* Die area. The outline is 68,743 um2 against the locked goal of 65,005 um2,
+  the rule of the first RTL freeze on the netlists of the second. The tile
+  columns abut and only the west channel stays. At 65,005 um2 the top's cells
+  would fill 90% of the area left to them after placement and 105% in the
+  final layout (runs ``top-abutted`` and ``top-area``).
+* Top utilization. The top's own cells fill 39.2% of the area left to them at
   the floorplan, against 62%. The two tile rows and the SRAM row stack 199.4 um
-  of height that holds few of the top's cells, and the channels that the tiles
-  need hold none.
+  of height that holds few of the top's cells.
 
 The chip has not given a bump map yet, so the drop rests on the map assumed
 in section Power grid.

@@ -1,5 +1,117 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Saar-CPR is the layout with abutted tile columns
+(``top-abutted``). Its RTL, constraints, flow and sign-off configuration are
+those of commit 12ebf72, on which ``make signoff`` ran; the release commit
+adds only documents, records and pictures. The RTL is frozen at 0adc83d, as in
+release 1.0. The block is **not signed off**: the top's die area and starting
+utilization miss their targets, as listed below.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+``make signoff`` ran on a clean checkout of 12ebf72 beside the lock, with
+``build/`` linked to an empty folder and ``NUM_CORES=8``. It built both levels
+from the committed files, ran the whole sign-off of the tile and of the top
+and then our own scripts, and took 40 minutes. ``signoff run
+--release`` then ran on each level on the same checkout and build. Excerpts
+are in ``runs/excerpts/`` (``make-signoff-1.1``, ``release-1.1``), and the run
+record is ``runs/2026-12-23-release-1.1.rst``.
+
+==========  ==========================================  ==========================================
+level       ``make signoff``                            ``--release``
+==========  ==========================================  ==========================================
+cpr_tile    SIGNOFF PASS, 27 passed; setup +14.86 ps,   SIGNOFF PASS, 27 passed
+            hold +18.36 ps, drop 0.14%
+cpr         SIGNOFF OPEN, 29 passed, ``goals`` open;    SIGNOFF FAIL, 29 passed, ``goals``
+            setup +10.34 ps, hold +3.94 ps, drop        failed, since a release run allows
+            1.82% (VSS) and 1.50% (VDD)                 nothing open
+==========  ==========================================  ==========================================
+
+Our own scripts passed but ``utilization-top``, which is listed in
+``signoff/pending``, so ``make signoff`` ended with exit code 1: flat timing
+(setup +10.2 ps at SS, hold +3.9 ps at FF), flat clock (insertion 625.8 ps,
+skew 67.1 ps at SS), flat budgets, scan shift through all 25 chains of the top
+and both of the tile, the four-state reset runs, the loop latency (18 cycles),
+power, equivalence of both final netlists with the RTL, and each script's
+fault run.
+
+Area
+~~~~
+
+``make area-table`` splits the top's cells by origin
+(``runs/2026-12-23-top-area.rst``):
+
+===========================================  ==============  ==============
+top's cells, um2                             release 1.0     release 1.1
+                                             layout          layout
+===========================================  ==============  ==============
+synthesized                                  3,989.8         3,991.1
+after placement                              5,935.1         5,818.1
+final                                        7,284.1         6,750.1
+of which hold pads                           1,139.0         680.3
+die                                          72,897          68,743
+===========================================  ==============  ==============
+
+The 1.0 column is the layout of 7f1269f on the release 1.0 floorplan, rebuilt
+from fd6f233 with the same final DEF.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds the same set of views as in release 1.0 (below): the
+merged GDS, the LEF abstracts (top supply pins on M9, tile on M6), Liberty at
+SS, TT and FF from one corner a session, the netlists with and without supply
+pins, the SPEF of each level and the SDC of each mode, with a manifest.
+``make handoff-compare`` on this layout agrees with flat timing at the ports
+within 1.2 ps (Saar-CPR integration notes, section Liberty view against flat
+timing).
+
+Power
+~~~~~
+
+From ``make power`` in ``make signoff``. SRAM figures rest on the SRAMs'
+typical-only view and are estimates.
+
+======  =========  ==========  ==========  =========  =========
+corner  workload   cells mW    clock mW    SRAM mW    total mW
+======  =========  ==========  ==========  =========  =========
+SS      full load  202.97      29.27       178.73     410.97
+SS      half load  113.73      17.20       91.82      222.75
+SS      idle       9.46        0.45        3.28       13.19
+TT      full load  241.04      37.43       178.74     457.21
+TT      half load  133.66      21.93       91.83      247.42
+TT      idle       7.81        0.48        3.28       11.56
+======  =========  ==========  ==========  =========  =========
+
+Idle is 4.27% of full load at SS on standard cells with the clock tree
+(target 15%), and half load 54.20% of full load on total power (target 58%).
+
+Open items
+~~~~~~~~~~
+
+* Die area: 68,743 um2 (300.240 x 228.960 um) against the locked 65,005 um2.
+  The tile columns now abut and only the west channel stays. At 65,005 um2 the
+  top's cells would fill 90% of the area left to them after placement and
+  105% in the final layout, and the abutted layout's global routing already
+  ends 3,893 tracks over in the row channel (``top-abutted``).
+* Starting utilization of the top: 39.2% against 62%, for the same cause.
+* The static drop rests on an assumed bump map of 43.2 um a net; a bump map of
+  the chip must replace it.
+* Hold at FF is thin: +3.9 ps at the top and in flat timing, on a scan hop
+  between two correction registers, after the repair margin went from 20 ps to
+  10 ps (``top-area``).
+* CI takes about 35 minutes against the aim of 30. Its longest step is the
+  top's layout sign-off, whose ``constrained`` check alone took 25 minutes 49
+  seconds in two audits that the sign-off command runs one after the other
+  (``release-1.1``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Saar-CPR is commit ababbfb. Its RTL, constraints, flow and
 sign-off configuration are those of commit 8a637bf, on which the runs below
@@ -9,7 +121,7 @@ sign-off figures only. The block is
 targets, as listed below.
 
 Sign-off runs
--------------
+~~~~~~~~~~~~~
 
 ``make signoff`` ran on a clean checkout of 8a637bf, after CI had built both
 levels from it in the same folder, so every stage was current and no layout
@@ -32,7 +144,7 @@ cpr         SIGNOFF FAIL, 27 passed; ``record`` held    ``--record``: SIGNOFF OP
 ==========  ==========================================  ==========================================
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds, from a checkout, the views of the top and of the tile
 as its macro into ``build/handoff``, with a manifest of sizes, checksums, the
@@ -50,28 +162,28 @@ section Hand-off views):
 * the SDC of each mode.
 
 Power
------
+~~~~~
 
 From the bench's workloads on the final netlists and parasitics
 (``make power``, layout of 37fd94e). SRAM figures rest on the SRAMs'
 typical-only view and are estimates.
 
-=====  =========  ==========  ==========  =========  =========
-corner workload   cells mW    clock mW    SRAM mW    total mW
-=====  =========  ==========  ==========  =========  =========
-SS     full load  205.50      29.22       178.68     413.40
-SS     half load  115.04      17.07       91.80      223.91
-SS     idle       9.43        0.48        3.28       13.18
-TT     full load  243.27      37.31       178.69     459.27
-TT     half load  134.72      21.74       91.80      248.26
-TT     idle       7.47        0.51        3.28       11.26
-=====  =========  ==========  ==========  =========  =========
+======  =========  ==========  ==========  =========  =========
+corner  workload   cells mW    clock mW    SRAM mW    total mW
+======  =========  ==========  ==========  =========  =========
+SS      full load  205.50      29.22       178.68     413.40
+SS      half load  115.04      17.07       91.80      223.91
+SS      idle       9.43        0.48        3.28       13.18
+TT      full load  243.27      37.31       178.69     459.27
+TT      half load  134.72      21.74       91.80      248.26
+TT      idle       7.47        0.51        3.28       11.26
+======  =========  ==========  ==========  =========  =========
 
 Idle is 4.22% of full load at SS on standard cells with the clock tree
 (target 15%), and half load 54.16% of full load on total power (target 58%).
 
 Open items
-----------
+~~~~~~~~~~
 
 * Die area: 72,897 um2 (318.384 x 228.960 um) against the locked 67,951 um2
   of the first RTL freeze and the 65,005 um2 that the same rule gives on the

@@ -607,14 +607,14 @@ active copy, which launches the top's longest paths into the loop filter's
 integrator, is clocked 30 ps ahead as well.
 
 Flat timing of the routed levels (``scripts/flat`` on the layout of
-``top-abutted``, commit d770e47) gives these arrivals with the late derate:
+``top-abutted``, in ``make signoff`` of release 1.1) gives these arrivals with the late derate:
 
 ==========================  =====================  ====================  ====================
 point                       plan, SS               built, SS             built, FF
 ==========================  =====================  ====================  ====================
 tile registers              510 ps                 558.8 to 605.1 ps     317.4 to 357.0 ps
 top registers               510 ps                 566.3 to 625.8 ps     329.3 to 374.9 ps
-skew, every ``clk`` sink    120 ps                 67.0 ps               57.4 ps
+skew, every ``clk`` sink    120 ps                 67.1 ps               57.5 ps
 ==========================  =====================  ====================  ====================
 
 The latest sink is a read pointer of column 7's span slice, and the earliest
@@ -678,4 +678,7 @@ the top took more than the shares of the first plan on six groups (the
 broadcast 349 ps against 296 ps, the error sum 460 ps against 407 ps), and
 the settings copies of the upper row stood 85 um from their pins
 (``tile-budgets``). With the shares above and the copies next to their pins,
-every group is within its share, the broadcast by 3.6 ps the closest.
+every group is within its share, the broadcast by 3.6 ps the closest. On the
+abutted layout of release 1.1 the error sum is the closest, 490.9 ps against
+518.5 ps, and the broadcast reads 378.5 ps against 407.4 ps
+(``port-use-trace`` traces the broadcast's earlier rise to the tile's clock).

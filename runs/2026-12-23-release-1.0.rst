@@ -27,7 +27,10 @@ make signoff
 ``make signoff`` then ran in the same clone, where CI had built every stage,
 so no layout stage ran again. It took 44 minutes. The clone stood outside the
 project's folder, so ``lock`` had nothing to compare there (N/A); it passes in
-the release runs below. Excerpts are in ``runs/excerpts/`` (``make-signoff``).
+the release runs below. Its excerpts were taken out of ``runs/excerpts/``,
+since they showed no comparison with the lock; the excerpts of release 1.1's
+``make signoff``, which ran beside the lock, replace them
+(``make-signoff-1.1``).
 
 =========  ================================================================
 level      verdict

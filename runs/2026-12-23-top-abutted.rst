@@ -77,13 +77,12 @@ router DRC                                   0                    0
 flat setup, SS                               +12.4 ps             +10.2 ps
 flat hold, FF                                +15.3 ps             +3.9 ps
 insertion delay, SS / FF                     599.7 / 348.0 ps     625.8 / 374.9 ps
-skew, SS / FF                                72.0 / 46.1 ps       67.0 / 57.4 ps
+skew, SS / FF                                72.0 / 46.1 ps       67.1 / 57.5 ps
 ===========================================  ===================  ===================
 
 The flat figures of E are from ``make flat-timing`` and ``make flat-clock``
-on the build of d770e47; its final DEF (md5 f6aaf38cd248) is the one that
-``make signoff`` rebuilt from a clean checkout for release 1.1
-(``release-1.1``).
+in ``make signoff`` of release 1.1 (``release-1.1``), which rebuilt the same
+final DEF (md5 f6aaf38cd248) from a clean checkout.
 
 What limits the outline
 -----------------------

@@ -10,55 +10,49 @@ edge. It is configured over APB3 on its own 200 MHz clock.
 
 ![Routed top: 16 tiles, one row of 24 buffer SRAMs with the pilot store](doc/images/cpr_route.png)
 
-The design is **not signed off**. Release 1.0 is commit ababbfb
-(`doc/release.rst`): both levels routed to GDS, a whole sign-off run of each
-from `make signoff` on a clean checkout, the tile passing (`SIGNOFF PASS
-cpr_tile`) and the top's `signoff run --release` passing 29 checks and failing
-the die-area goals alone (`runs/2026-12-23-release-1.0.rst`).
-
-After the release the tile's port budgets were derived again from the routed
-top, the tiles' settings copies moved next to their pins and the repair after
-the clock tree given a setup margin (`runs/2026-12-23-tile-budgets.rst`). The
-table below is of that layout, commit 7f1269f: the tile's whole sign-off run
-passes, and the top's ends SIGNOFF OPEN with only the die-area goals open.
-These two runs were made one after the other on the build of that layout, with
-`--record`; `make signoff` from a clean checkout and `--release` runs were not
-repeated for it.
-The die area misses its goals: 72,897 um2 against the
-locked 67,951 um2 and the 65,005 um2 that the same rule gives after the span
-buffer went from 32 to 24 SRAMs, with the top's starting utilization at 29.4%
-against 62%. Four layouts were tried (`runs/2026-12-23-top-outline.rst`), and
-both items stay in `signoff/pending`. The RTL is frozen at commit 0adc83d
-(specification, section RTL freeze).
+The design is **not signed off**. Release 1.1 (`doc/release.rst`) is the
+layout with abutted tile columns: `make signoff` on a clean checkout gives
+`SIGNOFF PASS cpr_tile` and `SIGNOFF OPEN cpr`, where every check of the top
+passes but the die-area goal, and our own scripts pass but the top's
+utilization (`runs/2026-12-23-release-1.1.rst`). Both misses stand in
+`signoff/pending`. The die is 68,743 um2 against the locked 65,005 um2, and the
+top's cells fill 39.2% of the area left to them at the floorplan against 62%.
+Five layouts were tried (`runs/2026-12-23-top-outline.rst`,
+`runs/2026-12-23-top-abutted.rst`). At the goal's outline the top's own cells,
+which grow from 3,991 um2 after synthesis to 6,750 um2 routed, would overfill
+the area left to them (`runs/2026-12-23-top-area.rst`). Release 1.0 is commit
+ababbfb. The RTL is frozen at commit 0adc83d (specification, section RTL
+freeze).
 
 ## Targets and results
 
 Figures are at SS, 0.63 V, 100 C unless a row says otherwise, and clock
 arrivals include the 5% late derate. Figures that rest on the SRAMs'
 typical-only view are estimates. Each row names the run (a record in `runs/`,
-or the make target) and the commit that made it. The layout of both levels is
-that of commit 7f1269f; the outline is that of 37fd94e.
+or the make target) and the commit that made it. Every figure is of the layout
+of release 1.1, which `make signoff` built from a clean checkout of 12ebf72
+(final DEF of the top md5 f6aaf38cd248, the same as that of d770e47).
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, tile | 740.7 ps | setup +12.98 ps (SS), hold +18.3 ps (FF) | tile-budgets, 7f1269f | met, signed off |
-| core clock, top alone | 740.7 ps | setup +12.03 ps (func, SS), hold +17.99 ps | tile-budgets, 7f1269f | met |
-| core clock, flat | 740.7 ps | setup +12.4 ps (SS), hold +15.3 ps (FF), both modes | `make flat-timing`, 7f1269f | met |
-| tile port budgets | the specification's shares | every port group within its share, `in_sin` closest at 403.8 of 407.4 ps | `make flat-budgets`, 7f1269f | met |
-| loop latency | 20 cycles | 18 cycles (bench run `latency`) | `make loop-latency`, 7f1269f | met |
-| throughput | 48 symbols a cycle | 48 (bench run `full`) | tile-budgets, 7f1269f | met |
-| insertion delay | 650 ps | 599.7 ps SS, 348.0 ps FF (flat, every clk sink) | `make flat-clock`, 7f1269f | met |
-| skew | 120 ps | 72.0 ps SS, 46.1 ps FF (flat, every clk sink) | `make flat-clock`, 7f1269f | met |
-| starting utilization | tile 70%, top 62% | tile 71.4%; top 29.4% at the floorplan | own check, 7f1269f | top missed |
-| outline | 67,951 um2 locked, 65,005 um2 by the rule | 72,897 um2 (318.384 x 228.960 um, 1.39 to 1) | top-outline, 37fd94e | missed |
-| channels | 10 um | 2.16 um between columns, 3.024 um at the edges, 9.99 um between rows | top-outline, 37fd94e | met |
-| SLVT share | 35% | tile 21.4%, top 0.0%, block 17.6% (final databases) | own check, 7f1269f | met |
-| gated flops | 92% | tile 99.4%, top 99.0% | own check, 7f1269f | met |
-| routing layers | tile M1-M6, top M7, M8-M9 supply | as stated, router clean at both levels | tile-budgets, 7f1269f | met |
-| static IR drop | 0.8% tile, 2.2% top | tile 0.15%; top 1.63% (VDD), 1.62% (VSS) with the assumed bump map | tile-budgets, 7f1269f | met |
-| idle power | 15% of full load | 4.14% (standard cells with the clock tree, 9.7 of 233.7 mW) | `make power`, 7f1269f | met |
-| half-load power | 58% of full load | 54.12% (223.2 of 412.4 mW, SRAMs included as estimates) | `make power`, 7f1269f | met |
-| placed cells, all levels | about 340,000 | about 311,600: 16 x 15,978 routed tile cells and 55,962 top cells, without fill and taps | own check, 7f1269f | met within the sizing rule (specification, section Sizing) |
+| core clock, tile | 740.7 ps | setup +14.86 ps (SS), hold +18.36 ps (FF) | release-1.1, 12ebf72 | met, signed off |
+| core clock, top alone | 740.7 ps | setup +10.34 ps (func, SS), hold +3.94 ps (FF) | release-1.1, 12ebf72 | met |
+| core clock, flat | 740.7 ps | setup +10.2 ps (SS), hold +3.9 ps (FF), both modes | `make flat-timing`, 12ebf72 | met |
+| tile port budgets | the specification's shares | every port group within its share, `out_err` closest at 490.9 of 518.5 ps | `make flat-budgets`, 12ebf72 | met |
+| loop latency | 20 cycles | 18 cycles (bench run `latency`) | `make loop-latency`, 12ebf72 | met |
+| throughput | 48 symbols a cycle | 48 (bench run `full`) | release-1.1, 12ebf72 | met |
+| insertion delay | 650 ps | 625.8 ps SS, 374.9 ps FF (flat, every clk sink) | `make flat-clock`, 12ebf72 | met |
+| skew | 120 ps | 67.1 ps SS, 57.5 ps FF (flat, every clk sink) | `make flat-clock`, 12ebf72 | met |
+| starting utilization | tile 70%, top 62% | tile 71.4%; top 39.2% at the floorplan | own check, 12ebf72 | top missed |
+| outline | 65,005 um2 (locked) | 68,743 um2 (300.240 x 228.960 um, 1.31 to 1) | top-abutted, d770e47 | missed |
+| channels | 10 um | tile columns abut; 3.024 um at the west edge; 9.99 um between the rows, which holds logic | top-abutted, d770e47 | met |
+| SLVT share | 35% | tile 20.4%, top 0.0%, block 17.2% (final databases) | own check, 12ebf72 | met |
+| gated flops | 92% | tile 99.4%, top 99.0% | own check, 12ebf72 | met |
+| routing layers | tile M1-M6, top M7, M8-M9 supply | as stated, router clean at both levels | release-1.1, 12ebf72 | met |
+| static IR drop | 0.8% tile, 2.2% top | tile 0.14%; top 1.50% (VDD), 1.82% (VSS) with the assumed bump map | release-1.1, 12ebf72 | met |
+| idle power | 15% of full load | 4.27% (standard cells with the clock tree, 9.9 of 232.2 mW) | `make power`, 12ebf72 | met |
+| half-load power | 58% of full load | 54.20% (222.7 of 411.0 mW, SRAMs included as estimates) | `make power`, 12ebf72 | met |
+| placed cells, all levels | about 340,000 | about 304,500: 16 x 16,017 routed tile cells and 48,191 top cells, without fill and taps | own check, 12ebf72 | met within the sizing rule (specification, section Sizing) |
 
 Our own scripts cover what sign-off does not measure: scan shift through every
 chain, the four-state reset run, flat timing, clock arrival and the tile's port
@@ -76,7 +70,7 @@ power-fault loop-latency-fault handoff-compare-fault`).
 | `tb/` | the top-level bench (fourteen runs) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, placement and clock scripts of both levels |
-| `scripts/` | our own checks: floorplan, scan shift, four-state reset, SLVT share, gated flops, utilization, flat timing and clock, power, loop latency, the bump map |
+| `scripts/` | our own checks: floorplan, scan shift, four-state reset, SLVT share, gated flops, utilization, flat timing and clock, power, loop latency, the bump map, the top's area by origin |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -92,6 +86,7 @@ Verilator and Python 3.
     make place-top final-top views-top
     make check-floorplan checks checks-top
     make flat-timing flat-clock flat-budgets power loop-latency
+    make area-table           # the top's cell area by origin at every layout stage
     make eq-tile eq-top       # equivalence of the last netlists with the RTL
     make signoff              # every level to GDS, both whole sign-off runs, our scripts
     make handoff              # GDS, LEF, Liberty by corner, netlists, SPEF and SDC in build/handoff
