@@ -149,6 +149,16 @@ delay cells on the register's leaf and three buffers up the west edge::
     948.16 ^ rebuffer17714/Y (BUFx2_ASAP7_75t_R)
                              139.24   slack (MET)
 
+Since
+-----
+
+The abutted layout (``top-abutted``) hardened the tile again with its clock
+pin on the north edge. Its own run reads 217 ps from the pin to its latest
+register, which the balance's 216 ps fits, so ``CPR_TILE_INTERNAL_LATENCY``
+stays. On that layout flat timing reads ``in_sin`` at 378.5 ps, ``in_cos`` at
+363.2 ps and ``in_clear`` at 298.5 ps against 407.4 ps, and ``in_data`` at
+198.9 ps against 296.3 ps (``make flat-budgets`` in release 1.1).
+
 Runs
 ----
 
