@@ -40,6 +40,10 @@ and both of the tile, the four-state reset runs, the loop latency (18 cycles),
 power, equivalence of both final netlists with the RTL, and each script's
 fault run.
 
+CI (``.ci/run``) on a clean clone of the release's documents commit passed
+its 25 steps in 20.9 minutes, against 35.5 minutes before, with the top's
+layout sign-off still the longest step (15.3 minutes).
+
 Area
 ~~~~
 
@@ -105,10 +109,6 @@ Open items
 * Hold at FF is thin: +3.9 ps at the top and in flat timing, on a scan hop
   between two correction registers, after the repair margin went from 20 ps to
   10 ps (``top-area``).
-* CI takes about 35 minutes against the aim of 30. Its longest step is the
-  top's layout sign-off, whose ``constrained`` check alone took 25 minutes 49
-  seconds in two audits that the sign-off command runs one after the other
-  (``release-1.1``).
 
 Release 1.0
 -----------
