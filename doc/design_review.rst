@@ -108,9 +108,9 @@ those of the layout of ``tile-budgets``.
 
 The tile's clock pin then moved to its north edge and the tile columns were
 abutted. A reviewer with no part in that change worked concrete cases through
-the briefed version (no edge channels, the APB pins on the south edge) and
+the first version (no edge channels, the APB pins on the south edge) and
 through the built top, which gave F1 to F6. F1 to F3 and F5 were faults of the
-briefed version, which the layout of ``top-abutted`` no longer has.
+first version, which the layout of ``top-abutted`` no longer has.
 
 =====  =====================================================  ========  =====================================================  ================================================
 id     failing case                                           severity  fix                                                    test or run
@@ -167,7 +167,7 @@ F2     Without the west channel, four M5 supply straps were   serious   Same fix
        stretched across tile 0 and touched its pins                     again.                                                 the top (``release-1.1``)
        ``in_data[0]`` and ``out_rot_data[0..2]``.
 F3     The floorplan check still wanted the APB pins on the   moderate  Same fix: the APB pins are on the west edge again.     ``make check-floorplan``
-       west edge, where the briefed change put them south.
+       west edge, where the first version put them south. 
 F4     The tile's clock path is about 26 ps longer than the   moderate  None needed: the new tile's own run reads 217 ps to    ``make flat-clock``: insertion 625.8 ps, skew
        one that ``CPR_TILE_INTERNAL_LATENCY`` was last                  its latest register, so 216 ps fits it, and the        67.1 ps at SS (``release-1.1``)
        checked on, and the upper tile's pin comes 14 ps                 routed top reads 625.8 ps at SS against 650. The
