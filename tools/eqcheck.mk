@@ -35,6 +35,16 @@ eq-tile:
 eq-top:
 	$(call eq_prove,$(EQ_TOP_WORK),cpr,tools/eqcheck/cpr.job,$(EQ_TOP_NETLIST),$(EQ_TOP_RTL),$(EQ_MACRO_LIBS),cpr_tile)
 
+# STATUS COUNTS ECO
+# The ECO's final top against the patched copy's RTL.
+EQ_ECO_RTL ?= $(call design_files,$(BUILD)/cpr_eco/src/designs/cpr_eco.json)
+EQ_ECO_NETLIST ?= $(BUILD)/cpr/orfs/results/asap7/cpr/eco/6_final.odb
+EQ_ECO_WORK ?= $(EQ_BUILD)/eco
+
+.PHONY: eq-eco
+eq-eco:
+	$(call eq_prove,$(EQ_ECO_WORK),cpr,tools/eqcheck/cpr.job,$(EQ_ECO_NETLIST),$(EQ_ECO_RTL),$(EQ_MACRO_LIBS),cpr_tile)
+
 # FAULT
 # A netlist with one gate swapped must come out not equivalent (exit 1), not merely fail.
 eq-tile-fault:
