@@ -8,7 +8,11 @@ case, its severity, the fix that the specification now carries, and the test
 or run that covers it. Bench runs and their segments are those of the
 verification plan (``+test=NAME``, segments such as ``slips_3``), and layout
 runs are those recorded in ``runs/`` (such as ``tile-three-lanes``). Where
-the test is not there yet, the row says so.
+the test is not there yet, the row says so. Rows S1 to S12 come from a review
+of the status counts ECO plan, by a reviewer who had no part in it, before its
+RTL patch was written. Rows T1 to T4 come from a second such review of the
+revised plan, in which the counts take a decision one cycle later on a gate of
+their own.
 
 =====  =====================================================  ========  =====================================================  ================================================
 id     failing case                                           severity  fix                                                    test or run
@@ -177,4 +181,50 @@ F5     The first trunk buffer was placed inside tile 0 and    minor     Same fix
        legalized 12 um away.                                            again.
 F6     The specification and the integration notes still      minor     Both rewritten from the abutted layout.                none
        described the old channels and clock pin.
+S1     Rewiring ``acc_rdata[31:16]`` leaves 37 start cells    serious   The stage removes them and lists every removed start   ``signoff run signoff/cpr_eco.toml``, check
+       (16 AO32 and 21 repair buffers) without loads, and               cell by name; ``[frozen]`` excepts exactly those, the  ``frozen`` (``eco-status-counts``)
+       ``[frozen]`` placement counts a removed cell. All free           new flops, the new gate and its leaf buffer. Fill is
+       sites are fill, so fill must go before placement.                taken out for the stage and put back wherever no new
+                                                                        cell stands.
+S2     The base flow's routed repair resizes cells and lets   moderate  Every start cell is ``dont_touch`` during repair and   ``frozen`` figures ``cells_resized`` and
+       resized cells move, which would change start cells.              locked for the legalizer; cell moves are off. The      ``cells_moved``, goals of 0
+                                                                        first run with moves on moved 15 start cells.
+S3     The plan named a section of targets that did not      moderate  Section Targets of the ECO plan derives each bound     goals of ``signoff/cpr_eco.toml``
+       exist, so no goal could be written.                              from the cone.
+S4     The router also moves neighbours, so a bound on        moderate  The bound on ``nets_rerouted`` allows about four       ``frozen`` figure ``nets_rerouted``
+       rerouted nets taken from the cone's own nets fails.              neighbours for each changed net.
+S5     All 16 counts on one leaf of ``u_gate_fsm`` would      moderate  Superseded: the counts are on a new gate with its own  flat clock arrival and hold at FF
+       take it from 3 or 4 sinks to 20 and move its sinks'              leaf buffer (``make eco-checks``); ``status_wait``
+       arrival, against +3.9 ps of hold.                                adds one flop to the leaf of ``store_read_done``.
+S6     The scan insertion point and scan enable were not      minor     The new flops go into a chain ahead of a flop of the   scan shift through every chain of the ECO'd top
+       fixed; a cross-leaf insertion adds shift hold paths.             same tree and take that flop's scan enable net.        (``make eco-checks``)
+S7     Register names are escaped in the database and not in  minor     The stage looks up both forms and stops on any cut     the stage log; ``equiv`` and ``make eq-eco``
+       the netlist, so a plain lookup fails and may leave a             point that it cannot find. Support is compared with
+       cut open.                                                        release 1.1's synthesized netlist.
+S8     The checker unit bench counts for neither sign-off's   moderate  The unit bench runs in ``make eco-unit-tests`` and     ``tests/checker`` (14 hand mutants caught);
+       bench nor its mutants, and the top bench has its                 catches 14 hand mutants, saturation and the            sign-off ``mutants`` of ``cpr_eco``
+       twelve runs, so a saturation or clear-priority mutant            clear-over-increment among them. A survivor of
+       can survive.                                                     sign-off's draw is listed if it occurs.
+S9     The edge at which a read samples was ambiguous by one  minor     The interface states it by signals, and a read at a    checker unit bench, ``read meets a change``
+       cycle.                                                           span decision is held one cycle.
+S10    "When the miss count reaches ``miss_limit``" reads as  minor     The plan says ``miss_limit`` 0 never loses lock.       model test and the checker unit bench
+       a loss at the first miss when ``miss_limit`` is 0.                                                                      (``miss limits``)
+S11    ``signoff/cpr_eco.toml`` cannot include                moderate  It repeats them, with the ECO's files, and has its     ``signoff validate``, the whole run of
+       ``signoff/cpr.toml``, so modes, bumps, macros, scan              own pending row for the die area.                      ``cpr_eco``
+       and crossings must be repeated.
+S12    The first access after a core reset ends with          minor     The bench reads ``STATUS`` until an access is served   ``core_reset`` and ``search``; ``apb_reset_2``
+       ``pslverr``, so it never shows the counts, and after             and expects 0; after an APB reset the interface
+       an APB reset the counts read 0 only through the                  states the cause.
+       disable.
+T1     The new gate took its clock from its neighbour's     serious   The stage takes the branch of a gate within 40 um     ``make eco-checks`` (flat clock), sign-off's
+       branch, a chain of delay buffers that balances that              whose own flops launch with the most setup slack,      ``slack`` of ``cpr_eco``
+       gate's flops, or stood at its flops with a long                  above the tile outputs' rows, and places the new gate
+       clock wire; the first built version clocked the                  beside it.
+       counts at 638.9 ps against 650.
+T2     ``[frozen]`` had no exceptions, so it failed on 40     serious   The exceptions list every removed start cell, the new  ``signoff run signoff/cpr_eco.toml``, check
+       removed cells and 23 new clock tree cells.                       flops, the gate and its leaf buffer by name.           ``frozen``
+T3     Two held buffers in the west channel moved by one      serious   The stage puts every moved start cell back after each  ``frozen`` figure ``cells_moved``, goal of 0
+       site, inside the stage, although held.                           legalizing, and says so in its log.
+T4     Releasing the hold set the taps' fixed status to       moderate  Each start cell gets its own status back.              the ECO's final DEF: 6,049 taps FIXED, as in
+       placed, so the hand-off DEF had unfixed taps.                                                                           release 1.1
 =====  =====================================================  ========  =====================================================  ================================================

@@ -1,0 +1,219 @@
+Status counts ECO
+=================
+
+Release 1.2 adds two read-only counts to ``STATUS``, so that link-monitoring
+software can tell a noisy link from a clean one without reading ``STATUS``
+every span. The change is made as an ECO on the routed top of release 1.1.
+Release 1.1's RTL, model, bench, cases, constraints and flow stay as they are,
+and make still rebuilds its databases exactly. The change stands in
+``eco/status_counts.patch``, which make applies to a copy of the sources in
+``build/cpr_eco/src``. The layout change is a scripted stage on the final top
+database of release 1.1 (``flow/cpr_eco``).
+
+The new fields
+--------------
+
+=========  ===========  ===================================================================
+bits       name         counts
+=========  ===========  ===================================================================
+[23:16]    slips        span decisions in LOCKED, at word 111 of a counted span with the
+                        best count at or above ``lock_threshold``, whose best turn differs
+                        from the pending turn before it. Entering LOCKED from TEST sets the
+                        pending turn and is not a slip, also after a lock loss.
+[31:24]    lock_losses  returns from LOCKED to SEARCH. They happen at word 111 of a span
+                        below the threshold when the miss count reaches ``miss_limit``, so
+                        ``miss_limit`` 1 loses the lock at the first such span and
+                        ``miss_limit`` 0 never does.
+=========  ===========  ===================================================================
+
+Both counts saturate at 255 and are kept in the core clock domain by the pilot
+checker. A clear, and so the core reset and a disable of the subcarrier, sets
+both to 0. A read never changes them. A clear that takes the checker from
+LOCKED to SEARCH is not a lock loss.
+
+A count takes a span decision one ``clk`` cycle after the state, the pending
+turn and the best count take it. A ``STATUS`` read samples all of its fields at
+one ``clk`` edge: ``u_link.acc_rdata`` loads at the edge that ends the cycle in
+which the checker's ``access_done`` is 1, and returns the values registered at
+the edge before. A read that reaches the checker (``access_start``) in the cycle
+of a span decision is held one cycle, so that every read returns all fields as
+they stand after a whole decision.
+
+Where requests meet:
+
+- An increment and a clear: the clear wins. A clear at the decision edge, or
+  at the next edge, where the count would change, leaves 0.
+- A read and a span decision: a read that samples before the decision returns
+  all old fields. A read that reaches the checker in the cycle of the decision
+  is held one cycle and returns all new fields, counts included. No read
+  returns a new pending turn with an old count.
+- An increment at 255: the count stays at 255 until a clear.
+- A read after a core reset: ``pslverr`` while ``INFO.core_in_reset`` is 1,
+  then 0 in both counts.
+- An APB reset alone does not touch the counts, but its defaults disable the
+  subcarrier, and the disable clears them before the first read after the
+  reset is served. That read returns 0.
+
+RTL change
+----------
+
+The change stays inside ``cpr_checker``. The decision path from the turn counts
+to the state and the pending turn already uses most of the cycle (the top's
+worst setup slack in release 1.1 is on it), so the counts cannot be decided in
+the same cycle without a second compare of the turn counts behind it. The first
+two tries, counts beside the state register, missed setup by 231 and 242 ps
+once routed (section Trials). The counts therefore take the decision one cycle
+later, from the lock and the pending turn held across it:
+
+- ``decided``, ``decided_turn`` and ``decided_locked`` hold, for one cycle, that
+  a decision took place, the pending turn before it and whether the checker was
+  LOCKED.
+- ``slip_count`` and ``loss_count`` add one when ``decided`` shows a LOCKED
+  decision that changed the pending turn, or that left LOCKED for SEARCH.
+- All of them are clocked by a new gate, ``u_gate_counts``, enabled by the
+  decision (``count_last``), by ``decided`` and by the clear. So the counts are
+  gated flops, and the gate stands beside them.
+- ``status_wait``, on the always-on clock beside ``access_done``, holds a
+  ``STATUS`` read that arrives in the cycle of a decision.
+- The ``STATUS`` word of the access read data carries the counts in bits 31 to
+  16, which read 0 in release 1.1.
+
+Registers whose next state changes, and so the cones that the ECO brings in:
+
+- 21 new registers: the two counts, ``decided``, ``decided_turn``,
+  ``decided_locked`` and ``status_wait``
+- ``u_checker.access_done``, which gains the hold
+- ``u_link.acc_rdata[31:16]``, the access result register on the core side,
+  whose data input gains the counts
+- the enable of the new gate
+
+No tile and no other unit changes.
+
+Layout method
+-------------
+
+The stage (``flow/cpr_eco/eco.tcl``) reads release 1.1's final top database and
+runs these steps, each a short labelled group of tool commands:
+
+1. Synthesize the patched copy with the base flow's synthesis script and
+   settings. Only the cones below are taken from this netlist, so its
+   constraints add a setup uncertainty of 250 ps on ``clk``
+   (``constraints/cpr_eco_synth.sdc``). At the real period the counts'
+   increment came out as a ripple chain that missed setup by 140 ps once routed.
+2. Find the changed ends (``flow/cpr_eco/cones.py``): every register or clock
+   gate input of the new netlist that the base synthesized netlist lacks, and
+   every one whose support reads a new register. Ends whose support changed
+   without a new register (two in the last run, ``best_count[6]`` and
+   ``state[1]``, where synthesis restructured an unchanged function) keep
+   their layout logic, and the equivalence checks below cover them.
+3. Walk each changed end's cone back through the new netlist. A cone ends at
+   register outputs, ports, gate and block pins, which keep their names, and
+   at every net whose function the final layout already has. Functions are
+   matched by random simulation words of 2,048 bits on both netlists, taken
+   only where both values occur often. In the last run 42 layout nets were
+   taken this way, such as the partial terms of the old multiplexers of
+   ``acc_rdata``, and the cones came to 92 gates.
+4. Create the new cells with names under the prefix ``eco_``, the new
+   registers as the scan flops that the base flow uses, and the new gate.
+   Rewire the data inputs of the changed registers that already exist, and
+   remove the start cells that this leaves without loads.
+5. Clock the new gate from the branch of an existing gate on the same clock,
+   within 40 um of its flops and above the rows of the tile outputs' buffers,
+   the one whose own flops launch with the most setup slack. Each gate has a
+   branch of its own, balanced by small delay buffers, so the new gate stands
+   right beside that gate and adds only its clock pin to the branch. Placed
+   at its flops instead, its clock wire slowed the branch behind it and cost
+   21 ps of setup elsewhere. The gate drives its 20 flops through one leaf
+   buffer, a BUFx6f like the other leaves of the checker. ``status_wait``
+   hangs on the leaf of ``store_read_done``, which shares its clock.
+6. Stitch the new flops into the clock domain's scan chains ahead of a flop of
+   the same tree, with scan enable from that flop's net.
+7. Place the new cells at the mean of what they connect to, at least 4 um
+   above the upper tile row. The row channel, where the checker's registers
+   are, was full before the ECO, and the band's lowest rows hold the buffers of
+   the tiles' north-edge outputs. Where the layout carries a signal as several
+   buffered copies, a new cell takes the copy nearest to it. Fill is taken
+   out, every start cell is held for the legalizer, and after routing the fill
+   goes back wherever it overlaps no new cell; new fill (``ECO_FILLER_``) closes
+   the gaps. The legalizer, and the repair's own legalizing, still move two
+   held buffers in the west channel by one site; the stage puts them back.
+8. Repair with every start cell held (``dont_touch``), so only new cells are
+   sized or rebuilt and new buffers go only on nets, with the base flow's
+   margins. Then incremental global routing and detailed routing, in which the
+   wires of release 1.1 give way last.
+9. Time again on the extracted wires and mend setup with new buffers only, no
+   start cell sized or moved, then route again. The new wires over the tiles
+   run beside the buses there and load them.
+10. Fill, the final DEF, the merged GDS and the top's views at each corner, by
+    the base flow's finish steps in the flow variant ``eco``.
+
+No setting of the base flow changes.
+
+Frozen
+------
+
+``signoff/cpr_eco.toml`` includes the same locked limits of the top and names
+the patched copy's design. Its ``[frozen]`` table starts from release 1.1's
+final top DEF and keeps the pins, the pin order, the outline, the placement and
+the clock tree. Its exceptions are the start cells that the change leaves
+without loads (removed), the new flops and gate and the gate's leaf buffer
+(new clock tree cells), by name as the stage lists them in
+``build/cpr_eco/reports``. Fill is not counted by the check.
+
+Targets
+-------
+
+The targets come from the resynthesized cone, before the stage runs, and stand
+as goals of ``signoff/cpr_eco.toml``:
+
+=================  =====  ================================================================
+figure             bound  derivation
+=================  =====  ================================================================
+cells_added        250    the cone's 115 cells (92 gates, 21 flops, the gate and its leaf
+                          buffer) and as many again for repair buffers
+cells_removed      60     the 16 multiplexers of ``acc_rdata[31:16]``, the repair buffers
+                          behind them and the old logic of ``access_done``, 40 in all,
+                          and half again
+cells_resized      0      start cells are held
+cells_moved        0      start cells are locked
+nets_rerouted      1,500  about 250 nets whose pins change; global routing rips up the
+                          nets round congested places and the router moves neighbours,
+                          about four for each changed net in the trials
+=================  =====  ================================================================
+
+Spares
+------
+
+The change could not have been made in metal only. The base has no spare
+cells, and the change needs 21 flops, a clock gate and about 90 gates. A next
+base would need, beside the pilot checker in the middle band and in the row
+channel, about 24 spare scan flops on the checker's gated clock, two spare
+clock gates, and some 100 spare gates (two-input NAND and NOR, AO and OA
+cells, inverters and buffers), with inputs tied and placed before the first
+route. Spare flops need a clock leaf that can take them without moving the
+others' arrival, which the tree builder would have to reserve.
+
+Tests
+-----
+
+- The model first, then the top-level bench in the patched copy: slips made by
+  a quarter-turn phase step while LOCKED, lock losses made by pilots that miss
+  beyond ``miss_limit``, each count checked after each event, a clear in
+  mid-count and each reset alone in mid-count with an access in the first
+  cycle after it ends.
+- A unit bench of the checker (``tests/checker``) for saturation at 255, an
+  increment and a clear in one cycle, a ``STATUS`` read around a decision, the
+  definitions, and 14 hand mutants.
+- Mutants of the patched design at the same bars, by sign-off.
+- On the ECO'd layout (``make eco-checks``): scan shift through every chain,
+  the four-state reset run on the final netlist, flat timing and clock arrival,
+  gated flops, power ratios and loop latency. Hold must stay at or above 0 in
+  every mode and corner, flat too.
+- Equivalence: sign-off's ``equiv`` against the resynthesized patched RTL and
+  ``rtl`` against the patched RTL, and the equivalence checker on the ECO's
+  final netlist (``make eq-eco``).
+
+Trials
+------
+
+The record of the ECO's runs (``runs/``) gives the figures of each trial.
