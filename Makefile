@@ -39,6 +39,7 @@ help:
 -include tb/bench.mk
 -include flow/cpr_tile/cpr_tile.mk
 -include flow/cpr/cpr.mk
+-include flow/cpr_eco/eco.mk
 -include scripts/checks.mk
 -include scripts/area/area.mk
 -include scripts/power/power.mk

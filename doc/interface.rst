@@ -78,7 +78,9 @@ address     name       access  fields                                        res
 ==========  =========  ======  ============================================  ============
 0x000       CTRL       RW      [0] enable of the subcarrier                  0x00000000
 0x004       STATUS     RO      [0] locked, [2:1] pending quarter turn,       core
-                               [15:8] best pilot count of the last span
+                               [15:8] best pilot count of the last span,
+                               [23:16] slips, [31:24] lock losses (release
+                               1.2; release 1.1 reads 0)
 0x008       INFO       RO      [0] core in reset, [1] settings copy in       local
                                flight, [2] enable in effect, [15:8] LANES
 0x010       LOOP_GAIN  RW      [4:0] kp_shift, [12:8] ki_shift               0x00001006
@@ -96,6 +98,23 @@ An access to ``STATUS`` or the pilot store while ``INFO.core_in_reset`` is 1,
 or one that the core reset interrupts, ends with ``pslverr`` high and reads 0.
 A pilot low-word write is the exception, because it only loads the staging
 register. ``pslverr`` is low otherwise.
+
+Status counts
+~~~~~~~~~~~~~
+
+``STATUS.slips`` counts the span decisions in LOCKED that change the pending
+turn, and ``STATUS.lock_losses`` the returns from LOCKED to SEARCH (see the
+specification, section Search and lock). Entering LOCKED from TEST is not a
+slip, and a clear that ends LOCKED is not a lock loss. Both counts saturate at
+255, are cleared by a clear, and so by the core reset and a disable of the
+subcarrier, and are never cleared by a read. An APB reset alone clears them
+only through the disable that its defaults cause, which is over before the
+first ``STATUS`` read after the reset is served.
+
+A ``STATUS`` read returns every field as it stood after the same span
+decision. The counts take a decision one ``clk`` cycle after the other fields,
+and a read that reaches the core in the cycle of a decision waits that cycle
+(section Where requests meet).
 
 Pilot entries
 ~~~~~~~~~~~~~
@@ -166,6 +185,19 @@ core access while the subcarrier is off     Served as usual, because the handsha
 ``STATUS`` read during the enable           Reads 0, because the enable starts with a clear.          ``enable``
 ``STATUS`` read during the disable          The order is free. The read returns the value from        ``slips``
                                             before the disable or 0, and 0 once the disable is over.
+``STATUS`` read at a span decision          A read that samples before the decision returns every     checker unit bench
+                                            field from before it. One that reaches the core in the    (``read meets a
+                                            cycle of the decision is held one ``clk`` cycle and       change``)
+                                            returns every field after it, counts included.
+count increment and a clear                 The clear wins: a clear at the decision edge or at the    checker unit bench
+                                            next edge leaves both counts 0.                           (``clear meets an
+                                                                                                      increment``)
+count at 255                                Stays at 255 until a clear.                               checker unit bench
+                                                                                                      (``saturation``)
+``STATUS`` read after a core reset          ``pslverr`` while ``INFO.core_in_reset`` is 1, then 0 in  ``core_reset``,
+                                            both counts.                                              ``search``
+``STATUS`` read after an APB reset          Waits for the copy of the defaults and reads 0 in both    ``apb_reset``
+                                            counts, because the disable has cleared them.             (``apb_reset_2``)
 core reset during a settings copy           The APB side withdraws the request and sends the whole    ``core_reset``
                                             copy again after the reset. The core never takes a
                                             request from before the reset.

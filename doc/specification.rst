@@ -328,6 +328,16 @@ decision matches under that turn (two per pilot word). The best turn has the
 largest count, the lowest turn on ties. ``STATUS`` shows the best count of the
 last counted span. ``STATUS.locked`` is 1 in LOCKED.
 
+From release 1.2 the checker also counts slips and lock losses for
+``STATUS``. A slip is a decision at word 111 in LOCKED, with the best count at
+or above ``lock_threshold``, that gives the pending turn a value other than its
+previous one. A lock loss is a return from LOCKED to SEARCH after
+``miss_limit`` spans below the threshold. Both counts are 8 bits wide, saturate
+at 255 and are cleared by the clear. They take a decision one cycle after the
+state and the pending turn do, and a ``STATUS`` read that arrives in the cycle
+of a decision waits one cycle, so that it returns every field from after the
+decision. The ECO that adds them is described in the status counts ECO plan.
+
 So lock is declared only after one complete span has been counted at the new
 origin, and correction starts with that span. Words that leave before the
 first lock after a clear carry no correction. After a lock is lost the pending
