@@ -195,6 +195,21 @@ Assertions in the RTL check that the broadcast cosine and sine stay within
 -511..511 (R5), that every decision's squared norm is within ``radius_sq``
 (R8) and that the applied turn changes only at the span origin (R6).
 
+Release 1.2
+-----------
+
+Release 1.2 adds the status counts by an ECO (the status counts ECO plan). Its
+bench is the patched copy's (``eco/status_counts.patch``, applied in
+``build/cpr_eco/src``), with the same twelve sign-off runs. The ``search``,
+``slips``, ``enable``, ``core_reset`` and ``apb_reset`` segments there check
+the counts in their ``STATUS`` samples after each slip and lock loss, across a
+disable and across each reset alone, where the bench reads ``STATUS`` until an
+access is served and expects 0. The patched copy also has a unit bench of the
+checker (``tests/checker``), which checks saturation at 255, an increment
+against a clear, reads around a span decision and the definitions against a
+reference of its own, from random start states too, and must catch 14 hand
+mutants. ``make eco-test`` and ``make eco-unit-tests`` run both.
+
 Power workloads
 ---------------
 
