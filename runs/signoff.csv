@@ -8,7 +8,7 @@ cpr,exceptions,16
 cpr,hold_slack_ns,0.003935
 cpr,max_delays_ns,18.2407
 cpr,period_ns,0.7407
-cpr,power_mw,201.51
+cpr,power_mw,125.61
 cpr,setup_slack_ns,0.010335
 cpr,synth_cells,25804
 cpr,timed_endpoints,45460
