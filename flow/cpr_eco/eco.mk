@@ -141,3 +141,10 @@ eco-checks:
 	done; \
 	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_BUILD)/test) loop-latency || { echo "eco-checks: loop-latency failed"; failed=1; }; \
 	exit $$failed
+
+# PICTURE
+# The ECO's cells (red) among the start cells round the pilot checker, committed in doc/images.
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.stamp
+	$(PYTHON_EXE) flow/cpr_eco/picture.py $(ECO_BUILD)/final/cpr.def $(ECO_BUILD)/reports/added.txt --lef $(ECO_LEFS) \
+	  --window 95 80 215 215 --out doc/images/cpr_eco_cells.png
