@@ -59,3 +59,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,cpr,top-abutted,place,-6.8,-6.8,-10.6,,,5818.1
 2026-12-23,cpr,top-abutted,cts,27.3,0.0,10.4,,,6745.8
 2026-12-23,cpr,top-abutted,route,10.2,0.0,3.9,3893,0,6750.1
+2026-12-24,cpr,eco-status-counts,route,22.6,0.0,3.9,,0,6764.5
