@@ -8,7 +8,7 @@ cpr,exceptions,16
 cpr,hold_slack_ns,0.003935
 cpr,max_delays_ns,18.2407
 cpr,period_ns,0.7407
-cpr,power_mw,125.61
+cpr,power_mw,201.51
 cpr,setup_slack_ns,0.010335
 cpr,synth_cells,25804
 cpr,timed_endpoints,45460
@@ -22,7 +22,7 @@ cpr_eco,exceptions,16
 cpr_eco,hold_slack_ns,0.003935
 cpr_eco,max_delays_ns,18.2407
 cpr_eco,period_ns,0.7407
-cpr_eco,power_mw,125.622
+cpr_eco,power_mw,201.522
 cpr_eco,setup_slack_ns,0.022647
 cpr_eco,synth_cells,27021
 cpr_eco,timed_endpoints,45546
