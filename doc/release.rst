@@ -1,6 +1,93 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Saar-CPR is release 1.1 with the status counts ECO (the status
+counts ECO plan): ``STATUS`` bits 23 to 16 count slips and bits 31 to 24 lock
+losses. The tile and the top's floorplan are release 1.1's. The change stands
+in ``eco/status_counts.patch``, which make applies to a copy of the sources,
+and in a stage on release 1.1's final top database, so release 1.1's RTL,
+model, bench, cases, constraints and flow are unchanged, and make still
+rebuilds its databases exactly (top final DEF md5 f6aaf38cd248 on this
+machine, as in release 1.1's record). The block is **not signed off**: the
+top's die area and starting utilization miss their targets, as in release 1.1.
+
+The ECO
+~~~~~~~
+
+=========================  =====================================================
+item                       release 1.2
+=========================  =====================================================
+RTL change                 ``cpr_checker`` only: the counts take a span decision
+                           one cycle after the state, on a new gate
+                           ``u_gate_counts``; a ``STATUS`` read in the cycle of a
+                           decision waits one cycle
+cells added, removed       152 (21 flops, a gate, a leaf buffer, 92 gates and
+                           repair buffers), 40 (the old multiplexers of
+                           ``acc_rdata[31:16]`` with their buffers)
+start cells resized,       0, 0 (``[frozen]`` passes on pins, pin order,
+moved                      outline, placement and clock tree)
+nets rerouted              525 (goal 1,500)
+top setup, hold            +22.65 ps (func SS), +3.94 ps (FF); release 1.1:
+                           +10.34 ps, +3.94 ps
+=========================  =====================================================
+
+The trials that led to it are in ``runs/2026-12-24-eco-status-counts.rst``.
+The change could not have been made in metal only, since the base has no spare
+cells (the ECO plan, section Spares, says what a next base would need).
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+``make signoff`` ran on a clean checkout of f77a0c8 beside the lock, with
+``build/`` linked to an empty folder, ``NUM_CORES=8`` and an empty HOME, and
+took 75 minutes (``runs/2026-12-24-release-1.2.rst``, excerpts
+``make-signoff-1.2``).
+
+==========  ==========================================================
+level       ``make signoff``
+==========  ==========================================================
+cpr_tile    SIGNOFF PASS, 27 passed; setup +14.86 ps, hold +18.36 ps
+cpr         SIGNOFF OPEN, 29 passed, ``goals`` open (release 1.1's top)
+cpr_eco     SIGNOFF FAIL on ``record`` alone, where the power figure had
+            been recorded from a working build; after the figure was
+            recorded from this build (9af7d5a), the whole run on the same
+            build gave SIGNOFF OPEN, 30 passed, ``goals`` open on the die
+            area; setup +22.65 ps, hold +3.94 ps, drop 1.81% (VSS) and
+            1.49% (VDD), ``[frozen]`` passed
+==========  ==========================================================
+
+Our own scripts passed on both tops but ``utilization-top``, which is listed
+in ``signoff/pending``: scan shift through all 25 chains, the four-state
+reset run on the final netlist, flat timing (ECO'd top: setup +13.1 ps at SS,
+hold +3.9 ps at FF), flat clock (625.6 ps, skew 67.2 ps), flat budgets,
+gated flops (98.9%), power (idle 4.27%, half load 54.20%), loop latency (18
+cycles) and the equivalence checker on each final netlist. No ``--release``
+run was made of this release: a release run allows nothing open, and the die
+area stays open.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` builds release 1.2's hand-off views as in release 1.1 (GDS,
+LEF, Liberty by corner, netlists, SPEF and SDC), with the top taken from the
+ECO's final database (flow variant ``eco``) and the tile from release 1.1.
+
+Open items
+~~~~~~~~~~
+
+* Die area and the top's starting utilization, as in release 1.1 (below),
+  under ``cpr:goals:die_area_um2``, ``cpr_eco:goals:die_area_um2`` and
+  ``utilization_top`` in ``signoff/pending``.
+* Hold at FF is still thin: +3.9 ps at the top and in flat timing, on the same
+  scan hop as in release 1.1.
+* The new counts arrive on a branch of ``u_span.column[3]``, chosen by the
+  stage, and no run compares the ECO's views with flat timing
+  (``make handoff-compare`` ran on release 1.1's top only).
+* The static drop rests on the assumed bump map, as in release 1.1.
+
 Release 1.1
 -----------
 

@@ -53,6 +53,12 @@ where the checker's registers are, has no room and no tracks for new logic
 (runs 1, 2, 8). And every gate hangs on a balanced branch of its own, so the new
 gate must stand beside the gate whose branch it takes (run 9).
 
+The ECO's cells (red) among the start cells round the pilot checker, from the
+final DEF of the last run (``make eco-picture``); most stand in the band above
+the upper tile row, a few repair and hold buffers in the row channel:
+
+.. image:: ../doc/images/cpr_eco_cells.png
+
 Before and after
 ----------------
 
