@@ -74,6 +74,9 @@ Hand-off
 ``make handoff`` builds release 1.2's hand-off views as in release 1.1 (GDS,
 LEF, Liberty by corner, netlists, SPEF and SDC), with the top taken from the
 ECO's final database (flow variant ``eco``) and the tile from release 1.1.
+It ran on the working build of 66d4072 with ``HANDOFF_LAYOUTS`` empty, and its
+manifest names the ECO's GDS, Liberty, SPEF and netlist for the top.
+``make handoff-compare`` was not run on release 1.2.
 
 Open items
 ~~~~~~~~~~
