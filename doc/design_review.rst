@@ -205,8 +205,8 @@ S8     The checker unit bench counts for neither sign-off's   moderate  The unit
        bench nor its mutants, and the top bench has its                 catches 14 hand mutants, saturation and the            sign-off ``mutants`` of ``cpr_eco``
        twelve runs, so a saturation or clear-priority mutant            clear-over-increment among them. A survivor of
        can survive.                                                     sign-off's draw survived: bit 2 of the slip count's
-                                                                        increment stuck at 0, which no top segment reaches
-                                                                        (``release-1.2``); it stays open.
+                                                                        increment stuck at 0. ``slips_1`` now counts six
+                                                                        slips and catches it (``release-1.2``).
 S9     The edge at which a read samples was ambiguous by one  minor     The interface states it by signals, and a read at a    checker unit bench, ``read meets a change``
        cycle.                                                           span decision is held one cycle.
 S10    "When the miss count reaches ``miss_limit``" reads as  minor     The plan says ``miss_limit`` 0 never loses lock.       model test and the checker unit bench

@@ -45,10 +45,19 @@ then ran again on this build and checkout::
 (excerpt ``make-signoff-1.2-cpr_eco-rerun``). The ECO's goals passed: 152
 cells added (at most 250), 40 removed (60), 0 resized (0), 0 moved (0) and 525
 nets rerouted (1,500). Mutants caught 29 of 30 over all modules and 17 of 20 in
-control logic. One survivor is in the change: bit 2 of the slip count's
-increment stuck at 0, which the top bench does not reach, because no segment
-counts more than three slips. The checker unit bench counts past it in its
-saturation test, but sign-off does not count that bench.
+control logic. One survivor was in the change: bit 2 of the slip count's
+increment stuck at 0, which the top bench did not reach, because no segment
+counted more than three slips.
+
+After this run, segment ``slips_1`` of the patched copy was extended to six
+slips in a row, with a sample after each (the patch of the commit after
+a767be4; the layout is unchanged, since only the bench and cases differ). The
+bench fails on that mutant (``slips_1 cycle 770: STATUS reads 0000e003,
+expected 0004e003``) and passes on the patched RTL, all 14 runs. Sign-off's
+``design``, ``bench``, ``mutants`` and ``coverage`` of ``cpr_eco`` ran again
+on it: 4 passed, and the mutant is caught. The three survivors left are in
+modules that the ECO does not change (``cpr_reset_sync``, ``cpr_rotator``,
+``cpr_link``).
 
 Our own scripts
 ---------------
