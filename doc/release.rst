@@ -68,6 +68,9 @@ cycles) and the equivalence checker on each final netlist. No ``--release``
 run was made of this release: a release run allows nothing open, and the die
 area stays open.
 
+CI (``.ci/run``) on a clean clone of 9af7d5a passed its 31 steps in 36.8
+minutes, the ECO's steps included (``runs/2026-12-24-release-1.2.rst``).
+
 Hand-off
 ~~~~~~~~
 

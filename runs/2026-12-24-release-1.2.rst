@@ -84,3 +84,15 @@ The patched copy's model tests and top bench (14 runs) passed, and the checker
 unit bench passed all 24 of its items, its 14 hand mutants among them. The
 script faults of release 1.1 (``flat-fault``, ``power-fault``,
 ``loop-latency-fault``, the checks' faults) ran on release 1.1's top only.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 9af7d5a beside the lock, with an empty HOME,
+passed all 31 steps in 36.8 minutes (20.9 minutes in release 1.1). The ECO's
+steps added most of that: the ECO's layout sign-off (``eco_layout``, 15.0
+minutes) follows the top's flow and the ECO stage, beside the top's own layout
+sign-off (14.5 minutes), and the ECO's function sign-off with its mutants took
+12.7 minutes. The later commits change the bench's ``slips_1`` segment and
+documents; their ECO function checks and the patched copy's bench were run by
+hand (above), not by a whole CI run.
