@@ -16,6 +16,7 @@ unit-tests:
 	bash tests/tile/run.sh
 	bash tests/ctrl/run.sh
 	bash tests/span/run.sh
+	bash tests/checker/run.sh
 	bash tests/top/run.sh
 
 help:
@@ -26,15 +27,14 @@ help:
 	@echo "make synth-top      synthesis of cpr with the tile as a hardened block"
 	@echo "make place-top      cpr through placement"
 	@echo "make checks         scan shift, four-state reset and figures of the placed levels"
-	@echo "make final-top      cpr through routing, the ECO stage, fill and GDS"
+	@echo "make final-top      cpr through routing, the repair stage, fill and GDS"
 	@echo "make area-table     the top's cell area by origin at every stage of the layout, into build/cpr/area"
 	@echo "make power          idle and half-load power of the routed top, against full load"
 	@echo "make flat-timing    timing of both routed levels as one hierarchy"
 	@echo "make handoff        GDS, abstracts, Liberty, netlists, SPEF and SDC of both levels, with a manifest"
 	@echo "make handoff-compare the top's Liberty at its ports against flat timing, at SS and FF"
-	@echo "make eco-top        the status counts ECO on release 1.1's final top (final-eco, views-eco)"
-	@echo "make eco-checks     our own scripts on the ECO'd top"
-	@echo "make signoff        every level to GDS, the ECO included, the whole sign-off run of each, and our own scripts"
+	@echo "make eco-top ECO_PATCH=FILE  a functional ECO on the final top (final-eco, views-eco, eco-checks)"
+	@echo "make signoff        every level to GDS, the whole sign-off run of each, and our own scripts"
 
 -include tools/tools.mk
 -include tools/checks.mk
@@ -59,21 +59,18 @@ doc-images:
 	>> $(BUILD)/doc-images.log 2>&1 || { tail -20 $(BUILD)/doc-images.log; exit 1; }
 
 # SIGN-OFF
-# Every level from the committed files to GDS and views, release 1.1's top and its status counts
-# ECO, the whole sign-off run of each, one at a time, then our own scripts, on the ECO'd top too. A failing step is reported and the rest still run, so that
-# the list of misses is whole.
-SIGNOFF_OWN := checks checks-top flat-timing flat-clock flat-budgets flat-fault power power-fault loop-latency loop-latency-fault eq-tile eq-top \
-	eco-test eco-unit-tests eco-checks eq-eco
+# Every level from the committed files to GDS and views, the whole sign-off run of each, one at a
+# time, then our own scripts. A failing step is reported and the rest still run, so that the list
+# of misses is whole.
+SIGNOFF_OWN := checks checks-top flat-timing flat-clock flat-budgets flat-fault power power-fault loop-latency loop-latency-fault eq-tile eq-top
 
 .PHONY: signoff
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory place-tile final-tile views-tile || failed=1; \
 	$(MAKE) --no-print-directory place-top final-top views-top || failed=1; \
-	$(MAKE) --no-print-directory eco-top final-eco views-eco || failed=1; \
 	signoff run signoff/cpr_tile.toml --out $(BUILD)/signoff/cpr_tile || failed=1; \
 	signoff run signoff/cpr.toml --out $(BUILD)/signoff/cpr || failed=1; \
-	signoff run signoff/cpr_eco.toml --out $(BUILD)/signoff/cpr_eco || failed=1; \
 	for target in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
 	done; \

@@ -74,7 +74,10 @@ At each cycle listed in ``NAME.status.hex`` the bench starts a ``STATUS`` read.
 The read must end within 96 ``clk`` cycles and return the listed value. The
 generator lists only cycles from which the model's ``STATUS`` holds for the
 whole window, with 8 cycles to spare on both sides, so the time that the read
-takes to cross to the core does not change the value.
+takes to cross to the core does not change the value. A longer stretch gets a
+further sample every 128 cycles, so that a span decision that leaves
+``STATUS`` as it was is read after as well. After a normal end ``STATUS``
+holds until the next set-up, so its last value always has a sample.
 
 Interface checks in every run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,19 +119,28 @@ run                 what it does and checks                                     
                     second values. INFO shows the enable in effect within 64
                     cycles of the last INFO read with a copy in flight
                     (``enable_1``), and a STATUS read behind the copies reads 0
-                    during the enable (``enable_2``)
+                    during the enable (``enable_2``). The disable of
+                    ``enable_1`` follows a slip and a lock loss, and STATUS
+                    reads 0 once it is over
 ``core_reset``      core reset alone in mid-traffic, with a non-zero integrator,  R2, R3
                     at its minimum length, after an odd and after an even number
                     of settings writes; settings read back; an input word in the
                     first cycle after the reset ends, and a STATUS read
                     (``core_reset_1``) or a pilot high-word write
                     (``core_reset_2``) in the first ``pclk`` cycle, which must
-                    end with ``pslverr`` and leave the entry as it was
+                    end with ``pslverr`` and leave the entry as it was. STATUS
+                    is then read until it is served and reads 0.
+                    ``core_reset_1`` is reset after a slip, a lock loss and a
+                    failed TEST, which counts no loss
 ``apb_reset``       APB reset alone in mid-traffic at its minimum length; CTRL    R3
                     read back at its reset value in the first ``pclk`` cycle
                     after it, then INFO with the copy of the defaults in flight,
                     a pilot read and a STATUS read that wait for it, and the
-                    settings; ``out_valid`` falls; reprogram and restart
+                    settings; ``out_valid`` falls; reprogram and restart. A
+                    second APB reset follows a slip and a lock loss
+                    (``apb_reset_2``). There STATUS is the first access, in
+                    the first ``pclk`` cycle after the reset, and it waits for
+                    the copy of the defaults and reads 0
 ``both_resets``     both resets together at minimum length from a random start    R1
                     state, a STATUS read in the first ``pclk`` cycle after them,
                     then the default registers: no output unknown, no
@@ -142,14 +154,20 @@ run                 what it does and checks                                     
 ``search``          span search from word offsets 0, 1, 5 and 127, a slip after   R4, R15,
                     each lock, pilot spacing 3 in one of them. A fifth segment    case 3
                     loses lock over two spans without pilots, with a pause
-                    behind the first miss, and locks again after a slip. Each
-                    segment ends in a core reset, held until a pilot high-word
-                    write launched as it starts has ended with ``pslverr``.
-                    The entry must keep its value
-``slips``           slips of every quarter turn, a change of turn between         R6, R9
-                    consecutive spans at pilot spacing 1, full-scale symbols
-                    with -128 coordinates. Words with -128 in every
-                    coordinate that turns 1, 2 and 3 negate, in every symbol.
+                    behind the first miss, locks again after a slip, which
+                    counts no slip, and loses lock again over two more spans.
+                    Each segment ends in a core reset, held until a pilot
+                    high-word write launched as it starts has ended with
+                    ``pslverr``. The entry must keep its value, and STATUS, read
+                    from the first ``pclk`` cycle after the reset until it is
+                    served, reads 0
+``slips``           slips of every quarter turn, each followed by a STATUS        R6, R9
+                    sample of the slip count, a change of turn between
+                    consecutive spans at pilot spacing 1, six slips in a row
+                    in ``slips_1``, so that the count carries into bit 2 and
+                    counts on from 4, and full-scale symbols with -128
+                    coordinates. Words with -128 in every coordinate that
+                    turns 1, 2 and 3 negate, in every symbol.
                     Points outside the shell in every lane, with each
                     coordinate first at the clip bound with either sign, at
                     ``radius_sq`` 32 and 200
@@ -175,12 +193,18 @@ run                 what it does and checks                                     
                     boundary, with and without an earlier copy waiting
 ==================  ============================================================  ===========
 
-The ``search`` and ``slips`` segments also compare ``STATUS`` with the model
-at the sample cycles of their cases, ``search_5`` among them while the lock is
-held through a miss, after it is lost and after it is found again. Where a
-set-up disables the subcarrier after the traffic has ended, ``STATUS`` is read
-before the write to ``CTRL``, right after it and once the disable is over. The
-second read must return the first value or 0, the third 0.
+The ``search`` and ``slips`` segments, ``enable_1``, ``core_reset_1`` and
+``apb_reset_2`` also compare ``STATUS`` with the model at the sample cycles of
+their cases, the slip and lock-loss counts included. The generator fails a
+segment unless every value that either count takes is sampled, so each count
+is checked after each slip and each loss. ``search_5`` is sampled while the
+lock is held through a miss, after it is lost, after it is found again with a
+new turn (no slip) and after the second loss. Where a set-up disables the
+subcarrier after the traffic has ended, ``STATUS`` is read before the write to
+``CTRL``, right after it and once the disable is over. The second read must
+return the first value or 0, the third 0. After a normal end with samples the
+first read must return the last sample, so in ``slips`` the counts are seen
+cleared by the disable.
 
 Some cases cannot be seen at the ports, so the bench's own build binds
 monitors into the RTL (``tb/cpr_probes.sv``). In every run they check that

@@ -1,11 +1,10 @@
 # HAND-OFF
 # The files that chip integration receives for the top and for the tile, which the top holds as
-# its macro, copied into one folder with a manifest of their sizes and checksums. The top is that
-# of release 1.2, release 1.1's with the status counts ECO.
+# its macro, copied into one folder with a manifest of their sizes and checksums.
 .PHONY: handoff handoff-compare handoff-compare-fault handoff-supply-fault
 HANDOFF_DIR ?= $(BUILD)/handoff
 # The layouts are brought up to date first. With HANDOFF_LAYOUTS empty they are taken as they stand.
-HANDOFF_LAYOUTS ?= final-tile views-tile final-top views-top final-eco views-eco
+HANDOFF_LAYOUTS ?= final-tile views-tile final-top views-top
 HANDOFF_CORNERS := ss tt ff
 
 # $(1) source, $(2) copy in the hand-off folder, $(3) what made the source
@@ -36,7 +35,7 @@ handoff:
 	rm -rf $(HANDOFF_DIR)/cpr $(HANDOFF_DIR)/cpr_tile $(HANDOFF_DIR)/files.txt $(HANDOFF_DIR)/manifest.rst
 	mkdir -p $(HANDOFF_DIR)
 	$(call handoff_level,cpr_tile,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_BUILD)/final,M6,final-tile,views-tile,constraints/cpr_tile_func.sdc constraints/cpr_tile_shift.sdc)
-	$(call handoff_level,cpr,$(ECO_RESULTS),$(ECO_VIEWS),$(ECO_BUILD)/final,M9,final-eco,views-eco,constraints/cpr_func.sdc constraints/cpr_shift.sdc)
+	$(call handoff_level,cpr,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_BUILD)/final,M9,final-top,views-top,constraints/cpr_func.sdc constraints/cpr_shift.sdc)
 	python3 flow/handoff/manifest.py $(HANDOFF_DIR) flow/handoff/notes.rst $(BUILD)
 	@cat $(HANDOFF_DIR)/manifest.rst
 

@@ -20,6 +20,8 @@ COMPARE_STAGE = 13                  # tile 0's decisions pass one register after
 
 SEARCH, ARMED, TEST, LOCKED = range(4)
 STATE_NAMES = ("SEARCH", "ARMED", "TEST", "LOCKED")
+MISS_COUNT_MAX = 15
+EVENT_COUNT_MAX = 255               # slips and lock losses in STATUS saturate here
 
 
 # ARITHMETIC
@@ -260,6 +262,11 @@ def best_turn(counts):
     return max(range(4), key=lambda turn: (counts[turn], -turn))
 
 
+def status_word(status):
+    return (status["lock_losses"] << 24 | status["slips"] << 16 | status["best_count"] << 8
+            | status["pending_turn"] << 1 | int(status["locked"]))
+
+
 class Model:
     """Every clk-domain register of the block, starting from a clear.
 
@@ -274,9 +281,14 @@ class Model:
 
         # settings
         self.active = settings
-        self.tile_settings = settings
         self.shadow = None
         self.shadow_edge = 0
+        self.clear()
+
+    def clear(self):
+        """Registers as a clear leaves them. Every segment starts from one, and a disable, a core reset
+        and the disable that an APB reset's defaults cause each apply one. Settings and the port stay."""
+        self.tile_settings = self.active
 
         # loop, registers 1 to 4 and 18
         self.phase = 0
@@ -286,7 +298,7 @@ class Model:
         self.broadcast = cosine_sine(0)
         self.proportional = 0
         self.proportional_valid = False
-        self.integrator = to_signed(settings.init_freq, 24)
+        self.integrator = to_signed(self.active.init_freq, 24)
 
         # data pipeline, S and 5 to 17, with the checker's tags beside 8 to COMPARE_STAGE
         self.stage = {key: Stage() for key in PIPELINE}
@@ -311,6 +323,8 @@ class Model:
         self.best_count = 0
         self.pending_turn = 0
         self.misses = 0
+        self.slips = 0
+        self.lock_losses = 0
 
     def write_settings(self, settings):
         """Settings event in the current cycle."""
@@ -325,10 +339,37 @@ class Model:
         return copy.deepcopy(state)
 
     def status(self):
+        # The design's slip and loss registers take a decision one cycle after the state does, and
+        # a STATUS read that would sample in between is held until they have, so a read sees the
+        # counts change in the same cycle as the other fields, as here.
         return {"locked": self.state == LOCKED,
                 "pending_turn": self.pending_turn,
                 "best_count": self.best_count,
+                "slips": self.slips,
+                "lock_losses": self.lock_losses,
                 "state": STATE_NAMES[self.state]}
+
+    def span_decision(self, counts, settings):
+        """Checker registers after the decision at word 111 of a counted span, in TEST or LOCKED.
+
+        Returns state, best count, pending turn, miss count, slips and lock losses.
+        """
+        state, pending_turn, misses = self.state, self.pending_turn, self.misses
+        slips, lock_losses = self.slips, self.lock_losses
+        turn = best_turn(counts)
+        best_count = counts[turn]
+        if best_count >= settings.lock_threshold:
+            if state == LOCKED and turn != pending_turn:
+                slips = min(slips + 1, EVENT_COUNT_MAX)
+            state, pending_turn, misses = LOCKED, turn, 0
+        elif state == TEST:
+            state = SEARCH
+        else:
+            misses = min(misses + 1, MISS_COUNT_MAX)
+            if settings.miss_limit and misses >= settings.miss_limit:
+                state = SEARCH
+                lock_losses = min(lock_losses + 1, EVENT_COUNT_MAX)
+        return state, best_count, pending_turn, misses, slips, lock_losses
 
     def step(self, in_valid, in_word):
         now = self.stage
@@ -417,6 +458,7 @@ class Model:
         # CHECKER
         state, origin, counts = self.state, self.origin, self.counts
         best_count, pending_turn, misses = self.best_count, self.pending_turn, self.misses
+        slips, lock_losses = self.slips, self.lock_losses
         if self.state == ARMED and boundary:
             state = TEST
 
@@ -435,19 +477,8 @@ class Model:
                                zip(counts, turn_matches(first, compared.pilot[0]),
                                    turn_matches(second, compared.pilot[1])))
             if compared.span_word == LAST_PILOT_WORD:
-                turn = best_turn(counts)
-                best_count = counts[turn]
+                state, best_count, pending_turn, misses, slips, lock_losses = self.span_decision(counts, active)
                 counts = (0, 0, 0, 0)
-                if best_count >= active.lock_threshold:
-                    state = LOCKED
-                    pending_turn = turn
-                    misses = 0
-                elif self.state == TEST:
-                    state = SEARCH
-                else:
-                    misses = min(misses + 1, 15)
-                    if active.miss_limit and misses >= active.miss_limit:
-                        state = SEARCH
 
         entry_wait = max(self.entry_wait - 1, 0)
         if state == SEARCH and self.state != SEARCH:
@@ -474,6 +505,7 @@ class Model:
         self.applied_turn = applied_turn
         self.state, self.origin, self.entry_wait, self.counts = state, origin, entry_wait, counts
         self.best_count, self.pending_turn, self.misses = best_count, pending_turn, misses
+        self.slips, self.lock_losses = slips, lock_losses
         self.tile_settings, self.active = active, next_active
         self.cycle += 1
         return out_valid, out_word

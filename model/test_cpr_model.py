@@ -2,10 +2,12 @@ import cmath
 import math
 import random
 import unittest
+from dataclasses import replace
 
 from model.cpr_model import (
-    COMPARE_STAGE, LANES, LAST_PILOT_WORD, SEARCH, SPAN_WORDS, SYMBOLS, TABLE, TEST, Model, Settings,
-    cosine_sine, detect, is_pilot_word, pack_word, quarter_turn, rotate, sat8, slice_symbol, unpack_word)
+    COMPARE_STAGE, EVENT_COUNT_MAX, LANES, LAST_PILOT_WORD, LOCKED, SEARCH, SPAN_WORDS, SYMBOLS, TABLE, TEST,
+    Model, Settings, cosine_sine, detect, is_pilot_word, pack_word, quarter_turn, rotate, sat8, slice_symbol,
+    status_word, unpack_word)
 
 # One more shift for each doubling of LANES, because the total error grows with the lane count
 GAIN_SHIFT = (LANES - 1).bit_length()
@@ -24,17 +26,21 @@ def codebook(radius_sq):
             if (a + b + c + d) % 2 == 0 and a * a + b * b + c * c + d * d <= radius_sq]
 
 
-def clean_workload(words, phase, freq, seed=1):
+# steps maps a word index to the quarter turns that the carrier moves from that word on. The pilot
+# words of blank spans carry payload.
+def clean_workload(words, phase, freq, seed=1, steps=None, blank_spans=()):
     generator = random.Random(seed)
     points = codebook(CLEAN.radius_sq)
     outer = [p for p in points if sum(x * x for x in p) >= 8]
     pilots = [(generator.choice(outer), generator.choice(outer)) for _ in range(SPAN_WORDS)]
     traffic, sent = [], []
+    quarters = 0
     for index in range(words):
         symbols = [generator.choice(points) for _ in range(SYMBOLS)]
-        if is_pilot_word(index % SPAN_WORDS, CLEAN.pilot_spacing):
+        if is_pilot_word(index % SPAN_WORDS, CLEAN.pilot_spacing) and index // SPAN_WORDS not in blank_spans:
             symbols[0], symbols[1] = pilots[index % SPAN_WORDS]
-        rotation = cmath.exp(2j * math.pi * (phase + freq * index) / 65536)
+        quarters += (steps or {}).get(index, 0)
+        rotation = cmath.exp(2j * math.pi * (phase + 16384 * quarters + freq * index) / 65536)
         codes = []
         for point in symbols:
             x = complex(point[0], point[1]) * 16 * rotation
@@ -245,3 +251,140 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(states[SPAN_WORDS + LAST_PILOT_WORD + DECIDED - 1], TEST)
         self.assertEqual(states[SPAN_WORDS + LAST_PILOT_WORD + DECIDED], SEARCH)
         self.assertEqual(model.origin, LAST_PILOT_WORD + 3)
+
+
+# Span decisions driven directly, with the counts of a span as the checker holds them at word 111
+def reached(turn):
+    return tuple(24 if t == turn else 2 for t in range(4))
+
+
+def missed(turn):
+    return tuple(6 if t == turn else 1 for t in range(4))
+
+
+def checker(state, pending_turn=0, settings=CLEAN):
+    model = Model(settings, [((0, 0, 0, 0), (0, 0, 0, 0))] * SPAN_WORDS)
+    model.state, model.pending_turn = state, pending_turn
+    return model
+
+
+def decide(model, counts):
+    (model.state, model.best_count, model.pending_turn, model.misses, model.slips,
+     model.lock_losses) = model.span_decision(counts, model.active)
+    return model.status()
+
+
+class CountTest(unittest.TestCase):
+
+    def test_slip(self):
+        model = checker(LOCKED, pending_turn=0)
+        status = decide(model, reached(1))
+        self.assertEqual((status["pending_turn"], status["slips"], status["lock_losses"]), (1, 1, 0))
+        status = decide(model, reached(3))
+        self.assertEqual((status["pending_turn"], status["slips"]), (3, 2))
+
+    def test_same_turn_is_no_slip(self):
+        model = checker(LOCKED, pending_turn=2)
+        for _ in range(3):
+            status = decide(model, reached(2))
+        self.assertEqual((status["locked"], status["slips"]), (True, 0))
+
+    def test_lock_from_test_is_no_slip(self):
+        model = checker(TEST, pending_turn=0)
+        status = decide(model, reached(3))
+        self.assertEqual((status["locked"], status["pending_turn"], status["slips"]), (True, 3, 0))
+
+    def test_miss_is_no_slip(self):
+        model = checker(LOCKED, pending_turn=0)
+        status = decide(model, missed(1))
+        self.assertEqual((status["locked"], status["pending_turn"], status["slips"]), (True, 0, 0))
+        self.assertEqual(model.misses, 1)
+
+    def test_loss_at_miss_limit(self):
+        model = checker(LOCKED, settings=replace(CLEAN, miss_limit=3))
+        decide(model, missed(0))
+        decide(model, missed(0))
+        decide(model, reached(0))
+        decide(model, missed(0))
+        status = decide(model, missed(0))
+        self.assertEqual((status["locked"], status["lock_losses"]), (True, 0))
+        status = decide(model, missed(0))
+        self.assertEqual((status["state"], status["lock_losses"], status["slips"]), ("SEARCH", 1, 0))
+
+    def test_no_loss_without_miss_limit(self):
+        model = checker(LOCKED, settings=replace(CLEAN, miss_limit=0))
+        for _ in range(20):
+            status = decide(model, missed(0))
+        self.assertEqual((status["locked"], status["lock_losses"], model.misses), (True, 0, 15))
+
+    def test_failed_test_is_no_loss(self):
+        model = checker(TEST)
+        status = decide(model, missed(0))
+        self.assertEqual((status["state"], status["lock_losses"]), ("SEARCH", 0))
+
+    # After a loss the pending turn holds, and the next lock decides another without a slip.
+    def test_relock_after_loss_is_no_slip(self):
+        model = checker(LOCKED, pending_turn=1, settings=replace(CLEAN, miss_limit=2))
+        decide(model, missed(1))
+        status = decide(model, missed(1))
+        self.assertEqual((status["state"], status["pending_turn"], status["lock_losses"]), ("SEARCH", 1, 1))
+        model.state = TEST
+        status = decide(model, reached(2))
+        self.assertEqual((status["locked"], status["pending_turn"], status["slips"]), (True, 2, 0))
+        status = decide(model, reached(3))
+        self.assertEqual((status["slips"], status["lock_losses"]), (1, 1))
+
+    def test_saturation(self):
+        model = checker(LOCKED, settings=replace(CLEAN, miss_limit=1))
+        for count in range(1, EVENT_COUNT_MAX + 45):
+            status = decide(model, reached(count % 4))
+            self.assertEqual(status["slips"], min(count, EVENT_COUNT_MAX))
+        for count in range(1, EVENT_COUNT_MAX + 45):
+            model.state = TEST
+            decide(model, reached(0))
+            status = decide(model, missed(0))
+            self.assertEqual(status["lock_losses"], min(count, EVENT_COUNT_MAX))
+        self.assertEqual(status["slips"], EVENT_COUNT_MAX)
+        self.assertEqual(status_word(status), 0xFFFF0000 | status["best_count"] << 8)
+
+    # A clear takes LOCKED to SEARCH without a loss and sets both counts to 0.
+    def test_clear(self):
+        model = checker(LOCKED, settings=replace(CLEAN, miss_limit=1))
+        decide(model, reached(1))
+        decide(model, missed(1))
+        model.state = LOCKED
+        self.assertEqual((model.slips, model.lock_losses), (1, 1))
+        model.clear()
+        status = model.status()
+        self.assertEqual((status["state"], status["slips"], status["lock_losses"]), ("SEARCH", 0, 0))
+        self.assertEqual(status_word(status), 0)
+
+    def test_status_word(self):
+        status = {"locked": True, "pending_turn": 2, "best_count": 28, "slips": 3, "lock_losses": 255}
+        self.assertEqual(status_word(status), 0xFF031C05)
+
+    # The lock is taken at turn 3, which differs from the cleared pending turn, and the carrier steps
+    # by a quarter turn in span 2 after word 111, so the decision of span 3 slips to turn 2.
+    def test_slip_in_stream(self):
+        step = 2 * SPAN_WORDS + 116
+        pilots, traffic, _ = clean_workload(4 * SPAN_WORDS, phase=16384 + 400, freq=-3, steps={step: 1})
+        _, _, statuses = run_full_rate(CLEAN, pilots, traffic)
+        lock = SPAN_WORDS + LAST_PILOT_WORD + DECIDED
+        slip = 3 * SPAN_WORDS + LAST_PILOT_WORD + DECIDED
+        self.assertEqual([s["locked"] for s in statuses[lock - 1:lock + 1]], [False, True])
+        self.assertEqual(statuses[lock]["pending_turn"], 3)
+        self.assertEqual({s["slips"] for s in statuses[:slip]}, {0})
+        self.assertEqual({s["slips"] for s in statuses[slip:]}, {1})
+        self.assertEqual(statuses[slip]["pending_turn"], 2)
+        self.assertEqual({s["lock_losses"] for s in statuses}, {0})
+
+    def test_loss_in_stream(self):
+        settings = replace(CLEAN, miss_limit=2)
+        pilots, traffic, _ = clean_workload(4 * SPAN_WORDS + 16, phase=500, freq=6, blank_spans=(2, 3))
+        model, _, statuses = run_full_rate(settings, pilots, traffic)
+        loss = 3 * SPAN_WORDS + LAST_PILOT_WORD + DECIDED
+        self.assertEqual(statuses[loss - 1]["state"], "LOCKED")
+        self.assertEqual(statuses[loss - 1]["lock_losses"], 0)
+        self.assertEqual(statuses[loss]["state"], "SEARCH")
+        self.assertEqual({s["lock_losses"] for s in statuses[loss:]}, {1})
+        self.assertEqual({s["slips"] for s in statuses}, {0})

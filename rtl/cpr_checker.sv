@@ -72,6 +72,8 @@ module cpr_checker import cpr_pkg::*; (
 
   state_t state;
   logic [MISS_BITS-1:0] miss_count;
+  logic [7:0] slip_count;
+  logic [7:0] loss_count;
 
   // WORD TAGS AT THE WRITE EDGE
   logic [6:0] span_word;
@@ -132,6 +134,7 @@ module cpr_checker import cpr_pkg::*; (
   logic        access_issue;
   logic        access_issued;
   logic        store_read_done;
+  logic        status_wait;                  // a STATUS read held over a span decision
   logic        enter_search;
   logic [63:0] pilot_delay [1:TAG_STAGES-1]; // pilots by tag stage
   logic [63:0] pilot_aligned;
@@ -144,6 +147,8 @@ module cpr_checker import cpr_pkg::*; (
   logic store_clk;
   logic store_data_clk;
   logic entry_zero_clk;
+  logic decided;
+  logic counts_clk;
 
   cpr_clock_gate u_gate_tag (
     .clk         (clk_core),
@@ -157,6 +162,13 @@ module cpr_checker import cpr_pkg::*; (
     .enable      ((wr_valid && (state == ARMED)) || count_last || count_found || clear),
     .test_enable (scan_en),
     .gated_clk   (fsm_clk)
+  );
+
+  cpr_clock_gate u_gate_counts (
+    .clk         (clk_core),
+    .enable      (count_last || decided || clear),
+    .test_enable (scan_en),
+    .gated_clk   (counts_clk)
   );
 
   cpr_clock_gate u_gate_count (
@@ -348,6 +360,36 @@ module cpr_checker import cpr_pkg::*; (
 
   assign locked = (state == LOCKED);
 
+  // STATUS COUNTS
+  // The decision path to the state and the pending turn leaves no time for a compare behind
+  // it, so the counts take a span decision one cycle later, from the turn and the lock held
+  // across it. A STATUS read waits that cycle, so that it never returns a decision without
+  // its count.
+  logic [1:0] decided_turn;
+  logic       decided_locked;
+  logic       slip;
+  logic       loss;
+
+  assign slip = decided && decided_locked && (state == LOCKED) && (pending_turn != decided_turn);
+  assign loss = decided && decided_locked && (state == SEARCH);
+
+  always_ff @(posedge counts_clk) begin
+    decided        <= count_last && !clear;
+    decided_turn   <= pending_turn;
+    decided_locked <= (state == LOCKED) && !clear;
+    if (clear) begin
+      slip_count <= '0;
+      loss_count <= '0;
+    end else begin
+      if (slip && (slip_count != 8'hFF)) begin
+        slip_count <= slip_count + 8'd1;
+      end
+      if (loss && (loss_count != 8'hFF)) begin
+        loss_count <= loss_count + 8'd1;
+      end
+    end
+  end
+
   // PILOT STORE
   // Checker reads win. Entry 0 is fetched on the always-on clock, so that a fetch still
   // finishes when the root gate shuts right after a clear. On a return to SEARCH the held
@@ -394,6 +436,7 @@ module cpr_checker import cpr_pkg::*; (
       access_pending   <= 1'b0;
       access_issued    <= 1'b0;
       access_done      <= 1'b0;
+      status_wait      <= 1'b0;
       store_read_done  <= 1'b0;
       fetch_pending    <= 1'b1;
       fetch_loaded     <= 1'b0;
@@ -405,7 +448,8 @@ module cpr_checker import cpr_pkg::*; (
         access_pending <= 1'b0;
       end
       access_issued   <= access_issue;
-      access_done     <= access_issued || (access_start && access_status);
+      status_wait     <= access_start && access_status && count_last;
+      access_done     <= access_issued || (access_start && access_status && !count_last) || status_wait;
       store_read_done <= (checker_read || access_issue) && !store_write;
       if (clear || enter_search) begin
         fetch_pending <= 1'b1;
@@ -423,7 +467,7 @@ module cpr_checker import cpr_pkg::*; (
 
   always_comb begin
     if (access_status) begin
-      access_rdata = {16'd0, best_count, 5'd0, pending_turn, locked};
+      access_rdata = {loss_count, slip_count, best_count, 5'd0, pending_turn, locked};
     end else if (access_high) begin
       access_rdata = store_data[63:32];
     end else begin

@@ -26,7 +26,7 @@ module cpr_tb;
   localparam logic [31:0] SETTING_RESET [4] = '{32'h0000_1006, 32'h0000_0000, 32'h0020_0040, 32'h0004_1008};
   localparam logic [31:0] SETTING_MASK  [4] = '{32'h0000_1F1F, 32'h00FF_FFFF, 32'h03FF_00FF, 32'h000F_FF7F};
 
-  // Bits flipped in the decoys of the enable run. Each flip alone changes the segment's words.
+  // Bits flipped in the decoys of the enable run. Each flip alone changes the words of enable_1.
   localparam logic [31:0] SETTING_DECOY [4] = '{32'h0000_0101, 32'h0000_4000, 32'h0008_0010, 32'h0000_0100};
 
   localparam logic [31:0] INFO_RESERVED = 32'hFFFF_00F8;
@@ -159,6 +159,8 @@ module cpr_tb;
   int    first_repeated_word = 0;
   int    last_file_cycle = 0;
   int    status_count  = 0;
+  logic [31:0] end_status = '0;   // STATUS after a normal end, from its last sample
+  bit    end_status_known = 1'b0;
   bit    settings_event = 1'b0;
   bit    event_pending = 1'b0;
   int    end_cycle     = 0;
@@ -639,6 +641,9 @@ module cpr_tb;
     apb_unlock();
     enabled    = 1'b0;
     need_clear = 1'b0;
+    if (end_status_known && earlier !== end_status)
+      fail($sformatf("before %s: STATUS reads %08h before the disable, %08h at the last sample", seg_name, earlier,
+                     end_status));
     if (crossing !== earlier && crossing !== 32'h0)
       fail($sformatf("before %s: STATUS reads %08h during the disable, %08h before it", seg_name, crossing, earlier));
     wait_cycles(DISABLE_SETTLE);
@@ -822,8 +827,28 @@ module cpr_tb;
         fail($sformatf("%s cycle %0d: STATUS reads %08h, expected %08h", seg_name, sample, data,
                        status_lines[i][31:0]));
     end
-    if (status_count > 0)
+    if (status_count > 0) begin
+      end_status = status_lines[status_count-1][31:0];
       $display("%s: %0d STATUS reads match the model", seg_name, status_count);
+    end
+  endtask
+
+  // After a reset STATUS is read until the access is served without pslverr. Every read returns 0,
+  // and the served one shows the counts cleared by the reset or by the disable that it causes.
+  task automatic expect_status_cleared(string what);
+    logic [31:0] data;
+    logic        error;
+    int          refused = 0;
+    do begin
+      apb_access(1'b0, ADDR_STATUS, 32'h0, data, error);
+      if (data !== 32'h0)
+        fail($sformatf("%s: STATUS reads %08h with pslverr %b", what, data, error));
+      if (error)
+        refused++;
+    end while (error && refused < POLL_LIMIT);
+    if (error)
+      fail($sformatf("%s: STATUS still ends with pslverr after %0d reads", what, refused));
+    $display("%s: STATUS reads 0 once served, after %0d reads with pslverr", what, refused);
   endtask
 
   // One extra settings write before the reset, so that the first reset follows an odd number of
@@ -954,6 +979,7 @@ module cpr_tb;
                            data));
           $display("%s: STATUS read as the reset ends gives pslverr", seg_name);
         end
+        expect_status_cleared({seg_name, " after the core reset"});
         expect_settings({seg_name, " settings after the core reset"});
         if (probe || pilot_first) begin
           apb_expect(ADDR_PILOT + 12'(8 * PROBE_ENTRY), PROBE_LOW, {seg_name, " entry after the write in the reset"});
@@ -982,10 +1008,17 @@ module cpr_tb;
     if (out_valid)
       fail($sformatf("%s: out_valid still high %0d cycles after the disable", seg_name, DISABLE_LIMIT));
     close_segment();
+    wait_cycles(DISABLE_SETTLE);
+    apb_lock();
+    apb_expect(ADDR_STATUS, 32'h0, {seg_name, " STATUS after the disable"});
+    apb_unlock();
+    $display("%s: STATUS reads 0 after the disable", seg_name);
   endtask
 
+  // In every second segment STATUS is the first access, which waits for the copy of the defaults.
   task automatic apb_reset_ending();
     int release_cycle;
+    bit status_first = (seg_index % 2 == 1);
     wait_drive_slot(end_cycle);
     apb_lock();
     presetn = 1'b0;
@@ -995,16 +1028,27 @@ module cpr_tb;
     fork
       begin
         logic [31:0] data;
-        // The copy of the defaults is still in flight when the pilot read starts, which waits for it.
-        @(negedge pclk);
-        apb_expect(ADDR_CTRL, 32'h0, "first reads after the APB reset");
-        apb_read(ADDR_INFO, data);
-        if ((data & INFO_RESERVED) != 0 || data[15:8] != 8'(LANES) || !data[1])
-          fail($sformatf("INFO right after the APB reset reads %08h, with no copy in flight", data));
-        apb_expect(ADDR_PILOT, store[0], "pilot word 0 read right after the APB reset");
-        apb_expect(ADDR_STATUS, 32'h0, "STATUS right after the APB reset");
-        expect_settings("first reads after the APB reset");
-        apb_unlock();
+        if (status_first) begin
+          @(negedge pclk);
+          apb_expect(ADDR_STATUS, 32'h0, "STATUS as the first read after the APB reset");
+          apb_expect(ADDR_CTRL, 32'h0, "CTRL after the APB reset");
+          apb_expect(ADDR_PILOT, store[0], "pilot word 0 after the APB reset");
+          expect_settings("settings after the APB reset");
+          apb_unlock();
+          $display("%s: STATUS reads 0 as the first read after the APB reset", seg_name);
+        end
+        else begin
+          // The copy of the defaults is still in flight when the pilot read starts, which waits for it.
+          @(negedge pclk);
+          apb_expect(ADDR_CTRL, 32'h0, "first reads after the APB reset");
+          apb_read(ADDR_INFO, data);
+          if ((data & INFO_RESERVED) != 0 || data[15:8] != 8'(LANES) || !data[1])
+            fail($sformatf("INFO right after the APB reset reads %08h, with no copy in flight", data));
+          apb_expect(ADDR_PILOT, store[0], "pilot word 0 read right after the APB reset");
+          apb_expect(ADDR_STATUS, 32'h0, "STATUS right after the APB reset");
+          expect_settings("first reads after the APB reset");
+          apb_unlock();
+        end
       end
       begin
         while (cycle < release_cycle + APB_RESET_LIMIT)
@@ -1098,6 +1142,7 @@ module cpr_tb;
       close_segment();
       need_clear = 1'b1;
     end
+    end_status_known = (ending == END_PLAIN) && (status_count > 0);
     $display("%s: %0d cycles, %0d words checked, %0d missing after %s at cycle %0d", seg_name, driven_cycles,
              seen_words, missed_words, ending_text(ending), end_cycle);
     if (test == "access" && repeat_count > 1) begin

@@ -1,10 +1,11 @@
-# STATUS COUNTS ECO
-# Release 1.1 stays as it is. The patch is applied to a copy of the sources, the copy is
-# synthesized with the base flow's script and settings, and the layout stage edits release 1.1's
-# final top database in a flow variant of its own.
+# FUNCTIONAL ECO ON THE FINAL TOP
+# The released base stays as it is. The patch (ECO_PATCH, given on the command line) is applied to
+# a copy of the sources, the copy is synthesized with the base flow's script and settings, and the
+# layout stage edits the base's final top database in a flow variant of its own. Release 1.2 was
+# made so from release 1.1 (doc/eco.rst).
 ECO_BUILD = $(BUILD)/cpr_eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCH = eco/status_counts.patch
+ECO_PATCH ?=
 ECO_COPIED = rtl macros model tb tests designs doc tools constraints scripts Makefile
 ECO_NETLIST = $(abspath $(ECO_BUILD)/synth/cpr.v)
 ECO_RESULTS = $(TOP_ORFS)/results/asap7/cpr/eco
@@ -29,6 +30,7 @@ $(ECO_BUILD)/src.sum: FORCE
 	$(call content_sum,$(ECO_PATCH) flow/cpr_eco/design.py $(shell find $(filter-out Makefile,$(ECO_COPIED)) -type f | sort) Makefile)
 
 $(ECO_BUILD)/src.stamp: $(ECO_BUILD)/src.sum
+	@test -n "$(ECO_PATCH)" || { echo "eco: give the change as ECO_PATCH=FILE"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
@@ -55,7 +57,7 @@ $(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/synth.sum
 	@cp $< $@
 
 # CONES
-# The registers and ends whose fan-in differs from release 1.1's synthesized netlist, and the
+# The registers and ends whose fan-in differs from the base's synthesized netlist, and the
 # cells of their cones in the new one, down to the nets that the final layout already has.
 $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/synth.stamp $(TOP_BUILD)/synth.stamp $(TOP_BUILD)/final.stamp flow/cpr_eco/cones.py
 	python3 flow/cpr_eco/cones.py $(CPR_TOP_NETLIST) $(ECO_NETLIST) --layout $(TOP_RESULTS)/6_final.v \
@@ -63,7 +65,7 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/synth.stamp $(TOP_BUILD)/synth.stamp $(TOP_
 	  --out $@ --report $(ECO_BUILD)/cones.txt
 
 # LAYOUT STAGE
-# Starts from release 1.1's final database and writes the variant's routed database.
+# Starts from the base's final database and writes the variant's routed database.
 $(ECO_BUILD)/eco.sum: $(ECO_BUILD)/cones.tcl $(TOP_BUILD)/final.stamp FORCE
 	$(call content_sum,$(ECO_BUILD)/cones.tcl $(TOP_RESULTS)/6_final.odb flow/cpr_eco/eco.tcl flow/cpr/hold_targets.tcl flow/cpr/config.mk)
 
@@ -125,7 +127,7 @@ eco-bench: eco-src
 
 # OWN CHECKS ON THE ECO'D TOP
 # The same scripts as for the base top, pointed at the variant's results and writing into folders
-# of their own. The floorplan is release 1.1's, which the ECO keeps. Loop latency is measured by
+# of their own. The floorplan is the base's, which the ECO keeps. Loop latency is measured by
 # the patched copy's bench.
 ECO_OWN = scan-shift-top reset-4state-netlist gated-flops-top slvt-share-top slvt-share-block utilization-top \
 	flat-timing flat-clock flat-budgets power

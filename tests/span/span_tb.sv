@@ -214,6 +214,8 @@ module span_tb;
   int     model_best;
   int     model_origin;
   int     model_miss;
+  int     model_slips;
+  int     model_losses;
   int     origin_after [MAX_WORDS];
   int     pending_after [MAX_WORDS];
 
@@ -233,6 +235,8 @@ module span_tb;
     model_best = 0;
     model_origin = 0;
     model_miss = 0;
+    model_slips = 0;
+    model_losses = 0;
     search_from = 0;
     span_word = 0;
     for (int j = 0; j < words; j++) begin
@@ -255,6 +259,9 @@ module span_tb;
         end
         model_best = counts[best_turn];
         if (model_best >= threshold) begin
+          if (model_state == LOCKED && best_turn != model_pending && model_slips < 255) begin
+            model_slips++;
+          end
           model_state = LOCKED;
           model_pending = best_turn;
           model_miss = 0;
@@ -265,6 +272,7 @@ module span_tb;
           model_miss = (model_miss == 15) ? 15 : model_miss + 1;
           if (limit != 0 && model_miss >= limit) begin
             model_state = SEARCH;
+            model_losses = (model_losses == 255) ? 255 : model_losses + 1;
             search_from = j + 3;
           end
         end
@@ -377,7 +385,7 @@ module span_tb;
     logic [31:0] value;
     logic [31:0] want;
     access(1'b0, 1'b1, 0, 1'b0, '0, value);
-    want = {16'd0, 8'(model_best), 5'd0, 2'(model_pending), model_state == LOCKED};
+    want = {8'(model_losses), 8'(model_slips), 8'(model_best), 5'd0, 2'(model_pending), model_state == LOCKED};
     if (value !== want) begin
       $error("%s: STATUS %h, expected %h", name, value, want);
       errors++;

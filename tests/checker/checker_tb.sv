@@ -1,0 +1,1476 @@
+// Unit testbench of the pilot checker: span decisions, STATUS reads and the status counts.
+`timescale 1ps / 1ps
+
+module checker_tb;
+  import cpr_pkg::*;
+
+  localparam int CLK_HALF = 500;
+  localparam int DRIVE_DELAY = 100;                       // inputs change here after each edge
+  localparam int PROGRAM_DELAY = 300;                     // the test program acts here
+  localparam int DECISION_STAGES = 6;                     // write edge to the edge that compares the decisions
+  localparam int DECISION_DELAY = DECISION_STAGES + 2;    // write edge of word 111 to its span decision
+  localparam int RESET_CYCLES = 32;
+  localparam int CLEAR_CYCLES = 8;
+  localparam int SEARCH_MARGIN = 12;                      // edges after a clear or a return to SEARCH before a search word
+  localparam int ACCESS_LIMIT = 300;
+  localparam int PLAN_LIMIT = 4000;                       // cycles without a span decision
+  localparam int PILOT_SYMBOLS = 2 * (LAST_PILOT_WORD + 1);
+  localparam int NOISE = 4;                               // symbol code of a decision that matches nothing
+  localparam int READ_BASE = -7;                          // offset of bit 0 of a plan's reads
+  localparam int NO_OFFSET = 1000;
+  localparam int AFTER_RESET = 2000;
+
+  typedef enum int {
+    SEARCH,
+    ARMED,
+    TEST,
+    LOCKED
+  } state_t;
+
+  typedef enum int {
+    STATUS_READ,
+    STORE_WRITE,
+    STORE_READ
+  } access_t;
+
+  typedef struct packed {
+    int xi;
+    int xq;
+    int yi;
+    int yq;
+  } point_t;
+
+  typedef struct packed {
+    int                            id;
+    logic [PILOT_SYMBOLS-1:0][2:0] code;          // turn of each pilot symbol, or NOISE
+    logic [15:0]                   reads;         // bit i: a STATUS read started at the decision edge + i + READ_BASE
+    logic                          clear_on;
+    int                            clear_offset;  // a one-cycle clear at the decision edge + offset
+  } plan_t;
+
+  typedef struct packed {
+    int              due;
+    int              plan;
+    logic            found;                       // entry 0 found, else a span decision
+    logic [6:0]      address;
+    logic [3:0][7:0] counts;
+  } event_t;
+
+  typedef struct packed {
+    int          plan;
+    int          offset;
+    logic [31:0] word;
+  } result_t;
+
+  // CLOCKS AND PORTS
+  // The root gate stays open, so the core clock is clk itself.
+  logic clk = 1'b0;
+  logic clk_core;
+
+  always #(CLK_HALF) clk = ~clk;
+
+  assign clk_core = clk;
+
+  logic                    core_reset = 1'b1;
+  logic                    clear;
+  logic                    clear_request = 1'b0;
+  logic [SPACING_BITS-1:0] pilot_spacing = 7'd8;
+  logic [COUNT_BITS-1:0]   lock_threshold = 8'd16;
+  logic [MISS_BITS-1:0]    miss_limit = 4'd4;
+  logic                    wr_valid = 1'b0;
+  logic [6:0]              wr_addr = '0;
+  logic                    dec_valid;
+  logic [2*4*DEC_BITS-1:0] dec;
+  logic [6:0]              origin;
+  logic [1:0]              pending_turn;
+  logic                    locked;
+  logic [COUNT_BITS-1:0]   best_count;
+  logic                    access_start = 1'b0;
+  logic                    access_write = 1'b0;
+  logic                    access_status = 1'b0;
+  logic [6:0]              access_entry = '0;
+  logic                    access_high = 1'b0;
+  logic [63:0]             access_wdata = '0;
+  logic                    access_done;
+  logic [31:0]             access_rdata;
+
+  // CLEAR FROM THE CORE RESET
+  // As at the top: the sequencer's clear register, then the checker's own copy.
+  logic root_clear = 1'b1;
+  logic reset_clear = 1'b1;
+
+  always @(posedge clk) begin
+    root_clear <= core_reset;
+    reset_clear <= root_clear;
+  end
+
+  assign clear = clear_request || reset_clear;
+
+  // DECISIONS
+  // Each word's decisions reach the checker DECISION_STAGES edges after its write edge.
+  logic [2*4*DEC_BITS-1:0]    word_dec = '0;
+  int                         word_plan = 0;          // plan of the span that the word belongs to
+  bit                         word_search = 1'b0;     // the word is meant to match entry 0
+  logic [DECISION_STAGES-1:0] line_valid = '0;
+  logic [2*4*DEC_BITS-1:0]    line_dec [DECISION_STAGES];
+
+  initial begin
+    for (int k = 0; k < DECISION_STAGES; k++) begin
+      line_dec[k] = '0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    line_valid[0] <= wr_valid && !clear;
+    line_dec[0] <= word_dec;
+    for (int k = 1; k < DECISION_STAGES; k++) begin
+      line_valid[k] <= line_valid[k-1];
+      line_dec[k] <= line_dec[k-1];
+    end
+  end
+
+  assign dec_valid = line_valid[DECISION_STAGES-1];
+  assign dec = line_dec[DECISION_STAGES-1];
+
+  // DESIGN
+  cpr_checker u_checker (
+    .clk,
+    .clk_core,
+    .clear,
+    .core_reset,
+    .scan_en (1'b0),
+    .pilot_spacing,
+    .lock_threshold,
+    .miss_limit,
+    .wr_valid,
+    .wr_addr,
+    .dec_valid,
+    .dec,
+    .origin,
+    .pending_turn,
+    .locked,
+    .best_count,
+    .access_start,
+    .access_write,
+    .access_status,
+    .access_entry,
+    .access_high,
+    .access_wdata,
+    .access_done,
+    .access_rdata
+  );
+
+  // ERRORS
+  int          seed;
+  int          errors = 0;
+  int          field_errors [6];
+  string       field_names [6] = '{"locked", "pending turn", "reserved", "best count", "slips", "lock losses"};
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR %0t ps: %s", $time, message);
+    end
+  endfunction
+
+  // SYMBOLS
+  logic [63:0] pilot [128];
+
+  function automatic point_t from_pilot(input logic [31:0] word);
+    return '{xi: int'($signed(word[31:24])), xq: int'($signed(word[23:16])),
+             yi: int'($signed(word[15:8])), yq: int'($signed(word[7:0]))};
+  endfunction
+
+  function automatic point_t from_decision(input logic [4*DEC_BITS-1:0] word);
+    return '{xi: int'($signed(word[3*DEC_BITS +: DEC_BITS])), xq: int'($signed(word[2*DEC_BITS +: DEC_BITS])),
+             yi: int'($signed(word[DEC_BITS +: DEC_BITS])), yq: int'($signed(word[0 +: DEC_BITS]))};
+  endfunction
+
+  // j (I, Q) = (-Q, I) on each polarization, applied turn times
+  function automatic point_t turned(input point_t point, input int turn);
+    point_t result;
+    result = point;
+    for (int k = 0; k < turn; k++) begin
+      result = '{xi: -result.xq, xq: result.xi, yi: -result.yq, yq: result.yi};
+    end
+    return result;
+  endfunction
+
+  function automatic bit matched(input logic [4*DEC_BITS-1:0] decision, input logic [31:0] target,
+                                 input int turn);
+    return turned(from_decision(decision), turn) == from_pilot(target);
+  endfunction
+
+  // The decision that matches the pilot under the given turn
+  function automatic logic [4*DEC_BITS-1:0] decision_of(input logic [31:0] target, input int turn);
+    point_t point;
+    point = turned(from_pilot(target), (4 - turn) % 4);
+    return {DEC_BITS'(point.xi), DEC_BITS'(point.xq), DEC_BITS'(point.yi), DEC_BITS'(point.yq)};
+  endfunction
+
+  function automatic logic [4*DEC_BITS-1:0] noise_symbol(input logic [31:0] first, input logic [31:0] second);
+    logic [4*DEC_BITS-1:0] decision;
+    bit                    clean;
+    do begin
+      decision = (4*DEC_BITS)'($urandom);
+      clean = 1'b1;
+      for (int t = 0; t < 4; t++) begin
+        if (matched(decision, first, t) || matched(decision, second, t)) begin
+          clean = 1'b0;
+        end
+      end
+    end while (!clean);
+    return decision;
+  endfunction
+
+  function automatic logic [31:0] pilot_symbol();
+    logic [31:0] word;
+    do begin
+      for (int k = 0; k < 4; k++) begin
+        word[8*k +: 8] = 8'(int'($urandom_range(62)) - 31);
+      end
+    end while (word == '0);
+    return word;
+  endfunction
+
+  function automatic bit zero_match(input logic [2*4*DEC_BITS-1:0] decision);
+    for (int t = 0; t < 4; t++) begin
+      if (matched(decision[0 +: 4*DEC_BITS], pilot[0][31:0], t)
+          && matched(decision[4*DEC_BITS +: 4*DEC_BITS], pilot[0][63:32], t)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // FRAMING
+  function automatic bit pilot_word(input int span_word);
+    if (span_word > LAST_PILOT_WORD) begin
+      return 1'b0;
+    end
+    if (pilot_spacing <= 7'd1) begin
+      return 1'b1;
+    end
+    return (span_word % int'(pilot_spacing)) == 0;
+  endfunction
+
+  function automatic int pilot_words();
+    int total;
+    total = 0;
+    for (int w = 0; w <= LAST_PILOT_WORD; w++) begin
+      total += int'(pilot_word(w));
+    end
+    return total;
+  endfunction
+
+  function automatic logic [31:0] status_word(input bit is_locked, input int turn, input int best,
+                                              input int slips, input int losses);
+    return {8'(losses), 8'(slips), 8'(best), 5'd0, 2'(turn), is_locked};
+  endfunction
+
+  // REFERENCE
+  // Span decisions follow the rules of the specification, with the design's fixed latency
+  // from the write edge of word 111 to the decision. The slip and loss counts take a decision
+  // at the next edge.
+  state_t     ref_state = SEARCH;
+  logic [6:0] ref_origin = '0;
+  int         ref_pending = 0;
+  int         ref_best = 0;
+  int         ref_miss = 0;
+  int         ref_slips = 0;
+  int         ref_losses = 0;
+  int         count_edge = -1;                   // edge at which a decision's count changes
+  bit         count_slip = 1'b0;
+  bit         count_loss = 1'b0;
+  int         span_count [4];
+  event_t     events [$];
+  logic [6:0] pointer = '0;                      // write address of the span buffer
+  int         search_from = 0;
+  bit         search_sent = 1'b0;
+  bit         checking = 1'b0;
+  int         upcoming = 0;                      // the edge that the next inputs meet
+  int         decided_plan = 0;
+  int         popped_plan = 0;
+
+  // Coverage
+  int cover_slip = 0;
+  int cover_slip_saturated = 0;
+  int cover_loss = 0;
+  int cover_loss_saturated = 0;
+  int cover_same_turn = 0;
+  int cover_new_turn_entry = 0;
+  int cover_below_locked = 0;
+  int cover_test_fail = 0;
+  int cover_never_lose = 0;
+  int cover_clear_from_locked = 0;
+  int cover_clear_meets_slip = 0;
+  int cover_clear_meets_loss = 0;
+  int cover_reset_with_counts = 0;
+  int cover_read_meets_slip = 0;
+  int cover_read_meets_loss = 0;
+
+  function automatic int best_turn(input logic [3:0][7:0] counts);
+    int best;
+    best = 0;
+    for (int t = 1; t < 4; t++) begin
+      if (counts[t] > counts[best]) begin
+        best = t;
+      end
+    end
+    return best;
+  endfunction
+
+  // A span decision at this edge, which holds a STATUS read started at it
+  function automatic bit decision_at(input int edge_index);
+    foreach (events[k]) begin
+      if (events[k].due == edge_index && !events[k].found) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void enter_search(input int edge_index);
+    ref_state = SEARCH;
+    search_from = edge_index + SEARCH_MARGIN;
+    search_sent = 1'b0;
+  endfunction
+
+  function automatic void clear_reference(input int edge_index);
+    int best;
+    if (ref_state == LOCKED) begin
+      cover_clear_from_locked++;
+    end
+    if (reset_clear && (ref_slips != 0 || ref_losses != 0)) begin
+      cover_reset_with_counts++;
+    end
+    // A clear meets an increment at the decision edge or at the edge of the count
+    if (count_edge == edge_index) begin
+      cover_clear_meets_slip += int'(count_slip);
+      cover_clear_meets_loss += int'(count_loss);
+    end
+    foreach (events[k]) begin
+      if (events[k].due == edge_index && !events[k].found && ref_state == LOCKED) begin
+        best = best_turn(events[k].counts);
+        if (int'(events[k].counts[best]) >= int'(lock_threshold)) begin
+          cover_clear_meets_slip += int'(best != ref_pending);
+        end else if (miss_limit != '0 && ref_miss + 1 >= int'(miss_limit)) begin
+          cover_clear_meets_loss++;
+        end
+      end
+    end
+    ref_state = SEARCH;
+    ref_origin = '0;
+    ref_pending = 0;
+    ref_best = 0;
+    ref_miss = 0;
+    ref_slips = 0;
+    ref_losses = 0;
+    count_edge = -1;
+    events.delete();
+    pointer = '0;
+    search_from = edge_index + SEARCH_MARGIN;
+    search_sent = 1'b0;
+    decided_plan = popped_plan;
+    checking = 1'b1;
+  endfunction
+
+  function automatic void take_word(input int edge_index, input state_t prior, input int plan,
+                                    input bit search_word);
+    bit     at_origin;
+    bit     counted;
+    int     span_word;
+    event_t decision;
+    at_origin = (wr_addr == ref_origin);
+    span_word = int'(7'(wr_addr - ref_origin));
+    counted = (prior == TEST) || (prior == LOCKED) || (prior == ARMED && at_origin);
+    if (prior == ARMED && at_origin) begin
+      ref_state = TEST;
+    end
+    if (counted) begin
+      if (span_word == 0) begin
+        span_count = '{default: 0};
+      end
+      if (pilot_word(span_word)) begin
+        for (int t = 0; t < 4; t++) begin
+          span_count[t] += int'(matched(word_dec[0 +: 4*DEC_BITS], pilot[span_word][31:0], t))
+                         + int'(matched(word_dec[4*DEC_BITS +: 4*DEC_BITS], pilot[span_word][63:32], t));
+        end
+      end
+      if (span_word == LAST_PILOT_WORD) begin
+        decision.due = edge_index + DECISION_DELAY;
+        decision.plan = plan;
+        decision.found = 1'b0;
+        decision.address = wr_addr;
+        for (int t = 0; t < 4; t++) begin
+          decision.counts[t] = 8'(span_count[t]);
+        end
+        events.push_back(decision);
+      end
+    end
+    if (prior == SEARCH && zero_match(word_dec)) begin
+      if (!search_word) begin
+        fail("bench: a word that is not a search word matches entry 0");
+      end
+      decision.due = edge_index + DECISION_DELAY;
+      decision.plan = 0;
+      decision.found = 1'b1;
+      decision.address = wr_addr;
+      decision.counts = '0;
+      events.push_back(decision);
+    end
+    pointer = pointer + 7'd1;
+  endfunction
+
+  function automatic void apply_event(input event_t decision, input int edge_index);
+    int  best;
+    bit  reached;
+    if (decision.found) begin
+      if (ref_state != SEARCH) begin
+        fail("bench: entry 0 found outside SEARCH");
+      end
+      ref_state = ARMED;
+      ref_origin = decision.address;
+      return;
+    end
+    if (decision.plan > decided_plan) begin
+      decided_plan = decision.plan;
+    end
+    best = best_turn(decision.counts);
+    reached = int'(decision.counts[best]) >= int'(lock_threshold);
+    ref_best = int'(decision.counts[best]);
+    count_edge = edge_index + 1;
+    count_slip = 1'b0;
+    count_loss = 1'b0;
+    case (ref_state)
+      TEST: begin
+        if (reached) begin
+          cover_new_turn_entry += int'(best != ref_pending);
+          ref_state = LOCKED;
+          ref_pending = best;
+          ref_miss = 0;
+        end else begin
+          cover_test_fail++;
+          enter_search(edge_index);
+        end
+      end
+      LOCKED: begin
+        if (reached) begin
+          if (best != ref_pending) begin
+            cover_slip++;
+            count_slip = 1'b1;
+          end else begin
+            cover_same_turn++;
+          end
+          ref_pending = best;
+          ref_miss = 0;
+        end else begin
+          ref_miss = (ref_miss == 15) ? 15 : ref_miss + 1;
+          if (miss_limit != '0 && ref_miss >= int'(miss_limit)) begin
+            cover_loss++;
+            count_loss = 1'b1;
+            enter_search(edge_index);
+          end else begin
+            cover_below_locked++;
+            cover_never_lose += int'(miss_limit == '0);
+          end
+        end
+      end
+      default: fail("bench: span decision outside TEST and LOCKED");
+    endcase
+  endfunction
+
+  function automatic void apply_counts(input int edge_index);
+    if (count_edge != edge_index) begin
+      return;
+    end
+    if (count_slip) begin
+      cover_slip_saturated += int'(ref_slips == 255);
+      ref_slips = (ref_slips == 255) ? 255 : ref_slips + 1;
+    end
+    if (count_loss) begin
+      cover_loss_saturated += int'(ref_losses == 255);
+      ref_losses = (ref_losses == 255) ? 255 : ref_losses + 1;
+    end
+    count_edge = -1;
+  endfunction
+
+  // ACCESS RECORD
+  bit          access_open = 1'b0;
+  int          access_edge = 0;
+  access_t     access_kind = STATUS_READ;
+  bit          access_held = 1'b0;               // a STATUS read started at a span decision
+  bit          access_asked = 1'b0;
+  int          access_offset = NO_OFFSET;
+  int          access_plan = 0;
+  logic [31:0] asked_word = '0;
+  bit          asked_ready = 1'b0;
+  bit          store_ready = 1'b0;
+  result_t     results [$];
+
+  function automatic void compare_status(input logic [31:0] word, input logic [31:0] expected,
+                                         input string label);
+    logic [31:0] field_masks [6] = '{32'h0000_0001, 32'h0000_0006, 32'h0000_00F8, 32'h0000_FF00,
+                                     32'h00FF_0000, 32'hFF00_0000};
+    string       which;
+    if (word === expected) begin
+      return;
+    end
+    which = "";
+    for (int f = 0; f < 6; f++) begin
+      if ((word & field_masks[f]) !== (expected & field_masks[f])) begin
+        field_errors[f]++;
+        which = {which, " ", field_names[f]};
+      end
+    end
+    fail($sformatf("%s: STATUS %h, expected %h (%s )", label, word, expected, which));
+  endfunction
+
+  // MONITOR
+  // Runs on the falling edge, between the inputs of an edge and the edge itself.
+  always @(negedge clk) begin
+    int          n;
+    state_t      prior;
+    int          old_slips;
+    int          old_losses;
+    bit          answered;
+    bit          in_flight;
+    n = upcoming;
+    answered = 1'b0;
+
+    if (checking) begin
+      if (locked !== (ref_state == LOCKED)) begin
+        fail($sformatf("locked %b, expected %b", locked, ref_state == LOCKED));
+      end
+      if (pending_turn !== 2'(ref_pending)) begin
+        fail($sformatf("pending turn %0d, expected %0d", pending_turn, ref_pending));
+      end
+      if (best_count !== 8'(ref_best)) begin
+        fail($sformatf("best count %0d, expected %0d", best_count, ref_best));
+      end
+      if (origin !== ref_origin) begin
+        fail($sformatf("origin %0d, expected %0d", origin, ref_origin));
+      end
+    end
+
+    // Access answers
+    if (checking && access_done !== 1'b0) begin
+      if (access_done !== 1'b1) begin
+        fail("access_done unknown");
+      end else if (!access_open) begin
+        fail("access_done without an access");
+      end else begin
+        access_open = 1'b0;
+        case (access_kind)
+          STATUS_READ: begin
+            answered = 1'b1;
+            if (n != access_edge + 1 + int'(access_held)) begin
+              fail($sformatf("STATUS answered %0d cycles after its start, expected %0d", n - access_edge,
+                             1 + int'(access_held)));
+            end
+            compare_status(access_rdata, status_word(ref_state == LOCKED, ref_pending, ref_best,
+                                                     ref_slips, ref_losses), "read");
+            if (access_asked) begin
+              asked_word = access_rdata;
+              asked_ready = 1'b1;
+            end
+            if (access_offset != NO_OFFSET) begin
+              results.push_back('{plan: access_plan, offset: access_offset, word: access_rdata});
+            end
+          end
+          STORE_READ: begin
+            store_ready = 1'b1;
+            if (access_rdata !== (access_high ? pilot[access_entry][63:32] : pilot[access_entry][31:0])) begin
+              fail($sformatf("pilot entry %0d word %0d reads %h", access_entry, access_high, access_rdata));
+            end
+          end
+          default: store_ready = 1'b1;
+        endcase
+      end
+    end
+    // The link drops an access that the core reset cuts short
+    if (access_open && core_reset) begin
+      access_open = 1'b0;
+    end
+    if (access_open && n - access_edge > ACCESS_LIMIT) begin
+      fail("access never answered");
+      access_open = 1'b0;
+      store_ready = 1'b1;
+      asked_ready = 1'b1;
+    end
+
+    // A STATUS read still open across this edge
+    in_flight = access_open && (access_kind == STATUS_READ);
+
+    // Reference step for this edge
+    prior = ref_state;
+    old_slips = ref_slips;
+    old_losses = ref_losses;
+    if (clear) begin
+      clear_reference(n);
+    end else if (checking) begin
+      apply_counts(n);
+      if (wr_valid) begin
+        take_word(n, prior, word_plan, word_search);
+      end
+      while (events.size() != 0 && events[0].due == n) begin
+        apply_event(events.pop_front(), n);
+      end
+    end
+    if (in_flight && ref_slips > old_slips) begin
+      cover_read_meets_slip++;
+    end
+    if (in_flight && ref_losses > old_losses) begin
+      cover_read_meets_loss++;
+    end
+    upcoming = n + 1;
+  end
+
+  // STIMULUS
+  int    reset_from = 0;
+  int    reset_until = RESET_CYCLES;
+  int    clear_from = 0;
+  int    clear_until = 0;
+  bit    clear_at [int];
+  int    read_at [int];                          // start edge of a scheduled read, and its offset
+  int    read_plan [int];
+  bit    stream_on = 1'b0;
+  int    valid_percent = 90;
+  bit    polling = 1'b0;
+  int    poll_wait = 0;
+  bit    asked = 1'b0;
+  bit    store_request = 1'b0;
+  bit    store_write;
+  int    store_entry;
+  bit    store_high;
+  plan_t plans [$];
+  plan_t span_plan;
+  int    plan_serial = 0;
+
+  function automatic logic [4*DEC_BITS-1:0] symbol_for(input int span_word, input int half);
+    int          code;
+    logic [31:0] entry;
+    code = int'(span_plan.code[2*span_word + half]);
+    entry = pilot[span_word][32*half +: 32];
+    if (code == NOISE) begin
+      return noise_symbol(entry, pilot[0][32*half +: 32]);
+    end
+    return decision_of(entry, code);
+  endfunction
+
+  function automatic void schedule(input int decision_edge, input int edge_index);
+    int offset;
+    for (int i = 0; i < 16; i++) begin
+      if (span_plan.reads[i]) begin
+        offset = i + READ_BASE;
+        if (decision_edge + offset <= edge_index) begin
+          fail("bench: read scheduled too early");
+        end
+        read_at[decision_edge + offset] = offset;
+        read_plan[decision_edge + offset] = span_plan.id;
+      end
+    end
+    if (span_plan.clear_on) begin
+      if (decision_edge + span_plan.clear_offset <= edge_index) begin
+        fail("bench: clear scheduled too early");
+      end
+      clear_at[decision_edge + span_plan.clear_offset] = 1'b1;
+    end
+  endfunction
+
+  function automatic void write_word(input int edge_index);
+    bit at_origin;
+    bit counted;
+    int span_word;
+    int turn;
+    at_origin = (pointer == ref_origin);
+    span_word = int'(7'(pointer - ref_origin));
+    counted = (ref_state == TEST) || (ref_state == LOCKED) || (ref_state == ARMED && at_origin);
+
+    // A counted span starts only once its plan is there
+    if (counted && span_word == 0) begin
+      if (plans.size() == 0) begin
+        return;
+      end
+      span_plan = plans.pop_front();
+      popped_plan = span_plan.id;
+    end
+
+    wr_valid = 1'b1;
+    wr_addr = pointer;
+    if (counted) begin
+      word_plan = span_plan.id;
+      if (pilot_word(span_word)) begin
+        word_dec = {symbol_for(span_word, 1), symbol_for(span_word, 0)};
+      end
+      if (span_word == LAST_PILOT_WORD) begin
+        schedule(edge_index + DECISION_DELAY, edge_index);
+      end
+    end else if (ref_state == SEARCH && !search_sent && edge_index >= search_from && $urandom_range(3) == 0) begin
+      turn = int'($urandom_range(3));
+      word_dec = {decision_of(pilot[0][63:32], turn), decision_of(pilot[0][31:0], turn)};
+      word_search = 1'b1;
+      search_sent = 1'b1;
+    end
+  endfunction
+
+  function automatic void start_access(input int edge_index, input access_t kind, input bit from_program,
+                                       input int offset, input int plan);
+    access_start = 1'b1;
+    access_write = (kind == STORE_WRITE);
+    access_status = (kind == STATUS_READ);
+    if (kind == STATUS_READ) begin
+      access_entry = 7'($urandom);
+      access_high = 1'($urandom);
+      access_wdata = {$urandom, $urandom};
+    end else begin
+      access_entry = 7'(store_entry);
+      access_high = store_high;
+      access_wdata = pilot[store_entry];
+    end
+    access_open = 1'b1;
+    access_edge = edge_index;
+    access_kind = kind;
+    access_held = (kind == STATUS_READ) && decision_at(edge_index);
+    access_asked = from_program;
+    access_offset = offset;
+    access_plan = plan;
+  endfunction
+
+  task automatic drive_cycle();
+    int n;
+    bit clear_now;
+    n = upcoming;
+
+    core_reset = (n >= reset_from) && (n < reset_until);
+    clear_request = ((n >= clear_from) && (n < clear_until)) || clear_at.exists(n);
+    if (clear_at.exists(n)) begin
+      clear_at.delete(n);
+    end
+    clear_now = clear_request || reset_clear;
+
+    // Word
+    wr_valid = 1'b0;
+    word_plan = 0;
+    word_search = 1'b0;
+    word_dec = {noise_symbol(pilot[0][63:32], pilot[0][63:32]), noise_symbol(pilot[0][31:0], pilot[0][31:0])};
+    if (stream_on && !core_reset && int'($urandom_range(99)) < valid_percent) begin
+      if (clear_now) begin
+        wr_valid = 1'b1;
+        wr_addr = pointer;
+      end else begin
+        write_word(n);
+      end
+    end
+
+    // Access
+    access_start = 1'b0;
+    if (!access_open && !core_reset) begin
+      if (read_at.exists(n)) begin
+        start_access(n, STATUS_READ, 1'b0, read_at[n], read_plan[n]);
+        read_at.delete(n);
+        read_plan.delete(n);
+      end else if (!read_at.exists(n + 1) && !(decision_at(n) && read_at.exists(n + 2))) begin
+        // A read started at a span decision is held one cycle, so it would also block a scheduled
+        // read two edges later.
+        if (asked) begin
+          start_access(n, STATUS_READ, 1'b1, NO_OFFSET, 0);
+          asked = 1'b0;
+        end else if (store_request) begin
+          start_access(n, store_write ? STORE_WRITE : STORE_READ, 1'b1, NO_OFFSET, 0);
+          store_request = 1'b0;
+        end else if (polling && poll_wait == 0) begin
+          start_access(n, STATUS_READ, 1'b0, NO_OFFSET, 0);
+          poll_wait = int'($urandom_range(1, 10));
+        end
+      end
+    end else if (read_at.exists(n)) begin
+      fail("bench: scheduled read blocked by an open access");
+      read_at.delete(n);
+      read_plan.delete(n);
+    end
+    if (poll_wait > 0) begin
+      poll_wait--;
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      drive_cycle();
+    end
+  end
+
+  // PLANS
+  function automatic plan_t plan_fill(input int code);
+    plan_t plan;
+    plan.id = 0;
+    plan.reads = '0;
+    plan.clear_on = 1'b0;
+    plan.clear_offset = 0;
+    for (int s = 0; s < PILOT_SYMBOLS; s++) begin
+      plan.code[s] = 3'(code);
+    end
+    return plan;
+  endfunction
+
+  function automatic plan_t plan_hit(input int turn);
+    return plan_fill(turn);
+  endfunction
+
+  function automatic plan_t plan_miss();
+    return plan_fill(NOISE);
+  endfunction
+
+  // first symbols of the span on turn first_turn, the next ones on second_turn
+  function automatic plan_t plan_split(input int first_turn, input int first, input int second_turn,
+                                       input int second);
+    plan_t plan;
+    int    taken;
+    plan = plan_fill(NOISE);
+    taken = 0;
+    for (int w = 0; w <= LAST_PILOT_WORD; w++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (pilot_word(w)) begin
+          if (taken < first) begin
+            plan.code[2*w + half] = 3'(first_turn);
+          end else if (taken < first + second) begin
+            plan.code[2*w + half] = 3'(second_turn);
+          end
+          taken++;
+        end
+      end
+    end
+    return plan;
+  endfunction
+
+  function automatic plan_t plan_count(input int turn, input int count);
+    return plan_split(turn, count, 0, 0);
+  endfunction
+
+  function automatic plan_t plan_random();
+    plan_t plan;
+    int    main_turn;
+    int    weight;
+    main_turn = int'($urandom_range(3));
+    weight = int'($urandom_range(100));
+    plan = plan_fill(NOISE);
+    for (int s = 0; s < PILOT_SYMBOLS; s++) begin
+      if (int'($urandom_range(99)) < weight) begin
+        plan.code[s] = 3'(main_turn);
+      end else if ($urandom_range(1) == 0) begin
+        plan.code[s] = 3'($urandom_range(3));
+      end
+    end
+    return plan;
+  endfunction
+
+  function automatic plan_t with_reads(input plan_t plan, input int offsets [$]);
+    foreach (offsets[k]) begin
+      plan.reads[offsets[k] - READ_BASE] = 1'b1;
+    end
+    return plan;
+  endfunction
+
+  function automatic plan_t with_clear(input plan_t plan, input int offset);
+    plan.clear_on = 1'b1;
+    plan.clear_offset = offset;
+    return plan;
+  endfunction
+
+  function automatic int push(input plan_t plan);
+    plan_serial++;
+    plan.id = plan_serial;
+    plans.push_back(plan);
+    return plan_serial;
+  endfunction
+
+  // TEST PROGRAM STEPS
+  task automatic settle();
+    @(posedge clk);
+    #(PROGRAM_DELAY);
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) begin
+      settle();
+    end
+  endtask
+
+  task automatic wait_plan(input int id);
+    int waited;
+    int seen;
+    waited = 0;
+    seen = decided_plan;
+    while (decided_plan < id && waited < PLAN_LIMIT) begin
+      settle();
+      if (decided_plan != seen) begin
+        seen = decided_plan;
+        waited = 0;
+      end else begin
+        waited++;
+      end
+    end
+    if (decided_plan < id) begin
+      fail($sformatf("plan %0d never decided", id));
+      plans.delete();
+      decided_plan = plan_serial;
+    end
+  endtask
+
+  task automatic status_read(output logic [31:0] word);
+    int waited;
+    asked_ready = 1'b0;
+    asked = 1'b1;
+    waited = 0;
+    while (!asked_ready && waited < ACCESS_LIMIT) begin
+      settle();
+      waited++;
+    end
+    if (!asked_ready) begin
+      fail("STATUS read never started");
+      asked = 1'b0;
+    end
+    word = asked_word;
+  endtask
+
+  task automatic expect_status(input string label, input bit is_locked, input int turn, input int best,
+                               input int slips, input int losses);
+    logic [31:0] word;
+    logic [31:0] expected;
+    status_read(word);
+    expected = status_word(is_locked, turn, best, slips, losses);
+    compare_status(word, expected, label);
+  endtask
+
+  // The edge, relative to the decision, after which a read started at this offset samples STATUS.
+  // A read started at the decision edge is held until the counts have taken the decision.
+  function automatic int sampled_after(input int offset);
+    return offset + int'(offset == 0);
+  endfunction
+
+  // Checks the scheduled reads of one plan. A read that samples after the edge of the change
+  // returns after_word, one that samples after a clear at clear_offset returns 0, any other
+  // before_word.
+  task automatic expect_results(input string label, input int plan, input int count, input int change,
+                                input logic [31:0] before_word, input logic [31:0] after_word,
+                                input int clear_offset = NO_OFFSET);
+    int          found;
+    int          sampled;
+    logic [31:0] expected;
+    found = 0;
+    wait_cycles(16);
+    foreach (results[k]) begin
+      if (results[k].plan == plan) begin
+        found++;
+        sampled = sampled_after(results[k].offset);
+        if (sampled >= clear_offset) begin
+          expected = status_word(0, 0, 0, 0, 0);
+        end else if (sampled >= change) begin
+          expected = after_word;
+        end else begin
+          expected = before_word;
+        end
+        compare_status(results[k].word, expected, $sformatf("%s, read at decision %0d", label, results[k].offset));
+      end
+    end
+    if (found != count) begin
+      fail($sformatf("%s: %0d scheduled reads answered, expected %0d", label, found, count));
+    end
+    results.delete();
+  endtask
+
+  task automatic store_access(input bit write, input int entry, input bit high);
+    int waited;
+    store_ready = 1'b0;
+    store_write = write;
+    store_entry = entry;
+    store_high = high;
+    store_request = 1'b1;
+    waited = 0;
+    while (!store_ready && waited < 2 * ACCESS_LIMIT) begin
+      settle();
+      waited++;
+    end
+    if (!store_ready) begin
+      fail("pilot store access never answered");
+    end
+  endtask
+
+  // Clears for CLEAR_CYCLES and changes the settings while the clear is on
+  task automatic restart(input int spacing, input int threshold, input int limit);
+    clear_from = upcoming + 1;
+    clear_until = clear_from + CLEAR_CYCLES;
+    settle();
+    pilot_spacing = 7'(spacing);
+    lock_threshold = 8'(threshold);
+    miss_limit = 4'(limit);
+    plans.delete();
+    decided_plan = plan_serial;
+    wait_cycles(CLEAR_CYCLES + 2);
+  endtask
+
+  task automatic lock(input int turn);
+    wait_plan(push(plan_hit(turn)));
+  endtask
+
+  task automatic clear_now();
+    clear_from = upcoming + 1;
+    clear_until = clear_from + CLEAR_CYCLES;
+    wait_cycles(CLEAR_CYCLES + 2);
+  endtask
+
+  // TESTS
+  string test_name;
+  int    test_errors;
+  string summary [$];
+
+  task automatic begin_test(input string name);
+    test_name = name;
+    test_errors = errors;
+    $display("test %s", name);
+  endtask
+
+  task automatic end_test();
+    if (errors == test_errors) begin
+      summary.push_back($sformatf("ok    %s", test_name));
+    end else begin
+      summary.push_back($sformatf("FAIL  %s (%0d errors)", test_name, errors - test_errors));
+    end
+  endtask
+
+  // Slips, equal turns, thresholds, ties and lock losses, one span at a time
+  task automatic test_definitions();
+    int full;
+    int slips;
+    begin_test("definitions");
+    restart(8, 14, 2);
+    full = 2 * pilot_words();
+    expect_status("after the clear", 0, 0, 0, 0, 0);
+    lock(1);
+    expect_status("TEST to LOCKED on a new turn", 1, 1, full, 0, 0);
+    wait_plan(push(plan_hit(1)));
+    expect_status("same turn", 1, 1, full, 0, 0);
+    wait_plan(push(plan_hit(3)));
+    expect_status("new turn", 1, 3, full, 1, 0);
+    wait_plan(push(plan_count(2, 13)));
+    expect_status("below the threshold", 1, 3, 13, 1, 0);
+    wait_plan(push(plan_count(2, 14)));
+    expect_status("at the threshold", 1, 2, 14, 2, 0);
+    wait_plan(push(plan_split(3, 14, 1, 14)));
+    expect_status("tie to the lower turn", 1, 1, 14, 3, 0);
+    wait_plan(push(plan_split(2, 14, 1, 14)));
+    expect_status("tie on the pending turn", 1, 1, 14, 3, 0);
+    wait_plan(push(plan_miss()));
+    expect_status("first miss", 1, 1, 0, 3, 0);
+    wait_plan(push(plan_miss()));
+    expect_status("miss limit reached", 0, 1, 0, 3, 1);
+    lock(2);
+    expect_status("TEST to LOCKED after a loss", 1, 2, full, 3, 1);
+    wait_plan(push(plan_count(3, 13)));
+    expect_status("miss", 1, 2, 13, 3, 1);
+    wait_plan(push(plan_hit(2)));
+    expect_status("hit clears the miss count", 1, 2, full, 3, 1);
+    wait_plan(push(plan_miss()));
+    expect_status("miss after a hit", 1, 2, 0, 3, 1);
+    wait_plan(push(plan_miss()));
+    expect_status("second loss", 0, 2, 0, 3, 2);
+    wait_plan(push(plan_count(1, 13)));
+    expect_status("TEST below the threshold", 0, 2, 13, 3, 2);
+    lock(0);
+    expect_status("lock after a failed TEST", 1, 0, full, 3, 2);
+
+    // Every pair of turns tied, from the higher one, each a slip to it and back
+    slips = 3;
+    for (int low = 0; low < 3; low++) begin
+      for (int high = low + 1; high < 4; high++) begin
+        wait_plan(push(plan_hit(high)));
+        wait_plan(push(plan_split(high, 14, low, 14)));
+        slips += 2;
+        expect_status($sformatf("tie of turns %0d and %0d", low, high), 1, low, 14, slips, 2);
+      end
+    end
+    end_test();
+  endtask
+
+  task automatic test_miss_limits();
+    int limits [4] = '{1, 3, 15, 0};
+    int spacings [4] = '{16, 1, 37, 3};
+    int full;
+    int last;
+    begin_test("miss limits");
+    foreach (limits[k]) begin
+      restart(spacings[k], 1, limits[k]);
+      full = 2 * pilot_words();
+      lock_threshold = 8'(full / 2);
+      lock(1);
+      if (limits[k] == 0) begin
+        for (int m = 0; m < 20; m++) begin
+          last = push(plan_count(2, full / 2 - 1));
+        end
+        wait_plan(last);
+        expect_status("20 misses with miss_limit 0", 1, 1, full / 2 - 1, 0, 0);
+        wait_plan(push(plan_hit(2)));
+        expect_status("slip after 20 misses", 1, 2, full, 1, 0);
+      end else begin
+        for (int round = 0; round < 2; round++) begin
+          last = 0;
+          for (int m = 0; m + 1 < limits[k]; m++) begin
+            last = push(plan_miss());
+          end
+          if (last != 0) begin
+            wait_plan(last);
+            expect_status($sformatf("%0d misses below miss_limit %0d", limits[k] - 1, limits[k]),
+                          1, 1, 0, 0, 0);
+          end
+          if (round == 0) begin
+            wait_plan(push(plan_hit(1)));
+          end
+        end
+        wait_plan(push(plan_miss()));
+        expect_status($sformatf("miss_limit %0d reached", limits[k]), 0, 1, 0, 0, 1);
+      end
+    end
+    end_test();
+  endtask
+
+  task automatic test_clear_from_locked();
+    int id;
+    begin_test("clear from LOCKED");
+    for (int round = 0; round < 4; round++) begin
+      restart(8, 14, 1);
+      lock(0);
+      wait_plan(push(plan_hit(1)));
+      wait_plan(push(plan_hit(2)));
+      wait_plan(push(plan_miss()));
+      lock(3);
+      expect_status("before the clear", 1, 3, 28, 2, 1);
+      id = push(plan_hit(3));
+      wait_cycles(int'($urandom_range(5, 150)));
+      clear_now();
+      expect_status("after the clear", 0, 0, 0, 0, 0);
+      wait_plan(id);
+      wait_cycles(100);
+      expect_status("100 cycles after the clear", 0, 0, 0, 0, 0);
+      lock(1);
+      expect_status("lock after the clear", 1, 1, 28, 0, 0);
+    end
+    end_test();
+  endtask
+
+  // A one-cycle clear at or near the edge of a counting decision and of its count. Reads start
+  // one and two edges on either side of the clear.
+  task automatic test_clear_meets_count();
+    int offsets [7] = '{-7, -4, -2, -1, 0, 1, 2};
+    int reads [$];
+    int id;
+    int clear_edge;
+    begin_test("clear meets an increment");
+    foreach (offsets[k]) begin
+      clear_edge = offsets[k];
+      for (int pair = 0; pair < 2; pair++) begin
+        reads.delete();
+        for (int r = (pair == 0) ? -1 : -2; r <= 1; r += 2) begin
+          if (clear_edge + r >= READ_BASE) begin
+            reads.push_back(clear_edge + r);
+          end
+        end
+
+        // A read held at the decision blocks a read two edges later, so the one nearer the clear is kept
+        if (reads.size() == 2 && reads[0] == 0 && reads[1] == 2) begin
+          reads.delete((clear_edge == 1) ? 1 : 0);
+        end
+
+        restart(8, 14, 1);
+        lock(0);
+        wait_plan(push(plan_hit(1)));
+        id = push(with_clear(with_reads(plan_hit(2), reads), clear_edge));
+        wait_plan(id);
+        expect_results($sformatf("slip, clear at decision %0d", clear_edge), id, reads.size(), 0,
+                       status_word(1, 1, 28, 1, 0), status_word(1, 2, 28, 2, 0), clear_edge);
+        expect_status("after a clear that met a slip", 0, 0, 0, 0, 0);
+
+        restart(8, 14, 1);
+        lock(0);
+        wait_plan(push(plan_miss()));
+        lock(1);
+        id = push(with_clear(with_reads(plan_miss(), reads), clear_edge));
+        wait_plan(id);
+        expect_results($sformatf("loss, clear at decision %0d", clear_edge), id, reads.size(), 0,
+                       status_word(1, 1, 28, 0, 1), status_word(0, 1, 0, 0, 2), clear_edge);
+        expect_status("after a clear that met a loss", 0, 0, 0, 0, 0);
+      end
+    end
+    end_test();
+  endtask
+
+  // One span decision with STATUS reads started around its edge
+  task automatic decide_with_reads(input string label, input plan_t plan, input int reads [$],
+                                   input logic [31:0] before_word, input logic [31:0] after_word);
+    int id;
+    id = push(with_reads(plan, reads));
+    wait_plan(id);
+    expect_results(label, id, reads.size(), 0, before_word, after_word);
+  endtask
+
+  // Reads start before the decision, at it, at the edge of the count and after it
+  task automatic test_read_meets_change();
+    int sets [3][4] = '{'{-3, -1, 1, 3}, '{-2, 0, 3, 5}, '{-4, -2, 2, 4}};
+    int reads [$];
+    begin_test("read meets a change");
+    restart(8, 14, 1);
+    lock(0);
+    for (int k = 0; k < 3; k++) begin
+      reads.delete();
+      foreach (sets[k][r]) begin
+        reads.push_back(sets[k][r]);
+      end
+      decide_with_reads("slip", plan_hit(1), reads,
+                        status_word(1, 0, 28, 2 * k, k), status_word(1, 1, 28, 2 * k + 1, k));
+      decide_with_reads("same turn", plan_count(1, 20), reads,
+                        status_word(1, 1, 28, 2 * k + 1, k), status_word(1, 1, 20, 2 * k + 1, k));
+      decide_with_reads("loss", plan_miss(), reads,
+                        status_word(1, 1, 20, 2 * k + 1, k), status_word(0, 1, 0, 2 * k + 1, k + 1));
+      decide_with_reads("TEST to LOCKED", plan_hit(2), reads,
+                        status_word(0, 1, 0, 2 * k + 1, k + 1), status_word(1, 2, 28, 2 * k + 1, k + 1));
+      decide_with_reads("second slip", plan_hit(0), reads,
+                        status_word(1, 2, 28, 2 * k + 1, k + 1), status_word(1, 0, 28, 2 * k + 2, k + 1));
+    end
+    end_test();
+  endtask
+
+  task automatic test_core_reset();
+    int id;
+    int start;
+    begin_test("core reset");
+    for (int round = 0; round < 3; round++) begin
+      restart(8, 14, 1);
+      lock(0);
+      wait_plan(push(plan_hit(1)));
+      wait_plan(push(plan_hit(2)));
+      wait_plan(push(plan_miss()));
+      lock(3);
+      expect_status("before the core reset", 1, 3, 28, 2, 1);
+      id = push(plan_hit(3));
+      wait_cycles(int'($urandom_range(5, 150)));
+
+      // STATUS read in the first cycle after the reset
+      start = upcoming + 1;
+      reset_from = start;
+      reset_until = start + RESET_CYCLES;
+      read_at[reset_until] = AFTER_RESET;
+      read_plan[reset_until] = id;
+      wait_cycles(RESET_CYCLES + 8);
+      expect_results("read in the first cycle after the core reset", id, 1, 0, '0, status_word(0, 0, 0, 0, 0));
+      wait_plan(id);
+      expect_status("after the core reset", 0, 0, 0, 0, 0);
+      lock(1);
+      expect_status("lock after the core reset", 1, 1, 28, 0, 0);
+    end
+    end_test();
+  endtask
+
+  task automatic test_random(input int rounds);
+    int spacings [10] = '{0, 1, 2, 3, 5, 8, 16, 37, 111, 127};
+    int full;
+    int last;
+    int offsets [$];
+    int offset;
+    plan_t plan;
+    begin_test("random spans");
+    for (int round = 0; round < rounds; round++) begin
+      restart(spacings[$urandom_range(9)], 1, int'($urandom_range(4)));
+      full = 2 * pilot_words();
+      lock_threshold = 8'($urandom_range(1, full));
+      last = 0;
+      repeat (int'($urandom_range(8, 16))) begin
+        case ($urandom_range(9))
+          0, 1, 2: plan = plan_hit(int'($urandom_range(3)));
+          3: plan = plan_miss();
+          4, 5: plan = plan_count(int'($urandom_range(3)), int'($urandom_range(full)));
+          6: plan = plan_split(int'($urandom_range(3)), int'($urandom_range(full / 2)),
+                               int'($urandom_range(3)), int'($urandom_range(full / 2)));
+          default: plan = plan_random();
+        endcase
+        if ($urandom_range(3) == 0) begin
+          offsets.delete();
+          offset = READ_BASE + int'($urandom_range(2));
+          while (offset <= READ_BASE + 15) begin
+            offsets.push_back(offset);
+            offset += int'($urandom_range(2, 6)) + int'(offset == 0);
+          end
+          plan = with_reads(plan, offsets);
+        end
+        if ($urandom_range(19) == 0) begin
+          plan = with_clear(plan, int'($urandom_range(9)) - 7);
+        end
+        last = push(plan);
+      end
+      wait_plan(last);
+      results.delete();
+    end
+    end_test();
+  endtask
+
+  task automatic test_saturation();
+    int id;
+    int turn;
+    int edge_reads [$];
+    begin_test("saturation");
+    edge_reads.push_back(-2);
+    edge_reads.push_back(0);
+    edge_reads.push_back(3);
+
+    // Slips
+    restart(16, 14, 1);
+    lock(0);
+    turn = 0;
+    for (int k = 1; k <= 254; k++) begin
+      turn = (turn + 1) % 4;
+      id = push(plan_hit(turn));
+    end
+    wait_plan(id);
+    expect_status("254 slips", 1, turn, 14, 254, 0);
+    decide_with_reads("slip to 255", plan_hit((turn + 1) % 4), edge_reads,
+                      status_word(1, turn, 14, 254, 0), status_word(1, (turn + 1) % 4, 14, 255, 0));
+    turn = (turn + 1) % 4;
+    decide_with_reads("slip at 255", plan_hit((turn + 1) % 4), edge_reads,
+                      status_word(1, turn, 14, 255, 0), status_word(1, (turn + 1) % 4, 14, 255, 0));
+    turn = (turn + 1) % 4;
+    for (int k = 1; k <= 6; k++) begin
+      turn = (turn + 1) % 4;
+      id = push(plan_hit(turn));
+    end
+    wait_plan(id);
+    expect_status("262 slips", 1, turn, 14, 255, 0);
+
+    // Lock losses, each followed by a new lock and now and then a slip
+    for (int k = 1; k <= 254; k++) begin
+      id = push(plan_miss());
+      turn = (turn + 1) % 4;
+      id = push(plan_hit(turn));
+      if (k % 16 == 0) begin
+        turn = (turn + 1) % 4;
+        id = push(plan_hit(turn));
+      end
+    end
+    wait_plan(id);
+    expect_status("254 lock losses", 1, turn, 14, 255, 254);
+    decide_with_reads("loss to 255", plan_miss(), edge_reads,
+                      status_word(1, turn, 14, 255, 254), status_word(0, turn, 0, 255, 255));
+    turn = (turn + 1) % 4;
+    lock(turn);
+    decide_with_reads("loss at 255", plan_miss(), edge_reads,
+                      status_word(1, turn, 14, 255, 255), status_word(0, turn, 0, 255, 255));
+    for (int k = 1; k <= 3; k++) begin
+      turn = (turn + 1) % 4;
+      id = push(plan_hit(turn));
+      id = push(plan_miss());
+    end
+    wait_plan(id);
+    expect_status("258 lock losses", 0, turn, 0, 255, 255);
+    clear_now();
+    expect_status("clear at 255", 0, 0, 0, 0, 0);
+    end_test();
+  endtask
+
+  // MAIN
+  initial begin
+    int rounds;
+    bit saturate;
+    int covers [$];
+    string cover_names [$];
+    int missing;
+
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("rounds=%d", rounds)) begin
+      rounds = 8;
+    end
+    saturate = !$test$plusargs("short");
+    void'($urandom(seed));
+    foreach (field_errors[f]) begin
+      field_errors[f] = 0;
+    end
+    for (int k = 0; k < 128; k++) begin
+      pilot[k] = {pilot_symbol(), pilot_symbol()};
+    end
+
+    // Core reset from the start state, then the pilot store
+    settle();
+    wait_cycles(RESET_CYCLES + 4);
+    if (!checking || $isunknown({locked, pending_turn, best_count, origin, access_done})) begin
+      fail("checker outputs unknown after the core reset");
+    end
+    for (int k = 0; k < 128; k++) begin
+      store_access(1'b1, k, 1'b0);
+    end
+    for (int k = 0; k < 8; k++) begin
+      store_access(1'b0, int'($urandom_range(127)), 1'($urandom));
+    end
+    store_access(1'b0, 0, 1'b0);
+    store_access(1'b0, 0, 1'b1);
+
+    stream_on = 1'b1;
+    polling = 1'b1;
+    test_definitions();
+    test_miss_limits();
+    test_clear_from_locked();
+    test_clear_meets_count();
+    test_read_meets_change();
+    test_core_reset();
+    test_random(rounds);
+    if (saturate) begin
+      test_saturation();
+    end
+    wait_cycles(20);
+
+    foreach (summary[k]) begin
+      $display("%s", summary[k]);
+    end
+    foreach (field_errors[f]) begin
+      if (field_errors[f] != 0) begin
+        $display("MISMATCH %s %0d", field_names[f], field_errors[f]);
+      end
+    end
+
+    // Coverage of the rules; a count of 0 means a test did not reach its case
+    covers = '{cover_slip, cover_loss, cover_same_turn, cover_new_turn_entry, cover_below_locked,
+               cover_test_fail, cover_never_lose, cover_clear_from_locked, cover_clear_meets_slip,
+               cover_clear_meets_loss, cover_reset_with_counts, cover_read_meets_slip, cover_read_meets_loss};
+    cover_names = '{"slip", "loss", "same_turn", "new_turn_entry", "below_locked", "test_fail", "never_lose",
+                    "clear_from_locked", "clear_meets_slip", "clear_meets_loss", "reset_with_counts",
+                    "read_meets_slip", "read_meets_loss"};
+    if (saturate) begin
+      covers.push_back(cover_slip_saturated);
+      covers.push_back(cover_loss_saturated);
+      cover_names.push_back("slip_saturated");
+      cover_names.push_back("loss_saturated");
+    end
+    missing = 0;
+    foreach (covers[k]) begin
+      $display("COVER %s %0d", cover_names[k], covers[k]);
+      missing += int'(covers[k] == 0);
+    end
+    if (missing != 0) begin
+      fail($sformatf("%0d cases never reached", missing));
+    end
+
+    $display("cycles %0d", upcoming);
+    if (errors == 0) begin
+      $display("PASS seed %0d", seed);
+    end else begin
+      $display("FAIL seed %0d: %0d errors", seed, errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(64'd1_000_000_000);
+    $display("FAIL seed %0d: time limit", seed);
+    $finish;
+  end
+
+endmodule
