@@ -25,6 +25,10 @@ BENCH_SIM ?= $(POPPY) sim --threads 1 --timescale 1ns/1ps
 # FOUR-STATE UNIT BENCHES
 export UNIT_SIM ?= $(POPPY) sim --threads 1 --build-threads 2
 
+# RANDOM START STATES
+# $RANDOM_START_SIM START MODULE ARGUMENTS: UNIT_SIM with the registers of MODULE started at random
+export RANDOM_START_SIM ?= bash $(abspath tools/random_start.sh)
+
 # EQUIVALENCE
 include tools/eqcheck.mk
 
