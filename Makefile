@@ -12,12 +12,15 @@ model-test:
 cases:
 	python3 tests/gen_cases.py
 
+# Every bench runs, and a failing one is named at the end.
+UNIT_BENCHES := tile ctrl span checker top reset_sync tile_hold settings status
+
 unit-tests:
-	bash tests/tile/run.sh
-	bash tests/ctrl/run.sh
-	bash tests/span/run.sh
-	bash tests/checker/run.sh
-	bash tests/top/run.sh
+	@failed=""; \
+	for bench in $(UNIT_BENCHES); do \
+	  bash tests/$$bench/run.sh || failed="$$failed $$bench"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit-tests: failed:$$failed"; exit 1; fi
 
 help:
 	@echo "make test           model unit tests and the bench on RTL"

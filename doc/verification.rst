@@ -234,6 +234,57 @@ against a clear, reads around a span decision and the definitions against a
 reference of its own, from random start states too, and must catch 14 hand
 mutants. ``make eco-test`` and ``make eco-unit-tests`` run both.
 
+Survivors of the mutant draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant draw on the top bench of release 1.2 left three mutants
+alive: the first stage of the APB reset synchronizer without its reset, the
+load of a rotator's symbol register stuck at 1, and the tiles' settings load
+pulse inverted. The top bench does not see them, because its cases hold zeros
+on invalid cycles, it does not check at which ``pclk`` edge the first access
+after an APB reset is answered, and its monitors check the active settings but
+not the tiles' copies. We gave each a bench of its own, and added a top-level
+bench for ``STATUS`` reads that meet a span decision, which the checker unit
+bench had covered without ``cpr_link``. All four run in ``make unit-tests``,
+and each builds a copy of the RTL with its mutant, which must fail.
+
+====================  ==============================================================  ==========================
+bench                 checks                                                          mutants caught
+====================  ==============================================================  ==========================
+``tests/reset_sync``  ``cpr_reset_sync`` asserts with ``rst_n`` and releases at the   ``first_stage_not_reset``
+                      second ``clk`` edge after it rises, for pulses of no edge up
+                      to 44 edges and from random start states.
+                      ``INFO.core_in_reset`` falls at the fifth ``clk`` edge, and a
+                      read of ``CTRL`` that waits from the rise of ``presetn`` is
+                      answered at the fifth ``pclk`` edge
+``tests/tile_hold``   register 5 of every lane holds the last valid word through      ``symbol_load_stuck``,
+                      invalid cycles and clears of 1 to 10 cycles, while new symbols  ``broadcast_load_stuck``
+                      and a new broadcast arrive every cycle, and ``out_rot_data``
+                      only shows rotations of words taken
+``tests/settings``    with the port open, each tile's scale, radius and clip bound    ``active_loaded_inverted``
+                      equal the active settings of the cycle before, and a copy
+                      loads only on its column's clear or in the cycle after the
+                      active settings loaded
+``tests/status``      every ``STATUS`` read over APB on the whole block against a     ``read_not_held``
+                      span-level reference of search, lock, slips and lock losses: a
+                      request that reaches the checker before a decision reads every
+                      field from before it, one in the decision cycle or later every
+                      field after it
+====================  ==============================================================  ==========================
+
+The status bench sends codebook points at phase 0, so that the loop stays at
+phase 0 and every pilot decision is known, and turns each span by a chosen
+quarter turn. Its plan has a slip in about half of the locked spans and loses
+lock at every miss limit from 1 to 3. Each span's read is aimed at the
+decision cycle, moved by up to two cycles from span to span, and further reads
+fill the time between. A run fails unless some read reached the checker in
+the cycle of a decision that changed a count. The hold and settings benches
+fail on coverage too, when no clear meets new symbols and when the active
+settings never change with the port open. Each coverage condition is seen to
+fail once in its script. Every one of the four benches also runs once in the
+four-state simulator, and the reset bench from random start states of the
+synchronizers as well.
+
 Power workloads
 ---------------
 

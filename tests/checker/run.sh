@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 : "${UNIT_SIM:?set by tools/tools.mk; run through make unit-tests}"
+: "${RANDOM_START_SIM:?set by tools/tools.mk; run through make unit-tests}"
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out="$root/build/checker_rtl"
@@ -100,8 +101,7 @@ done
 for start in $random_starts; do
   status=0
   log="$out/random_start_$start.log"
-  $UNIT_SIM --top checker_tb --seed "$start" \
-    --two-state="random:$start" --two-state-no-assert --two-state-module cpr_checker \
+  $RANDOM_START_SIM "$start" cpr_checker --top checker_tb --seed "$start" \
     "${rtl[@]}" "$here/checker_tb.sv" +seed="$start" +rounds=3 +short > "$log" 2>&1 || status=$?
   if [[ "$status" == 0 ]] && ! grep -q "^PASS" "$log"; then
     status=1

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 : "${UNIT_SIM:?set by tools/tools.mk; run through make unit-tests}"
+: "${RANDOM_START_SIM:?set by tools/tools.mk; run through make unit-tests}"
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out="$root/build/ctrl_rtl"
@@ -130,8 +131,7 @@ for module in cpr_apb cpr_seq cpr_link; do
   for start in $random_starts; do
     status=0
     log="$out/four_state_${module}_$start.log"
-    $UNIT_SIM --top ctrl_tb --seed "$start" \
-      --two-state="random:$start" --two-state-no-assert --two-state-module "$module" \
+    $RANDOM_START_SIM "$start" "$module" --top ctrl_tb --seed "$start" \
       "${rtl[@]}" "${gate_files[@]}" "$here/ctrl_tb.sv" +seed="$start" +rounds=4 \
       > "$log" 2>&1 || status=$?
     if [[ "$status" == 0 ]] && ! grep -q "^PASS" "$log"; then
@@ -208,8 +208,7 @@ random_start_mutant() {
   local caught=1
   local start
   for start in $random_starts; do
-    if $UNIT_SIM --top ctrl_tb --seed "$start" \
-         --two-state="random:$start" --two-state-no-assert --two-state-module "$module" \
+    if $RANDOM_START_SIM "$start" "$module" --top ctrl_tb --seed "$start" \
          "${files[@]}" "${gate_files[@]}" "$here/ctrl_tb.sv" +seed="$start" +rounds=4 \
          > "$folder/start$start.log" 2>&1 && grep -q "^PASS" "$folder/start$start.log"; then
       continue

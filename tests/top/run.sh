@@ -37,6 +37,9 @@ lint_off -file "*/tb/models/*"
 lint_off -rule SYNCASYNCNET
 // The tile's scan inputs are stitched in the layout flow.
 lint_off -rule UNUSEDSIGNAL -file "*/cpr_tile.sv" -match "*scan_in*"
+// The tile's assertion enable starts at 0 in simulation and has no reset on purpose; synthesis
+// keeps no register for it. Newer linters flag its initial value.
+lint_off -rule PROCASSINIT -file "*/cpr_tile.sv" -match "*checks_on*"
 VLT
 for top in cpr_loop cpr_reduce; do
   status=0
