@@ -30,6 +30,7 @@ help:
 	@echo "make synth-top      synthesis of cpr with the tile as a hardened block"
 	@echo "make place-top      cpr through placement"
 	@echo "make checks         scan shift, four-state reset and figures of the placed levels"
+	@echo "make spares         the spare cells of both final layouts against their plan (spares-fault)"
 	@echo "make final-top      cpr through routing, the repair stage, fill and GDS"
 	@echo "make area-table     the top's cell area by origin at every stage of the layout, into build/cpr/area"
 	@echo "make power          idle and half-load power of the routed top, against full load"
@@ -46,6 +47,7 @@ help:
 -include flow/cpr/cpr.mk
 -include flow/cpr_eco/eco.mk
 -include scripts/checks.mk
+-include scripts/spares/spares.mk
 -include scripts/area/area.mk
 -include scripts/power/power.mk
 -include scripts/flat/flat.mk
@@ -65,7 +67,8 @@ doc-images:
 # Every level from the committed files to GDS and views, the whole sign-off run of each, one at a
 # time, then our own scripts. A failing step is reported and the rest still run, so that the list
 # of misses is whole.
-SIGNOFF_OWN := checks checks-top flat-timing flat-clock flat-budgets flat-fault power power-fault loop-latency loop-latency-fault eq-tile eq-top
+SIGNOFF_OWN := checks checks-top reset-4state-final spares spares-fault flat-timing flat-clock flat-budgets flat-fault power power-fault \
+	loop-latency loop-latency-fault eq-tile eq-top
 
 .PHONY: signoff
 signoff:

@@ -94,6 +94,13 @@ reset-4state-netlist: $(CHECKS_DIR)/cells.v
 	$(call reset_files,$(RESET_DIR)/netlist,$(RESET_MODELS) "-v $(CHECKS_DIR)/cells.v" $(TILE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST))
 	$(call reset_sim,$(RESET_DIR)/netlist,GATE_SIM)
 
+# The final netlists of both levels, with their spare cells, repair and clock tree.
+.PHONY: reset-4state-final
+reset-4state-final: $(CHECKS_DIR)/cells.v
+	@test -f $(TOP_RESULTS)/6_final.v -a -f $(TILE_RESULTS)/6_final.v || { echo "reset check: finish both levels first"; exit 1; }
+	$(call reset_files,$(RESET_DIR)/final,$(RESET_MODELS) "-v $(CHECKS_DIR)/cells.v" $(TILE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v)
+	$(call reset_sim,$(RESET_DIR)/final,GATE_SIM)
+
 # The APB block loses the reset of pslverr, which must then show as unknown.
 reset-4state-fault:
 	@mkdir -p $(RESET_DIR)/fault

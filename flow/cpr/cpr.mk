@@ -18,7 +18,7 @@ TOP_MACRO_LIBS = $(TILE_SLOW_LIB) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregf
 # The reset synchronizers need the kit's only flop with an asynchronous reset.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDF* ICG*
 TOP_HOOKS = geometry macros pins regions channels pdn scan_swap input_registers settings_registers scan_stitch global_place place_repair parasitics
-TOP_FLOW = flow/cpr/config.mk $(TOP_HOOKS:%=flow/cpr/%.tcl) constraints/cpr_func.sdc
+TOP_FLOW = flow/cpr/config.mk $(TOP_HOOKS:%=flow/cpr/%.tcl) flow/scripts/spares.tcl constraints/cpr_func.sdc
 
 # Each stage reruns when the checksum of its inputs changes, not their dates. A stamp holds the
 # checksums of its stage, so the next stage sees a change upstream as new content. It holds no

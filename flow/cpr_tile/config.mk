@@ -39,7 +39,14 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 # SCAN
 export SCAN_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]
 export SCAN_SKIP = *u_reset_sync*
-export POST_GLOBAL_PLACE_TCL = $(REPO)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/global_place.tcl
+
+# SPARE CELLS
+# Grid pitches of the logic and flop groups, and the groups beside the detector and its sum
+# (specification, section Spare cells).
+export SPARE_LOGIC_PITCH = 14
+export SPARE_FLOP_PITCH = 20
+export SPARE_EXTRA = logic - 2 *u_detector* - flop clk 1 *u_detector* -
 
 # PLACEMENT
 export PLACE_DENSITY = 0.76

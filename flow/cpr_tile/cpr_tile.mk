@@ -29,7 +29,7 @@ $(TILE_BUILD)/floorplan.inputs: stamps-always
 	$(call stamp_inputs,$@,$(TILE_CONFIG) flow/cpr_tile/floorplan.tcl flow/cpr_tile/pdn.tcl flow/cpr_tile/pins.tcl flow/scripts/scan_swap.tcl,$(TILE_THREADS))
 
 $(TILE_BUILD)/place.inputs: stamps-always
-	$(call stamp_inputs,$@,flow/scripts/scan_stitch.tcl,)
+	$(call stamp_inputs,$@,flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/cpr_tile/global_place.tcl,)
 
 $(TILE_BUILD)/cts.inputs: stamps-always
 	$(call stamp_inputs,$@,flow/scripts/post_cts.tcl,)

@@ -1,0 +1,357 @@
+#!/usr/bin/env python3
+"""Spare cells of a level's final layout against the plan that the flow wrote when it placed them."""
+import argparse
+import collections
+import gzip
+import math
+import re
+import sys
+
+import numpy
+
+# Buffers and inverters that a clock or an enable may pass on its way to a pin.
+PASSING = re.compile(r"^(BUF|INV|CKINV|HB)")
+TIES = re.compile(r"^TIE(LO|HI)")
+FLOPS = re.compile(r"^(SDF|DFF)")
+GATES = re.compile(r"^ICG")
+SKIPPED = re.compile(r"^(FILLER|FILL|DECAP|TAPCELL)")
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            macro = pin = None
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = {"width": 0.0, "height": 0.0, "pins": {}, "block": False}
+                    masters[words[1]] = macro
+                elif macro is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    macro["block"] = words[1] == "BLOCK"
+                elif words[0] == "SIZE":
+                    macro["width"] = float(words[1])
+                    macro["height"] = float(words[3])
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    macro["pins"][pin] = {"direction": "INPUT", "use": "SIGNAL"}
+                elif words[0] == "DIRECTION" and pin:
+                    macro["pins"][pin]["direction"] = words[1]
+                elif words[0] == "USE" and pin:
+                    macro["pins"][pin]["use"] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if pin and words[1] == pin:
+                        pin = None
+                    elif words[1] in masters and masters[words[1]] is macro:
+                        macro = None
+    return masters
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        rows.append((int(x) / units, int(y) / units, int(count_x), int(step_x) / units))
+    components = {}
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        location = (int(place.group(2)) / units, int(place.group(3)) / units) if place else None
+        components[unescape(name)] = (master, location)
+    pins = {}
+    nets = {}
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
+        net = unescape(match.group(1))
+        body = match.group(2).split("+ ROUTED")[0].split("+ USE")[0]
+        members = []
+        for item in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", body):
+            owner, pin = unescape(item.group(1)), item.group(2)
+            members.append((owner, pin))
+            pins[(owner, pin)] = net
+        nets[net] = members
+    return units, rows, components, nets, pins
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+class Layout:
+    def __init__(self, def_path, masters):
+        self.units, self.rows, self.components, self.nets, self.pins = read_def(def_path)
+        self.masters = masters
+
+    def direction(self, owner, pin):
+        if owner == "PIN":
+            return "PORT"
+        master = self.masters.get(self.components[owner][0])
+        if master is None or pin not in master["pins"]:
+            raise SystemExit(f"spares: no LEF pin {pin} of {self.components[owner][0]}")
+        return master["pins"][pin]["direction"]
+
+    def driver(self, net):
+        for owner, pin in self.nets.get(net, []):
+            if owner == "PIN":
+                return ("PIN", pin)
+            if self.direction(owner, pin) == "OUTPUT":
+                return (owner, pin)
+        return None
+
+    def loads(self, net):
+        return [(owner, pin) for owner, pin in self.nets.get(net, [])
+                if owner == "PIN" or self.direction(owner, pin) == "INPUT"]
+
+    def source(self, owner, pin):
+        """The driver that reaches a pin, through buffers and inverters."""
+        for _ in range(64):
+            net = self.pins.get((owner, pin))
+            if net is None:
+                return None
+            driver = self.driver(net)
+            if driver is None or driver[0] == "PIN":
+                return driver
+            master = self.components[driver[0]][0]
+            if not PASSING.match(master):
+                return driver
+            owner, pin = driver[0], "A"
+        return None
+
+    def sinks(self, owner, pin):
+        """The loads that a pin reaches, through buffers and inverters."""
+        found = []
+        pending = [self.pins.get((owner, pin))]
+        while pending:
+            net = pending.pop()
+            if net is None:
+                continue
+            for load in self.loads(net):
+                if load[0] != "PIN" and PASSING.match(self.components[load[0]][0]):
+                    pending.append(self.pins.get((load[0], "Y")))
+                else:
+                    found.append(load)
+        return found
+
+    def size(self, name):
+        master = self.masters[self.components[name][0]]
+        return master["width"], master["height"]
+
+    def middle(self, name):
+        x, y = self.components[name][1]
+        width, height = self.size(name)
+        return x + width / 2, y + height / 2
+
+
+def read_plan(path):
+    bounds = {}
+    groups = collections.OrderedDict()
+    for line in open(path):
+        if line.startswith("#"):
+            found = re.search(r"logic cells ([\d.]+) x ([\d.]+) um, flop cells ([\d.]+) x ([\d.]+) um", line)
+            if found:
+                sizes = [float(value) for value in found.groups()]
+                bounds = {"logic": math.hypot(sizes[0], sizes[1]), "flop": math.hypot(sizes[2], sizes[3])}
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 8:
+            raise SystemExit(f"spares: unparsed plan line: {line.rstrip()}")
+        prefix, kind, clock, x, y, source, name, master = fields
+        group = groups.setdefault(prefix, {"kind": kind, "clock": clock, "x": float(x), "y": float(y),
+                                           "source": source, "cells": []})
+        group["cells"].append((name, master))
+    if not bounds:
+        raise SystemExit("spares: the plan has no line with the grid's cells")
+    if not groups:
+        raise SystemExit("spares: the plan lists no spare")
+    return bounds, groups
+
+
+def family(master):
+    return re.sub(r"x\d+[a-z]*_ASAP7_75t_\w+$", "", master)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--report", required=True)
+    arguments = parser.parse_args()
+
+    masters = read_lef(arguments.lef)
+    layout = Layout(arguments.def_path, masters)
+    # A site and its cell's group lie in one grid cell, so the cell's diagonal bounds the distance.
+    bounds, groups = read_plan(arguments.plan)
+    faults = []
+    spare_names = set()
+    report = []
+
+    # SURVIVAL, PLACE AND CONNECTION
+    middles = {"logic": [], "flop": []}
+    group_rows = []
+    for prefix, group in groups.items():
+        tie_net = None
+        present = []
+        for name, master in group["cells"]:
+            spare_names.add(name)
+            if name not in layout.components:
+                faults.append(f"{name} ({master}) of {prefix} is missing from the layout")
+                continue
+            built, location = layout.components[name]
+            if location is None:
+                faults.append(f"{name} is not placed")
+                continue
+            if family(built) != family(master):
+                faults.append(f"{name} is {built}, planned as {master}")
+            elif built != master and not (FLOPS.match(master) or GATES.match(master)):
+                faults.append(f"{name} was resized from {master} to {built}")
+            x, y = layout.middle(name)
+            # A spare may move from its group's planned middle by no more than the distance bound of its
+            # kind, so that the bound still holds for what it was placed to cover.
+            moved = math.hypot(x - group["x"], y - group["y"])
+            if moved > bounds[group["kind"]]:
+                faults.append(f"{name} stands {moved:.1f} um from its group's planned place, more than the "
+                              f"{bounds[group['kind']]:.1f} um bound of a {group['kind']} group")
+            present.append((name, x, y))
+            if TIES.match(built):
+                tie_net = layout.pins.get((name, "L")) or layout.pins.get((name, "H"))
+        if not present:
+            continue
+        middle_x = sum(x for _, x, _ in present) / len(present)
+        middle_y = sum(y for _, _, y in present) / len(present)
+        middles[group["kind"]].append((middle_x, middle_y))
+        group_rows.append((prefix, group["kind"], group["clock"], middle_x, middle_y, len(present), group["source"]))
+        if tie_net is None:
+            faults.append(f"{prefix} has no tie net")
+            continue
+        gate = next((name for name, _, _ in present if GATES.match(layout.components[name][0])), None)
+        for name, _, _ in present:
+            built = layout.components[name][0]
+            if TIES.match(built):
+                for owner, pin in layout.loads(tie_net):
+                    if owner not in {cell for cell, _ in group["cells"]}:
+                        faults.append(f"the tie of {prefix} also drives {owner}/{pin}")
+                continue
+            for pin, data in masters[built]["pins"].items():
+                if data["use"] in ("POWER", "GROUND"):
+                    continue
+                net = layout.pins.get((name, pin))
+                if data["direction"] == "INPUT":
+                    if net is None:
+                        faults.append(f"{name}/{pin} is floating")
+                        continue
+                    if GATES.match(built) and pin == "CLK":
+                        source = layout.source(name, pin)
+                        if source is None or source[0] != "PIN" and not GATES.match(layout.components[source[0]][0]):
+                            faults.append(f"{name}/CLK is not on a clock: {source}")
+                        continue
+                    if pin == "SE":
+                        source = layout.source(name, pin)
+                        if source != ("PIN", "scan_en"):
+                            faults.append(f"{name}/SE is not on scan_en: {source}")
+                        continue
+                    if FLOPS.match(built) and pin == "SI":
+                        source = layout.source(name, pin)
+                        if source is None or not (source[0] == "PIN" or FLOPS.match(layout.components[source[0]][0])):
+                            faults.append(f"{name}/SI is not on a chain: {source}")
+                        continue
+                    if FLOPS.match(built) and pin == "CLK":
+                        source = layout.source(name, pin)
+                        if gate is None or source != (gate, "GCLK"):
+                            faults.append(f"{name}/CLK is not on its group's gate: {source}")
+                        continue
+                    if net != tie_net:
+                        faults.append(f"{name}/{pin} is on {net}, not on its group's tie")
+                elif data["direction"] == "OUTPUT":
+                    if net is None:
+                        continue
+                    loads = layout.sinks(name, pin)
+                    if GATES.match(built):
+                        stray = [load for load in loads if load[0] not in {cell for cell, _ in group["cells"]}]
+                    elif FLOPS.match(built):
+                        stray = [load for load in loads if not (load[0] == "PIN" and load[1].startswith("scan_out")
+                                 or load[0] != "PIN" and load[1] == "SI" and FLOPS.match(layout.components[load[0]][0]))]
+                    else:
+                        stray = loads
+                    for owner, load_pin in stray:
+                        faults.append(f"{name}/{pin} drives {owner}/{load_pin}")
+
+    # DISTANCE FROM EVERY SITE
+    worst = {}
+    for kind in ("logic", "flop"):
+        if not middles[kind]:
+            faults.append(f"no {kind} group survived")
+            continue
+        centres = numpy.array(middles[kind])
+        farthest = (0.0, None)
+        for row_x, row_y, count, step in layout.rows:
+            xs = row_x + step * (numpy.arange(count) + 0.5)
+            y = row_y + 0.135
+            distance = numpy.full(count, numpy.inf)
+            for centre_x, centre_y in centres:
+                numpy.minimum(distance, numpy.hypot(xs - centre_x, y - centre_y), out=distance)
+            index = int(numpy.argmax(distance))
+            if distance[index] > farthest[0]:
+                farthest = (float(distance[index]), (float(xs[index]), y))
+        worst[kind] = farthest
+        if farthest[0] > bounds[kind]:
+            faults.append(f"the site at ({farthest[1][0]:.2f}, {farthest[1][1]:.2f}) um is {farthest[0]:.1f} um from the "
+                          f"nearest {kind} group, over the bound of {bounds[kind]:.1f} um")
+
+    # FIGURES WITH AND WITHOUT SPARES
+    row_area = sum(count * step * 0.27 for _, _, count, step in layout.rows)
+    counted = [name for name, (master, _) in layout.components.items()
+               if not masters.get(master, {}).get("block") and not SKIPPED.match(master)]
+    spares_built = [name for name in counted if name in spare_names]
+    area = sum(layout.size(name)[0] * layout.size(name)[1] for name in counted)
+    spare_area = sum(layout.size(name)[0] * layout.size(name)[1] for name in spares_built)
+    flops = [name for name in counted if FLOPS.match(layout.components[name][0])]
+    gated = [name for name in flops if (lambda source: source is not None and source[0] != "PIN"
+             and GATES.match(layout.components[source[0]][0]))(layout.source(name, "CLK"))]
+    spare_flops = [name for name in flops if name in spare_names]
+    spare_gated = [name for name in gated if name in spare_names]
+
+    def share(part, whole):
+        return 100.0 * part / whole if whole else 0.0
+
+    kinds = collections.Counter(layout.components[name][0] for name in spares_built)
+    report.append(f"spares: {arguments.level}, {len(groups)} groups planned, {len(spares_built)} spare cells in the layout")
+    report.append(f"spares: kinds {', '.join(f'{master} {count}' for master, count in sorted(kinds.items()))}")
+    report.append(f"figure cells {len(counted)} with spares, {len(counted) - len(spares_built)} without "
+                  f"(spares {share(len(spares_built), len(counted)):.2f}% of the cells)")
+    report.append(f"figure gated_flops {share(len(gated), len(flops)):.2f}% with spares ({len(gated)} of {len(flops)}), "
+                  f"{share(len(gated) - len(spare_gated), len(flops) - len(spare_flops)):.2f}% without "
+                  f"({len(gated) - len(spare_gated)} of {len(flops) - len(spare_flops)})")
+    report.append(f"figure utilization {share(area, row_area):.2f}% with spares, {share(area - spare_area, row_area):.2f}% "
+                  f"without, of {row_area:.1f} um2 of rows (cells without fill, decap and taps)")
+    for kind in ("logic", "flop"):
+        if kind in worst:
+            distance, site = worst[kind]
+            report.append(f"figure {kind}_distance {distance:.2f} um at ({site[0]:.2f}, {site[1]:.2f}), bound {bounds[kind]:.2f} um")
+    report.append("")
+    report.append(f"{'group':<18} {'kind':<6} {'clock':<6} {'x um':>8} {'y um':>8} {'cells':>5}  placed by")
+    for prefix, kind, clock, x, y, count, source in group_rows:
+        report.append(f"{prefix:<18} {kind:<6} {clock:<6} {x:8.2f} {y:8.2f} {count:5d}  {source}")
+    report.append("")
+    for fault in faults:
+        report.append(f"SPARE FAIL {fault}")
+    report.append(f"spares: {arguments.level} {'FAIL' if faults else 'PASS'}")
+    with open(arguments.report, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    for line in report:
+        if not line.startswith(("spare_", "group")) and line:
+            print(line)
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

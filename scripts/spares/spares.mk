@@ -1,0 +1,34 @@
+# SPARE CELLS
+# The spares of each level's final layout against the plan that the flow wrote when it placed them.
+.PHONY: spares spares-tile spares-top spares-fault
+SPARES_DIR := $(CHECKS_DIR)/spares
+SPARE_CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
+SPARE_MACRO_LEFS = $(TILE_LEF) $(REGFILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+SPARE_TILE_DEF ?= $(TILE_BUILD)/final/cpr_tile.def
+SPARE_TOP_DEF ?= $(TOP_BUILD)/final/cpr.def
+
+# $(1) level, $(2) final DEF, $(3) plan, $(4) LEF files
+spare_check = mkdir -p $(SPARES_DIR) && python3 scripts/spares/check.py --level $(1) --def $(2) --plan $(3) \
+	--lef $(4) --report $(SPARES_DIR)/$(1).txt
+
+spares: spares-tile spares-top
+
+spares-tile:
+	@$(call spare_check,tile,$(SPARE_TILE_DEF),$(TILE_RESULTS)/spares.tsv,$(SPARE_CELL_LEFS))
+
+spares-top:
+	@$(call spare_check,top,$(SPARE_TOP_DEF),$(TOP_RESULTS)/spares.tsv,$(SPARE_CELL_LEFS) $(SPARE_MACRO_LEFS))
+
+# The check must fail on a spare with a floating input, a spare removed and a spare moved out of
+# its bound, each in a copy of the tile's final layout.
+spares-fault:
+	@mkdir -p $(SPARES_DIR)/fault
+	@for fault in floating removed moved; do \
+	  python3 tests/faults/spoil_spares.py $(SPARE_TILE_DEF) $(SPARES_DIR)/fault/$$fault.def $$fault || exit 1; \
+	  if python3 scripts/spares/check.py --level tile-$$fault --def $(SPARES_DIR)/fault/$$fault.def \
+	      --plan $(TILE_RESULTS)/spares.tsv --lef $(SPARE_CELL_LEFS) --report $(SPARES_DIR)/fault/$$fault.txt \
+	      > $(SPARES_DIR)/fault/$$fault.log 2>&1; then \
+	    echo "spares-fault: the check passed a layout with a spare $$fault"; exit 1; \
+	  fi; \
+	  grep -m1 "^SPARE FAIL" $(SPARES_DIR)/fault/$$fault.log || { tail -5 $(SPARES_DIR)/fault/$$fault.log; exit 1; }; \
+	done
