@@ -82,10 +82,9 @@ export POST_RESIZE_TCL = $(CPR_FLOW_DIR)/place_repair.tcl
 # Grid pitches of the logic and flop groups, and the groups beside the pilot checker, the loop
 # filter, the settings receiver, the APB block and the sequencer (specification, section Spare
 # cells). The checker's take a change of release 1.2's size: 24 flops on six gates and 90 gates,
-# and one more flop group on the always-on branch. They stand over the checker's x span in the band
-# above the tiles, at the span buffer's registers, where release 1.2's change was placed: in the
-# row channel, beside the root gate, they made the tree's latest sinks and lengthened the root
-# gate's enable path by 80 ps. The flop pitch puts the row channel in one row of the grid.
+# and one more flop group on the always-on branch. Each stands in its slice of the checker's x span
+# in the row channel or in the band above the tiles, where release 1.2's change was placed,
+# whichever is less filled. The flop pitch puts the row channel in one row of the grid.
 export SPARE_LOGIC_PITCH = 25
 export SPARE_FLOP_PITCH = 57
 export SPARE_EXTRA = logic - 9 u_checker.* u_span.* flop clk 6 u_checker.* u_span.* flop clk/port 1 u_checker.* u_span.* \

@@ -23,14 +23,6 @@ proc spare_master {name} {
   return $master
 }
 
-proc spare_width {masters} {
-  set width 0.0
-  foreach name $masters { set width [expr {$width + [[spare_master $name] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
-  return $width
-}
-set group_width [dict create logic [spare_width [concat $logic_masters [list $tie_master]]] \
-  flop [spare_width [concat [list $gate_master $open_master] [lrepeat $flops_per_gate $flop_master]]]]
-
 # ROWS
 # Each row is kept as segments in microns: x from, x to, y, orientation. Placement blockages are
 # cut out, so that no group lands in the SRAMs' pin strips.
@@ -108,10 +100,8 @@ proc spare_density {x y} {
 }
 
 # The free site of a box with the lowest density plus 0.01 a micron of distance from x, y, as x, y,
-# orientation; empty where the box holds no row. Candidates stand 1 um apart along each row. A row
-# piece narrower than the group is taken only where the box has no other: between the row channel's
-# pin blockages the cells would stack over the tiles' pins, where global routing then failed.
-proc spare_site {x y box width} {
+# orientation; empty where the box holds no row. Candidates stand 1 um apart along each row.
+proc spare_site {x y box} {
   global segments site_width row_height
   lassign $box box_x0 box_y0 box_x1 box_y1
   set best ""
@@ -122,10 +112,9 @@ proc spare_site {x y box width} {
     set from [expr {max($x0, $box_x0)}]
     set to [expr {min($x1, $box_x1) - $site_width}]
     if {$to < $from} continue
-    set narrow [expr {$x1 - $x0 < $width ? 10.0 : 0.0}]
     for {set candidate $from} {$candidate <= $to} {set candidate [expr {$candidate + 1.0}]} {
       set site_x [expr {$x0 + round(($candidate - $x0) / $site_width) * $site_width}]
-      set score [expr {[spare_density $site_x [expr {$row_y + $row_height / 2}]] + 0.01 * hypot($site_x - $x, $row_y - $y) + $narrow}]
+      set score [expr {[spare_density $site_x [expr {$row_y + $row_height / 2}]] + 0.01 * hypot($site_x - $x, $row_y - $y)}]
       if {$score < $best_score} {
         set best_score $score
         set best [list $site_x $row_y $orient]
@@ -211,41 +200,17 @@ if {$scan_enable eq "NULL"} { error "spares: scan_en has no net" }
 set plan {}
 set group_count 0
 
-# The row piece that holds a point, as x from, x to and orientation; empty where there is none.
-proc spare_piece {x y} {
-  global segments
-  foreach segment $segments {
-    lassign $segment x0 x1 row_y orient
-    if {abs($row_y - $y) < 1e-3 && $x >= $x0 - 1e-3 && $x < $x1} { return [list $x0 $x1 $orient] }
-  }
-  return ""
-}
-
-# A group's cells go side by side in the row piece of its site. Where the piece is too narrow, as in
-# the west channel, they fill it and go on in the rows above, so that legalization has little to move.
 proc spare_place {insts x y orient} {
   global dbu site_width row_height
   set width 0.0
   foreach inst $insts { set width [expr {$width + [[$inst getMaster] getWidth] / double($dbu)}] }
-  lassign [spare_piece $x $y] x0 x1
-  if {$x0 eq ""} { set x0 [expr {$x - $width}]; set x1 [expr {$x + $width}] }
-  set left [expr {max($x0, min($x - floor($width / 2 / $site_width) * $site_width, $x1 - $width))}]
-  set left [expr {$x0 + round(($left - $x0) / $site_width) * $site_width}]
+  set left [expr {$x - floor($width / 2 / $site_width) * $site_width}]
   foreach inst $insts {
-    set cell_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    if {$left + $cell_width > $x1 + 1e-3} {
-      set next ""
-      for {set step 1} {$step < 40 && $next eq ""} {incr step} {
-        set next [spare_piece $x0 [expr {$y + $step * $row_height}]]
-        if {$next ne ""} { set y [expr {$y + $step * $row_height}] }
-      }
-      if {$next ne ""} { lassign $next x0 x1 orient }
-      set left $x0
-    }
     $inst setOrient $orient
     $inst setLocation [expr {round($left * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     spare_fence $inst
+    set cell_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
     spare_fill [expr {$left + $cell_width / 2}] [expr {$y + $row_height / 2}] [expr {$cell_width * $row_height}]
     set left [expr {$left + $cell_width}]
   }
@@ -333,7 +298,7 @@ proc spare_grid {kind pitch} {
       set x [expr {$core_x0 + $column * $width}]
       set y [expr {$core_y0 + $row * $height}]
       set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
-      set site [spare_site [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}] $box [dict get $::group_width $kind]]
+      set site [spare_site [expr {$x + $width / 2.0}] [expr {$y + $height / 2.0}] $box]
       if {$site eq ""} continue
       lassign $site site_x site_y orient
       if {$kind eq "logic"} {
@@ -386,8 +351,8 @@ foreach {kind clock count pattern row_pattern} [expr {[info exists ::env(SPARE_E
     set best 1e30
     foreach row_y $rows {
       set box [list [expr {$x - $slice / 2}] [expr {$row_y - 4.0}] [expr {$x + $slice / 2}] [expr {$row_y + 4.0}]]
-      set found [spare_site $x $row_y $box [dict get $group_width $kind]]
-      if {$found eq ""} { set found [spare_site $x $row_y $core_box [dict get $group_width $kind]] }
+      set found [spare_site $x $row_y $box]
+      if {$found eq ""} { set found [spare_site $x $row_y $core_box] }
       set score [expr {[spare_density [lindex $found 0] [lindex $found 1]] + 0.01 * hypot([lindex $found 0] - $x, [lindex $found 1] - $row_y)}]
       if {$score < $best} { set best $score; set site $found }
     }

@@ -185,6 +185,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--near", nargs=4, metavar=("PREFIX", "RADIUS", "GATES", "FLOPS"),
+                        help="at least GATES logic spares and FLOPS spare flops within RADIUS um of a cell named PREFIX*")
     arguments = parser.parse_args()
 
     masters = read_lef(arguments.lef)
@@ -215,12 +217,6 @@ def main():
             elif built != master and not (FLOPS.match(master) or GATES.match(master)):
                 faults.append(f"{name} was resized from {master} to {built}")
             x, y = layout.middle(name)
-            # A spare may move from its group's planned middle by no more than the distance bound of its
-            # kind, so that the bound still holds for what it was placed to cover.
-            moved = math.hypot(x - group["x"], y - group["y"])
-            if moved > bounds[group["kind"]]:
-                faults.append(f"{name} stands {moved:.1f} um from its group's planned place, more than the "
-                              f"{bounds[group['kind']]:.1f} um bound of a {group['kind']} group")
             present.append((name, x, y))
             if TIES.match(built):
                 tie_net = layout.pins.get((name, "L")) or layout.pins.get((name, "H"))
@@ -228,6 +224,17 @@ def main():
             continue
         middle_x = sum(x for _, x, _ in present) / len(present)
         middle_y = sum(y for _, _, y in present) / len(present)
+        # A group may move from its planned place, and a spare from its group's middle, by no more
+        # than the distance bound of the group's kind. Legalization spreads a group in a narrow
+        # channel, such as the top's west channel, over some rows.
+        bound = bounds[group["kind"]]
+        shift = math.hypot(middle_x - group["x"], middle_y - group["y"])
+        if shift > bound:
+            faults.append(f"{prefix} stands {shift:.1f} um from its planned place, more than the {bound:.1f} um bound")
+        for name, x, y in present:
+            spread = math.hypot(x - middle_x, y - middle_y)
+            if spread > bound:
+                faults.append(f"{name} stands {spread:.1f} um from its group's middle, more than the {bound:.1f} um bound")
         middles[group["kind"]].append((middle_x, middle_y))
         group_rows.append((prefix, group["kind"], group["clock"], middle_x, middle_y, len(present), group["source"]))
         if tie_net is None:
@@ -323,6 +330,31 @@ def main():
     def share(part, whole):
         return 100.0 * part / whole if whole else 0.0
 
+    # SPARES NEAR A UNIT
+    near_line = None
+    if arguments.near:
+        prefix, radius, gates_needed, flops_needed = arguments.near
+        radius, gates_needed, flops_needed = float(radius), int(gates_needed), int(flops_needed)
+        unit = numpy.array([layout.middle(name) for name, (master, location) in layout.components.items()
+                            if name.startswith(prefix) and location is not None and not masters[master]["block"]])
+        if len(unit) == 0:
+            faults.append(f"no cell of the layout is named {prefix}*")
+        else:
+            near_gates = near_flops = 0
+            for name in spares_built:
+                x, y = layout.middle(name)
+                if numpy.min(numpy.hypot(unit[:, 0] - x, unit[:, 1] - y)) > radius:
+                    continue
+                master = layout.components[name][0]
+                if FLOPS.match(master):
+                    near_flops += 1
+                elif not (TIES.match(master) or GATES.match(master)):
+                    near_gates += 1
+            near_line = (f"figure near {near_gates} logic spares and {near_flops} spare flops within {radius:g} um of "
+                         f"{prefix}*, {gates_needed} and {flops_needed} needed")
+            if near_gates < gates_needed or near_flops < flops_needed:
+                faults.append(f"only {near_gates} logic spares and {near_flops} spare flops within {radius:g} um of {prefix}*")
+
     kinds = collections.Counter(layout.components[name][0] for name in spares_built)
     report.append(f"spares: {arguments.level}, {len(groups)} groups planned, {len(spares_built)} spare cells in the layout")
     report.append(f"spares: kinds {', '.join(f'{master} {count}' for master, count in sorted(kinds.items()))}")
@@ -337,6 +369,8 @@ def main():
         if kind in worst:
             distance, site = worst[kind]
             report.append(f"figure {kind}_distance {distance:.2f} um at ({site[0]:.2f}, {site[1]:.2f}), bound {bounds[kind]:.2f} um")
+    if near_line:
+        report.append(near_line)
     report.append("")
     report.append(f"{'group':<18} {'kind':<6} {'clock':<6} {'x um':>8} {'y um':>8} {'cells':>5}  placed by")
     for prefix, kind, clock, x, y, count, source in group_rows:

@@ -16,11 +16,15 @@ spares: spares-tile spares-top
 spares-tile:
 	@$(call spare_check,tile,$(SPARE_TILE_DEF),$(TILE_RESULTS)/spares.tsv,$(SPARE_CELL_LEFS))
 
+# Release 1.2's change (about 90 gates and 21 flops) must find its spares within 40 um of the
+# pilot checker's cells.
 spares-top:
-	@$(call spare_check,top,$(SPARE_TOP_DEF),$(TOP_RESULTS)/spares.tsv,$(SPARE_CELL_LEFS) $(SPARE_MACRO_LEFS))
+	@$(call spare_check,top,$(SPARE_TOP_DEF),$(TOP_RESULTS)/spares.tsv,$(SPARE_CELL_LEFS) $(SPARE_MACRO_LEFS)) \
+	  --near u_checker. 40 90 21
 
 # The check must fail on a spare with a floating input, a spare removed and a spare moved out of
-# its bound, each in a copy of the tile's final layout.
+# its bound, each in a copy of the tile's final layout, and on the top when more spares are asked
+# of the checker's surroundings than the top has.
 spares-fault:
 	@mkdir -p $(SPARES_DIR)/fault
 	@for fault in floating removed moved; do \
@@ -32,3 +36,8 @@ spares-fault:
 	  fi; \
 	  grep -m1 "^SPARE FAIL" $(SPARES_DIR)/fault/$$fault.log || { tail -5 $(SPARES_DIR)/fault/$$fault.log; exit 1; }; \
 	done
+	@if $(call spare_check,top-short,$(SPARE_TOP_DEF),$(TOP_RESULTS)/spares.tsv,$(SPARE_CELL_LEFS) $(SPARE_MACRO_LEFS)) \
+	    --near u_checker. 40 2000 500 > $(SPARES_DIR)/fault/short.log 2>&1; then \
+	  echo "spares-fault: the check passed with too few spares near the checker"; exit 1; \
+	fi
+	@grep -m1 "^SPARE FAIL only" $(SPARES_DIR)/fault/short.log

@@ -27,14 +27,14 @@ elif fault == "removed":
     count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
     text = text[:count.start(1)] + str(int(count.group(1)) - 1) + text[count.end(1):]
 elif fault == "moved":
-    # The first logic spare's XOR moves 40 um east of its group.
+    # The first logic spare's XOR moves 60 um east of its group.
     match = re.search(r"(- spare_logic_\d+_xor2x1 \S+.*?\+ PLACED \( )(-?\d+) (-?\d+)", text[components:], re.S)
     if not match:
         sys.exit("spoil: no spare XOR in the components")
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     start = components + match.start(2)
     end = components + match.end(2)
-    text = text[:start] + str(int(match.group(2)) + 40 * units) + text[end:]
+    text = text[:start] + str(int(match.group(2)) + 60 * units) + text[end:]
 else:
     sys.exit(f"spoil: unknown fault {fault}")
 open(target, "w").write(text)
