@@ -12,7 +12,9 @@ the test is not there yet, the row says so. Rows S1 to S12 come from a review
 of the status counts ECO plan, by a reviewer who had no part in it, before its
 RTL patch was written. Rows T1 to T4 come from a second such review of the
 revised plan, in which the counts take a decision one cycle later on a gate of
-their own.
+their own. Rows P1 to P10 come from a review of the spare-cell plan of the
+second base (specification, section Spare cells), by a reviewer who had no part
+in it, before any script was written, and row P11 from its first layout.
 
 =====  =====================================================  ========  =====================================================  ================================================
 id     failing case                                           severity  fix                                                    test or run
@@ -229,4 +231,37 @@ T3     Two held buffers in the west channel moved by one      serious   The stag
        site, inside the stage, although held.                           legalizing, and says so in its log.
 T4     Releasing the hold set the taps' fixed status to       moderate  Each start cell gets its own status back.              the ECO's final DEF: 6,049 taps FIXED, as in
        placed, so the hand-off DEF had unfixed taps.                                                                           release 1.1
+P1     A spare gate with its enable tied low passes no clock  serious   The gate's enable is tied high, so its flops are       ``second-base``: the balance's delay cells and
+       in function mode. Its flops have no arrival, the                 clocked, timed and balanced as every other flop, and   sign-off's ``equiv``, ``slack`` and ``clocks``;
+       clock balance reads them at 0 ps and pads each such              load a constant. Equivalence also left 20 of the       ``make flat-clock`` over every ``clk`` sink,
+       gate with its limit of 40 delay cells, and with the              tile's 28 spare flops undecided with the gate shut.    spares included
+       gate opened by an ECO or in shift they come hundreds
+       of ps late.
+P2     The plan made the spare gate LVT, which has no         serious   The spare gate is the design's own gate cell,          ``make scan-shift-tile``, ``scan-shift-top``,
+       simulation model, so scan shift, power and the reset             ``ICGx1_ASAP7_75t_R``.                                 ``power`` and ``reset-4state-final`` on the
+       run on the final netlists would not build.                                                                              layouts with spares
+P3     The four-state reset run simulates the synthesized     moderate  A run on both final netlists is added.                 ``make reset-4state-final``
+       netlists, which hold no spare.
+P4     A chain that ends on a spare flop whose gate is shut   minor     Superseded by P1: the spare flops load a constant on   ``make reset-4state-final``
+       drives an unknown scan output in function mode.                  every edge.
+P5     Release 1.2's held read needs a flop that runs while   moderate  A seventh flop group beside the checker takes ``clk``  ``make spares-top`` (group table with clocks)
+       the subcarrier is disabled, and every spare gate at              ahead of the root gate, on the always-on branch. The
+       the checker hung below the root gate.                            check lists each group's clock.
+P6     An ECO that moves a spare flop's output to a new net   minor     The plan adds new loads to the net that the output     the specification, section Spare cells; ``make
+       breaks the chain through it.                                     already drives.                                        scan-shift-top`` after any such ECO
+P7     The plan's counts and bounds did not follow from its   minor     The core is cut into equal cells, rounded in number;   ``make spares-tile`` and ``spares-top``
+       rule, and a 25 um grid over a 300.24 um core leaves a            the counts and the bound, each cell's diagonal, come   (distance figures); ``make spares-fault``
+       sliver column.                                                   from the built layouts.
+P8     The nearest free site to a square's middle can fall    minor     Placement blockages are cut out of the rows before a   ``second-base``: global route of the top
+       in an SRAM pin strip, where routing once overflowed.             site is chosen.
+P9     The plan put the clock load of a spare gate at 0.5     minor     The power section states that a flop group toggles     ``make power``; ``second-base``
+       fF, where its clock pin alone is over 2 fF.                      its gate and four clock pins on every cycle; the run
+                                                                        record gives the spares' share.
+P10    An incremental route also moves neighbouring wires,    minor     The plan says so and names the held-net method where   the specification, section Spare cells
+       so other wires are not simply kept.                              masks must stay.
+P11    Placed at the middle of their grid cells and along     serious   Each group takes the least filled free site of its     ``second-base``: eight layouts, global-route
+       the checker in the row channel, the top's spare                  cell or slice, the checker's groups in the row         overflow and sign-off's slack of each
+       groups crowded the channel beside the checker and the            channel or the band, whichever is less filled, and
+       root gate. The root gate's enable path missed setup              the flop grid keeps the row channel in one row.
+       by 68 ps and spares became the tree's latest sinks.
 =====  =====================================================  ========  =====================================================  ================================================

@@ -10,6 +10,37 @@ and make still rebuilds its databases exactly. The change stands in
 ``build/cpr_eco/src``. The layout change is a scripted stage on the final top
 database of release 1.1 (``flow/cpr_eco``).
 
+In the second base
+------------------
+
+Release 2.0, the second base, carries the change in its own sources (``rtl/``,
+the model, the case generator, the cases and the benches), so the patch and the
+ECO's sign-off configuration have left the head's build. Both stay in release
+1.2's commits (doc/release.rst gives the commands that rebuild it).
+
+The ECO stage itself stays, so that the next functional change can be made on
+release 2.0's final databases in the same way:
+
+- ``flow/cpr_eco/eco.mk`` takes the change as ``ECO_PATCH=FILE`` and applies it
+  to a copy of the sources, which is synthesized with the base's script and
+  settings (``constraints/cpr_eco_synth.sdc`` adds its setup margin for the
+  cones only).
+- ``flow/cpr_eco/cones.py`` finds the changed registers and ends and takes
+  their cones from the new netlist down to the nets that the final layout
+  already has, matched by random simulation words.
+- ``flow/cpr_eco/eco.tcl`` holds every start cell, removes the cells that the
+  change leaves without loads, places the new cells, stitches new flops into
+  the chains, repairs only new cells and routes the touched nets
+  incrementally, as a stage of its own in flow variant ``eco``.
+- ``make eq-eco`` proves the stage's final netlist equal to the patched RTL,
+  and ``make eco-checks`` runs our own scripts on the result.
+
+The removal of dead start cells never reaches a spare, because it follows only
+the nets whose loads the change took away. The stage still adds new cells, as
+it did for release 1.2. Mapping a cone onto release 2.0's spare cells, which
+would make a small change metal-only, is not scripted yet: the spares and the
+rules for using them are in the specification, section Spare cells.
+
 The new fields
 --------------
 
@@ -184,14 +215,10 @@ nets_rerouted      1,500  about 250 nets whose pins change; global routing rips 
 Spares
 ------
 
-The change could not have been made in metal only. The base has no spare
-cells, and the change needs 21 flops, a clock gate and about 90 gates. A next
-base would need, beside the pilot checker in the middle band and in the row
-channel, about 24 spare scan flops on the checker's gated clock, two spare
-clock gates, and some 100 spare gates (two-input NAND and NOR, AO and OA
-cells, inverters and buffers), with inputs tied and placed before the first
-route. Spare flops need a clock leaf that can take them without moving the
-others' arrival, which the tree builder would have to reserve.
+The change could not have been made in metal only. Release 1.1 has no spare
+cells, and the change needs 21 flops, a clock gate and about 90 gates. Release
+2.0 carries spare groups at both levels, with more beside the pilot checker,
+sized for a change of this one's size (specification, section Spare cells).
 
 Tests
 -----

@@ -1,6 +1,38 @@
 Releases
 ========
 
+Rebuilding a release
+--------------------
+
+Every release rebuilds from its own commit with the installed tools. A clone
+is checked out at the commit, ``build/`` is linked to an empty folder, and make
+runs with ``NUM_CORES=8``, because the layouts depend on the thread count:
+
+.. code-block:: sh
+
+   git clone REPOSITORY saar-cpr && cd saar-cpr && git checkout COMMIT
+   ln -s /path/to/empty/folder build
+   make place-tile final-tile views-tile place-top final-top views-top NUM_CORES=8
+   make eco-top final-eco NUM_CORES=8        # release 1.2 only
+
+The rebuilds below were made on 2026-12-24, one after the other, each in a
+clean clone with an empty HOME. Each gave the final DEFs that its release
+recorded, where it recorded them:
+
+=======  =======  ====================================  ====================================  =======
+release  commit   tile final DEF md5                    top final DEF md5                     time
+=======  =======  ====================================  ====================================  =======
+1.0      ababbfb  ``f3bc226785b58d0cff8521dc659a3012``  ``08d0b279aac0ee8309c0cab6ee66f561``  4.2 min
+1.1      12ebf72  ``a64bb2e357de337fd31b8ad980b035f0``  ``f6aaf38cd24812cf6afb7b0684ee5fc4``  5.8 min
+1.2      815b7ae  ``a64bb2e357de337fd31b8ad980b035f0``  ``70c9b17c78d3b733c30ea6ebcf0d0f70``  7.9 min
+                                                        (the ECO'd top, ``build/cpr_eco``)
+=======  =======  ====================================  ====================================  =======
+
+Release 1.2's base top rebuilds as release 1.1's (``f6aaf38cd248``), and its
+tile is release 1.1's. Release 1.0's final DEF md5 was not recorded at the
+time, so its row is the first record of it.
+
+
 Release 1.2
 -----------
 

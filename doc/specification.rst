@@ -84,6 +84,12 @@ never used, and the 32-SRAM row set the width of an outline that missed its
 goal. A later change needs a reason from a report, a review or a failing test,
 and its commit names it.
 
+The second base, release 2.0, is frozen at commit 4507263. It takes release
+1.2's change into the RTL (``cpr_checker`` only: the slip and lock-loss counts
+in ``STATUS`` and the held read at a span decision), which release 1.2 made as
+an ECO, and changes nothing else in ``rtl/``. Later changes need a reason as
+above.
+
 The outline that the utilization targets give from the netlists of the first
 freeze is 67,951 um2, or 319.3 x 212.8 um at 1.5 to 1 (``rtl-freeze``), and
 the same rule gives 65,005 um2 from those of the second (``top-outline``):
@@ -640,6 +646,160 @@ Port budgets count from the mean clock arrival at the port registers, so the
 tree's latency does not eat into the 300 ps and 370 ps budgets. The chip's
 clock spine must match the block's insertion delay instead (Saar-CPR
 integration notes, section Port budgets and clock arrival).
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix of the logic can be made in
+the metal layers alone. A spare is placed, powered and clocked like any other
+cell, and it has no function until an ECO connects it. Release 1.2's change (21
+flops, one clock gate and about 90 gates, with about 40 buffers from repair) is
+the size that the top's spares near the pilot checker must take.
+
+Kinds
+~~~~~
+
+Spares come in groups of two kinds, each with its own tie cell:
+
+=============  ==========================================================  =====
+group          cells                                                       cells
+=============  ==========================================================  =====
+logic          ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,           11
+               ``XOR2x1``, ``XNOR2x1``, ``INVx1``, ``INVx2``, ``BUFx2``,
+               ``BUFx4``, all LVT, and ``TIELOx1``
+flop           ``ICGx1`` (RVT), four ``SDFHx1`` (LVT), ``TIEHIx1``          6
+=============  ==========================================================  =====
+
+The inverting AND-OR and OR-AND cells with the two-input NAND and NOR build any
+small function, and the XOR and XNOR cells build counters and comparators. The
+two buffers and the inverters repair drive after a change. The logic and the
+flops are LVT, the top's main flavour, so that a spare that joins a path of the
+tile's is no slower than the RVT cells around it. A change to another flavour is
+not a metal-only change. The gate is the design's own gate cell
+(``cpr_clock_gate``), the only gate with a simulation model.
+
+Number
+~~~~~~
+
+The spares are between 1% and 3% of each level's placed standard cells, counted
+in the final layout without fill, decap and taps (run ``second-base``):
+
+=====================  ==============  ==============  ============  ==========
+level                  logic groups    flop groups     spare cells   share
+=====================  ==============  ==============  ============  ==========
+tile                   20              9               274           1.67%
+top                    62              24              826           1.68%
+=====================  ==============  ==============  ============  ==========
+
+At the top, nine logic groups and six flop groups are added beside the pilot
+checker, so that with the grid's own groups there a change of release 1.2's
+size finds its cells: the check of the spares counts those within 40 um of a
+cell of the checker and asks for at least 90 gates and 21 flops (it found 264
+and 60). A seventh flop group there takes the clock ahead of the root gate, for
+a flop that must run while the subcarrier is disabled, as the flop of release
+1.2's held ``STATUS`` read does. Repair buffers for such a change come from
+the same logic groups. In the tile the detector and its sum take two more logic
+groups and one more flop group. A larger share would crowd the tile, whose
+cells fill 78% of its rows after routing, and the top's row channel, whose
+tracks were the most crowded before any spare.
+
+Places
+~~~~~~
+
+Each level's core is cut into equal cells, as many each way as the pitch goes
+into the core's width and height, rounded, so that no sliver is left at an
+edge. The pitch is 25 um for logic groups and 57 um for flop groups at the top,
+which puts the row channel in one row of the flop grid, and 14 um and 20 um in
+the tile. Every cell that holds a free standard-cell site gets one group. Sites
+under placement blockages (the SRAMs' pin strips) are not free. Each site then
+lies within its cell's diagonal of a group of each kind, which is the distance
+bound:
+
+=====================  =============================  =============================
+level                  logic group                    flop group
+=====================  =============================  =============================
+tile                   12.02 x 13.64 um, 18.2 um      18.04 x 20.45 um, 27.3 um
+top                    25.02 x 25.44 um, 35.7 um      60.05 x 57.24 um, 83.0 um
+=====================  =============================  =============================
+
+The distance is taken from a site to the middle of the group's cells. Within
+its cell a group takes the free site with the least cell area around it (over
+8 um by 8 um of the global placement, the groups already placed included),
+less 0.01 for each um from the middle of the cell. Placed at the middle, the
+top's groups crowded the row channel beside the checker and the root gate,
+whose enable path then missed setup by 68 ps (run ``second-base``).
+
+More groups stand where the control logic sits. At the top, the checker's nine
+logic and seven flop groups each take a slice of its x span, in the row channel
+or in the band above the tiles, where release 1.2's change was placed,
+whichever is less filled. In the control block one logic group stands beside
+the loop filter and one beside the APB block, one flop group on the gated clock
+beside the settings receiver and one on ``pclk`` beside the APB block. One
+logic group stands at the sequencer. In the tile, two logic groups and one flop
+group stand beside the detector and the tile's error sum, along the north edge.
+A group inside a fence joins the fence's group of cells, so that legalization
+keeps it there. Legalization spreads a group that stands in a narrow channel
+over some rows (the top's west channel is 3 um wide), so each group's middle
+must stay within the bound of its planned place, and each spare within the
+bound of its group's middle.
+
+Connection, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a logic spare is tied to its group's ``TIELOx1``, and no output
+is connected. A flop group's gate takes ``clk`` (or ``pclk``) where most of the
+design's gates of that clock take it: below the root gate at the top, at the
+clock pin in the tile. The seventh group at the checker takes ``clk`` at the
+pin, so that the tree builds it into the always-on branch. The gate's enable is
+tied to the group's ``TIEHIx1``, and its test enable is on ``scan_en``. Its four
+flops take their clock from the gate, their data input from the same tie cell
+and their scan enable from ``scan_en``. They are on the chains, which are
+stitched through them by location as through every other flop.
+
+The gate is held open, not shut, for three reasons. Its flops are then clocked
+in function mode, so timing, the clock balance and the skew check treat them as
+every other flop, and a flop taken by an ECO is already clocked within the skew
+bound. They load a known value on every edge, so no unknown reaches the chains'
+outputs in a four-state simulation. And equivalence proves them as registers of
+constant value: with the gate shut their next state was their own, which
+sign-off's equivalence check left undecided on 20 of the tile's 28 spare flops
+(run ``second-base``). The cost is their clock power (section Power).
+
+The spares are created after global placement, when the places of the logic
+around them are known. The logic spares and the tie cells are kept from repair
+and resizing (``set_dont_touch``), and so are the tie nets. The gates and flops
+are not held, because the tree builder must build their branches like those of
+every other gate. They are repaired, resized and balanced with the design's own
+branches, and they stay through the tree, hold repair, routing and fill.
+
+Power
+~~~~~
+
+A logic spare draws leakage only, because every input is constant. A flop group
+toggles the gate's clock pin, its output and four flop clock pins on every
+cycle of its clock, and loads a constant, so its flops' outputs never toggle.
+The idle, half-load and full-load figures include the spares, and the run
+record gives their share. The gated-flop share counts the spare flops as gated,
+because they are behind gates; the check of the spares reports the share with
+and without them, and the target is judged without. The utilization targets
+leave the spares out.
+
+Use in an ECO
+~~~~~~~~~~~~~
+
+A metal-only ECO takes the cells of the nearest groups. It disconnects each
+used input from the tie net, connects it and the output to the changed logic,
+and leaves the tie cell in place for the group's other spares. A flop's data
+input is moved from the tie net to the new logic, and its output (``QN`` only,
+so the logic absorbs the inversion) gains the new loads on the net that it
+already drives, which keeps the chain's link to the next flop. The group's
+gate has its enable moved from the tie net to the new enable, so its four
+flops share that enable. The touched nets are then routed again incrementally.
+The router may move neighbouring wires to make way (release 1.2 moved about
+four for each changed net), which stays a metal-only change; where masks must
+be held, the held nets are made special first (section Spares of the ECO
+notes). The layout is signed off with the same limits and a ``[frozen]``
+table that lists the spares taken.
 
 Port budgets of the tile
 ------------------------

@@ -219,20 +219,20 @@ Assertions in the RTL check that the broadcast cosine and sine stay within
 -511..511 (R5), that every decision's squared norm is within ``radius_sq``
 (R8) and that the applied turn changes only at the span origin (R6).
 
-Release 1.2
------------
+Status counts
+-------------
 
-Release 1.2 adds the status counts by an ECO (the status counts ECO plan). Its
-bench is the patched copy's (``eco/status_counts.patch``, applied in
-``build/cpr_eco/src``), with the same twelve sign-off runs. The ``search``,
-``slips``, ``enable``, ``core_reset`` and ``apb_reset`` segments there check
-the counts in their ``STATUS`` samples after each slip and lock loss, across a
-disable and across each reset alone, where the bench reads ``STATUS`` until an
-access is served and expects 0. The patched copy also has a unit bench of the
-checker (``tests/checker``), which checks saturation at 255, an increment
-against a clear, reads around a span decision and the definitions against a
-reference of its own, from random start states too, and must catch 14 hand
-mutants. ``make eco-test`` and ``make eco-unit-tests`` run both.
+Release 1.2 added the status counts by an ECO, and release 2.0 carries them in
+the source, so the top bench in ``tb/`` and the cases are that release's. The
+``search``, ``slips``, ``enable``, ``core_reset`` and ``apb_reset`` segments
+check the counts in their ``STATUS`` samples after each slip and lock loss,
+across a disable and across each reset alone, where the bench reads ``STATUS``
+until an access is served and expects 0. A unit bench of the checker
+(``tests/checker``) checks saturation at 255, an increment against a clear,
+reads around a span decision and the definitions against a reference of its
+own, from random start states too, and must catch 14 hand mutants. A read that
+meets a span decision is also checked at the top, through APB and the link
+(``tests/status``, below). ``make unit-tests`` runs them.
 
 Survivors of the mutant draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +320,11 @@ check                   what it measures                                  make t
 ======================  ================================================  ===============================
 scan shift              a pattern through every chain of both levels      ``scan-shift-tile``,
                                                                           ``scan-shift-top``
-four-state reset        no control output unknown after both resets       ``reset-4state``
+four-state reset        no control output unknown after both resets, on   ``reset-4state``,
+                        the RTL, the synthesized and the final netlists   ``reset-4state-final``
+spare cells             every planned spare in the final layout, inputs   ``spares``, ``spares-fault``
+                        tied, outputs unloaded, distance bounds, spares
+                        near the pilot checker
 flat timing             setup and hold of both routed netlists as one     ``flat-timing``, ``flat-fault``
                         hierarchy, both modes, SS and FF
 flat clock              insertion delay and skew over every ``clk`` sink  ``flat-clock``, ``flat-fault``

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the ECO's cells in the top's final layout, beside the start cells."""
+"""Picture of a level's final layout with a set of its cells (an ECO's, or the spares) marked in red."""
 import argparse
 import os
 import re
@@ -73,7 +73,7 @@ def main():
     view.zoom_box(db.DBox(x0, y0, x1, y1))
     view.set_config("grid-visible", "false")
     view.save_image(args.out, 1200, int(1200 * (y1 - y0) / (x1 - x0)))
-    print(f"picture: {top.shapes(eco_layer).size()} cells of the ECO, {top.shapes(start_layer).size()} start cells")
+    print(f"picture: {top.shapes(eco_layer).size()} cells marked, {top.shapes(start_layer).size()} others")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 # SPARE CELLS
 # The spares of each level's final layout against the plan that the flow wrote when it placed them.
-.PHONY: spares spares-tile spares-top spares-fault
+.PHONY: spares spares-tile spares-top spares-fault spares-pictures
 SPARES_DIR := $(CHECKS_DIR)/spares
 SPARE_CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
 SPARE_MACRO_LEFS = $(TILE_LEF) $(REGFILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
@@ -41,3 +41,14 @@ spares-fault:
 	  echo "spares-fault: the check passed with too few spares near the checker"; exit 1; \
 	fi
 	@grep -m1 "^SPARE FAIL only" $(SPARES_DIR)/fault/short.log
+
+# PICTURES
+# Each level's final layout with its spares in red, committed in doc/images.
+spares-pictures:
+	@mkdir -p $(SPARES_DIR)
+	cut -f7 $(TILE_RESULTS)/spares.tsv | grep -v '^#' > $(SPARES_DIR)/tile_names.txt
+	cut -f7 $(TOP_RESULTS)/spares.tsv | grep -v '^#' > $(SPARES_DIR)/top_names.txt
+	$(PYTHON_EXE) flow/cpr_eco/picture.py $(SPARE_TILE_DEF) $(SPARES_DIR)/tile_names.txt --lef $(SPARE_CELL_LEFS) \
+	  --window 0 0 37.152 82.89 --out doc/images/cpr_tile_spares.png
+	$(PYTHON_EXE) flow/cpr_eco/picture.py $(SPARE_TOP_DEF) $(SPARES_DIR)/top_names.txt --lef $(SPARE_CELL_LEFS) $(SPARE_MACRO_LEFS) \
+	  --window 0 0 300.24 228.96 --out doc/images/cpr_spares.png
