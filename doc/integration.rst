@@ -10,10 +10,12 @@ SRAM row above them holds the 24 buffer SRAMs, three over each column, with
 the pilot store and the control block in the middle (Saar-CPR specification,
 section Floorplan). The block is not signed off (section Open items).
 
-Every layout figure below is from the layout of release 1.1, which ``make
-signoff`` built from a clean checkout on the abutted outline of run
-``top-abutted``, and run ``release-1.1`` records. Each table names the make
-target that made it. Release 1.0 (commit ababbfb) is the earlier layout on an
+The clock, power, drop and test figures below are from release 2.0, which
+``make signoff`` built from a clean clone of 8dd0bce (run ``second-base``), on
+the abutted outline of run ``top-abutted``. The pins, the port budgets' view
+comparison and the hand-off figures are from release 1.1, whose outline,
+pins and views are the same (run ``release-1.1``). Each table names the make
+target and release that made it. Release 1.0 (commit ababbfb) is the earlier layout on an
 outline 18.144 um wider, with the tile's clock pin on its west edge; its
 figures are in its release notes.
 
@@ -127,7 +129,7 @@ sees 4 fF. The constraints that carry these figures are
 mean arrival from the sign-off command's ``at_mean_arrival`` procedure, which a
 chip-level timing run must also provide.
 
-``make flat-clock`` on the layout of release 1.1 times both routed levels as
+``make flat-clock`` on the layout of release 2.0 times both routed levels as
 one netlist, with the BUFx4 driver at the ``clk`` pin and the late derate of
 5%, and writes ``build/flat/6_final/clock_func_slow.log`` and
 ``clock_func_fast.log``:
@@ -135,20 +137,21 @@ one netlist, with the BUFx4 driver at the ``clk`` pin and the late derate of
 ==========================================  ============  ============
 ``clk`` arrival after the pin               SS            FF
 ==========================================  ============  ============
-input port registers (1,545), mean          593.4 ps      340.1 ps
-output port registers (1,537), mean         603.7 ps      353.6 ps
-tile registers                              558.8 to      317.4 to
-                                            605.1 ps      357.0 ps
-top registers                               566.3 to      329.3 to
-                                            625.8 ps      374.9 ps
-insertion delay, latest of 38,863 sinks     625.8 ps      374.9 ps
-skew over every sink                        67.1 ps       57.5 ps
+input port registers (1,545), mean          599.4 ps      342.6 ps
+output port registers (1,537), mean         609.2 ps      355.7 ps
+tile registers                              541.9 to      306.6 to
+                                            613.3 ps      361.7 ps
+top registers                               561.9 to      326.6 to
+                                            637.6 ps      369.6 ps
+insertion delay, latest of 39,552 sinks     637.6 ps      369.6 ps
+skew over every sink                        95.7 ps       63.0 ps
 ==========================================  ============  ============
 
-The latest sink is a read pointer of column 7's span slice, and the earliest
-are registers of the lower tiles, whose clock pins come about 20 ps before
-those of the upper tiles. The root gate's enable register, clocked 40 ps
-ahead of the others on purpose, is the top's earliest at 566.3 ps at SS.
+The latest sink is a spare flop beside the pilot checker and the earliest a
+spare flop of a lower tile (section Spare cells). Without the spares the
+latest register is a read pointer of a span slice and the earliest are
+registers of the lower tiles, whose clock pins come about 20 ps before those of
+the upper tiles.
 
 The 300 ps and 370 ps budgets hold only if the equalizer's output registers
 and the demapper's input registers are clocked at the same time as the
@@ -239,14 +242,14 @@ The chip must bring each supply to the block's M9 straps at least as densely,
 a bump every 43.2 um a net on both axes in this chessboard. A coarser map must
 be entered as sources and the drop run again before the figure means anything
 for the chip. Sign-off counts each SRAM at 1.5 mW in the drop (the
-specification's figure). On the layout of release 1.1 the top drops 1.82% on
-VSS and 1.50% on VDD against its 2.2%, and the tile 0.14% against 0.8% (whole
-sign-off runs of both levels in ``make signoff``, ``release-1.1``).
+specification's figure). On the layout of release 2.0 the top drops 1.87% on
+its worse rail against its 2.2%, and the tile 0.16% against 0.8% (whole
+sign-off runs of both levels in ``make signoff``, ``second-base``).
 
 Power
 -----
 
-``make power`` in ``make signoff`` of release 1.1 simulates the
+``make power`` in ``make signoff`` of release 2.0 simulates the
 bench's workloads on the routed netlists over 256 cycles each at 740.7 ps, and
 reports the power of the whole block in ``build/power/power.txt``. SS (0.63 V,
 100 C) is judged and TT (0.7 V, 25 C) is for information. The SRAMs have a
@@ -256,19 +259,19 @@ typical view only, which both corners read, so their figures are estimates.
 corner   workload    cells      clock tree  SRAMs       total      leakage
                                             (estimate)
 =======  ==========  =========  ==========  ==========  =========  ========
-SS       full load   202.97 mW  29.27 mW    178.73 mW   410.97 mW  4.02 mW
-SS       half load   113.73 mW  17.20 mW    91.82 mW    222.75 mW  4.06 mW
-SS       idle        9.46 mW    0.45 mW     3.28 mW     13.19 mW   3.75 mW
-TT       full load   241.04 mW  37.43 mW    178.74 mW   457.21 mW  0.59 mW
-TT       half load   133.66 mW  21.93 mW    91.83 mW    247.42 mW  0.59 mW
-TT       idle        7.81 mW    0.48 mW     3.28 mW     11.56 mW   0.51 mW
+SS       full load   205.72 mW  30.41 mW    178.69 mW   414.82 mW  4.48 mW
+SS       half load   115.75 mW  18.49 mW    91.80 mW    226.04 mW  4.51 mW
+SS       idle        10.04 mW   0.53 mW     3.28 mW     13.84 mW   4.30 mW
+TT       full load   243.04 mW  38.85 mW    178.70 mW   460.58 mW  0.66 mW
+TT       half load   135.21 mW  23.56 mW    91.81 mW    250.58 mW  0.66 mW
+TT       idle        7.97 mW    0.57 mW     3.28 mW     11.82 mW   0.60 mW
 =======  ==========  =========  ==========  ==========  =========  ========
 
 Cells are the registers and logic of both levels, and the clock tree is the
 tree's buffers, inverters and clock gates with the wires that they drive.
 Flops count their clock pins under cells. Leakage is that of the cells and
-the tree. At SS the idle figure of the cells and the tree is 4.27% of full
-load, against a limit of 15%, and the half-load total is 54.20% of full load,
+the tree. At SS the idle figure of the cells and the tree is 4.47% of full
+load, against a limit of 15%, and the half-load total is 54.49% of full load,
 against 58% (Saar-CPR verification plan, section Power workloads). Both are
 met. The SRAMs' view gives 178.7 mW at full load for the 25 SRAMs, about
 7.1 mW each, against the 1.5 mW each that the drop counts.
@@ -296,22 +299,32 @@ a constant in each mode, so it has no timing budget of its own. In shift both
 clocks are timed at 10 ns, and every scan port has 4.0 ns outside the block.
 The flops of the reset synchronizers are on no chain.
 
-The chain lengths are those of ``make check-floorplan`` on the placed layout of
-release 1.1 (lines ``chains of 960 to 961 flops`` for the tile and ``chains of 1009
-to 1010 flops`` for the top):
+The chain lengths are those of the scan-shift check on the final layouts of
+release 2.0 (``make checks checks-top``, figures ``scan_chain_tile_*`` and
+``scan_chain_top_*``), spare flops included:
 
 =========  =====  ========================  ===============================================
 chains     clock  flops                     contents
 =========  =====  ========================  ===============================================
-2c         clk    1,920                     chain 0 of tile c, then of tile c + 8, 960 each
-2c + 1     clk    1,922                     chain 1 of tile c, then of tile c + 8, 961 each
-16 to 23   clk    1,009 or 1,010            the top's ``clk`` flops, in 8 slices from west
+2c         clk    1,956                     chain 0 of tile c, then of tile c + 8, 978 each
+2c + 1     clk    1,958                     chain 1 of tile c, then of tile c + 8, 979 each
+16 to 23   clk    1,023 or 1,024            the top's ``clk`` flops, in 8 slices from west
                                             to east
-24         pclk   302                       the top's ``pclk`` flops
+24         pclk   306                       the top's ``pclk`` flops
 =========  =====  ========================  ===============================================
 
-``make flat-timing`` in ``make signoff`` of release 1.1 gives the shift mode
-+4.637 ns of setup slack at SS and +3.9 ps of hold slack at FF.
+``make flat-timing`` in ``make signoff`` of release 2.0 gives the shift mode
++4.719 ns of setup slack at SS and +0.5 ps of hold slack at FF.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only fixes (Saar-CPR specification,
+section Spare cells): 274 in each tile and 826 at the top. Their inputs are
+tied and their outputs open. The spare flops are on the chains and take the
+clock through spare gates held open, so they load a constant on every edge and
+the chains above hold them. The block's own check (``make spares``) lists them
+by kind and place.
 
 Hand-off views
 --------------
@@ -366,19 +379,21 @@ empty.
 Open items
 ----------
 
-The block is not signed off. In ``make signoff`` of release 1.1 the whole
-sign-off run of the tile passes, and that of the top ends SIGNOFF OPEN with
-every check passed but the die-area goal (``release-1.1``). Two items stand in
-``signoff/pending`` for the top:
+The block is not signed off. For release 2.0 the whole sign-off run of the
+tile passes, and that of the top ends SIGNOFF OPEN with every check passed but
+the die-area goal (``second-base``). Two items stand in ``signoff/pending`` for
+the top:
 
 * Die area. The outline is 68,743 um2 against the locked goal of 65,005 um2,
   the rule of the first RTL freeze on the netlists of the second. The tile
   columns abut and only the west channel stays. At 65,005 um2 the top's cells
   would fill 90% of the area left to them after placement and 105% in the
   final layout (runs ``top-abutted`` and ``top-area``).
-* Top utilization. The top's own cells fill 39.2% of the area left to them at
+* Top utilization. The top's own cells fill 39.3% of the area left to them at
   the floorplan, against 62%. The two tile rows and the SRAM row stack 199.4 um
   of height that holds few of the top's cells.
 
 The chip has not given a bump map yet, so the drop rests on the map assumed
-in section Power grid.
+in section Power grid. Hold at FF is thin: +1.6 ps at the top alone and
++0.5 ps in flat timing, on paths inside the control block and from the scan
+inputs.

@@ -33,6 +33,62 @@ tile is release 1.1's. Release 1.0's final DEF md5 was not recorded at the
 time, so its row is the first record of it.
 
 
+Release 2.0
+-----------
+
+Release 2.0 of Saar-CPR is the second base. Release 1.2's status counts are in
+its source (RTL frozen at 4507263), and both levels carry spare cells
+(specification, section Spare cells): 274 in the tile and 826 at the top. The
+outline, floorplan, constraints and flow settings are release 1.1's apart from
+the spares. The block is **not signed off**: the top's die area and starting
+utilization miss their targets, as in release 1.1. Its design files are those
+of commit 8dd0bce.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8`` ran on a clean clone of 8dd0bce with an empty
+HOME and took 40.8 minutes (``runs/2026-12-24-second-base.rst``, excerpts
+``make-signoff-2.0``). The spares moved the recorded figures, so the tile's
+run failed on ``record`` alone, and the top's on ``record`` and on ``levels``,
+which reads the tile's verdict. Whole ``--record`` runs on the same build, the
+tile's first, renewed ``runs/signoff.csv`` (excerpts ``record-2.0``):
+
+==========  ====================================================================
+level       verdict of the ``--record`` run
+==========  ====================================================================
+cpr_tile    SIGNOFF PASS, 26 passed; setup +13.51 ps, hold +16.73 ps, drop
+            0.16%, 4.826 mW
+cpr         SIGNOFF OPEN, 28 passed, ``goals`` open on the die area; setup
+            +7.66 ps, hold +1.59 ps, drop 1.87%, 203.2 mW with each tile at its
+            own run's power
+==========  ====================================================================
+
+Our own scripts passed but ``utilization-top`` (39.3%, listed) and the fault
+run of the SLVT figure, which stopped on a spare kept from changes and was
+mended in the fault script after the run (``make figures-fault`` then passed).
+Scan shift passed through all 25 chains of the top and both of the tile, the
+four-state reset run on the RTL, the synthesized and the final netlists, the
+spare check at both levels with its faults, flat timing (setup +7.3 ps at SS,
+hold +0.5 ps at FF), flat clock (637.6 ps, skew 95.7 ps), flat budgets, power
+(idle 4.47%, half load 54.49%), loop latency (18 cycles) and the equivalence
+checker on both final netlists. The final DEF md5s are 79f4dfe818ac (top) and
+646b2d5d262e (tile).
+
+Open items
+~~~~~~~~~~
+
+* Die area and the top's starting utilization, as in release 1.1, under
+  ``cpr:goals:die_area_um2`` and ``utilization_top`` in ``signoff/pending``.
+* Margins are thinner than release 1.2's: top setup +7.66 ps and hold +1.59 ps
+  (release 1.2: +22.65 and +3.94 ps), flat hold +0.5 ps. The run record says
+  what the spares and the rebuilt top each cost.
+* The base flow's repair stage stops where it must buffer the core reset's
+  port (seen in one trial layout, not in this one).
+* The ECO stage does not yet map a change onto the spares.
+* ``make handoff`` and ``make handoff-compare`` were not run on release 2.0.
+* The static drop rests on the assumed bump map.
+
 Release 1.2
 -----------
 

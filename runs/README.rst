@@ -29,4 +29,6 @@ lines of the table when it tried several changes in turn.
 Sign-off figures are given in the records where sign-off was run. The table
 holds the flow's figures, except that the top's routed rows from 2026-12-23 on
 give flat timing of the routed levels (``scripts/flat``), setup at SS and hold
-at FF.
+at FF. The rows ``second-base-no-spares`` and ``second-base-trial-*`` give the
+flow's own figures after the top's repair stage, since flat timing was not run
+on those layouts.

@@ -60,3 +60,10 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,cpr,top-abutted,cts,27.3,0.0,10.4,,,6745.8
 2026-12-23,cpr,top-abutted,route,10.2,0.0,3.9,3893,0,6750.1
 2026-12-24,cpr,eco-status-counts,route,22.6,0.0,3.9,,0,6764.5
+2026-12-24,cpr,second-base-no-spares,route,-0.2,0.0,7.4,2939,0,
+2026-12-24,cpr,second-base-trial-1,route,-68.0,,10.1,4402,0,
+2026-12-24,cpr,second-base-trial-4,grt,,,,2990,,
+2026-12-24,cpr,second-base-trial-5,route,-1.4,,10.3,4041,0,
+2026-12-24,cpr,second-base-trial-7,route,-119.0,,2.0,4069,0,
+2026-12-24,cpr_tile,second-base,route,11.4,0.0,16.2,,0,2316.5
+2026-12-24,cpr,second-base,route,7.3,0.0,0.5,3244,0,6891.4

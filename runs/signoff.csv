@@ -1,18 +1,18 @@
 name,figure,value
 cpr,bench_symbols_per_cycle,48
-cpr,cell_area_um2,6750.15
+cpr,cell_area_um2,6891.37
 cpr,core_area_um2,68743
 cpr,die_area_um2,68743
 cpr,excepted_endpoints,768
 cpr,exceptions,16
-cpr,hold_slack_ns,0.003935
+cpr,hold_slack_ns,0.001591
 cpr,max_delays_ns,18.2407
 cpr,period_ns,0.7407
-cpr,power_mw,201.51
-cpr,setup_slack_ns,0.010335
-cpr,synth_cells,25804
-cpr,timed_endpoints,45460
-cpr,wire_length_um,669690
+cpr,power_mw,203.169
+cpr,setup_slack_ns,0.007657
+cpr,synth_cells,25841
+cpr,timed_endpoints,45738
+cpr,wire_length_um,645196
 cpr_eco,bench_symbols_per_cycle,48
 cpr_eco,cell_area_um2,6764.52
 cpr_eco,core_area_um2,68743
@@ -28,15 +28,15 @@ cpr_eco,synth_cells,27021
 cpr_eco,timed_endpoints,45546
 cpr_eco,wire_length_um,672262
 cpr_tile,bench_symbols_per_cycle,48
-cpr_tile,cell_area_um2,2269.06
+cpr_tile,cell_area_um2,2316.47
 cpr_tile,core_area_um2,2951.05
 cpr_tile,die_area_um2,3079.53
 cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,2
-cpr_tile,hold_slack_ns,0.018327
+cpr_tile,hold_slack_ns,0.016725
 cpr_tile,period_ns,0.7407
-cpr_tile,power_mw,4.72391
-cpr_tile,setup_slack_ns,0.012984
+cpr_tile,power_mw,4.82574
+cpr_tile,setup_slack_ns,0.013505
 cpr_tile,synth_cells,13991
-cpr_tile,timed_endpoints,7964
-cpr_tile,wire_length_um,59013.3
+cpr_tile,timed_endpoints,8036
+cpr_tile,wire_length_um,59373

@@ -3,7 +3,7 @@ set db [ord::get_db]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} continue
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem] || [$inst isDoNotTouch]} continue
     set twin [$db findMaster ${stem}SL]
     if {$twin ne "NULL" && [$inst swapMaster $twin]} { incr swapped }
 }

@@ -8,72 +8,69 @@ decision-directed loop over 16 tiles, corrects quarter-turn cycle slips span by
 span from known pilots, and hands the stream to the FEC demapper on the north
 edge. It is configured over APB3 on its own 200 MHz clock.
 
-![Routed top: 16 tiles, one row of 24 buffer SRAMs with the pilot store](doc/images/cpr_route.png)
+![Routed top of release 2.0 (make doc-images on the build of 8dd0bce): 16 tiles, one row of 24 buffer SRAMs with the pilot store](doc/images/cpr_route.png)
 
-The design is **not signed off**. Release 1.2 (`doc/release.rst`) is release
-1.1's layout with the status counts ECO, which adds slip and lock-loss counts
-to `STATUS` (`doc/eco.rst`). The ECO is a patch (`eco/status_counts.patch`)
-that make applies to a copy of the sources, and a scripted stage on release
-1.1's routed top (`flow/cpr_eco`), so that release 1.1 still rebuilds exactly.
-`make signoff` on a clean checkout of f77a0c8 gave `SIGNOFF PASS cpr_tile`,
-`SIGNOFF OPEN cpr`, and for `cpr_eco` a miss of its recorded power figure
-alone, which had been taken from a working build; with the figure recorded
-from the clean build (9af7d5a) the whole run of `cpr_eco` on that build gave
-`SIGNOFF OPEN`. At both tops every check passes but the die-area goal,
-`[frozen]` included, and our own scripts pass but the top's utilization
-(`runs/2026-12-24-release-1.2.rst`). Both misses stand in
-`signoff/pending`. The die is 68,743 um2 against the locked 65,005 um2, and the
-top's cells fill 39.2% of the area left to them at the floorplan against 62%.
-Five layouts were tried (`runs/2026-12-23-top-outline.rst`,
-`runs/2026-12-23-top-abutted.rst`). At the goal's outline the top's own cells,
-which grow from 3,991 um2 after synthesis to 6,750 um2 routed, would overfill
-the area left to them (`runs/2026-12-23-top-area.rst`). Release 1.1's design
-files are those of commit 12ebf72, and release 1.0 is commit ababbfb. The RTL of both is frozen at commit
-0adc83d (specification, section RTL freeze).
+The design is **not signed off**. Release 2.0 (`doc/release.rst`) is the second
+base: release 1.2's slip and lock-loss counts in `STATUS` are in its source
+(RTL frozen at 4507263, specification, section RTL freeze), and both levels
+carry spare cells for metal-only fixes, with a check of their own
+(specification, section Spare cells). `make signoff` on a clean clone of
+8dd0bce built both levels and ran the whole sign-off of each, and `--record`
+runs on the same build renewed the recorded figures, which the spares moved:
+the tile gave `SIGNOFF PASS cpr_tile`, and the top `SIGNOFF OPEN cpr` with only
+the die-area goal open. Our own scripts pass but the top's utilization
+(`runs/2026-12-24-second-base.rst`). Both misses stand in `signoff/pending`.
+The die is 68,743 um2 against the locked 65,005 um2, and the top's cells fill
+39.3% of the area left to them at the floorplan against 62%. Five layouts were
+tried (`runs/2026-12-23-top-outline.rst`, `runs/2026-12-23-top-abutted.rst`).
+At the goal's outline the top's own cells, which grow from about 4,000 um2
+after synthesis to 6,891 um2 routed, would overfill the area left to them
+(`runs/2026-12-23-top-area.rst`). Releases 1.0, 1.1 and 1.2 rebuild from their
+own commits (doc/release.rst, section Rebuilding a release).
+
+![Spare cells (red) of the top of release 2.0 (make spares-pictures on the same layout)](doc/images/cpr_spares.png)
 
 ## Targets and results
 
 Figures are at SS, 0.63 V, 100 C unless a row says otherwise, and clock
 arrivals include the 5% late derate. Figures that rest on the SRAMs'
-typical-only view are estimates. Each row names the run (a record in `runs/`,
-or the make target) and the commit that made it. Every figure is of release
-1.2, which `make signoff` built from a clean checkout of f77a0c8 (the ECO'd
-top's final DEF md5 70c9b17c78d3; release 1.1's top rebuilt with md5
-f6aaf38cd248). `release-1.2` is `runs/2026-12-24-release-1.2.rst`.
+typical-only view are estimates. Every figure is of release 2.0, from `make
+signoff` on a clean clone of 8dd0bce (top final DEF md5 79f4dfe818ac, tile
+646b2d5d262e). `second-base` is `runs/2026-12-24-second-base.rst`, and its
+excerpts are `runs/excerpts/2026-12-24-make-signoff-2.0-*`.
 
 | target | limit | measured | run, commit | state |
 |---|---|---|---|---|
-| core clock, tile | 740.7 ps | setup +14.86 ps (SS), hold +18.36 ps (FF) | release-1.2, f77a0c8 | met, signed off |
-| core clock, top alone | 740.7 ps | setup +22.65 ps (func, SS), hold +3.94 ps (FF) | release-1.2, f77a0c8 | met |
-| core clock, flat | 740.7 ps | setup +13.1 ps (SS), hold +3.9 ps (FF), both modes | `make eco-checks`, f77a0c8 | met |
-| tile port budgets | the specification's shares | every port group within its share, `out_err` closest at 479.3 of 518.5 ps | `make eco-checks`, f77a0c8 | met |
-| loop latency | 20 cycles | 18 cycles (bench run `latency`, patched copy) | `make eco-checks`, f77a0c8 | met |
-| throughput | 48 symbols a cycle | 48 (bench run `full`) | release-1.2, f77a0c8 | met |
-| insertion delay | 650 ps | 625.6 ps SS, 374.7 ps FF (flat, every clk sink) | `make eco-checks`, f77a0c8 | met |
-| skew | 120 ps | 67.2 ps SS, 57.5 ps FF (flat, every clk sink) | `make eco-checks`, f77a0c8 | met |
-| starting utilization | tile 70%, top 62% | tile 71.4%; top 39.2% at the floorplan | own check, f77a0c8 | top missed |
+| core clock, tile | 740.7 ps | setup +13.51 ps (SS), hold +16.73 ps (FF) | second-base, 8dd0bce | met, signed off |
+| core clock, top alone | 740.7 ps | setup +7.66 ps (func, SS), hold +1.59 ps (FF) | second-base, 8dd0bce | met |
+| core clock, flat | 740.7 ps | setup +7.3 ps (SS), hold +0.5 ps (FF), both modes | `make flat-timing`, 8dd0bce | met |
+| tile port budgets | the specification's shares | every port group within its share, `out_err` closest at 495.6 of 518.5 ps | `make flat-budgets`, 8dd0bce | met |
+| loop latency | 20 cycles | 18 cycles (bench run `latency`) | `make loop-latency`, 8dd0bce | met |
+| throughput | 48 symbols a cycle | 48 (bench run `full`) | second-base, 8dd0bce | met |
+| insertion delay | 650 ps | 637.6 ps SS, 369.6 ps FF (flat, every clk sink) | `make flat-clock`, 8dd0bce | met |
+| skew | 120 ps | 95.7 ps SS, 63.0 ps FF (flat, every clk sink) | `make flat-clock`, 8dd0bce | met |
+| starting utilization | tile 70%, top 62% | tile 71.4%; top 39.3% at the floorplan (spares left out) | own check, 8dd0bce | top missed |
 | outline | 65,005 um2 (locked) | 68,743 um2 (300.240 x 228.960 um, 1.31 to 1) | top-abutted, d770e47 | missed |
 | channels | 10 um | tile columns abut; 3.024 um at the west edge; 9.99 um between the rows, which holds logic | top-abutted, d770e47 | met |
-| SLVT share | 35% | tile 20.4%, top 0.0%, block 17.2% (final databases) | `make eco-checks`, f77a0c8 | met |
-| gated flops | 92% | tile 99.4%, top 98.9% | own checks, f77a0c8 | met |
-| routing layers | tile M1-M6, top M7, M8-M9 supply | as stated, router clean at both levels | release-1.2, f77a0c8 | met |
-| static IR drop | 0.8% tile, 2.2% top | tile 0.14%; top 1.49% (VDD), 1.81% (VSS) with the assumed bump map | release-1.2, f77a0c8 | met |
-| idle power | 15% of full load | 4.27% (standard cells with the clock tree) | `make eco-checks`, f77a0c8 | met |
-| half-load power | 58% of full load | 54.20% (SRAMs included as estimates) | `make eco-checks`, f77a0c8 | met |
-| placed cells, all levels | about 340,000 | about 304,600: 16 x 16,017 routed tile cells and 48,303 top cells, without fill and taps | own check and ECO stage, f77a0c8 | met within the sizing rule (specification, section Sizing) |
-| ECO bounds | the ECO plan's targets | 152 cells added (250), 40 removed (60), 0 resized or moved, 525 nets rerouted (1,500) | release-1.2, f77a0c8 | met |
+| SLVT share | 35% | tile 22.9%, top 0.0%, block 19.3% (final databases) | own check, 8dd0bce | met |
+| gated flops | 92% | tile 99.4%, top 99.0% (99.43% and 98.94% without spares) | own checks, 8dd0bce | met |
+| routing layers | tile M1-M6, top M7, M8-M9 supply | as stated, router clean at both levels | second-base, 8dd0bce | met |
+| static IR drop | 0.8% tile, 2.2% top | tile 0.16%; top 1.87% (worst rail) with the assumed bump map | second-base, 8dd0bce | met |
+| idle power | 15% of full load | 4.47% (standard cells with the clock tree) | `make power`, 8dd0bce | met |
+| half-load power | 58% of full load | 54.49% (SRAMs included as estimates) | `make power`, 8dd0bce | met |
+| spare cells | 1% to 3% of cells, distance bounds of the plan | tile 274 (1.67%), top 826 (1.68%); farthest site 13.0 / 22.1 um from a logic group (bounds 18.2 / 35.7), 16.4 / 55.0 um from a flop group (27.3 / 83.0); 264 gates and 60 flops within 40 um of the pilot checker | `make spares`, 8dd0bce | met |
+| placed cells, all levels | about 340,000 | about 311,100: 16 x 16,370 routed tile cells and 49,188 top cells, spares included, without fill and taps | `make spares`, 8dd0bce | met within the sizing rule (specification, section Sizing) |
 
 Our own scripts cover what sign-off does not measure: scan shift through every
-chain, the four-state reset run, flat timing, clock arrival and the tile's port
-budgets across the hierarchy, utilization, SLVT share, gated flops, loop
-latency and the power ratios. Each is seen to fail once on a bad input (`make checks flat-fault
+chain, the four-state reset run (on the final netlists too), the spare cells,
+flat timing, clock arrival and the tile's port budgets across the hierarchy,
+utilization, SLVT share, gated flops, loop latency and the power ratios. Each
+is seen to fail once on a bad input (`make checks spares-fault flat-fault
 power-fault loop-latency-fault handoff-compare-fault`).
-`make eco-checks` runs the same scripts on the ECO'd top.
 
 CI (`.ci/run`) runs the README's test command, sign-off of function and layout
-at both levels and of the ECO, the flow at full size through routing, the ECO
-stage and the equivalence checks. It leaves out the ECO's views, DRC and LVS
-and our own scripts on the ECO'd top, which `make signoff` runs.
+at both levels, the flow at full size through routing, the check of the spares
+and the equivalence checks.
 
 ## Layout of the repository
 
@@ -84,9 +81,8 @@ and our own scripts on the ECO'd top, which `make signoff` runs.
 | `model/`, `tests/` | the bit-exact reference model, its case generator and cases, unit benches, fault scripts |
 | `tb/` | the top-level bench (fourteen runs) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | floorplan, pins, power grid, scan, placement and clock scripts of both levels, and the status counts ECO stage (`flow/cpr_eco`) |
-| `eco/` | the status counts patch, which make applies to a copy of the sources in `build/cpr_eco/src` |
-| `scripts/` | our own checks: floorplan, scan shift, four-state reset, SLVT share, gated flops, utilization, flat timing and clock, power, loop latency, the bump map, the top's area by origin |
+| `flow/` | floorplan, pins, power grid, scan, spare cells, placement and clock scripts of both levels, and the functional ECO stage (`flow/cpr_eco`) |
+| `scripts/` | our own checks: floorplan, scan shift, four-state reset, spare cells, SLVT share, gated flops, utilization, flat timing and clock, power, loop latency, the bump map, the top's area by origin |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -104,10 +100,9 @@ Verilator and Python 3.
     make flat-timing flat-clock flat-budgets power loop-latency
     make area-table           # the top's cell area by origin at every layout stage
     make eq-tile eq-top       # equivalence of the last netlists with the RTL
-    make eco-top final-eco views-eco   # the status counts ECO on release 1.1's final top
-    make eco-test eco-unit-tests       # model, bench and checker unit bench of the patched copy
-    make eco-checks eq-eco    # our scripts and the equivalence check on the ECO'd top
-    make signoff              # every level to GDS, the ECO included, three whole sign-off runs, our scripts
+    make spares spares-fault  # the spare cells of both final layouts against their plan
+    make eco-top final-eco views-eco ECO_PATCH=FILE   # a functional ECO on the final top
+    make signoff              # every level to GDS, the whole sign-off run of each, our scripts
     make handoff              # GDS, LEF, Liberty by corner, netlists, SPEF and SDC in build/handoff
     make doc-images           # the layout pictures in doc/images, from the last layouts
 
