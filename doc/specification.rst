@@ -797,8 +797,8 @@ gate has its enable moved from the tie net to the new enable, so its four
 flops share that enable. The touched nets are then routed again incrementally.
 The router may move neighbouring wires to make way (release 1.2 moved about
 four for each changed net), which stays a metal-only change; where masks must
-be held, the held nets are made special first (section Spares of the ECO
-notes). The layout is signed off with the same limits and a ``[frozen]``
+be held, the held nets are made special wires first, so that the router
+cannot move them. The layout is signed off with the same limits and a ``[frozen]``
 table that lists the spares taken.
 
 Port budgets of the tile
