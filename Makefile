@@ -13,7 +13,7 @@ cases:
 	python3 tests/gen_cases.py
 
 # Every bench runs, and a failing one is named at the end.
-UNIT_BENCHES := tile ctrl span checker top reset_sync tile_hold settings status
+UNIT_BENCHES := tile ctrl span checker top reset_sync tile_hold settings status tile_shell tile_clear
 
 unit-tests:
 	@failed=""; \

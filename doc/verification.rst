@@ -285,6 +285,61 @@ fail once in its script. Every one of the four benches also runs once in the
 four-state simulator, and the reset bench from random start states of the
 synchronizers as well.
 
+Release 2.0's draws left seven mutants alive on the tile and three on the top.
+Two of the top's are release 1.2's (``first_stage_not_reset`` and
+``active_loaded_inverted``) and are caught as before. Six hold the load of one
+register 5 group stuck at 1 in one lane: lane 0's sine, lane 1's symbol and
+sine, lane 2's cosine and sine on the tile, and lane 1's symbol in the tile of
+column 4, row 0 on the top. The top bench cannot see these, for the reason
+given above. The other two hold bit 9 of lane 0's squared norm at 0 and the
+tile's registered clear at 0.
+
+Bit 9 changes a decision only when the squared norm N is 512 or more and the
+radius lies below N by at most 512. Every norm from 512 to 1023 has the bit
+set, so the whole upper half of the radius range is exposed. The tile's clear
+drops every word in the valid pipeline and opens every stage's clock gate.
+``in_clear`` in cycle m clears the valid pipeline at edge m + 2, so the word
+offered in cycle m + 1 is dropped too. At the top the clear always comes with
+the input port closed and clears the north strip as well. We expect that this
+is why the top bench does not see a tile that keeps its words, but we have not
+checked it.
+
+A mutant that is confined to one lane or one tile is built from copies of the
+rotator or the slicer with a parameter, which the copies of the tile and the
+top set in that instance alone. The other lanes and tiles keep the real logic.
+
+=====================  ==============================================================  ========================================
+bench                  checks                                                          mutants caught
+=====================  ==============================================================  ========================================
+``tests/tile_hold``    as above, with each register 5 group of each lane checked on    ``lane0_sine_load_stuck``,
+                       its own                                                         ``lane1_symbol_load_stuck``,
+                                                                                       ``lane1_sine_load_stuck``,
+                                                                                       ``lane2_cosine_load_stuck``,
+                                                                                       ``lane2_sine_load_stuck``
+``tests/settings``     as above, and register 5 of every lane of every tile changes    ``column4_row0_lane1_symbol_load_stuck``
+                       only at an edge where its tile takes a valid word. Half of the
+                       disables and core resets come in a stretch of invalid words,
+                       so that the clear meets symbols that no tile has taken
+``tests/tile_shell``   every lane's decision against the reference model, one word a   ``lane0_norm_bit9_stuck_low``
+                       cycle: each squared norm that a D4 point with coordinates up
+                       to 31 reaches, at the radius just below it and at the norm
+                       itself, or at 1023 for norms above 1023, then full-scale
+                       coordinates and random words, rotations, scales and radii
+``tests/tile_clear``   a clear of each length from 1 to 10 cycles, at each offset      ``clear_stuck_low``
+                       into a burst of 16 words, drops exactly the words that it
+                       meets at ``out_rot_valid``, ``out_dec_valid`` and
+                       ``out_err_valid``, and every stage clock passes the clear's
+                       edge. Random traffic with clears follows. From random start
+                       states, the first clear empties the pipeline
+=====================  ==============================================================  ========================================
+
+The shell bench also fails on a case file with one wrong decision and on an
+empty one, and the clear bench fails on coverage when no clear drops a word.
+The settings bench fails on coverage when no clear meets new symbols at a tile
+input. The clear bench's random start run is seen to fail on the
+``clear_stuck_low`` copy. Both new benches run once in the four-state
+simulator.
+
 Power workloads
 ---------------
 

@@ -142,6 +142,29 @@ reset, final netlists       pass                ECO'd top
 equivalence, final          both levels         ECO'd top
 ==========================  ==================  ==================
 
+Mutant survivors
+----------------
+
+Sign-off's mutant draw runs the top bench, which is locked, so its survivors
+are answered by unit benches of ours, each seen to catch a copy of the RTL
+that reproduces the survivor exactly (``make unit-tests``, every bench passing
+on the RTL):
+
+=========================================================  ========================  ===========================
+survivor                                                   draw                      caught by
+=========================================================  ========================  ===========================
+``cpr_reset_sync`` first stage never reset                 top, 1.2 and 2.0          ``tests/reset_sync``
+``u_link.active_loaded`` inverted                          top, 1.2 and 2.0          ``tests/settings``
+rotator load stuck at 1, column 4 row 0 lane 1 symbol      top, 1.2 and 2.0          ``tests/settings``,
+                                                                                     ``tests/tile_hold``
+rotator load stuck at 1, lanes 0 to 2 sine and cosine,     tile, 2.0                 ``tests/tile_hold``
+lane 1 symbol
+slicer ``norm[9]`` stuck at 0, lane 0                      tile, 2.0                 ``tests/tile_shell``
+the tile's ``clear`` stuck at 0                            tile, 2.0                 ``tests/tile_clear``
+=========================================================  ========================  ===========================
+
+Sign-off still lists them, because its count comes from the top bench alone.
+
 What the spares cost
 --------------------
 

@@ -74,10 +74,11 @@ if [[ "$status" == 0 ]]; then
   status=1
   log="$out/no_events.log"
   "$out/verilator/settings_tb" +seed=1 +events=0 > "$log" 2>&1 || true
-  if ! grep -q "^PASS" "$log" && grep -q "no change of the active settings while the port was open" "$log"; then
+  if ! grep -q "^PASS" "$log" && grep -q "no change of the active settings while the port was open" "$log" \
+     && grep -q "no clear met new symbols at a tile input" "$log"; then
     status=0
   fi
-  note "coverage check fails without settings writes in the traffic" "$status"
+  note "coverage checks fail without settings writes and clears in the traffic" "$status"
 fi
 
 # FOUR-STATE RUN
@@ -91,29 +92,25 @@ note "four-state seed 1" "$status"
 [[ "$status" == 0 ]] || show_failures "$log"
 
 # MUTANTS
-# The replacements are given as pairs of texts, each of which must occur once in the file.
+# mutant NAME FILE OLD NEW [OLD NEW...] [-- FILE OLD NEW...] builds the bench on copies of the
+# files with each text replaced, and the first failing seed catches it.
 mutant() {
   local name=$1
-  local file=$2
-  shift 2
+  shift
   local folder="$out/mutant_$name"
-  mkdir -p "$folder.src"
-  local copy="$folder.src/$(basename "$file")"
-  if ! python3 - "$file" "$copy" "$@" <<'PYTHON'
-import sys
-source, target, pairs = sys.argv[1], sys.argv[2], sys.argv[3:]
-text = open(source).read()
-for old, new in zip(pairs[0::2], pairs[1::2]):
-    if text.count(old) != 1:
-        sys.exit(1)
-    text = text.replace(old, new)
-open(target, "w").write(text)
-PYTHON
-  then
+  local copies
+  rm -rf "$folder.src"
+  if ! copies=$(python3 tests/mutate.py "$folder.src" "$@" 2> "$folder.src.log"); then
     note "mutant $name (text not found)" 1
     return
   fi
-  local files=("${rtl[@]/$file/$copy}")
+  local files=("${rtl[@]}")
+  local original copy index
+  while read -r original copy; do
+    for index in "${!files[@]}"; do
+      [[ "${files[$index]}" != "$original" ]] || files[$index]=$copy
+    done
+  done <<< "$copies"
   local status=0
   build "$folder" "${files[@]}" || status=$?
   if [[ "$status" != 0 ]]; then
@@ -123,7 +120,8 @@ PYTHON
   local seed
   for seed in $seeds; do
     if ! run_seed "$folder/settings_tb" "$seed" "$folder/seed$seed.log"; then
-      note "mutant $name caught by seed $seed: $(grep -m1 -E '^FAIL seed' "$folder/seed$seed.log" | sed -E 's/^FAIL seed [0-9]+: //')" 0
+      local log="$folder/seed$seed.log"
+      note "mutant $name caught by seed $seed: $(grep -m1 -E '^FAIL  ' "$log" | sed -E 's/^FAIL  //'); $(grep -m1 -E '^FAIL seed' "$log" | sed -E 's/^FAIL seed [0-9]+: //')" 0
       return
     fi
   done
@@ -134,6 +132,28 @@ PYTHON
 mutant active_loaded_inverted rtl/cpr_link.sv \
   "    active_loaded <= core_reset || apply;" \
   "    active_loaded <= !(core_reset || apply);"
+
+# The top's draw of release 2.0 left the symbol load of lane 1 stuck at 1 in the tile of column 4,
+# row 0. The rotator's copy takes a parameter for the stuck load, the tile's copy sets it in the lane
+# that its own parameter names, and the top's copy names lane 1 in that tile alone.
+mutant column4_row0_lane1_symbol_load_stuck rtl/cpr_rotator.sv \
+  "module cpr_rotator import cpr_pkg::*; (" \
+  "module cpr_rotator import cpr_pkg::*; #(parameter bit SYMBOL_STUCK = 1'b0) (" \
+  "    if (load) begin
+      symbol_q <= symbol;
+" \
+  "    if (load || SYMBOL_STUCK)
+      symbol_q <= symbol;
+    if (load) begin
+" \
+  -- rtl/cpr_tile.sv \
+  "module cpr_tile import cpr_pkg::*; (" \
+  "module cpr_tile import cpr_pkg::*; #(parameter int STUCK_LANE = -1) (" \
+  "    cpr_rotator u_rotator (" \
+  "    cpr_rotator #(.SYMBOL_STUCK(lane == STUCK_LANE)) u_rotator (" \
+  -- rtl/cpr.sv \
+  "      cpr_tile u_tile (" \
+  "      cpr_tile #(.STUCK_LANE(c == 4 && r == 0 ? 1 : -1)) u_tile ("
 
 echo "$passed passed, $failed failed"
 [[ "$failed" == 0 ]]

@@ -1,4 +1,4 @@
-// Top-level testbench of the tiles' settings copies against the active settings of the core.
+// Top-level testbench of the tiles' settings copies and input registers under traffic, enables and resets.
 `timescale 1ps / 1ps
 
 module settings_tb;
@@ -65,8 +65,8 @@ module settings_tb;
   int          cycle = 0;
 
   // Failures by check, so that a flood of one kind leaves room for the first of the others
-  typedef enum int {LATE_COPY, STRAY_LOAD, OTHER} failure_t;
-  int failures [3];
+  typedef enum int {LATE_COPY, STRAY_LOAD, INPUT_LOAD, OTHER} failure_t;
+  int failures [4];
 
   function automatic void fail(input string why, input failure_t kind = OTHER);
     errors++;
@@ -182,6 +182,70 @@ module settings_tb;
     active_before = active_now;
   end
 
+  // TILE INPUT REGISTERS
+  // Register 5 of every lane of every tile changes only at an edge where its tile takes a valid word.
+  // A clear clocks the register without one, and the symbols that the tile input then shows are
+  // those of the last word offered while the port was open.
+  localparam int INPUT_BITS = SYMBOL_BITS + 2 * TRIG_BITS;
+
+  logic [INPUT_BITS-1:0]  input_register [TILES][LANES];
+  logic [SYMBOL_BITS-1:0] input_symbol [TILES][LANES];
+  logic                   tile_valid [TILES];
+  logic                   tile_clear [TILES];
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_input_column
+    for (genvar r = 0; r < ROWS; r++) begin : g_input_row
+      assign tile_valid[COLUMNS*r+c] = dut.column[c].row[r].u_tile.in_valid;
+      assign tile_clear[COLUMNS*r+c] = dut.column[c].row[r].u_tile.clear;
+
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        assign input_register[COLUMNS*r+c][lane] = {dut.column[c].row[r].u_tile.g_lane[lane].u_rotator.symbol_q,
+                                                    dut.column[c].row[r].u_tile.g_lane[lane].u_rotator.cosine_q,
+                                                    dut.column[c].row[r].u_tile.g_lane[lane].u_rotator.sine_q};
+        assign input_symbol[COLUMNS*r+c][lane] =
+          dut.column[c].row[r].u_tile.in_data[lane*SYMBOL_BITS +: SYMBOL_BITS];
+      end
+    end
+  end
+
+  logic [INPUT_BITS-1:0] input_before [TILES][LANES];
+  logic                  valid_before [TILES];
+  logic                  clear_before_input [TILES];
+  int                    clears_with_new_symbols = 0;    // tile lanes at the first cycle of a clear
+
+  function automatic string register_groups(input logic [INPUT_BITS-1:0] changed);
+    string groups;
+    groups = "";
+    if (changed[INPUT_BITS-1 -: SYMBOL_BITS] != '0) begin
+      groups = " symbol";
+    end
+    if (changed[2*TRIG_BITS-1 -: TRIG_BITS] != '0) begin
+      groups = {groups, " cosine"};
+    end
+    if (changed[TRIG_BITS-1:0] != '0) begin
+      groups = {groups, " sine"};
+    end
+    return groups;
+  endfunction
+
+  always @(negedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (checking && valid_before[t] !== 1'b1 && input_register[t][lane] !== input_before[t][lane]) begin
+          fail($sformatf("tile %0d lane %0d register 5 loads%s without a valid word", t, lane,
+                         register_groups(input_register[t][lane] ^ input_before[t][lane])), INPUT_LOAD);
+        end
+        if (checking && tile_clear[t] === 1'b1 && clear_before_input[t] !== 1'b1 && tile_valid[t] !== 1'b1
+            && input_symbol[t][lane] !== input_register[t][lane][INPUT_BITS-1 -: SYMBOL_BITS]) begin
+          clears_with_new_symbols++;
+        end
+        input_before[t][lane] = input_register[t][lane];
+      end
+      valid_before[t] = tile_valid[t];
+      clear_before_input[t] = tile_clear[t];
+    end
+  end
+
   // APB
   task automatic apb(input bit write, input logic [11:0] address, input logic [31:0] data,
                      output logic [31:0] read_data, output logic error);
@@ -240,8 +304,11 @@ module settings_tb;
   endtask
 
   // TRAFFIC
-  // Random words at a valid rate that changes now and then, until the run ends.
+  // Random words at a valid rate that changes now and then, until the run ends. Half of the disables
+  // and core resets come in a stretch of invalid words, so that the tiles' inputs then show symbols
+  // that no tile has taken.
   bit traffic_on = 1'b0;
+  bit quiet = 1'b0;
   int valid_percent = 90;
 
   always @(negedge clk) begin
@@ -249,7 +316,7 @@ module settings_tb;
       if ($urandom_range(999) == 0) begin
         valid_percent = int'($urandom_range(30, 100));
       end
-      in_valid = int'($urandom_range(99)) < valid_percent;
+      in_valid = !quiet && int'($urandom_range(99)) < valid_percent;
       for (int w = 0; w < STREAM_BITS / 32; w++) begin
         in_data[32*w +: 32] = $urandom;
       end
@@ -307,15 +374,22 @@ module settings_tb;
         write_settings();
         write_settings();
       end else if (action < 19) begin
+        quiet = $urandom_range(1) == 1;
         apb_write(CTRL, 32'h0);
         wait_info(1'b0);
         write_settings();
         repeat (int'($urandom_range(100))) @(posedge clk);
         apb_write(CTRL, 32'h1);
         wait_info(1'b1);
+        quiet = 1'b0;
       end else begin
+        quiet = $urandom_range(1) == 1;
+        if (quiet) begin
+          repeat (4) @(posedge clk);
+        end
         core_reset();
         wait_info(1'b1);
+        quiet = 1'b0;
       end
     end
     repeat (400) @(posedge clk);
@@ -326,14 +400,18 @@ module settings_tb;
     $display("COVER active_changes_with_port_open %0d", changes_while_open);
     $display("COVER copy_loads_on_pulse %0d", loads_on_pulse);
     $display("COVER copy_loads_on_clear %0d", loads_on_clear);
+    $display("COVER input_registers_clocked_by_a_clear_with_new_symbols %0d", clears_with_new_symbols);
     if (changes_while_open == 0 || compared == 0) begin
       fail("no change of the active settings while the port was open");
+    end
+    if (clears_with_new_symbols == 0) begin
+      fail("no clear met new symbols at a tile input");
     end
     if (errors == 0) begin
       $display("PASS seed %0d", seed);
     end else begin
-      $display("FAIL seed %0d: %0d copies behind the active settings, %0d stray copy loads, %0d other errors", seed,
-               failures[LATE_COPY], failures[STRAY_LOAD], failures[OTHER]);
+      $display("FAIL seed %0d: %0d copies behind the active settings, %0d stray copy loads, %0d stray input register loads, %0d other errors",
+               seed, failures[LATE_COPY], failures[STRAY_LOAD], failures[INPUT_LOAD], failures[OTHER]);
     end
     $finish;
   end

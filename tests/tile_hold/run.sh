@@ -87,29 +87,25 @@ note "four-state seed 1" "$status"
 [[ "$status" == 0 ]] || show_failures "$log"
 
 # MUTANTS
-# The replacements are given as pairs of texts, each of which must occur once in the file.
+# mutant NAME FILE OLD NEW [OLD NEW...] [-- FILE OLD NEW...] builds the bench on copies of the
+# files with each text replaced, and the first failing seed catches it.
 mutant() {
   local name=$1
-  local file=$2
-  shift 2
+  shift
   local folder="$out/mutant_$name"
-  mkdir -p "$folder.src"
-  local copy="$folder.src/$(basename "$file")"
-  if ! python3 - "$file" "$copy" "$@" <<'PYTHON'
-import sys
-source, target, pairs = sys.argv[1], sys.argv[2], sys.argv[3:]
-text = open(source).read()
-for old, new in zip(pairs[0::2], pairs[1::2]):
-    if text.count(old) != 1:
-        sys.exit(1)
-    text = text.replace(old, new)
-open(target, "w").write(text)
-PYTHON
-  then
+  local copies
+  rm -rf "$folder.src"
+  if ! copies=$(python3 tests/mutate.py "$folder.src" "$@" 2> "$folder.src.log"); then
     note "mutant $name (text not found)" 1
     return
   fi
-  local files=("${rtl[@]/$file/$copy}")
+  local files=("${rtl[@]}")
+  local original copy index
+  while read -r original copy; do
+    for index in "${!files[@]}"; do
+      [[ "${files[$index]}" != "$original" ]] || files[$index]=$copy
+    done
+  done <<< "$copies"
   local status=0
   build "$folder" "${files[@]}" || status=$?
   if [[ "$status" != 0 ]]; then
@@ -126,8 +122,33 @@ PYTHON
   note "mutant $name caught" 1
 }
 
-# The first is the survivor of the sign-off mutant draw of release 1.2, where the load of the
-# symbol register alone is stuck at 1.
+# The load of one register 5 group stuck at 1 in one lane alone. The rotator's copy takes a
+# parameter that picks the stuck group (symbol, cosine, sine from the top bit down), and the tile's
+# copy sets it in that lane.
+load_stuck() {
+  local name=$1
+  local lane=$2
+  local group=$3
+  mutant "$name" rtl/cpr_rotator.sv \
+    "module cpr_rotator import cpr_pkg::*; (" \
+    "module cpr_rotator import cpr_pkg::*; #(parameter logic [2:0] STUCK = 3'b000) (" \
+    "    if (load) begin
+      symbol_q <= symbol;
+      cosine_q <= cosine;
+      sine_q   <= sine;
+    end" \
+    "    if (load || STUCK[2])
+      symbol_q <= symbol;
+    if (load || STUCK[1])
+      cosine_q <= cosine;
+    if (load || STUCK[0])
+      sine_q <= sine;" \
+    -- rtl/cpr_tile.sv \
+    "    cpr_rotator u_rotator (" \
+    "    cpr_rotator #(.STUCK(lane == $lane ? 3'b$group : 3'b000)) u_rotator ("
+}
+
+# Survivors of the sign-off mutant draw of release 1.2, where the load is stuck in every lane
 mutant symbol_load_stuck rtl/cpr_rotator.sv \
   "    if (load) begin
       symbol_q <= symbol;
@@ -142,6 +163,14 @@ mutant broadcast_load_stuck rtl/cpr_rotator.sv \
   "    end
     cosine_q <= cosine;
     sine_q   <= sine;"
+
+# Survivors of the draw of release 2.0 on the tile, one lane and group each. The top's draw left
+# lane 1's symbol load of one tile, which lane1_symbol_load_stuck stands for here.
+load_stuck lane0_sine_load_stuck 0 001
+load_stuck lane1_symbol_load_stuck 1 100
+load_stuck lane1_sine_load_stuck 1 001
+load_stuck lane2_cosine_load_stuck 2 010
+load_stuck lane2_sine_load_stuck 2 001
 
 echo "$passed passed, $failed failed"
 [[ "$failed" == 0 ]]

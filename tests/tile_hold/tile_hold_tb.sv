@@ -138,9 +138,12 @@ module tile_hold_tb;
         check(register_symbol[lane] === taken_data[lane*SYMBOL_BITS +: SYMBOL_BITS],
               $sformatf("lane %0d register 5 symbol %h, last word taken %h", lane, register_symbol[lane],
                         taken_data[lane*SYMBOL_BITS +: SYMBOL_BITS]));
-        check(register_cos[lane] === taken_cos && register_sin[lane] === taken_sin,
-              $sformatf("lane %0d register 5 cosine and sine %h %h, last word taken with %h %h", lane,
-                        register_cos[lane], register_sin[lane], taken_cos, taken_sin));
+        check(register_cos[lane] === taken_cos,
+              $sformatf("lane %0d register 5 cosine %h, last word taken with %h", lane, register_cos[lane],
+                        taken_cos));
+        check(register_sin[lane] === taken_sin,
+              $sformatf("lane %0d register 5 sine %h, last word taken with %h", lane, register_sin[lane],
+                        taken_sin));
       end
       if (output_live) begin
         shown = out_rot_data[lane*SYMBOL_BITS +: SYMBOL_BITS];

@@ -93,7 +93,7 @@ The project needs the `signoff` command, the tools listed in `tools/README.rst`,
 Verilator and Python 3.
 
     make test                 # model unit tests and the bench on the RTL
-    make unit-tests           # unit benches, and top-level benches of the settings copies and STATUS
+    make unit-tests           # unit benches, and top-level benches of the tiles' settings and inputs, and STATUS
     make place-tile final-tile views-tile
     make place-top final-top views-top
     make check-floorplan checks checks-top
