@@ -75,6 +75,10 @@ hold +0.5 ps at FF), flat clock (637.6 ps, skew 95.7 ps), flat budgets, power
 checker on both final netlists. The final DEF md5s are 79f4dfe818ac (top) and
 646b2d5d262e (tile).
 
+CI (``.ci/run``) on a clean clone of efdeccf passed its 25 steps in 22.6
+minutes, with the top's layout sign-off the longest step (16.8 minutes) and
+``utilization_top`` reported as listed.
+
 Open items
 ~~~~~~~~~~
 

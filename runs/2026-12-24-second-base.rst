@@ -165,6 +165,8 @@ the tile's ``clear`` stuck at 0                            tile, 2.0            
 
 Sign-off still lists them, because its count comes from the top bench alone.
 
+CI (``.ci/run``) on a clean clone of efdeccf passed 25 steps in 22.6 minutes.
+
 What the spares cost
 --------------------
 
