@@ -185,13 +185,13 @@ F6     The specification and the integration notes still      minor     Both rew
        described the old channels and clock pin.
 S1     Rewiring ``acc_rdata[31:16]`` leaves 37 start cells    serious   The stage removes them and lists every removed start   ``signoff run signoff/cpr_eco.toml``, check
        (16 AO32 and 21 repair buffers) without loads, and               cell by name; ``[frozen]`` excepts exactly those, the  ``frozen`` (``eco-status-counts``)
-       ``[frozen]`` placement counts a removed cell. All free           new flops, the new gate and its leaf buffer. Fill is
-       sites are fill, so fill must go before placement.                taken out for the stage and put back wherever no new
-                                                                        cell stands.
+       ``[frozen]`` placement counts a removed cell. All                new flops, the new gate and its leaf buffer. Fill is
+       free sites are fill, so fill must go before                      taken out for the stage and put back wherever no new
+       placement.                                                       cell stands.
 S2     The base flow's routed repair resizes cells and lets   moderate  Every start cell is ``dont_touch`` during repair and   ``frozen`` figures ``cells_resized`` and
        resized cells move, which would change start cells.              locked for the legalizer; cell moves are off. The      ``cells_moved``, goals of 0
                                                                         first run with moves on moved 15 start cells.
-S3     The plan named a section of targets that did not      moderate  Section Targets of the ECO plan derives each bound     goals of ``signoff/cpr_eco.toml``
+S3     The plan named a section of targets that did not       moderate  Section Targets of the ECO plan derives each bound     goals of ``signoff/cpr_eco.toml``
        exist, so no goal could be written.                              from the cone.
 S4     The router also moves neighbours, so a bound on        moderate  The bound on ``nets_rerouted`` allows about four       ``frozen`` figure ``nets_rerouted``
        rerouted nets taken from the cone's own nets fails.              neighbours for each changed net.
@@ -220,7 +220,7 @@ S12    The first access after a core reset ends with          minor     The benc
        ``pslverr``, so it never shows the counts, and after             and expects 0; after an APB reset the interface
        an APB reset the counts read 0 only through the                  states the cause.
        disable.
-T1     The new gate took its clock from its neighbour's     serious   The stage takes the branch of a gate within 40 um     ``make eco-checks`` (flat clock), sign-off's
+T1     The new gate took its clock from its neighbour's       serious   The stage takes the branch of a gate within 40 um      ``make eco-checks`` (flat clock), sign-off's
        branch, a chain of delay buffers that balances that              whose own flops launch with the most setup slack,      ``slack`` of ``cpr_eco``
        gate's flops, or stood at its flops with a long                  above the tile outputs' rows, and places the new gate
        clock wire; the first built version clocked the                  beside it.

@@ -99,16 +99,16 @@ Sign-off
 ``make signoff NUM_CORES=8`` ran on a clean clone of 8dd0bce with an empty
 HOME and took 40.8 minutes (excerpts ``make-signoff-2.0``):
 
-==========  ===============================================  ==================
-level       ``make signoff``                                  release 1.2
-==========  ===============================================  ==================
-cpr_tile    26 passed, ``record`` failed (cell area 2,316.5   PASS, setup +14.86,
-            against 2,269.1 um2, power 4.826 against 4.724    hold +18.36 ps
+==========  ==================================================  ========================
+level       ``make signoff``                                    release 1.2
+==========  ==================================================  ========================
+cpr_tile    26 passed, ``record`` failed (cell area 2,316.5     PASS, setup +14.86 ps,
+            against 2,269.1 um2, power 4.826 against 4.724      hold +18.36 ps
             mW); setup +13.51 ps, hold +16.73 ps
-cpr         27 passed, ``levels`` failed (the tile's run),     OPEN, setup +22.65,
-            ``record`` failed (cell area, wire length),       hold +3.94 ps
+cpr         27 passed, ``levels`` failed (the tile's run),      OPEN, setup +22.65 ps,
+            ``record`` failed (cell area, wire length),         hold +3.94 ps
             ``goals`` open; setup +7.66 ps, hold +1.59 ps
-==========  ===============================================  ==================
+==========  ==================================================  ========================
 
 Both records were then renewed by whole ``--record`` runs on the same build,
 the tile's first, so that the top's ``levels`` check finds a passing run of
