@@ -85,5 +85,11 @@ define eq_prove
 	echo $$code > exit_code; \
 	echo "eq: $(2) against $(4): exit $$code after $$(( SECONDS - start )) s, $(or $(8),0) expected"; \
 	grep -o "Verdict.*" eqcheck.out || tail -5 eqcheck.out; \
+	if [ $$code -ne $(or $(8),0) ]; then \
+		$(EQCHECK) --version; \
+		md5sum in/ref.v in/net.v; \
+		python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print("why:", r.get("why")); [print("reason:", x) for x in r.get("reasons") or []]' report.json; \
+		tail -20 eqcheck.log; \
+	fi; \
 	test $$code -eq $(or $(8),0)
 endef
