@@ -10,12 +10,13 @@ SRAM row above them holds the 24 buffer SRAMs, three over each column, with
 the pilot store and the control block in the middle (Saar-CPR specification,
 section Floorplan). The block is not signed off (section Open items).
 
-The clock, power, drop and test figures below are from release 2.0, which
-``make signoff`` built from a clean clone of 8dd0bce (run ``second-base``), on
-the abutted outline of run ``top-abutted``. The pins, the port budgets' view
-comparison and the hand-off figures are from release 1.1, whose outline,
-pins and views are the same (run ``release-1.1``). Each table names the make
-target and release that made it. Release 1.0 (commit ababbfb) is the earlier layout on an
+The figures below are from release 2.0, which ``make signoff`` built from a
+clean clone of 8dd0bce (run ``second-base``), on the abutted outline of run
+``top-abutted``. The pins, the views and their comparison with flat timing come
+from ``make handoff`` and ``make handoff-compare`` on that same build, run at
+commit 322fc0b, whose layout inputs equal 8dd0bce's (make found every layout up
+to date and rebuilt none). Each table names the make target and release that
+made it. Release 1.0 (commit ababbfb) is the earlier layout on an
 outline 18.144 um wider, with the tile's clock pin on its west edge; its
 figures are in its release notes.
 
@@ -23,7 +24,7 @@ Outline and pins
 ----------------
 
 The die is 300.240 x 228.960 um. The 3,210 signal pins are read from
-``build/cpr/final/cpr.def`` (``make final-top``, release 1.1). Every pin
+``build/cpr/final/cpr.def`` (``make final-top``, release 2.0). Every pin
 is 0.024 um wide and 0.084 um deep, and neighbouring pins are at least 0.096 um
 apart, which is every second track of the 0.048 um M4 and M5 pitch. Tile
 column c stands at x = 3.024 + 37.152 c um and is 37.152 um wide, so the
@@ -38,7 +39,7 @@ pins                                   edge   layer  count  place
 ``scan_in[24]``                        south  M5     1      x = 0.780 um
 ``out_data`` of tiles c and c + 8      north  M5     1,536  over column c's buffer group, table
                                                             below
-``out_valid``                          north  M5     1      x = 148.140 um
+``out_valid``                          north  M5     1      x = 152.076 um
 ``scan_out`` 2c, 2c + 1 and 16 + c     north  M5     24     over tile column c
 ``scan_out[24]``                       north  M5     1      x = 2.988 um
 ``clk``, ``pclk``, ``rst_n``,          west   M4     86     y = 37.548 to 45.708 um
@@ -54,7 +55,7 @@ edge and those of columns 4 to 7 end at the east edge, so an output stretch
 lies west of its tile column in the western half and east of it in the
 eastern half. Over the pilot store and the control gap (x = 131.072 to
 172.192 um) the north edge carries only ``out_valid``, ``scan_out`` 7, 8, 19
-and 20, and 13 bits of column 4's outputs within 2.5 um of its group, where the
+and 20, and 26 bits of column 4's outputs within 3.0 um of its group, where the
 pin placer put them. The bits of the two tiles are interleaved within each stretch, and
 the abstract gives every pin's place.
 
@@ -62,14 +63,14 @@ the abstract gives every pin's place.
 column  bits of ``in_data`` and    ``in_data`` x, um       buffer group x, um     ``out_data`` x, um
         ``out_data``
 ======  =========================  ======================  =====================  ======================
-0       95 to 0, 863 to 768        3.084 to 36.972         3.024 to 35.036        3.084 to 24.492
-1       191 to 96, 959 to 864      40.236 to 74.316        35.036 to 67.048       35.052 to 66.828
-2       287 to 192, 1055 to 960    77.388 to 114.156       67.048 to 99.060       67.116 to 98.604
+0       95 to 0, 863 to 768        3.084 to 37.068         3.024 to 35.036        3.084 to 25.548
+1       191 to 96, 959 to 864      40.236 to 74.220        35.036 to 67.048       35.052 to 67.020
+2       287 to 192, 1055 to 960    77.388 to 113.964       67.048 to 99.060       67.116 to 98.988
 3       383 to 288, 1151 to 1056   114.540 to 151.308      99.060 to 131.072      99.084 to 131.052
-4       479 to 384, 1247 to 1152   151.788 to 188.460      172.192 to 204.204     169.740 to 201.132
-5       575 to 480, 1343 to 1248   188.844 to 225.612      204.204 to 236.216     203.340 to 233.100
-6       671 to 576, 1439 to 1344   227.244 to 262.764      236.216 to 268.228     234.252 to 265.164
-7       767 to 672, 1535 to 1440   264.300 to 298.476      268.228 to 300.240     277.356 to 297.132
+4       479 to 384, 1247 to 1152   152.076 to 188.460      172.192 to 204.204     169.260 to 201.132
+5       575 to 480, 1343 to 1248   188.844 to 225.612      204.204 to 236.216     202.572 to 233.100
+6       671 to 576, 1439 to 1344   227.148 to 262.764      236.216 to 268.228     234.444 to 265.164
+7       767 to 672, 1535 to 1440   264.300 to 299.436      268.228 to 300.240     276.492 to 297.132
 ======  =========================  ======================  =====================  ======================
 
 The pin script (``flow/cpr/pins.tcl``) sets each bus's stretch from the
@@ -80,7 +81,7 @@ Clocks and resets
 -----------------
 
 ``clk`` (1.35 GHz) and ``pclk`` (200 MHz) are asynchronous to each other and
-enter on the west edge at y = 38.988 um and y = 40.812 um. The ``clk`` trunk
+enter on the west edge at y = 38.988 um and y = 41.676 um. The ``clk`` trunk
 runs from the pin up the west channel and along the row channel to the root
 gate in the middle of the tile array, and an H-tree in the row channel feeds
 each column (Saar-CPR specification, section Clocking). The chip drives each
@@ -160,8 +161,8 @@ block's own port registers. The chip's clock spine must therefore deliver
 pin at SS and 340.1 ps after it at FF, and to the demapper's input registers
 603.7 ps and 353.6 ps after it. With a minimum delay of 0 ps on both sides,
 any skew left between the two sides falls on hold at the boundary. The APB
-budgets leave far more room, and ``pclk`` reaches its 304 registers 265.1 to
-305.5 ps after the pin at SS and 163.7 to 183.4 ps at FF in the top's Liberty
+budgets leave far more room, and ``pclk`` reaches its 308 registers 269.3 to
+304.7 ps after the pin at SS and 167.7 to 184.3 ps at FF in the top's Liberty
 view (section Liberty view against flat timing), without a driver or derate.
 
 Liberty view against flat timing
@@ -169,7 +170,7 @@ Liberty view against flat timing
 
 The top's Liberty views are timing models of the routed top with its tiles.
 ``make handoff`` and then ``make handoff-compare`` on the layout of release
-1.1 compare the views at their ports with the hand-off netlists and SPEF
+2.0 compare the views at their ports with the hand-off netlists and SPEF
 of both levels timed as one. The comparison samples the ends and middle of
 both stream buses, the valids and every APB port group, and writes
 ``build/handoff/compare/compare.txt``. Both sides are timed without driving
@@ -180,34 +181,34 @@ magnitude over the latest and earliest register of each insertion figure:
 ==============================================  ==========  ==========
 figure                                          SS          FF
 ==============================================  ==========  ==========
-input setup, stream and APB                     0.05 ps     0.01 ps
+input setup, stream and APB                     0.00 ps     0.00 ps
 input hold, stream and APB                      0.00 ps     0.00 ps
-clock to output, stream and APB                 1.15 ps     0.42 ps
-``clk`` insertion, every register (38,839)      0.01 ps     0.44 ps
-``clk`` insertion, input registers (1,545)      25.54 ps    15.28 ps
-``clk`` insertion, output registers (1,537)     23.16 ps    22.39 ps
-``pclk`` insertion, every register (304)        0.00 ps     0.00 ps
-``pclk`` insertion, output registers (34)       22.19 ps    8.80 ps
+clock to output, stream and APB                 0.90 ps     0.45 ps
+``clk`` insertion, every register (39,528)      0.34 ps     0.15 ps
+``clk`` insertion, input registers (1,545)      44.91 ps    25.42 ps
+``clk`` insertion, output registers (1,537)     45.48 ps    31.50 ps
+``pclk`` insertion, every register (308)        0.00 ps     0.00 ps
+``pclk`` insertion, output registers (34)       13.24 ps    3.30 ps
 ==============================================  ==========  ==========
 
-The port timing agrees to within 1.2 ps at both corners. The view carries one
+The port timing agrees to within 0.9 ps at both corners. The view carries one
 insertion range for each clock pin, taken over all of its registers (``clk``
-484.8 to 572.0 ps at SS and 278.0 to 333.4 ps at FF), so it cannot show the
+469.0 to 585.7 ps at SS and 267.4 to 331.6 ps at FF), so it cannot show the
 narrower spread of the port registers, and the spine above is set from flat
 timing. The view's insertion figures are taken without the driver and the
 derate that ``make flat-clock`` includes, and on the hand-off SPEF rather than
 a fresh extraction, so the two sets of figures differ.
 
-At SS the view gives the stream inputs a setup of -236 to -297 ps and a hold
-of 386 to 454 ps at the pin, and the stream outputs a clock to output of 668
-to 792 ps. At FF the same figures are -141 to -194 ps, 234 to 261 ps and 375
-to 436 ps.
+Over the sampled ports at SS the view gives the stream inputs a setup of -240
+to -293 ps and a hold of 381 to 457 ps at the pin, and the stream outputs a
+clock to output of 665 to 785 ps. At FF the same figures are -149 to -192 ps,
+227 to 259 ps and 373 to 434 ps.
 
 Power grid
 ----------
 
 The block's supply pins are the top straps of its mesh on M9, read from
-``build/cpr/views/cpr.lef`` (``make views-top``, release 1.1):
+``build/cpr/views/cpr.lef`` (``make views-top``, release 2.0):
 
 =====  ====  ========================  ======  =========  ==================================
 net    pins  direction                 width   pitch      left edge
