@@ -79,6 +79,14 @@ CI (``.ci/run``) on a clean clone of efdeccf passed its 25 steps in 22.6
 minutes, with the top's layout sign-off the longest step (16.8 minutes) and
 ``utilization_top`` reported as listed.
 
+``make handoff`` and ``make handoff-compare`` ran on the same build at commit
+322fc0b, whose layout inputs equal 8dd0bce's (run ``handoff-2.0``). The views'
+port timing agrees with flat timing within 0.9 ps at SS and FF. The insertion
+range of the top's view is wider than release 1.1's (469.0 to 585.7 ps at SS),
+because the spare flops are its earliest and latest sinks, so the chip's spine
+is set from flat timing (integration notes, section Port budgets and clock
+arrival).
+
 Open items
 ~~~~~~~~~~
 
@@ -90,7 +98,10 @@ Open items
 * The base flow's repair stage stops where it must buffer the core reset's
   port (seen in one trial layout, not in this one).
 * The ECO stage does not yet map a change onto the spares.
-* ``make handoff`` and ``make handoff-compare`` were not run on release 2.0.
+* CI of 08492b6 on its own host ended the tile's equivalence proof with no
+  answer, where the same layout proved here. The proofs now start from each
+  level's reset, and the cause on that host was not found (run
+  ``ci-equivalence``).
 * The static drop rests on the assumed bump map.
 
 Release 1.2
