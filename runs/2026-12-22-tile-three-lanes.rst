@@ -48,25 +48,25 @@ The tree reaches 1,921 sinks at 196 to 210 ps (14 ps of skew). Global routing
 left 14 tracks of overflow on 13 gcell edges, and the router finished with no
 violation.
 
-===============================  ==============  ==============
-figure                           two lanes       three lanes
-===============================  ==============  ==============
-synthesized cells                9,062           13,720
-die (um)                         37.152 x 55.350 37.152 x 82.890
-placed cells                     n/a             14,541
-placed WNS / TNS (ps)            -1.5 / -1.5     -1.4 / -1.4
-routed WNS, flow (ps)            +36.1           +17.9
-routed hold, flow (ps)           +6.3            +0.4
-setup slack, sign-off (ps)       +16.1           +6.0
-hold slack, sign-off (ps)        +18.1           +16.4
-cells after routing              10,543          15,886
-cell area after routing (um2)    1,499.5         2,255.4
-utilization after routing        77.3%           77.2%
-SLVT share after routing         n/a             23.2%
-flops behind a clock gate        99%             99.4%
-routing overflow (tracks)        9               14
-DRC markers                      0               0
-===============================  ==============  ==============
+===============================  ===============  ==============
+figure                           two lanes        three lanes
+===============================  ===============  ==============
+synthesized cells                9,062            13,720
+die (um)                         37.152 x 55.350  37.152 x 82.890
+placed cells                     n/a              14,541
+placed WNS / TNS (ps)            -1.5 / -1.5      -1.4 / -1.4
+routed WNS, flow (ps)            +36.1            +17.9
+routed hold, flow (ps)           +6.3             +0.4
+setup slack, sign-off (ps)       +16.1            +6.0
+hold slack, sign-off (ps)        +18.1            +16.4
+cells after routing              10,543           15,886
+cell area after routing (um2)    1,499.5          2,255.4
+utilization after routing        77.3%            77.2%
+SLVT share after routing         n/a              23.2%
+flops behind a clock gate        99%              99.4%
+routing overflow (tracks)        9                14
+DRC markers                      0                0
+===============================  ===============  ==============
 
 Sign-off's setup path is the placed one, ``in_inv_scale[1]`` to
 ``g_lane[1].u_slicer.scaled[3][15]``, and its slack is 12 ps below the flow's.

@@ -37,16 +37,16 @@ every path met::
     tns max 0.00
     worst slack min -8.21
 
-==================================  ========  ===========  ========  ======  ========
-run                                  WNS ps    TNS ps       hold ps   cells   area um2
-==================================  ========  ===========  ========  ======  ========
-no repair after placement            -332.9    -29,302.6    -3.5      65,431  7,808.5
-setup repair after placement         -256.7    -1,603.2     -3.3      61,203  7,587.1
-APB block beside the receiver        -77.8     -666.6       -6.3      62,731  8,034.2
-north band 15.12 um                  -84.5     -84.5        -6.4      62,908  8,074.5
-stitched after global placement      -95.1     -1,043.2     -5.6      59,833  7,515.2
-scan order mended                    11.5      0.0          -8.2      44,993  6,096.8
-==================================  ========  ===========  ========  ======  ========
+===============================  ======  =========  =======  ======  ========
+run                              WNS ps  TNS ps     hold ps  cells   area um2
+===============================  ======  =========  =======  ======  ========
+no repair after placement        -332.9  -29,302.6  -3.5     65,431  7,808.5
+setup repair after placement     -256.7  -1,603.2   -3.3     61,203  7,587.1
+APB block beside the receiver    -77.8   -666.6     -6.3     62,731  8,034.2
+north band 15.12 um              -84.5   -84.5      -6.4     62,908  8,074.5
+stitched after global placement  -95.1   -1,043.2   -5.6     59,833  7,515.2
+scan order mended                11.5    0.0        -8.2     44,993  6,096.8
+===============================  ======  =========  =======  ======  ========
 
 The last row is the kept layout. Its closest paths are all inside the RTL's
 register stages: the sine and cosine table behind ``u_loop.phase`` (11.5 ps),
@@ -79,12 +79,12 @@ estimated the clock wires on M5 and bounded the skew at 100 ps
     pclk  latency 197.7 to 417.3 ps, skew 219.6 ps
     worst slack max -55.11, tns max -1371.32, worst slack min 3.86
 
-==============================  ==============  ========  ========  ========
-tree                             clk latency ps  skew ps   WNS ps    hold ps
-==============================  ==============  ========  ========  ========
-stock                            237.5 to 656.8  419.2     -95.9     1.1
-clock wires on M5, skew bound    256.9 to 642.2  385.3     -55.1     3.9
-==============================  ==============  ========  ========  ========
+=============================  ==============  =======  ======  =======
+tree                           clk latency ps  skew ps  WNS ps  hold ps
+=============================  ==============  =======  ======  =======
+stock                          237.5 to 656.8  419.2    -95.9   1.1
+clock wires on M5, skew bound  256.9 to 642.2  385.3    -55.1   3.9
+=============================  ==============  =======  ======  =======
 
 The insertion delay stays within 650 ps, but the skew is three times the
 120 ps limit, and the builder did not hold the bound. The earliest and the

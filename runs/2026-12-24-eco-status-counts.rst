@@ -13,35 +13,35 @@ Trials
 Each row is one run of the stage. In-session slack is the stage's own timing on
 its extracted wires; sign-off slack is that of ``--only slack`` on the result.
 
-====  ==============================================================  ==============  =========================================
-run   change                                                          setup           outcome
-====  ==============================================================  ==============  =========================================
-1     counts in the cycle of the decision, whole cone (267 cells)     -417 ps at      255 cells legalized up to 49 um away in
-      at the mean of its connections                                  repair          the row channel, global routing 1,718
-                                                                                      over, router 1,456 violations, no
-                                                                                      extraction (RCX-0577)
-2     new cells north of the upper tiles                              -201 ps at      router left about 165 violations
+====  ==============================================================  ================  =========================================
+run   change                                                          setup             outcome
+====  ==============================================================  ================  =========================================
+1     counts in the cycle of the decision, whole cone (267 cells)     -417 ps at        255 cells legalized up to 49 um away in
+      at the mean of its connections                                  repair            the row channel, global routing 1,718
+                                                                                        over, router 1,456 violations, no
+                                                                                        extraction (RCX-0577)
+2     new cells north of the upper tiles                              -201 ps at        router left about 165 violations
                                                                       repair
-3     cones cut at nets that the layout already has (151 cells)       -242 ps         routed clean; the second compare of the
-                                                                                      turn counts is the path
-4     next state and pending turn kept as nets, counts read them      -259 ps         the decision path leaves no time after
-      (83 cells)                                                                      it: the counts move one cycle later
-5     counts one cycle later on a new gate, no leaf buffer            -145 ps         the gate drives 20 flops at 586 ps of
-                                                                                      slew, arriving at 817 ps
-6     one leaf buffer                                                 -141 ps         the increment is a ripple chain with
-                                                                                      xp33 cells
-7     cones synthesized 250 ps short of the period, the base's        +5.5 ps, sign-  15 start cells moved by the setup
-      dont-use list, full repair of the new cells                     off -10.9 ps    repair's cell moves
-8     setup repair without cell moves                                 router stuck    new cells in the row channel again,
-                                                                      near 150        one 43 um away
-9     all new cells north of the tiles, gate beside its neighbour     +11.7 ps, sign- the router's new wires over the tiles
-                                                                      off -2.3 ps     loaded one of the reduction's inputs
-                                                                                      (net8236, 20.7 to 27.3 fF)
-10    new cells 4 um above the tiles, gate taken by the slack of      sign-off        the same input
+3     cones cut at nets that the layout already has (151 cells)       -242 ps           routed clean; the second compare of the
+                                                                                        turn counts is the path
+4     next state and pending turn kept as nets, counts read them      -259 ps           the decision path leaves no time after
+      (83 cells)                                                                        it: the counts move one cycle later
+5     counts one cycle later on a new gate, no leaf buffer            -145 ps           the gate drives 20 flops at 586 ps of
+                                                                                        slew, arriving at 817 ps
+6     one leaf buffer                                                 -141 ps           the increment is a ripple chain with
+                                                                                        xp33 cells
+7     cones synthesized 250 ps short of the period, the base's        +5.5 ps, sign-    15 start cells moved by the setup
+      dont-use list, full repair of the new cells                     off -10.9 ps      repair's cell moves
+8     setup repair without cell moves                                 router stuck      new cells in the row channel again,
+                                                                      near 150          one 43 um away
+9     all new cells north of the tiles, gate beside its neighbour     +11.7 ps, sign-   the router's new wires over the tiles
+                                                                      off -2.3 ps       loaded one of the reduction's inputs
+                                                                                        (net8236, 20.7 to 27.3 fF)
+10    new cells 4 um above the tiles, gate taken by the slack of      sign-off          the same input
       its branch, nearest copies of signals                           -0.3 ps
-11    a routed repair by new buffers alone, then a second route       +12.0 ps, sign- kept
+11    a routed repair by new buffers alone, then a second route       +12.0 ps, sign-   kept
                                                                       off +22.6 ps
-====  ==============================================================  ==============  =========================================
+====  ==============================================================  ================  =========================================
 
 Three causes decided the design. The decision path from the turn counts to the
 state and the pending turn is the checker's longest, so a count that is decided
