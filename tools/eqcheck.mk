@@ -20,20 +20,22 @@ EQ_TILE_RTL ?= $(call design_files,designs/cpr_tile.json)
 EQ_TILE_LAYOUTS = $(addprefix $(BUILD)/cpr_tile/stages/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
 EQ_TILE_NETLIST ?= $(call latest_netlist,$(EQ_TILE_LAYOUTS),$(BUILD)/cpr_tile/synth/cpr_tile.v)
 EQ_TILE_WORK ?= $(EQ_BUILD)/tile
+EQ_TILE_STAGES ?= $(BUILD)/cpr_tile/synth/stages
 
 # TOP
 EQ_TOP_RTL ?= $(call design_files,designs/cpr.json)
 EQ_TOP_LAYOUTS = $(addprefix $(TOP_RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
 EQ_TOP_NETLIST ?= $(call latest_netlist,$(EQ_TOP_LAYOUTS),$(TOP_BUILD)/synth/cpr.v)
 EQ_TOP_WORK ?= $(EQ_BUILD)/top
+EQ_TOP_STAGES ?= $(TOP_BUILD)/synth/stages
 
 .PHONY: eq-tile eq-top eq-tile-fault
 
 eq-tile:
-	$(call eq_prove,$(EQ_TILE_WORK),cpr_tile,tools/eqcheck/cpr_tile.job,$(EQ_TILE_NETLIST),$(EQ_TILE_RTL),,)
+	$(call eq_prove,$(EQ_TILE_WORK),cpr_tile,tools/eqcheck/cpr_tile.job,$(EQ_TILE_NETLIST),$(EQ_TILE_RTL),,,,$(EQ_TILE_STAGES))
 
 eq-top:
-	$(call eq_prove,$(EQ_TOP_WORK),cpr,tools/eqcheck/cpr.job,$(EQ_TOP_NETLIST),$(EQ_TOP_RTL),$(EQ_MACRO_LIBS),cpr_tile)
+	$(call eq_prove,$(EQ_TOP_WORK),cpr,tools/eqcheck/cpr.job,$(EQ_TOP_NETLIST),$(EQ_TOP_RTL),$(EQ_MACRO_LIBS),cpr_tile,,$(EQ_TOP_STAGES))
 
 # STATUS COUNTS ECO
 # The ECO's final top against the patched copy's RTL.
@@ -43,18 +45,19 @@ EQ_ECO_WORK ?= $(EQ_BUILD)/eco
 
 .PHONY: eq-eco
 eq-eco:
-	$(call eq_prove,$(EQ_ECO_WORK),cpr,tools/eqcheck/cpr.job,$(EQ_ECO_NETLIST),$(EQ_ECO_RTL),$(EQ_MACRO_LIBS),cpr_tile)
+	$(call eq_prove,$(EQ_ECO_WORK),cpr,tools/eqcheck/cpr.job,$(EQ_ECO_NETLIST),$(EQ_ECO_RTL),$(EQ_MACRO_LIBS),cpr_tile,,$(ECO_BUILD)/synth/stages)
 
 # FAULT
 # A netlist with one gate swapped must come out not equivalent (exit 1), not merely fail.
 eq-tile-fault:
 	mkdir -p $(EQ_BUILD)/fault
 	python3 tests/faults/swap_gate.py $(BUILD)/cpr_tile/synth/cpr_tile.v $(EQ_BUILD)/fault/cpr_tile.v
-	$(call eq_prove,$(EQ_BUILD)/fault/tile,cpr_tile,tools/eqcheck/cpr_tile.job,$(EQ_BUILD)/fault/cpr_tile.v,$(EQ_TILE_RTL),,,1)
+	$(call eq_prove,$(EQ_BUILD)/fault/tile,cpr_tile,tools/eqcheck/cpr_tile.job,$(EQ_BUILD)/fault/cpr_tile.v,$(EQ_TILE_RTL),,,1,$(EQ_TILE_STAGES))
 
 # PROOF
 # Arguments: work folder, top, job template, netlist (.v or .odb), RTL files,
-# macro libraries, black boxes and the exit code expected (0 if none). The
+# macro libraries, black boxes, the exit code expected (0 if none) and the
+# folder of the synthesis stages, which guide the search (the hints). The
 # checker refuses paths through links and inputs in its own folder, so it runs
 # in the resolved work folder and reads everything from in/.
 define eq_prove
@@ -73,6 +76,8 @@ define eq_prove
 		> $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; } ;; \
 	*) cp $(4) $(1)/netlist.v ;; \
 	esac
+	@test -s $(9)/hints.lec || { echo "eq: $(2): no synthesis stages in '$(9)'"; exit 1; }
+	cp -rL $(9) $(1)/in/stages
 	python3 tools/eqcheck/drop_ports.py $(1)/netlist.v $(1)/in/net.v --top $(2) $(addprefix --port ,$(EQ_SCAN_OUTPUTS))
 
 	@sed -e "s|@LIBERTY@|$$(printf "'%s', " $(EQ_CELL_LIBS) $(6) | sed 's/, $$//')|" \

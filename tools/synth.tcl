@@ -51,7 +51,7 @@ read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
 set_clock_latency 0 [all_clocks]
 
 # BUILD
-synthesize -effort high
+synthesize -effort high -stages $reports/stages
 
 # RESULTS
 write_netlist $netlist
