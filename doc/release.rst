@@ -100,8 +100,8 @@ Open items
 * The ECO stage does not yet map a change onto the spares.
 * CI of 08492b6 on its own host ended the tile's equivalence proof with no
   answer, where the same layout proved here. The proofs now start from each
-  level's reset, and the cause on that host was not found (run
-  ``ci-equivalence``).
+  level's reset and read synthesis's inner stages as hints. The cause on that
+  host was not found (run ``ci-equivalence``).
 * The static drop rests on the assumed bump map.
 
 Release 1.2

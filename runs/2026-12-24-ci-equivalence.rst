@@ -31,22 +31,32 @@ Fix
 
 * Each proof now starts from the level's reset: the tile's ``in_clear`` held
   for the 8 cycles that the sequencer applies it, and the top's ``rst_n`` and
-  ``presetn`` held for the minimum core reset of 32 cycles. This is the claim
-  that the specification makes of the block, whose behaviour is defined from
+  ``presetn`` applied at once, since with two clocks the checker counts no
+  ticks of a reset. The specification defines the block's behaviour from
   reset.
+* Synthesis now writes its inner stages beside each netlist, and each proof
+  reads a copy of them as hints, which guide the search for the registers'
+  relation and are not taken as proof. The proofs had searched unguided. The
+  stages leave the netlists unchanged: a clean clone built with them gave
+  release 2.0's final DEFs (top 79f4dfe818ac, tile 646b2d5d262e).
 * A failed proof prints the checker's version, the md5 of both netlists, the
   report's reasons and the end of its log, so that a CI log shows what was
   read.
 
-=====  ================================  ==========  ==========
-level  claim                             before      after
-=====  ================================  ==========  ==========
-tile   from any power-up state           8 s, pass   
-tile   from 8 cycles of ``in_clear``                 21 s, pass
-top    from any power-up state           18 s, pass
-top    from 32 cycles of both resets                 57 s, pass
-=====  ================================  ==========  ==========
+=====  ================================  ==========  ===========
+level  claim and search                  wall time   verdict
+=====  ================================  ==========  ===========
+tile   any power-up state, unguided      8 s         equivalent
+tile   8 cycles of ``in_clear``,         21 s        equivalent
+       unguided
+tile   8 cycles of ``in_clear``, hints   6 s         equivalent
+top    any power-up state, unguided      18 s        equivalent
+top    both resets, unguided             57 s        equivalent
+top    both resets, hints                46 s        equivalent
+=====  ================================  ==========  ===========
 
 The fault run (one gate swapped in the tile's synthesized netlist) still ends
-as not equivalent under the new claim. Whether the new claim passes on the CI
+as not equivalent under the new claim and with the hints. Local CI of 27ba038,
+with the reset claim but before the hints, passed all 25 steps in 19.9
+minutes. Whether the new claim passes on the CI
 host is only known from its next run.
