@@ -78,6 +78,9 @@ checker on both final netlists. The final DEF md5s are 79f4dfe818ac (top) and
 CI (``.ci/run``) on a clean clone of efdeccf passed its 25 steps in 22.6
 minutes, with the top's layout sign-off the longest step (16.8 minutes) and
 ``utilization_top`` reported as listed.
+After the equivalence proofs took the reset claim and the synthesis stages
+as hints, CI on a clean clone of 691c69d passed its 25 steps in 22.2 minutes.
+Its final DEFs equal the release's (79f4dfe818ac and 646b2d5d262e).
 
 ``make handoff`` and ``make handoff-compare`` ran on the same build at commit
 322fc0b, whose layout inputs equal 8dd0bce's (run ``handoff-2.0``). The views'
