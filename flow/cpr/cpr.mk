@@ -141,6 +141,14 @@ $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/eco.sum
 	grep "^eco:" $(TOP_BUILD)/eco.log
 	@cp $< $@
 
+# The reset group of the stage on a case that reaches it: the loads of the reset port's buffer
+# moved onto the port itself, in a session that writes nothing back.
+.PHONY: eco-reset-case
+eco-reset-case: $(TOP_BUILD)/route.stamp
+	$(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath tests/faults/reset_port_loads.tcl) RUN_LOG_NAME_STEM=reset_port_loads run \
+	> $(TOP_BUILD)/reset_port_case.log 2>&1 || { tail -20 $(TOP_BUILD)/reset_port_case.log; exit 1; }
+	grep "^eco:\|^reset_port_loads:" $(TOP_BUILD)/reset_port_case.log
+
 # FINISH
 # Fill, the final DEF and the merged GDS. Sign-off takes the flow's own final DEF, written before
 # extraction.

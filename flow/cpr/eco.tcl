@@ -25,7 +25,7 @@ global_route -start_incremental
 
 set reset_flops [lmap iterm [[[$block findBTerm rst_n] getNet] getITerms] {
   if {![string match DFF* [[[$iterm getInst] getMaster] getName]]} continue
-  $iterm
+  set iterm
 }]
 if {[llength $reset_flops]} {
   set port_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
