@@ -380,6 +380,9 @@ four-state reset        no control output unknown after both resets, on   ``rese
 spare cells             every planned spare in the final layout, inputs   ``spares``, ``spares-fault``
                         tied, outputs unloaded, distance bounds, spares
                         near the pilot checker
+spares after an ECO     the spares that a metal-only ECO took, the        ``spares-eco``,
+                        others untouched, none moved since the start      ``spares-fault``
+                        layout, distances to the free spares
 flat timing             setup and hold of both routed netlists as one     ``flat-timing``, ``flat-fault``
                         hierarchy, both modes, SS and FF
 flat clock              insertion delay and skew over every ``clk`` sink  ``flat-clock``, ``flat-fault``
@@ -393,3 +396,16 @@ power                   idle and half-load power against full load        ``powe
 loop latency            the bench's latency run against 20 cycles         ``loop-latency``,
                                                                           ``loop-latency-fault``
 ======================  ================================================  ===============================
+
+After a metal-only ECO the check reads the ECO'd top, the table of taken
+spares that the ECO writes and release 2.0's final top as the start. Each
+input that the table lists must have left its group's tie net for a net with
+a driver, the other inputs stay on the tie, and the output must have a load.
+A taken flop must still reach the scan chain. Every other spare stays tied and
+unloaded, every spare keeps its master, place and orientation, and every pin
+that the table leaves alone keeps its start net. The report lists the taken
+spares by kind and by group, the free spares near the pilot checker and, for
+each kind, the farthest free site from a free spare of that kind. These
+distances are figures only, because a taken spare is expected to leave its
+kind's bound. ``make spares-fault`` shows the check failing on a taken input
+put back on the tie net and on a taken spare moved by 20 sites.

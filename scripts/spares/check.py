@@ -59,13 +59,18 @@ def read_def(path):
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = match.groups()
         rows.append((int(x) / units, int(y) / units, int(count_x), int(step_x) / units))
+    blockages = []
+    for match in re.finditer(r"^\s*- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M):
+        blockages.append(tuple(int(value) / units for value in match.groups()))
     components = {}
+    orientations = {}
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section, re.M | re.S):
         name, master, rest = match.groups()
         place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
         location = (int(place.group(2)) / units, int(place.group(3)) / units) if place else None
         components[unescape(name)] = (master, location)
+        orientations[unescape(name)] = place.group(4) if place else None
     pins = {}
     nets = {}
     section = text[text.index("\nNETS"):text.index("END NETS")]
@@ -78,7 +83,7 @@ def read_def(path):
             members.append((owner, pin))
             pins[(owner, pin)] = net
         nets[net] = members
-    return units, rows, components, nets, pins
+    return units, rows, blockages, components, orientations, nets, pins
 
 
 def unescape(name):
@@ -87,7 +92,8 @@ def unescape(name):
 
 class Layout:
     def __init__(self, def_path, masters):
-        self.units, self.rows, self.components, self.nets, self.pins = read_def(def_path)
+        (self.units, self.rows, self.blockages, self.components, self.orientations,
+         self.nets, self.pins) = read_def(def_path)
         self.masters = masters
 
     def direction(self, owner, pin):
@@ -105,6 +111,10 @@ class Layout:
             if self.direction(owner, pin) == "OUTPUT":
                 return (owner, pin)
         return None
+
+    def drivers(self, net):
+        return [(owner, pin) for owner, pin in self.nets.get(net, [])
+                if owner != "PIN" and self.direction(owner, pin) == "OUTPUT"]
 
     def loads(self, net):
         return [(owner, pin) for owner, pin in self.nets.get(net, [])
@@ -174,6 +184,31 @@ def read_plan(path):
     return bounds, groups
 
 
+def read_taken(path):
+    taken = collections.OrderedDict()
+    repeated = []
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 5:
+            raise SystemExit(f"spares: unparsed taken line: {line.rstrip()}")
+        name, master, group, inputs, output = (field.strip() for field in fields)
+        if name in taken:
+            repeated.append(name)
+        inputs = [] if inputs in ("", "-") else [pin.strip() for pin in inputs.split(",")]
+        taken[name] = {"master": master, "group": group, "inputs": inputs, "output": unescape(output)}
+    return taken, repeated
+
+
+def place(location, orientation):
+    return f"({location[0]:.3f}, {location[1]:.3f}) {orientation}" if location else "unplaced"
+
+
+def group_order(item):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", item[0])]
+
+
 def family(master):
     return re.sub(r"x\d+[a-z]*_ASAP7_75t_\w+$", "", master)
 
@@ -187,7 +222,11 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--near", nargs=4, metavar=("PREFIX", "RADIUS", "GATES", "FLOPS"),
                         help="at least GATES logic spares and FLOPS spare flops within RADIUS um of a cell named PREFIX*")
+    parser.add_argument("--taken", help="the spares that a metal-only ECO took, one a line")
+    parser.add_argument("--start", help="the final DEF that the ECO started from")
     arguments = parser.parse_args()
+    if bool(arguments.taken) != bool(arguments.start):
+        parser.error("--taken and --start go together")
 
     masters = read_lef(arguments.lef)
     layout = Layout(arguments.def_path, masters)
@@ -196,6 +235,40 @@ def main():
     faults = []
     spare_names = set()
     report = []
+
+    # TAKEN SPARES
+    planned = {name: (prefix, master) for prefix, group in groups.items() for name, master in group["cells"]}
+    taken = {}
+    start = None
+    if arguments.taken:
+        taken, repeated = read_taken(arguments.taken)
+        start = Layout(arguments.start, masters)
+        if not taken:
+            faults.append("the taken table lists no spare")
+        for name in repeated:
+            faults.append(f"{name} is listed more than once as taken")
+        for name, row in list(taken.items()):
+            if name not in planned:
+                faults.append(f"{name} is taken but is not a planned spare")
+                del taken[name]
+                continue
+            prefix, master = planned[name]
+            if row["group"] != prefix:
+                faults.append(f"{name} is taken from group {row['group']}, planned in {prefix}")
+            if name not in layout.components:
+                continue
+            built = layout.components[name][0]
+            if row["master"] != built:
+                faults.append(f"{name} is taken as {row['master']}, built as {built}")
+            if TIES.match(built):
+                faults.append(f"{name} is a tie cell and cannot be taken")
+                continue
+            pins = masters[built]["pins"]
+            for pin in row["inputs"]:
+                if pins.get(pin, {}).get("direction") != "INPUT" or pins[pin]["use"] in ("POWER", "GROUND"):
+                    faults.append(f"{name}/{pin} is taken but is no input of {built}")
+                elif pin in ("CLK", "SE", "SI") and (FLOPS.match(built) or GATES.match(built)):
+                    faults.append(f"{name}/{pin} is taken, but a clock or scan pin stays on its clock or chain")
 
     # SURVIVAL, PLACE AND CONNECTION
     middles = {"logic": [], "flop": []}
@@ -248,6 +321,7 @@ def main():
                     if owner not in {cell for cell, _ in group["cells"]}:
                         faults.append(f"the tie of {prefix} also drives {owner}/{pin}")
                 continue
+            used = taken.get(name, {}).get("inputs", [])
             for pin, data in masters[built]["pins"].items():
                 if data["use"] in ("POWER", "GROUND"):
                     continue
@@ -255,6 +329,15 @@ def main():
                 if data["direction"] == "INPUT":
                     if net is None:
                         faults.append(f"{name}/{pin} is floating")
+                        continue
+                    if pin in used:
+                        driver = layout.driver(net)
+                        if net == tie_net:
+                            faults.append(f"{name}/{pin} is taken but still on its group's tie")
+                        elif driver is None:
+                            faults.append(f"{name}/{pin} is taken onto {net}, which has no driver")
+                        elif driver[0] in planned and TIES.match(layout.components[driver[0]][0]):
+                            faults.append(f"{name}/{pin} is taken onto the tie net {net}")
                         continue
                     if GATES.match(built) and pin == "CLK":
                         source = layout.source(name, pin)
@@ -278,6 +361,28 @@ def main():
                         continue
                     if net != tie_net:
                         faults.append(f"{name}/{pin} is on {net}, not on its group's tie")
+                elif data["direction"] == "OUTPUT" and name in taken:
+                    row = taken[name]
+                    if net is None:
+                        faults.append(f"{name}/{pin} is taken but drives no net")
+                        continue
+                    if net != row["output"]:
+                        faults.append(f"{name}/{pin} drives {net}, the taken table says {row['output']}")
+                    drivers = layout.drivers(net)
+                    if len(drivers) > 1:
+                        faults.append(f"{net} of {name}/{pin} has {len(drivers)} drivers: "
+                                      f"{', '.join(f'{owner}/{other}' for owner, other in drivers)}")
+                    loads = [load for load in layout.loads(net) if load[0] != name]
+                    if FLOPS.match(built):
+                        # A taken flop keeps its link in the chain and gains its new loads on that net.
+                        reached = layout.sinks(name, pin)
+                        chain = [load for load in reached if load[0] == "PIN" and load[1].startswith("scan_out")
+                                 or load[0] != "PIN" and load[1] == "SI" and FLOPS.match(layout.components[load[0]][0])]
+                        if not chain:
+                            faults.append(f"{name}/{pin} no longer reaches the scan chain")
+                        loads = [load for load in reached if load not in chain]
+                    if not loads:
+                        faults.append(f"{name}/{pin} is taken but {net} has no load")
                 elif data["direction"] == "OUTPUT":
                     if net is None:
                         continue
@@ -291,6 +396,33 @@ def main():
                         stray = loads
                     for owner, load_pin in stray:
                         faults.append(f"{name}/{pin} drives {owner}/{load_pin}")
+
+    # AGAINST THE START LAYOUT
+    # The ECO changes metal only, so every spare keeps its master, place and orientation, and every
+    # pin that the taken table leaves alone keeps its net.
+    if start:
+        for name, (prefix, master) in planned.items():
+            if name not in start.components:
+                faults.append(f"{name} is not in the start layout")
+                continue
+            if name not in layout.components:
+                continue
+            (before, was_at), (after, now_at) = start.components[name], layout.components[name]
+            was_facing, now_facing = start.orientations[name], layout.orientations[name]
+            if before != after:
+                faults.append(f"{name} is {after}, {before} in the start layout")
+                continue
+            if was_at != now_at or was_facing != now_facing:
+                faults.append(f"{name} moved from {place(was_at, was_facing)} in the start layout to {place(now_at, now_facing)}")
+            row = taken.get(name)
+            for pin, data in masters[after]["pins"].items():
+                if data["use"] in ("POWER", "GROUND"):
+                    continue
+                if row and (pin in row["inputs"] or data["direction"] == "OUTPUT"):
+                    continue
+                was, now = start.pins.get((name, pin)), layout.pins.get((name, pin))
+                if was != now and not any(fault.startswith(f"{name}/{pin} ") for fault in faults):
+                    faults.append(f"{name}/{pin} is on {now}, on {was} in the start layout")
 
     # DISTANCE FROM EVERY SITE
     worst = {}
@@ -313,6 +445,45 @@ def main():
         if farthest[0] > bounds[kind]:
             faults.append(f"the site at ({farthest[1][0]:.2f}, {farthest[1][1]:.2f}) um is {farthest[0]:.1f} um from the "
                           f"nearest {kind} group, over the bound of {bounds[kind]:.1f} um")
+
+    # DISTANCE TO THE FREE SPARES
+    # Per planned master, from every site outside the placement blockages to the nearest spare of
+    # that master that the ECO left free, beside the same figure with every spare.
+    free_lines = []
+    if start:
+        site_x, site_y = [], []
+        for row_x, row_y, count, step in layout.rows:
+            site_x.append(row_x + step * (numpy.arange(count) + 0.5))
+            site_y.append(numpy.full(count, row_y))
+        site_x, site_y = numpy.concatenate(site_x), numpy.concatenate(site_y)
+        step = layout.rows[0][3]
+        open_sites = numpy.ones(len(site_x), dtype=bool)
+        for x0, y0, x1, y1 in layout.blockages:
+            open_sites &= ~((site_x + step / 2 > x0) & (site_x - step / 2 < x1) & (site_y + 0.27 > y0) & (site_y < y1))
+        site_x, site_y = site_x[open_sites], site_y[open_sites] + 0.135
+
+        def farthest(cells):
+            if not cells:
+                return None
+            nearest = numpy.full(len(site_x), numpy.inf)
+            for x, y in (layout.middle(name) for name in cells):
+                numpy.minimum(nearest, (site_x - x) ** 2 + (site_y - y) ** 2, out=nearest)
+            index = int(numpy.argmax(nearest))
+            return math.sqrt(nearest[index]), site_x[index], site_y[index]
+
+        kind_masters = collections.OrderedDict()
+        for name, (prefix, master) in sorted(planned.items(), key=lambda item: item[1][1]):
+            if not TIES.match(master) and name in layout.components and layout.components[name][1] is not None:
+                kind_masters.setdefault(master, (groups[prefix]["kind"], []))[1].append(name)
+        for master, (kind, cells) in kind_masters.items():
+            free = [name for name in cells if name not in taken]
+            every = farthest(cells)
+            left = farthest(free) if len(free) < len(cells) else every
+            if left is None:
+                faults.append(f"no {master} spare is left free")
+                continue
+            free_lines.append(f"figure free_distance {master} {left[0]:.2f} um at ({left[1]:.2f}, {left[2]:.2f}) to "
+                              f"{len(free)} of {len(cells)} spares, {every[0]:.2f} um to all, {kind} bound {bounds[kind]:.2f} um")
 
     # FIGURES WITH AND WITHOUT SPARES
     row_area = sum(count * step * 0.27 for _, _, count, step in layout.rows)
@@ -340,7 +511,7 @@ def main():
         if len(unit) == 0:
             faults.append(f"no cell of the layout is named {prefix}*")
         else:
-            near_gates = near_flops = 0
+            near_gates = near_flops = free_gates = free_flops = 0
             for name in spares_built:
                 x, y = layout.middle(name)
                 if numpy.min(numpy.hypot(unit[:, 0] - x, unit[:, 1] - y)) > radius:
@@ -348,16 +519,28 @@ def main():
                 master = layout.components[name][0]
                 if FLOPS.match(master):
                     near_flops += 1
+                    free_flops += name not in taken
                 elif not (TIES.match(master) or GATES.match(master)):
                     near_gates += 1
+                    free_gates += name not in taken
             near_line = (f"figure near {near_gates} logic spares and {near_flops} spare flops within {radius:g} um of "
                          f"{prefix}*, {gates_needed} and {flops_needed} needed")
+            if start:
+                free_lines.append(f"figure near_free {free_gates} logic spares and {free_flops} spare flops within "
+                                  f"{radius:g} um of {prefix}* left free by the ECO")
             if near_gates < gates_needed or near_flops < flops_needed:
                 faults.append(f"only {near_gates} logic spares and {near_flops} spare flops within {radius:g} um of {prefix}*")
 
     kinds = collections.Counter(layout.components[name][0] for name in spares_built)
     report.append(f"spares: {arguments.level}, {len(groups)} groups planned, {len(spares_built)} spare cells in the layout")
     report.append(f"spares: kinds {', '.join(f'{master} {count}' for master, count in sorted(kinds.items()))}")
+    if start:
+        taken_kinds = collections.Counter(row["master"] for row in taken.values())
+        taken_groups = collections.Counter(row["group"] for row in taken.values())
+        report.append(f"spares: taken {len(taken)} by the ECO, kinds "
+                      f"{', '.join(f'{master} {count}' for master, count in sorted(taken_kinds.items()))}")
+        report.append(f"spares: taken from groups "
+                      f"{', '.join(f'{prefix} {count}' for prefix, count in sorted(taken_groups.items(), key=group_order))}")
     report.append(f"figure cells {len(counted)} with spares, {len(counted) - len(spares_built)} without "
                   f"(spares {share(len(spares_built), len(counted)):.2f}% of the cells)")
     report.append(f"figure gated_flops {share(len(gated), len(flops)):.2f}% with spares ({len(gated)} of {len(flops)}), "
@@ -371,18 +554,24 @@ def main():
             report.append(f"figure {kind}_distance {distance:.2f} um at ({site[0]:.2f}, {site[1]:.2f}), bound {bounds[kind]:.2f} um")
     if near_line:
         report.append(near_line)
+    report.extend(free_lines)
     report.append("")
     report.append(f"{'group':<18} {'kind':<6} {'clock':<6} {'x um':>8} {'y um':>8} {'cells':>5}  placed by")
     for prefix, kind, clock, x, y, count, source in group_rows:
         report.append(f"{prefix:<18} {kind:<6} {clock:<6} {x:8.2f} {y:8.2f} {count:5d}  {source}")
     report.append("")
+    if start:
+        report.append(f"{'taken spare':<26} {'master':<20} {'group':<16} {'inputs':<10} output net")
+        for name, row in taken.items():
+            report.append(f"{name:<26} {row['master']:<20} {row['group']:<16} {','.join(row['inputs']) or '-':<10} {row['output']}")
+        report.append("")
     for fault in faults:
         report.append(f"SPARE FAIL {fault}")
     report.append(f"spares: {arguments.level} {'FAIL' if faults else 'PASS'}")
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
     for line in report:
-        if not line.startswith(("spare_", "group")) and line:
+        if not line.startswith(("spare_", "group", "taken spare")) and line:
             print(line)
     return 1 if faults else 0
 

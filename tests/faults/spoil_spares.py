@@ -35,6 +35,35 @@ elif fault == "moved":
     start = components + match.start(2)
     end = components + match.end(2)
     text = text[:start] + str(int(match.group(2)) + 60 * units) + text[end:]
+elif fault in ("eco-tied", "eco-moved"):
+    # The first spare of the taken table: its first listed input back on its group's tie, or the
+    # cell 20 sites east of where the ECO found it.
+    rows = [line.rstrip("\n").split("\t") for line in open(sys.argv[4]) if line.strip() and not line.startswith("#")]
+    rows = [row for row in rows if len(row) == 5 and row[3] not in ("", "-")]
+    if not rows:
+        sys.exit("spoil: the taken table lists no spare with an input")
+    name, _, group, inputs, _ = rows[0]
+    if fault == "eco-tied":
+        pin = inputs.split(",")[0]
+        member = re.search(r"\( %s %s \) ?" % (re.escape(name), re.escape(pin)), text[nets:])
+        if not member:
+            sys.exit(f"spoil: no net of {name}/{pin}")
+        start = nets + member.start()
+        text = text[:start] + text[start + len(member.group(0)):]
+        tie = re.search(r"\( %s_tie [LH] \)" % re.escape(group), text[nets:])
+        if not tie:
+            sys.exit(f"spoil: no tie net of {group}")
+        header = text.rindex("\n    - ", nets, nets + tie.start())
+        header = text.index(" ", header + len("\n    - ")) + 1
+        text = text[:header] + f"( {name} {pin} ) " + text[header:]
+    else:
+        match = re.search(r"(- %s \S+.*?\+ PLACED \( )(-?\d+) (-?\d+)" % re.escape(name), text[components:], re.S)
+        if not match:
+            sys.exit(f"spoil: {name} is not placed in the components")
+        step = int(re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO \d+ BY \d+ STEP (\d+)", text, re.M).group(1))
+        start = components + match.start(2)
+        end = components + match.end(2)
+        text = text[:start] + str(int(match.group(2)) + 20 * step) + text[end:]
 else:
     sys.exit(f"spoil: unknown fault {fault}")
 open(target, "w").write(text)
