@@ -244,3 +244,210 @@ Trials
 ------
 
 The record of the ECO's runs (``runs/``) gives the figures of each trial.
+
+Read-clear ECO (release 2.1)
+----------------------------
+
+Release 2.1 clears both ``STATUS`` counts at the ``clk`` edge at which a
+``STATUS`` read samples them (interface, section Status counts), so that
+software that polls ``STATUS`` once an interval reads the events of each
+interval. The base masks of release 2.0 are kept: the change is made in the
+metal layers only, on the spare cells that release 2.0 placed beside the pilot
+checker (specification, section Spare cells). Release 2.0's sources, bench and
+cases stay as they are. The change stands in ``eco/status_clear.patch``, which
+make applies to a copy of the sources as for release 1.2.
+
+RTL change
+~~~~~~~~~~
+
+The change stays inside ``cpr_checker`` and adds no register:
+
+- ``status_read`` is ``access_done && access_status``, which is 1 in the cycle
+  that ends with the edge at which ``u_link.acc_rdata`` samples a ``STATUS``
+  read.
+- Both counts load 0 when ``clear || status_read``.
+- ``u_gate_counts`` is also enabled by ``status_read``, so the counts' gate
+  opens for the clearing edge. ``decided``, ``decided_turn`` and
+  ``decided_locked`` share that gate and load at that edge too. That changes
+  nothing that is read: where a decision falls on the read edge the gate is
+  open anyway, and otherwise ``decided`` loads the 0 that it holds, while the
+  turn and lock are read only when ``decided`` is 1.
+
+A read that reaches the checker in the cycle of a span decision is held one
+cycle (release 2.0's rule), and the counts take a decision one edge after it,
+so a sampling read and an increment never meet at one edge. The assertion
+``no_count_at_read`` in the RTL checks that in every bench run.
+
+Plan
+~~~~
+
+We worked the change through release 2.0's final top netlist and DEF before
+writing any script. Its cells lie far apart:
+
+- ``u_checker.access_done`` (144, 188) and ``u_link.access_status`` (144, 204)
+  are in the north strip, beside the link. Both are scan flops with ``QN``
+  only, and each drives one buffer (``rebuffer14870``, ``rebuffer6926``).
+- The 16 count flops and ``u_gate_counts`` are in the row channel between the
+  tile rows, at x 176 to 181 um and y 90 to 95 um. Each count's ``D`` is driven
+  by an ``AO32x1``, and the gate's enable by an ``OR3x1``.
+- The tiles abut in x, so the row channel meets the north strip only through
+  the west channel (x 0 to 3 um). Beside the upper tile row that channel has no
+  rows, and in release 2.0 it carries 54 to 58 nets on M3 (84 tracks) and 51
+  to 57 on M5 (63 tracks) between y 110 and 175 um.
+
+The changed ends and the gates that the plan gives them, with ``s`` for
+``status_read`` (all nets named here exist in the start layout):
+
+==============================  ==================================================  =====
+end                             new logic                                           cells
+==============================  ==================================================  =====
+``s``                           ``NOR2(net14870, net6926)`` at the north strip      1
+``s`` to the row channel        a chain of buffers along the north strip, down the  about
+                                west channel and along the row channel, about       11
+                                420 um
+16 count ``D`` inputs           ``NOR2(INV(d), s)``, with ``d`` the old ``D`` net   32
+``u_gate_counts`` ``ENA``       ``INV(NOR2(e, s))``, with ``e`` the old enable      2
+==============================  ==================================================  =====
+
+By kind this is 18 two-input NOR functions, 17 inverters and about 11
+buffers, some 46 spares, and no flop or clock gate. A NOR function takes a ``NOR2x1`` or
+an ``AOI21x1`` with ``A1`` and ``A2`` on one net. An inverter takes an
+``INVx1``, an ``INVx2`` or an ``XNOR2x1`` with one input left on its group's
+``TIELOx1``. A buffer takes a ``BUFx4`` or a ``BUFx2``. With the signal in
+one polarity a logic group can so serve two count bits (its ``NOR2x1`` and its
+``AOI21x1``). The bits and the enable take the groups of the
+row channel within 50 um of the counts (the checker's ``spare_logic_68`` and
+70 to 74, and the grid's 20 to 24, eleven groups), ``s`` takes
+``spare_logic_69`` or 32 beside ``access_done``, and the buffers come from the
+grid groups at y 191 um in the north strip (27 to 31) and at y 89 um in the
+row channel (15 to 20). The west channel beside the upper row holds no spare,
+so one stage of the chain spans about 100 um there.
+
+No start cell is left without loads. The old ``D`` drivers now drive the
+inverters and the old ``OR3x1`` drives the new ``NOR2``, so they stay placed
+and connected as they are, and keep toggling as in release 2.0. The taken
+spares' unused inputs stay on their tie nets, and the tie cells keep the loads
+of their group's other spares.
+
+Nets
+~~~~
+
+About 75 nets change their pins: the 16 new ``D`` nets, the 16 old ``D`` nets,
+which lose the flop and gain an inverter, the 16 inverter outputs, the three
+nets of the enable, about 12 nets of the ``s`` chain, the two buffered flop
+outputs that ``s`` reads, and the tie nets of about ten groups, which lose
+loads. The router can move neighbouring wires to make way, which release 1.2
+saw for about four neighbours a changed net, so the goal on rerouted nets is
+400.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The tiles' obstructions cover M1 to M6, and over the tiles the top routes on
+M7, so a straight path from the north strip down to the row channel would need
+M6 and M7. The route through the west channel keeps every new wire on M1 to
+M5. The change therefore holds M6, M7, M8 and M9 and the vias from V5 up, in
+``[frozen] layers``. The masks that it may change are M1 to M5 and V0 to V4;
+the run record lists those that the final layout really changes. Where the
+router would move a wire on a held layer, the nets with wires there are made
+special wires before the route, so that it cannot move them (specification,
+section Use in an ECO).
+
+Timing
+~~~~~~
+
+The path from ``access_done`` to a count's ``D`` runs through about 13 cells
+and 420 um of wire. At SS we expect about 400 ps, against a period of 740.7 ps
+less 22 ps of uncertainty and the flop's setup. The gate's enable is due
+earlier, at the gate's own clock, and has about the same path, so it is the
+tighter end. The count ``D`` paths gain an inverter and a ``NOR2`` behind the
+old logic. Every new path is long, so hold can only improve on the paths it
+touches. Release 2.0's margins must stand: top setup +7.66 ps and hold +1.59 ps,
+flat setup +7.3 ps and hold +0.5 ps. Their worst paths are on other ends. Any
+repair uses spare buffers and inverters only.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/cpr_eco.toml`` includes the top's locked limits and names the
+patched copy's design. Its ``[frozen]`` table starts from release 2.0's final
+top DEF and keeps ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
+``clock_tree``, with M6 to M9 and V5 to V9 held. Its goals are 0 cells added,
+removed, resized and moved, and at most 400 rerouted nets.
+
+Tests
+~~~~~
+
+- In the patched copy: the model's tests, the unit benches of the checker and
+  of ``STATUS``, and the top-level bench with the runs of the change (a read in
+  mid-traffic, at a decision edge, at a clear, during each reset alone, in the
+  first access after each reset, back-to-back reads and the sum over a run).
+- Sign-off's mutant draw on the ECO's configuration.
+- On the ECO'd top: the equivalence checker against the patched RTL with the
+  spares in (``make eq-eco``), the four-state reset run on the final netlist,
+  scan shift through every chain, flat timing and clock, flat budgets, gated
+  flops, SLVT share, IR drop, idle and half-load power and loop latency.
+- The spare check with the taken spares: each listed by kind and group, every
+  other spare still tied and unloaded, none moved or removed, and the distance
+  bounds that still hold.
+
+Stage
+~~~~~
+
+The metal-only stage is the ECO flow's default (``ECO_METAL_ONLY=1``). It runs
+in three scripts on release 2.0's final top:
+
+1. ``flow/cpr_eco/spare_map.py`` compares the patched copy's synthesized
+   netlist with the base's by random simulation words (2,048 bits on every
+   register output, port and block pin) and lists the ends whose function
+   changed. Each must be its old function combined with one new signal by AND
+   or OR, where the signal reads at most three nets of the layout. The signal
+   is cut down to the fewest such nets that the simulation bits allow (here the
+   ``QN`` nets of ``access_done`` and ``access_status``), and a change of
+   another form stops the script with a message.
+2. ``flow/cpr_eco/end_slack.tcl`` reads the setup slack of each changed end in
+   the start layout, with its extracted wires.
+3. ``spare_map.py`` then maps the signal and one combining gate for each end
+   onto the spare kinds alone. Every network of one or two spares is
+   enumerated by its truth table, with an input left on the tie net wherever
+   that serves (an ``XNOR2x1`` with ``B`` tied is an inverter). The gate may sit
+   on any net of the old logic whose loads lead only to changed ends, checked
+   by simulation words on the layout netlist, and the end's own net wins at
+   equal reach. The ends with the least slack take their spares first, each
+   network from the free spares nearest to the path from its old net's driver
+   to its end. A new net whose loads lie more than 52 um from its driver gets a
+   ``BUFx4`` beside the driver and further buffers on a path round the blocks
+   that it may not cross.
+4. ``flow/cpr_eco/spares.tcl`` makes only connections: it moves each taken
+   input from its tie net to its new net, connects the outputs and moves the
+   changed ends' pins. The touched nets lose their wires and are routed again
+   incrementally within ``ECO_ROUTING_LAYERS``, the nets that keep their wires
+   first, and the router is called again while violations remain. The stage
+   fails if any cell was added, resized or moved.
+5. Fill, the final DEF, the GDS and the views follow as for release 1.2, and
+   ``make eco-layers`` compares every net's wires and vias with the start
+   layout, layer by layer.
+
+The taken spares stand in ``build/cpr_eco/reports/taken_spares.tsv`` (instance,
+master, group, inputs taken, output net), which the spare check reads.
+
+Changes of the plan
+~~~~~~~~~~~~~~~~~~~
+
+Two findings of the first runs changed the plan (run ``eco-read-clear``):
+
+- Kept on M2 to M5, the signal took nine buffers on a 428 um path by the west
+  channel, and the router left 33 violations in the row channel between
+  x = 115 and 124 um (more nets than tracks) after three calls. It also moved
+  18 other nets on M6. The change therefore crosses the upper tile row on M7,
+  as the top's buses do: one ``BUFx4`` beside the signal's gate in the north
+  strip drives about 100 um of M7 to the row channel. M6 and M7 and the vias V5
+  and V6 then change, and ``[frozen] layers`` holds M8, M9 and the vias from V7
+  up, which no signal uses.
+- Gates placed only by distance from the end split some networks between
+  groups 30 um apart, and setup missed by 168 ps and then by 35 ps. Placed
+  along the path from the old net's driver to the end, with the ends of least
+  slack first, the worst end keeps 16.7 ps in the stage's own timing.
+
+No start cell is left without loads, so nothing is tied off and no load or
+power is saved or lost on old logic.

@@ -5,7 +5,8 @@
 # made so from release 1.1 (doc/eco.rst).
 ECO_BUILD = $(BUILD)/cpr_eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCH ?=
+# Release 2.1's change, the read-clear of the STATUS counts, on release 2.0's final top.
+ECO_PATCH ?= eco/status_clear.patch
 ECO_COPIED = rtl macros model tb tests designs doc tools constraints scripts Makefile
 ECO_NETLIST = $(abspath $(ECO_BUILD)/synth/cpr.v)
 ECO_RESULTS = $(TOP_ORFS)/results/asap7/cpr/eco
@@ -15,12 +16,13 @@ ECO_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef
 ECO_LIBS = $(foreach group,AO OA INVBUF SIMPLE,$(foreach flavour,RVT LVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_2*.lib*)))
 
-.PHONY: eco-src eco-synth eco-cones eco-top final-eco views-eco eco-test eco-unit-tests eco-bench
+.PHONY: eco-src eco-synth eco-cones eco-edits eco-layout final-eco views-eco eco-test eco-unit-tests eco-bench
 
 eco-src: $(ECO_BUILD)/src.stamp
 eco-synth: $(ECO_BUILD)/synth.stamp
 eco-cones: $(ECO_BUILD)/cones.tcl
-eco-top: $(ECO_BUILD)/eco.stamp
+eco-edits: $(ECO_EDITS)
+eco-layout: $(ECO_BUILD)/eco.stamp
 final-eco: $(ECO_BUILD)/final.stamp
 views-eco: $(ECO_BUILD)/views.stamp
 
@@ -64,18 +66,56 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/synth.stamp $(TOP_BUILD)/synth.stamp $(TOP_
 	  --lef $(ECO_LEFS) --lib $(ECO_LIBS) \
 	  --out $@ --report $(ECO_BUILD)/cones.txt
 
+# SPARE MAP
+# A metal-only change (ECO_METAL_ONLY=1, the default) is mapped onto the spare cells of the final
+# layout: the edits connect spares and move the changed ends, and nothing else changes. With 0 the
+# cones are copied in as new cells, as for release 1.2.
+ECO_METAL_ONLY ?= 1
+ECO_EDITS = $(ECO_BUILD)/edits.tcl
+
+# The tiles cover M1 to M6, and a change whose signal must reach the row channel from the north
+# strip crosses the upper row on M7, as the top's own buses do. Kept below M6 on a path round the
+# array, the read-clear change left 33 router violations in the row channel (doc/eco.rst).
+ECO_CROSSED_BLOCKS ?= cpr_tile
+export ECO_ROUTING_LAYERS ?= M2-M7
+
+SPARE_MAP = python3 flow/cpr_eco/spare_map.py $(CPR_TOP_NETLIST) $(ECO_NETLIST) --layout $(TOP_RESULTS)/6_final.v \
+	  --def $(TOP_BUILD)/final/cpr.def --spares $(TOP_RESULTS)/spares.tsv --lef $(ECO_LEFS) --lib $(ECO_LIBS) \
+	  --out $(ECO_EDITS) --taken $(ECO_BUILD)/reports/taken_spares.tsv --report $(ECO_BUILD)/reports/spare_map.txt \
+	  --cross $(ECO_CROSSED_BLOCKS)
+
+# The changed ends first, then their setup slack in the start layout, then the map.
+$(ECO_BUILD)/ends.txt: $(ECO_BUILD)/synth.stamp $(TOP_BUILD)/synth.stamp $(TOP_BUILD)/final.stamp flow/cpr_eco/spare_map.py flow/cpr_eco/cones.py
+	mkdir -p $(ECO_BUILD)/reports
+	$(SPARE_MAP) --ends $@
+
+$(ECO_BUILD)/slack.txt: $(ECO_BUILD)/ends.txt flow/cpr_eco/end_slack.tcl
+	ECO_ENDS=$(abspath $<) ECO_SLACK=$(abspath $@) $(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr_eco/end_slack.tcl) \
+	RUN_LOG_NAME_STEM=eco_end_slack run > $(ECO_BUILD)/slack.log 2>&1 || { tail -20 $(ECO_BUILD)/slack.log; exit 1; }
+
+$(ECO_EDITS): $(ECO_BUILD)/slack.txt
+	$(SPARE_MAP) --slack $<
+
 # LAYOUT STAGE
 # Starts from the base's final database and writes the variant's routed database.
-$(ECO_BUILD)/eco.sum: $(ECO_BUILD)/cones.tcl $(TOP_BUILD)/final.stamp FORCE
-	$(call content_sum,$(ECO_BUILD)/cones.tcl $(TOP_RESULTS)/6_final.odb flow/cpr_eco/eco.tcl flow/cpr/hold_targets.tcl flow/cpr/config.mk)
+ifeq ($(ECO_METAL_ONLY),1)
+ECO_STAGE_INPUT = $(ECO_EDITS)
+ECO_STAGE_SCRIPT = flow/cpr_eco/spares.tcl
+else
+ECO_STAGE_INPUT = $(ECO_BUILD)/cones.tcl
+ECO_STAGE_SCRIPT = flow/cpr_eco/eco.tcl
+endif
+
+$(ECO_BUILD)/eco.sum: $(ECO_STAGE_INPUT) $(TOP_BUILD)/final.stamp FORCE
+	$(call content_sum,$(ECO_STAGE_INPUT) $(TOP_RESULTS)/6_final.odb $(ECO_STAGE_SCRIPT) flow/cpr/hold_targets.tcl flow/cpr/config.mk)
 
 $(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/eco.sum
 	mkdir -p $(ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/5_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_start.sdc
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	ECO_CONES=$(abspath $(ECO_BUILD)/cones.tcl) ECO_REPORTS=$(abspath $(ECO_BUILD)/reports) \
-	$(ECO_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr_eco/eco.tcl) RUN_LOG_NAME_STEM=5_5_functional_eco run \
+	ECO_CONES=$(abspath $(ECO_BUILD)/cones.tcl) ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_REPORTS=$(abspath $(ECO_BUILD)/reports) \
+	$(ECO_ORFS_MAKE) RUN_SCRIPT=$(abspath $(ECO_STAGE_SCRIPT)) RUN_LOG_NAME_STEM=5_5_functional_eco run \
 	> $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
 	grep "^eco:" $(ECO_BUILD)/eco.log
 	@cp $< $@
@@ -120,7 +160,12 @@ eco-test: eco-src
 	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_BUILD)/test) test
 
 eco-unit-tests: eco-src
-	cd $(ECO_SRC) && BUILD=$(abspath $(ECO_BUILD)/test) bash tests/checker/run.sh
+	$(MAKE) --no-print-directory -C $(ECO_SRC) unit-tests UNIT_BENCHES="checker status"
+
+# The patched copy's design and bench, as sign-off judges them, while the layout is still to come.
+.PHONY: eco-function
+eco-function: eco-src
+	signoff run signoff/cpr_eco.toml --only design,bench --out $(BUILD)/signoff/cpr_eco_function -j 3
 
 eco-bench: eco-src
 	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_BUILD)/test) bench
@@ -144,9 +189,23 @@ eco-checks:
 	$(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_BUILD)/test) loop-latency || { echo "eco-checks: loop-latency failed"; failed=1; }; \
 	exit $$failed
 
+# MASKS
+# The routing layers whose shapes the ECO changed against the start layout, and a failure where a
+# held one changed (the same held layers as signoff/cpr_eco.toml). The rerouted nets feed the
+# picture.
+ECO_HELD_LAYERS = M8 M9 V7 V8 V9 Pad
+
+.PHONY: eco-layers
+eco-layers: $(ECO_BUILD)/final.stamp
+	python3 flow/cpr_eco/layers.py $(TOP_BUILD)/final/cpr.def $(ECO_BUILD)/final/cpr.def \
+	  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --held $(ECO_HELD_LAYERS) \
+	  --report $(ECO_BUILD)/reports/layers.txt --nets-out $(ECO_BUILD)/reports/rerouted.txt
+
 # PICTURE
-# The ECO's cells (red) among the start cells round the pilot checker, committed in doc/images.
+# The taken spares (red) and the rerouted nets (blue) among the start cells round the pilot
+# checker, committed in doc/images.
 .PHONY: eco-picture
-eco-picture: $(ECO_BUILD)/final.stamp
-	$(PYTHON_EXE) flow/cpr_eco/picture.py $(ECO_BUILD)/final/cpr.def $(ECO_BUILD)/reports/added.txt --lef $(ECO_LEFS) \
-	  --window 95 80 215 215 --out doc/images/cpr_eco_cells.png
+eco-picture: eco-layers
+	grep -v '^#' $(ECO_BUILD)/reports/taken_spares.tsv | cut -f1 > $(ECO_BUILD)/reports/taken.txt
+	$(PYTHON_EXE) flow/cpr_eco/picture.py $(ECO_BUILD)/final/cpr.def $(ECO_BUILD)/reports/taken.txt --lef $(ECO_LEFS) \
+	  --nets $(ECO_BUILD)/reports/rerouted.txt --window 130 80 220 200 --out doc/images/cpr_eco_spares.png
