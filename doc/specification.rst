@@ -344,6 +344,18 @@ state and the pending turn do, and a ``STATUS`` read that arrives in the cycle
 of a decision waits one cycle, so that it returns every field from after the
 decision. The ECO that adds them is described in the status counts ECO plan.
 
+Release 2.1 changes the counts against release 2.0: a ``STATUS`` read clears
+both at the ``clk`` edge at which it samples them (``status_read``, the
+checker's ``access_done`` of a ``STATUS`` access), so each read returns the
+events since the read before it, and each count saturates at 255 within one
+interval between reads. A clear still sets both to 0. Because the read is held
+at a decision, a sampling read and an increment never meet at one edge, and no
+event is lost or returned twice. Reads of other registers and pilot-store
+accesses clear nothing. The interface gives the outcome wherever a read meets
+another request. Release 2.1 is made as a metal-only ECO on release 2.0's
+layout (status counts ECO notes, section Read-clear ECO), so ``rtl/`` holds
+release 2.0 and the change stands as a patch.
+
 So lock is declared only after one complete span has been counted at the new
 origin, and correction starts with that span. Words that leave before the
 first lock after a clear carry no correction. After a lock is lost the pending
