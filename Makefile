@@ -15,6 +15,13 @@ cases:
 # Every bench runs, and a failing one is named at the end.
 UNIT_BENCHES := tile ctrl span checker top reset_sync tile_hold settings status tile_shell tile_clear
 
+# The benches that kill the surviving mutants of sign-off's draw, which CI runs.
+MUTANT_BENCHES := reset_sync settings tile_hold tile_shell tile_clear
+
+.PHONY: mutant-benches
+mutant-benches:
+	@$(MAKE) --no-print-directory unit-tests UNIT_BENCHES="$(MUTANT_BENCHES)"
+
 unit-tests:
 	@failed=""; \
 	for bench in $(UNIT_BENCHES); do \
@@ -31,13 +38,14 @@ help:
 	@echo "make place-top      cpr through placement"
 	@echo "make checks         scan shift, four-state reset and figures of the placed levels"
 	@echo "make spares         the spare cells of both final layouts against their plan (spares-fault)"
+	@echo "make spares-eco     the spares that a metal-only ECO took, on the ECO'd top against the base's"
 	@echo "make final-top      cpr through routing, the repair stage, fill and GDS"
 	@echo "make area-table     the top's cell area by origin at every stage of the layout, into build/cpr/area"
 	@echo "make power          idle and half-load power of the routed top, against full load"
 	@echo "make flat-timing    timing of both routed levels as one hierarchy"
 	@echo "make handoff        GDS, abstracts, Liberty, netlists, SPEF and SDC of both levels, with a manifest"
 	@echo "make handoff-compare the top's Liberty at its ports against flat timing, at SS and FF"
-	@echo "make eco-top ECO_PATCH=FILE  a functional ECO on the final top (final-eco, views-eco, eco-checks)"
+	@echo "make final-eco      the ECO'd top, release 2.1's change by default (ECO_PATCH=FILE; views-eco, eco-checks)"
 	@echo "make signoff        every level to GDS, the whole sign-off run of each, and our own scripts"
 
 -include tools/tools.mk
@@ -64,19 +72,21 @@ doc-images:
 	>> $(BUILD)/doc-images.log 2>&1 || { tail -20 $(BUILD)/doc-images.log; exit 1; }
 
 # SIGN-OFF
-# Every level from the committed files to GDS and views, the whole sign-off run of each, one at a
-# time, then our own scripts. A failing step is reported and the rest still run, so that the list
-# of misses is whole.
+# Every level from the committed files to GDS and views, the ECO on the top, the whole sign-off run
+# of each, one at a time, then our own scripts. A failing step is reported and the rest still run,
+# so that the list of misses is whole.
 SIGNOFF_OWN := checks checks-top reset-4state-final spares spares-fault flat-timing flat-clock flat-budgets flat-fault power power-fault \
-	loop-latency loop-latency-fault eq-tile eq-top
+	loop-latency loop-latency-fault eq-tile eq-top eq-eco spares-eco eco-layers eco-checks
 
 .PHONY: signoff
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory place-tile final-tile views-tile || failed=1; \
 	$(MAKE) --no-print-directory place-top final-top views-top || failed=1; \
+	$(MAKE) --no-print-directory final-eco views-eco || failed=1; \
 	signoff run signoff/cpr_tile.toml --out $(BUILD)/signoff/cpr_tile || failed=1; \
 	signoff run signoff/cpr.toml --out $(BUILD)/signoff/cpr || failed=1; \
+	signoff run signoff/cpr_eco.toml --out $(BUILD)/signoff/cpr_eco || failed=1; \
 	for target in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
 	done; \

@@ -4,7 +4,20 @@
 .PHONY: handoff handoff-compare handoff-compare-fault handoff-supply-fault
 HANDOFF_DIR ?= $(BUILD)/handoff
 # The layouts are brought up to date first. With HANDOFF_LAYOUTS empty they are taken as they stand.
+# The top is the ECO'd one wherever a change is given (ECO_PATCH, release 2.1's by default).
+ifneq ($(strip $(ECO_PATCH)),)
+HANDOFF_LAYOUTS ?= final-tile views-tile final-eco views-eco
+HANDOFF_TOP_RESULTS = $(ECO_RESULTS)
+HANDOFF_TOP_VIEWS = $(ECO_VIEWS)
+HANDOFF_TOP_FINAL = $(ECO_BUILD)/final
+HANDOFF_TOP_TARGETS = final-eco views-eco
+else
 HANDOFF_LAYOUTS ?= final-tile views-tile final-top views-top
+HANDOFF_TOP_RESULTS = $(TOP_RESULTS)
+HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
+HANDOFF_TOP_FINAL = $(TOP_BUILD)/final
+HANDOFF_TOP_TARGETS = final-top views-top
+endif
 HANDOFF_CORNERS := ss tt ff
 
 # $(1) source, $(2) copy in the hand-off folder, $(3) what made the source
@@ -35,7 +48,7 @@ handoff:
 	rm -rf $(HANDOFF_DIR)/cpr $(HANDOFF_DIR)/cpr_tile $(HANDOFF_DIR)/files.txt $(HANDOFF_DIR)/manifest.rst
 	mkdir -p $(HANDOFF_DIR)
 	$(call handoff_level,cpr_tile,$(TILE_RESULTS),$(TILE_VIEWS),$(TILE_BUILD)/final,M6,final-tile,views-tile,constraints/cpr_tile_func.sdc constraints/cpr_tile_shift.sdc)
-	$(call handoff_level,cpr,$(TOP_RESULTS),$(TOP_VIEWS),$(TOP_BUILD)/final,M9,final-top,views-top,constraints/cpr_func.sdc constraints/cpr_shift.sdc)
+	$(call handoff_level,cpr,$(HANDOFF_TOP_RESULTS),$(HANDOFF_TOP_VIEWS),$(HANDOFF_TOP_FINAL),M9,$(word 1,$(HANDOFF_TOP_TARGETS)),$(word 2,$(HANDOFF_TOP_TARGETS)),constraints/cpr_func.sdc constraints/cpr_shift.sdc)
 	python3 flow/handoff/manifest.py $(HANDOFF_DIR) flow/handoff/notes.rst $(BUILD)
 	@cat $(HANDOFF_DIR)/manifest.rst
 
