@@ -67,3 +67,8 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,cpr,second-base-trial-7,route,-119.0,,2.0,4069,0,
 2026-12-24,cpr_tile,second-base,route,11.4,0.0,16.2,,0,2316.5
 2026-12-24,cpr,second-base,route,7.3,0.0,0.5,3244,0,6891.4
+2026-12-24,cpr,eco-read-clear-1,route,,,,21,33,6891.4
+2026-12-24,cpr,eco-read-clear-2,route,-168.1,,7.0,,0,6891.4
+2026-12-24,cpr,eco-read-clear-3,route,-35.4,,7.0,,0,6891.4
+2026-12-24,cpr,eco-read-clear-4,route,-94.3,,7.0,,0,6891.4
+2026-12-24,cpr,eco-read-clear-5,route,12.2,0.0,7.0,,0,6891.4

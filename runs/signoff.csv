@@ -14,19 +14,19 @@ cpr,synth_cells,25841
 cpr,timed_endpoints,45738
 cpr,wire_length_um,645196
 cpr_eco,bench_symbols_per_cycle,48
-cpr_eco,cell_area_um2,6764.52
+cpr_eco,cell_area_um2,6891.37
 cpr_eco,core_area_um2,68743
 cpr_eco,die_area_um2,68743
 cpr_eco,excepted_endpoints,768
 cpr_eco,exceptions,16
-cpr_eco,hold_slack_ns,0.003935
+cpr_eco,hold_slack_ns,0.001361
 cpr_eco,max_delays_ns,18.2407
 cpr_eco,period_ns,0.7407
-cpr_eco,power_mw,201.522
-cpr_eco,setup_slack_ns,0.022647
-cpr_eco,synth_cells,27021
-cpr_eco,timed_endpoints,45546
-cpr_eco,wire_length_um,672262
+cpr_eco,power_mw,203.17
+cpr_eco,setup_slack_ns,0.007397
+cpr_eco,synth_cells,27068
+cpr_eco,timed_endpoints,45738
+cpr_eco,wire_length_um,646132
 cpr_tile,bench_symbols_per_cycle,48
 cpr_tile,cell_area_um2,2316.47
 cpr_tile,core_area_um2,2951.05
