@@ -7,6 +7,9 @@ SYNTH_SDC_DIR ?= /opt/signoff
 LAYPNR ?= laypnr
 PNR_EXE := $(shell command -v $(LAYPNR))
 
+# The router's own options, behind procedures that the layout's scripts source.
+export ROUTER_HOOKS ?= $(abspath tools/router_hooks.tcl)
+
 # SIMULATION AND EQUIVALENCE
 POPPY ?= poppy
 EQCHECK ?= eqcheck
