@@ -437,9 +437,9 @@ Changes of the plan
 Two findings of the first runs changed the plan (run ``eco-read-clear``):
 
 - Kept on M2 to M5, the signal took nine buffers on a 428 um path by the west
-  channel, and the router left 33 violations in the row channel between
-  x = 115 and 124 um (more nets than tracks) after three calls. It also moved
-  18 other nets on M6. The change therefore crosses the upper tile row on M7,
+  channel, and after three calls the router left 33 violations in the row
+  channel between x = 115 and 124 um, where its nets needed more tracks than
+  there were. It also moved 18 other nets on M6. The change therefore crosses the upper tile row on M7,
   as the top's buses do: one ``BUFx4`` beside the signal's gate in the north
   strip drives about 100 um of M7 to the row channel. M6 and M7 and the vias V5
   and V6 then change, and ``[frozen] layers`` holds M8, M9 and the vias from V7

@@ -21,8 +21,8 @@ run   change                                              setup            outco
 1     signal kept on M2 to M5, round the tile array by    not timed        global route overflow 21 after the incremental
       the west channel (9 buffers, 428 um); each end's                     pass; the router fell from 7,127 to 33
       gate from the free spares nearest the end                            violations and stayed there for three calls
-                                                                           (row channel, x 115 to 124 um: more nets than
-                                                                           tracks); 18 other nets moved on M6
+                                                                           (row channel, x 115 to 124 um: too few tracks
+                                                                           for its nets); 18 other nets moved on M6
 2     signal crosses the upper tile row on M7 (one        -168.1 ps        routed clean; ``slip_count[5]``: its old
       buffer)                                                              ``AO32x1`` drove 14.8 fF (230 ps slew) to an
                                                                            inverter and an ``AOI21x1`` 39 um apart

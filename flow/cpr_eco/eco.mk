@@ -107,7 +107,7 @@ ECO_STAGE_SCRIPT = flow/cpr_eco/eco.tcl
 endif
 
 $(ECO_BUILD)/eco.sum: $(ECO_STAGE_INPUT) $(TOP_BUILD)/final.stamp FORCE
-	$(call content_sum,$(ECO_STAGE_INPUT) $(TOP_RESULTS)/6_final.odb $(ECO_STAGE_SCRIPT) flow/cpr/hold_targets.tcl flow/cpr/config.mk)
+	$(call content_sum,$(ECO_STAGE_INPUT) $(TOP_RESULTS)/6_final.odb $(ECO_STAGE_SCRIPT) $(ROUTER_HOOKS) flow/cpr/hold_targets.tcl flow/cpr/config.mk)
 
 $(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/eco.sum
 	mkdir -p $(ECO_RESULTS)

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ROUTER_HOOKS)
 load_design 5_start.odb 5_start.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -597,7 +598,7 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL" && ![$net isSpecial]} { lappend kept_nets [$net getName] }
 }
 puts "eco: [llength $kept_nets] routed nets give way last"
-detailed_route -droute_end_iter 64 -verbose 1 -first_nets $kept_nets
+route_keeping $kept_nets -droute_end_iter 64 -verbose 1
 
 # ROUTED REPAIR
 # Timed again on the extracted wires, where the new wires' neighbours show. Setup is mended by

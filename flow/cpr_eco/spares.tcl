@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ROUTER_HOOKS)
 load_design 5_start.odb 5_start.sdc
 set block [ord::get_db_block]
 set reports $::env(ECO_REPORTS)
@@ -101,7 +102,7 @@ proc route_violations {report} {
   return $count
 }
 set drc_report $reports/route_drc.rpt
-detailed_route -droute_end_iter 64 -verbose 1 -first_nets $kept_nets -output_drc $drc_report
+route_keeping $kept_nets -droute_end_iter 64 -verbose 1 -output_drc $drc_report
 for {set call 2} {$call <= 3 && [route_violations $drc_report] > 0} {incr call} {
   puts "eco: [route_violations $drc_report] router violations, call $call"
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report
