@@ -10,13 +10,15 @@ SRAM row above them holds the 24 buffer SRAMs, three over each column, with
 the pilot store and the control block in the middle (Saar-CPR specification,
 section Floorplan). The block is not signed off (section Open items).
 
-The figures below are from release 2.0, which ``make signoff`` built from a
-clean clone of 8dd0bce (run ``second-base``), on the abutted outline of run
-``top-abutted``. The pins, the views and their comparison with flat timing come
-from ``make handoff`` and ``make handoff-compare`` on that same build, run at
-commit 322fc0b, whose layout inputs equal 8dd0bce's (make found every layout up
-to date and rebuilt none). Each table names the make target and release that
-made it. Release 1.0 (commit ababbfb) is the earlier layout on an
+The figures below are from release 2.1, which ``make signoff`` built from a
+clean clone of 057fe0b (run ``release-2.1``). Release 2.1 is release 2.0 with a
+metal-only change at the top (a ``STATUS`` read clears the counts): its tile,
+outline, pins, placement and clock tree are release 2.0's, on the abutted
+outline of run ``top-abutted``, and only M1 to M7 and V1 to V6 changed. The
+pins, the views and their comparison with flat timing come from ``make
+handoff`` and ``make handoff-compare`` on that same build (run
+``handoff-2.1``), which take the ECO'd top. Each table names the make target
+and release that made it. Release 1.0 (commit ababbfb) is the earlier layout on an
 outline 18.144 um wider, with the tile's clock pin on its west edge; its
 figures are in its release notes.
 
@@ -170,7 +172,7 @@ Liberty view against flat timing
 
 The top's Liberty views are timing models of the routed top with its tiles.
 ``make handoff`` and then ``make handoff-compare`` on the layout of release
-2.0 compare the views at their ports with the hand-off netlists and SPEF
+2.1 compare the views at their ports with the hand-off netlists and SPEF
 of both levels timed as one. The comparison samples the ends and middle of
 both stream buses, the valids and every APB port group, and writes
 ``build/handoff/compare/compare.txt``. Both sides are timed without driving
@@ -185,8 +187,8 @@ input setup, stream and APB                     0.00 ps     0.00 ps
 input hold, stream and APB                      0.00 ps     0.00 ps
 clock to output, stream and APB                 0.90 ps     0.45 ps
 ``clk`` insertion, every register (39,528)      0.34 ps     0.15 ps
-``clk`` insertion, input registers (1,545)      44.91 ps    25.42 ps
-``clk`` insertion, output registers (1,537)     45.48 ps    31.50 ps
+``clk`` insertion, input registers (1,545)      44.91 ps    25.46 ps
+``clk`` insertion, output registers (1,537)     45.45 ps    31.29 ps
 ``pclk`` insertion, every register (308)        0.00 ps     0.00 ps
 ``pclk`` insertion, output registers (34)       13.24 ps    3.30 ps
 ==============================================  ==========  ==========
@@ -250,9 +252,11 @@ sign-off runs of both levels in ``make signoff``, ``second-base``).
 Power
 -----
 
-``make power`` in ``make signoff`` of release 2.0 simulates the
-bench's workloads on the routed netlists over 256 cycles each at 740.7 ps, and
-reports the power of the whole block in ``build/power/power.txt``. SS (0.63 V,
+``make power``, run on the ECO'd top by ``make eco-checks`` in ``make
+signoff`` of release 2.1, simulates the bench's workloads on the routed
+netlists over 256 cycles each at 740.7 ps, and reports the power of the whole
+block in ``build/cpr_eco/power/power.txt``. Release 2.0's figures differ from
+these by 0.01 mW at most. SS (0.63 V,
 100 C) is judged and TT (0.7 V, 25 C) is for information. The SRAMs have a
 typical view only, which both corners read, so their figures are estimates.
 
@@ -263,8 +267,8 @@ corner   workload    cells      clock tree  SRAMs       total      leakage
 SS       full load   205.72 mW  30.41 mW    178.69 mW   414.82 mW  4.48 mW
 SS       half load   115.75 mW  18.49 mW    91.80 mW    226.04 mW  4.51 mW
 SS       idle        10.04 mW   0.53 mW     3.28 mW     13.84 mW   4.30 mW
-TT       full load   243.04 mW  38.85 mW    178.70 mW   460.58 mW  0.66 mW
-TT       half load   135.21 mW  23.56 mW    91.81 mW    250.58 mW  0.66 mW
+TT       full load   243.04 mW  38.85 mW    178.70 mW   460.59 mW  0.66 mW
+TT       half load   135.22 mW  23.57 mW    91.81 mW    250.59 mW  0.66 mW
 TT       idle        7.97 mW    0.57 mW     3.28 mW     11.82 mW   0.60 mW
 =======  ==========  =========  ==========  ==========  =========  ========
 
@@ -380,10 +384,10 @@ empty.
 Open items
 ----------
 
-The block is not signed off. For release 2.0 the whole sign-off run of the
-tile passes, and that of the top ends SIGNOFF OPEN with every check passed but
-the die-area goal (``second-base``). Two items stand in ``signoff/pending`` for
-the top:
+The block is not signed off. For release 2.1 the whole sign-off run of the
+tile passes, and those of the base top and of the ECO'd top end SIGNOFF OPEN
+with every check passed but the die-area goal (``release-2.1``). Two items
+stand in ``signoff/pending`` for the top:
 
 * Die area. The outline is 68,743 um2 against the locked goal of 65,005 um2,
   the rule of the first RTL freeze on the netlists of the second. The tile
@@ -395,6 +399,6 @@ the top:
   of height that holds few of the top's cells.
 
 The chip has not given a bump map yet, so the drop rests on the map assumed
-in section Power grid. Hold at FF is thin: +1.6 ps at the top alone and
-+0.5 ps in flat timing, on paths inside the control block and from the scan
-inputs.
+in section Power grid. Hold at FF is thin: +1.4 ps at the ECO'd top alone
+(+1.6 ps in release 2.0) and +0.7 ps in flat timing, on paths inside the
+control block and from the scan inputs.

@@ -33,6 +33,124 @@ tile is release 1.1's. Release 1.0's final DEF md5 was not recorded at the
 time, so its row is the first record of it.
 
 
+Release 2.1
+-----------
+
+Release 2.1 of Saar-CPR is release 2.0 with one change made in metal only: a
+``STATUS`` read clears both counts, slips and lock losses, at the ``clk`` edge
+at which it samples them, so software that polls ``STATUS`` once an interval
+reads the events of that interval (interface, section Status counts). Release
+2.0's base masks are kept. The change stands in ``eco/status_clear.patch``
+(RTL, model, case generator, cases and benches), which make applies to a copy
+of the sources, and in the metal-only stage of ``flow/cpr_eco`` on release
+2.0's final top (status counts ECO notes, section Read-clear ECO). The tile and
+the base top are release 2.0's, and their final DEFs rebuild to release 2.0's
+md5s. The block is **not signed off**: the die area and the top's starting
+utilization miss their targets, as in release 2.0. Its design files are those
+of commit 057fe0b. At dff9782 the ECO's stages route through the tools'
+procedure instead of naming the router's own option; the ECO'd top rebuilt
+from dff9782 on the same build has the same final DEF (48343b75b39a).
+
+The change
+~~~~~~~~~~
+
+=========================  =====================================================
+item                       release 2.1
+=========================  =====================================================
+RTL change                 ``cpr_checker`` only: ``status_read`` (the checker's
+                           ``access_done`` of a ``STATUS`` access) clears both
+                           counts and opens their gate
+spares taken               37 logic spares of 7 groups beside the checker: 6
+                           ``AOI21x1``, 6 ``NAND2x1``, 6 ``OAI21x1``, 5
+                           ``NOR2x1``, 4 ``INVx1``, 3 ``INVx2``, 5 ``XNOR2x1``, 1
+                           ``XOR2x1``, 1 ``BUFx4``; no flop and no gate
+cells added, removed,      0, 0, 0, 0 (``[frozen]`` passes on base layers,
+resized, moved             pins, pin order, outline and clock tree)
+nets rerouted              111 (63 with new pins, goal 400)
+masks                      13: M1 to M7 and V1 to V6. The signal crosses the
+                           upper tile row on M7; kept below M6 it left 33
+                           router violations. M8, M9 and V7 up are held
+top setup, hold            +7.40 ps (func SS), +1.36 ps (FF); release 2.0:
+                           +7.66 ps, +1.59 ps
+flat setup, hold           +7.0 ps (SS), +0.7 ps (FF); release 2.0:
+                           +7.3 ps, +0.5 ps
+=========================  =====================================================
+
+The margin that the change gives away is 0.26 ps of setup and 0.23 ps of hold
+at the top and 0.3 ps of flat setup, on release 2.0's own worst paths, none of
+which touches a new net. The router moved seven clock nets round the checker,
+which we take as the cause (run ``eco-read-clear``). The paths through the new
+nets keep 16.7 ps of setup and 52.4 ps of hold in the stage's own timing.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8`` ran on a clean clone of 057fe0b with an
+empty HOME and took 75.3 minutes (excerpts ``make-signoff-2.1``):
+
+==========  ====================================================================
+level       verdict
+==========  ====================================================================
+cpr_tile    SIGNOFF PASS, 27 passed; setup +13.51 ps, hold +16.73 ps, as in release 2.0
+cpr         SIGNOFF OPEN, 29 passed, ``goals`` open on the die area; release 2.0's
+            layout, setup +7.66 ps, hold +1.59 ps
+cpr_eco     SIGNOFF OPEN, 30 passed, ``goals`` open on the die area; ``frozen``
+            (0 cells added, removed, resized, moved; 111 nets rerouted) and
+            ``record`` pass; setup +7.40 ps, hold +1.36 ps, 203.2 mW
+==========  ====================================================================
+
+Our own scripts passed but the top's utilization (39.3%, listed), which
+failed ``checks-top`` for the base top and ``eco-checks`` for the ECO'd top, so
+``make signoff`` ended with exit 2 (run ``release-2.1``). On the ECO'd top scan
+shift passed through all 25 chains, the four-state reset run on the final
+netlist, the equivalence checker against the patched RTL (56 s), the spare
+check with the 37 taken spares, the masks (held layers unchanged), flat timing
+(setup +7.0 ps at SS, hold +0.7 ps at FF), flat clock (637.6 ps, skew 95.3
+ps), flat budgets, power (idle 4.47%, half load 54.49%) and loop latency (18
+cycles). The ECO'd top's figures were first recorded by a ``--record`` run in
+the working build on the same final DEF (excerpt ``record-2.1-cpr_eco``).
+
+Rebuilding 2.0 and 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   git checkout 8dd0bce        # release 2.0
+   make place-tile final-tile views-tile place-top final-top views-top NUM_CORES=8
+   git checkout 057fe0b # release 2.1
+   make place-tile final-tile views-tile place-top final-top views-top NUM_CORES=8
+   make final-eco views-eco NUM_CORES=8
+
+=======  =======  ==================  ==================  ==================
+release  commit   tile final DEF      top final DEF       ECO'd top final DEF
+=======  =======  ==================  ==================  ==================
+2.0      8dd0bce  ``646b2d5d262e``    ``79f4dfe818ac``
+2.1      057fe0b  ``646b2d5d262e``    ``79f4dfe818ac``    ``48343b75b39a``
+=======  =======  ==================  ==================  ==================
+
+Open items
+~~~~~~~~~~
+
+* Die area and the top's starting utilization, as in release 2.0, under
+  ``cpr:goals:die_area_um2``, ``cpr_eco:goals:die_area_um2`` and
+  ``utilization_top`` in ``signoff/pending``.
+* The change gives away 0.26 ps of setup and 0.23 ps of hold at the top. Holding
+  the clock nets during the ECO's route was not tried.
+* The four-state reset run on the ECO'd netlist cannot see the new signal at
+  work, since the counts stay 0 through it (design review, row E5).
+* The top's equivalence hints are not read, because the tile is not defined in
+  the synthesis stages, so a faulty top netlist may end as no answer rather than
+  as not equivalent (design review, row E8). Both still fail the check.
+* The stage maps only a change whose ends are each their old function combined
+  with one new signal; another change stops it with a message.
+* The static drop still rests on the assumed bump map.
+
+``make handoff`` and ``make handoff-compare`` ran on the same build at
+057fe0b and take the ECO'd top (run ``handoff-2.1``): the views agree with
+flat timing at the ports within 0.9 ps at SS and 0.45 ps at FF, as for release
+2.0.
+
+
 Release 2.0
 -----------
 

@@ -409,3 +409,17 @@ each kind, the farthest free site from a free spare of that kind. These
 distances are figures only, because a taken spare is expected to leave its
 kind's bound. ``make spares-fault`` shows the check failing on a taken input
 put back on the tie net and on a taken spare moved by 20 sites.
+
+Release 2.1
+-----------
+
+Release 2.1's tests live in the patched copy (``eco/status_clear.patch``),
+whose own verification plan adds the bench run ``reads`` and the read-clear
+cases of the checker and ``STATUS`` unit benches. ``make eco-test`` and
+``make eco-unit-tests`` run them in ``build/cpr_eco/src``. On the ECO'd top,
+``make eq-eco`` proves the final netlist equal to the patched RTL with the
+spares in, ``make spares-eco`` checks the taken spares, ``make eco-layers``
+lists the masks that changed and fails where a held one changed, and ``make
+eco-checks`` runs the scripts of the table above on the ECO'd top. Sign-off's
+``[frozen]`` table in ``signoff/cpr_eco.toml`` holds the base layers, pins,
+outline and clock tree against release 2.0's final top.
