@@ -343,9 +343,10 @@ saw for about four neighbours a changed net, so the goal on rerouted nets is
 Layers and masks
 ~~~~~~~~~~~~~~~~
 
-The tiles' obstructions cover M1 to M6, and over the tiles the top routes on
-M7, so a straight path from the north strip down to the row channel would need
-M6 and M7. The route through the west channel keeps every new wire on M1 to
+The first runs changed this plan (section Changes of the plan). The tiles'
+obstructions cover M1 to M6, and over the tiles the top routes on M7, so a
+straight path from the north strip down to the row channel would need M6 and
+M7. The route through the west channel keeps every new wire on M1 to
 M5. The change therefore holds M6, M7, M8 and M9 and the vias from V5 up, in
 ``[frozen] layers``. The masks that it may change are M1 to M5 and V0 to V4;
 the run record lists those that the final layout really changes. Where the
@@ -372,7 +373,8 @@ Sign-off configuration
 ``signoff/cpr_eco.toml`` includes the top's locked limits and names the
 patched copy's design. Its ``[frozen]`` table starts from release 2.0's final
 top DEF and keeps ``base_layers``, ``pins``, ``pin_order``, ``outline`` and
-``clock_tree``, with M6 to M9 and V5 to V9 held. Its goals are 0 cells added,
+``clock_tree``. The plan held M6 to M9 and V5 to V9. Since the change crosses
+the tiles on M7, the table holds M8, M9 and V7 up. Its goals are 0 cells added,
 removed, resized and moved, and at most 400 rerouted nets.
 
 Tests
