@@ -145,6 +145,15 @@ Open items
   with one new signal; another change stops it with a message.
 * The static drop still rests on the assumed bump map.
 
+CI (``.ci/run``) on a clean clone of dff9782 with an empty HOME passed its 32
+steps in 37.8 minutes, the patched copy's benches (21 minutes) and the ECO'd
+top's layout checks (18 minutes) the longest ECO steps. With those benches
+started early and the ECO'd top's constraint checks left to the base top's,
+which read the same constraints, CI on a clean clone of c9a5499 passed its 32
+steps in 30.2 minutes. It leaves out the ECO'd top's whole sign-off, our own
+scripts on it and the hand-off, which ``make signoff`` and ``make handoff``
+run.
+
 ``make handoff`` and ``make handoff-compare`` ran on the same build at
 057fe0b and take the ECO'd top (run ``handoff-2.1``): the views agree with
 flat timing at the ports within 0.9 ps at SS and 0.45 ps at FF, as for release

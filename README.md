@@ -84,7 +84,8 @@ also runs the unit benches that kill sign-off's surviving mutants. CI leaves
 out the ECO'd top's whole sign-off (mutants, gate simulation, drop, DRC, LVS,
 power), our own scripts on it (flat timing and clock, power, scan shift, the
 four-state reset run) and the hand-off, which `make signoff` and `make
-handoff` run.
+handoff` run. On a clean clone of c9a5499 it passed its 32 steps in 30.2
+minutes.
 
 ## Layout of the repository
 
