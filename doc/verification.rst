@@ -23,26 +23,30 @@ Files
 
 For segment NAME (for example ``core_reset_1``):
 
-=====================  ==========================================================
-file                   content, one line each, hexadecimal
-=====================  ==========================================================
-``NAME.in.hex``        one line a cycle: 385 digits, bit 1536 the valid, bits
-                       1535..0 the word (zero on invalid cycles)
-``NAME.out.hex``       one line an expected output word: 8 digits of the cycle
-                       in which ``out_valid`` is high with it, then 384 digits of
-                       the word
-``NAME.cfg.hex``       settings and scenario, one 32-bit value a line:
-                       LOOP_GAIN, LOOP_FREQ, SLICER, CHECKER, the number of
-                       traffic lines, the number of expected words, the event
-                       cycle (or ffffffff), then 256 pilot words (entry 0 low,
-                       entry 0 high, entry 1 low, ...), then the first line of
-                       the repeated block, its length in lines and the number
-                       of times it is driven (0, 0 and 1 without a block)
-``NAME.ev.hex``        the settings written at the event cycle, if any:
-                       LOOP_GAIN, LOOP_FREQ, SLICER, CHECKER
-``NAME.status.hex``    optional STATUS samples: 8 digits of the sample cycle,
-                       then 8 digits of the expected ``STATUS`` value
-=====================  ==========================================================
+======================  ==========================================================
+file                    content, one line each, hexadecimal
+======================  ==========================================================
+``NAME.in.hex``         one line a cycle: 385 digits, bit 1536 the valid, bits
+                        1535..0 the word (zero on invalid cycles)
+``NAME.out.hex``        one line an expected output word: 8 digits of the cycle
+                        in which ``out_valid`` is high with it, then 384 digits of
+                        the word
+``NAME.cfg.hex``        settings and scenario, one 32-bit value a line:
+                        LOOP_GAIN, LOOP_FREQ, SLICER, CHECKER, the number of
+                        traffic lines, the number of expected words, the event
+                        cycle (or ffffffff), then 256 pilot words (entry 0 low,
+                        entry 0 high, entry 1 low, ...), then the first line of
+                        the repeated block, its length in lines and the number
+                        of times it is driven (0, 0 and 1 without a block)
+``NAME.ev.hex``         the settings written at the event cycle, if any:
+                        LOOP_GAIN, LOOP_FREQ, SLICER, CHECKER
+``NAME.status.hex``     optional STATUS samples: 8 digits of the sample cycle,
+                        then 8 digits of the expected ``STATUS`` value
+``NAME.decisions.hex``  every span decision that changes ``STATUS``: 8 digits of
+                        the cycle whose ending edge applies it, then ``STATUS``
+                        after it with the increments of the slip and lock-loss
+                        counts in their fields
+======================  ==========================================================
 
 The digit counts are those of ``LANES`` = 3.
 
@@ -78,6 +82,29 @@ takes to cross to the core does not change the value. A longer stretch gets a
 further sample every 128 cycles, so that a span decision that leaves
 ``STATUS`` as it was is read after as well. After a normal end ``STATUS``
 holds until the next set-up, so its last value always has a sample.
+
+A read clears both counts at the edge at which it samples them (release 2.1),
+so the listed value holds the slips and lock losses since the read before. The
+generator finds the sample cycles on a model run without reads and takes the
+values from a second run with a read at each of them. No decision falls inside
+a window, so the edge at which the read samples does not change them either.
+
+Every STATUS read
+~~~~~~~~~~~~~~~~~
+
+Each ``STATUS`` read in a segment without a repeated block is also checked
+against ``NAME.decisions.hex``, the model's ``STATUS`` register, which shows a
+decision at the same edge as the design. A read returns the fields after the
+decisions that it has seen and, in each count, the increments of the decisions
+since the read before it, up to 255. It has seen every decision applied at
+least two cycles before it started and none applied after it ended. With the
+monitors bound (below), the edge at which the checker sampled gives the number
+of decisions exactly. A read that meets the clear at the end of a segment may
+return 0. A segment without the file has no decision that changes ``STATUS``.
+
+Where a segment ends normally, the counts that its reads returned, with those
+of the first read after it, must equal the slips and lock losses of its
+decisions. This sum holds wherever no count reaches 255 between two reads.
 
 Interface checks in every run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,8 +191,8 @@ run                 what it does and checks                                     
 ``slips``           slips of every quarter turn, each followed by a STATUS        R6, R9
                     sample of the slip count, a change of turn between
                     consecutive spans at pilot spacing 1, six slips in a row
-                    in ``slips_1``, so that the count carries into bit 2 and
-                    counts on from 4, and full-scale symbols with -128
+                    in ``slips_1``, each read on its own, and full-scale
+                    symbols with -128
                     coordinates. Words with -128 in every coordinate that
                     turns 1, 2 and 3 negate, in every symbol.
                     Points outside the shell in every lane, with each
@@ -191,29 +218,51 @@ run                 what it does and checks                                     
                     effect at the first span boundary after the core took it.
                     The run fails unless some copies are taken in the cycle of a
                     boundary, with and without an earlier copy waiting
+``reads``           STATUS reads that clear the counts (release 2.1), in five
+                    segments at ``miss_limit`` 1, with slips from quarter-turn
+                    steps and lock losses from spans without pilots. Around
+                    each decision a read aimed to reach the checker from one
+                    cycle before it to one after it, back-to-back pairs and
+                    single reads in mid-span, and reads of INFO, CTRL and pilot
+                    words, STATUS writes and pilot rewrites while counts are
+                    unread. ``reads_1`` leaves eight decisions unread, so that
+                    a count climbs past 3. ``reads_2`` to ``reads_4`` end in a
+                    disable, a core reset and an APB reset, each after a count
+                    change that no read has returned, with a STATUS read behind
+                    the disable and one in flight as each reset starts. The
+                    reads' outcomes are printed. After a normal end the reads
+                    must add up to the events. The run fails unless some read
+                    samples one edge before a count change, at its edge and two
+                    edges after it, one is held over it, an other access meets
+                    unread counts and a read returns a count of 4 or more
 ==================  ============================================================  ===========
 
 The ``search`` and ``slips`` segments, ``enable_1``, ``core_reset_1`` and
 ``apb_reset_2`` also compare ``STATUS`` with the model at the sample cycles of
 their cases, the slip and lock-loss counts included. The generator fails a
-segment unless every value that either count takes is sampled, so each count
-is checked after each slip and each loss. ``search_5`` is sampled while the
-lock is held through a miss, after it is lost, after it is found again with a
-new turn (no slip) and after the second loss. Where a set-up disables the
-subcarrier after the traffic has ended, ``STATUS`` is read before the write to
-``CTRL``, right after it and once the disable is over. The second read must
-return the first value or 0, the third 0. After a normal end with samples the
-first read must return the last sample, so in ``slips`` the counts are seen
-cleared by the disable.
+segment unless every value that either count takes since the clear is sampled,
+so each read returns at most one slip and one loss and each count is checked
+after each event. It also fails unless each read returns the events since the
+read before. ``search_5`` is sampled while the lock is held through a miss,
+after it is lost, after it is found again with a new turn (no slip) and after
+the second loss. Where a set-up disables the subcarrier after the traffic has
+ended, ``STATUS`` is read before the write to ``CTRL``, right after it and
+once the disable is over. The first read must return the model's value, with
+the counts that no read of the segment returned, and the reads of the segment
+must then add up to its events. The second read must return the first with
+both counts 0, or 0, and the third 0.
 
 Some cases cannot be seen at the ports, so the bench's own build binds
 monitors into the RTL (``tb/cpr_probes.sv``). In every run they check that
 each settings copy becomes active at the first span boundary after the core
 took it, or at once while the input port is closed, and they count the pilot
 accesses that waited for a checker read (``access``) and the copies taken in
-the cycle of a span boundary (``copy_sweep``). A build without them, such as
-the one on the netlists for power, runs the same bench without these checks,
-and ``copy_sweep`` then fails.
+the cycle of a span boundary (``copy_sweep``). They also give the edge at
+which the checker samples each ``STATUS`` read, fail a read that samples at
+the edge where the counts take a decision, and count the samples around each
+count change (``reads``). A build without them, such as the one on the
+netlists for power, runs the same bench without these checks, and
+``copy_sweep`` and ``reads`` then fail.
 
 Assertions in the RTL check that the broadcast cosine and sine stay within
 -511..511 (R5), that every decision's squared norm is within ``radius_sq``
@@ -230,9 +279,85 @@ across a disable and across each reset alone, where the bench reads ``STATUS``
 until an access is served and expects 0. A unit bench of the checker
 (``tests/checker``) checks saturation at 255, an increment against a clear,
 reads around a span decision and the definitions against a reference of its
-own, from random start states too, and must catch 14 hand mutants. A read that
+own, from random start states too, and must catch 24 hand mutants. A read that
 meets a span decision is also checked at the top, through APB and the link
 (``tests/status``, below). ``make unit-tests`` runs them.
+
+Counts cleared by a read
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.1 a ``STATUS`` read clears both counts at the ``clk`` edge at which
+it samples them. The model's ``STATUS`` register does the same, two edges
+after the model's own span decision, where the design shows it. A read that
+samples at the edge where a decision reaches ``STATUS`` returns every field
+from before it, and the decision's event goes to the next read. The checker
+holds a read that reaches it in the cycle of a decision, so a sampling read
+and an increment never meet at one edge, and the assertion
+``no_count_at_read`` checks it. A read whose ``pslverr`` comes from the core
+reset leaves the counts to the reset's own clear, which sets both to 0 whether
+or not the checker sampled, so the outcome is the same in every case.
+
+The checker bench's reference clears its counts at the edge at which each read
+samples, before an increment of that edge, and keeps the events since the clear
+and the counts that the reads returned. Every read is compared with it, and
+where no read returned 255 the counts returned must add up to its events.
+
+=================================  ============================================================
+checker bench test                 what it shows
+=================================  ============================================================
+read clears the counts             a slip and a loss are returned by the next read, and a
+                                   second read returns 0 in both
+other accesses clear nothing       pilot-store reads and writes between the events and the
+                                   read leave both counts to it
+reads in every cycle around a      a slip and a loss with reads at every other edge from 7
+decision                           before the decision to 8 after it, odd and even edges in
+                                   turn, then a single read at each of those edges, with the
+                                   events since the clear read back after each decision. The
+                                   read held at the decision samples and clears once
+clear meets an increment           as in release 2.0, and a read that samples at the edge of
+                                   the clear returns the counts, which the clear then leaves 0
+core reset meets a read            a read held over a decision, with the core reset one to
+                                   four edges later. At one edge the reset drops the read
+                                   before it samples, later the read samples first. Both
+                                   counts are 0 after the reset
+saturation                         without polling, 256 slips and then 256 lock losses with no
+                                   read in between. The read returns 255, and the next counts
+                                   from 0
+random spans                       after each round the reads add up to the events
+=================================  ============================================================
+
+The checker bench fails unless a read samples at the decision edge of a count
+change, a read is held over one, a clear meets a read with counts unread, a
+pilot-store access meets unread counts, the core reset drops a read and a read
+samples counts shortly before the reset. It must catch ten further mutants:
+release 2.0's logic of the counts (``release_2_0_counts``), a read that clears
+nothing (``read_keeps_counts``) or not the lock losses (``read_keeps_losses``),
+the counts' clock gate without the read (``read_clear_gated_off``), a clear one
+edge late (``read_clears_late``) or at the start of the access
+(``read_clears_early``), a clear from a pilot-store access
+(``any_access_clears``) and one from a held read before it samples
+(``read_clears_at_start_of_hold``), and ``read_not_held`` and
+``read_clears_late`` again with ``no_count_at_read`` taken out, which the
+bench's own checks must catch (``*_unasserted``). Five mutants, among them
+``counts_gate_without_decision`` and ``read_not_held``, now stop at
+``no_count_at_read`` before the bench reports.
+
+The status bench (``tests/status``) expects each read to return the counts of
+the decisions since the read before, checks that all reads add up to the
+plan's slips and lock losses, and puts reads of ``INFO``, ``CTRL`` and pilot
+words and ``STATUS`` writes between the reads. After the planned traffic,
+twelve rounds each clear the subcarrier, lock, slip once and start a
+``STATUS`` read, and ``rst_n`` falls 0 to 11 ``clk`` cycles after the link
+accepted it. The checker samples in every round. At the first delays the read
+ends with ``pslverr`` and 0, at the later ones it returns the slip, and in
+every round a read while the reset is held ends with ``pslverr`` without
+reaching the core, and ``STATUS`` reads 0 once served after the reset. The
+bench fails unless both outcomes occur and some other access meets unread
+counts, and each of these conditions is seen to fail in its script
+(``+no_other_accesses``, ``+first_reset_delay=4``). It catches
+``release_2_0_counts``, ``read_clear_gated_off``, ``read_clears_late``,
+``any_access_clears`` and the two ``*_unasserted`` mutants besides
+``read_not_held``.
 
 Survivors of the mutant draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,6 +22,7 @@ SEARCH, ARMED, TEST, LOCKED = range(4)
 STATE_NAMES = ("SEARCH", "ARMED", "TEST", "LOCKED")
 MISS_COUNT_MAX = 15
 EVENT_COUNT_MAX = 255               # slips and lock losses in STATUS saturate here
+STATUS_DELAY = 2                    # edges from a span decision here to the design's STATUS register
 
 
 # ARITHMETIC
@@ -326,6 +327,11 @@ class Model:
         self.slips = 0
         self.lock_losses = 0
 
+        # STATUS register, the fields and the counts since the last read as one word
+        self.shown = 0
+        self.effects = [(0, False, False)] * STATUS_DELAY
+        self.read_due = False
+
     def write_settings(self, settings):
         """Settings event in the current cycle."""
         self.shadow = settings
@@ -339,9 +345,8 @@ class Model:
         return copy.deepcopy(state)
 
     def status(self):
-        # The design's slip and loss registers take a decision one cycle after the state does, and
-        # a STATUS read that would sample in between is held until they have, so a read sees the
-        # counts change in the same cycle as the other fields, as here.
+        # The checker's registers as the model keeps them, the counts since the clear. The design
+        # decides two edges later and shows the decision then (status_register).
         return {"locked": self.state == LOCKED,
                 "pending_turn": self.pending_turn,
                 "best_count": self.best_count,
@@ -349,18 +354,46 @@ class Model:
                 "lock_losses": self.lock_losses,
                 "state": STATE_NAMES[self.state]}
 
+    def status_register(self):
+        """STATUS as a read samples it during this cycle.
+
+        The design takes a span decision STATUS_DELAY edges after the model does. Its counts take it
+        one edge after its other fields, and a read that would sample in between is held until they
+        have, so here all fields change at once.
+        """
+        return self.shown
+
+    def read_status(self):
+        """STATUS read that samples at the edge ending this cycle and clears both counts there.
+
+        A decision that reaches STATUS at the same edge counts from 0, so it goes to the next read. In
+        the design it reaches the counts one edge later, and no read samples there.
+        """
+        self.read_due = True
+        return self.shown
+
+    def shift_status(self, fields, slip, loss):
+        """STATUS register at the edge ending this cycle, which takes a decision STATUS_DELAY edges old."""
+        self.effects.append((fields, slip, loss))
+        fields, slip, loss = self.effects.pop(0)
+        slips = 0 if self.read_due else (self.shown >> 16) & 0xFF
+        lock_losses = 0 if self.read_due else self.shown >> 24
+        self.shown = (min(lock_losses + loss, EVENT_COUNT_MAX) << 24 | min(slips + slip, EVENT_COUNT_MAX) << 16
+                      | fields)
+        self.read_due = False
+
     def span_decision(self, counts, settings):
         """Checker registers after the decision at word 111 of a counted span, in TEST or LOCKED.
 
-        Returns state, best count, pending turn, miss count, slips and lock losses.
+        Returns state, best count, pending turn, miss count, and whether the decision is a slip and
+        whether it is a lock loss.
         """
         state, pending_turn, misses = self.state, self.pending_turn, self.misses
-        slips, lock_losses = self.slips, self.lock_losses
+        slip, loss = False, False
         turn = best_turn(counts)
         best_count = counts[turn]
         if best_count >= settings.lock_threshold:
-            if state == LOCKED and turn != pending_turn:
-                slips = min(slips + 1, EVENT_COUNT_MAX)
+            slip = state == LOCKED and turn != pending_turn
             state, pending_turn, misses = LOCKED, turn, 0
         elif state == TEST:
             state = SEARCH
@@ -368,8 +401,8 @@ class Model:
             misses = min(misses + 1, MISS_COUNT_MAX)
             if settings.miss_limit and misses >= settings.miss_limit:
                 state = SEARCH
-                lock_losses = min(lock_losses + 1, EVENT_COUNT_MAX)
-        return state, best_count, pending_turn, misses, slips, lock_losses
+                loss = True
+        return state, best_count, pending_turn, misses, slip, loss
 
     def step(self, in_valid, in_word):
         now = self.stage
@@ -459,6 +492,7 @@ class Model:
         state, origin, counts = self.state, self.origin, self.counts
         best_count, pending_turn, misses = self.best_count, self.pending_turn, self.misses
         slips, lock_losses = self.slips, self.lock_losses
+        slip, loss = False, False
         if self.state == ARMED and boundary:
             state = TEST
 
@@ -477,7 +511,9 @@ class Model:
                                zip(counts, turn_matches(first, compared.pilot[0]),
                                    turn_matches(second, compared.pilot[1])))
             if compared.span_word == LAST_PILOT_WORD:
-                state, best_count, pending_turn, misses, slips, lock_losses = self.span_decision(counts, active)
+                state, best_count, pending_turn, misses, slip, loss = self.span_decision(counts, active)
+                slips = min(slips + slip, EVENT_COUNT_MAX)
+                lock_losses = min(lock_losses + loss, EVENT_COUNT_MAX)
                 counts = (0, 0, 0, 0)
 
         entry_wait = max(self.entry_wait - 1, 0)
@@ -506,6 +542,7 @@ class Model:
         self.state, self.origin, self.entry_wait, self.counts = state, origin, entry_wait, counts
         self.best_count, self.pending_turn, self.misses = best_count, pending_turn, misses
         self.slips, self.lock_losses = slips, lock_losses
+        self.shift_status(best_count << 8 | pending_turn << 1 | int(state == LOCKED), slip, loss)
         self.tile_settings, self.active = active, next_active
         self.cycle += 1
         return out_valid, out_word

@@ -5,9 +5,9 @@ import unittest
 from dataclasses import replace
 
 from model.cpr_model import (
-    COMPARE_STAGE, EVENT_COUNT_MAX, LANES, LAST_PILOT_WORD, LOCKED, SEARCH, SPAN_WORDS, SYMBOLS, TABLE, TEST,
-    Model, Settings, cosine_sine, detect, is_pilot_word, pack_word, quarter_turn, rotate, sat8, slice_symbol,
-    status_word, unpack_word)
+    COMPARE_STAGE, EVENT_COUNT_MAX, LANES, LAST_PILOT_WORD, LOCKED, SEARCH, SPAN_WORDS, STATUS_DELAY, SYMBOLS,
+    TABLE, TEST, Model, Settings, cosine_sine, detect, is_pilot_word, pack_word, quarter_turn, rotate, sat8,
+    slice_symbol, status_word, unpack_word)
 
 # One more shift for each doubling of LANES, because the total error grows with the lane count
 GAIN_SHIFT = (LANES - 1).bit_length()
@@ -268,10 +268,45 @@ def checker(state, pending_turn=0, settings=CLEAN):
     return model
 
 
+# The decision is also shifted into the STATUS register, as step() does at its edge.
 def decide(model, counts):
-    (model.state, model.best_count, model.pending_turn, model.misses, model.slips,
-     model.lock_losses) = model.span_decision(counts, model.active)
+    model.state, model.best_count, model.pending_turn, model.misses, slip, loss = model.span_decision(
+        counts, model.active)
+    model.slips = min(model.slips + slip, EVENT_COUNT_MAX)
+    model.lock_losses = min(model.lock_losses + loss, EVENT_COUNT_MAX)
+    model.shift_status(status_word(model.status()) & 0xFFFF, slip, loss)
     return model.status()
+
+
+# Edges without a decision, which bring the last ones into the STATUS register
+def idle(model, edges=STATUS_DELAY):
+    for _ in range(edges):
+        model.shift_status(status_word(model.status()) & 0xFFFF, False, False)
+
+
+# A read that samples at the next edge, which takes no decision
+def read(model):
+    value = model.read_status()
+    idle(model, 1)
+    return value
+
+
+def counts_of(value):
+    return (value >> 16) & 0xFF, value >> 24
+
+
+def run_with_reads(settings, pilots, traffic, reads, drain=8):
+    """Full-rate run with a STATUS read that samples at the edge ending each cycle in reads."""
+    model = Model(settings, pilots)
+    outputs, shown, values = [], [], {}
+    for cycle, word in enumerate(traffic + [None] * drain):
+        if cycle in reads:
+            values[cycle] = model.read_status()
+        out_valid, out_word = model.step(word is not None, word or 0)
+        if out_valid:
+            outputs.append((cycle, out_word))
+        shown.append(model.status_register())
+    return outputs, shown, values
 
 
 class CountTest(unittest.TestCase):
@@ -388,3 +423,106 @@ class CountTest(unittest.TestCase):
         self.assertEqual(statuses[loss]["state"], "SEARCH")
         self.assertEqual({s["lock_losses"] for s in statuses[loss:]}, {1})
         self.assertEqual({s["slips"] for s in statuses}, {0})
+
+
+class ReadTest(unittest.TestCase):
+
+    def test_status_register_follows_the_checker(self):
+        model = checker(LOCKED, pending_turn=0, settings=replace(CLEAN, miss_limit=1))
+        decide(model, reached(2))
+        self.assertEqual(model.status_register(), 0)
+        idle(model, STATUS_DELAY - 1)
+        self.assertEqual(model.status_register(), 0)
+        idle(model, 1)
+        self.assertEqual(model.status_register(), status_word(model.status()))
+
+    def test_read_clears_both_counts(self):
+        model = checker(LOCKED, pending_turn=0, settings=replace(CLEAN, miss_limit=1))
+        decide(model, reached(2))
+        decide(model, missed(2))
+        idle(model)
+        value = read(model)
+        self.assertEqual(value, status_word(model.status()))
+        self.assertEqual(counts_of(value), (1, 1))
+        self.assertEqual(model.status_register(), value & 0xFFFF)
+        self.assertEqual(counts_of(read(model)), (0, 0))
+        self.assertEqual((model.state, model.pending_turn, model.slips, model.lock_losses), (SEARCH, 2, 1, 1))
+
+    # A decision that reaches STATUS at the sampling edge counts from 0, so its event goes to the next
+    # read. One edge later the read sees it.
+    def test_decision_at_the_sampling_edge(self):
+        for late in (0, 1):
+            model = checker(LOCKED, pending_turn=0)
+            decide(model, reached(1))
+            idle(model)
+            decide(model, reached(3))
+            idle(model, STATUS_DELAY - 1 + late)
+            first = read(model)
+            self.assertEqual(((first >> 1) & 3, counts_of(first)), ((3, (2, 0)) if late else (1, (1, 0))))
+            self.assertEqual(counts_of(read(model)), (0, 0) if late else (1, 0))
+
+    def test_saturation_between_reads(self):
+        model = checker(LOCKED, settings=replace(CLEAN, miss_limit=1))
+        for _ in range(EVENT_COUNT_MAX + 30):
+            decide(model, reached((model.pending_turn + 1) % 4))
+        idle(model)
+        self.assertEqual(counts_of(read(model)), (EVENT_COUNT_MAX, 0))
+        decide(model, reached((model.pending_turn + 1) % 4))
+        idle(model)
+        self.assertEqual(counts_of(read(model)), (1, 0))
+        for _ in range(EVENT_COUNT_MAX + 30):
+            model.state = TEST
+            decide(model, reached(1))
+            decide(model, missed(1))
+        idle(model)
+        self.assertEqual(counts_of(read(model)), (0, EVENT_COUNT_MAX))
+        model.state = LOCKED
+        decide(model, missed(1))
+        idle(model)
+        self.assertEqual(counts_of(read(model)), (0, 1))
+
+    def test_clear_leaves_nothing_to_read(self):
+        model = checker(LOCKED, settings=replace(CLEAN, miss_limit=1))
+        decide(model, reached(1))
+        model.read_status()
+        model.clear()
+        self.assertFalse(model.read_due)
+        self.assertEqual(model.status_register(), 0)
+        idle(model)
+        self.assertEqual(model.status_register(), 0)
+
+    # Reads that sample from 3 edges before the edge at which the slip reaches STATUS to 3 after it.
+    # A read at that edge returns every field from before it, and the slip goes to the last read.
+    def test_reads_around_a_slip(self):
+        step = 2 * SPAN_WORDS + 116
+        pilots, traffic, _ = clean_workload(4 * SPAN_WORDS, phase=16384 + 400, freq=-3, steps={step: 1})
+        base_outputs, shown, _ = run_with_reads(CLEAN, pilots, traffic, set())
+        _, _, statuses = run_full_rate(CLEAN, pilots, traffic)
+        slip = 3 * SPAN_WORDS + LAST_PILOT_WORD + DECIDED + STATUS_DELAY
+        self.assertEqual(counts_of(shown[slip - 1]), (0, 0))
+        self.assertEqual(shown[slip], status_word(statuses[slip - STATUS_DELAY]))
+        last = len(traffic) + 4
+        for offset in range(-3, 4):
+            sample = slip + offset
+            outputs, _, values = run_with_reads(CLEAN, pilots, traffic, {sample, last})
+            self.assertEqual(outputs, base_outputs)
+            before = offset <= 0
+            self.assertEqual(values[sample] & 0xFFFF, shown[slip - 1 if before else slip] & 0xFFFF, f"offset {offset}")
+            self.assertEqual(counts_of(values[sample]), (0, 0) if before else (1, 0), f"offset {offset}")
+            self.assertEqual(counts_of(values[last]), (1, 0) if before else (0, 0), f"offset {offset}")
+
+    # Reads every few cycles through slips and lock losses: what they return adds up to the events
+    # of a run without reads, and the words do not change.
+    def test_reads_add_up(self):
+        settings = replace(CLEAN, miss_limit=1)
+        steps = {SPAN_WORDS + 116: 1, 2 * SPAN_WORDS + 116: 2, 5 * SPAN_WORDS + 116: 1, 6 * SPAN_WORDS + 116: 3}
+        pilots, traffic, _ = clean_workload(8 * SPAN_WORDS + 16, phase=500, freq=6, steps=steps,
+                                            blank_spans=(3,))
+        base_outputs, shown, _ = run_with_reads(settings, pilots, traffic, set())
+        self.assertEqual(counts_of(shown[-1]), (3, 1))
+        for spacing in (1, 2, 7, 40, 129):
+            reads = set(range(3, len(traffic) + 8, spacing)) | {len(traffic) + 7}
+            outputs, _, values = run_with_reads(settings, pilots, traffic, reads)
+            self.assertEqual(outputs, base_outputs)
+            total = tuple(sum(counts_of(value)[k] for value in values.values()) for k in range(2))
+            self.assertEqual(total, (3, 1), f"reads every {spacing} cycles")

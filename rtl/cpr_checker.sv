@@ -149,6 +149,7 @@ module cpr_checker import cpr_pkg::*; (
   logic entry_zero_clk;
   logic decided;
   logic counts_clk;
+  logic status_read;                         // a STATUS read samples the counts at this edge
 
   cpr_clock_gate u_gate_tag (
     .clk         (clk_core),
@@ -166,7 +167,7 @@ module cpr_checker import cpr_pkg::*; (
 
   cpr_clock_gate u_gate_counts (
     .clk         (clk_core),
-    .enable      (count_last || decided || clear),
+    .enable      (count_last || decided || clear || status_read),
     .test_enable (scan_en),
     .gated_clk   (counts_clk)
   );
@@ -377,7 +378,7 @@ module cpr_checker import cpr_pkg::*; (
     decided        <= count_last && !clear;
     decided_turn   <= pending_turn;
     decided_locked <= (state == LOCKED) && !clear;
-    if (clear) begin
+    if (clear || status_read) begin
       slip_count <= '0;
       loss_count <= '0;
     end else begin
@@ -430,6 +431,8 @@ module cpr_checker import cpr_pkg::*; (
     entry_zero <= store_rdata;
   end
 
+  assign status_read = access_done && access_status;
+
   // ACCESS AND FETCH CONTROL
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -478,6 +481,12 @@ module cpr_checker import cpr_pkg::*; (
   // ASSERTIONS
   decision_aligned: assert property (
     @(posedge clk_core) disable iff (clear !== 1'b0) !tag_valid[TAG_STAGES-1] || dec_valid
+  );
+
+  // A read that reaches the checker in the cycle of a decision is held one cycle, so a
+  // sampling read and an increment never meet at one edge.
+  no_count_at_read: assert property (
+    @(posedge clk) disable iff (core_reset !== 1'b0) !(status_read && decided)
   );
 
   one_store_user: assert property (

@@ -1,6 +1,6 @@
 BENCH_DIR    := $(BUILD)/bench
 BENCH_RUNS   := full half idle enable core_reset apb_reset both_resets access search slips table latency \
-                reset_sweep copy_sweep
+                reset_sweep copy_sweep reads
 BENCH_PERIOD ?= 0.7407
 BENCH_JOBS   ?= 4
 BENCH_FILES  = rtl/cpr_pkg.sv $(filter-out rtl/cpr_pkg.sv,$(wildcard rtl/*.sv)) \

@@ -91,6 +91,81 @@ module cpr_store_probe (
 
 endmodule
 
+// STATUS reads at the pilot checker. Edges are counted as the bench counts its cycles, so that
+// edge N is the rising clk edge after which the bench's cycle is N.
+module cpr_status_probe (
+  input logic clk,
+  input logic core_reset,
+  input logic access_start,
+  input logic access_status,
+  input logic access_done,
+  input logic count_last,
+  input logic decided,
+  input logic slip,
+  input logic loss
+);
+
+  int edges = 0;
+  int recent [$];                                  // sample edges of the last few reads
+
+  always @(posedge clk)
+    edges <= edges + 1;
+
+  function automatic void fail(string why);
+    $display("BENCH FAIL status probe: %s", why);
+    $fatal(1, "%s", why);
+  endfunction
+
+  function automatic void count_offset(int offset);
+    if (offset >= -4 && offset <= 4)
+      cpr_tb_probes::change_samples[offset + 4]++;
+  endfunction
+
+  always @(negedge clk) begin
+    if (core_reset !== 1'b1) begin
+      if (count_last) begin
+        cpr_tb_probes::decisions++;
+        cpr_tb_probes::decision_edge = edges + 1;
+      end
+
+      // The decision of the edge before changed a count
+      if (decided && (slip || loss)) begin
+        cpr_tb_probes::change_edge = edges;
+        foreach (recent[k])
+          count_offset(recent[k] - edges);
+      end
+
+      if (access_start && access_status) begin
+        cpr_tb_probes::status_start_cycle = edges;
+        cpr_tb_probes::status_starts++;
+        if (count_last)
+          cpr_tb_probes::held_start_edge = edges + 1;
+      end
+
+      if (access_done && access_status) begin
+        if (decided)
+          fail($sformatf("a STATUS read samples at edge %0d, where the counts take a decision", edges + 1));
+        cpr_tb_probes::status_samples++;
+        cpr_tb_probes::status_sample_edge = edges + 1;
+        if (cpr_tb_probes::held_start_edge == edges - 1)
+          cpr_tb_probes::held_samples++;
+        if (edges + 1 - cpr_tb_probes::change_edge <= 4)
+          count_offset(edges + 1 - cpr_tb_probes::change_edge);
+        recent.push_back(edges + 1);
+        if (recent.size() > 4)
+          void'(recent.pop_front());
+      end
+    end
+  end
+
+  // A held read at a decision that changes a count: its start edge is the decision edge.
+  always @(negedge clk)
+    if (core_reset !== 1'b1 && decided && (slip || loss) && cpr_tb_probes::held_start_edge == edges)
+      cpr_tb_probes::held_at_change++;
+
+endmodule
+
 // BINDINGS
 bind cpr cpr_copy_probe u_copy_probe (.*);
 bind cpr_checker cpr_store_probe u_store_probe (.*);
+bind cpr_checker cpr_status_probe u_status_probe (.*);

@@ -7,6 +7,17 @@ package cpr_tb_probes;
   int copies_replaced    = 0;      // taken while an earlier copy waited for a boundary
   int copies_at_boundary = 0;      // taken in the cycle of a span boundary
   int copies_behind_one  = 0;      // of those, at a boundary where an earlier copy took effect
+  int decisions          = 0;      // span decisions, and the edge that applies the last one
+  int decision_edge      = -1000;
+  int change_edge        = -1000;  // edge of the last decision that changed a count
+  int status_starts      = 0;      // STATUS reads that reached the checker, and the cycle of the last
+  int status_start_cycle = 0;
+  int status_samples     = 0;      // STATUS reads that sampled the counts, and the edge of the last
+  int status_sample_edge = 0;
+  int held_start_edge    = -1000;  // start edge of the last STATUS read held over a decision
+  int held_samples       = 0;
+  int held_at_change     = 0;      // reads held over a decision that changed a count
+  int change_samples [9];          // samples by edge less the edge of a count change, -4 to 4
 endpackage
 
 module cpr_tb;
@@ -62,6 +73,7 @@ module cpr_tb;
   // CASE FORMAT
   localparam int MAX_LINES = 1 << 16;
   localparam int MAX_STATUS = 64;
+  localparam int MAX_DECISIONS = 64;
   localparam int CFG_WORDS = 7 + 256 + 3;
   localparam int NO_EVENT  = 32'hFFFF_FFFF;
   localparam logic [31:0] CFG_SENTINEL = 32'h8080_8080;    // no lattice point has -128 coordinates
@@ -146,6 +158,7 @@ module cpr_tb;
   logic [31:0]             cfg_words [CFG_WORDS];
   logic [31:0]             event_words [4];
   logic [63:0]             status_lines [MAX_STATUS];
+  logic [63:0]             decision_lines [MAX_DECISIONS];
 
   string seg_name      = "";
   int    seg_index     = 0;
@@ -159,8 +172,12 @@ module cpr_tb;
   int    first_repeated_word = 0;
   int    last_file_cycle = 0;
   int    status_count  = 0;
-  logic [31:0] end_status = '0;   // STATUS after a normal end, from its last sample
+  int    decision_count = 0;
+  bit    timeline_known = 1'b0;   // the case lists every decision that changes STATUS
+  logic [31:0] end_status = '0;   // STATUS that the next read returns after a normal end
   bit    end_status_known = 1'b0;
+  int    end_read [2];            // slips and lock losses that the reads of that segment returned
+  int    end_events [2];          // and those that its decisions counted
   bit    settings_event = 1'b0;
   bit    event_pending = 1'b0;
   int    end_cycle     = 0;
@@ -618,6 +635,24 @@ module cpr_tb;
         fail($sformatf("%s: STATUS samples in a segment with a repeated block", name));
     end
 
+    // Without the file a segment has no decision that changes STATUS.
+    decision_count = 0;
+    timeline_known = (repeat_count == 1);
+    if (file_exists(case_path(name, "decisions"))) begin
+      foreach (decision_lines[i])
+        decision_lines[i] = STATUS_SENTINEL;
+      $readmemh(case_path(name, "decisions"), decision_lines);
+      while (decision_count < MAX_DECISIONS && decision_lines[decision_count] !== STATUS_SENTINEL)
+        decision_count++;
+      if (decision_count == 0 || decision_count == MAX_DECISIONS)
+        fail($sformatf("%s holds %0d decisions", case_path(name, "decisions"), decision_count));
+      if (repeat_count > 1)
+        fail($sformatf("%s: decisions in a segment with a repeated block", name));
+      for (int k = 1; k < decision_count; k++)
+        if (decision_cycle(k) <= decision_cycle(k - 1))
+          fail($sformatf("%s: cycles out of order at line %0d", case_path(name, "decisions"), k + 1));
+    end
+
     settings_event = 1'b0;
     if (seg_event != NO_EVENT && file_exists(case_path(name, "ev"))) begin
       event_words[3] = CFG_SENTINEL;
@@ -629,8 +664,10 @@ module cpr_tb;
   endtask
 
   // SEGMENT SET-UP
-  // The traffic has ended, so STATUS holds still until the clear of the disable empties it. A read
-  // that crosses with the disable may see either value.
+  // The traffic has ended, so STATUS holds still until the clear of the disable empties it. The first
+  // read returns the counts that no read of the segment has returned and clears them, so what the
+  // reads returned adds up to the segment's events. A read that crosses with the disable returns the
+  // other fields with both counts 0, or 0.
   task automatic disable_subcarrier();
     logic [31:0] earlier;
     logic [31:0] crossing;
@@ -641,10 +678,13 @@ module cpr_tb;
     apb_unlock();
     enabled    = 1'b0;
     need_clear = 1'b0;
+    if (end_status_known)
+      check_sum({"before ", seg_name}, end_read[0] + int'(earlier[23:16]), end_read[1] + int'(earlier[31:24]),
+                end_events[0], end_events[1]);
     if (end_status_known && earlier !== end_status)
-      fail($sformatf("before %s: STATUS reads %08h before the disable, %08h at the last sample", seg_name, earlier,
+      fail($sformatf("before %s: STATUS reads %08h before the disable, the model %08h", seg_name, earlier,
                      end_status));
-    if (crossing !== earlier && crossing !== 32'h0)
+    if (crossing !== {16'h0, earlier[15:0]} && crossing !== 32'h0)
       fail($sformatf("before %s: STATUS reads %08h during the disable, %08h before it", seg_name, crossing, earlier));
     wait_cycles(DISABLE_SETTLE);
     apb_lock();
@@ -809,6 +849,107 @@ module cpr_tb;
     pilot_last_cycle = cycle - seg_base;
   endtask
 
+  // STATUS TRACKING
+  // Every STATUS read of a segment is checked against the decisions of its case. A read returns the
+  // fields after the decisions that it has seen, and in each count the increments of the decisions
+  // since the read before, up to 255. It has seen every decision that the model applies at least two
+  // cycles before it starts and none from the cycle in which it ends. With the monitors bound, the
+  // edge at which the checker sampled fixes the number of decisions seen.
+  int read_seen      = 0;         // decisions seen by the last read of the segment
+  int read_counts [2];            // slips and lock losses that the reads of the segment returned
+  bit read_saturated = 1'b0;
+  bit tracking       = 1'b0;      // the segment's STATUS is known, until the clear that ends it
+  int read_peak      = 0;         // largest count that a read returned
+
+  function automatic int decision_cycle(int k);
+    return int'(decision_lines[k][63:32]);
+  endfunction
+
+  function automatic int events_between(int first, int last, int field);
+    int total = 0;
+    for (int j = first; j < last; j++)
+      total += int'(decision_lines[j][16 + 8 * field +: 8]);
+    return total;
+  endfunction
+
+  // The value of a read that has seen k decisions
+  function automatic logic [31:0] value_after(int k);
+    int slips  = events_between(read_seen, k, 0);
+    int losses = events_between(read_seen, k, 1);
+    return {8'((losses > 255) ? 255 : losses), 8'((slips > 255) ? 255 : slips),
+            (k == 0) ? 16'h0 : decision_lines[k-1][15:0]};
+  endfunction
+
+  function automatic void start_tracking();
+    tracking       = timeline_known;
+    read_seen      = 0;
+    read_counts    = '{0, 0};
+    read_saturated = 1'b0;
+  endfunction
+
+  // What the reads returned against the events, where no count saturated between two reads
+  function automatic void check_sum(string what, int slips_read, int losses_read, int slips, int losses);
+    $display("%s: the reads returned %0d slips and %0d lock losses, the model counts %0d and %0d", what,
+             slips_read, losses_read, slips, losses);
+    if (!read_saturated && (slips_read != slips || losses_read != losses))
+      fail($sformatf("%s: the reads returned %0d slips and %0d lock losses, the model counts %0d and %0d", what,
+                     slips_read, losses_read, slips, losses));
+  endfunction
+
+  // start and finish are the segment cycles in which the read started and ended, and samples the
+  // monitors' count of sampling reads before it. A read that may meet the clear of the segment's
+  // end can also return 0.
+  function automatic void check_read(logic [31:0] value, int start, int finish, int samples, bit may_clear,
+                                     string what);
+    int    first;
+    int    last;
+    bit    found = 1'b0;
+    string seen = "";
+    if (!tracking)
+      return;
+    first = read_seen;
+    while (first < decision_count && decision_cycle(first) + 2 < start)
+      first++;
+    last = first;
+    while (last < decision_count && decision_cycle(last) < finish)
+      last++;
+    if (cpr_tb_probes::bound && cpr_tb_probes::status_samples == samples + 1) begin
+      first = read_seen;
+      while (first < decision_count && seg_base + decision_cycle(first) + 1 < cpr_tb_probes::status_sample_edge)
+        first++;
+      last = first;
+    end
+    for (int k = first; k <= last; k++) begin
+      seen = {seen, $sformatf(" %08h", value_after(k))};
+      if (!found && value === value_after(k)) begin
+        found = 1'b1;
+        read_seen = k;
+      end
+    end
+    if (!found && may_clear && value === 32'h0) begin
+      tracking = 1'b0;
+      return;
+    end
+    if (!found && may_clear)
+      seen = {seen, " or 0"};
+    if (!found)
+      fail($sformatf("%s: STATUS reads %08h from cycle %0d to %0d, the model%s", what, value, start, finish, seen));
+    read_counts[0] += int'(value[23:16]);
+    read_counts[1] += int'(value[31:24]);
+    read_saturated |= (value[23:16] == 8'hFF) || (value[31:24] == 8'hFF);
+    if (int'(value[23:16]) > read_peak)
+      read_peak = int'(value[23:16]);
+    if (int'(value[31:24]) > read_peak)
+      read_peak = int'(value[31:24]);
+  endfunction
+
+  task automatic tracked_read(input string what, input bit may_clear, output logic [31:0] data);
+    int start   = cycle - seg_base;
+    int samples = cpr_tb_probes::status_samples;
+    apb_read(ADDR_STATUS, data);
+    check_read(data, start, apb_done_cycle - seg_base, samples, may_clear, what);
+  endtask
+
   // STATUS read at each sample cycle. The model's value holds from the sample cycle for the whole
   // window, so the cycle at which the core answers within it does not matter.
   task automatic status_thread();
@@ -818,7 +959,7 @@ module cpr_tb;
       while (cycle - seg_base < sample)
         @(posedge clk);
       apb_lock();
-      apb_read(ADDR_STATUS, data);
+      tracked_read($sformatf("%s cycle %0d", seg_name, sample), 1'b0, data);
       apb_unlock();
       if (apb_done_cycle - seg_base > sample + STATUS_WINDOW)
         fail($sformatf("%s: STATUS read from cycle %0d ends in cycle %0d, after its window of %0d", seg_name,
@@ -827,10 +968,8 @@ module cpr_tb;
         fail($sformatf("%s cycle %0d: STATUS reads %08h, expected %08h", seg_name, sample, data,
                        status_lines[i][31:0]));
     end
-    if (status_count > 0) begin
-      end_status = status_lines[status_count-1][31:0];
+    if (status_count > 0)
       $display("%s: %0d STATUS reads match the model", seg_name, status_count);
-    end
   endtask
 
   // After a reset STATUS is read until the access is served without pslverr. Every read returns 0,
@@ -897,6 +1036,193 @@ module cpr_tb;
     end
   endtask
 
+  // READS RUN
+  // Around each span decision after the first lock, in turn: a STATUS read aimed to reach the checker
+  // one cycle before the decision, in its cycle or one after it, which the pclk edges round by up to
+  // 3 cycles either way, and then a back-to-back pair in mid-span; an aimed read and one in mid-span;
+  // or, with the decision's counts unread, a read of INFO, a STATUS write, and a pilot word read or a
+  // read of CTRL and a pilot entry rewritten with its own value, then STATUS. In reads_1 the decisions
+  // from UNREAD_FIRST to UNREAD_LAST are not read, so that the counts climb past 3. Before an ending
+  // event the reads stop ahead of the last count change, so that the event meets counts that no read
+  // has returned. After a normal end a last read returns the rest, and what the reads returned must
+  // add up to the events.
+  localparam int AIM_OFFSETS   = 3;
+  localparam int UNREAD_FIRST  = 12;
+  localparam int UNREAD_LAST   = 19;
+  localparam int UNREAD_MARGIN = 80;       // cycles from the last count change to the ending event, at least
+  localparam int MID_SPAN      = 40;       // cycles after a decision at which the mid-span reads start
+
+  int aim_latency   = 7;                   // clk cycles from the setup phase to the checker
+  int aim_total     = 0;
+  int aim_count     = 0;
+  int aimed_reads   = 0;
+  int other_unread  = 0;                   // other accesses made while counts were unread
+  int back_to_back  = 0;
+  bit across_done   = 1'b0;
+
+  // Counts of the decisions that the model has applied by now and no read has returned
+  function automatic bit counts_unread();
+    int k = read_seen;
+    while (k < decision_count && seg_base + decision_cycle(k) + 2 < cycle)
+      k++;
+    return events_between(read_seen, k, 0) + events_between(read_seen, k, 1) > 0;
+  endfunction
+
+  // Starts at the falling pclk edge from which the read reaches the checker closest to cycle target.
+  task automatic aimed_read(int target, string what);
+    logic [31:0] data;
+    int          launch;
+    int          starts = cpr_tb_probes::status_starts;
+    do
+      @(negedge pclk);
+    while (cycle + aim_latency < target - 3);
+    launch = cycle;
+    tracked_read(what, 1'b0, data);
+    if (cpr_tb_probes::bound && cpr_tb_probes::status_starts == starts + 1) begin
+      aim_total += cpr_tb_probes::status_start_cycle - launch;
+      aim_count++;
+      aim_latency = (aim_total + aim_count / 2) / aim_count;
+    end
+    aimed_reads++;
+  endtask
+
+  task automatic wait_until(int target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  // A pilot entry is rewritten with its own value, because the model takes the store as configured.
+  task automatic other_accesses(int k);
+    logic [31:0] data;
+    logic        error;
+    int          entry = 8 * (k % 14);
+    other_unread += int'(counts_unread());
+    apb_read(ADDR_INFO, data);
+    apb_access(1'b1, ADDR_STATUS, 32'hFFFF_FFFF, data, error);
+    if (error)
+      fail($sformatf("%s: STATUS write ends with pslverr", seg_name));
+    if (k % 2 == 0) begin
+      apb_expect(ADDR_PILOT + 12'(8 * entry + 4 * (k % 4 / 2)), cfg_words[7 + 2 * entry + k % 4 / 2],
+                 {seg_name, " pilot word between STATUS reads"});
+    end
+    else begin
+      apb_expect(ADDR_CTRL, 32'h1, {seg_name, " CTRL between STATUS reads"});
+      write_pilot(entry, cfg_words[7 + 2 * entry], cfg_words[8 + 2 * entry]);
+    end
+  endtask
+
+  task automatic reads_thread(ending_t ending);
+    logic [31:0] data;
+    int          last = decision_count;
+    if (ending != END_PLAIN) begin
+      while (last > 0 && (decision_lines[last-1][31:16] == 16'h0 || decision_cycle(last - 1) >= end_cycle - UNREAD_MARGIN))
+        last--;
+      if (last < 2)
+        fail($sformatf("%s: no count change to leave unread before %s", seg_name, ending_text(ending)));
+      last--;
+    end
+    apb_lock();
+    for (int k = 1; k < last; k++) begin
+      int decision = seg_base + decision_cycle(k);
+      string what = $sformatf("%s decision %0d", seg_name, k);
+      if (seg_name == "reads_1" && k >= UNREAD_FIRST && k <= UNREAD_LAST) begin
+        wait_until(decision + MID_SPAN);
+        other_accesses(k);
+        continue;
+      end
+      case (k % 3)
+        0: begin
+          aimed_read(decision + aimed_reads % AIM_OFFSETS - 1, {what, ", aimed"});
+          wait_until(decision + MID_SPAN);
+          tracked_read({what, ", first of a pair"}, 1'b0, data);
+          tracked_read({what, ", second of a pair"}, 1'b0, data);
+          back_to_back++;
+        end
+        1: begin
+          aimed_read(decision + aimed_reads % AIM_OFFSETS - 1, {what, ", aimed"});
+          wait_until(decision + MID_SPAN);
+          tracked_read({what, ", mid-span"}, 1'b0, data);
+        end
+        default: begin
+          wait_until(decision + 8);
+          other_accesses(k);
+          tracked_read({what, ", after other accesses"}, 1'b0, data);
+        end
+      endcase
+    end
+    if (ending == END_PLAIN) begin
+      wait_until(seg_base + driven_cycles + DRAIN_CYCLES);
+      tracked_read({seg_name, " after the traffic"}, 1'b0, data);
+      check_sum(seg_name, read_counts[0], read_counts[1], events_between(0, decision_count, 0),
+                events_between(0, decision_count, 1));
+    end
+    apb_unlock();
+  endtask
+
+  // A STATUS read in flight as a reset starts, with counts unread. A core reset ends it with pslverr
+  // unless the core answered first. The master drops a transfer that the APB reset meets, while the
+  // core still finishes the request. Either way the reset's own clear, or that of the disable which
+  // the APB defaults cause, leaves both counts 0.
+  task automatic read_across_reset(bit apb_side);
+    logic [31:0] data;
+    logic        error;
+    bit          dropped;
+    int          samples;
+    int          start;
+    string       outcome;
+    string       sampled;
+    across_done = 1'b0;
+    wait_until(seg_base + end_cycle - 60);
+    apb_lock();
+    do
+      @(negedge pclk);
+    while (cycle + aim_latency < seg_base + end_cycle - 3);
+    samples = cpr_tb_probes::status_samples;
+    start = cycle - seg_base;
+    sweep_access(1'b0, ADDR_STATUS, 32'h0, data, error, dropped);
+    if (!dropped && !error)
+      check_read(data, start, cycle - seg_base, samples, 1'b0, {seg_name, " STATUS read across the reset"});
+    else if (!dropped && data !== 32'h0)
+      fail($sformatf("%s: STATUS read across the core reset ends with pslverr and %08h", seg_name, data));
+    if (dropped)
+      outcome = "dropped by the master";
+    else if (error)
+      outcome = "ends with pslverr";
+    else
+      outcome = $sformatf("returns %08h", data);
+    if (!cpr_tb_probes::bound)
+      sampled = "";
+    else if (cpr_tb_probes::status_samples > samples)
+      sampled = $sformatf(", sampled by the checker at edge %0d of the reset",
+                          cpr_tb_probes::status_sample_edge - seg_base - end_cycle);
+    else
+      sampled = ", never sampled by the checker";
+    if (apb_side)
+      $display("%s: STATUS read across the APB reset %s%s", seg_name, outcome, sampled);
+    else
+      $display("%s: STATUS read across the core reset %s%s", seg_name, outcome, sampled);
+    across_done = 1'b1;
+    apb_unlock();
+  endtask
+
+  task automatic check_reads_coverage();
+    string offsets = "";
+    if (!cpr_tb_probes::bound)
+      fail("reads needs the monitors of tb/cpr_probes.sv bound into the block");
+    for (int k = 0; k < 9; k++)
+      offsets = {offsets, $sformatf(" %0d:%0d", k - 4, cpr_tb_probes::change_samples[k])};
+    $display("reads: %0d aimed reads, %0d STATUS reads sampled by the checker, aim latency %0d cycles", aimed_reads,
+             cpr_tb_probes::status_samples, aim_latency);
+    $display("reads: samples by edge from a count change:%s; %0d held over one", offsets,
+             cpr_tb_probes::held_at_change);
+    $display("reads: %0d other accesses with counts unread, %0d back-to-back pairs, largest count returned %0d",
+             other_unread, back_to_back, read_peak);
+    if (cpr_tb_probes::change_samples[3] == 0 || cpr_tb_probes::change_samples[4] == 0
+        || cpr_tb_probes::change_samples[6] == 0 || cpr_tb_probes::held_at_change == 0 || other_unread == 0
+        || back_to_back == 0 || read_peak < 4)
+      fail("the reads missed a case");
+  endtask
+
   // SEGMENT ENDINGS
   task automatic close_segment();
     for (int i = next_word; i < seg_words; i++) begin
@@ -922,6 +1248,10 @@ module cpr_tb;
     bit          probe = reset_probe(END_CORE_RESET);
     bit          pilot_first = (test == "core_reset") && (seg_index % 2 == 1);
     bit          during_done = 1'b0;
+    if (test == "reads")
+      fork
+        read_across_reset(1'b0);
+      join_none
     wait_drive_slot(end_cycle);
     $display("%s: core reset after %0d settings writes", seg_name, setting_writes);
     rst_n    = 1'b0;
@@ -994,19 +1324,33 @@ module cpr_tb;
   endtask
 
   // The settings write just ahead starts a copy with unchanged values, which the disable must not wait for.
+  // In the reads run a STATUS read follows the write at once and meets the disable's clear with
+  // counts that no read has returned. It returns them or 0.
   task automatic disable_ending();
+    int written;
     while (cycle - seg_base <= end_cycle)
       @(posedge clk);
     apb_lock();
     write_setting(3, settings_now[3]);
     apb_write(ADDR_CTRL, 32'h0);
-    apb_unlock();
+    written = apb_done_cycle;
     enabled = 1'b0;
-    while (cycle < apb_done_cycle + DISABLE_LIMIT)
-      @(posedge clk);
-    @(negedge clk);
-    if (out_valid)
-      fail($sformatf("%s: out_valid still high %0d cycles after the disable", seg_name, DISABLE_LIMIT));
+    fork
+      begin
+        while (cycle < written + DISABLE_LIMIT)
+          @(posedge clk);
+        @(negedge clk);
+        if (out_valid)
+          fail($sformatf("%s: out_valid still high %0d cycles after the disable", seg_name, DISABLE_LIMIT));
+      end
+      if (test == "reads") begin
+        logic [31:0] data;
+        logic [31:0] unread = value_after(decision_count);
+        tracked_read({seg_name, " STATUS read behind the disable"}, 1'b1, data);
+        $display("%s: STATUS read behind the disable returns %08h, with %08h unread", seg_name, data, unread);
+      end
+    join
+    apb_unlock();
     close_segment();
     wait_cycles(DISABLE_SETTLE);
     apb_lock();
@@ -1019,12 +1363,21 @@ module cpr_tb;
   task automatic apb_reset_ending();
     int release_cycle;
     bit status_first = (seg_index % 2 == 1);
+    if (test == "reads")
+      fork
+        read_across_reset(1'b1);
+      join_none
     wait_drive_slot(end_cycle);
-    apb_lock();
+    if (test != "reads")
+      apb_lock();
     presetn = 1'b0;
     hold_apb_reset();
     release_cycle = cycle;
     apb_defaults();
+    if (test == "reads") begin
+      wait (across_done);
+      apb_lock();
+    end
     fork
       begin
         logic [31:0] data;
@@ -1068,6 +1421,13 @@ module cpr_tb;
       "core_reset":           return (index < count - 1) ? END_CORE_RESET : END_PLAIN;
       "enable":               return (index < count - 1) ? END_DISABLE : END_PLAIN;
       "apb_reset":            return (index < count - 1) ? END_APB_RESET : END_PLAIN;
+      "reads":
+        case (index)
+          1:       return END_DISABLE;
+          2:       return END_CORE_RESET;
+          3:       return END_APB_RESET;
+          default: return END_PLAIN;
+        endcase
       default:                return END_PLAIN;
     endcase
   endfunction
@@ -1117,10 +1477,13 @@ module cpr_tb;
     @(negedge clk);
     seg_base = cycle + 1;
     seg_open = 1'b1;
+    start_tracking();
     fork
       drive_traffic(traffic_end);
       settings_event_thread();
       status_thread();
+      if (test == "reads")
+        reads_thread(ending);
       if (test == "access" && repeat_count > 1)
         pilot_access_thread();
       if (test == "core_reset")
@@ -1142,7 +1505,19 @@ module cpr_tb;
       close_segment();
       need_clear = 1'b1;
     end
-    end_status_known = (ending == END_PLAIN) && (status_count > 0);
+    end_status_known = (ending == END_PLAIN) && tracking;
+    if (end_status_known) begin
+      end_status    = value_after(decision_count);
+      end_read      = read_counts;
+      end_events[0] = events_between(0, decision_count, 0);
+      end_events[1] = events_between(0, decision_count, 1);
+    end
+    else if (tracking) begin
+      $display("%s: %0d slips and %0d lock losses counted, %0d and %0d of them returned by reads before %s", seg_name,
+               events_between(0, decision_count, 0), events_between(0, decision_count, 1), read_counts[0],
+               read_counts[1], ending_text(ending));
+    end
+    tracking = 1'b0;
     $display("%s: %0d cycles, %0d words checked, %0d missing after %s at cycle %0d", seg_name, driven_cycles,
              seen_words, missed_words, ending_text(ending), end_cycle);
     if (test == "access" && repeat_count > 1) begin
@@ -1215,6 +1590,8 @@ module cpr_tb;
       if (i == 0 && test == "latency")
         check_latency();
     end
+    if (test == "reads")
+      check_reads_coverage();
   endtask
 
   // Subcarrier left disabled while traffic is offered and the registers are polled.
@@ -1574,7 +1951,7 @@ module cpr_tb;
     initial_reset();
     case (test)
       "full", "half", "enable", "core_reset", "apb_reset", "access", "search", "slips", "table", "latency",
-      "copy_sweep":
+      "copy_sweep", "reads":
         run_segments();
       "idle":        run_idle();
       "both_resets": run_both_resets();

@@ -59,6 +59,7 @@ module checker_tb;
   typedef struct packed {
     int          plan;
     int          offset;
+    int          sample;                          // edge at which the read sampled
     logic [31:0] word;
   } result_t;
 
@@ -271,14 +272,21 @@ module checker_tb;
   // REFERENCE
   // Span decisions follow the rules of the specification, with the design's fixed latency
   // from the write edge of word 111 to the decision. The slip and loss counts take a decision
-  // at the next edge.
+  // at the next edge, and a STATUS read clears them at the edge at which it samples, before an
+  // increment of the same edge, so that no event is lost. The events since the clear and the
+  // counts that the reads returned are kept as well.
   state_t     ref_state = SEARCH;
   logic [6:0] ref_origin = '0;
   int         ref_pending = 0;
   int         ref_best = 0;
   int         ref_miss = 0;
-  int         ref_slips = 0;
+  int         ref_slips = 0;                     // counts since the last read
   int         ref_losses = 0;
+  int         event_slips = 0;                   // events since the clear
+  int         event_losses = 0;
+  int         read_slips = 0;                    // counts that the reads returned since the clear
+  int         read_losses = 0;
+  bit         read_saturated = 1'b0;             // a read returned a count of 255
   int         count_edge = -1;                   // edge at which a decision's count changes
   bit         count_slip = 1'b0;
   bit         count_loss = 1'b0;
@@ -291,6 +299,7 @@ module checker_tb;
   int         upcoming = 0;                      // the edge that the next inputs meet
   int         decided_plan = 0;
   int         popped_plan = 0;
+  int         last_sample = -1000;               // edge at which the last STATUS read sampled
 
   // Coverage
   int cover_slip = 0;
@@ -308,6 +317,13 @@ module checker_tb;
   int cover_reset_with_counts = 0;
   int cover_read_meets_slip = 0;
   int cover_read_meets_loss = 0;
+  int cover_read_at_change = 0;                  // a read samples at the decision edge of a count change
+  int cover_held_at_change = 0;                  // a read held over a decision that changes a count
+  int cover_clear_at_read = 0;                   // a clear at the edge at which a read samples counts
+  int cover_other_unread = 0;                    // a pilot-store access while counts are unread
+  int cover_reset_cuts_read = 0;                 // the core reset drops a STATUS read, counts unread
+  int cover_read_before_reset = 0;               // a read samples counts within 4 edges before the reset
+  int cover_interval_saturated = 0;              // a read returns 255
 
   function automatic int best_turn(input logic [3:0][7:0] counts);
     int best;
@@ -366,6 +382,11 @@ module checker_tb;
     ref_miss = 0;
     ref_slips = 0;
     ref_losses = 0;
+    event_slips = 0;
+    event_losses = 0;
+    read_slips = 0;
+    read_losses = 0;
+    read_saturated = 1'b0;
     count_edge = -1;
     events.delete();
     pointer = '0;
@@ -487,10 +508,12 @@ module checker_tb;
     if (count_slip) begin
       cover_slip_saturated += int'(ref_slips == 255);
       ref_slips = (ref_slips == 255) ? 255 : ref_slips + 1;
+      event_slips++;
     end
     if (count_loss) begin
       cover_loss_saturated += int'(ref_losses == 255);
       ref_losses = (ref_losses == 255) ? 255 : ref_losses + 1;
+      event_losses++;
     end
     count_edge = -1;
   endfunction
@@ -570,26 +593,41 @@ module checker_tb;
             end
             compare_status(access_rdata, status_word(ref_state == LOCKED, ref_pending, ref_best,
                                                      ref_slips, ref_losses), "read");
+            read_slips += int'(access_rdata[23:16]);
+            read_losses += int'(access_rdata[31:24]);
+            read_saturated |= (access_rdata[23:16] == 8'hFF) || (access_rdata[31:24] == 8'hFF);
+            cover_interval_saturated += int'((ref_slips == 255) || (ref_losses == 255));
+            cover_clear_at_read += int'(clear && (ref_slips != 0 || ref_losses != 0));
+            last_sample = n;
+            if (count_edge == n) begin
+              fail("a STATUS read samples at the edge where the counts take a decision");
+            end
+            if (n >= reset_from - 4 && n <= reset_from && (ref_slips != 0 || ref_losses != 0)) begin
+              cover_read_before_reset++;
+            end
             if (access_asked) begin
               asked_word = access_rdata;
               asked_ready = 1'b1;
             end
-            if (access_offset != NO_OFFSET) begin
-              results.push_back('{plan: access_plan, offset: access_offset, word: access_rdata});
-            end
+            results.push_back('{plan: access_plan, offset: access_offset, sample: n, word: access_rdata});
           end
           STORE_READ: begin
             store_ready = 1'b1;
+            cover_other_unread += int'(ref_slips != 0 || ref_losses != 0);
             if (access_rdata !== (access_high ? pilot[access_entry][63:32] : pilot[access_entry][31:0])) begin
               fail($sformatf("pilot entry %0d word %0d reads %h", access_entry, access_high, access_rdata));
             end
           end
-          default: store_ready = 1'b1;
+          default: begin
+            store_ready = 1'b1;
+            cover_other_unread += int'(ref_slips != 0 || ref_losses != 0);
+          end
         endcase
       end
     end
     // The link drops an access that the core reset cuts short
     if (access_open && core_reset) begin
+      cover_reset_cuts_read += int'(access_kind == STATUS_READ && (ref_slips != 0 || ref_losses != 0));
       access_open = 1'b0;
     end
     if (access_open && n - access_edge > ACCESS_LIMIT) begin
@@ -609,6 +647,14 @@ module checker_tb;
     if (clear) begin
       clear_reference(n);
     end else if (checking) begin
+      if (answered) begin
+        ref_slips = 0;
+        ref_losses = 0;
+      end
+      if (count_edge == n && (count_slip || count_loss)) begin
+        cover_read_at_change += int'(last_sample == n - 1);
+        cover_held_at_change += int'(access_open && access_held && access_edge == n - 1);
+      end
       apply_counts(n);
       if (wr_valid) begin
         take_word(n, prior, word_plan, word_search);
@@ -645,6 +691,7 @@ module checker_tb;
   bit    store_high;
   plan_t plans [$];
   plan_t span_plan;
+  int    plan_edge [int];                        // decision edge of each plan, once its word 111 is written
   int    plan_serial = 0;
 
   function automatic logic [4*DEC_BITS-1:0] symbol_for(input int span_word, input int half);
@@ -660,6 +707,7 @@ module checker_tb;
 
   function automatic void schedule(input int decision_edge, input int edge_index);
     int offset;
+    plan_edge[span_plan.id] = decision_edge;
     for (int i = 0; i < 16; i++) begin
       if (span_plan.reads[i]) begin
         offset = i + READ_BASE;
@@ -935,13 +983,34 @@ module checker_tb;
     word = asked_word;
   endtask
 
+  // A program read: its fields, and the events since the clear that all reads have returned, this one
+  // included. The monitor checks the counts of every read against the reference, and where no read
+  // returned 255 the counts returned must add up to the reference's events.
   task automatic expect_status(input string label, input bit is_locked, input int turn, input int best,
                                input int slips, input int losses);
     logic [31:0] word;
-    logic [31:0] expected;
     status_read(word);
-    expected = status_word(is_locked, turn, best, slips, losses);
-    compare_status(word, expected, label);
+    compare_status(word & 32'h0000_FFFF, status_word(is_locked, turn, best, 0, 0), label);
+    if (read_slips != slips || read_losses != losses) begin
+      fail($sformatf("%s: the reads returned %0d slips and %0d lock losses since the clear, expected %0d and %0d",
+                     label, read_slips, read_losses, slips, losses));
+    end
+    check_sum(label);
+  endtask
+
+  function automatic void check_sum(input string label);
+    if (!read_saturated && (read_slips != event_slips || read_losses != event_losses)) begin
+      fail($sformatf("%s: the reads returned %0d slips and %0d lock losses, the reference counts %0d and %0d",
+                     label, read_slips, read_losses, event_slips, event_losses));
+    end
+  endfunction
+
+  // A program read with its counts since the read before, for tests without polling
+  task automatic expect_read(input string label, input bit is_locked, input int turn, input int best,
+                             input int slips, input int losses);
+    logic [31:0] word;
+    status_read(word);
+    compare_status(word, status_word(is_locked, turn, best, slips, losses), label);
   endtask
 
   // The edge, relative to the decision, after which a read started at this offset samples STATUS.
@@ -950,33 +1019,58 @@ module checker_tb;
     return offset + int'(offset == 0);
   endfunction
 
-  // Checks the scheduled reads of one plan. A read that samples after the edge of the change
-  // returns after_word, one that samples after a clear at clear_offset returns 0, any other
-  // before_word.
+  // Checks the scheduled reads of one plan in the order in which they sampled, with any other read
+  // between them. A read returns the fields of before_word, those of after_word once it samples after
+  // the edge of the change, and 0 once it samples after a clear at clear_offset. Its counts are those
+  // that no read before it returned: the first read returns the counts of before_word, which were
+  // unread before the plan, and the first read after the change also returns the change's
+  // increments, the counts of after_word.
   task automatic expect_results(input string label, input int plan, input int count, input int change,
                                 input logic [31:0] before_word, input logic [31:0] after_word,
                                 input int clear_offset = NO_OFFSET);
+    int          first;
+    int          last;
     int          found;
+    int          base;
     int          sampled;
+    int          unread [2];
+    int          step [2];
+    bit          seen;
     logic [31:0] expected;
+    first = -1;
+    last = -1;
     found = 0;
     wait_cycles(16);
     foreach (results[k]) begin
-      if (results[k].plan == plan) begin
+      if (results[k].plan == plan && results[k].offset != NO_OFFSET) begin
+        first = (first < 0) ? k : first;
+        last = k;
         found++;
-        sampled = sampled_after(results[k].offset);
-        if (sampled >= clear_offset) begin
-          expected = status_word(0, 0, 0, 0, 0);
-        end else if (sampled >= change) begin
-          expected = after_word;
-        end else begin
-          expected = before_word;
-        end
-        compare_status(results[k].word, expected, $sformatf("%s, read at decision %0d", label, results[k].offset));
       end
     end
     if (found != count) begin
       fail($sformatf("%s: %0d scheduled reads answered, expected %0d", label, found, count));
+    end
+    if (first >= 0) begin
+      base = results[first].sample - sampled_after(results[first].offset);
+      unread = '{int'(before_word[23:16]), int'(before_word[31:24])};
+      step = '{int'(after_word[23:16]), int'(after_word[31:24])};
+      seen = 1'b0;
+      for (int k = first; k <= last; k++) begin
+        sampled = results[k].sample - base;
+        if (sampled >= clear_offset) begin
+          expected = status_word(0, 0, 0, 0, 0);
+        end else if (sampled >= change) begin
+          expected = {8'(unread[1] + (seen ? 0 : step[1])), 8'(unread[0] + (seen ? 0 : step[0])),
+                      after_word[15:0]};
+          seen = 1'b1;
+        end else begin
+          expected = {8'(unread[1]), 8'(unread[0]), before_word[15:0]};
+        end
+        unread = '{0, 0};
+        compare_status(results[k].word, expected,
+                       $sformatf("%s, read sampling after edge %0d of the decision", label, sampled));
+      end
     end
     results.delete();
   endtask
@@ -1029,6 +1123,8 @@ module checker_tb;
   task automatic begin_test(input string name);
     test_name = name;
     test_errors = errors;
+    polling = 1'b1;
+    results.delete();
     $display("test %s", name);
   endtask
 
@@ -1162,11 +1258,12 @@ module checker_tb;
   // A one-cycle clear at or near the edge of a counting decision and of its count. Reads start
   // one and two edges on either side of the clear.
   task automatic test_clear_meets_count();
-    int offsets [7] = '{-7, -4, -2, -1, 0, 1, 2};
+    int offsets [8] = '{-7, -4, -2, -1, 0, 1, 2, 4};
     int reads [$];
     int id;
     int clear_edge;
     begin_test("clear meets an increment");
+    polling = 1'b0;
     foreach (offsets[k]) begin
       clear_edge = offsets[k];
       for (int pair = 0; pair < 2; pair++) begin
@@ -1188,7 +1285,7 @@ module checker_tb;
         id = push(with_clear(with_reads(plan_hit(2), reads), clear_edge));
         wait_plan(id);
         expect_results($sformatf("slip, clear at decision %0d", clear_edge), id, reads.size(), 0,
-                       status_word(1, 1, 28, 1, 0), status_word(1, 2, 28, 2, 0), clear_edge);
+                       status_word(1, 1, 28, 1, 0), status_word(1, 2, 28, 1, 0), clear_edge);
         expect_status("after a clear that met a slip", 0, 0, 0, 0, 0);
 
         restart(8, 14, 1);
@@ -1198,7 +1295,7 @@ module checker_tb;
         id = push(with_clear(with_reads(plan_miss(), reads), clear_edge));
         wait_plan(id);
         expect_results($sformatf("loss, clear at decision %0d", clear_edge), id, reads.size(), 0,
-                       status_word(1, 1, 28, 0, 1), status_word(0, 1, 0, 0, 2), clear_edge);
+                       status_word(1, 1, 28, 0, 1), status_word(0, 1, 0, 0, 1), clear_edge);
         expect_status("after a clear that met a loss", 0, 0, 0, 0, 0);
       end
     end
@@ -1219,6 +1316,7 @@ module checker_tb;
     int sets [3][4] = '{'{-3, -1, 1, 3}, '{-2, 0, 3, 5}, '{-4, -2, 2, 4}};
     int reads [$];
     begin_test("read meets a change");
+    polling = 1'b0;
     restart(8, 14, 1);
     lock(0);
     for (int k = 0; k < 3; k++) begin
@@ -1226,17 +1324,13 @@ module checker_tb;
       foreach (sets[k][r]) begin
         reads.push_back(sets[k][r]);
       end
-      decide_with_reads("slip", plan_hit(1), reads,
-                        status_word(1, 0, 28, 2 * k, k), status_word(1, 1, 28, 2 * k + 1, k));
-      decide_with_reads("same turn", plan_count(1, 20), reads,
-                        status_word(1, 1, 28, 2 * k + 1, k), status_word(1, 1, 20, 2 * k + 1, k));
-      decide_with_reads("loss", plan_miss(), reads,
-                        status_word(1, 1, 20, 2 * k + 1, k), status_word(0, 1, 0, 2 * k + 1, k + 1));
-      decide_with_reads("TEST to LOCKED", plan_hit(2), reads,
-                        status_word(0, 1, 0, 2 * k + 1, k + 1), status_word(1, 2, 28, 2 * k + 1, k + 1));
-      decide_with_reads("second slip", plan_hit(0), reads,
-                        status_word(1, 2, 28, 2 * k + 1, k + 1), status_word(1, 0, 28, 2 * k + 2, k + 1));
+      decide_with_reads("slip", plan_hit(1), reads, status_word(1, 0, 28, 0, 0), status_word(1, 1, 28, 1, 0));
+      decide_with_reads("same turn", plan_count(1, 20), reads, status_word(1, 1, 28, 0, 0), status_word(1, 1, 20, 0, 0));
+      decide_with_reads("loss", plan_miss(), reads, status_word(1, 1, 20, 0, 0), status_word(0, 1, 0, 0, 1));
+      decide_with_reads("TEST to LOCKED", plan_hit(2), reads, status_word(0, 1, 0, 0, 0), status_word(1, 2, 28, 0, 0));
+      decide_with_reads("second slip", plan_hit(0), reads, status_word(1, 2, 28, 0, 0), status_word(1, 0, 28, 1, 0));
     end
+    expect_status("after the reads", 1, 0, 28, 6, 3);
     end_test();
   endtask
 
@@ -1271,6 +1365,119 @@ module checker_tb;
     end_test();
   endtask
 
+  // A read held over a slip decision with an earlier slip unread, and the core reset from one to four
+  // edges after the decision. At one edge the reset drops the read before it samples, as the link
+  // then ends it with pslverr. Later the read samples, clears both counts and is answered, and the
+  // reset clears them again. Either way the reset's own clear leaves both counts 0.
+  task automatic test_reset_meets_read();
+    int id;
+    int reads [$];
+    begin_test("core reset meets a read");
+    polling = 1'b0;
+    reads.push_back(0);
+    for (int delay = 1; delay <= 4; delay++) begin
+      restart(8, 14, 1);
+      lock(0);
+      wait_plan(push(plan_hit(1)));
+      id = push(with_reads(plan_hit(2), reads));
+      while (!plan_edge.exists(id)) begin
+        settle();
+      end
+      reset_from = plan_edge[id] + delay;
+      reset_until = reset_from + RESET_CYCLES;
+      wait_cycles(RESET_CYCLES + 24);
+      if (delay == 1) begin
+        expect_results("read dropped by the core reset", id, 0, 0, '0, '0);
+      end else begin
+        expect_results($sformatf("read answered before a core reset %0d edges after the decision", delay), id, 1, 0,
+                       status_word(1, 1, 28, 1, 0), status_word(1, 2, 28, 1, 0));
+      end
+      expect_read("after the core reset", 0, 0, 0, 0, 0);
+    end
+    end_test();
+  endtask
+
+  // The counts of a slip and a lock loss are returned by the first read after them, and a second read
+  // returns 0 in both.
+  task automatic test_read_clears();
+    begin_test("read clears the counts");
+    polling = 1'b0;
+    restart(8, 14, 1);
+    lock(0);
+    wait_plan(push(plan_hit(1)));
+    wait_plan(push(plan_miss()));
+    lock(2);
+    expect_read("slip and loss unread", 1, 2, 28, 1, 1);
+    expect_read("read again", 1, 2, 28, 0, 0);
+    wait_plan(push(plan_hit(3)));
+    wait_plan(push(plan_hit(0)));
+    expect_read("two slips since the read", 1, 0, 28, 2, 0);
+    expect_status("events since the clear", 1, 0, 28, 3, 1);
+    end_test();
+  endtask
+
+  // Pilot-store reads and writes of the entries' own values between the events and the read
+  task automatic test_other_accesses();
+    int entry;
+    begin_test("other accesses clear nothing");
+    polling = 1'b0;
+    restart(8, 14, 1);
+    lock(0);
+    wait_plan(push(plan_hit(1)));
+    for (int k = 0; k < 4; k++) begin
+      entry = int'($urandom_range(127));
+      store_access(1'b0, entry, 1'($urandom));
+      store_access(1'b1, entry, 1'b1);
+    end
+    wait_plan(push(plan_miss()));
+    store_access(1'b0, 0, 1'b0);
+    expect_read("after pilot-store accesses", 0, 1, 0, 1, 1);
+    end_test();
+  endtask
+
+  // A slip and a lock loss with reads at every other edge from 7 before the decision to 8 after it,
+  // odd and even offsets in turn, then with a single read at each of those offsets. A read started at
+  // the decision is held two edges, so the read two edges later is left out. Program reads take what
+  // the scheduled reads left, so that nothing may be lost or counted twice.
+  task automatic test_reads_every_cycle();
+    int reads [$];
+    int slips;
+    int losses;
+    int id;
+    begin_test("reads in every cycle around a decision");
+    polling = 1'b0;
+    restart(8, 14, 1);
+    lock(0);
+    slips = 0;
+    losses = 0;
+    for (int pass = 0; pass < 2 + 16; pass++) begin
+      reads.delete();
+      if (pass < 2) begin
+        for (int offset = READ_BASE + pass; offset <= READ_BASE + 15; offset += 2) begin
+          if (offset != 2) begin
+            reads.push_back(offset);
+          end
+        end
+      end else begin
+        reads.push_back(READ_BASE + pass - 2);
+      end
+      id = push(with_reads(plan_hit(2 * (pass % 2) + 1), reads));
+      wait_plan(id);
+      expect_results($sformatf("slip, pass %0d", pass), id, reads.size(), 0,
+                     status_word(1, 2 * (pass % 2), 28, 0, 0), status_word(1, 2 * (pass % 2) + 1, 28, 1, 0));
+      slips++;
+      expect_status($sformatf("after the slip of pass %0d", pass), 1, 2 * (pass % 2) + 1, 28, slips, losses);
+      id = push(with_reads(plan_miss(), reads));
+      wait_plan(id);
+      expect_results($sformatf("loss, pass %0d", pass), id, reads.size(), 0,
+                     status_word(1, 2 * (pass % 2) + 1, 28, 0, 0), status_word(0, 2 * (pass % 2) + 1, 0, 0, 1));
+      losses++;
+      expect_status($sformatf("after the loss of pass %0d", pass), 0, 2 * (pass % 2) + 1, 0, slips, losses);
+      lock(2 * (1 - pass % 2));
+    end
+    end_test();
+  endtask
+
   task automatic test_random(input int rounds);
     int spacings [10] = '{0, 1, 2, 3, 5, 8, 16, 37, 111, 127};
     int full;
@@ -1278,6 +1485,7 @@ module checker_tb;
     int offsets [$];
     int offset;
     plan_t plan;
+    logic [31:0] word;
     begin_test("random spans");
     for (int round = 0; round < rounds; round++) begin
       restart(spacings[$urandom_range(9)], 1, int'($urandom_range(4)));
@@ -1308,16 +1516,23 @@ module checker_tb;
         last = push(plan);
       end
       wait_plan(last);
+      wait_cycles(4);
+      status_read(word);
+      check_sum($sformatf("random round %0d", round));
       results.delete();
     end
     end_test();
   endtask
 
+  // Without polling, so that each count saturates within one interval between reads: 256 events
+  // with no read, then a decision with reads two edges before it, at it and three edges after it.
+  // The first returns 255, the held one the new event alone and the last 0.
   task automatic test_saturation();
     int id;
     int turn;
     int edge_reads [$];
     begin_test("saturation");
+    polling = 1'b0;
     edge_reads.push_back(-2);
     edge_reads.push_back(0);
     edge_reads.push_back(3);
@@ -1326,27 +1541,23 @@ module checker_tb;
     restart(16, 14, 1);
     lock(0);
     turn = 0;
-    for (int k = 1; k <= 254; k++) begin
+    for (int k = 1; k <= 256; k++) begin
       turn = (turn + 1) % 4;
       id = push(plan_hit(turn));
     end
     wait_plan(id);
-    expect_status("254 slips", 1, turn, 14, 254, 0);
-    decide_with_reads("slip to 255", plan_hit((turn + 1) % 4), edge_reads,
-                      status_word(1, turn, 14, 254, 0), status_word(1, (turn + 1) % 4, 14, 255, 0));
-    turn = (turn + 1) % 4;
-    decide_with_reads("slip at 255", plan_hit((turn + 1) % 4), edge_reads,
-                      status_word(1, turn, 14, 255, 0), status_word(1, (turn + 1) % 4, 14, 255, 0));
+    decide_with_reads("slip after 256 unread", plan_hit((turn + 1) % 4), edge_reads,
+                      status_word(1, turn, 14, 255, 0), status_word(1, (turn + 1) % 4, 14, 1, 0));
     turn = (turn + 1) % 4;
     for (int k = 1; k <= 6; k++) begin
       turn = (turn + 1) % 4;
       id = push(plan_hit(turn));
     end
     wait_plan(id);
-    expect_status("262 slips", 1, turn, 14, 255, 0);
+    expect_read("6 slips after the read", 1, turn, 14, 6, 0);
 
     // Lock losses, each followed by a new lock and now and then a slip
-    for (int k = 1; k <= 254; k++) begin
+    for (int k = 1; k <= 256; k++) begin
       id = push(plan_miss());
       turn = (turn + 1) % 4;
       id = push(plan_hit(turn));
@@ -1356,22 +1567,19 @@ module checker_tb;
       end
     end
     wait_plan(id);
-    expect_status("254 lock losses", 1, turn, 14, 255, 254);
-    decide_with_reads("loss to 255", plan_miss(), edge_reads,
-                      status_word(1, turn, 14, 255, 254), status_word(0, turn, 0, 255, 255));
+    decide_with_reads("loss after 256 unread", plan_miss(), edge_reads,
+                      status_word(1, turn, 14, 16, 255), status_word(0, turn, 0, 0, 1));
     turn = (turn + 1) % 4;
     lock(turn);
-    decide_with_reads("loss at 255", plan_miss(), edge_reads,
-                      status_word(1, turn, 14, 255, 255), status_word(0, turn, 0, 255, 255));
     for (int k = 1; k <= 3; k++) begin
       turn = (turn + 1) % 4;
       id = push(plan_hit(turn));
       id = push(plan_miss());
     end
     wait_plan(id);
-    expect_status("258 lock losses", 0, turn, 0, 255, 255);
+    expect_read("a slip and 3 losses after the read", 0, turn, 0, 1, 3);
     clear_now();
-    expect_status("clear at 255", 0, 0, 0, 0, 0);
+    expect_read("clear", 0, 0, 0, 0, 0);
     end_test();
   endtask
 
@@ -1421,6 +1629,10 @@ module checker_tb;
     test_clear_meets_count();
     test_read_meets_change();
     test_core_reset();
+    test_read_clears();
+    test_other_accesses();
+    test_reads_every_cycle();
+    test_reset_meets_read();
     test_random(rounds);
     if (saturate) begin
       test_saturation();
@@ -1439,15 +1651,20 @@ module checker_tb;
     // Coverage of the rules; a count of 0 means a test did not reach its case
     covers = '{cover_slip, cover_loss, cover_same_turn, cover_new_turn_entry, cover_below_locked,
                cover_test_fail, cover_never_lose, cover_clear_from_locked, cover_clear_meets_slip,
-               cover_clear_meets_loss, cover_reset_with_counts, cover_read_meets_slip, cover_read_meets_loss};
+               cover_clear_meets_loss, cover_reset_with_counts, cover_read_meets_slip, cover_read_meets_loss,
+               cover_read_at_change, cover_held_at_change, cover_clear_at_read, cover_other_unread,
+               cover_reset_cuts_read, cover_read_before_reset};
     cover_names = '{"slip", "loss", "same_turn", "new_turn_entry", "below_locked", "test_fail", "never_lose",
                     "clear_from_locked", "clear_meets_slip", "clear_meets_loss", "reset_with_counts",
-                    "read_meets_slip", "read_meets_loss"};
+                    "read_meets_slip", "read_meets_loss", "read_at_change", "held_at_change", "clear_at_read",
+                    "other_unread", "reset_cuts_read", "read_before_reset"};
     if (saturate) begin
       covers.push_back(cover_slip_saturated);
       covers.push_back(cover_loss_saturated);
+      covers.push_back(cover_interval_saturated);
       cover_names.push_back("slip_saturated");
       cover_names.push_back("loss_saturated");
+      cover_names.push_back("interval_saturated");
     end
     missing = 0;
     foreach (covers[k]) begin

@@ -148,7 +148,12 @@ EOF
     fi
   done
   if [[ "$caught" == 0 ]]; then
-    note "mutant $name caught by $(grep -E '^FAIL  ' "$folder/seed$seed.log" | sed -E 's/^FAIL  (.*) \([0-9]+ errors\)$/\1/' | paste -sd, | sed 's/,/, /g')" 0
+    local by
+    by=$(grep -E '^FAIL  ' "$folder/seed$seed.log" | sed -E 's/^FAIL  (.*) \([0-9]+ errors\)$/\1/' | paste -sd, | sed 's/,/, /g' || true)
+    if grep -q "Assertion failed" "$folder/seed$seed.log"; then
+      by="assertion $(grep -m1 -o 'Assertion failed in [A-Za-z0-9_.]*' "$folder/seed$seed.log" | sed 's/.*\.//')${by:+, $by}"
+    fi
+    note "mutant $name caught by $by" 0
   else
     note "mutant $name caught" 1
   fi
@@ -187,11 +192,11 @@ mutant decision_through_clear \
   "    decided_locked <= (state == LOCKED) && !clear;" \
   "    decided_locked <= (state == LOCKED);"
 mutant counts_gate_without_decision \
-  "    .enable      (count_last || decided || clear)," \
-  "    .enable      (count_last || clear),"
+  "    .enable      (count_last || decided || clear || status_read)," \
+  "    .enable      (count_last || clear || status_read),"
 mutant counts_gate_without_clear \
-  "    .enable      (count_last || decided || clear)," \
-  "    .enable      (count_last || decided),"
+  "    .enable      (count_last || decided || clear || status_read)," \
+  "    .enable      (count_last || decided || status_read),"
 mutant counts_read_late \
   "  logic [7:0] loss_count;" \
   "  logic [7:0] loss_count;
@@ -202,6 +207,51 @@ mutant counts_read_late \
 mutant read_not_held \
   "access_done     <= access_issued || (access_start && access_status && !count_last) || status_wait;" \
   "access_done     <= access_issued || (access_start && access_status);"
+
+# Release 2.1: a STATUS read clears both counts at the edge at which it samples them. The first
+# mutant is release 2.0's logic of the counts.
+mutant release_2_0_counts \
+  "    if (clear || status_read) begin" \
+  "    if (clear) begin" \
+  "    .enable      (count_last || decided || clear || status_read)," \
+  "    .enable      (count_last || decided || clear),"
+mutant read_keeps_counts \
+  "    if (clear || status_read) begin" \
+  "    if (clear) begin"
+mutant read_clear_gated_off \
+  "    .enable      (count_last || decided || clear || status_read)," \
+  "    .enable      (count_last || decided || clear),"
+mutant read_keeps_losses \
+  "      loss_count <= '0;" \
+  "      loss_count <= clear ? '0 : loss_count;"
+mutant read_clears_late \
+  "  assign status_read = access_done && access_status;" \
+  "  logic read_late;
+  always_ff @(posedge clk) read_late <= access_done && access_status;
+  assign status_read = read_late;"
+mutant read_clears_early \
+  "  assign status_read = access_done && access_status;" \
+  "  assign status_read = access_start && access_status;"
+mutant any_access_clears \
+  "  assign status_read = access_done && access_status;" \
+  "  assign status_read = access_done;"
+mutant read_clears_at_start_of_hold \
+  "  assign status_read = access_done && access_status;" \
+  "  assign status_read = (access_done || status_wait) && access_status;"
+
+# read_not_held and read_clears_late without the assertion no_count_at_read, for the bench's own checks
+mutant read_not_held_unasserted \
+  "access_done     <= access_issued || (access_start && access_status && !count_last) || status_wait;" \
+  "access_done     <= access_issued || (access_start && access_status);" \
+  "!(status_read && decided)" \
+  "1'b1"
+mutant read_clears_late_unasserted \
+  "  assign status_read = access_done && access_status;" \
+  "  logic read_late;
+  always_ff @(posedge clk) read_late <= access_done && access_status;
+  assign status_read = read_late;" \
+  "!(status_read && decided)" \
+  "1'b1"
 
 echo "$passed passed, $failed failed"
 [[ "$failed" == 0 ]]

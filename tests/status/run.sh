@@ -78,6 +78,23 @@ if [[ "$status" == 0 ]]; then
     status=0
   fi
   note "coverage check fails with reads away from the decisions" "$status"
+
+  # The same for other accesses while counts are unread, and for a read that the core reset ends
+  # with pslverr after the checker sampled.
+  status=1
+  log="$out/no_other_accesses.log"
+  if ! run_seed "$out/verilator/status_tb" 1 "$log" +no_other_accesses \
+     && grep -q "no other access came while counts were unread" "$log"; then
+    status=0
+  fi
+  note "coverage check fails without other accesses" "$status"
+  status=1
+  log="$out/late_resets.log"
+  if ! run_seed "$out/verilator/status_tb" 1 "$log" +first_reset_delay=4 \
+     && grep -q "reset rounds: 0 reads with pslverr after the checker sampled" "$log"; then
+    status=0
+  fi
+  note "coverage check fails with every reset after the answer" "$status"
 fi
 
 # FOUR-STATE RUN
@@ -123,17 +140,50 @@ PYTHON
   local seed
   for seed in $seeds; do
     if ! run_seed "$folder/status_tb" "$seed" "$folder/seed$seed.log"; then
-      note "mutant $name caught by seed $seed: $(grep -m1 -E '^FAIL  ' "$folder/seed$seed.log" | sed -E 's/^FAIL  //')" 0
+      local why
+      why=$(grep -m1 -o -E '^FAIL  .*|Assertion failed in [A-Za-z0-9_.]*' "$folder/seed$seed.log" \
+            | sed -E 's/^FAIL  //; s/Assertion failed in .*\./assertion /' || true)
+      note "mutant $name caught by seed $seed: $why" 0
       return
     fi
   done
   note "mutant $name caught" 1
 }
 
-# The same replacement as in the checker's unit bench
+# The same replacements as in the checker's unit bench
 mutant read_not_held rtl/cpr_checker.sv \
   "access_done     <= access_issued || (access_start && access_status && !count_last) || status_wait;" \
   "access_done     <= access_issued || (access_start && access_status);"
+mutant release_2_0_counts rtl/cpr_checker.sv \
+  "    if (clear || status_read) begin" \
+  "    if (clear) begin" \
+  "    .enable      (count_last || decided || clear || status_read)," \
+  "    .enable      (count_last || decided || clear),"
+mutant read_clear_gated_off rtl/cpr_checker.sv \
+  "    .enable      (count_last || decided || clear || status_read)," \
+  "    .enable      (count_last || decided || clear),"
+mutant read_clears_late rtl/cpr_checker.sv \
+  "  assign status_read = access_done && access_status;" \
+  "  logic read_late;
+  always_ff @(posedge clk) read_late <= access_done && access_status;
+  assign status_read = read_late;"
+mutant any_access_clears rtl/cpr_checker.sv \
+  "  assign status_read = access_done && access_status;" \
+  "  assign status_read = access_done;"
+
+# read_not_held and read_clears_late without the assertion no_count_at_read, for the bench's own checks
+mutant read_not_held_unasserted rtl/cpr_checker.sv \
+  "access_done     <= access_issued || (access_start && access_status && !count_last) || status_wait;" \
+  "access_done     <= access_issued || (access_start && access_status);" \
+  "!(status_read && decided)" \
+  "1'b1"
+mutant read_clears_late_unasserted rtl/cpr_checker.sv \
+  "  assign status_read = access_done && access_status;" \
+  "  logic read_late;
+  always_ff @(posedge clk) read_late <= access_done && access_status;
+  assign status_read = read_late;" \
+  "!(status_read && decided)" \
+  "1'b1"
 
 echo "$passed passed, $failed failed"
 [[ "$failed" == 0 ]]

@@ -83,6 +83,8 @@ module status_tb;
   int          spans = 300;
   int          gap_percent;
   bit          avoid = 1'b0;        // reads kept away from the decisions, for the coverage check
+  bit          no_other = 1'b0;     // no other access between STATUS reads, for the coverage check
+  int          first_delay = 0;     // first delay of the reset rounds, for the coverage check
   int          spacing;
   int          threshold;
   int          miss_limit;
@@ -217,9 +219,13 @@ module status_tb;
   // SPAN PLAN AND EXPECTED STATUS
   // The plan is drawn span by span against the checker's rules of search, lock, slips and lock
   // losses, which give the STATUS value after every span decision. expected[k] is the value after k
-  // decisions, expected[0] the cleared one.
+  // decisions, expected[0] the cleared one, with the counts since the clear. A read clears both
+  // counts, so it returns the other fields of expected[k] with the slips and losses of the
+  // decisions after those that the read before it had seen (step_slips, step_losses).
   span_t       plan [$];
   logic [31:0] expected [$];
+  int          step_slips [$];
+  int          step_losses [$];
   int          decision_span [$];
   int          planned_slips = 0;
   int          planned_losses = 0;
@@ -309,10 +315,13 @@ module status_tb;
       end
       best_turn = (count > 0) ? int'(span.turn) : 0;
       best = count;
+      step_slips.push_back(0);
+      step_losses.push_back(0);
       if (count >= threshold) begin
         if (state == LOCKED && best_turn != pending) begin
           slips = (slips < 255) ? slips + 1 : slips;
           planned_slips++;
+          step_slips[$] = 1;
         end
         state = LOCKED;
         pending = best_turn;
@@ -325,6 +334,7 @@ module status_tb;
           state = SEARCH;
           losses = (losses < 255) ? losses + 1 : losses;
           planned_losses++;
+          step_losses[$] = 1;
         end
       end
       expected.push_back(status_word(state == LOCKED, pending, best, slips, losses));
@@ -417,16 +427,45 @@ module status_tb;
   int          status_starts = 0;
   int          core_start;
   int          core_decisions;
+  int          status_samples = 0;          // reads that sampled the counts, and the edge of the last
+  int          sample_cycle = 0;
+  int          sampled_decisions = 0;       // decisions seen by the last read that sampled
+  bit          main_phase = 1'b1;           // the planned traffic, before the reset rounds
 
   function automatic logic [31:0] checker_status();
     return {dut.u_checker.loss_count, dut.u_checker.slip_count, dut.u_checker.best_count, 5'd0,
             dut.u_checker.pending_turn, dut.u_checker.locked};
   endfunction
 
+  function automatic int pending_counts(input int first, input int last, input bit losses);
+    int total = 0;
+    for (int j = first; j < last; j++) begin
+      total += losses ? step_losses[j] : step_slips[j];
+    end
+    return (total > 255) ? 255 : total;
+  endfunction
+
   always @(negedge clk) begin
     int k;
     int line;
-    if (dut.u_checker.count_last === 1'b1) begin
+    logic [31:0] held;
+
+    // The checker's own fields three cycles after each decision, with the counts of the decisions
+    // that no read has sampled at an earlier edge
+    k = decision_cycles.size();
+    held = {8'(pending_counts(sampled_decisions, k, 1'b1)), 8'(pending_counts(sampled_decisions, k, 1'b0)), 16'h0};
+    if (main_phase && k > 0 && k < expected.size() && cycle == decision_cycles[k-1] + 3
+        && checker_status() !== (held | expected[k][15:0])) begin
+      fail($sformatf("checker holds %08h after decision %0d, expected %08h", checker_status(), k,
+                     held | expected[k][15:0]));
+    end
+
+    if (dut.u_checker.access_done === 1'b1 && dut.u_checker.access_status === 1'b1) begin
+      status_samples++;
+      sample_cycle = cycle + 1;
+      sampled_decisions = decision_cycles.size();
+    end
+    if (main_phase && dut.u_checker.count_last === 1'b1) begin
       k = decision_cycles.size();
       decision_cycles.push_back(cycle);
       if (k >= decision_span.size()) begin
@@ -449,11 +488,6 @@ module status_tb;
       core_decisions = decision_cycles.size();
     end
 
-    // The checker's own fields three cycles after each decision
-    k = decision_cycles.size();
-    if (k > 0 && k < expected.size() && cycle == decision_cycles[k-1] + 3 && checker_status() !== expected[k]) begin
-      fail($sformatf("checker holds %08h after decision %0d, expected %08h", checker_status(), k, expected[k]));
-    end
   end
 
   // APB
@@ -519,6 +553,10 @@ module status_tb;
   int met_slip = 0;
   int met_loss = 0;
   int near [-4:4];                  // reads by request cycle less the nearest decision cycle
+  int seen_decisions = 0;           // decisions seen by the last STATUS read
+  int returned_slips = 0;           // counts that the reads returned
+  int returned_losses = 0;
+  int other_unread = 0;             // other accesses while counts were unread
 
   task automatic status_read();
     logic [31:0] value;
@@ -545,7 +583,8 @@ module status_tb;
       fail($sformatf("STATUS read after %0d decisions, the plan has %0d", k, expected.size() - 1));
       return;
     end
-    want = expected[k];
+    want = {8'(pending_counts(seen_decisions, k, 1'b1)), 8'(pending_counts(seen_decisions, k, 1'b0)),
+            expected[k][15:0]};
 
     offset = 1000;
     if (k > 0) begin
@@ -559,22 +598,59 @@ module status_tb;
     end
     if (offset == 0) begin
       met++;
-      if (want[31:16] != expected[k-1][31:16]) begin
+      if (step_slips[k-1] != 0 || step_losses[k-1] != 0) begin
         met_count_change++;
-        met_slip += int'(want[23:16] != expected[k-1][23:16]);
-        met_loss += int'(want[31:24] != expected[k-1][31:24]);
+        met_slip += step_slips[k-1];
+        met_loss += step_losses[k-1];
       end
     end
 
     if (value !== want) begin
-      if (k > 0 && value == {expected[k-1][31:16], want[15:0]}) begin
-        fail($sformatf("STATUS reads %08h, a mix of before and after decision %0d (%08h, %08h), request %0d cycles after it",
-                       value, k, expected[k-1], want, offset));
-      end else begin
-        fail($sformatf("STATUS reads %08h after %0d decisions, expected %08h, request %0d cycles from the nearest decision",
+      if (k > 0 && offset >= -4 && offset <= 4 && value == {8'(pending_counts(seen_decisions, k - 1, 1'b1)),
+                                                               8'(pending_counts(seen_decisions, k - 1, 1'b0)), want[15:0]}) begin
+        fail($sformatf("STATUS reads %08h, a mix of before and after decision %0d (%08h), request %0d cycles after it",
                        value, k, want, offset));
+      end else begin
+        fail($sformatf("STATUS reads %08h after %0d decisions, %0d of them read before, expected %08h, request %0d cycles from the nearest decision",
+                       value, k, seen_decisions, want, offset));
       end
     end
+    seen_decisions = (k > seen_decisions) ? k : seen_decisions;
+    returned_slips += int'(value[23:16]);
+    returned_losses += int'(value[31:24]);
+  endtask
+
+  // Reads and a write that do not reach the counts: INFO, CTRL, a pilot word and a STATUS write. The
+  // next STATUS read must still return the counts that were unread.
+  task automatic other_access();
+    logic [31:0] value;
+    logic        error;
+    int          word;
+    other_unread += int'(dut.u_checker.slip_count != 0 || dut.u_checker.loss_count != 0);
+    case ($urandom_range(3))
+      0: apb_read(INFO, value);
+      1: begin
+        apb_read(CTRL, value);
+        if (value !== 32'h1) begin
+          fail($sformatf("CTRL reads %08h", value));
+        end
+      end
+      2: begin
+        do begin
+          word = int'($urandom_range(LAST_PILOT_WORD));
+        end while (!is_pilot_word(word));
+        apb_read(PILOT + 12'(8 * word + 4), value);
+        if (value !== pilot_high[word]) begin
+          fail($sformatf("pilot word %0d reads %08h, expected %08h", 2 * word + 1, value, pilot_high[word]));
+        end
+      end
+      default: begin
+        apb(1'b1, STATUS, $urandom, value, error);
+        if (error !== 1'b0) begin
+          fail("a STATUS write ends with pslverr");
+        end
+      end
+    endcase
   endtask
 
   // Each counted span gets a read whose request is aimed at its decision cycle, moved by up to two
@@ -600,6 +676,9 @@ module status_tb;
         continue;
       end
       while (!avoid && cycle + READ_CYCLES < target) begin
+        if ($urandom_range(2) == 0 && !no_other) begin
+          other_access();
+        end
         status_read();
         pclk_idle(int'($urandom_range(2)));
       end
@@ -607,6 +686,148 @@ module status_tb;
         @(posedge clk);
       end
       status_read();
+    end
+  endtask
+
+  // RESET ROUNDS
+  // After the planned traffic each round clears the checker by a disable and an enable, locks again,
+  // slips once and starts a STATUS read. rst_n falls 0 to RESET_DELAYS - 1 clk cycles after the cycle
+  // in which the link accepts the read. At 0 the core reset reaches the link at the edge at which the
+  // checker samples, so the read ends with pslverr although the checker sampled and cleared the
+  // counts. Later the answer may cross first. A STATUS read while the reset is held ends with pslverr without reaching the
+  // core, and after the reset STATUS is read until it is served. The reset's own clear leaves both
+  // counts 0 in every case.
+  localparam int RESET_DELAYS = 12;
+  int sampled_then_refused = 0;
+  int served_before_reset = 0;
+
+  function automatic int span_count(input span_t span);
+    int count = 0;
+    for (int half = 0; half < 2 * (LAST_PILOT_WORD + 1); half++) begin
+      count += int'(span.intact[half] && is_pilot_word(half / 2));
+    end
+    return count;
+  endfunction
+
+  task automatic drive_spans(input int first, input int count);
+    for (int n = first; n < first + count; n++) begin
+      for (int word = 0; word < SPAN_WORDS; word++) begin
+        @(negedge clk);
+        in_valid = 1'b1;
+        in_data = make_word(n, word);
+      end
+    end
+    @(negedge clk);
+    in_valid = 1'b0;
+    in_data = '0;
+  endtask
+
+  task automatic wait_enabled(input string what);
+    logic [31:0] value;
+    int          polls = 0;
+    do begin
+      apb_read(INFO, value);
+      polls++;
+    end while (value[2:0] !== 3'b100 && polls < 200);
+    if (value[2:0] !== 3'b100) begin
+      fail($sformatf("%s: INFO still %08h", what, value));
+    end
+  endtask
+
+  task automatic reset_round(input int delay);
+    logic [31:0] value;
+    logic [31:0] want;
+    logic        error;
+    int          first;
+    int          samples;
+    int          starts;
+    int          turn;
+    int          reset_cycle;
+    bit          reset_done;
+    apb_write(CTRL, 32'h0);
+    do begin
+      apb_read(INFO, value);
+    end while (value[2] !== 1'b0);
+    apb_write(CTRL, 32'h1);
+    wait_enabled("before a reset round");
+    first = plan.size();
+    turn = int'($urandom_range(3));
+    plan.push_back(make_span(FIND, turn));
+    plan.push_back(make_span(GOOD, turn));
+    turn = (turn + int'($urandom_range(1, 3))) % 4;
+    plan.push_back(make_span(GOOD, turn));
+    want = status_word(1'b1, turn, span_count(plan[first + 2]), 1, 0);
+    drive_spans(first, 3);
+    repeat (30) @(posedge clk);
+    if (checker_status() !== want) begin
+      fail($sformatf("reset round %0d: the checker holds %08h before the read, expected %08h", delay, checker_status(),
+                     want));
+    end
+
+    samples = status_samples;
+    reset_done = 1'b0;
+    fork
+      apb(1'b0, STATUS, 32'h0, value, error);
+      begin
+        do begin
+          @(negedge clk);
+        end while (dut.u_link.acc_accept !== 1'b1);
+        repeat (delay) @(negedge clk);
+        rst_n = 1'b0;
+        reset_cycle = cycle;
+        reset_done = 1'b1;
+      end
+    join
+    if (status_samples != samples + 1) begin
+      fail($sformatf("reset round %0d: the checker sampled %0d times", delay, status_samples - samples));
+    end
+    if (error === 1'b1) begin
+      $display("reset round %0d: the checker samples at edge %0d from the fall of rst_n, the read ends with pslverr",
+               delay, sample_cycle - reset_cycle);
+    end else begin
+      $display("reset round %0d: the checker samples at edge %0d from the fall of rst_n, the read is served", delay,
+               sample_cycle - reset_cycle);
+    end
+    if (error === 1'b1) begin
+      sampled_then_refused++;
+      if (value !== 32'h0) begin
+        fail($sformatf("reset round %0d: STATUS read with pslverr returns %08h", delay, value));
+      end
+    end else begin
+      served_before_reset++;
+      if (value !== want) begin
+        fail($sformatf("reset round %0d: STATUS reads %08h before the reset, expected %08h", delay, value, want));
+      end
+    end
+    repeat (4) @(posedge clk);
+    if (dut.u_checker.slip_count !== 8'd0 || dut.u_checker.loss_count !== 8'd0) begin
+      fail($sformatf("reset round %0d: counts %0d and %0d after the read and the reset", delay,
+                     dut.u_checker.slip_count, dut.u_checker.loss_count));
+    end
+
+    // Refused while the reset is held, without reaching the core
+    starts = status_starts;
+    apb(1'b0, STATUS, 32'h0, value, error);
+    if (error !== 1'b1 || value !== 32'h0 || status_starts != starts) begin
+      fail($sformatf("reset round %0d: STATUS read in the reset gives pslverr %b and %08h, %0d reached the core", delay,
+                     error, value, status_starts - starts));
+    end
+    while (cycle < reset_cycle + 40) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // The first reads after the reset, until one is served
+    for (int polls = 0; polls < 200; polls++) begin
+      apb(1'b0, STATUS, 32'h0, value, error);
+      if (value !== 32'h0) begin
+        fail($sformatf("reset round %0d: STATUS reads %08h after the reset, pslverr %b", delay, value, error));
+      end
+      if (error === 1'b0) begin
+        break;
+      end
+    end
+    if (error !== 1'b0) begin
+      fail($sformatf("reset round %0d: STATUS still ends with pslverr after the reset", delay));
     end
   endtask
 
@@ -647,6 +868,8 @@ module status_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("spans=%d", spans));
     avoid = $test$plusargs("avoid_decisions");
+    no_other = $test$plusargs("no_other_accesses");
+    void'($value$plusargs("first_reset_delay=%d", first_delay));
     void'($urandom(seed));
 
     case (seed % 4)
@@ -723,6 +946,29 @@ module status_tb;
     end
     if (planned_slips == 0 || planned_losses == 0) begin
       fail($sformatf("the plan holds %0d slips and %0d lock losses", planned_slips, planned_losses));
+    end
+
+    // What the reads returned adds up to the plan's events
+    $display("COVER other_accesses_with_counts_unread %0d", other_unread);
+    $display("sum: the reads returned %0d slips and %0d lock losses, the plan has %0d and %0d", returned_slips,
+             returned_losses, planned_slips, planned_losses);
+    if (returned_slips != planned_slips || returned_losses != planned_losses) begin
+      fail($sformatf("the reads returned %0d slips and %0d lock losses, the plan has %0d and %0d", returned_slips,
+                     returned_losses, planned_slips, planned_losses));
+    end
+    if (other_unread == 0) begin
+      fail("no other access came while counts were unread");
+    end
+
+    main_phase = 1'b0;
+    for (int delay = first_delay; delay < first_delay + RESET_DELAYS; delay++) begin
+      reset_round(delay);
+    end
+    $display("COVER reset_after_sample_pslverr %0d", sampled_then_refused);
+    $display("COVER reset_after_sample_served %0d", served_before_reset);
+    if (sampled_then_refused == 0 || served_before_reset == 0) begin
+      fail($sformatf("reset rounds: %0d reads with pslverr after the checker sampled, %0d served", sampled_then_refused,
+                     served_before_reset));
     end
 
     if (errors == 0) begin
