@@ -1,6 +1,16 @@
 SHELL := /bin/bash
 BUILD ?= build
 
+# CORE PERIOD
+# Both levels are laid out once, at the 1.4 GHz grade's period, and signed off at both grades.
+# GRADE picks the period at which our own scripts judge the layouts (1400 or 1350).
+export LAYOUT_PERIOD := 714.3
+GRADE ?= 1400
+GRADE_PERIOD_1400 := 714.3
+GRADE_PERIOD_1350 := 740.7
+GRADE_PERIOD = $(or $(GRADE_PERIOD_$(GRADE)),$(error GRADE is 1400 or 1350, not $(GRADE)))
+export CORE_PERIOD = $(GRADE_PERIOD)
+
 .PHONY: all help test model-test cases unit-tests
 all: help
 

@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name clk -period 740.7 [get_ports clk]
+# The core period is the grade's, in ps: 740.7 for the specification's 1.35 GHz and 714.3 for the
+# 1.4 GHz grade.
+set period $::env(CORE_PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -59,7 +62,7 @@ set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb -max 2500 [get_ports presetn]
 set_input_delay {*}$apb -min 0 [get_ports presetn]
 # The core reset reaches its synchronizer within one core period.
-set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 # The core reset's release is resynchronized, so it needs no hold check.
 set_false_path -hold -from [get_ports rst_n]
 # The APB reset reaches its synchronizer within one APB period after its 2.5 ns budget.
@@ -71,10 +74,10 @@ set_false_path -hold -from [get_ports presetn]
 # The settings word and the access data are held stable while their request passes two
 # synchronizer flops, and the requests themselves end on those flops, so every path into the
 # core domain is bounded by one core period.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Those paths are resynchronized, so they need no hold check.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # The acknowledges, status and read data back to the APB side are treated the same way.
-set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Those paths are resynchronized too, so they need no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

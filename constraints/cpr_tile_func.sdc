@@ -1,6 +1,8 @@
 source /opt/signoff/sdc.tcl
 
-set period 740.7
+# The core period is the grade's, in ps: 740.7 for the specification's 1.35 GHz and 714.3 for the
+# 1.4 GHz grade.
+set period $::env(CORE_PERIOD)
 
 # CORE CLOCK
 create_clock -name clk -period $period [get_ports clk]

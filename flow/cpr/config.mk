@@ -6,6 +6,8 @@ export PLATFORM = asap7
 export DESIGN_NAME = cpr
 export DESIGN_NICKNAME = cpr
 export SYNTH_NETLIST_FILES = $(CPR_TOP_NETLIST)
+# The SDC reads the core period from CORE_PERIOD. The layout is closed at the faster grade's.
+export CORE_PERIOD = $(LAYOUT_PERIOD)
 export SDC_FILE = $(CPR_ROOT)/constraints/cpr_func.sdc
 export ASAP7_USE_VT = LVT RVT
 

@@ -25,7 +25,7 @@ TOP_FLOW = flow/cpr/config.mk $(TOP_HOOKS:%=flow/cpr/%.tcl) flow/scripts/spares.
 # paths, so that a checkout elsewhere that reads the same build sees the same stamps.
 define content_sum
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) $(1) > $@.files
+	@{ sha256sum $(filter-out FORCE,$^) $(1); echo "period $(LAYOUT_PERIOD)"; } > $@.files
 	@cut -d' ' -f1 $@.files > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new $@.files
@@ -45,7 +45,7 @@ $(TOP_BUILD)/synth.sum: FORCE
 
 $(TOP_BUILD)/synth.stamp: $(TOP_BUILD)/synth.sum
 	@mkdir -p $(TOP_BUILD)/synth
-	SYNTH_TOP=cpr SYNTH_FILES="$(TOP_SYNTH_FILES)" SYNTH_SDC=constraints/cpr_func.sdc \
+	CORE_PERIOD=$(LAYOUT_PERIOD) SYNTH_TOP=cpr SYNTH_FILES="$(TOP_SYNTH_FILES)" SYNTH_SDC=constraints/cpr_func.sdc \
 	SYNTH_NETLIST=$(CPR_TOP_NETLIST) SYNTH_REPORTS=$(TOP_BUILD)/synth SYNTH_VT="$(TOP_VT)" \
 	SYNTH_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	SYNTH_BLACKBOXES=cpr_tile SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_DONT_USE="$(TOP_DONT_USE)" \
@@ -194,7 +194,7 @@ $(TOP_BUILD)/views.stamp: $(TOP_BUILD)/views.sum
 	@cp $< $@
 
 define top_view
-	TOP_VIEWS_CORNER=$(1) TOP_VIEWS_DIR=$(abspath $(TOP_VIEWS)) TOP_VIEWS_SDC=$(abspath constraints/cpr_func.sdc) \
+	CORE_PERIOD=$(LAYOUT_PERIOD) TOP_VIEWS_CORNER=$(1) TOP_VIEWS_DIR=$(abspath $(TOP_VIEWS)) TOP_VIEWS_SDC=$(abspath constraints/cpr_func.sdc) \
 	TOP_VIEWS_LIBS="$(2) $(TOP_MEMORY_LIBS)" $(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/views.tcl) \
 	RUN_LOG_NAME_STEM=views_$(1) run > $(TOP_VIEWS)/views_$(1).log 2>&1 || { tail -20 $(TOP_VIEWS)/views_$(1).log; exit 1; }
 endef

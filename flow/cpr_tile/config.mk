@@ -7,6 +7,8 @@ export PLATFORM = asap7
 
 # NETLIST AND CONSTRAINTS
 export SYNTH_NETLIST_FILES = $(REPO)/build/cpr_tile/synth/cpr_tile.v
+# The SDC reads the core period from CORE_PERIOD. The layout is closed at the faster grade's.
+export CORE_PERIOD = $(LAYOUT_PERIOD)
 export SDC_FILE = $(REPO)/constraints/cpr_tile_func.sdc
 export LEVEL_SDC = $(SDC_FILE)
 export VERILOG_FILES = $(REPO)/rtl/cpr_tile.sv

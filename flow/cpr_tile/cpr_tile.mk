@@ -23,7 +23,7 @@ endef
 stamps-always:
 
 $(TILE_BUILD)/synth.inputs: stamps-always
-	$(call stamp_inputs,$@,rtl/cpr_pkg.sv $(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(TILE_VT))
+	$(call stamp_inputs,$@,rtl/cpr_pkg.sv $(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(TILE_VT) $(LAYOUT_PERIOD))
 
 $(TILE_BUILD)/floorplan.inputs: stamps-always
 	$(call stamp_inputs,$@,$(TILE_CONFIG) flow/cpr_tile/floorplan.tcl flow/cpr_tile/pdn.tcl flow/cpr_tile/pins.tcl flow/scripts/scan_swap.tcl,$(TILE_THREADS))
@@ -35,7 +35,7 @@ $(TILE_BUILD)/cts.inputs: stamps-always
 	$(call stamp_inputs,$@,flow/scripts/post_cts.tcl,)
 
 $(TILE_BUILD)/views.inputs: stamps-always
-	$(call stamp_inputs,$@,flow/cpr_tile/views.tcl flow/scripts/extract.tcl $(TILE_SDC),$(TILE_VIEWS_STAGE))
+	$(call stamp_inputs,$@,flow/cpr_tile/views.tcl flow/scripts/extract.tcl $(TILE_SDC),$(TILE_VIEWS_STAGE) $(LAYOUT_PERIOD))
 
 # SYNTHESIS
 .PHONY: synth-tile
@@ -43,7 +43,7 @@ synth-tile: $(TILE_SYNTH)/cpr_tile.v
 
 $(TILE_SYNTH)/cpr_tile.v: $(TILE_BUILD)/synth.inputs
 	mkdir -p $(TILE_SYNTH)
-	SYNTH_TOP=cpr_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) \
+	CORE_PERIOD=$(LAYOUT_PERIOD) SYNTH_TOP=cpr_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=$(TILE_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TILE_SYNTH) SYNTH_VT="$(TILE_VT)" \
 	SYNTH_LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	SYNTH_THREADS=$(TILE_THREADS) $(SYNTHESIZE) > $(TILE_SYNTH)/synth.log 2>&1 \
@@ -145,7 +145,7 @@ define tile_extract
 endef
 
 define tile_view
-	TILE_VIEWS=1 TILE_VIEWS_STAGE=$(TILE_VIEWS_STAGE) TILE_VIEWS_CORNER=$(1) TILE_VIEWS_DIR=$(abspath $(TILE_VIEWS)) TILE_VIEWS_SPEF=$(abspath $(TILE_VIEWS_SPEF)) \
+	CORE_PERIOD=$(LAYOUT_PERIOD) TILE_VIEWS=1 TILE_VIEWS_STAGE=$(TILE_VIEWS_STAGE) TILE_VIEWS_CORNER=$(1) TILE_VIEWS_DIR=$(abspath $(TILE_VIEWS)) TILE_VIEWS_SPEF=$(abspath $(TILE_VIEWS_SPEF)) \
 		$(TILE_ORFS) CORNERS= CORNER=$(2) run RUN_SCRIPT=$(CURDIR)/flow/cpr_tile/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
 		> $(TILE_VIEWS)/views_$(1).log 2>&1 || { tail -20 $(TILE_VIEWS)/views_$(1).log; exit 1; }
 endef

@@ -1,0 +1,20 @@
+include = ["signoff/cpr_1400.limits.toml", "signoff/cpr_common.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_func.sdc"]
+vars = { CORE_PERIOD = "714.3" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_shift.sdc"]
+
+# The tile's power counts from its own sign-off run, which must be a run on this GDS: without the
+# report the power check fails, where it would count each tile at 0 mW (run second-base).
+[[macro]]
+name = "cpr_tile"
+lef = "build/cpr_tile/views/cpr_tile.lef"
+gds = "build/cpr_tile/final/cpr_tile.gds"
+report = "build/signoff/cpr_tile_1400/report.json"
+lib = { slow = "build/cpr_tile/views/cpr_tile_ss.lib", typical = "build/cpr_tile/views/cpr_tile_tt.lib", fast = "build/cpr_tile/views/cpr_tile_ff.lib" }
+

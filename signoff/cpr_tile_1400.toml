@@ -1,0 +1,10 @@
+include = ["signoff/cpr_tile_1400.limits.toml", "signoff/cpr_tile_common.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_tile_func.sdc"]
+vars = { CORE_PERIOD = "714.3" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_tile_shift.sdc"]
