@@ -14,8 +14,8 @@ RTL patch was written. Rows T1 to T4 come from a second such review of the
 revised plan, in which the counts take a decision one cycle later on a gate of
 their own. Rows P1 to P10 come from a review of the spare-cell plan of the
 second base (specification, section Spare cells), by a reviewer who had no part
-in it, before any script was written, and row P11 from its first layout. Rows E1
-to E8 come from a review of the read-clear ECO plan of release 2.1 (status counts ECO
+in it, before any script was written, and row P11 from its first layout. Rows RC1
+to RC8 come from a review of the read-clear ECO plan of release 2.1 (status counts ECO
 notes, section Read-clear ECO), by a reviewer who had no part in it and hunted faults at
 mode changes and at limits. The plan went to the reviewer before any script of
 the stage was written, and the scripts were written while the review ran.
@@ -268,34 +268,35 @@ P11    Placed at the middle of their grid cells and along     serious   Each gro
        groups crowded the channel beside the checker and the            channel or the band, whichever is less filled, and
        root gate. The root gate's enable path missed setup              the flop grid keeps the row channel in one row.
        by 68 ps and spares became the tree's latest sinks.
-E1     Kept below M6, the read-clear signal runs 428 um by    serious   The signal crosses the upper tile row on M7 from a     ``eco-read-clear``: the stage's timing and
+RC1    Kept below M6, the read-clear signal runs 428 um by    serious   The signal crosses the upper tile row on M7 from a     ``eco-read-clear``: the stage's timing and
        the west channel through about 11 buffers, and a                 BUFx4 beside its gate, as the top's own buses do. M6,  sign-off's slack of the ECO'd top
        timing estimate with the start layout's wires missed             M7, V5 and V6 change, and M8, M9 and the vias from V7
        setup at SS by 246 ps at the counts' gate enable and             up are held. A run kept on M2 to M5 also left 33
        by 167 to 220 ps at the counts.                                  router violations.
-E2     The plan's held-net method makes nets special before   serious   No net is made special. Only connections change, the   sign-off's ``frozen`` on the ECO'd top; ``make
+RC2    The plan's held-net method makes nets special before   serious   No net is made special. Only connections change, the   sign-off's ``frozen`` on the ECO'd top; ``make
        the route. Left special in the final DEF, each of the            touched nets are routed again, and the frozen check    eco-layers``
        8,142 nets with wires on M6 to M9 reads as changed in            holds M8, M9 and V7 up, which carry no signal wire.
        the frozen check, and the rerouted-net goal is blown
        twenty times over.
-E3     The plan counted nine nets on M3 and nine on M5 in     minor     The figure is corrected in the run record. The change  ``eco-read-clear``
-       the west channel beside the upper row; the start DEF             no longer uses the channel (E1).
+RC3    The plan counted nine nets on M3 and nine on M5 in     minor     The figure is corrected in the run record. The change  ``eco-read-clear``
+       the west channel beside the upper row; the start DEF             no longer uses the channel (RC1).
        has 54 to 58 on M3 and 51 to 57 on M5.
-E4     A patch of the RTL alone fails release 2.0's checker   moderate  The patch also carries the model, the case generator   ``make eco-test``, ``make eco-unit-tests``
+RC4    A patch of the RTL alone fails release 2.0's checker   moderate  The patch also carries the model, the case generator   ``make eco-test``, ``make eco-unit-tests``
        bench (cumulative counts in its reference, mutant                and cases, the top bench and the unit benches of the
        texts) and the top bench's STATUS samples.                       checker and of STATUS.
-E5     Frequent STATUS polls keep the counts small, so        moderate  Directed runs: 255 events and more between reads, a    unit benches of the checker and of STATUS in the
+RC5    Frequent STATUS polls keep the counts small, so        moderate  Directed runs: 255 events and more between reads, a    unit benches of the checker and of STATUS in the
        saturation and a reset with non-zero counts are never            core reset with non-zero counts, pilot-store accesses  patched copy; sign-off's mutant draw on the
        reached, a mutant that clears on every access passes,            between events; the four-state run is listed as blind  ECO's configuration
        and the four-state run on the ECO netlist passes with            to the new signal.
        the new signal floating.
-E6     The plan's counts: 18 NOR functions, not 19; a group   minor     The spares and nets are counted from the stage's       ``make spares-eco``; sign-off's ``frozen``
-       gives at most two bits with the signal in one                    result: 37 spares in 9 groups, 63 touched nets, 111    figures
-       polarity; about 85 changed nets by its own rule.                 rerouted against a goal of 400.
-E7     The plan said the registers that share the counts'     minor     Harmless, because the gate is open at that edge        equivalence of the ECO'd top with the patched
+RC6    The plan's counts: 18 NOR functions, not 19; a group   minor     The spares and nets are counted from the stage's       ``make spares-eco``; sign-off's ``frozen``
+       gives at most two bits with the signal in one                    result: 37 spares of 7 logic groups (21, 22 and 69     figures
+       polarity; about 85 changed nets by its own rule.                 to 73), 63 touched nets, 111 rerouted against a
+                                                                        goal of 400.
+RC7    The plan said the registers that share the counts'     minor     Harmless, because the gate is open at that edge        equivalence of the ECO'd top with the patched
        gate never load at a read edge after a decision; a               anyway; the sentence is corrected.                     RTL (``make eq-eco``)
        read edge can be the decision edge itself.
-E8     The top's equivalence hints are left out because the   minor     Not fixed in this release; a failed proof still fails  ``make eq-eco``
+RC8    The top's equivalence hints are left out because the   minor     Not fixed in this release; a failed proof still fails  ``make eq-eco``
        tile is not defined in the synthesis stages, so a                ``make eq-eco``, and the weakness is listed in the
        one-bit fault ended as inconclusive after 670 s                  release notes.
        instead of not equivalent.

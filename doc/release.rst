@@ -137,10 +137,10 @@ Open items
 * The change gives away 0.26 ps of setup and 0.23 ps of hold at the top. Holding
   the clock nets during the ECO's route was not tried.
 * The four-state reset run on the ECO'd netlist cannot see the new signal at
-  work, since the counts stay 0 through it (design review, row E5).
+  work, since the counts stay 0 through it (design review, row RC5).
 * The top's equivalence hints are not read, because the tile is not defined in
   the synthesis stages, so a faulty top netlist may end as no answer rather than
-  as not equivalent (design review, row E8). Both still fail the check.
+  as not equivalent (design review, row RC8). Both still fail the check.
 * The stage maps only a change whose ends are each their old function combined
   with one new signal; another change stops it with a message.
 * The static drop still rests on the assumed bump map.

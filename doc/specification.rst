@@ -539,6 +539,16 @@ counts the cells of the floorplan, taps and scan flops included, over the die
 less the tiles and SRAMs, and gives 39.2% (``utilization_top`` in
 ``signoff/pending``), 48.5% after placement, against 62%.
 
+The requirements ask for a rectangle of about 1.5 to 1 with the long side
+east-west, and the outline is 1.31 to 1 (``aspect_ratio_top`` in
+``signoff/pending``). The two tile rows and the SRAM row alone take 199.4 um of
+the height. A 1.5 to 1 outline of the goal's area would be 312.3 x 208.2 um,
+which leaves 8.8 um for the south strip, the row channel, the band and the
+north band, and row channels of 5.67 and 7.83 um already overflowed global
+routing (``top-outline``). No lower height reaches the ratio with these tiles.
+Kept at 228.960 um, the die would have to grow to 343.44 um wide for 1.5 to 1,
+which is 78,634 um2.
+
 Channels
 ~~~~~~~~
 

@@ -39,7 +39,7 @@ Run 1 is the run that shows the change cannot be routed below M6: the path
 round the array is 428 um, and the row channel that it must follow for 175 um
 has no tracks left at its narrowest place. The review of the plan had also
 estimated that path 246 ps short at SS at the counts' gate (design review, row
-E1). Over the tiles the top routes only on M7, so the signal takes M7 and the
+RC1). Over the tiles the top routes only on M7, so the signal takes M7 and the
 vias to it, and M6, M7, V5 and V6 change.
 
 Result
@@ -136,4 +136,4 @@ What failed or went unchecked
   (made special before the route) was not tried.
 - The four-state reset run on the final netlist passes, but it never sees the
   new signal at work, because the counts are 0 throughout (design review, row
-  E5).
+  RC5).

@@ -18,7 +18,7 @@ connects 37 of the spare cells that release 2.0 placed beside the pilot
 checker, with no cell added, removed, resized or moved (`flow/cpr_eco`, status
 counts ECO notes, section Read-clear ECO). It changes the masks M1 to M7 and V1
 to V6 and holds M8, M9 and the vias above M7. `make signoff` on a clean clone
-of COMMIT_SIGNOFF built both levels and the ECO'd top and ran the whole
+of 057fe0b built both levels and the ECO'd top and ran the whole
 sign-off of each: the tile gave `SIGNOFF PASS cpr_tile`, and the top and the
 ECO'd top `SIGNOFF OPEN` with only the die-area goal open, `[frozen]` and
 `record` included. Our own scripts pass but the top's utilization
@@ -56,6 +56,7 @@ is `runs/2026-12-24-eco-read-clear.rst`.
 | skew | 120 ps | 95.3 ps SS, 63.0 ps FF (flat, every clk sink) | `make eco-checks`, 057fe0b | met |
 | starting utilization | tile 70%, top 62% | tile 71.4%; top 39.3% at the floorplan (spares left out) | own check, 057fe0b | top missed |
 | outline | 65,005 um2 (locked) | 68,743 um2 (300.240 x 228.960 um, 1.31 to 1) | top-abutted, d770e47 | missed |
+| aspect ratio | about 1.5 to 1, long side east-west | 1.31 to 1; the tile rows and the SRAM row fix the height at 228.960 um, so 1.5 to 1 would take 343.44 x 228.96 um (78,634 um2) | top-abutted, d770e47 | missed |
 | channels | 10 um | tile columns abut; 3.024 um at the west edge; 9.99 um between the rows, which holds logic | top-abutted, d770e47 | met |
 | SLVT share | 35% | tile 22.9%, top 0.0%, block 19.3% (final databases) | own check, 057fe0b | met |
 | gated flops | 92% | tile 99.4%, top 99.0% (99.43% and 98.94% without spares) | own checks, 057fe0b | met |
