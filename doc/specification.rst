@@ -874,3 +874,101 @@ every group is within its share, the broadcast by 3.6 ps the closest. On the
 abutted layout of release 1.1 the error sum is the closest, 490.9 ps against
 518.5 ps, and the broadcast reads 378.5 ps against 407.4 ps
 (``port-use-trace`` traces the broadcast's earlier rise to the tile's clock).
+
+Speed grades
+------------
+
+From release 3.0 the block is laid out once and signed off at two grades: the
+specification's 1.35 GHz (core period 740.7 ps) and a faster grade at 1.4 GHz
+(714.3 ps), for a line rate 3.7% above 43.2 GBd. The grades differ only in the
+core period. The func SDCs of both levels read it from ``CORE_PERIOD`` (in
+ps), which each sign-off configuration sets, and the layout flows take the
+faster grade's. Uncertainty, derates, the top's port delays in ps, the APB at
+2.5 ns and scan shift at 100 MHz are the same at both grades. The tile's port
+budgets are shares of the period (section Port budgets of the tile), so both
+the tile's and the top's parts shrink by 3.6% at the faster grade.
+
+Closure plan at 1.4 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We read release 2.0's routed layouts at 714.3 ps first (sign-off's slack check,
+run ``grade-1400`` step 0). The tile missed by 10.1 ps on 67 of 3,828
+endpoints (184 ps in all), inside its own stages: the slicer's worst
+coordinate and shell test (registers 8 to 9, 10 to 11), the rotator's
+carry-save products (5 to 6) and the detector's products (11 to 12). The top
+missed by 18.7 ps on 25 endpoints (251 ps in all). Its endpoints, grouped by
+cause:
+
+=========================================================  ==========  ==========
+cause                                                      worst, ps   endpoints
+=========================================================  ==========  ==========
+tile error sums into the column sums (register 14 to 15)   -18.7       3
+column clear of column 0 into the span's output word       -14.3       18
+pilot checker's match counts                               -6.0        2
+total error into the integrator (register 17 to 18)        -1.9        1
+span write pointer into the pilot store's write enable     -1.2        1
+reduction tree (registers 15 to 17)                        +1.9        0
+tile outputs other than the error sum, into the top        +69.0       0
+top into the tile inputs (broadcast, settings, stream)     +14.1       0
+input ports into the input registers                       +15.7       0
+settings copies (settings receiver and link)               +18.9       0
+=========================================================  ==========  ==========
+
+Every miss is a path inside one clock stage whose logic was sized for
+740.7 ps. No miss is a port budget of the top, and no miss involves the clock
+tree, so the plan takes the 26.4 ps from the logic, in this order, each judged
+at placement and global route before the next:
+
+1. Synthesis and repair at 714.3 ps at both levels, with the same flows,
+   floorplans and trees. Synthesis then maps the slicer's, rotator's and column
+   adders' carries for the shorter period, and repair sizes and swaps Vt on
+   the paths above. We expect the tile to close this way (it had +13.5 ps at
+   740.7 ps, so its stages need about 13 ps each) and the top to close all but
+   the column sums and the column clear.
+2. Column sums: the error sum leaves the tile at about 30% of the period and
+   the top uses about 496 ps of its 500 ps share (``make flat-budgets``,
+   release 2.1). If the rebuilt top still misses, the column adder is
+   restructured (equal result, same register), or the tile's share of
+   ``out_err`` is cut from 30% to 25%, which the tile's +13 ps on that output
+   allows. The share change is written in the tile's configuration and in the
+   section Port budgets of the tile.
+3. Column clear: the clear register of column 0 drives every output-word
+   register of its span slice (18 misses). If repair does not buffer it in
+   time, the register is duplicated, one copy for each half of the slice,
+   which the bench cannot see.
+4. Vt: the top synthesizes from LVT and RVT only, and the block is at 19.3%
+   SLVT (release 2.1). If the checker's compare or the loop's integrator
+   still miss after step 1, SLVT is allowed on the top's repair, which
+   the 35% limit leaves ample room for.
+
+RTL may change only where the locked bench cannot see it, and every port and
+the carrier loop keep their latency of 18 cycles.
+
+Costs and side effects, with the limits they meet:
+
+* SLVT: the tile rose from 22.9% to 24.4% in step 1 (run ``grade-1400``
+  step 1), so the block stays near 20% against 35%. Each level is checked by
+  ``make slvt-share-tile``, ``slvt-share-top`` and ``slvt-share-block``.
+* Power: dynamic power grows with the clock, 3.7%, on every workload, so the
+  idle and half-load ratios change little. Idle is mostly the APB, leakage and
+  the always-on branch, whose share falls slightly. Extra SLVT adds leakage,
+  which is 3.2 mW at the top and 0.05 mW a tile at TT (release 2.1). The
+  ratios are measured at each grade's period (``make power GRADE=1350`` and
+  ``GRADE=1400``), against 15% and 58%.
+* IR drop: the current grows with the dynamic power, so the top's 1.87% and
+  the tile's 0.16% (release 2.1) become about 1.94% and 0.17% against 2.2% and
+  0.8%. Sign-off's ir check measures it at the faster grade's power.
+* Insertion delay and skew: 637.6 ps and 95.7 ps at SS in release 2.0
+  against 650 ps and 120 ps. The tree's structure, its Vt and its settings stay
+  as they are. Repair buffers that land on clock paths, or a tile tree that
+  grows, would eat the 12.4 ps left, so ``make flat-clock`` is read after
+  every top run.
+* Hold at FF: a period does not enter a hold check, but faster cells on the
+  data paths shorten them. Release 2.0 had +1.59 ps at the top and +0.5 ps
+  flat, on the settings receiver's active copy into the integrator. No hold
+  margin may be given away at 1.35 GHz, so hold repair keeps its margins, and
+  every run is read at FF before it is kept.
+* Port budgets: the tile's and the top's shares shrink with the period. The
+  top's use of ``out_err`` (495.6 ps in release 2.1) is the one near its share
+  (500.0 ps at 714.3 ps), so ``make flat-budgets`` is read after every top
+  run.
