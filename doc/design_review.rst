@@ -273,11 +273,11 @@ RC1    Kept below M6, the read-clear signal runs 428 um by    serious   The sign
        timing estimate with the start layout's wires missed             M7, V5 and V6 change, and M8, M9 and the vias from V7
        setup at SS by 246 ps at the counts' gate enable and             up are held. A run kept on M2 to M5 also left 33
        by 167 to 220 ps at the counts.                                  router violations.
-RC2    The plan's held-net method makes nets special before   serious   No net is made special. Only connections change, the   sign-off's ``frozen`` on the ECO'd top; ``make
-       the route. Left special in the final DEF, each of the            touched nets are routed again, and the frozen check    eco-layers``
+RC2    The plan's held-net method makes nets special before   serious   No net is left special. Only connections change, the   sign-off's ``frozen`` on the ECO'd top; ``make
+       the route. Left special in the final DEF, each of the            touched nets are routed again, and the frozen check    eco-layers``; ``eco-clock-hold``
        8,142 nets with wires on M6 to M9 reads as changed in            holds M8, M9 and V7 up, which carry no signal wire.
-       the frozen check, and the rerouted-net goal is blown
-       twenty times over.
+       the frozen check, and the rerouted-net goal is blown             From release 3.0 the clock nets are special during
+       twenty times over.                                               the route only, and get their own wires back after.
 RC3    The plan counted nine nets on M3 and nine on M5 in     minor     The figure is corrected in the run record. The change  ``eco-read-clear``
        the west channel beside the upper row; the start DEF             no longer uses the channel (RC1).
        has 54 to 58 on M3 and 51 to 57 on M5.

@@ -424,8 +424,12 @@ in three scripts on release 2.0's final top:
    input from its tie net to its new net, connects the outputs and moves the
    changed ends' pins. The touched nets lose their wires and are routed again
    incrementally within ``ECO_ROUTING_LAYERS``, the nets that keep their wires
-   first, and the router is called again while violations remain. The stage
-   fails if any cell was added, resized or moved.
+   first, and the router is called again while violations remain. Every
+   clock net is held through the route: its wire is taken off the net, its
+   shapes stand in as special wires, and after the route the net is an
+   ordinary net again with the same wire. The rules are then checked once
+   more. The stage fails if any cell was added, resized or moved, if a held
+   wire changed or if a violation is left.
 5. Fill, the final DEF, the GDS and the views follow as for release 1.2, and
    ``make eco-layers`` compares every net's wires and vias with the start
    layout, layer by layer.

@@ -72,3 +72,4 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,cpr,eco-read-clear-3,route,-35.4,,7.0,,0,6891.4
 2026-12-24,cpr,eco-read-clear-4,route,-94.3,,7.0,,0,6891.4
 2026-12-24,cpr,eco-read-clear-5,route,12.2,0.0,7.0,,0,6891.4
+2026-12-25,cpr,eco-clock-hold,route,13.0,0.0,7.0,,0,6891.4

@@ -89,6 +89,53 @@ foreach name [dict keys $touched] {
 puts "eco: [dict size $touched] nets touched, $rerouted of them with wires taken out"
 set_routing_layers -signal $::env(ECO_ROUTING_LAYERS)
 global_route -end_incremental
+
+# HELD CLOCK NETS
+# The router moves clock wires to make way, whatever their wire type or dont_touch. Each clock net
+# therefore gives its wire up for the route and is made special, with the same shapes as special
+# wires. After the route the special wires go and the net takes its own wire back unchanged, so
+# that no clock net is left special (a special net reads as changed in the frozen check).
+proc wire_shapes {wire} {
+  set shapes {}
+  set shape [odb::dbShape]
+  set walk [odb::dbWireShapeItr]
+  $walk begin $wire
+  while {[$walk next $shape]} {
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      lappend shapes [list via $via {*}$box]
+    } else {
+      lappend shapes [list wire [$shape getTechLayer] {*}$box]
+    }
+  }
+  return $shapes
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+  if {[dict exists $touched [$net getName]]} { error "eco: the edits touch clock net [$net getName]" }
+  set wire [$net getWire]
+  set shapes [wire_shapes $wire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    lassign $shape kind object x0 y0 x1 y1
+    if {$kind eq "via"} {
+      # A via is placed by its origin, which lies off its box by the via's own offset.
+      set extent [$object getBBox]
+      odb::dbSBox_create $swire $object [expr {$x0 - [$extent xMin]}] [expr {$y0 - [$extent yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire $object $x0 $y0 $x1 $y1 NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  dict set held [$net getName] [list $wire $shapes]
+}
+puts "eco: [dict size $held] clock nets held"
+
 set kept_nets {}
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL" && ![$net isSpecial]} { lappend kept_nets [$net getName] }
@@ -107,8 +154,32 @@ for {set call 2} {$call <= 3 && [route_violations $drc_report] > 0} {incr call} 
   puts "eco: [route_violations $drc_report] router violations, call $call"
   detailed_route -droute_end_iter 64 -verbose 1 -output_drc $drc_report
 }
+if {[route_violations $drc_report] > 0} {
+  write_def $reports/routed.def
+  error "eco: [route_violations $drc_report] router violations are left"
+}
+
+# RELEASE OF THE CLOCK NETS
+set moved 0
+dict for {name saved} $held {
+  lassign $saved wire shapes
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} { error "eco: the router wired held clock net $name" }
+  $wire attach $net
+  if {[wire_shapes $wire] ne $shapes} { incr moved }
+}
+puts "eco: [dict size $held] clock nets released, $moved of them changed"
+if {$moved} { error "eco: $moved held clock nets changed" }
+
+# The held wires are ordinary wires again, so the rules are checked once more against them.
+set held_drc_report $reports/held_drc.rpt
+drt::check_drc -output_file $held_drc_report
 write_def $reports/routed.def
-if {[route_violations $drc_report] > 0} { error "eco: [route_violations $drc_report] router violations are left" }
+if {[route_violations $held_drc_report] > 0} {
+  error "eco: [route_violations $held_drc_report] violations with the clock wires back"
+}
 
 # RESULT
 extract_parasitics -ext_model_file $::env(RCX_RULES)
