@@ -55,7 +55,8 @@ help:
 	@echo "make flat-timing    timing of both routed levels as one hierarchy"
 	@echo "make handoff        GDS, abstracts, Liberty, netlists, SPEF and SDC of both levels, with a manifest"
 	@echo "make handoff-compare the top's Liberty at its ports against flat timing, at SS and FF"
-	@echo "make final-eco      the ECO'd top, release 2.1's change by default (ECO_PATCH=FILE; views-eco, eco-checks)"
+	@echo "GRADE=1350          flat timing, power and handoff-compare at 1.35 GHz (1.4 GHz by default)"
+	@echo "make final-eco      a metal-only ECO on the final top (ECO_PATCH=FILE; views-eco, eco-checks)"
 	@echo "make signoff        every level to GDS, the whole sign-off run of each, and our own scripts"
 
 -include tools/tools.mk
@@ -82,22 +83,29 @@ doc-images:
 	>> $(BUILD)/doc-images.log 2>&1 || { tail -20 $(BUILD)/doc-images.log; exit 1; }
 
 # SIGN-OFF
-# Every level from the committed files to GDS and views, the ECO on the top, the whole sign-off run
-# of each, one at a time, then our own scripts. A failing step is reported and the rest still run,
-# so that the list of misses is whole.
-SIGNOFF_OWN := checks checks-top reset-4state-final spares spares-fault flat-timing flat-clock flat-budgets flat-fault power power-fault \
-	loop-latency loop-latency-fault eq-tile eq-top eq-eco spares-eco eco-layers eco-checks
+# Every level from the committed files to GDS and views, built once at the layout period, then the
+# whole sign-off run of each level at each grade, one at a time, then our own scripts: those that
+# read the core period at each grade, the rest once. A failing step is reported and the rest still
+# run, so that the list of misses is whole.
+SIGNOFF_LEVELS := cpr_tile cpr_tile_1400 cpr cpr_1400
+SIGNOFF_OWN := checks checks-top reset-4state-final spares spares-fault loop-latency loop-latency-fault eq-tile eq-top eq-top-fault \
+	handoff-sdc-fault
+SIGNOFF_OWN_BY_GRADE := flat-timing flat-clock flat-budgets flat-fault power power-fault
 
 .PHONY: signoff
 signoff:
 	@failed=0; \
 	$(MAKE) --no-print-directory place-tile final-tile views-tile || failed=1; \
 	$(MAKE) --no-print-directory place-top final-top views-top || failed=1; \
-	$(MAKE) --no-print-directory final-eco views-eco || failed=1; \
-	signoff run signoff/cpr_tile.toml --out $(BUILD)/signoff/cpr_tile || failed=1; \
-	signoff run signoff/cpr.toml --out $(BUILD)/signoff/cpr || failed=1; \
-	signoff run signoff/cpr_eco.toml --out $(BUILD)/signoff/cpr_eco || failed=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || failed=1; \
+	done; \
 	for target in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
+	done; \
+	for grade in 1350 1400; do \
+	  for target in $(SIGNOFF_OWN_BY_GRADE); do \
+	    $(MAKE) --no-print-directory $$target GRADE=$$grade || { echo "signoff: $$target at grade $$grade failed"; failed=1; }; \
+	  done; \
 	done; \
 	exit $$failed

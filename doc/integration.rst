@@ -354,9 +354,15 @@ SPEF                ``make final-tile``                 ``make final-top``
 netlist             written by ``make handoff`` from    written by ``make handoff`` from
                     the final database, with and        the final database, with and
                     without supply connections          without supply connections
-SDC                 ``cpr_tile_func.sdc`` and           ``cpr_func.sdc`` and
+SDC                 ``cpr_tile_func_1400.sdc``,         ``cpr_func_1400.sdc``,
+                    ``cpr_tile_func_1350.sdc`` and      ``cpr_func_1350.sdc`` and
                     ``cpr_tile_shift.sdc``              ``cpr_shift.sdc``
 ==================  ==================================  ==================================
+
+The functional constraints are written once for each grade, with its core
+period (714.3 ps at 1.4 GHz, 740.7 ps at 1.35 GHz) in place of the flow's
+``CORE_PERIOD`` setting, so that a chip-level run reads them without the
+project's environment.
 
 Each abstract obstructs its whole outline on every layer that its level uses.
 The Liberty views include the block's derate in setup and hold and leave it

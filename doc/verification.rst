@@ -476,7 +476,8 @@ of steady traffic each, with every pin's activity taken from the simulation.
 Each workload is reported as standard-cell, clock-tree and SRAM power, at SS
 (0.63 V, 100 C), where the targets are judged, and again at TT for
 information. The SRAMs have a typical view only, so their figures are
-estimates at both corners. The table goes to ``build/power/power.txt``.
+estimates at both corners. The table goes to ``build/power/GRADE/power.txt``,
+where ``GRADE`` (1400 or 1350) sets the clock period of the workloads.
 
 * Idle power is the standard cells with the clock tree, SRAMs left out,
   against the same at full load, and must not exceed 15%.

@@ -18,3 +18,8 @@ gds = "build/cpr_tile/final/cpr_tile.gds"
 report = "build/signoff/cpr_tile/report.json"
 lib = { slow = "build/cpr_tile/views/cpr_tile_ss.lib", typical = "build/cpr_tile/views/cpr_tile_tt.lib", fast = "build/cpr_tile/views/cpr_tile_ff.lib" }
 
+
+# The 1.4 GHz grade may not give away hold against release 2.0's top (+1.59 ps at FF).
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.00159

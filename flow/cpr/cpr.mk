@@ -120,8 +120,11 @@ $(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/grt.sum
 .PHONY: route-top
 route-top: $(TOP_BUILD)/route.stamp
 
-$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.stamp
-	$(TOP_ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_BUILD)/route.sum: $(TOP_BUILD)/grt.stamp FORCE
+	$(call content_sum,flow/cpr/route_repair.tcl)
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/route.sum
+	$(TOP_ORFS_MAKE) POST_DETAIL_ROUTE_TCL=$(abspath flow/cpr/route_repair.tcl) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_ORFS_MAKE) 5_2_route.odb.def
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
 	@cp $< $@

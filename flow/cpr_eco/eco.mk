@@ -5,8 +5,9 @@
 # made so from release 1.1 (doc/eco.rst).
 ECO_BUILD = $(BUILD)/cpr_eco
 ECO_SRC = $(ECO_BUILD)/src
-# Release 2.1's change, the read-clear of the STATUS counts, on release 2.0's final top.
-ECO_PATCH ?= eco/status_clear.patch
+# Release 2.1 was the read-clear of the STATUS counts (eco/status_clear.patch) on release 2.0's final
+# top. Release 3.0 has it in the source, so no change is given by default.
+ECO_PATCH ?=
 ECO_COPIED = rtl macros model tb tests designs doc tools constraints scripts Makefile
 ECO_NETLIST = $(abspath $(ECO_BUILD)/synth/cpr.v)
 ECO_RESULTS = $(TOP_ORFS)/results/asap7/cpr/eco

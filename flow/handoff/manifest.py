@@ -6,6 +6,9 @@ import subprocess
 import sys
 
 folder, notes, build = sys.argv[1], sys.argv[2], sys.argv[3]
+grades = [argument.split("=", 1) for argument in sys.argv[4:]]
+if not grades or any(len(grade) != 2 for grade in grades):
+    sys.exit("manifest: give every grade as GRADE=PERIOD")
 
 
 def stamp(path):
@@ -41,7 +44,11 @@ with open(os.path.join(folder, "files.txt")) as listing:
         path = os.path.join(folder, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             sys.exit(f"manifest: {name} is missing or empty")
-        made = f"{maker}, {stamp(source)}" if maker != "committed" else f"committed, {source}"
+        kind, _, detail = maker.partition(", ")
+        if kind == "committed":
+            made = ", ".join(["committed", source] + ([detail] if detail else []))
+        else:
+            made = f"{maker}, {stamp(source)}"
         rows.append((name, str(os.path.getsize(path)), digest(path), made))
 
 header = ("file", "bytes", "sha256", "made by")
@@ -55,9 +62,11 @@ lines = [
     f":commit: {commit}",
     f":tree: {tree}",
     f":layouts: {os.path.realpath(build)}",
+    f":grades: {', '.join(f'{name} MHz at {period} ps' for name, period in grades)}",
     "",
     "The last column names the make target that wrote each file's source and the time of that",
-    "source, or the committed file that was copied.",
+    "source, or the committed file that was copied. The functional constraints are given once for",
+    "each grade, with its core period written in.",
     "",
     rule,
     "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(),

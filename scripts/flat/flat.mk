@@ -1,11 +1,14 @@
 # FLAT TIMING
 # The top and its 16 tiles are timed as one netlist, in one session for each mode and corner.
+# Each grade (GRADE) is timed at its own period into a folder of its own.
 .PHONY: flat-top flat-timing flat-clock flat-budgets flat-fault
-FLAT_DIR := $(BUILD)/flat
+FLAT_DIR := $(BUILD)/flat/$(GRADE)
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_INSERTION_MAX := 650
 FLAT_SKEW_MAX := 120
+# Release 2.0's flat hold at FF, in ns.
+FLAT_HOLD_FLOOR := 0.0005
 
 # Both levels are timed on OpenROAD's extraction of their final DEF, which is how sign-off extracts
 # them: the router's own extraction gave the tile's nets about 12% more capacitance.
@@ -52,7 +55,7 @@ endef
 
 define flat_write_top
 	cp -p $(FLAT_TOP_DATABASE) $(1)/cpr.odb
-	@FLAT_DATABASE=$(1)/cpr.odb FLAT_SOURCE="$(notdir $(FLAT_TOP_DATABASE)) of $$(date -r $(1)/cpr.odb '+%F %H:%M')" \
+	@CORE_PERIOD=$(GRADE_PERIOD) FLAT_DATABASE=$(1)/cpr.odb FLAT_SOURCE="$(notdir $(FLAT_TOP_DATABASE)) of $$(date -r $(1)/cpr.odb '+%F %H:%M')" \
 	FLAT_LABEL=$(1)/source.txt FLAT_SDC=constraints/cpr_func.sdc FLAT_TOP_NETLIST=$(1)/cpr.v FLAT_TOP_SPEF=$(1)/cpr.spef \
 	FLAT_LIBERTY="$(FLAT_SLOW_LIBERTY)" FLAT_MACRO_LIBERTY="$(FLAT_MACRO_LIBERTY)" FLAT_TILE_LIBERTY=$(TILE_SLOW_LIB) \
 	FLAT_WIRE_VALUES=flow/cpr/parasitics.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -61,12 +64,12 @@ define flat_write_top
 endef
 
 # $(1) script, $(2) mode, $(3) corner, $(4) output folder, $(5) fault script, $(6) other settings
-flat_run = FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) FLAT_FAULT=$(5) FLAT_SOURCE="$$(cat $(FLAT_WORK)/source.txt)" \
+flat_run = CORE_PERIOD=$(GRADE_PERIOD) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) FLAT_FAULT=$(5) FLAT_SOURCE="$$(cat $(FLAT_WORK)/source.txt)" \
 	FLAT_LIBERTY="$(if $(filter slow,$(3)),$(FLAT_SLOW_LIBERTY),$(FLAT_FAST_LIBERTY))" FLAT_MACRO_LIBERTY="$(FLAT_MACRO_LIBERTY)" \
 	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
 	FLAT_TOP_NETLIST=$(FLAT_WORK)/cpr.v FLAT_TOP_SPEF=$(FLAT_WORK)/cpr.spef \
 	FLAT_SDC=constraints/cpr_$(2).sdc FLAT_PENDING=signoff/pending \
-	FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) $(6) \
+	FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) FLAT_HOLD_FLOOR=$(FLAT_HOLD_FLOOR) $(6) \
 	$(DATABASE_RUN) scripts/flat/$(1).tcl > $(4)/$(1)_$(2)_$(3).log 2>&1; status=$$?; \
 	grep -E "^(FIGURE|flat:|fault:|Error)" $(4)/$(1)_$(2)_$(3).log; \
 	[ $$status -eq 0 ] && [ "$$(tail -1 $(4)/$(1)_$(2)_$(3).log)" = "flat: $(1) pass" ]
@@ -97,6 +100,7 @@ flat-clock: flat-top
 # tiles. Tile constraints that leave the top a tenth of the period must fail the budgets on the
 # stream. A tile SPEF without one clock net must stop the load.
 FLAT_FAULT_TILE := column[3].row[1].u_tile
+FLAT_FAULT_SHARE = $(shell awk 'BEGIN { printf "%.1f", 0.10 * $(GRADE_PERIOD) }')
 flat-fault: flat-top
 	@mkdir -p $(FLAT_WORK)/fault
 	@! ( $(call flat_run,timing,func,fast,$(FLAT_WORK)/fault,tests/faults/flat_late_tile_clock.tcl,FLAT_FAULT_TILE="$(FLAT_FAULT_TILE)") ) > $(FLAT_WORK)/fault/timing.txt
@@ -107,7 +111,7 @@ flat-fault: flat-top
 		END { printf "other tiles up to %.1f ps\n", others; exit !(late > others) }' $(FLAT_WORK)/fault/clock_slow.txt
 	@sed -E 's/expr \{0\.[0-9]+ \* \$$period\}/expr {0.10 * $$period}/' $(TILE_SDC) > $(FLAT_WORK)/fault/cpr_tile_func.sdc
 	@! ( $(call flat_run,budgets,func,slow,$(FLAT_WORK)/fault,,FLAT_TILE_SDC=$(FLAT_WORK)/fault/cpr_tile_func.sdc) ) > $(FLAT_WORK)/fault/budgets.txt
-	@grep "^flat: the top takes .* of in_data against its share of 74.1 ps" $(FLAT_WORK)/fault/budgets.txt
+	@grep "^flat: the top takes .* of in_data against its share of $(FLAT_FAULT_SHARE) ps" $(FLAT_WORK)/fault/budgets.txt
 	@python3 tests/faults/spef_drop_net.py $(FLAT_TILE_SPEF) $(FLAT_WORK)/fault/cpr_tile.spef clknet_leaf_7_clk
 	@! ( $(call flat_run,clock,func,slow,$(FLAT_WORK)/fault,,FLAT_TILE_SPEF=$(FLAT_WORK)/fault/cpr_tile.spef) ) > $(FLAT_WORK)/fault/spef.txt
 	@grep "loaded nets without parasitics, such as .*clkbuf_leaf_7_clk/Y" $(FLAT_WORK)/fault/spef.txt

@@ -42,11 +42,14 @@ foreach {check side} {setup max hold min} {
     puts "FIGURE ${name}_boundary [ns [get_property $crossing slack]]"
     puts "flat: worst $check path across the boundary from [path_ends $crossing]"
 
-    if {$slack < 0} {
+    # Hold may not fall below release 2.0's figure at either grade, which the faster grade must not
+    # give away.
+    set floor [expr {$check eq "hold" ? $::env(FLAT_HOLD_FLOOR) : 0}]
+    if {$slack < $floor} {
         if {$name in $pending} {
             puts "flat: $name is $slack ns, listed in signoff/pending"
         } else {
-            puts "flat: $name is $slack ns at [get_full_name [get_property $worst endpoint]], below 0 and not listed in signoff/pending"
+            puts "flat: $name is $slack ns at [get_full_name [get_property $worst endpoint]], below $floor and not listed in signoff/pending"
             set failed 1
         }
     }

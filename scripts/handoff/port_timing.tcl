@@ -23,6 +23,7 @@ set outputs {}
 # which is the period less the slack. Hold is the negated hold slack.
 dict for {clock ports} $sample {
     set period [get_property [get_clocks $clock] period]
+    puts "CLOCK $clock period [format %.2f $period]"
     foreach name $ports {
         set port [get_ports -quiet $name]
         if {$port eq ""} { error "port timing: no port $name" }

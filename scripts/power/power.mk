@@ -1,10 +1,15 @@
-POWER_DIR := $(BUILD)/power
+POWER_DIR := $(BUILD)/power/$(GRADE)
 POWER_WORKLOADS := full half idle
 IDLE_POWER_MAX := 15
 HALF_LOAD_POWER_MAX := 58
 POWER_ANNOTATED_MIN := 95
 POWER_THREADS ?= 4
-POWER_PERIOD_PS := 740.7
+
+# CLOCK
+# The workloads run at the grade's period, in the bench's nanoseconds, and the sessions read the
+# constraints at the same period.
+POWER_PERIOD_PS = $(GRADE_PERIOD)
+POWER_PERIOD_NS = $(shell awk 'BEGIN { printf "%.4f", $(POWER_PERIOD_PS) / 1000 }')
 
 # WINDOWS
 # Every workload is measured over the same number of cycles of steady traffic, counted from the
@@ -95,7 +100,7 @@ $(POWER_DIR)/sim/files.f: $(POWER_DIR)/top/source.txt $(POWER_DIR)/block/cpr_til
 
 $(POWER_WORKLOADS:%=$(POWER_DIR)/sim/%.log): $(POWER_DIR)/sim/%.log: $(POWER_DIR)/sim/files.f tb/cpr_tb.sv scripts/power/power_tb.sv
 	@rm -f $(@D)/$*.vcd
-	$(call GATE_SIM,$<,power_tb) +test=$* +period_ns=$(BENCH_PERIOD) +window_start=$(POWER_WINDOW_START_$*) \
+	$(call GATE_SIM,$<,power_tb) +test=$* +period_ns=$(POWER_PERIOD_NS) +window_start=$(POWER_WINDOW_START_$*) \
 		+window_cycles=$(POWER_WINDOW_CYCLES) +activity=$(@D)/$*.vcd > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@grep "^POWER WINDOW" $@.new
 	mv $@.new $@
@@ -105,7 +110,7 @@ $(POWER_WORKLOADS:%=$(POWER_DIR)/sim/%.log): $(POWER_DIR)/sim/%.log: $(POWER_DIR
 define power_session
 	window=($$(awk '/^POWER WINDOW/ { print $$7, $$9 }' $(3).log)); \
 	test $${#window[@]} -eq 2 || { echo "power: no window in $(3).log"; exit 1; }; \
-	POWER_WORKLOAD=$(2) POWER_CORNER=$(1) POWER_TOP=cpr POWER_BLOCK=cpr_tile POWER_THREADS=$(POWER_THREADS) \
+	CORE_PERIOD=$(POWER_PERIOD_PS) POWER_WORKLOAD=$(2) POWER_CORNER=$(1) POWER_TOP=cpr POWER_BLOCK=cpr_tile POWER_THREADS=$(POWER_THREADS) \
 	POWER_TOP_NETLIST=$(POWER_DIR)/top/cpr.v POWER_TOP_SPEF=$(POWER_DIR)/top/cpr.spef \
 	POWER_BLOCK_NETLIST=$(POWER_DIR)/block/cpr_tile.v POWER_BLOCK_SPEF=$(POWER_DIR)/block/cpr_tile.spef \
 	POWER_CLOCK_TREE_BUILT=$$(awk '/^clock tree built/ { print $$4 }' $(POWER_DIR)/top/source.txt) \
