@@ -892,12 +892,16 @@ Closure plan at 1.4 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 We read release 2.0's routed layouts at 714.3 ps first (sign-off's slack check,
-run ``grade-1400`` step 0). The tile missed by 10.1 ps on 67 of 3,828
-endpoints (184 ps in all), inside its own stages: the slicer's worst
+run ``grade-1400``, trial 0). The tile missed by 10.1 ps on 67 of 3,828
+endpoints (184 ps in all). Most are inside its own stages: the slicer's worst
 coordinate and shell test (registers 8 to 9, 10 to 11), the rotator's
-carry-save products (5 to 6) and the detector's products (11 to 12). The top
-missed by 18.7 ps on 25 endpoints (251 ps in all). Its endpoints, grouped by
-cause:
+carry-save products and rounding (5 to 6, 6 to 7) and the detector (11 to 12,
+12 to 13, 13 to 14). The other 26 are the settings inputs, whose tile share
+shrinks from 518.5 to 500.0 ps: ``in_inv_scale`` into register 8 (12
+endpoints, -5.0 ps) and ``in_clip_max`` into register 11 (14, -3.4 ps). The
+top missed by 18.7 ps on 25 endpoints (251 ps in all), and the minimum period
+of the 2.0 tile's view (725.3 ps) on its 16 clock pins. Its endpoints, grouped
+by cause:
 
 =========================================================  ==========  ==========
 cause                                                      worst, ps   endpoints
@@ -914,10 +918,9 @@ input ports into the input registers                       +15.7       0
 settings copies (settings receiver and link)               +18.9       0
 =========================================================  ==========  ==========
 
-Every miss is a path inside one clock stage whose logic was sized for
-740.7 ps. No miss is a port budget of the top, and no miss involves the clock
-tree, so the plan takes the 26.4 ps from the logic, in this order, each judged
-at placement and global route before the next:
+No miss is a port budget of the top and none is in the clock tree, so the
+plan takes the 26.4 ps from the logic, in this order, each judged at placement
+and global route before the next:
 
 1. Synthesis and repair at 714.3 ps at both levels, with the same flows,
    floorplans and trees. Synthesis then maps the slicer's, rotator's and column
@@ -925,13 +928,14 @@ at placement and global route before the next:
    the paths above. We expect the tile to close this way (it had +13.5 ps at
    740.7 ps, so its stages need about 13 ps each) and the top to close all but
    the column sums and the column clear.
-2. Column sums: the error sum leaves the tile at about 30% of the period and
-   the top uses about 496 ps of its 500 ps share (``make flat-budgets``,
-   release 2.1). If the rebuilt top still misses, the column adder is
-   restructured (equal result, same register), or the tile's share of
-   ``out_err`` is cut from 30% to 25%, which the tile's +13 ps on that output
-   allows. The share change is written in the tile's configuration and in the
-   section Port budgets of the tile.
+2. Column sums: every failing path ends through a hold buffer on the column
+   register's D pin (34 to 44 ps at SS), which the lower tile's shorter path
+   asked for, while the upper tile's path sets setup. The error sum leaves the
+   tile 143 ps after its clock, well inside the tile's share, so a change of
+   shares would not move it. If the rebuilt top still misses, the hold padding
+   is moved to the lower tile's side of the adder, or the column adder is
+   restructured (equal result, same register). Hold at FF into the column
+   registers is read with every such change.
 3. Column clear: the clear register of column 0 drives every output-word
    register of its span slice (18 misses). If repair does not buffer it in
    time, the register is duplicated, one copy for each half of the slice,
@@ -946,13 +950,13 @@ the carrier loop keep their latency of 18 cycles.
 
 Costs and side effects, with the limits they meet:
 
-* SLVT: the tile rose from 22.9% to 24.4% in step 1 (run ``grade-1400``
-  step 1), so the block stays near 20% against 35%. Each level is checked by
+* SLVT: the tile rose from 22.9% to 24.4% in step 1 (run ``grade-1400``,
+  trial 1), so the block stays near 20% against 35%. Each level is checked by
   ``make slvt-share-tile``, ``slvt-share-top`` and ``slvt-share-block``.
 * Power: dynamic power grows with the clock, 3.7%, on every workload, so the
   idle and half-load ratios change little. Idle is mostly the APB, leakage and
   the always-on branch, whose share falls slightly. Extra SLVT adds leakage,
-  which is 3.2 mW at the top and 0.05 mW a tile at TT (release 2.1). The
+  which sign-off's power check reads from the final netlists at each grade. The
   ratios are measured at each grade's period (``make power GRADE=1350`` and
   ``GRADE=1400``), against 15% and 58%.
 * IR drop: the current grows with the dynamic power, so the top's 1.87% and
@@ -969,6 +973,10 @@ Costs and side effects, with the limits they meet:
   margin may be given away at 1.35 GHz, so hold repair keeps its margins, and
   every run is read at FF before it is kept.
 * Port budgets: the tile's and the top's shares shrink with the period. The
-  top's use of ``out_err`` (495.6 ps in release 2.1) is the one near its share
-  (500.0 ps at 714.3 ps), so ``make flat-budgets`` is read after every top
-  run.
+  top's use of ``out_err`` (495.6 ps in release 2.1) is near its share (500.0
+  ps at 714.3 ps), and its use of ``in_cos`` (395.2 ps) is 2.3 ps over its
+  55% (392.9 ps), where sign-off's slack on that path is +126 ps at the top
+  and +94 ps in the tile. If the rebuilt top still uses more, the broadcast's
+  split moves to 57% and 43% in the tile's constraints, configuration and the
+  section Port budgets of the tile together. ``make flat-budgets`` is read
+  at both grades after every top run.
