@@ -26,7 +26,7 @@ cases:
 UNIT_BENCHES := tile ctrl span checker top reset_sync tile_hold settings status tile_shell tile_clear
 
 # The benches that kill the surviving mutants of sign-off's draw, which CI runs.
-MUTANT_BENCHES := reset_sync settings tile_hold tile_shell tile_clear
+MUTANT_BENCHES := reset_sync settings tile_hold tile_shell tile_clear checker
 
 .PHONY: mutant-benches
 mutant-benches:

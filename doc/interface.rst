@@ -81,8 +81,6 @@ address     name       access  fields                                        res
                                [15:8] best pilot count of the last span,
                                [23:16] slips, [31:24] lock losses, both
                                since the last read, which clears them
-                               (release 2.1; release 2.0 counts since the
-                               clear, release 1.1 reads 0)
 0x008       INFO       RO      [0] core in reset, [1] settings copy in       local
                                flight, [2] enable in effect, [15:8] LANES
 0x010       LOOP_GAIN  RW      [4:0] kp_shift, [12:8] ki_shift               0x00001006
@@ -109,15 +107,14 @@ turn, and ``STATUS.lock_losses`` the returns from LOCKED to SEARCH (see the
 specification, section Search and lock). Entering LOCKED from TEST is not a
 slip, and a clear that ends LOCKED is not a lock loss.
 
-In release 2.1 both counts hold the events since the last ``STATUS`` read. The
-read clears both at the ``clk`` edge at which it samples them, so every event
-is returned by exactly one read, and the counts that the reads return add up to
-the events as long as no count reaches 255 between two reads. Each count
-saturates at 255 and starts from 0 again after the read that returns it.
-Software that needs the totals adds up what it reads. Only a ``STATUS`` read
-that reaches the core clears the counts. Reads of other registers, writes to
-``STATUS`` and pilot-store accesses leave them as they are. Release 2.0 counts
-from the clear and never clears the counts on a read.
+Both counts hold the events since the last ``STATUS`` read. The read clears
+both at the ``clk`` edge at which it samples them, so every event is returned
+by exactly one read, and the counts that the reads return add up to the events
+as long as no count reaches 255 between two reads. Each count saturates at 255
+and starts from 0 again after the read that returns it. Software that needs the
+totals adds up what it reads. Only a ``STATUS`` read that reaches the core
+clears the counts. Reads of other registers, writes to ``STATUS`` and
+pilot-store accesses leave them as they are.
 
 A clear, and so the core reset and a disable of the subcarrier, sets both
 counts to 0, and events that no read has returned are lost with it. An APB
@@ -196,58 +193,54 @@ two pilot-store accesses back to back       The second waits until the handshake
 core access while the subcarrier is off     Served as usual, because the handshake and the pilot      ``idle``
                                             store run on the ungated clock. ``STATUS`` reads 0.
 ``STATUS`` read during the enable           Reads 0, because the enable starts with a clear.          ``enable``
-``STATUS`` read during the disable          The order is free. The read returns the value from        ``slips``, ``reads``
-                                            before the disable or 0, and 0 once the disable is over.  (``reads_2``)
-                                            Release 2.1: a read before the disable returns the
-                                            counts and clears them. A read that crosses the disable
-                                            returns them or 0.
+``STATUS`` read during the disable          The order is free. A read that samples before the         ``slips``, ``reads``
+                                            disable returns the value from before it and clears the   (``reads_2``)
+                                            counts. One that crosses the disable returns that value
+                                            or 0, and a read once the disable is over returns 0.
 ``STATUS`` read at a span decision          A read that samples before the decision returns every     ``reads``, checker unit
                                             field from before it, and the decision's events go to     bench (``read meets a
                                             the next read. One that reaches the core in the cycle of  change``, ``reads in
                                             the decision is held one ``clk`` cycle and returns every  every cycle around a
                                             field after it, counts included, and clears the counts    decision``),
-                                            once. Release 2.0: the same values, and no read clears a  ``tests/status``
-                                            count.
-count increment and a ``STATUS`` read       Release 2.1: they never meet at one edge, because a read  checker unit bench
-                                            that reaches the core in the cycle of a decision is held  (``reads in every cycle
-                                            until the counts have taken it. No event is lost or       around a decision``),
-                                            returned twice.                                           ``no_count_at_read``
-``STATUS`` read and a clear at one edge     Release 2.1: the read returns the counts from before the  checker unit bench
-                                            edge, and both are 0 after it.                            (``clear meets an
+                                            once.                                                     ``tests/status``
+count increment and a ``STATUS`` read       They never meet at one edge, because a read that reaches  checker unit bench
+                                            the core in the cycle of a decision is held until the     (``reads in every cycle
+                                            counts have taken it. No event is lost or returned        around a decision``),
+                                            twice.                                                    ``no_count_at_read``
+``STATUS`` read and a clear at one edge     The read returns the counts from before the edge, and     checker unit bench
+                                            both are 0 after it.                                      (``clear meets an
                                                                                                       increment``)
 count increment and a clear                 The clear wins: a clear at the decision edge or at the    checker unit bench
                                             next edge leaves both counts 0.                           (``clear meets an
                                                                                                       increment``)
-count at 255                                Release 2.1: stays at 255 until the next read or clear.   checker unit bench
-                                            The read returns 255, and the count starts from 0 after   (``saturation``)
-                                            it. Release 2.0: stays at 255 until a clear.
-two ``STATUS`` reads back to back           Release 2.1: the second read returns the other fields as  ``reads`` (``reads_1``)
-                                            they stand and the events between the two samples, 0 if
-                                            there were none.
-another access between ``STATUS`` reads     Release 2.1: reads of ``INFO``, ``CTRL``, the settings    ``reads``,
-                                            and the pilot store, pilot-store writes and ``STATUS``    ``tests/status``, checker
-                                            writes leave both counts to the next ``STATUS`` read.     unit bench (``other
+count at 255                                Stays at 255 until the next read or clear. The read       checker unit bench
+                                            returns 255, and the count starts from 0 after it.        (``saturation``)
+two ``STATUS`` reads back to back           The second read returns the other fields as they stand    ``reads`` (``reads_1``)
+                                            and the events between the two samples, 0 if there were
+                                            none.
+another access between ``STATUS`` reads     Reads of ``INFO``, ``CTRL``, the settings and the pilot   ``reads``,
+                                            store, pilot-store writes and ``STATUS`` writes leave     ``tests/status``, checker
+                                            both counts to the next ``STATUS`` read.                  unit bench (``other
                                                                                                       accesses clear nothing``)
 ``STATUS`` read after a core reset          ``pslverr`` while ``INFO.core_in_reset`` is 1, then 0 in  ``core_reset``,
                                             both counts.                                              ``search``, ``reads``
                                                                                                       (``reads_3``)
 core reset during a ``STATUS`` read         ``pslverr`` and 0, or the value if the core answered      ``reset_sweep``,
-                                            first. Release 2.1: the core may have sampled and         ``core_reset``, ``reads``
-                                            cleared the counts before the reset stopped its answer,   (``reads_3``),
-                                            so a read that ends with ``pslverr`` can have cleared     ``tests/status``, checker
-                                            them. The reset's own clear sets both to 0 in every       unit bench (``core reset
-                                            case, so the next read returns 0 and the counts from      meets a read``)
-                                            before the reset are lost, as in release 2.0. A read
-                                            refused while ``INFO.core_in_reset`` is 1 never reaches
-                                            the core.
+                                            first. The core may have sampled and cleared the counts   ``core_reset``, ``reads``
+                                            before the reset stopped its answer, so a read that ends  (``reads_3``),
+                                            with ``pslverr`` can have cleared them. The reset's own   ``tests/status``, checker
+                                            clear sets both to 0 in every case, so the next read      unit bench (``core reset
+                                            returns 0 and the counts from before the reset are lost.  meets a read``)
+                                            A read refused while ``INFO.core_in_reset`` is 1 never
+                                            reaches the core.
 ``STATUS`` read after an APB reset          Waits for the copy of the defaults and reads 0 in both    ``apb_reset``
                                             counts, because the disable has cleared them.             (``apb_reset_2``),
                                                                                                       ``reads`` (``reads_4``)
-APB reset during a ``STATUS`` read          Release 2.1: the master drops the transfer, but the core  ``reads`` (``reads_4``)
-                                            finishes a request that it has taken and clears the
-                                            counts, whose values are lost. The disable that the
-                                            defaults cause would clear them anyway, and the first
-                                            read after the reset returns 0.
+APB reset during a ``STATUS`` read          The master drops the transfer, but the core finishes a    ``reads`` (``reads_4``)
+                                            request that it has taken and clears the counts, whose
+                                            values are lost. The disable that the defaults cause
+                                            would clear them anyway, and the first read after the
+                                            reset returns 0.
 core reset during a settings copy           The APB side withdraws the request and sends the whole    ``core_reset``
                                             copy again after the reset. The core never takes a
                                             request from before the reset.
@@ -324,3 +317,13 @@ Test
 are 25 chains: chain 2c + k (k = 0, 1) runs through both tiles of column c,
 lower tile first; chains 16 to 23 hold the top's own ``clk`` flops; chain 24
 holds the ``pclk`` flops. The flops of the reset synchronizers are on no chain.
+
+Changes from release 2.0
+------------------------
+
+Release 2.0 counted slips and lock losses from the clear. No read cleared
+them, and a count that reached 255 stayed there until a clear. A read that met
+a span decision returned the same fields as it does now. Release 2.1 added the
+clear on a ``STATUS`` read as a metal-only ECO on release 2.0's layout (status
+counts ECO notes, section Read-clear ECO), and release 3.0 carries it in the
+RTL. Releases 1.0 and 1.1 read 0 in ``STATUS`` bits 31 to 16.

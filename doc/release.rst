@@ -33,6 +33,9 @@ tile is release 1.1's. Release 1.0's final DEF md5 was not recorded at the
 time, so its row is the first record of it.
 
 
+.. Release 3.0's notes go here, above release 2.1's, once its sign-off runs
+   have been made.
+
 Release 2.1
 -----------
 
@@ -113,13 +116,25 @@ the working build on the same final DEF (excerpt ``record-2.1-cpr_eco``).
 Rebuilding 2.0 and 2.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
+Release 2.1 is commit 057fe0b, and it rebuilds from that commit alone. From
+893df89 on, ``rtl/`` holds the read-clear, so ``eco/status_clear.patch`` no
+longer applies to the sources (11 of its 13 hunks fail), and from 68bc258 on
+both levels are laid out at the 1.4 GHz grade's 714.3 ps. A clean clone is
+checked out at the release and ``build/`` is linked to an empty folder, as
+for every release:
+
 .. code-block:: sh
 
-   git checkout 8dd0bce        # release 2.0
-   make place-tile final-tile views-tile place-top final-top views-top NUM_CORES=8
-   git checkout 057fe0b # release 2.1
+   git clone REPOSITORY saar-cpr-2.1 && cd saar-cpr-2.1 && git checkout 057fe0b
+   ln -s /path/to/empty/folder build
    make place-tile final-tile views-tile place-top final-top views-top NUM_CORES=8
    make final-eco views-eco NUM_CORES=8
+   md5sum build/cpr_tile/final/cpr_tile.def build/cpr/final/cpr.def build/cpr_eco/final/cpr.def
+
+``make signoff NUM_CORES=8`` in place of the two builds makes the same three
+layouts and then runs the whole sign-off of each and our own scripts (75.3
+minutes above). Release 2.0 rebuilds the same way from 8dd0bce, without
+``final-eco views-eco``. The final DEFs are:
 
 =======  =======  ==================  ==================  ==================
 release  commit   tile final DEF      top final DEF       ECO'd top final DEF

@@ -90,6 +90,10 @@ in ``STATUS`` and the held read at a span decision), which release 1.2 made as
 an ECO, and changes nothing else in ``rtl/``. Later changes need a reason as
 above.
 
+The third base, release 3.0, takes release 2.1's change into the RTL at commit
+893df89 (``cpr_checker`` only: a ``STATUS`` read clears both counts), which
+release 2.1 made as a metal-only ECO, and changes nothing else in ``rtl/``.
+
 The outline that the utilization targets give from the netlists of the first
 freeze is 67,951 um2, or 319.3 x 212.8 um at 1.5 to 1 (``rtl-freeze``), and
 the same rule gives 65,005 um2 from those of the second (``top-outline``):
@@ -334,28 +338,6 @@ decision matches under that turn (two per pilot word). The best turn has the
 largest count, the lowest turn on ties. ``STATUS`` shows the best count of the
 last counted span. ``STATUS.locked`` is 1 in LOCKED.
 
-From release 1.2 the checker also counts slips and lock losses for
-``STATUS``. A slip is a decision at word 111 in LOCKED, with the best count at
-or above ``lock_threshold``, that gives the pending turn a value other than its
-previous one. A lock loss is a return from LOCKED to SEARCH after
-``miss_limit`` spans below the threshold. Both counts are 8 bits wide, saturate
-at 255 and are cleared by the clear. They take a decision one cycle after the
-state and the pending turn do, and a ``STATUS`` read that arrives in the cycle
-of a decision waits one cycle, so that it returns every field from after the
-decision. The ECO that adds them is described in the status counts ECO plan.
-
-Release 2.1 changes the counts against release 2.0: a ``STATUS`` read clears
-both at the ``clk`` edge at which it samples them (``status_read``, the
-checker's ``access_done`` of a ``STATUS`` access), so each read returns the
-events since the read before it, and each count saturates at 255 within one
-interval between reads. A clear still sets both to 0. Because the read is held
-at a decision, a sampling read and an increment never meet at one edge, and no
-event is lost or returned twice. Reads of other registers and pilot-store
-accesses clear nothing. The interface gives the outcome wherever a read meets
-another request. Release 2.1 is made as a metal-only ECO on release 2.0's
-layout (status counts ECO notes, section Read-clear ECO), so ``rtl/`` holds
-release 2.0 and the change stands as a patch.
-
 So lock is declared only after one complete span has been counted at the new
 origin, and correction starts with that span. Words that leave before the
 first lock after a clear carry no correction. After a lock is lost the pending
@@ -365,6 +347,29 @@ and applied turns to 0 and the miss count to 0.
 The checker reads the pilot store only for the pilot words of counted spans,
 once a word, when the word is written to the buffer, and once on entering
 SEARCH.
+
+The checker also counts slips and lock losses for ``STATUS``. A slip is a
+decision at word 111 in LOCKED, with the best count at or above
+``lock_threshold``, that gives the pending turn a value other than its previous
+one. A lock loss is a return from LOCKED to SEARCH after ``miss_limit`` spans
+below the threshold. Both counts are 8 bits wide and saturate at 255. The
+clear sets both to 0, and so does a ``STATUS`` read, at the ``clk`` edge at
+which it samples them (``status_read``, the checker's ``access_done`` of a
+``STATUS`` access). Each read therefore returns the events since the read
+before it, and a count saturates only when 255 events fall between two reads.
+Reads of other registers and pilot-store accesses clear nothing.
+
+The counts take a decision one cycle after the state and the pending turn do,
+and a ``STATUS`` read that arrives in the cycle of a decision waits one cycle,
+so that it returns every field from after the decision. A sampling read and an
+increment thus never meet at one edge, and no event is lost or returned twice.
+The interface gives the outcome wherever a read meets another request.
+
+The counts came with release 1.2 as an ECO (status counts ECO plan). Up to
+release 2.0 they counted from the clear, and no read cleared them. Release 2.1
+added the clear on a read as a metal-only ECO on release 2.0's layout (status
+counts ECO notes, section Read-clear ECO), and release 3.0 has it in the RTL
+(section RTL freeze).
 
 Correction
 ~~~~~~~~~~

@@ -279,7 +279,7 @@ across a disable and across each reset alone, where the bench reads ``STATUS``
 until an access is served and expects 0. A unit bench of the checker
 (``tests/checker``) checks saturation at 255, an increment against a clear,
 reads around a span decision and the definitions against a reference of its
-own, from random start states too, and must catch 24 hand mutants. A read that
+own, from random start states too, and must catch 25 hand mutants. A read that
 meets a span decision is also checked at the top, through APB and the link
 (``tests/status``, below). ``make unit-tests`` runs them.
 
@@ -464,6 +464,15 @@ The settings bench fails on coverage when no clear meets new symbols at a tile
 input. The clear bench's random start run is seen to fail on the
 ``clear_stuck_low`` copy. Both new benches run once in the four-state
 simulator.
+
+The draws on the third base, whose ``cpr_checker`` clears the counts on a
+``STATUS`` read, leave the tile's seven survivors of release 2.0 and the top's
+three, and one more at the top: bit 2 of the slip count's increment held at 0,
+so that the count goes from 3 back to 0. The bench run ``reads`` catches it in
+``reads_1``, where a read returns five slips, but sign-off draws only on the
+twelve runs that the design names, and none of them fails on it. The checker
+bench catches the copy ``slip_increment_bit2_stuck_low`` in its saturation
+test, and ``make mutant-benches`` runs the checker bench with the others.
 
 Power workloads
 ---------------

@@ -239,6 +239,12 @@ mutant read_clears_at_start_of_hold \
   "  assign status_read = access_done && access_status;" \
   "  assign status_read = (access_done || status_wait) && access_status;"
 
+# Survivor of sign-off's draw on the third base: the increment's bit 2 held at 0, so that the slip
+# count goes from 3 back to 0. Only four or more slips between two reads show it.
+mutant slip_increment_bit2_stuck_low \
+  "        slip_count <= slip_count + 8'd1;" \
+  "        slip_count <= (slip_count + 8'd1) & 8'hFB;"
+
 # read_not_held and read_clears_late without the assertion no_count_at_read, for the bench's own checks
 mutant read_not_held_unasserted \
   "access_done     <= access_issued || (access_start && access_status && !count_last) || status_wait;" \
