@@ -36,7 +36,7 @@ set_input_delay {*}$outside -min 0 $stream_inputs
 # One copy a column drives both tiles, so it stands in the row channel or in the band, and the
 # wires to one of the two tiles cross the other.
 set broadcast_inputs [get_ports {in_cos[*] in_sin[*] in_clear}]
-set_input_delay {*}$outside -max [expr {0.55 * $period}] $broadcast_inputs
+set_input_delay {*}$outside -max [expr {0.57 * $period}] $broadcast_inputs
 set_input_delay {*}$outside -min 0 $broadcast_inputs
 
 # NORTH STRIP SETTINGS

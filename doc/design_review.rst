@@ -18,7 +18,12 @@ in it, before any script was written, and row P11 from its first layout. Rows RC
 to RC8 come from a review of the read-clear ECO plan of release 2.1 (status counts ECO
 notes, section Read-clear ECO), by a reviewer who had no part in it and hunted faults at
 mode changes and at limits. The plan went to the reviewer before any script of
-the stage was written, and the scripts were written while the review ran.
+the stage was written, and the scripts were written while the review ran. Rows
+G1 to G10 come from a review of the closure plan of the 1.4 GHz grade
+(specification, section Speed grades), by a reviewer who had no part in it and
+hunted faults against the budgets of both levels. The plan went to the reviewer
+after the first tile and top runs at 714.3 ps, which changed only the period,
+and before any other change.
 
 =====  =====================================================  ========  =====================================================  ================================================
 id     failing case                                           severity  fix                                                    test or run
@@ -300,4 +305,32 @@ RC8    The top's equivalence hints are left out because the   minor     Not fixe
        tile is not defined in the synthesis stages, so a                ``make eq-eco``, and the weakness is listed in the
        one-bit fault ended as inconclusive after 670 s                  release notes.
        instead of not equivalent.
+G1     The plan's fallback for the column sums, a cut of the  serious   Dropped. The column sums are closed in the top, and    sign-off's ``slack`` of ``cpr_1400``; ``make
+       tile's out_err share from 30% to 25%, leaves +13.7 ps            the tile's share of ``out_err`` stays at 30%.          flat-timing flat-budgets GRADE=1400``
+       in the tile, so repair changes nothing and the top's
+       -18.7 ps path stays as it is.
+G2     The column-sum misses end through hold buffers of 34   moderate  The plan reads them as the hold padding that the       sign-off's ``slack`` of ``cpr_1400`` (setup at
+       to 44 ps on the column register's D pin, which the               lower tile's path asks for. Hold at FF into the        SS, hold at FF); ``make flat-timing GRADE=1400``
+       lower tile's hold asks for; faster logic shortens                column registers is read with every change.
+       both tiles' paths.
+G3     At 714.3 ps the top's use of ``in_cos`` (395.2 ps) is  moderate  The broadcast's split moves to 57% for the top and     ``make flat-budgets GRADE=1400`` and
+       2.3 ps over its 55% share (392.9 ps), so ``make flat-            43% for the tile, in the tile's constraints, its       ``GRADE=1350``; sign-off's ``slack`` of
+       budgets`` fails at the grade.                                    configuration and the specification.                   ``cpr_tile_1400``
+G4     The tile's list of misses leaves out 26 settings port  moderate  Listed in the plan. The tile rebuilt at 714.3 ps       sign-off's ``slack`` of ``cpr_tile_1400``
+       paths (``in_inv_scale`` -5.0 ps, ``in_clip_max`` -3.4            closes them with the rest.
+       ps) and three stages.
+G5     Release 2.0's tile view fails the top's minimum        minor     Listed; the top is judged only with the views of the   sign-off's ``slack`` of ``cpr_1400``
+       period check at 714.3 ps on all 16 tile clock pins               tile rebuilt at 714.3 ps.                              (``min_period``)
+       (725.3 ps).
+G6     No check holds the top's hold at FF to release 2.0's   moderate  A goal of +1.59 ps of hold in the top's two            sign-off's ``goals`` of ``cpr`` and
+       +1.59 ps or flat hold to +0.5 ps: every check passes             configurations, and a floor of +0.5 ps in flat         ``cpr_1400``; ``make flat-timing``
+       at +0.1 ps.                                                      timing.
+G7     ``make power`` measures at 740.7 ps whatever the       moderate  The power runs take the grade's period, for the bench  ``make power GRADE=1400`` and ``GRADE=1350``
+       grade, so the 1.4 GHz ratios are never measured.                 and for the analysis.
+G8     ``make signoff`` runs neither 1.4 GHz configuration,   serious   ``make signoff`` runs all four configurations and our  ``make signoff``
+       and our own scripts at one grade only.                           period-dependent scripts at both grades.
+G9     ``make flat-fault`` expects a share of 74.1 ps, so it  minor     The expected share is derived from the grade's         ``make flat-fault GRADE=1400`` and
+       fails on a good layout at 714.3 ps.                              period.                                                ``GRADE=1350``
+G10    The plan's leakage figures have no source, and its     minor     The figures are left to the power check; the run is    ``make power``;
+       run ``grade-1400`` has no record.                                recorded.                                              ``runs/2026-12-25-grade-1400.rst``
 =====  =====================================================  ========  =====================================================  ================================================

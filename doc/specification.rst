@@ -833,15 +833,16 @@ Port budgets of the tile
 
 Every tile port meets a register or an SRAM of the top at its other end, so
 each path between the levels is shared out between them as a fraction of the
-740.7 ps period, counted from the clock at the tile's registers:
+period, counted from the clock at the tile's registers. The figures in ps below
+are at 740.7 ps; at the 1.4 GHz grade each is 3.6% less:
 
 ======================================================  ========  =========  ===========
 ports                                                   top       tile       mode
 ======================================================  ========  =========  ===========
 ``in_valid``, ``in_data``                               40%       60%        func
                                                         296.3 ps  444.4 ps
-``in_cos``, ``in_sin``, ``in_clear``                    55%       45%        func
-                                                        407.4 ps  333.3 ps
+``in_cos``, ``in_sin``, ``in_clear``                    57%       43%        func
+                                                        422.2 ps  318.5 ps
 ``in_inv_scale``, ``in_radius_sq``, ``in_clip_max``     30%       70%        func
                                                         222.2 ps  518.5 ps
 ``scan_in``                                             60%       40%        func
@@ -857,7 +858,9 @@ The stream goes straight into register 5 from input registers that stand
 below the tile pins they drive, so 40% outside is ample. The broadcast and
 the clear have one copy a column, which serves both tiles, so its wires to one
 of them cross the other tile; they also go straight into registers, and the
-tile keeps 45%. Each tile has its own settings copy next to its settings pins,
+tile keeps 43%. The top's share was 55% up to release 2.1; its use of
+``in_cos`` there, 395.2 ps, is 2.3 ps over 55% of 714.3 ps, while the tile's
+path has about 90 ps to spare, so release 3.0 moves 2% to the top. Each tile has its own settings copy next to its settings pins,
 and the settings feed the slicer's multiplier on the way to register 8, so
 the tile keeps 70% for them. The outputs leave the tile's registers directly
 and run up to 200 um over the tiles to the north strip, so the top gets 55%.

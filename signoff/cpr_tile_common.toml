@@ -13,7 +13,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 # PORT BUDGETS
 # The top's share of each path (the specification, section Port budgets of the tile): the stream
-# 40% of the period, the broadcast and clear 55% because one copy serves both tiles of a column,
+# 40% of the period, the broadcast and clear 57% because one copy serves both tiles of a column,
 # settings 30% because they feed the slicer directly, outputs 55% because they run up to 200 um
 # over the tiles to the north strip, and the error sum and rotated valid 70% because they meet the
 # column adder and the span buffer's write side there. The scan inputs get 60% in functional mode,
@@ -26,7 +26,7 @@ input_pct = [0, 40]
 [[timing.port]]
 name = ["in_cos", "in_sin", "in_clear"]
 modes = ["func"]
-input_pct = [0, 55]
+input_pct = [0, 57]
 
 [[timing.port]]
 name = ["in_inv_scale", "in_radius_sq", "in_clip_max"]

@@ -103,10 +103,11 @@ export PRE_CTS_TCL = $(CPR_FLOW_DIR)/cts_setup.tcl
 export CPR_SEQUENCER_DELAYS = 16
 export CPR_CONTROL_DELAYS = 3
 # After the tree, delay cells even out the branches below the taps. A tile's latest register is
-# clocked 216 ps after its pin at SS with the late derate, in flat timing of the routed levels.
-# Balanced to the 164 ps of the tile's early views, which were written without wires, the tiles'
-# registers came 52 ps after the top's.
-export CPR_TILE_INTERNAL_LATENCY = 216
+# clocked 188 to 203 ps after its pin at SS with the late derate, in flat timing of the routed
+# levels (run grade-1400, trial 1; 216 ps for release 2.0's tile). Balanced to the 164 ps of the
+# tile's early views, which were written without wires, the tiles' registers came 52 ps after the
+# top's.
+export CPR_TILE_INTERNAL_LATENCY = 203
 # The root gate's enable register is clocked this many ps ahead of the other registers.
 export CPR_ENABLE_LEAD = 40
 export CPR_ENABLE_DELAYS = 16
