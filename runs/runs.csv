@@ -73,3 +73,8 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,cpr,eco-read-clear-4,route,-94.3,,7.0,,0,6891.4
 2026-12-24,cpr,eco-read-clear-5,route,12.2,0.0,7.0,,0,6891.4
 2026-12-25,cpr,eco-clock-hold,route,13.0,0.0,7.0,,0,6891.4
+2026-12-25,cpr_tile,grade-1400-1,route,11.6,0.0,18.4,,0,2323.9
+2026-12-25,cpr,grade-1400-1,route,,,,6400,311,
+2026-12-25,cpr,grade-1400-1b,route,,,,6400,0,
+2026-12-25,cpr_tile,grade-1400-2,route,2.3,0.0,15.7,,0,2355.0
+2026-12-25,cpr,grade-1400-2,route,7.3,0.0,1.0,1264,0,
