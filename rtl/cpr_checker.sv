@@ -479,18 +479,33 @@ module cpr_checker import cpr_pkg::*; (
   end
 
   // ASSERTIONS
+  // They hold from the first reset on, since the start state is arbitrary.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   decision_aligned: assert property (
-    @(posedge clk_core) disable iff (clear !== 1'b0) !tag_valid[TAG_STAGES-1] || dec_valid
+    @(posedge clk_core) disable iff (clear !== 1'b0 || !reset_seen) !tag_valid[TAG_STAGES-1] || dec_valid
   );
 
   // A read that reaches the checker in the cycle of a decision is held one cycle, so a
   // sampling read and an increment never meet at one edge.
   no_count_at_read: assert property (
-    @(posedge clk) disable iff (core_reset !== 1'b0) !(status_read && decided)
+    @(posedge clk) disable iff (core_reset !== 1'b0 || !reset_seen) !(status_read && decided)
   );
 
   one_store_user: assert property (
-    @(posedge clk) disable iff (core_reset !== 1'b0) !(pilot_read && (fetch_issue || access_issue))
+    @(posedge clk) disable iff (core_reset !== 1'b0 || !reset_seen) !(pilot_read && (fetch_issue || access_issue))
   );
+`endif
 
 endmodule
