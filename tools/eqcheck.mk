@@ -29,7 +29,7 @@ EQ_TOP_NETLIST ?= $(call latest_netlist,$(EQ_TOP_LAYOUTS),$(TOP_BUILD)/synth/cpr
 EQ_TOP_WORK ?= $(EQ_BUILD)/top
 EQ_TOP_STAGES ?= $(TOP_BUILD)/synth/stages
 
-.PHONY: eq-tile eq-top eq-tile-fault
+.PHONY: eq-tile eq-top eq-tile-fault eq-top-fault
 
 eq-tile:
 	$(call eq_prove,$(EQ_TILE_WORK),cpr_tile,tools/eqcheck/cpr_tile.job,$(EQ_TILE_NETLIST),$(EQ_TILE_RTL),,,,$(EQ_TILE_STAGES))
@@ -54,6 +54,29 @@ eq-tile-fault:
 	python3 tests/faults/swap_gate.py $(BUILD)/cpr_tile/synth/cpr_tile.v $(EQ_BUILD)/fault/cpr_tile.v
 	$(call eq_prove,$(EQ_BUILD)/fault/tile,cpr_tile,tools/eqcheck/cpr_tile.job,$(EQ_BUILD)/fault/cpr_tile.v,$(EQ_TILE_RTL),,,1,$(EQ_TILE_STAGES))
 
+# The top's last netlist with its first AND2 swapped, or the one that EQ_TOP_FAULT_GATE names.
+# A fault that shows only after many cycles, such as one in the high bits of a status count,
+# ends with no answer and fails here.
+EQ_TOP_FAULT_GATE ?=
+
+eq-top-fault:
+	@test -s "$(EQ_TOP_NETLIST)" || { echo "eq: cpr: no netlist '$(EQ_TOP_NETLIST)'"; exit 1; }
+	mkdir -p $(EQ_BUILD)/fault
+	$(call eq_netlist,$(EQ_TOP_NETLIST),$(EQ_BUILD)/fault/cpr_final.v)
+	python3 tests/faults/swap_gate.py $(EQ_BUILD)/fault/cpr_final.v $(EQ_BUILD)/fault/cpr.v \
+		$(if $(EQ_TOP_FAULT_GATE),--instance '$(EQ_TOP_FAULT_GATE)')
+	$(call eq_prove,$(EQ_BUILD)/fault/top,cpr,tools/eqcheck/cpr.job,$(EQ_BUILD)/fault/cpr.v,$(EQ_TOP_RTL),$(EQ_MACRO_LIBS),cpr_tile,1,$(EQ_TOP_STAGES))
+
+# NETLIST
+# Written from a database, else copied. The log lies beside it.
+define eq_netlist
+	case "$(1)" in \
+	*.odb) EQ_ODB=$(1) EQ_NETLIST=$(2) $(LAYPNR) -no_init -exit tools/eqcheck/write_netlist.tcl \
+		> $(basename $(2)).log 2>&1 || { tail -20 $(basename $(2)).log; exit 1; } ;; \
+	*) cp $(1) $(2) ;; \
+	esac
+endef
+
 # PROOF
 # Arguments: work folder, top, job template, netlist (.v or .odb), RTL files,
 # macro libraries, black boxes, the exit code expected (0 if none) and the
@@ -71,13 +94,10 @@ define eq_prove
 		$(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(5) \
 		> $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 
-	case "$(4)" in \
-	*.odb) EQ_ODB=$(4) EQ_NETLIST=$(1)/netlist.v $(LAYPNR) -no_init -exit tools/eqcheck/write_netlist.tcl \
-		> $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; } ;; \
-	*) cp $(4) $(1)/netlist.v ;; \
-	esac
+	$(call eq_netlist,$(4),$(1)/netlist.v)
 	@test -s $(9)/hints.lec || { echo "eq: $(2): no synthesis stages in '$(9)'"; exit 1; }
 	cp -rL $(9) $(1)/in/stages
+	python3 tools/eqcheck/box_stages.py $(1)/in/stages $(1)/in/ref.v.boxes
 	python3 tools/eqcheck/drop_ports.py $(1)/netlist.v $(1)/in/net.v --top $(2) $(addprefix --port ,$(EQ_SCAN_OUTPUTS))
 
 	@sed -e "s|@LIBERTY@|$$(printf "'%s', " $(EQ_CELL_LIBS) $(6) | sed 's/, $$//')|" \
@@ -90,6 +110,7 @@ define eq_prove
 	echo $$code > exit_code; \
 	echo "eq: $(2) against $(4): exit $$code after $$(( SECONDS - start )) s, $(or $(8),0) expected"; \
 	grep -o "Verdict.*" eqcheck.out || tail -5 eqcheck.out; \
+	test -s report.json && python3 -c 'import json, sys; print("hints:", (json.load(open(sys.argv[1])).get("hints") or "none")[:200])' report.json; \
 	if [ $$code -ne $(or $(8),0) ]; then \
 		$(EQCHECK) --version; \
 		md5sum in/ref.v in/net.v; \
