@@ -301,10 +301,12 @@ RC6    The plan's counts: 18 NOR functions, not 19; a group   minor     The spar
 RC7    The plan said the registers that share the counts'     minor     Harmless, because the gate is open at that edge        equivalence of the ECO'd top with the patched
        gate never load at a read edge after a decision; a               anyway; the sentence is corrected.                     RTL (``make eq-eco``)
        read edge can be the decision edge itself.
-RC8    The top's equivalence hints are left out because the   minor     Not fixed in this release; a failed proof still fails  ``make eq-eco``
-       tile is not defined in the synthesis stages, so a                ``make eq-eco``, and the weakness is listed in the
-       one-bit fault ended as inconclusive after 670 s                  release notes.
-       instead of not equivalent.
+RC8    The top's equivalence hints are left out because the   minor     Partly fixed in release 3.0: the tile is declared as   ``make eq-top``, ``make eq-top-fault``; ``make
+       tile is not defined in the synthesis stages, so a                a box in each stage, the top's proof reads its hints   eq-eco`` in release 2.1
+       one-bit fault ended as inconclusive after 670 s                  (5 to 8 s), and a one-bit fault ends as not
+       instead of not equivalent.                                       equivalent in 24 s. A fault in the slip count's carry
+                                                                        into bit 7 still ends with no answer after 1,227 s,
+                                                                        so it fails the target without a verdict.
 G1     The plan's fallback for the column sums, a cut of the  serious   Dropped. The column sums are closed in the top, and    sign-off's ``slack`` of ``cpr_1400``; ``make
        tile's out_err share from 30% to 25%, leaves +13.7 ps            the tile's share of ``out_err`` stays at 30%.          flat-timing flat-budgets GRADE=1400``
        in the tile, so repair changes nothing and the top's
