@@ -93,6 +93,11 @@ above.
 The third base, release 3.0, takes release 2.1's change into the RTL at commit
 893df89 (``cpr_checker`` only: a ``STATUS`` read clears both counts), which
 release 2.1 made as a metal-only ECO, and changes nothing else in ``rtl/``.
+The third RTL freeze is commit 4664a23, declared after the first full pass at
+714.3 ps (run ``grade-1400``, trial 2). That commit only makes the checker's
+assertions wait for the first core reset, since sign-off's gate-level runs
+start from random values, and leaves the synthesized netlist as it was. The
+1.4 GHz grade needed no RTL change.
 
 The outline that the utilization targets give from the netlists of the first
 freeze is 67,951 um2, or 319.3 x 212.8 um at 1.5 to 1 (``rtl-freeze``), and
@@ -988,3 +993,19 @@ Costs and side effects, with the limits they meet:
   split moves to 57% and 43% in the tile's constraints, configuration and the
   section Port budgets of the tile together. ``make flat-budgets`` is read
   at both grades after every top run.
+
+Closure at 1.4 GHz
+~~~~~~~~~~~~~~~~~~
+
+Step 1 closed the tile at once and left the top unroutable, and the top's
+closure needed three changes that the plan had not foreseen (run
+``grade-1400``). The rebuilt top routed only after the router was called a
+second time on its routed design, and its clock balance then delayed every
+branch to one late branch: sixteen of column 3's output registers, which the
+placer had left in the south strip, 190 um from their gate's other registers.
+A placement step now moves such registers back to their gate's others before
+the chains are stitched, the balance counts the rebuilt tile's own 203 ps to
+its latest register, and the broadcast gives the top 57% of the period. Steps
+2 to 4 of the plan were not needed: no RTL changed for the grade, no share of
+``out_err`` moved and the top still takes no SLVT. The figures of the final
+layout at both grades are in the integration notes, section Speed grades.
