@@ -8,25 +8,33 @@ the clocks, resets, APB and scan enable come in on the west edge near the
 south-west corner. Inside, 16 tiles stand in 8 columns and 2 rows, and one
 SRAM row above them holds the 24 buffer SRAMs, three over each column, with
 the pilot store and the control block in the middle (Saar-CPR specification,
-section Floorplan). The block is not signed off (section Open items).
+section Floorplan).
 
-The figures below are from release 2.1, which ``make signoff`` built from a
-clean clone of 057fe0b (run ``release-2.1``). Release 2.1 is release 2.0 with a
-metal-only change at the top (a ``STATUS`` read clears the counts): its tile,
-outline, pins, placement and clock tree are release 2.0's, on the abutted
-outline of run ``top-abutted``, and only M1 to M7 and V1 to V6 changed. The
+Release 3.0 is one layout for two speed grades, the specification's 1.35 GHz
+(core period 740.7 ps) and 1.4 GHz (714.3 ps), and each grade is timed and
+checked on its own. Both levels are laid out once, at 714.3 ps, and the grades
+differ only in the core period (section Speed grades). The source holds the
+read-clear of the status counts (a ``STATUS`` read clears the slip and
+lock-loss counts at the edge at which it samples them), which release 2.1 had
+added to release 2.0's layout as a metal-only ECO. The block is not signed off
+at either grade, because the die area, the top's starting utilization and the
+aspect ratio miss their targets (section Open items).
+
+The figures below are from the build of run ``grade-1400``, trial 2, which
+commit 17be526's flow made from the RTL of the third freeze (4664a23). Its
+final DEFs have the md5 ``d30ce1bbb704`` (tile) and ``064a082454c9`` (top). The
 pins, the views and their comparison with flat timing come from ``make
-handoff`` and ``make handoff-compare`` on that same build (run
-``handoff-2.1``), which take the ECO'd top. Each table names the make target
-and release that made it. Release 1.0 (commit ababbfb) is the earlier layout on an
-outline 18.144 um wider, with the tile's clock pin on its west edge; its
-figures are in its release notes.
+handoff`` and ``make handoff-compare GRADE=1350`` and ``GRADE=1400`` on that
+build. Each table names the make target or sign-off configuration that made
+it. Release 1.0 (commit ababbfb) is the earlier layout on an outline 18.144 um
+wider, with the tile's clock pin on its west edge. Its figures are in its
+release notes.
 
 Outline and pins
 ----------------
 
 The die is 300.240 x 228.960 um. The 3,210 signal pins are read from
-``build/cpr/final/cpr.def`` (``make final-top``, release 2.0). Every pin
+``build/cpr/final/cpr.def`` (``make final-top``, run ``grade-1400``). Every pin
 is 0.024 um wide and 0.084 um deep, and neighbouring pins are at least 0.096 um
 apart, which is every second track of the 0.048 um M4 and M5 pitch. Tile
 column c stands at x = 3.024 + 37.152 c um and is 37.152 um wide, so the
@@ -52,43 +60,45 @@ Tile t carries ``in_data`` and ``out_data`` bits 96t + 95 to 96t. The input
 pins of a column's two tiles share the stretch under that column, so each bus
 runs straight north into the south strip. The output pins of a column's two
 tiles share the stretch over that column's group of three buffers, which
-includes the group's pin gap. The groups of columns 0 to 3 start at the west
-edge and those of columns 4 to 7 end at the east edge, so an output stretch
-lies west of its tile column in the western half and east of it in the
-eastern half. Over the pilot store and the control gap (x = 131.072 to
-172.192 um) the north edge carries only ``out_valid``, ``scan_out`` 7, 8, 19
-and 20, and 26 bits of column 4's outputs within 3.0 um of its group, where the
-pin placer put them. The bits of the two tiles are interleaved within each stretch, and
-the abstract gives every pin's place.
+includes the group's 3.0 um pin gap. The groups of columns 0 to 3 run east
+from the 3.024 um west channel, and those of columns 4 to 7 are mirrored and
+end 3.024 um short of the east edge. An output stretch therefore lies up to
+17.5 um west of its tile column in the western half and up to 17.5 um east of
+it in the eastern half. Over the pilot store and the control gap (x = 131.072
+to 169.168 um) the north edge carries only ``out_valid`` and ``scan_out`` 7,
+8, 19 and 20. The bits of the two tiles are interleaved within each stretch,
+and the abstract gives every pin's place.
 
 ======  =========================  ======================  =====================  ======================
 column  bits of ``in_data`` and    ``in_data`` x, um       buffer group x, um     ``out_data`` x, um
         ``out_data``
 ======  =========================  ======================  =====================  ======================
-0       95 to 0, 863 to 768        3.084 to 37.068         3.024 to 35.036        3.084 to 25.548
+0       95 to 0, 863 to 768        3.084 to 37.068         3.024 to 35.036        3.084 to 24.684
 1       191 to 96, 959 to 864      40.236 to 74.220        35.036 to 67.048       35.052 to 67.020
-2       287 to 192, 1055 to 960    77.388 to 113.964       67.048 to 99.060       67.116 to 98.988
+2       287 to 192, 1055 to 960    77.388 to 114.060       67.048 to 99.060       67.116 to 93.612
 3       383 to 288, 1151 to 1056   114.540 to 151.308      99.060 to 131.072      99.084 to 131.052
-4       479 to 384, 1247 to 1152   152.076 to 188.460      172.192 to 204.204     169.260 to 201.132
-5       575 to 480, 1343 to 1248   188.844 to 225.612      204.204 to 236.216     202.572 to 233.100
-6       671 to 576, 1439 to 1344   227.148 to 262.764      236.216 to 268.228     234.444 to 265.164
-7       767 to 672, 1535 to 1440   264.300 to 299.436      268.228 to 300.240     276.492 to 297.132
+4       479 to 384, 1247 to 1152   151.884 to 188.460      169.168 to 201.180     169.548 to 201.132
+5       575 to 480, 1343 to 1248   188.844 to 225.612      201.180 to 233.192     203.436 to 233.100
+6       671 to 576, 1439 to 1344   227.148 to 262.764      233.192 to 265.204     234.060 to 265.164
+7       767 to 672, 1535 to 1440   264.396 to 299.436      265.204 to 297.216     277.164 to 297.132
 ======  =========================  ======================  =====================  ======================
 
 The pin script (``flow/cpr/pins.tcl``) sets each bus's stretch from the
-floorplan, and the placer orders the pins within it, so single pins move by a
-few tracks between layouts.
+floorplan, and the placer orders the pins within it, so the pins at the ends
+of a stretch move between layouts. Against release 2.0 they moved by up to
+5.4 um (the east end of column 2's outputs), and ``pclk`` moved down by two
+tracks. The buffer groups are the SRAMs' places in the same DEF.
 
 Clocks and resets
 -----------------
 
-``clk`` (1.35 GHz) and ``pclk`` (200 MHz) are asynchronous to each other and
-enter on the west edge at y = 38.988 um and y = 41.676 um. The ``clk`` trunk
-runs from the pin up the west channel and along the row channel to the root
-gate in the middle of the tile array, and an H-tree in the row channel feeds
-each column (Saar-CPR specification, section Clocking). The chip drives each
-clock with the equivalent of a BUFx4_ASAP7_75t_R, which is what the
-constraints assume.
+``clk`` (1.35 GHz or 1.4 GHz, by grade) and ``pclk`` (200 MHz) are
+asynchronous to each other and enter on the west edge at y = 38.988 um and
+y = 41.580 um. The ``clk`` trunk runs from the pin up the west channel and
+along the row channel to the root gate in the middle of the tile array, and an
+H-tree in the row channel feeds each column (Saar-CPR specification, section
+Clocking). The chip drives each clock with the equivalent of a
+BUFx4_ASAP7_75t_R, which is what the constraints assume.
 
 ``rst_n`` and ``presetn`` are asserted low at any time and released through
 synchronizers inside the block, each in its own clock domain. Both clocks must
@@ -111,7 +121,9 @@ Port budgets and clock arrival
 
 Every port budget counts from the mean clock arrival at the block's registers,
 as sign-off times them, and not from the clock pin. The table gives what the
-chip may spend outside the block at the slow corner.
+chip may spend outside the block at the slow corner. The budgets are the
+same at both grades, so at 1.4 GHz the block's side of every ``clk`` port path
+is 26.4 ps shorter.
 
 ============================================  =====  ===========  ===========
 ports                                         clock  max delay    min delay
@@ -128,89 +140,150 @@ every port in scan shift (10 ns clocks)       both   4.0 ns       0
 
 Inputs are driven by the equivalent of a BUFx2_ASAP7_75t_R and every output
 sees 4 fF. The constraints that carry these figures are
-``constraints/cpr_func.sdc`` and ``constraints/cpr_shift.sdc``. They take the
-mean arrival from the sign-off command's ``at_mean_arrival`` procedure, which a
-chip-level timing run must also provide.
+``constraints/cpr_func.sdc``, which takes the core period from the flow's
+``CORE_PERIOD`` setting, and ``constraints/cpr_shift.sdc``. The hand-off gives
+the functional constraints once for each grade with the period written in
+(section Hand-off views). They take the mean arrival from the sign-off
+command's ``at_mean_arrival`` procedure, which a chip-level timing run must
+also provide. The procedure takes as the reference the ``clk`` register
+nearest the mean arrival over every ``clk`` register. In flat timing the
+reference is clocked 603.4 ps after the pin at SS and 344.9 ps at FF (``make
+flat-timing``, both grades).
 
-``make flat-clock`` on the layout of release 2.0 times both routed levels as
+The tile's constraints split every path between the tile and the top as
+shares of the period (Saar-CPR specification, section Port budgets of the
+tile), so both parts shrink by 3.6% at 1.4 GHz. From release 3.0 the
+broadcast and the clear (``in_cos``, ``in_sin``, ``in_clear``) give the top 57%
+and the tile 43%, where release 2.1 gave the top 55%.
+
+``make flat-clock GRADE=1400`` and ``GRADE=1350`` time both routed levels as
 one netlist, with the BUFx4 driver at the ``clk`` pin and the late derate of
-5%, and writes ``build/flat/6_final/clock_func_slow.log`` and
-``clock_func_fast.log``:
+5%. They write ``build/flat/1400/6_final/clock_func_slow.log`` and
+``clock_func_fast.log``, with the arrivals by level in ``clock_slow.txt`` and
+``clock_fast.txt``, and the same files under ``build/flat/1350/``. A clock
+arrival does not depend on the period, and the two grades give the same
+figures:
 
 ==========================================  ============  ============
 ``clk`` arrival after the pin               SS            FF
 ==========================================  ============  ============
-input port registers (1,545), mean          599.4 ps      342.6 ps
-output port registers (1,537), mean         609.2 ps      355.7 ps
-tile registers                              541.9 to      306.6 to
-                                            613.3 ps      361.7 ps
-top registers                               561.9 to      326.6 to
-                                            637.6 ps      369.6 ps
-insertion delay, latest of 39,552 sinks     637.6 ps      369.6 ps
-skew over every sink                        95.7 ps       63.0 ps
+input port registers (1,545), mean          609.1 ps      345.7 ps
+output port registers (1,537), mean         618.2 ps      358.0 ps
+tile registers                              572.4 to      318.0 to
+                                            622.0 ps      363.2 ps
+top registers                               584.8 to      330.0 to
+                                            638.6 ps      381.1 ps
+insertion delay, latest of 39,552 sinks     638.6 ps      381.1 ps
+skew over every sink                        66.2 ps       63.1 ps
 ==========================================  ============  ============
 
-The latest sink is a spare flop beside the pilot checker and the earliest a
-spare flop of a lower tile (section Spare cells). Without the spares the
-latest register is a read pointer of a span slice and the earliest are
-registers of the lower tiles, whose clock pins come about 20 ps before those of
-the upper tiles.
+The latest sink is a register of column 0's span slice, a corrected-word bit
+at SS and a read pointer at FF. The earliest are registers of the lower tiles,
+whose clock pins come about 20 ps before those of the upper tiles, and each
+tile spans 19 ps at SS from its earliest register to its latest. The root
+gate's enable register is clocked 40 ps ahead of the others on purpose, and
+it is the top's earliest at SS (584.8 ps).
 
 The 300 ps and 370 ps budgets hold only if the equalizer's output registers
-and the demapper's input registers are clocked at the same time as the
-block's own port registers. The chip's clock spine must therefore deliver
-``clk`` to the equalizer's output registers 593.4 ps after the block's ``clk``
-pin at SS and 340.1 ps after it at FF, and to the demapper's input registers
-603.7 ps and 353.6 ps after it. With a minimum delay of 0 ps on both sides,
-any skew left between the two sides falls on hold at the boundary. The APB
-budgets leave far more room, and ``pclk`` reaches its 308 registers 269.3 to
-304.7 ps after the pin at SS and 167.7 to 184.3 ps at FF in the top's Liberty
-view (section Liberty view against flat timing), without a driver or derate.
+and the demapper's input registers are clocked at the reference arrival. The
+chip's clock spine must therefore deliver ``clk`` to both 603.4 ps after the
+block's ``clk`` pin at SS and 344.9 ps after it at FF. The block's own port
+registers are clocked later on average (table above), and sign-off already
+times that difference inside the block. With a minimum delay of 0 ps on both
+sides, any skew left between the chip's registers and the reference falls on
+hold at the boundary. Flat timing leaves only +1.0 ps of hold at FF there, on
+the stream inputs (``in_data`` into their input registers). The APB budgets
+leave far more room, and ``pclk`` reaches its 308 registers 272.5 to 322.6 ps
+after the pin at SS and 168.8 to 192.2 ps at FF in the top's Liberty view
+(section Liberty view against flat timing), without a driver or derate.
 
 Liberty view against flat timing
 --------------------------------
 
 The top's Liberty views are timing models of the routed top with its tiles.
-``make handoff`` and then ``make handoff-compare`` on the layout of release
-2.1 compare the views at their ports with the hand-off netlists and SPEF
-of both levels timed as one. The comparison samples the ends and middle of
-both stream buses, the valids and every APB port group, and writes
-``build/handoff/compare/compare.txt``. Both sides are timed without driving
-cells, as the views are written, and without clock uncertainty. The table
-gives the largest difference, Liberty less flat, in each group, as a
-magnitude over the latest and earliest register of each insertion figure:
+``make handoff`` and then ``make handoff-compare GRADE=1400`` and
+``GRADE=1350`` on the build of run ``grade-1400`` compare the views at their
+ports with the hand-off netlists and SPEF of both levels timed as one, each
+with its grade's functional constraints. The comparison samples the ends and
+middle of both stream buses, the valids and every APB port group, and writes
+``build/handoff/compare/1400/compare.txt`` and
+``build/handoff/compare/1350/compare.txt``. Both sides are timed without
+driving cells, as the views are written, and without clock uncertainty. None
+of the compared figures depends on the period, and the two grades give the
+same table. It gives the largest difference, Liberty less flat, in each
+group, as a magnitude over the latest and earliest register of each insertion
+figure:
 
 ==============================================  ==========  ==========
 figure                                          SS          FF
 ==============================================  ==========  ==========
-input setup, stream and APB                     0.00 ps     0.00 ps
+input setup, stream and APB                     0.01 ps     0.01 ps
 input hold, stream and APB                      0.00 ps     0.00 ps
-clock to output, stream and APB                 0.90 ps     0.45 ps
-``clk`` insertion, every register (39,528)      0.34 ps     0.15 ps
-``clk`` insertion, input registers (1,545)      44.91 ps    25.46 ps
-``clk`` insertion, output registers (1,537)     45.45 ps    31.29 ps
+clock to output, stream and APB                 1.23 ps     0.45 ps
+``clk`` insertion, every register (39,528)      1.37 ps     0.59 ps
+``clk`` insertion, input registers (1,545)      29.24 ps    18.70 ps
+``clk`` insertion, output registers (1,537)     24.54 ps    23.21 ps
 ``pclk`` insertion, every register (308)        0.00 ps     0.00 ps
-``pclk`` insertion, output registers (34)       13.24 ps    3.30 ps
+``pclk`` insertion, output registers (34)       12.78 ps    3.78 ps
 ==============================================  ==========  ==========
 
-The port timing agrees to within 0.9 ps at both corners. The view carries one
+The port timing agrees to within 1.3 ps at both corners. The view carries one
 insertion range for each clock pin, taken over all of its registers (``clk``
-469.0 to 585.7 ps at SS and 267.4 to 331.6 ps at FF), so it cannot show the
+499.2 to 587.5 ps at SS and 280.3 to 340.0 ps at FF), so it cannot show the
 narrower spread of the port registers, and the spine above is set from flat
 timing. The view's insertion figures are taken without the driver and the
 derate that ``make flat-clock`` includes, and on the hand-off SPEF rather than
 a fresh extraction, so the two sets of figures differ.
 
-Over the sampled ports at SS the view gives the stream inputs a setup of -240
-to -293 ps and a hold of 381 to 457 ps at the pin, and the stream outputs a
-clock to output of 665 to 785 ps. At FF the same figures are -149 to -192 ps,
-227 to 259 ps and 373 to 434 ps.
+Over the sampled ports at SS the view gives the stream inputs a setup of -262
+to -300 ps and a hold of 403 to 487 ps at the pin, and the stream outputs a
+clock to output of 687 to 755 ps. At FF the same figures are -154 to -198 ps,
+241 to 268 ps and 382 to 419 ps.
+
+Speed grades
+------------
+
+Both grades are judged on the same layout, built at 714.3 ps. Their
+constraints differ only in the core period, and uncertainty, derates, the
+top's port budgets in ps, the APB at 2.5 ns and scan shift at 100 MHz are the
+same at both (Saar-CPR specification, section Speed grades). The margins on
+the build of run ``grade-1400`` are:
+
+=========================================  ==============  ==============  ========================================
+margin                                     1.35 GHz        1.4 GHz         made by
+                                           (740.7 ps)      (714.3 ps)
+=========================================  ==============  ==============  ========================================
+tile alone, setup at SS                    +19.53 ps       +1.05 ps        sign-off, configurations ``cpr_tile``
+                                                                           and ``cpr_tile_1400``
+tile alone, hold at FF                     +14.89 ps       +14.89 ps       the same
+top alone, setup at SS                     +33.24 ps       +6.84 ps        sign-off, configurations ``cpr`` and
+                                                                           ``cpr_1400``
+top alone, hold at FF                      +1.99 ps        +1.99 ps        the same
+flat, setup at SS (func)                   +33.7 ps        +7.3 ps         ``make flat-timing``, ``GRADE=1350``
+                                                                           and ``GRADE=1400``
+flat, hold at FF (func)                    +1.0 ps         +1.0 ps         the same
+top's use of a tile port, closest to its   ``in_sin``,     ``in_sin``,     ``make flat-budgets``, both grades
+share                                      389.4 of        389.4 of
+                                           422.2 ps        407.2 ps
+insertion delay and skew at SS (flat)      638.6, 66.2 ps  638.6, 66.2 ps  ``make flat-clock``, both grades
+=========================================  ==============  ==============  ========================================
+
+Hold does not depend on the grade. A period does not enter a hold check, and
+both grades share one layout, so every hold figure is the same at both. The
+top's +1.99 ps and flat +1.0 ps stay above release 2.0's +1.59 ps and +0.5 ps.
+
+The top alone has its worst setup path at both grades on the stream input
+(``in_data`` into its input register), whose 300 ps budget is fixed in ps, so
+it gives up the whole 26.4 ps at 1.4 GHz. Flat timing does the same on its
+worst path, from a tile's error sum into its column sum. The tile's worst
+path is a settings input into the slicer (``in_clip_max``), whose budget is a
+share of the period, so the tile keeps its 70% and gives up only 18.5 ps.
 
 Power grid
 ----------
 
 The block's supply pins are the top straps of its mesh on M9, read from
-``build/cpr/views/cpr.lef`` (``make views-top``, release 2.0):
+``build/cpr/views/cpr.lef`` (``make views-top``, run ``grade-1400``):
 
 =====  ====  ========================  ======  =========  ==================================
 net    pins  direction                 width   pitch      left edge
@@ -245,41 +318,75 @@ The chip must bring each supply to the block's M9 straps at least as densely,
 a bump every 43.2 um a net on both axes in this chessboard. A coarser map must
 be entered as sources and the drop run again before the figure means anything
 for the chip. Sign-off counts each SRAM at 1.5 mW in the drop (the
-specification's figure). On the layout of release 2.0 the top drops 1.87% on
-its worse rail against its 2.2%, and the tile 0.16% against 0.8% (whole
-sign-off runs of both levels in ``make signoff``, ``second-base``).
+specification's figure).
+
+The release 3.0 tile drops 0.135% at the 1.35 GHz grade's power and 0.144% at
+the 1.4 GHz grade's, each on VDD, its worse rail, against its 0.8% (whole
+sign-off runs of configurations ``cpr_tile`` and ``cpr_tile_1400`` on the
+build of run ``grade-1400``). No sign-off run of the release 3.0 top on that
+build included the drop, so the top's figure is release 2.1's, 1.87% on its
+worse rail against 2.2%, on the top layout that release 2.1 took unchanged
+from release 2.0 (whole sign-off runs in ``make signoff``, ``second-base``).
+The closure plan expects about 1.94% for the top at the 1.4 GHz grade's power
+(Saar-CPR specification, section Closure plan at 1.4 GHz).
 
 Power
 -----
 
-``make power``, run on the ECO'd top by ``make eco-checks`` in ``make
-signoff`` of release 2.1, simulates the bench's workloads on the routed
-netlists over 256 cycles each at 740.7 ps, and reports the power of the whole
-block in ``build/cpr_eco/power/power.txt``. Release 2.0's figures differ from
-these by 0.01 mW at most. SS (0.63 V,
-100 C) is judged and TT (0.7 V, 25 C) is for information. The SRAMs have a
+``make power GRADE=1350`` and ``GRADE=1400`` on the build of run
+``grade-1400`` simulate the bench's workloads on the routed netlists over 256
+cycles each, and report the power of the whole block in
+``build/power/1350/power.txt`` and ``build/power/1400/power.txt``. Each grade
+runs the bench with ``clk`` at its own period, so the 1.4 GHz figures come
+from the bench run at 714.3 ps, not from the 1.35 GHz figures scaled. SS (0.63
+V, 100 C) is judged and TT (0.7 V, 25 C) is for information. The SRAMs have a
 typical view only, which both corners read, so their figures are estimates.
+
+At 1.35 GHz (740.7 ps):
 
 =======  ==========  =========  ==========  ==========  =========  ========
 corner   workload    cells      clock tree  SRAMs       total      leakage
                                             (estimate)
 =======  ==========  =========  ==========  ==========  =========  ========
-SS       full load   205.72 mW  30.41 mW    178.69 mW   414.82 mW  4.48 mW
-SS       half load   115.75 mW  18.49 mW    91.80 mW    226.04 mW  4.51 mW
-SS       idle        10.04 mW   0.53 mW     3.28 mW     13.84 mW   4.30 mW
-TT       full load   243.04 mW  38.85 mW    178.70 mW   460.59 mW  0.66 mW
-TT       half load   135.22 mW  23.57 mW    91.81 mW    250.59 mW  0.66 mW
-TT       idle        7.97 mW    0.57 mW     3.28 mW     11.82 mW   0.60 mW
+SS       full load   210.44 mW  30.76 mW    178.68 mW   419.88 mW  4.92 mW
+SS       half load   118.40 mW  18.80 mW    91.80 mW    229.00 mW  4.95 mW
+SS       idle        10.90 mW   0.52 mW     3.28 mW     14.70 mW   5.02 mW
+TT       full load   246.93 mW  39.33 mW    178.69 mW   464.95 mW  0.73 mW
+TT       half load   137.27 mW  23.99 mW    91.80 mW    253.06 mW  0.74 mW
+TT       idle        8.26 mW    0.57 mW     3.28 mW     12.11 mW   0.71 mW
+=======  ==========  =========  ==========  ==========  =========  ========
+
+At 1.4 GHz (714.3 ps):
+
+=======  ==========  =========  ==========  ==========  =========  ========
+corner   workload    cells      clock tree  SRAMs       total      leakage
+                                            (estimate)
+=======  ==========  =========  ==========  ==========  =========  ========
+SS       full load   218.20 mW  31.92 mW    185.32 mW   435.44 mW  4.92 mW
+SS       half load   122.69 mW  19.51 mW    95.14 mW    237.34 mW  4.95 mW
+SS       idle        11.13 mW   0.53 mW     3.28 mW     14.94 mW   5.02 mW
+TT       full load   256.24 mW  40.82 mW    185.32 mW   482.38 mW  0.73 mW
+TT       half load   142.43 mW  24.89 mW    95.15 mW    262.48 mW  0.74 mW
+TT       idle        8.54 mW    0.59 mW     3.28 mW     12.41 mW   0.71 mW
 =======  ==========  =========  ==========  ==========  =========  ========
 
 Cells are the registers and logic of both levels, and the clock tree is the
 tree's buffers, inverters and clock gates with the wires that they drive.
 Flops count their clock pins under cells. Leakage is that of the cells and
-the tree. At SS the idle figure of the cells and the tree is 4.47% of full
-load, against a limit of 15%, and the half-load total is 54.49% of full load,
-against 58% (Saar-CPR verification plan, section Power workloads). Both are
-met. The SRAMs' view gives 178.7 mW at full load for the 25 SRAMs, about
-7.1 mW each, against the 1.5 mW each that the drop counts.
+the tree, and it is the same at both grades because the netlists are. The
+dynamic power grows with the clock, by about 3.7% at full load.
+
+==========================================  ========  ========  =====
+ratio at SS                                 1.35 GHz  1.4 GHz   limit
+==========================================  ========  ========  =====
+idle of the cells and the tree / full load  4.74%     4.66%     15%
+half-load total / full-load total           54.54%    54.51%    58%
+==========================================  ========  ========  =====
+
+Both ratios are met at both grades (Saar-CPR verification plan, section Power
+workloads). The SRAMs' view gives 178.7 mW at full load for the 25 SRAMs at
+1.35 GHz and 185.3 mW at 1.4 GHz, about 7.1 and 7.4 mW each, against the
+1.5 mW each that the drop counts.
 
 APB
 ---
@@ -305,8 +412,8 @@ clocks are timed at 10 ns, and every scan port has 4.0 ns outside the block.
 The flops of the reset synchronizers are on no chain.
 
 The chain lengths are those of the scan-shift check on the final layouts of
-release 2.0 (``make checks checks-top``, figures ``scan_chain_tile_*`` and
-``scan_chain_top_*``), spare flops included:
+run ``grade-1400`` (``make checks checks-top``), spare flops included. They
+are the same as in release 2.0:
 
 =========  =====  ========================  ===============================================
 chains     clock  flops                     contents
@@ -318,8 +425,8 @@ chains     clock  flops                     contents
 24         pclk   306                       the top's ``pclk`` flops
 =========  =====  ========================  ===============================================
 
-``make flat-timing`` in ``make signoff`` of release 2.0 gives the shift mode
-+4.719 ns of setup slack at SS and +0.5 ps of hold slack at FF.
+``make flat-timing`` on the same build gives the shift mode +4.652 ns of setup
+slack at SS and +1.0 ps of hold slack at FF, at both grades.
 
 Spare cells
 -----------
@@ -359,10 +466,14 @@ SDC                 ``cpr_tile_func_1400.sdc``,         ``cpr_func_1400.sdc``,
                     ``cpr_tile_shift.sdc``              ``cpr_shift.sdc``
 ==================  ==================================  ==================================
 
-The functional constraints are written once for each grade, with its core
-period (714.3 ps at 1.4 GHz, 740.7 ps at 1.35 GHz) in place of the flow's
-``CORE_PERIOD`` setting, so that a chip-level run reads them without the
-project's environment.
+The functional constraints are written once for each grade from the
+committed ``constraints/cpr_func.sdc`` and ``constraints/cpr_tile_func.sdc``,
+with the grade's core period (714.3 ps in the ``_1400`` files, 740.7 ps in the
+``_1350`` files) in place of the flow's ``CORE_PERIOD`` setting, so that a
+chip-level run reads them without the project's environment. The two files of
+a level differ in that line only. The shift constraints serve both grades.
+The layouts, abstracts, Liberty views, netlists and SPEF are the same for
+both grades.
 
 Each abstract obstructs its whole outline on every layer that its level uses.
 The Liberty views include the block's derate in setup and hold and leave it
@@ -381,7 +492,7 @@ The following rest on it:
   the top's Liberty views. The constraints give the SRAMs' own delays twice
   the derate of the cells (10% early and late), because they have no slow or
   fast view.
-* The SRAM column of the power table, which is the same at both corners.
+* The SRAM column of the power tables, which is the same at both corners.
 
 The static drop does not read the view, because the specification counts
 each SRAM at 1.5 mW. The SRAMs also have no GDS in the kit, so the merged GDS leaves their area
@@ -390,21 +501,30 @@ empty.
 Open items
 ----------
 
-The block is not signed off. For release 2.1 the whole sign-off run of the
-tile passes, and those of the base top and of the ECO'd top end SIGNOFF OPEN
-with every check passed but the die-area goal (``release-2.1``). Two items
-stand in ``signoff/pending`` for the top:
+The block is not signed off at either grade. On the build of run
+``grade-1400`` the whole sign-off runs of the tile pass at both grades
+(configurations ``cpr_tile`` and ``cpr_tile_1400``). The top's sign-off
+figures in these notes come from runs of the design, bench, placement,
+routing, power and timing checks, without the drop, DRC and LVS. Three items
+stand in ``signoff/pending`` for the top, and the die area is listed for both
+of its sign-off configurations (``cpr`` and ``cpr_1400``):
 
 * Die area. The outline is 68,743 um2 against the locked goal of 65,005 um2,
   the rule of the first RTL freeze on the netlists of the second. The tile
   columns abut and only the west channel stays. At 65,005 um2 the top's cells
   would fill 90% of the area left to them after placement and 105% in the
   final layout (runs ``top-abutted`` and ``top-area``).
-* Top utilization. The top's own cells fill 39.3% of the area left to them at
-  the floorplan, against 62%. The two tile rows and the SRAM row stack 199.4 um
-  of height that holds few of the top's cells.
+* Top utilization. The top's own cells fill 39.2% of the area left to them at
+  the floorplan (``make checks-top``), against 62%. The two tile rows and the
+  SRAM row stack 199.4 um of height that holds few of the top's cells.
+* Aspect ratio. The outline is 1.31 to 1 against about 1.5 to 1 with the long
+  side east-west. The tile rows and the SRAM row fix the height at
+  228.960 um, so 1.5 to 1 would take 343.44 x 228.96 um (78,634 um2)
+  (Saar-CPR specification, section Top).
 
-The chip has not given a bump map yet, so the drop rests on the map assumed
-in section Power grid. Hold at FF is thin: +1.4 ps at the ECO'd top alone
-(+1.6 ps in release 2.0) and +0.7 ps in flat timing, on paths inside the
-control block and from the scan inputs.
+The chip has not given a bump map yet, so the drop rests on the map assumed in
+section Power grid. Hold at FF is thin at both grades, with +1.99 ps at the
+top alone, on a tile's rotated output into a buffer SRAM's write data, and
++1.0 ps in flat timing, on the stream inputs. The tile keeps only +1.05 ps of
+setup at 1.4 GHz, on its settings inputs, which leaves little for a later ECO
+at that grade (run ``grade-1400``).

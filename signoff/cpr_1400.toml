@@ -23,3 +23,7 @@ lib = { slow = "build/cpr_tile/views/cpr_tile_ss.lib", typical = "build/cpr_tile
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.00159
+
+# Power at the grade's period: the bench's full-load run with the core clock at 714.3 ps.
+[power]
+workload = "test=full +period_ns=0.7143"

@@ -1,3 +1,5 @@
+# Release 2.1's configuration, which its own commit runs. From release 3.0 the change is in the
+# source and no ECO is built unless ECO_PATCH names one, which then needs a configuration of its own.
 # The read-clear ECO on release 2.0's routed top, in metal only on its spare cells. The tables after
 # the goals repeat those of signoff/cpr.toml, which a configuration cannot include beside a design
 # of its own.
