@@ -48,7 +48,7 @@ help:
 	@echo "make place-top      cpr through placement"
 	@echo "make checks         scan shift, four-state reset and figures of the placed levels"
 	@echo "make spares         the spare cells of both final layouts against their plan (spares-fault)"
-	@echo "make spares-eco     the spares that a metal-only ECO took, on the ECO'd top against the base's"
+	@echo "make spares-eco     the spares that a metal-only ECO took, on the ECO'd top against the base's (spares-eco-fault)"
 	@echo "make final-top      cpr through routing, the repair stage, fill and GDS"
 	@echo "make area-table     the top's cell area by origin at every stage of the layout, into build/cpr/area"
 	@echo "make power          idle and half-load power of the routed top, against full load"

@@ -1,6 +1,6 @@
 # SPARE CELLS
 # The spares of each level's final layout against the plan that the flow wrote when it placed them.
-.PHONY: spares spares-tile spares-top spares-eco spares-fault spares-pictures
+.PHONY: spares spares-tile spares-top spares-eco spares-fault spares-eco-fault spares-pictures
 SPARES_DIR := $(CHECKS_DIR)/spares
 SPARE_CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_*.lef)
 SPARE_MACRO_LEFS = $(TILE_LEF) $(REGFILE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
@@ -37,9 +37,7 @@ spares-eco:
 
 # The check must fail on a spare with a floating input, a spare removed and a spare moved out of
 # its bound, each in a copy of the tile's final layout, and on the top when more spares are asked
-# of the checker's surroundings than the top has. On the ECO'd top it must fail on a taken spare
-# whose first listed input is back on the tie net, and on a taken spare moved by 20 sites, which
-# stays within its group's bound.
+# of the checker's surroundings than the top has.
 spares-fault:
 	@mkdir -p $(SPARES_DIR)/fault
 	@for fault in floating removed moved; do \
@@ -56,7 +54,12 @@ spares-fault:
 	  echo "spares-fault: the check passed with too few spares near the checker"; exit 1; \
 	fi
 	@grep -m1 "^SPARE FAIL only" $(SPARES_DIR)/fault/short.log
-	@$(call spare_eco_inputs,spares-fault)
+
+# On an ECO'd top the check must fail on a taken spare whose first listed input is back on the tie
+# net, and on a taken spare moved by 20 sites, which stays within its group's bound.
+spares-eco-fault:
+	@mkdir -p $(SPARES_DIR)/fault
+	@$(call spare_eco_inputs,spares-eco-fault)
 	@for fault in eco-tied eco-moved; do \
 	  case $$fault in eco-tied) expected="taken but still on its group's tie";; eco-moved) expected="moved from";; esac; \
 	  python3 tests/faults/spoil_spares.py $(SPARE_ECO_DEF) $(SPARES_DIR)/fault/$$fault.def $$fault $(SPARE_TAKEN) || exit 1; \
