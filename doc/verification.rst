@@ -83,7 +83,7 @@ further sample every 128 cycles, so that a span decision that leaves
 ``STATUS`` as it was is read after as well. After a normal end ``STATUS``
 holds until the next set-up, so its last value always has a sample.
 
-A read clears both counts at the edge at which it samples them (release 2.1),
+A read clears both counts at the edge at which it samples them (from release 2.1),
 so the listed value holds the slips and lock losses since the read before. The
 generator finds the sample cycles on a model run without reads and takes the
 values from a second run with a read at each of them. No decision falls inside
@@ -286,8 +286,8 @@ meets a span decision is also checked at the top, through APB and the link
 Counts cleared by a read
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 2.1 a ``STATUS`` read clears both counts at the ``clk`` edge at which
-it samples them. The model's ``STATUS`` register does the same, two edges
+A ``STATUS`` read clears both counts at the ``clk`` edge at which it samples
+them. The model's ``STATUS`` register does the same, two edges
 after the model's own span decision, where the design shows it. A read that
 samples at the edge where a decision reaches ``STATUS`` returns every field
 from before it, and the decision's event goes to the next read. The checker
@@ -542,16 +542,18 @@ that the table leaves alone keeps its start net. The report lists the taken
 spares by kind and by group, the free spares near the pilot checker and, for
 each kind, the farthest free site from a free spare of that kind. These
 distances are figures only, because a taken spare is expected to leave its
-kind's bound. ``make spares-fault`` shows the check failing on a taken input
-put back on the tie net and on a taken spare moved by 20 sites.
+kind's bound. ``make spares-eco-fault`` shows the check failing on a taken
+input put back on the tie net and on a taken spare moved by 20 sites.
 
 Release 2.1
 -----------
 
-Release 2.1's tests live in the patched copy (``eco/status_clear.patch``),
-whose own verification plan adds the bench run ``reads`` and the read-clear
-cases of the checker and ``STATUS`` unit benches. ``make eco-test`` and
-``make eco-unit-tests`` run them in ``build/cpr_eco/src``. On the ECO'd top,
+Release 2.1's tests lived in the patched copy (``eco/status_clear.patch``),
+whose own verification plan added the bench run ``reads`` and the read-clear
+cases of the checker and ``STATUS`` unit benches. From release 3.0 they are in
+the source and run with the rest (``make test``, ``make unit-tests``). At
+release 2.1's commit, ``make eco-test`` and ``make eco-unit-tests`` run them in
+``build/cpr_eco/src``. On release 2.1's ECO'd top,
 ``make eq-eco`` proves the final netlist equal to the patched RTL with the
 spares in, ``make spares-eco`` checks the taken spares, ``make eco-layers``
 lists the masks that changed and fails where a held one changed, and ``make
