@@ -25,8 +25,10 @@ commit 17be526's flow made from the RTL of the third freeze (4664a23). Its
 final DEFs have the md5 ``d30ce1bbb704`` (tile) and ``064a082454c9`` (top). The
 pins, the views and their comparison with flat timing come from ``make
 handoff`` and ``make handoff-compare GRADE=1350`` and ``GRADE=1400`` on that
-build. Each table names the make target or sign-off configuration that made
-it. Release 1.0 (commit ababbfb) is the earlier layout on an outline 18.144 um
+build. ``make signoff`` on a clean clone of 5ea916c rebuilt both levels to the
+same final DEFs and ran the whole sign-off of each level at each grade (run
+``release-3.0``), so every figure here is also that run's. Each table names
+the make target or sign-off configuration that made it. Release 1.0 (commit ababbfb) is the earlier layout on an outline 18.144 um
 wider, with the tile's clock pin on its west edge. Its figures are in its
 release notes.
 
@@ -321,14 +323,11 @@ for the chip. Sign-off counts each SRAM at 1.5 mW in the drop (the
 specification's figure).
 
 The release 3.0 tile drops 0.135% at the 1.35 GHz grade's power and 0.144% at
-the 1.4 GHz grade's, each on VDD, its worse rail, against its 0.8% (whole
-sign-off runs of configurations ``cpr_tile`` and ``cpr_tile_1400`` on the
-build of run ``grade-1400``). No sign-off run of the release 3.0 top on that
-build included the drop, so the top's figure is release 2.1's, 1.87% on its
-worse rail against 2.2%, on the top layout that release 2.1 took unchanged
-from release 2.0 (whole sign-off runs in ``make signoff``, ``second-base``).
-The closure plan expects about 1.94% for the top at the 1.4 GHz grade's power
-(Saar-CPR specification, section Closure plan at 1.4 GHz).
+the 1.4 GHz grade's, on its worse rail, against its 0.8%, and the top drops
+1.83% and 1.92% against 2.2% (whole sign-off runs of the four configurations in
+``make signoff``, run ``release-3.0``). The closure plan expected about 1.94%
+for the top at the 1.4 GHz grade's power (Saar-CPR specification, section
+Closure plan at 1.4 GHz).
 
 Power
 -----

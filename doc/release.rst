@@ -33,8 +33,123 @@ tile is release 1.1's. Release 1.0's final DEF md5 was not recorded at the
 time, so its row is the first record of it.
 
 
-.. Release 3.0's notes go here, above release 2.1's, once its sign-off runs
-   have been made.
+Release 3.0
+-----------
+
+Release 3.0 of Saar-CPR is the third base. It takes release 2.1's change into
+the source (a ``STATUS`` read clears both counts at the edge at which it
+samples them; interface, section Status counts), and it adds a faster speed
+grade: the same layouts are signed off at the specification's 1.35 GHz
+(740.7 ps) and at 1.4 GHz (714.3 ps), for a line rate 3.7% above 43.2 GBd.
+Both levels are laid out once, at 714.3 ps, so the 1.35 GHz grade gains the
+26.4 ps on every setup path. The outline and floorplan are release 2.0's. The
+RTL is frozen at 4664a23, and the grade needed no RTL change (specification,
+sections RTL freeze and Speed grades). The block is **not signed off**: the
+die area, the top's starting utilization and the aspect ratio miss their
+targets, as in release 2.0.
+
+What changed
+~~~~~~~~~~~~
+
+* ``rtl/``, the model, the cases and the benches hold the read-clear, as
+  ``eco/status_clear.patch`` made them from release 2.0. The checker's
+  assertions wait for the first core reset, since sign-off's gate-level runs
+  start from random values.
+* The func SDCs read the core period from ``CORE_PERIOD``, which each sign-off
+  configuration sets (``signoff/cpr_1400.toml`` and
+  ``signoff/cpr_tile_1400.toml`` beside ``cpr.toml`` and ``cpr_tile.toml``),
+  and the hand-off gives a self-contained SDC for each grade.
+* The layouts (run ``grade-1400``): the route stage calls the router again
+  while violations are left, the span's output and corrected registers stay
+  with their gate's others, the balance counts the rebuilt tile's 203 ps, and
+  the broadcast gives the top 57% of the period.
+* Our own period-dependent scripts run at either grade (``GRADE=1350`` or
+  ``1400``), and flat hold may not fall below release 2.0's +0.5 ps, nor the
+  top's hold below +1.59 ps (a goal of both top configurations).
+* The top's equivalence proofs read their hints, and ``make eq-top-fault``
+  shows a one-bit fault in the top end as not equivalent (24 s).
+* The ECO stage holds the clock nets' wires through its route (run
+  ``eco-clock-hold``, on release 2.1's ECO).
+
+Margins
+~~~~~~~
+
+=================================  ===================  ===================
+figure                             1.35 GHz, 740.7 ps   1.4 GHz, 714.3 ps
+=================================  ===================  ===================
+tile setup, hold (sign-off)        +19.53, +14.89 ps    +1.05, +14.89 ps
+top setup, hold (sign-off)         +33.24, +1.99 ps     +6.84, +1.99 ps
+flat setup SS, hold FF             +33.7, +1.0 ps       +7.3, +1.0 ps
+insertion delay, skew (SS)         638.6, 66.2 ps       638.6, 66.2 ps
+idle, half load (SS)               4.74%, 54.54%        4.66%, 54.51%
+full load, SS                      419.9 mW             435.4 mW
+=================================  ===================  ===================
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8`` ran on a clean clone of 5ea916c with an empty
+HOME and took 92.7 minutes (run ``release-3.0``, excerpts
+``make-signoff-3.0``):
+
+===============  ====================================================================
+configuration    verdict
+===============  ====================================================================
+cpr_tile         SIGNOFF PASS, 27 passed, ``record`` included; setup +19.53 ps, hold
+                 +14.89 ps
+cpr_tile_1400    SIGNOFF PASS, 27 passed; setup +1.05 ps, hold +14.89 ps
+cpr              SIGNOFF OPEN, 29 passed, ``goals`` open on the die area only; setup
+                 +33.24 ps, hold +1.99 ps, 204.7 mW
+cpr_1400         SIGNOFF OPEN, 29 passed, ``goals`` open on the die area only; setup
+                 +6.84 ps, hold +1.99 ps, 215.1 mW
+===============  ====================================================================
+
+Our own scripts passed at both grades but two. ``checks-top`` failed on the
+top's utilization (39.2%, listed), and ``spares-fault`` stopped on release
+2.1's ECO'd top, which release 3.0 does not build. Its ECO faults moved to
+``spares-eco-fault`` (739c75d), and ``make spares-fault`` at 4370c45 passed on
+the same build without a layout stage running again. ``make handoff`` and
+``make handoff-compare`` at both grades passed on that build. CI on a clean
+clone of 4370c45 passed its 32 steps in 36.8 minutes.
+
+Rebuilding 3.0
+~~~~~~~~~~~~~~
+
+Release 3.0 rebuilds from 5ea916c as every release does:
+
+.. code-block:: sh
+
+   git clone REPOSITORY saar-cpr-3.0 && cd saar-cpr-3.0 && git checkout 5ea916c
+   ln -s /path/to/empty/folder build
+   make place-tile final-tile views-tile place-top final-top views-top NUM_CORES=8
+   md5sum build/cpr_tile/final/cpr_tile.def build/cpr/final/cpr.def
+
+=======  =======  ==================  ==================
+release  commit   tile final DEF      top final DEF
+=======  =======  ==================  ==================
+3.0      5ea916c  ``d30ce1bbb704``    ``064a082454c9``
+=======  =======  ==================  ==================
+
+Release 2.1 rebuilds from its own commit (section Rebuilding 2.0 and 2.1).
+
+Open items
+~~~~~~~~~~
+
+* Die area (68,743 against 65,005 um2) at both grades
+  (``cpr:goals:die_area_um2``, ``cpr_1400:goals:die_area_um2``), the top's
+  starting utilization (39.2% against 62%, ``utilization_top``) and the aspect
+  ratio (1.31 to 1 against about 1.5 to 1, ``aspect_ratio_top``), in
+  ``signoff/pending``.
+* The tile keeps only +1.05 ps of setup at 1.4 GHz, on its settings inputs
+  into the slicer, and the top +1.99 ps of hold at FF; a later ECO at the
+  faster grade has little room.
+* A fault deep in a status count (the slip count's carry into bit 7) still
+  ends the top's equivalence proof with no answer after about 20 minutes. It
+  fails the check, but without a verdict (design review, row RC8).
+* The static drop still rests on the assumed bump map.
+* The 371 span registers that the placement step moved were not checked one by
+  one (run ``grade-1400``).
+
 
 Release 2.1
 -----------
