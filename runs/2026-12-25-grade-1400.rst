@@ -36,7 +36,12 @@ trial  change                                      tile setup, hold ps   top set
 Trial 0 is the plan's reading (specification, section Closure plan at 1.4
 GHz). Trial 1 closed the tile at once: synthesis at the shorter period and
 repair took the slicer, rotator and detector paths from -10.1 to +13.2 ps, for
-SLVT 22.9% to 24.4% and cell area 2,316.5 to 2,323.9 um2.
+SLVT 22.9% to 24.4% and cell area 2,316.5 to 2,323.9 um2. The tile's netlist
+at 714.3 ps fills its unchanged outline to a starting utilization of 71.6%
+(71.7% in trial 2, ``make checks``), against 71.4% in release 2.0: it has
+14,044 cells (14,054 in trial 2) against 13,991, the faster adders and wider
+cells that synthesis picks for the shorter period. It closed at that outline,
+so the outline was not grown.
 
 The top of trial 1 did not route. The placer's wire length grew 3.8% (584,015
 to 605,967 um) and the global route's 8.6%, and the crowded middle of the row
