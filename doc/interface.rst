@@ -155,7 +155,9 @@ after its own reset.
 
 ``CTRL.enable`` reaches the core only after every settings write before it has
 been acknowledged by the core, so that all settings written before an enable
-apply from the first word.
+apply from the first word. After a core reset with ``CTRL.enable`` at 1 the core
+starts the enable sequence only once the copy sent after the reset has arrived,
+so the loop restarts from the programmed ``init_freq``.
 
 Where requests meet
 -------------------
@@ -187,6 +189,10 @@ APB and checker access the store at once    The checker wins. The APB access wai
                                             low for the first cycle without a checker read.
 APB write to an entry the checker reads     The order is free. The checker reads either the old or    ``access`` (``access_2``)
                                             the new entry for that pilot word, never a mix.
+APB write to entry 0 during the search      The checker reads entry 0 again after the write. The      ``pilots``
+                                            search compares with the new entry from the third
+                                            ``clk`` edge after the store is written, and with the
+                                            held one before.
 two pilot-store accesses back to back       The second waits until the handshake of the first has     ``idle``, ``access``
                                             returned to idle. A read after a write returns the new
                                             entry.
@@ -308,7 +314,9 @@ disable     the input port closes and ``out_valid`` goes low, the clear is appli
 
 A clear empties the span buffer and restarts the span search, the loop and the
 checker from their programmed initial state. The loop holds its initial state
-until the first word after the clear is taken.
+until the first word after the clear is taken. After a core reset with the
+subcarrier enabled, the enable sequence starts once the settings copy sent
+after the reset has arrived, so the programmed ``init_freq`` holds there too.
 
 Test
 ----

@@ -324,9 +324,10 @@ them one cycle after they leave tile 0, together with the word's tags.
 =========  ===========================================================================
 state      behaviour
 =========  ===========================================================================
-SEARCH     Entry 0 is read once on entering the state and held. The first decision
-           word whose two decisions both match entry 0 under one turn is taken as
-           span word 0: the origin moves to its address and the state becomes ARMED.
+SEARCH     Entry 0 is read on entering the state and held. A write to entry 0
+           reads it again (below). The first decision word whose two decisions
+           both match the held entry 0 under one turn is taken as span word 0:
+           the origin moves to its address and the state becomes ARMED.
 ARMED      Waits for the next word written at the origin, which starts a counted
            span. The state becomes TEST.
 TEST       Counts the span. At its word 111, if the best count reaches
@@ -350,8 +351,17 @@ turn holds until a new lock decides another. A clear sets SEARCH, the pending
 and applied turns to 0 and the miss count to 0.
 
 The checker reads the pilot store only for the pilot words of counted spans,
-once a word, when the word is written to the buffer, and once on entering
-SEARCH.
+once a word, when the word is written to the buffer, once on a clear or on
+entering SEARCH, and once after each write to entry 0.
+
+A write to entry 0 makes the checker read the entry again in the next cycle
+without a pilot-word read, so that software can write or rewrite the pilots
+while the subcarrier runs. In SEARCH no pilot word is read, so the read
+follows the write at once, and every decision word compared from the third
+``clk`` edge after the write's edge on is compared with the new entry. Up to
+then the held entry serves. Release 3.0 read entry 0 only on a clear and on
+entering SEARCH, so a table written after the enable was never searched for,
+and neither was a new entry 0 after a lock loss, until the next clear.
 
 The checker also counts slips and lock losses for ``STATUS``. A slip is a
 decision at word 111 in LOCKED, with the best count at or above
@@ -410,7 +420,14 @@ before the input port opens.
 
 The subcarrier enable crosses through its own ``cpr_sync``. The APB side
 changes the level that it sends only when no copy is due or in flight, so an
-enable never overtakes the settings written before it.
+enable never overtakes the settings written before it. The APB side keeps
+the enable high through a core reset, and the core's copy returns to the
+reset values there, so the sequencer starts an enable only once the settings
+receiver has taken a copy since the core reset (``settings_valid``). The
+enable that the core sees as it leaves reset thus also waits for the settings,
+and the clear loads the loop's integrator with the programmed ``init_freq``.
+Release 3.0 started it at once, and the re-sent copy arrived after the clear,
+so the loop ran from ``init_freq`` = 0 until the next disable and enable.
 
 Access handshake
 ~~~~~~~~~~~~~~~~
@@ -441,6 +458,8 @@ at least two ``pclk`` samples of the core-reset status.
 A disable closes the input port and drives ``out_valid`` low in the same cycle,
 applies the clear for 8 cycles and then closes the root gate. An enable opens
 the root gate, applies the clear for 8 cycles and then opens the input port.
+The sequencer starts an enable from IDLE only with a settings copy taken since
+the last core reset, and opens the port only with one, as above.
 Every leaf gate's enable includes the local reset and clear, so state is
 cleared even with no valid word. The clear is not held while the block is
 disabled, so that leaf gates stay shut then.
