@@ -397,12 +397,14 @@ module cpr_checker import cpr_pkg::*; (
   // entry serves until the new read lands two cycles later, because the span decision here
   // comes two cycles after the compare edge and the search must start two cycles after it.
   logic       store_write;
+  logic       zero_written;                  // entry 0 is read again after a write
   logic [6:0] store_addr;
 
   assign fetch_issue  = fetch_pending && !clear && !core_reset && !pilot_read;
   assign checker_read = pilot_read || fetch_issue;
   assign access_issue = access_pending && !checker_read && !core_reset;
   assign store_write  = access_issue && access_write;
+  assign zero_written = store_write && (access_entry == 7'd0);
 
   always_comb begin
     if (pilot_read) begin
@@ -454,7 +456,7 @@ module cpr_checker import cpr_pkg::*; (
       status_wait     <= access_start && access_status && count_last;
       access_done     <= access_issued || (access_start && access_status && !count_last) || status_wait;
       store_read_done <= (checker_read || access_issue) && !store_write;
-      if (clear || enter_search) begin
+      if (clear || enter_search || zero_written) begin
         fetch_pending <= 1'b1;
       end else if (fetch_issue) begin
         fetch_pending <= 1'b0;

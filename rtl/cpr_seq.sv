@@ -76,8 +76,11 @@ module cpr_seq
     end else begin
       core_in_reset <= 1'b0;
       case (state)
+        // The APB side holds its enable through a core reset, so an enable
+        // waits for the settings copy that follows the reset: the clear loads
+        // the loop from the active settings.
         IDLE: begin
-          if (enable_sync) begin
+          if (enable_sync && settings_valid) begin
             state <= WAKE;
             count <= '0;
             clear <= 1'b1;
@@ -154,6 +157,8 @@ module cpr_seq
     clear |-> root_open);
   port_after_settings: assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
     port_open |-> settings_valid && !clear && state == RUN);
+  wake_after_settings: assert property (@(posedge clk) disable iff (core_reset || !reset_seen)
+    state == WAKE |-> settings_valid);
 `endif
 
 endmodule
