@@ -1,13 +1,15 @@
 import copy
 import math
+import os
 import re
 from dataclasses import dataclass
 from pathlib import Path
 
 
 # SIZES
-# LANES follows the RTL package, so that the model and the design cannot differ in size.
-PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "cpr_pkg.sv"
+# LANES follows the RTL package, so that the model and the design cannot differ in size. CPR_PACKAGE
+# names another copy of the package, such as one built with another LANES.
+PACKAGE = Path(os.environ.get("CPR_PACKAGE") or Path(__file__).resolve().parent.parent / "rtl" / "cpr_pkg.sv")
 LANES = int(re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)", PACKAGE.read_text())[1])
 TILES = 16
 SYMBOLS = TILES * LANES
@@ -16,6 +18,7 @@ SPAN_WORDS = 128
 LAST_PILOT_WORD = 111
 SETTINGS_DELAY = 96                 # cycles from a settings event to its first possible boundary
 ENTRY_READ_CYCLES = 2               # entry 0 is held two cycles after entering SEARCH
+ENTRY_ZERO_EDGES = 3                # from a store write of entry 0 to the first compare with the new entry
 COMPARE_STAGE = 13                  # tile 0's decisions pass one register after stage 12 to the checker
 
 SEARCH, ARMED, TEST, LOCKED = range(4)
@@ -280,6 +283,10 @@ class Model:
         self.cycle = 0
         self.port_open = True
 
+        # pilot-store writes of this cycle's edge, and the edges at which writes to entry 0 reach the search
+        self.store_writes = []
+        self.entry_zero_due = []
+
         # settings
         self.active = settings
         self.shadow = None
@@ -320,6 +327,7 @@ class Model:
         self.state = SEARCH
         self.origin = 0
         self.entry_wait = 0
+        self.entry_zero = self.pilots[0]
         self.counts = (0, 0, 0, 0)
         self.best_count = 0
         self.pending_turn = 0
@@ -336,6 +344,15 @@ class Model:
         """Settings event in the current cycle."""
         self.shadow = settings
         self.shadow_edge = self.cycle + SETTINGS_DELAY
+
+    def write_pilot(self, entry, pilot):
+        """Pilot-store write that lands at the edge ending the current cycle.
+
+        A checker read of the store at that edge returns the old entry, because the checker's reads
+        win and the write goes to the next free edge. After a write to entry 0 the search compares
+        with the new entry from the third edge on, and with the held one before.
+        """
+        self.store_writes.append((entry, tuple(tuple(symbol) for symbol in pilot)))
 
     def snapshot(self):
         """Every register and the buffer, for comparing the state at two cycles."""
@@ -496,11 +513,14 @@ class Model:
         if self.state == ARMED and boundary:
             state = TEST
 
+        while self.entry_zero_due and self.entry_zero_due[0] <= self.cycle:
+            self.entry_zero = self.pilots[0]
+            self.entry_zero_due.pop(0)
         decided, compared = self.pilot_decisions, self.tags[COMPARE_STAGE]
         if decided.valid:
             first, second = decided.data
         if decided.valid and self.state == SEARCH and self.entry_wait == 0:
-            entry = self.pilots[0]
+            entry = self.entry_zero
             both = zip(turn_matches(first, entry[0]), turn_matches(second, entry[1]))
             if any(a and b for a, b in both):
                 origin = compared.address
@@ -516,9 +536,17 @@ class Model:
                 lock_losses = min(lock_losses + loss, EVENT_COUNT_MAX)
                 counts = (0, 0, 0, 0)
 
+        # PILOT STORE
+        for entry, pilot in self.store_writes:
+            self.pilots[entry] = pilot
+            if entry == 0:
+                self.entry_zero_due.append(self.cycle + ENTRY_ZERO_EDGES)
+        self.store_writes = []
+
         entry_wait = max(self.entry_wait - 1, 0)
         if state == SEARCH and self.state != SEARCH:
             entry_wait = ENTRY_READ_CYCLES
+            self.entry_zero = self.pilots[0]
 
         # SETTINGS
         next_active = active

@@ -1,11 +1,12 @@
 import cmath
+import copy
 import math
 import random
 import unittest
 from dataclasses import replace
 
 from model.cpr_model import (
-    COMPARE_STAGE, EVENT_COUNT_MAX, LANES, LAST_PILOT_WORD, LOCKED, SEARCH, SPAN_WORDS, STATUS_DELAY, SYMBOLS,
+    ARMED, COMPARE_STAGE, EVENT_COUNT_MAX, LANES, LAST_PILOT_WORD, LOCKED, SEARCH, SPAN_WORDS, STATUS_DELAY, SYMBOLS,
     TABLE, TEST, Model, Settings, cosine_sine, detect, is_pilot_word, pack_word, quarter_turn, rotate, sat8,
     slice_symbol, status_word, unpack_word)
 
@@ -251,6 +252,67 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(states[SPAN_WORDS + LAST_PILOT_WORD + DECIDED - 1], TEST)
         self.assertEqual(states[SPAN_WORDS + LAST_PILOT_WORD + DECIDED], SEARCH)
         self.assertEqual(model.origin, LAST_PILOT_WORD + 3)
+
+
+# A pilot coordinate of -128 matches no decision.
+NEVER = ((-128, -128, -128, -128), (-128, -128, -128, -128))
+
+
+class PilotWriteTest(unittest.TestCase):
+
+    # Every word holds entry 0's pilots, so that the search compares a match in every cycle.
+    def test_entry_zero_written_in_search(self):
+        first, second = (2, 2, 0, 0), (0, 2, 2, 0)
+        word = pack_word([tuple(16 * x for x in first), tuple(16 * x for x in second)]
+                         + [(16, 16, 0, 0)] * (SYMBOLS - 2))
+        for landing in (30, 31, 57):
+            model = Model(CLEAN, [NEVER] + [((4, 0, 0, 0), (0, 4, 0, 0))] * (SPAN_WORDS - 1))
+            states = []
+            for cycle in range(landing + 8):
+                if cycle == landing:
+                    model.write_pilot(0, (first, second))
+                model.step(True, word)
+                states.append(model.state)
+            self.assertEqual(states[landing + 2], SEARCH, f"write at {landing}")
+            self.assertEqual(states[landing + 3], ARMED, f"write at {landing}")
+            self.assertEqual(model.origin, (landing + 3 - DECIDED) % SPAN_WORDS)
+
+    def test_checker_read_wins(self):
+        pilots, traffic, _ = clean_workload(3 * SPAN_WORDS, phase=300, freq=4)
+        model = Model(CLEAN, pilots)
+        cycle = 0
+        while not (model.state == LOCKED and model.stage[7].valid
+                   and (model.write_pointer - model.origin) % SPAN_WORDS == 8):
+            model.step(True, traffic[cycle])
+            cycle += 1
+        new = ((2, 0, 0, 2), (0, -2, 2, 0))
+        same_edge, edge_before = copy.deepcopy(model), copy.deepcopy(model)
+        same_edge.write_pilot(8, new)
+        same_edge.step(True, traffic[cycle])
+        self.assertEqual(same_edge.tags[8].pilot, pilots[8])
+        self.assertEqual(same_edge.pilots[8], new)
+
+        # as a write at the edge before leaves the store
+        edge_before.pilots[8] = new
+        edge_before.step(True, traffic[cycle])
+        self.assertEqual(edge_before.tags[8].pilot, new)
+
+    # Entry 0 rewritten while locked is searched for after the loss, because entering SEARCH reads it.
+    def test_entry_zero_written_while_locked(self):
+        pilots, traffic, _ = clean_workload(7 * SPAN_WORDS, phase=300, freq=4, blank_spans=(2, 3, 4, 5))
+        new = ((2, 0, 0, 2), (0, -2, 2, 0))
+        model = Model(CLEAN, pilots)
+        losses = []
+        for cycle, word in enumerate(traffic):
+            if cycle == 2 * SPAN_WORDS + 40:
+                self.assertEqual(model.state, LOCKED)
+                model.write_pilot(0, new)
+            before = model.state
+            model.step(True, word)
+            if before == LOCKED and model.state == SEARCH:
+                losses.append(cycle)
+                self.assertEqual(model.entry_zero, new)
+        self.assertEqual(losses, [5 * SPAN_WORDS + LAST_PILOT_WORD + DECIDED])
 
 
 # Span decisions driven directly, with the counts of a span as the checker holds them at word 111
