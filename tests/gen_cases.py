@@ -1,3 +1,4 @@
+import argparse
 import math
 import random
 import sys
@@ -9,7 +10,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.cpr_model import (  # noqa: E402
     EVENT_COUNT_MAX, LANES, LAST_PILOT_WORD, SPAN_WORDS, SYMBOLS, WORD_BITS, Model, Settings, is_pilot_word,
-    pack_word, pilot_words, sat8, slice_symbol, slicer_nearest, slicer_parity, slicer_scale,
+    pack_word, pilot_words, quarter_turn, sat8, slice_symbol, slicer_nearest, slicer_parity, slicer_scale,
     unpack_word)
 
 CASES = ROOT / "tests" / "cases"
@@ -26,6 +27,14 @@ SETTLE = 32                         # idle cycles after the drain that empty the
 # Ending events that the bench starts before the end of the traffic, as its play_segment does
 DISABLE_LEAD = 64
 APB_RESET_LEAD = 150
+
+# PILOT WRITES
+# The bench starts a pilot write at its cycle C and ends it by C + PILOT_WINDOW, so the store is written
+# at some edge in between. A write starts PILOT_LEAD cycles after a word at span word 0 was taken, once
+# that word has been read from the store and compared with entry 0, so that the window ends before the
+# next span's.
+PILOT_WINDOW = 96
+PILOT_LEAD = 15
 
 # LOOP GAINS
 # The total error grows with the lane count, so both shifts rise by one for each doubling of LANES.
@@ -70,6 +79,22 @@ def make_pilots(seed, radius_sq):
     return [(generator.choice(points), generator.choice(points)) for _ in range(SPAN_WORDS)]
 
 
+def turns_of(entry):
+    return {tuple(quarter_turn(symbol, turn) for symbol in entry) for turn in range(4)}
+
+
+# A table whose entry 0 is no quarter turn of another entry, nor of an entry of the tables given, so that
+# the search finds span word 0 alone.
+def distinct_pilots(seed, others=()):
+    generator = random.Random(seed)
+    points = [p for p in codebook(NORMAL.radius_sq) if sum(x * x for x in p) >= 4]
+    table = make_pilots(seed, NORMAL.radius_sq)
+    taken = set().union(*(turns_of(entry) for other in others for entry in other), *map(turns_of, table[1:]))
+    while tuple(table[0]) in taken:
+        table[0] = (generator.choice(points), generator.choice(points))
+    return table
+
+
 # SEGMENT DESCRIPTION
 @dataclass
 class Segment:
@@ -84,7 +109,8 @@ class Segment:
     phase_noise: float = 2.0            # random walk, rms phase units per cycle
     noise: float = 1.0                  # additive, rms codes
     slips: dict = field(default_factory=dict)   # word index: quarter turns
-    symbols: str = "codebook"           # codebook, constant (no pilots) or raw codes
+    symbols: str = "codebook"           # codebook, constant (no pilots), fixed (code in every symbol) or raw codes
+    code: tuple = None                  # the symbol of every word when fixed
     event: tuple = None                 # (cycle, Settings)
     ends_in_event: bool = False
     expect_turns: list = None           # pending turns while locked, in order
@@ -102,6 +128,12 @@ class Segment:
     ending: str = None                  # disable, core_reset or apb_reset, if not given by the name
     expect_events: tuple = None         # slips and lock losses up to the end or the ending event
     unread: bool = False                # a count changes early enough before the ending event to stay unread
+    pilots: list = None                 # the stream's pilots, drawn from the seed if None
+    store: list = None                  # the pilot store at the set-up, the stream's pilots if None
+    switch: tuple = None                # span from which the stream sends another table, and the table
+    pilot_writes: list = field(default_factory=list)  # (cycle, entry, pilots) that the bench writes
+    expect_locks: list = None           # for each lock in order, the cycles after and by which it is taken
+    first_turned: tuple = None          # the first output word that the phase turns, and its symbol 0
 
 
 @dataclass
@@ -192,14 +224,22 @@ def transmit(segment, pilots):
             word_index += 1
             continue
         span = (segment.offset + word_index) // SPAN_WORDS
+        table = segment.switch[1] if segment.switch and span >= segment.switch[0] else pilots
         if segment.symbols == "constant":
             symbols = list(constant)
+        elif segment.symbols == "fixed":
+            symbols = [segment.code] * SYMBOLS
         elif segment.period and word_index >= segment.period:
             symbols = list(transmitted[word_index - segment.period])
         else:
             symbols = [generator.choice(points) for _ in range(SYMBOLS)]
         if segment.symbols == "codebook" and is_pilot_word(span_word, spacing) and span not in segment.blank_spans:
-            symbols[0], symbols[1] = pilots[span_word]
+            symbols[0], symbols[1] = table[span_word]
+        if segment.symbols == "fixed":
+            traffic.append((True, pack_word(symbols)))
+            transmitted.append(None)
+            word_index += 1
+            continue
         codes = channel(symbols, unit, carrier, generator, segment.noise)
         traffic.append((True, pack_word(codes)))
         transmitted.append(symbols)
@@ -209,11 +249,15 @@ def transmit(segment, pilots):
 
 # MODEL RUN
 # A STATUS read listed in reads samples at the edge that ends its cycle and clears both counts there.
-def run(segment, pilots, snapshot_cycles=(), reads=()):
+# Each pilot write lands `landing` cycles after its own cycle.
+def run(segment, pilots, snapshot_cycles=(), reads=(), landing=0):
     traffic, transmitted = transmit(segment, pilots)
     if not segment.ends_in_event:
         traffic += [(False, 0)] * DRAIN
-    model = Model(segment.settings, pilots)
+    model = Model(segment.settings, segment.store or pilots)
+    writes = {}
+    for cycle, entry, pilot in segment.pilot_writes:
+        writes.setdefault(cycle + landing, []).append((entry, pilot))
     model.port_open = segment.pattern != "closed"
     outputs, statuses, phases, events, boundaries, rotated, turns, shown = [], [], [], [], [], [], [], []
     snapshots, values = {}, {}
@@ -225,6 +269,8 @@ def run(segment, pilots, snapshot_cycles=(), reads=()):
             model.write_settings(segment.event[1])
         if cycle in reads:
             values[cycle] = model.read_status()
+        for entry, pilot in writes.pop(cycle, []):
+            model.write_pilot(entry, pilot)
         valid, word = traffic[cycle] if cycle < len(traffic) else (False, 0)
         if model.stage[7].valid and model.write_pointer == model.origin:
             boundaries.append(cycle)
@@ -254,6 +300,7 @@ def run(segment, pilots, snapshot_cycles=(), reads=()):
         busy = [key for key, stage in model.stage.items() if stage.valid]
         check(not busy and not model.pilot_decisions.valid, segment, f"stages {busy} still busy after the drain")
     check(set(values) == set(reads), segment, "STATUS reads outside the modelled cycles")
+    check(not writes, segment, "pilot writes outside the modelled cycles")
     return Result(traffic, outputs, transmitted, statuses, phases, events, boundaries, rotated, turns, snapshots,
                   shown, values)
 
@@ -300,7 +347,7 @@ def ending_cycle(segment, lines):
 # on both sides, and again every span in a longer stretch, so that a span decision that leaves STATUS
 # as it was is read after as well. The value during cycle c is the one after the edge that ends
 # cycle c - 1. After a normal end STATUS holds until the next set-up, so the last stretch always gets
-# a sample.
+# a sample. A read keeps clear of the pilot writes, which hold the bus up to the end of their window.
 def status_samples(segment, result):
     during = [0] + result.shown
     if segment.ends_in_event:
@@ -308,11 +355,21 @@ def status_samples(segment, result):
     else:
         during += [during[-1]] * (STATUS_WINDOW + 2 * STATUS_GUARD)
         last = len(during)
+
+    def free(sample):
+        return all(sample + STATUS_WINDOW + STATUS_GUARD <= cycle or sample >= cycle + PILOT_WINDOW + STATUS_GUARD
+                   for cycle, _, _ in segment.pilot_writes)
+
     samples, start = [], 0
     for cycle in range(1, last + 1):
         if cycle == last or during[cycle] != during[start]:
-            for sample in range(start + STATUS_GUARD, cycle - STATUS_WINDOW - STATUS_GUARD + 1, SPAN_WORDS):
-                samples.append((sample, during[start]))
+            sample = start + STATUS_GUARD
+            while sample <= cycle - STATUS_WINDOW - STATUS_GUARD:
+                if free(sample):
+                    samples.append((sample, during[start]))
+                    sample += SPAN_WORDS
+                else:
+                    sample += 1
             start = cycle
     return samples, during[:last]
 
@@ -395,6 +452,11 @@ def first_lock(result):
     return next((cycle for cycle, status in enumerate(result.statuses) if status["locked"]), None)
 
 
+def lock_cycles(result):
+    return [cycle for cycle, status in enumerate(result.statuses)
+            if status["locked"] and (cycle == 0 or not result.statuses[cycle - 1]["locked"])]
+
+
 def turns_while_locked(result):
     turns = []
     for status in result.statuses:
@@ -425,6 +487,16 @@ def check_segment(segment, result):
     expected = len(result.traffic) - DRAIN if not segment.ends_in_event else len(result.traffic)
     words = sum(valid for valid, _ in result.traffic[:expected])
     check(len(result.outputs) == max(words - 127, 0), segment, "output count")
+    if segment.first_turned:
+        symbols = [word & 0xFFFFFFFF for _, word in result.outputs]
+        turned = next((index for index, symbol in enumerate(symbols) if symbol != symbols[0]), None)
+        seen = (turned, symbols[turned]) if turned is not None else None
+        check(seen == segment.first_turned, segment, f"first turned word and its symbol 0 {seen}")
+    if segment.expect_locks is not None:
+        locks = lock_cycles(result)
+        check(len(locks) == len(segment.expect_locks)
+              and all(after < lock <= by for lock, (after, by) in zip(locks, segment.expect_locks)), segment,
+              f"locks at cycles {locks}, expected within {segment.expect_locks}")
     if segment.expect_turns:
         check(turns_while_locked(result) == segment.expect_turns, segment,
               f"turns {turns_while_locked(result)}, expected {segment.expect_turns}")
@@ -441,6 +513,25 @@ def check_segment(segment, result):
         check(len(result.events) == 1 and result.events[0] >= cycle + 96, segment, "settings event")
         check(not [b for b in result.boundaries if cycle - 2 <= b <= cycle + 100], segment,
               "span boundary near the settings event")
+
+
+# The store is written at some edge of each write's window. Each read of an entry, and each compare with
+# entry 0, returns the new value exactly when the write landed before it, so a run with every write at
+# the earliest edge and one with every write at the latest bound every landing in between. Where the
+# two agree in the checker's state of every cycle, the words and STATUS, every landing does.
+def check_landing(segment, pilots, result):
+    cycles = [cycle for cycle, _, _ in segment.pilot_writes]
+    check(segment.repeat == 1, segment, "pilot writes in a repeated segment")
+    check(all(later >= earlier + PILOT_WINDOW for earlier, later in zip(cycles, cycles[1:])), segment,
+          "pilot writes closer than their window")
+    end = ending_cycle(segment, len(result.traffic)) if segment.ends_in_event else len(result.traffic) - DRAIN
+    check(cycles[-1] + PILOT_WINDOW < end, segment, "a pilot write ends after the traffic")
+    late = run(segment, pilots, landing=PILOT_WINDOW)
+    for what in ("outputs", "statuses", "shown"):
+        early_values, late_values = getattr(result, what), getattr(late, what)
+        differ = next((k for k, (a, b) in enumerate(zip(early_values, late_values)) if a != b), None)
+        check(early_values == late_values, segment,
+              f"{what} depend on where a pilot write lands in its window, first at item {differ}")
 
 
 # Coordinates that each quarter turn negates, XI to YQ
@@ -554,6 +645,7 @@ def segments():
         Segment("core_reset_2", LATE, words=320, seed=6, phase=QUARTER + 300, freq=8.0,
                 ends_in_event=True),
         Segment("core_reset_3", NORMAL, words=300, seed=7, phase=-400, clean_words=[(0, 173)]),
+        *init_freq_segments(),
         Segment("apb_reset_1", NORMAL, words=320, seed=8, ends_in_event=True),
         counted_segment("apb_reset_2", NORMAL, words=800, seed=13, slip=2),
         Segment("apb_reset_3", LATE, words=300, seed=9, phase=2 * QUARTER - 500, freq=7.0),
@@ -588,7 +680,99 @@ def segments():
         reads_segment(3, 10, "core_reset"),
         reads_segment(4, 10, "apb_reset"),
         reads_segment(5, 6),
+        *pilots_segments(),
     ]
+
+
+# CORE RESET WITH THE SUBCARRIER ENABLED
+# Every decision is 0 at radius_sq 0, so the error stays 0 and the phase follows init_freq alone. P
+# advances by 0x123 a cycle from the cycle after the first take, and the words leave turned from word 4
+# on. core_reset_5 follows the core reset that ends core_reset_4, with CTRL.enable kept and nothing
+# written, so its clear must load the programmed init_freq again. No pilot can match a decision of 0.
+FREQUENCY = Settings(init_freq=0x012345, radius_sq=0)
+FIXED_CODE = (100, 0, 100, 0)
+
+
+def init_freq_segments():
+    pilots = make_pilots(1014, NORMAL.radius_sq)
+    return [Segment(name, FREQUENCY, words=300, seed=14, symbols="fixed", code=FIXED_CODE, pilots=pilots,
+                    ends_in_event=name.endswith("4"), first_turned=(4, 0x64FD64FD))
+            for name in ("core_reset_4", "core_reset_5")]
+
+
+# PILOT WRITES
+# Codebook points without noise at a carrier of one or two quarter turns, so the loop holds P at 0 with
+# an error of exactly 0 and every decision is a sent point turned. Span k starts at word 128 k - offset,
+# and the search takes span 1 or a later one. Each write to entry 0 comes PILOT_LEAD cycles into a span.
+PILOTS = Settings()
+EVERY_PILOT = replace(PILOTS, lock_threshold=28, miss_limit=2)
+NEVER = ((-128, -128, -128, -128), (-128, -128, -128, -128))
+
+
+def span_start(offset, span):
+    return SPAN_WORDS * span - offset
+
+
+def pilots_offset(index):
+    return random.Random(90 + index).randrange(1, SPAN_WORDS)
+
+
+def pilots_segment(index, settings, spans, **options):
+    offset = pilots_offset(index)
+    return Segment(f"pilots_{index}", settings, words=span_start(offset, spans), seed=90 + index, offset=offset,
+                   phase=QUARTER, freq=0.0, phase_noise=0.0, noise=0.0, status=True, **options)
+
+
+def pilots_segments():
+    cases = []
+
+    # Entry 0 written in SEARCH over one that never matches, then a lock within three spans
+    table = distinct_pilots(91)
+    offset = pilots_offset(1)
+    written = span_start(offset, 3) + PILOT_LEAD
+    cases.append(pilots_segment(
+        1, PILOTS, 8, pilots=table, store=[NEVER] + table[1:], pilot_writes=[(written, 0, table[0])],
+        expect_locks=[(written, written + 3 * SPAN_WORDS)], expect_turns=[3], expect_counts=(0, 0),
+        clean_words=[(span_start(offset, 6), span_start(offset, 7))]))
+
+    # Locked in span 2. From span 4 the stream sends a new entry 0 and slips a quarter turn, the lock is
+    # lost at the end of span 5, entry 0 is rewritten in span 6 and the lock comes back in span 8.
+    table = distinct_pilots(92)
+    renewed = [distinct_pilots(192, [table])[0]] + table[1:]
+    offset = pilots_offset(2)
+    written = span_start(offset, 6) + PILOT_LEAD
+    cases.append(pilots_segment(
+        2, EVERY_PILOT, 11, pilots=table, switch=(4, renewed), slips={span_start(offset, 4): 1},
+        pilot_writes=[(written, 0, renewed[0])],
+        expect_locks=[(0, span_start(offset, 3)), (written, written + 3 * SPAN_WORDS)], expect_turns=[3, 2],
+        expect_counts=(0, 1), clean_words=[(span_start(offset, 9), span_start(offset, 10))]))
+
+    # Entry 0 rewritten while locked, in span 3, so spans 4 and 5 miss and the lock is lost. Entering
+    # SEARCH reads the new entry, which the stream sends from span 6 on, with a slip.
+    table = distinct_pilots(93)
+    renewed = [distinct_pilots(193, [table])[0]] + table[1:]
+    offset = pilots_offset(3)
+    written = span_start(offset, 3) + PILOT_LEAD
+    cases.append(pilots_segment(
+        3, EVERY_PILOT, 10, pilots=table, switch=(6, renewed), slips={span_start(offset, 6): 1},
+        pilot_writes=[(written, 0, renewed[0])],
+        expect_locks=[(0, span_start(offset, 3)), (span_start(offset, 6), span_start(offset, 8))],
+        expect_turns=[3, 2], expect_counts=(0, 1), clean_words=[(span_start(offset, 8), span_start(offset, 9))]))
+
+    # The used entries of a table written in order over another's, one a span from span 3 on. Each comes 8
+    # cycles later in its span than the one before, as its own pilot word does, so that the span's read
+    # of the entry always comes before the write. The lock follows the eighth entry (56).
+    table = distinct_pilots(94)
+    former = distinct_pilots(194, [table])
+    offset = pilots_offset(4)
+    first = span_start(offset, 3) + PILOT_LEAD
+    used = range(0, LAST_PILOT_WORD + 1, PILOTS.pilot_spacing)
+    writes = [(first + k * (SPAN_WORDS + 8), entry, table[entry]) for k, entry in enumerate(used)]
+    cases.append(pilots_segment(
+        4, PILOTS, 19, pilots=table, store=former, pilot_writes=writes,
+        expect_locks=[(writes[7][0], writes[7][0] + 3 * SPAN_WORDS)], expect_turns=[3], expect_counts=(0, 0),
+        clean_words=[(span_start(offset, 16), span_start(offset, 17))]))
+    return cases
 
 
 # READS
@@ -625,36 +809,52 @@ def hex_lines(values, digits):
     return [HEADER] + [f"{value:0{digits}x}" for value in values]
 
 
-def write_case(segment, pilots, result, samples, decisions):
+def write_case(folder, segment, pilots, result, samples, decisions):
     settings = segment.settings
     event_cycle, event_settings = segment.event or (NO_EVENT, settings)
     traffic = [(int(valid) << WORD_BITS) | word for valid, word in result.traffic]
     outputs = [(cycle << WORD_BITS) | word for cycle, word in result.outputs]
     block = segment.period if segment.repeat > 1 else 0
-    config = [*settings.registers(), len(traffic), len(outputs), event_cycle, *pilot_words(pilots),
+    config = [*settings.registers(), len(traffic), len(outputs), event_cycle, *pilot_words(segment.store or pilots),
               segment.repeat_start, block, segment.repeat]
     files = {"in": hex_lines(traffic, WORD_BITS // 4 + 1),
              "out": hex_lines(outputs, WORD_BITS // 4 + 8),
              "cfg": hex_lines(config, 8),
              "ev": hex_lines(event_settings.registers(), 8)}
-    for kind, lines in (("status", samples), ("decisions", decisions)):
-        if lines:
+    writes = []
+    for cycle, entry, pilot in segment.pilot_writes:
+        low, high = pilot_words([pilot])
+        writes.append(cycle << 96 | entry << 64 | high << 32 | low)
+    for kind, lines in (("status", samples), ("decisions", decisions), ("pilots", writes)):
+        if kind == "pilots" and lines:
+            files[kind] = hex_lines(lines, 32)
+        elif lines:
             files[kind] = hex_lines([cycle << 32 | value for cycle, value in lines], 16)
-        elif (CASES / f"{segment.name}.{kind}.hex").exists():
-            (CASES / f"{segment.name}.{kind}.hex").unlink()
+        elif (folder / f"{segment.name}.{kind}.hex").exists():
+            (folder / f"{segment.name}.{kind}.hex").unlink()
     for kind, lines in files.items():
-        (CASES / f"{segment.name}.{kind}.hex").write_text("\n".join(lines) + "\n")
+        (folder / f"{segment.name}.{kind}.hex").write_text("\n".join(lines) + "\n")
 
 
 def main():
-    CASES.mkdir(parents=True, exist_ok=True)
+    parser = argparse.ArgumentParser(description="Writes the testbench cases from the reference model.")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder of the case files")
+    parser.add_argument("--runs", nargs="+", help="bench runs whose segments are written, every run if not given")
+    arguments = parser.parse_args()
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    chosen = [segment for segment in segments()
+              if not arguments.runs or segment.name.rsplit("_", 1)[0] in arguments.runs]
+    if not chosen:
+        raise SystemExit(f"no segment of the runs {arguments.runs}")
     total = 0
-    for segment in segments():
-        pilots = make_pilots(1000 + segment.seed, segment.settings.radius_sq)
+    for segment in chosen:
+        pilots = segment.pilots or make_pilots(1000 + segment.seed, segment.settings.radius_sq)
         if segment.repeat > 1:
             segment = settle(segment, pilots)
         result = run(segment, pilots)
         check_segment(segment, result)
+        if segment.pilot_writes:
+            check_landing(segment, pilots, result)
         samples = []
         if segment.status:
             samples, during = status_samples(segment, result)
@@ -665,11 +865,12 @@ def main():
             samples = values
         decisions = decision_lines(segment, result) if segment.repeat == 1 else []
         check_decisions(segment, result, decisions)
-        write_case(segment, pilots, result, samples, decisions)
+        write_case(arguments.out, segment, pilots, result, samples, decisions)
         driven = len(result.traffic) + (segment.repeat - 1) * segment.period
         total += driven
         print(f"{segment.name:14s} {len(result.traffic):5d} lines {driven:6d} cycles {len(result.outputs):5d} words"
-              f" {len(samples):3d} STATUS samples {len(decisions):3d} decisions")
+              f" {len(samples):3d} STATUS samples {len(decisions):3d} decisions"
+              + (f" {len(segment.pilot_writes):3d} pilot writes" if segment.pilot_writes else ""))
     print(f"{'total':14s} {total:18d} cycles")
 
 
