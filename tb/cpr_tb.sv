@@ -69,15 +69,18 @@ module cpr_tb;
   localparam int  COPY_SPANS       = 96;       // copies of the repeated span driven in copy_sweep
   localparam int  COPY_LEAD        = 19;       // clk cycles before a span boundary that the swept write starts
   localparam int  COPY_OFFSETS     = 7;        // clk cycles in a pclk period
+  localparam int  PILOT_WINDOW     = 96;       // clk cycles from a pilot write's cycle to the end of its access
 
   // CASE FORMAT
   localparam int MAX_LINES = 1 << 16;
   localparam int MAX_STATUS = 64;
   localparam int MAX_DECISIONS = 64;
+  localparam int MAX_PILOT_WRITES = 32;
   localparam int CFG_WORDS = 7 + 256 + 3;
   localparam int NO_EVENT  = 32'hFFFF_FFFF;
   localparam logic [31:0] CFG_SENTINEL = 32'h8080_8080;    // no lattice point has -128 coordinates
   localparam logic [63:0] STATUS_SENTINEL = '1;
+  localparam logic [127:0] PILOT_SENTINEL = '1;
 
   // Entry 127 is never a pilot word, so the core reset probe can change it during traffic.
   localparam int          PROBE_ENTRY = 127;
@@ -159,6 +162,7 @@ module cpr_tb;
   logic [31:0]             event_words [4];
   logic [63:0]             status_lines [MAX_STATUS];
   logic [63:0]             decision_lines [MAX_DECISIONS];
+  logic [127:0]            pilot_lines [MAX_PILOT_WRITES];
 
   string seg_name      = "";
   int    seg_index     = 0;
@@ -173,6 +177,7 @@ module cpr_tb;
   int    last_file_cycle = 0;
   int    status_count  = 0;
   int    decision_count = 0;
+  int    pilot_count   = 0;
   bit    timeline_known = 1'b0;   // the case lists every decision that changes STATUS
   logic [31:0] end_status = '0;   // STATUS that the next read returns after a normal end
   bit    end_status_known = 1'b0;
@@ -653,6 +658,20 @@ module cpr_tb;
           fail($sformatf("%s: cycles out of order at line %0d", case_path(name, "decisions"), k + 1));
     end
 
+    // Pilot writes: the cycle, the entry, the high word and the low word of each
+    pilot_count = 0;
+    if (file_exists(case_path(name, "pilots"))) begin
+      foreach (pilot_lines[i])
+        pilot_lines[i] = PILOT_SENTINEL;
+      $readmemh(case_path(name, "pilots"), pilot_lines);
+      while (pilot_count < MAX_PILOT_WRITES && pilot_lines[pilot_count] !== PILOT_SENTINEL)
+        pilot_count++;
+      if (pilot_count == 0 || pilot_count == MAX_PILOT_WRITES)
+        fail($sformatf("%s holds %0d pilot writes", case_path(name, "pilots"), pilot_count));
+      if (repeat_count > 1)
+        fail($sformatf("%s: pilot writes in a segment with a repeated block", name));
+    end
+
     settings_event = 1'b0;
     if (seg_event != NO_EVENT && file_exists(case_path(name, "ev"))) begin
       event_words[3] = CFG_SENTINEL;
@@ -752,6 +771,7 @@ module cpr_tb;
   task automatic prepare_segment(ending_t ending);
     bit differs = need_clear;
     bit race;
+    bit kept;
     arm_watchdog({seg_name, " set-up"}, 60000);
     for (int r = 0; r < 4; r++)
       if (settings_now[r] !== (cfg_words[r] & SETTING_MASK[r]))
@@ -765,8 +785,11 @@ module cpr_tb;
       disable_subcarrier();
     race = (test == "enable") && !enabled;
 
+    // After a core reset with nothing to change nothing is written. The enable that the APB side kept
+    // must start the subcarrier again once the settings have been sent.
+    kept = enabled && !differs;
     apb_lock();
-    if (!race)
+    if (!race && !kept)
       for (int r = 0; r < 4; r++)
         write_setting(r, cfg_words[r]);
     for (int k = 0; k < 128; k++)
@@ -787,6 +810,7 @@ module cpr_tb;
       end
       else begin
         wait_info(3'b100, {seg_name, " after the core reset"});
+        $display("%s: INFO shows the enable in effect after the core reset, with nothing written", seg_name);
       end
     end
     apb_unlock();
@@ -816,6 +840,28 @@ module cpr_tb;
         write_setting(r, event_words[r]);
       apb_unlock();
       event_pending = 1'b0;
+    end
+  endtask
+
+  // Each pilot write starts in the first pclk cycle after its cycle. The case holds for every edge at
+  // which the store can be written up to the end of the window, so the access must end within it.
+  task automatic pilot_write_thread();
+    for (int i = 0; i < pilot_count; i++) begin
+      int          start = int'(pilot_lines[i][127:96]);
+      int          entry = int'(pilot_lines[i][95:64]);
+      logic [31:0] high  = pilot_lines[i][63:32];
+      logic [31:0] low   = pilot_lines[i][31:0];
+      if (entry > 127)
+        fail($sformatf("%s: pilot write to entry %0d", seg_name, entry));
+      while (cycle - seg_base <= start)
+        @(posedge clk);
+      apb_lock();
+      write_pilot(entry, low, high);
+      apb_unlock();
+      $display("%s: pilot entry %0d written from cycle %0d to %0d", seg_name, entry, start, apb_done_cycle - seg_base);
+      if (apb_done_cycle - seg_base > start + PILOT_WINDOW)
+        fail($sformatf("%s: pilot write from cycle %0d ends in cycle %0d, after its window of %0d", seg_name, start,
+                       apb_done_cycle - seg_base, PILOT_WINDOW));
     end
   endtask
 
@@ -1415,10 +1461,11 @@ module cpr_tb;
   endtask
 
   // SEGMENTS
+  // core_reset_4 ends in the core reset after which core_reset_5 starts with nothing written.
   function automatic ending_t ending_of(int index, int count);
     case (test)
       "search":               return END_CORE_RESET;
-      "core_reset":           return (index < count - 1) ? END_CORE_RESET : END_PLAIN;
+      "core_reset":           return (index < 2 || index == 3) ? END_CORE_RESET : END_PLAIN;
       "enable":               return (index < count - 1) ? END_DISABLE : END_PLAIN;
       "apb_reset":            return (index < count - 1) ? END_APB_RESET : END_PLAIN;
       "reads":
@@ -1481,12 +1528,14 @@ module cpr_tb;
     fork
       drive_traffic(traffic_end);
       settings_event_thread();
+      pilot_write_thread();
       status_thread();
       if (test == "reads")
         reads_thread(ending);
       if (test == "access" && repeat_count > 1)
         pilot_access_thread();
-      if (test == "core_reset")
+      // core_reset_4 ends in a core reset that no settings write comes near
+      if (test == "core_reset" && seg_index < 3)
         parity_write_thread();
       if (test == "copy_sweep")
         copy_sweep_thread();
@@ -1951,7 +2000,7 @@ module cpr_tb;
     initial_reset();
     case (test)
       "full", "half", "enable", "core_reset", "apb_reset", "access", "search", "slips", "table", "latency",
-      "copy_sweep", "reads":
+      "copy_sweep", "reads", "pilots":
         run_segments();
       "idle":        run_idle();
       "both_resets": run_both_resets();
