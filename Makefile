@@ -23,10 +23,15 @@ cases:
 	python3 tests/gen_cases.py
 
 # Every bench runs, and a failing one is named at the end.
-UNIT_BENCHES := tile ctrl span checker top reset_sync tile_hold settings status tile_shell tile_clear
+UNIT_BENCHES := tile ctrl span checker top reset_sync tile_hold settings status tile_shell tile_clear lanes
 
 # The benches that kill the surviving mutants of sign-off's draw, which CI runs.
 MUTANT_BENCHES := reset_sync settings tile_hold tile_shell tile_clear checker
+
+# The core_reset and pilots runs of the top bench on a copy of the RTL with LANES = 1, or LANES
+.PHONY: lanes
+lanes:
+	bash tests/lanes/run.sh
 
 .PHONY: mutant-benches
 mutant-benches:
@@ -42,6 +47,7 @@ unit-tests:
 help:
 	@echo "make test           model unit tests and the bench on RTL"
 	@echo "make cases          regenerate tests/cases from the reference model"
+	@echo "make lanes          the core_reset and pilots runs at LANES = 1 and both grades' periods"
 	@echo "make synth-tile     synthesis of cpr_tile"
 	@echo "make place-tile     cpr_tile through placement"
 	@echo "make synth-top      synthesis of cpr with the tile as a hardened block"
