@@ -14,7 +14,9 @@ Segments
 A run is one or more segments. Before a segment the bench programs its
 settings and pilots over APB, enables the subcarrier if it is not enabled, and
 waits 100 ``clk`` cycles after the enable write completes (the port is open
-after at most 64). Cycle 0 of the segment is the cycle in which the first
+after at most 64). After a core reset with nothing to change it writes nothing
+and reads ``INFO`` until the enable is in effect (0x304 at ``LANES`` = 3), then
+waits as before. Cycle 0 of the segment is the cycle in which the first
 traffic line is driven. Each segment starts from a clear, so the model runs it
 from the cleared state.
 
@@ -46,6 +48,8 @@ file                    content, one line each, hexadecimal
                         the cycle whose ending edge applies it, then ``STATUS``
                         after it with the increments of the slip and lock-loss
                         counts in their fields
+``NAME.pilots.hex``     optional pilot-store writes: 8 digits of the cycle, 8 of
+                        the entry, then the high word and the low word
 ======================  ==========================================================
 
 The digit counts are those of ``LANES`` = 3.
@@ -58,6 +62,27 @@ A settings event at cycle C writes the four settings registers starting in the
 first ``pclk`` cycle after ``clk`` cycle C. The model applies them at the first
 span boundary at least 96 cycles after C, and the generator puts no span
 boundary between C and C + 96.
+
+Pilot writes
+~~~~~~~~~~~~
+
+A pilot write at cycle C writes the low word and then the high word of its
+entry, starting in the first ``pclk`` cycle after ``clk`` cycle C. The bench
+fails unless the high word's access ends by cycle C + 96, so the store is
+written at some edge from C to C + 96. The model takes the write at one edge,
+with the rule for entry 0 of the Saar-CPR specification (section Search and
+lock), and the exact edge is not fixed at the ports.
+
+The generator therefore runs the model twice, with every write at the edge that
+ends cycle C and with every write at C + 96, and fails the segment unless both
+runs give the same words, checker states and ``STATUS`` in every cycle. Each
+read of an entry, and each compare with entry 0, gets the new value exactly
+when the write came before it, so the two runs bound every landing in between.
+Writes are at least 96 cycles apart, and no ``STATUS`` sample's window meets a
+write's. In the ``pilots`` segments a write to entry 0 starts 15 cycles after a
+word at span word 0 is taken, once the store has been read and compared for that
+word, so the window ends before the next span's word 0. The writes took 46 to
+60 cycles in our runs at both periods.
 
 Repeated blocks
 ~~~~~~~~~~~~~~~
@@ -158,7 +183,13 @@ run                 what it does and checks                                     
                     end with ``pslverr`` and leave the entry as it was. STATUS
                     is then read until it is served and reads 0.
                     ``core_reset_1`` is reset after a slip, a lock loss and a
-                    failed TEST, which counts no loss
+                    failed TEST, which counts no loss. ``core_reset_4`` runs
+                    with ``init_freq`` 0x012345 and ends in the core reset,
+                    and ``core_reset_5`` follows it with ``CTRL.enable`` kept
+                    and nothing written. Every decision is 0, so the phase
+                    follows ``init_freq`` alone, and the words of both must
+                    leave turned from word 4 on (release 3.0 restarted the
+                    loop from 0 after the reset)
 ``apb_reset``       APB reset alone in mid-traffic at its minimum length; CTRL    R3
                     read back at its reset value in the first ``pclk`` cycle
                     after it, then INFO with the copy of the defaults in flight,
@@ -235,7 +266,32 @@ run                 what it does and checks                                     
                     samples one edge before a count change, at its edge and two
                     edges after it, one is held over it, an other access meets
                     unread counts and a read returns a count of 4 or more
+``pilots``          pilot entries written over APB under traffic of noise-free
+                    codebook points at one or two quarter turns, with STATUS
+                    samples. ``pilots_1`` writes entry 0 in SEARCH over one
+                    that never matches and must lock within three spans. In
+                    ``pilots_2`` the stream changes entry 0 and slips, the
+                    lock is lost, and entry 0 rewritten in SEARCH is found and
+                    locked again. ``pilots_3`` rewrites entry 0 while locked,
+                    loses the lock and finds the new entry after it.
+                    ``pilots_4`` writes the 14 used entries of a table over
+                    another's, one a span, and locks once eight are in
+                    (2,370 cycles). Each outcome holds wherever a write lands
+                    in its window (section Pilot writes)
 ==================  ============================================================  ===========
+
+``make lanes`` runs ``core_reset`` and ``pilots`` on a copy of the RTL with
+``LANES`` = 1 in ``build/``, with cases that the generator writes from that
+copy's package (``CPR_PACKAGE``), at 0.7407 and 0.7143 ns. The bench's run list
+in ``tb/bench.mk`` does not name ``pilots`` yet, so ``make bench`` leaves it
+out, and ``make bench-run RUNS=pilots`` runs it.
+
+On release 3.0's RTL both runs fail, at ``LANES`` = 3 and 1 and at both
+periods. ``core_reset_5`` leaves word 4 unturned (0x64006400 for 0x64fd64fd),
+and ``pilots_1`` leaves the first word after the expected lock with the wrong
+turn, because the search never finds the new entry 0. Run alone, ``pilots_2`` and
+``pilots_4`` fail there in the same way. ``pilots_3`` passes, because release
+3.0 also read entry 0 on entering SEARCH.
 
 The ``search`` and ``slips`` segments, ``enable_1``, ``core_reset_1`` and
 ``apb_reset_2`` also compare ``STATUS`` with the model at the sample cycles of
