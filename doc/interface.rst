@@ -157,7 +157,9 @@ after its own reset.
 been acknowledged by the core, so that all settings written before an enable
 apply from the first word. After a core reset with ``CTRL.enable`` at 1 the core
 starts the enable sequence only once the copy sent after the reset has arrived,
-so the loop restarts from the programmed ``init_freq``.
+so the loop restarts from the ``init_freq`` of that copy. ``init_freq`` reaches
+the loop only at a clear (an enable, or the restart after a core reset), so a
+``LOOP_FREQ`` written while the subcarrier runs applies from the next one.
 
 Where requests meet
 -------------------
@@ -189,10 +191,13 @@ APB and checker access the store at once    The checker wins. The APB access wai
                                             low for the first cycle without a checker read.
 APB write to an entry the checker reads     The order is free. The checker reads either the old or    ``access`` (``access_2``)
                                             the new entry for that pilot word, never a mix.
-APB write to entry 0 during the search      The checker reads entry 0 again after the write. The      ``pilots``
-                                            search compares with the new entry from the third
+APB write to entry 0                        The checker reads entry 0 again after the write. In       ``pilots``
+                                            SEARCH it compares with the new entry from the third
                                             ``clk`` edge after the store is written, and with the
-                                            held one before.
+                                            held one before. A write during a clear or the enable
+                                            sequence is read once the clear ends. A write while
+                                            the subcarrier is off is read on the ungated clock,
+                                            and the root gate stays shut.
 two pilot-store accesses back to back       The second waits until the handshake of the first has     ``idle``, ``access``
                                             returned to idle. A read after a write returns the new
                                             entry.
@@ -285,8 +290,9 @@ clocks must run during a reset.
 reset      minimum low time                     what it does
 =========  ===================================  ===================================================
 rst_n      32 ``clk`` cycles and 4 ``pclk``     clears all core state, closes the input port,
-           rising edges                         drives ``out_valid`` low; keeps the programmed
-                                                settings, which the APB side sends again
+           rising edges                         drives ``out_valid`` low; the APB registers keep
+                                                the programmed settings, which the APB side
+                                                sends again
 presetn    4 ``pclk`` cycles                    returns the registers to their reset values,
                                                 which disable the subcarrier; the core runs the
                                                 disable sequence
@@ -314,9 +320,12 @@ disable     the input port closes and ``out_valid`` goes low, the clear is appli
 
 A clear empties the span buffer and restarts the span search, the loop and the
 checker from their programmed initial state. The loop holds its initial state
-until the first word after the clear is taken. After a core reset with the
-subcarrier enabled, the enable sequence starts once the settings copy sent
-after the reset has arrived, so the programmed ``init_freq`` holds there too.
+until the first word after the clear is taken.
+
+After a core reset with ``CTRL.enable`` at 1 the core runs the enable sequence
+once the settings copy sent after the reset has arrived (section Settings).
+The port is then open at most 64 ``clk`` cycles after ``INFO`` last shows that
+copy in flight, and ``INFO`` bit 2 reads 0 until then.
 
 Test
 ----

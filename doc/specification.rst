@@ -359,9 +359,14 @@ without a pilot-word read, so that software can write or rewrite the pilots
 while the subcarrier runs. In SEARCH no pilot word is read, so the read
 follows the write at once, and every decision word compared from the third
 ``clk`` edge after the write's edge on is compared with the new entry. Up to
-then the held entry serves. Release 3.0 read entry 0 only on a clear and on
-entering SEARCH, so a table written after the enable was never searched for,
-and neither was a new entry 0 after a lock loss, until the next clear.
+then the held entry serves. No read is made during a clear or a core reset.
+A read asked for by a clear, a core reset or a write in that time is made in
+the first cycle after it, so an entry written during the enable sequence is
+the one searched for. The reads run on the always-on branch, like the store,
+so a write while the subcarrier is disabled leaves the root gate shut.
+Release 3.0 read entry 0 only on a clear and on entering SEARCH, so it never
+searched for a table written after the enable, nor for an entry 0 written
+after the last return to SEARCH, until the next clear.
 
 The checker also counts slips and lock losses for ``STATUS``. A slip is a
 decision at word 111 in LOCKED, with the best count at or above
@@ -419,15 +424,18 @@ shut is lost, which is harmless because the enable sequence applies the clear
 before the input port opens.
 
 The subcarrier enable crosses through its own ``cpr_sync``. The APB side
-changes the level that it sends only when no copy is due or in flight, so an
-enable never overtakes the settings written before it. The APB side keeps
-the enable high through a core reset, and the core's copy returns to the
-reset values there, so the sequencer starts an enable only once the settings
-receiver has taken a copy since the core reset (``settings_valid``). The
-enable that the core sees as it leaves reset thus also waits for the settings,
-and the clear loads the loop's integrator with the programmed ``init_freq``.
-Release 3.0 started it at once, and the re-sent copy arrived after the clear,
-so the loop ran from ``init_freq`` = 0 until the next disable and enable.
+raises the level that it sends only when no copy is due or in flight, so an
+enable never overtakes the settings written before it. A fall of the level
+goes at once. The APB side keeps the enable high through a core reset, while
+the core's copy returns to the reset values there, so the sequencer starts an
+enable only once the settings receiver has taken a copy since the core reset
+(``settings_valid``). The enable that the core sees as it leaves reset thus
+also waits for the settings, and the clear loads the loop's integrator with
+the ``init_freq`` of that copy. The integrator takes ``init_freq`` only at a
+clear, so a ``LOOP_FREQ`` written after the copy that the clear used applies
+from the next clear. Release 3.0 started the enable at once, and the re-sent
+copy arrived after the clear, so the loop ran from ``init_freq`` = 0 until the
+next disable and enable.
 
 Access handshake
 ~~~~~~~~~~~~~~~~
@@ -458,8 +466,6 @@ at least two ``pclk`` samples of the core-reset status.
 A disable closes the input port and drives ``out_valid`` low in the same cycle,
 applies the clear for 8 cycles and then closes the root gate. An enable opens
 the root gate, applies the clear for 8 cycles and then opens the input port.
-The sequencer starts an enable from IDLE only with a settings copy taken since
-the last core reset, and opens the port only with one, as above.
 Every leaf gate's enable includes the local reset and clear, so state is
 cleared even with no valid word. The clear is not held while the block is
 disabled, so that leaf gates stay shut then.
