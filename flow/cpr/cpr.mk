@@ -136,7 +136,7 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/route.sum
 eco-top: $(TOP_BUILD)/eco.stamp
 
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/route.stamp FORCE
-	$(call content_sum,flow/cpr/eco.tcl flow/cpr/hold_targets.tcl flow/cpr/config.mk)
+	$(call content_sum,flow/cpr/eco.tcl flow/cpr/hold_targets.tcl flow/scripts/extract.tcl flow/cpr/config.mk)
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/eco.sum
 	$(TOP_ORFS_MAKE) RUN_SCRIPT=$(abspath flow/cpr/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run > $(TOP_BUILD)/eco.log 2>&1 || \

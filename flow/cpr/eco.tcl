@@ -3,16 +3,24 @@ load_design 5_route_routed.odb 5_route.sdc
 set block [ord::get_db_block]
 
 # TIMING ON EXTRACTED WIRES
-# Each corner reads the extracted wires itself, so that hold at the fast corner is timed on them too.
+# The wires are extracted by OpenROAD from a DEF, as sign-off and flat timing extract them. This
+# session's own extraction builds other RC networks on the long clock nets: on one tap it read a
+# buffer 10.6 ps faster, and a hold path 12.8 ps better, than sign-off did. Each corner reads the
+# wires itself, so that hold at the fast corner is timed on them too.
+proc read_extracted_wires {} {
+  set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/5_route_eco.def
+  set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/5_route_eco.spef
+  write_def $::env(EXTRACT_DEF)
+  exec openroad -no_init -exit [file dirname $::env(CPR_FLOW_DIR)]/scripts/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} { read_spef -corner $corner $::env(EXTRACT_SPEF) }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 source $::env(CPR_FLOW_DIR)/hold_targets.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_route_eco.spef
-write_spef $spef
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+read_extracted_wires
 puts "eco: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # EDITS
@@ -68,8 +76,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # RESULT
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+read_extracted_wires
 puts "eco: after, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
