@@ -191,7 +191,7 @@ APB and checker access the store at once    The checker wins. The APB access wai
                                             low for the first cycle without a checker read.
 APB write to an entry the checker reads     The order is free. The checker reads either the old or    ``access`` (``access_2``)
                                             the new entry for that pilot word, never a mix.
-APB write to entry 0                        The checker reads entry 0 again after the write. In       ``pilots``
+APB write to entry 0                        The checker reads entry 0 again after the write. In       ``access``, ``pilots``
                                             SEARCH it compares with the new entry from the third
                                             ``clk`` edge after the store is written, and with the
                                             held one before. A write during a clear or the enable

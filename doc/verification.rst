@@ -282,9 +282,10 @@ run                 what it does and checks                                     
 
 ``make lanes`` runs ``core_reset`` and ``pilots`` on a copy of the RTL with
 ``LANES`` = 1 in ``build/``, with cases that the generator writes from that
-copy's package (``CPR_PACKAGE``), at 0.7407 and 0.7143 ns. The bench's run list
-in ``tb/bench.mk`` does not name ``pilots`` yet, so ``make bench`` leaves it
-out, and ``make bench-run RUNS=pilots`` runs it.
+copy's package (``CPR_PACKAGE``), at 0.7407 and 0.7143 ns. Sign-off runs twelve
+of the bench's runs and ``pilots`` is not one of them, so the ``access`` run
+plays the ``pilots`` segments after its own. ``make bench-run RUNS=pilots``
+runs them alone.
 
 On release 3.0's RTL both runs fail, at ``LANES`` = 3 and 1 and at both
 periods. ``core_reset_5`` leaves word 4 unturned (0x64006400 for 0x64fd64fd),

@@ -1629,6 +1629,13 @@ module cpr_tb;
   task automatic run_segments();
     string names[$];
     find_segments((test == "copy_sweep") ? "access_2" : test, names);
+    // The access run also plays the pilots segments, because sign-off runs twelve of the bench's
+    // runs and pilots is not one of them.
+    if (test == "access") begin
+      string pilot_names[$];
+      find_segments("pilots", pilot_names);
+      names = {names, pilot_names};
+    end
     for (int i = 0; i < names.size(); i++) begin
       seg_index = i;
       load_segment(names[i]);
