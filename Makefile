@@ -28,7 +28,7 @@ UNIT_BENCHES := tile ctrl span checker top reset_sync tile_hold settings status 
 # The benches that kill the surviving mutants of sign-off's draw, which CI runs.
 MUTANT_BENCHES := reset_sync settings tile_hold tile_shell tile_clear checker
 
-# The core_reset and pilots runs of the top bench on a copy of the RTL with LANES = 1, or LANES
+# The core_reset and pilots runs of the top bench on a copy of the RTL with one lane a tile
 .PHONY: lanes
 lanes:
 	bash tests/lanes/run.sh
