@@ -110,8 +110,14 @@ module ctrl_tb;
     .port_open, .out_open, .core_in_reset, .core_enabled
   );
 
+  // A copy's request can be held back at the core side, like a slow crossing
+  logic hold_copy = 1'b0;
+  logic set_req_core;
+
+  assign set_req_core = set_req && !hold_copy;
+
   cpr_link u_link (
-    .clk, .core_reset, .scan_en, .set_req, .set_data, .set_ack, .port_open, .span_boundary,
+    .clk, .core_reset, .scan_en, .set_req(set_req_core), .set_data, .set_ack, .port_open, .span_boundary,
     .active, .settings_valid, .acc_req, .acc_write, .acc_status, .acc_entry, .acc_high,
     .acc_wdata, .acc_ack, .acc_rdata, .access_start, .access_write, .access_status,
     .access_entry, .access_high, .access_wdata, .access_done, .access_rdata
@@ -264,6 +270,41 @@ module ctrl_tb;
       if (active != settings_at_enable) begin
         fail($sformatf("enable reached the core before its settings: active %h, written %h",
                        active, settings_at_enable));
+      end
+    end
+  end
+
+  // ENABLE THROUGH A CORE RESET
+  // With CTRL.enable held at 1, the enable after a core reset must wait for the
+  // copy sent after it, and every cycle of its clear must see the programmed
+  // settings. The reset's own clear ends at the first edge after the reset.
+  logic wake_watch = 1'b0;
+  int   after_reset = 0;
+  int   wake_clears = 0;
+  int   idle_waits = 0;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      after_reset <= 0;
+    end else begin
+      after_reset <= after_reset + 1;
+    end
+    if (wake_watch && !core_reset && after_reset >= 1) begin
+      if (clear) begin
+        wake_clears++;
+        if (!settings_valid) begin
+          fail("enable's clear without a settings copy since the core reset");
+        end
+        if (active != expected_settings()) begin
+          fail($sformatf("enable's clear after a core reset: active %h, programmed %h (init_freq %h, expected %h)",
+                         active, expected_settings(), active.init_freq, expected_settings().init_freq));
+        end
+      end
+      if (u_seq.state == 2'd0 && u_seq.enable_sync) begin
+        idle_waits++;
+      end
+      if (hold_copy && (u_seq.state == 2'd1 || u_seq.state == 2'd2 || port_open)) begin
+        fail("sequencer left IDLE while the settings copy was held back");
       end
     end
   end
@@ -764,6 +805,74 @@ module ctrl_tb;
     end
   endtask
 
+  // A core reset with CTRL.enable at 1 and a non-default LOOP_FREQ, in every other
+  // round with the copy held back for up to 400 clk cycles after the reset
+  task automatic test_reset_while_enabled(input int rounds);
+    int   held;
+    int   waited;
+    time  begun;
+    int   fewest = -1;                                  // IDLE cycles of a copy not held back
+    $display("test core reset with the subcarrier enabled (%0d)", rounds);
+    for (int round = 0; round < rounds; round++) begin
+      write_random_settings();
+      do begin
+        apb_write(LOOP_FREQ, $urandom);
+      end while (expect_freq[23:0] == '0);
+      settle_and_check_copy("before the core reset");
+      enable_core();
+      wait_clk(int'($urandom_range(200)));
+      held = round[0] ? int'($urandom_range(1, 400)) : 0;
+
+      // The reset, with the copy held back until held clk cycles after it
+      begun = $time;
+      rst_n = 1'b0;
+      hold_copy = held != 0;
+      wait (core_reset);
+      wake_clears = 0;
+      idle_waits = 0;
+      wake_watch = 1'b1;
+      #(32 * CLK_PERIOD - ($time - begun));
+      rst_n = 1'b1;
+      wait (!core_reset);
+      if (held != 0) begin
+        wait_clk(held);
+        if (settings_valid) begin
+          fail("settings copy taken while held back");
+        end
+        if (u_seq.state != 2'd0) begin
+          fail("sequencer not in IDLE at the end of the hold");
+        end
+        hold_copy = 1'b0;
+      end
+
+      // The enable then follows the copy
+      waited = 0;
+      while (!settings_valid && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      waited = 0;
+      while (!port_open && waited < 64) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!port_open) begin
+        fail("port not open 64 clk cycles after the copy that followed the core reset");
+      end
+      wake_watch = 1'b0;
+      if (held == 0 && (fewest < 0 || idle_waits < fewest)) begin
+        fewest = idle_waits;
+      end
+      if (wake_clears != 8) begin
+        fail($sformatf("enable's clear after the core reset lasted %0d cycles", wake_clears));
+      end
+      settle_and_check_copy("after a core reset with the enable held");
+      test_accesses(2);
+      disable_core();
+    end
+    $display("FIGURE reset_enable_idle_cycles %0d", fewest);
+  endtask
+
   initial begin
     int rounds;
     if (!$value$plusargs("rounds=%d", rounds)) begin
@@ -812,6 +921,7 @@ module ctrl_tb;
     test_apb_reset(rounds);
     test_abandoned_access();
     test_both_resets(rounds / 2);
+    test_reset_while_enabled(rounds / 2);
     enable_core();
     test_accesses(20);
     disable_core();

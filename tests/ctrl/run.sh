@@ -143,23 +143,31 @@ done
 
 # MUTANTS
 # Each mutant breaks one rule of the design, and the bench must fail on it.
+# Further pairs of texts may follow the first.
 mutant() {
   local name=$1
   local file=$2
-  local from=$3
-  local to=$4
+  shift 2
   local folder="$out/mutant_$name"
   mkdir -p "$folder.src"
   local files=()
   local source
   for source in "${rtl[@]}"; do
     if [[ "$source" == "$file" ]]; then
-      if ! grep -qF -- "$from" "$source"; then
+      if ! python3 - "$source" "$folder.src/$(basename "$source")" "$@" <<'EOF'
+import sys
+source, target, pairs = sys.argv[1], sys.argv[2], sys.argv[3:]
+text = open(source).read()
+for old, new in zip(pairs[0::2], pairs[1::2]):
+    if old not in text:
+        sys.exit(1)
+    text = text.replace(old, new)
+open(target, "w").write(text)
+EOF
+      then
         note "mutant $name (text not found)" 1
         return
       fi
-      python3 -c 'import sys; s = open(sys.argv[1]).read(); open(sys.argv[2], "w").write(s.replace(sys.argv[3], sys.argv[4]))' \
-        "$source" "$folder.src/$(basename "$source")" "$from" "$to"
       files+=("$folder.src/$(basename "$source")")
     else
       files+=("$source")
@@ -238,6 +246,17 @@ mutant no_error_in_reset rtl/cpr_apb.sv \
   "end else if (core_in_reset_sync) begin
         pready <= 1'b0;
         pslverr <= 1'b1;"
+
+# Release 3.0's sequencer, which woke from IDLE on the enable alone. The second copy
+# drops the assertion wake_after_settings, so that the bench's own checks must see it.
+mutant wake_before_settings rtl/cpr_seq.sv \
+  "if (enable_sync && settings_valid) begin" \
+  "if (enable_sync) begin"
+mutant wake_before_settings_unasserted rtl/cpr_seq.sv \
+  "if (enable_sync && settings_valid) begin" \
+  "if (enable_sync) begin" \
+  "state == WAKE |-> settings_valid);" \
+  "state == WAKE |-> 1'b1);"
 
 random_start_mutant sequencer_without_reset rtl/cpr_seq.sv cpr_seq \
   "      state <= SLEEP;
