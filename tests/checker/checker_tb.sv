@@ -63,6 +63,19 @@ module checker_tb;
     logic [31:0] word;
   } result_t;
 
+  typedef struct packed {
+    int                      due;                 // edge that compares the word with entry 0
+    logic [2*4*DEC_BITS-1:0] decision;
+    logic [6:0]              address;
+    logic                    search;
+  } compare_t;
+
+  typedef struct packed {
+    int          from;                            // first edge that compares with it
+    logic        ready;
+    logic [63:0] value;
+  } held_t;
+
   // CLOCKS AND PORTS
   // The root gate stays open, so the core clock is clk itself.
   logic clk = 1'b0;
@@ -112,6 +125,7 @@ module checker_tb;
   logic [2*4*DEC_BITS-1:0]    word_dec = '0;
   int                         word_plan = 0;          // plan of the span that the word belongs to
   bit                         word_search = 1'b0;     // the word is meant to match entry 0
+  bit                         word_pilot = 1'b0;      // a pilot word of a counted span
   logic [DECISION_STAGES-1:0] line_valid = '0;
   logic [2*4*DEC_BITS-1:0]    line_dec [DECISION_STAGES];
 
@@ -234,14 +248,36 @@ module checker_tb;
     return word;
   endfunction
 
-  function automatic bit zero_match(input logic [2*4*DEC_BITS-1:0] decision);
+  function automatic bit zero_match(input logic [2*4*DEC_BITS-1:0] decision, input logic [63:0] entry);
     for (int t = 0; t < 4; t++) begin
-      if (matched(decision[0 +: 4*DEC_BITS], pilot[0][31:0], t)
-          && matched(decision[4*DEC_BITS +: 4*DEC_BITS], pilot[0][63:32], t)) begin
+      if (matched(decision[0 +: 4*DEC_BITS], entry[31:0], t)
+          && matched(decision[4*DEC_BITS +: 4*DEC_BITS], entry[63:32], t)) begin
         return 1'b1;
       end
     end
     return 1'b0;
+  endfunction
+
+  // Both decisions of a word that matches the entry under the turn
+  function automatic logic [2*4*DEC_BITS-1:0] word_of(input logic [63:0] entry, input int turn);
+    return {decision_of(entry[63:32], turn), decision_of(entry[31:0], turn)};
+  endfunction
+
+  // An entry that no turn of the other one equals
+  function automatic logic [63:0] other_entry(input logic [63:0] entry);
+    logic [63:0] fresh;
+    bit          apart;
+    do begin
+      fresh = {pilot_symbol(), pilot_symbol()};
+      apart = 1'b1;
+      for (int t = 0; t < 4; t++) begin
+        if (from_pilot(fresh[31:0]) == turned(from_pilot(entry[31:0]), t)
+            || from_pilot(fresh[63:32]) == turned(from_pilot(entry[63:32]), t)) begin
+          apart = 1'b0;
+        end
+      end
+    end while (!apart);
+    return fresh;
   endfunction
 
   // FRAMING
@@ -300,6 +336,20 @@ module checker_tb;
   int         decided_plan = 0;
   int         popped_plan = 0;
   int         last_sample = -1000;               // edge at which the last STATUS read sampled
+  compare_t   compares [$];                      // words on their way to the compare
+  held_t      held [$];                          // the checker's copy of entry 0, newest last
+  logic [63:0] stored_zero = '0;                 // entry 0 in the store
+
+  // Pilot store use. A read of entry 0 is owed after a clear, a return to SEARCH and a write to
+  // entry 0, and after a write it is due in the next cycle without a pilot-word read.
+  bit         fetch_owed = 1'b1;
+  bit         fetch_due = 1'b0;
+  bit         fetch_trigger = 1'b0;              // a clear or a return to SEARCH at this edge
+  bit         pilot_now = 1'b0;                  // a counted pilot word is written at this edge
+  int         pilot_now_word = 0;
+  bit         access_stored = 1'b0;              // the open access has used the store
+  int         write_edge = -1;                   // edge of the last store write
+  int         write_entry = -1;
 
   // Coverage
   int cover_slip = 0;
@@ -324,6 +374,9 @@ module checker_tb;
   int cover_reset_cuts_read = 0;                 // the core reset drops a STATUS read, counts unread
   int cover_read_before_reset = 0;               // a read samples counts within 4 edges before the reset
   int cover_interval_saturated = 0;              // a read returns 255
+  int cover_zero_write_search = 0;               // entry 0 written in SEARCH
+  int cover_zero_write_locked = 0;               // entry 0 written in LOCKED
+  int cover_fetch_waited = 0;                    // the read after a write waits for a pilot-word read
 
   function automatic int best_turn(input logic [3:0][7:0] counts);
     int best;
@@ -350,6 +403,33 @@ module checker_tb;
     ref_state = SEARCH;
     search_from = edge_index + SEARCH_MARGIN;
     search_sent = 1'b0;
+    fetch_trigger = 1'b1;
+  endfunction
+
+  function automatic held_t held_at(input int edge_index);
+    for (int k = held.size() - 1; k >= 0; k--) begin
+      if (held[k].from <= edge_index) begin
+        return held[k];
+      end
+    end
+    return '{from: 0, ready: 1'b0, value: '0};
+  endfunction
+
+  function automatic void hold_entry(input int from, input bit ready, input logic [63:0] value);
+    held.push_back('{from: from, ready: ready, value: value});
+    if (held.size() > 8) begin
+      void'(held.pop_front());
+    end
+  endfunction
+
+  // Events in the order of their edges
+  function automatic void add_event(input event_t decision);
+    int k;
+    k = events.size();
+    while (k > 0 && events[k-1].due > decision.due) begin
+      k--;
+    end
+    events.insert(k, decision);
   endfunction
 
   function automatic void clear_reference(input int edge_index);
@@ -389,6 +469,9 @@ module checker_tb;
     read_saturated = 1'b0;
     count_edge = -1;
     events.delete();
+    compares.delete();
+    hold_entry(edge_index + 1, 1'b0, '0);
+    fetch_trigger = 1'b1;
     pointer = '0;
     search_from = edge_index + SEARCH_MARGIN;
     search_sent = 1'b0;
@@ -412,6 +495,8 @@ module checker_tb;
       if (span_word == 0) begin
         span_count = '{default: 0};
       end
+      pilot_now = pilot_word(span_word);
+      pilot_now_word = span_word;
       if (pilot_word(span_word)) begin
         for (int t = 0; t < 4; t++) begin
           span_count[t] += int'(matched(word_dec[0 +: 4*DEC_BITS], pilot[span_word][31:0], t))
@@ -426,21 +511,89 @@ module checker_tb;
         for (int t = 0; t < 4; t++) begin
           decision.counts[t] = 8'(span_count[t]);
         end
-        events.push_back(decision);
+        add_event(decision);
       end
     end
-    if (prior == SEARCH && zero_match(word_dec)) begin
-      if (!search_word) begin
-        fail("bench: a word that is not a search word matches entry 0");
-      end
-      decision.due = edge_index + DECISION_DELAY;
-      decision.plan = 0;
-      decision.found = 1'b1;
-      decision.address = wr_addr;
-      decision.counts = '0;
-      events.push_back(decision);
-    end
+    compares.push_back('{due: edge_index + DECISION_STAGES, decision: word_dec, address: wr_addr,
+                         search: search_word});
     pointer = pointer + 7'd1;
+  endfunction
+
+  // The words compared at this edge meet the state before it and the entry 0 held for it
+  function automatic void compare_words(input int edge_index, input state_t prior);
+    compare_t word;
+    held_t    entry;
+    event_t   decision;
+    while (compares.size() != 0 && compares[0].due <= edge_index) begin
+      word = compares.pop_front();
+      entry = held_at(edge_index);
+      if (word.due == edge_index && prior == SEARCH && entry.ready && zero_match(word.decision, entry.value)) begin
+        if (!word.search) begin
+          fail("bench: a word that is not a search word matches entry 0");
+        end
+        decision.due = edge_index + DECISION_DELAY - DECISION_STAGES;
+        decision.plan = 0;
+        decision.found = 1'b1;
+        decision.address = word.address;
+        decision.counts = '0;
+        add_event(decision);
+      end
+    end
+  endfunction
+
+  // Every read of the pilot store at this edge must have a cause: the pilot word written at it,
+  // an owed read of entry 0 or the open access. A read owed after a write to entry 0 must come at
+  // the first edge without a pilot-word read, clear or core reset.
+  function automatic void check_store(input int edge_index, input bit owed, input bit due,
+                                      input bit enabled, input bit writing, input logic [6:0] address,
+                                      input logic [63:0] data);
+    bit read;
+    bit fetched;
+    bit zero_write;
+    read = enabled && !writing;
+    fetched = 1'b0;
+    zero_write = 1'b0;
+    if (due && !pilot_now && !clear && !core_reset && !(read && address == 7'd0)) begin
+      fail("entry 0 not read again in the first cycle without a pilot-word read after its write");
+      due = 1'b0;
+    end
+    if (due && pilot_now) begin
+      cover_fetch_waited++;
+    end
+    if (read) begin
+      if (pilot_now) begin
+        if (address != 7'(pilot_now_word)) begin
+          fail($sformatf("pilot word %0d read from entry %0d", pilot_now_word, address));
+        end
+      end else if (owed && address == 7'd0) begin
+        fetched = 1'b1;
+        hold_entry(edge_index + 2, 1'b1, stored_zero);
+      end else if (access_open && access_kind == STORE_READ && !access_stored && address == access_entry) begin
+        access_stored = 1'b1;
+      end else begin
+        fail($sformatf("pilot store read of entry %0d without a cause", address));
+      end
+    end else if (pilot_now) begin
+      fail($sformatf("pilot word %0d not read", pilot_now_word));
+    end
+    if (enabled && writing) begin
+      if (!access_open || access_kind != STORE_WRITE || access_stored || address != access_entry
+          || data != access_wdata) begin
+        fail($sformatf("pilot store write of entry %0d without its access", address));
+      end
+      access_stored = 1'b1;
+      write_edge = edge_index;
+      write_entry = int'(address);
+      if (address == 7'd0) begin
+        zero_write = 1'b1;
+        stored_zero = data;
+        cover_zero_write_search += int'(ref_state == SEARCH);
+        cover_zero_write_locked += int'(ref_state == LOCKED);
+      end
+    end
+    fetch_owed = (owed && !fetched) || fetch_trigger || zero_write;
+    fetch_due = (due && !fetched) || zero_write;
+    fetch_trigger = 1'b0;
   endfunction
 
   function automatic void apply_event(input event_t decision, input int edge_index);
@@ -558,8 +711,21 @@ module checker_tb;
     int          old_losses;
     bit          answered;
     bit          in_flight;
+    bit          owed;
+    bit          due;
+    bit          store_enabled;
+    bit          store_writing;
+    logic [6:0]  store_address;
+    logic [63:0] store_data;
     n = upcoming;
     answered = 1'b0;
+    owed = fetch_owed;
+    due = fetch_due;
+    pilot_now = 1'b0;
+    store_enabled = u_checker.u_pilot_store.enable === 1'b1;
+    store_writing = u_checker.u_pilot_store.write === 1'b1;
+    store_address = u_checker.u_pilot_store.addr;
+    store_data = u_checker.u_pilot_store.write_data;
 
     if (checking) begin
       if (locked !== (ref_state == LOCKED)) begin
@@ -656,12 +822,16 @@ module checker_tb;
         cover_held_at_change += int'(access_open && access_held && access_edge == n - 1);
       end
       apply_counts(n);
+      compare_words(n, prior);
       if (wr_valid) begin
         take_word(n, prior, word_plan, word_search);
       end
       while (events.size() != 0 && events[0].due == n) begin
         apply_event(events.pop_front(), n);
       end
+    end
+    if (checking) begin
+      check_store(n, owed, due, store_enabled, store_writing, store_address, store_data);
     end
     if (in_flight && ref_slips > old_slips) begin
       cover_read_meets_slip++;
@@ -693,6 +863,10 @@ module checker_tb;
   plan_t span_plan;
   int    plan_edge [int];                        // decision edge of each plan, once its word 111 is written
   int    plan_serial = 0;
+  bit    auto_search = 1'b1;                     // a search word now and then in SEARCH
+  logic [2*4*DEC_BITS-1:0] placed [int];         // search words written at chosen edges
+  logic [6:0] placed_address [int];
+  int    store_from = 0;                         // first edge at which a store access may start
 
   function automatic logic [4*DEC_BITS-1:0] symbol_for(input int span_word, input int half);
     int          code;
@@ -748,13 +922,15 @@ module checker_tb;
     wr_addr = pointer;
     if (counted) begin
       word_plan = span_plan.id;
+      word_pilot = pilot_word(span_word);
       if (pilot_word(span_word)) begin
         word_dec = {symbol_for(span_word, 1), symbol_for(span_word, 0)};
       end
       if (span_word == LAST_PILOT_WORD) begin
         schedule(edge_index + DECISION_DELAY, edge_index);
       end
-    end else if (ref_state == SEARCH && !search_sent && edge_index >= search_from && $urandom_range(3) == 0) begin
+    end else if (ref_state == SEARCH && auto_search && !search_sent && edge_index >= search_from
+                 && $urandom_range(3) == 0) begin
       turn = int'($urandom_range(3));
       word_dec = {decision_of(pilot[0][63:32], turn), decision_of(pilot[0][31:0], turn)};
       word_search = 1'b1;
@@ -777,6 +953,7 @@ module checker_tb;
       access_wdata = pilot[store_entry];
     end
     access_open = 1'b1;
+    access_stored = 1'b0;
     access_edge = edge_index;
     access_kind = kind;
     access_held = (kind == STATUS_READ) && decision_at(edge_index);
@@ -801,14 +978,25 @@ module checker_tb;
     wr_valid = 1'b0;
     word_plan = 0;
     word_search = 1'b0;
+    word_pilot = 1'b0;
     word_dec = {noise_symbol(pilot[0][63:32], pilot[0][63:32]), noise_symbol(pilot[0][31:0], pilot[0][31:0])};
-    if (stream_on && !core_reset && int'($urandom_range(99)) < valid_percent) begin
+    if (stream_on && !core_reset && (placed.exists(n) || int'($urandom_range(99)) < valid_percent)) begin
       if (clear_now) begin
         wr_valid = 1'b1;
         wr_addr = pointer;
       end else begin
         write_word(n);
       end
+    end
+    if (placed.exists(n)) begin
+      if (!wr_valid || clear_now || word_pilot) begin
+        fail($sformatf("bench: no search word can be placed at edge %0d", n));
+      end else begin
+        word_dec = placed[n];
+        word_search = 1'b1;
+        placed_address[n] = wr_addr;
+      end
+      placed.delete(n);
     end
 
     // Access
@@ -824,7 +1012,7 @@ module checker_tb;
         if (asked) begin
           start_access(n, STATUS_READ, 1'b1, NO_OFFSET, 0);
           asked = 1'b0;
-        end else if (store_request) begin
+        end else if (store_request && n >= store_from) begin
           start_access(n, store_write ? STORE_WRITE : STORE_READ, 1'b1, NO_OFFSET, 0);
           store_request = 1'b0;
         end else if (polling && poll_wait == 0) begin
@@ -1583,6 +1771,144 @@ module checker_tb;
     end_test();
   endtask
 
+  // A store write that starts at edge start, in a cycle without a checker read, is written at the
+  // next edge
+  task automatic write_entry_at(input int entry, input logic [63:0] value, input int start);
+    pilot[entry] = value;
+    store_from = start;
+    store_access(1'b1, entry, 1'b0);
+    store_from = 0;
+    if (write_edge != start + 1 || write_entry != entry) begin
+      fail($sformatf("bench: entry %0d written at edge %0d, planned for %0d", entry, write_edge, start + 1));
+    end
+  endtask
+
+  task automatic expect_origin(input string label, input int word_edge);
+    if (!placed_address.exists(word_edge)) begin
+      fail($sformatf("%s: no search word at edge %0d", label, word_edge));
+    end else if (origin !== placed_address[word_edge]) begin
+      fail($sformatf("%s: origin %0d, expected %0d", label, origin, placed_address[word_edge]));
+    end
+  endtask
+
+  // Entry 0 written in SEARCH at edge W. A word compared at W + 2 meets the held entry, one
+  // compared at W + 3 the new one. Compares take the words written 6 edges before them.
+  task automatic test_zero_write_search();
+    logic [63:0] earlier;
+    logic [63:0] fresh;
+    int          start;
+    int          word_edge;
+    int          turn;
+    begin_test("entry 0 written in SEARCH");
+    polling = 1'b0;
+    for (int round = 0; round < 8; round++) begin
+      auto_search = 1'b0;
+      restart(8, 14, 1);
+      wait_cycles(SEARCH_MARGIN);
+      earlier = pilot[0];
+      fresh = other_entry(earlier);
+      turn = int'($urandom_range(3));
+      start = upcoming + 8;
+      if (round[0]) begin
+        word_edge = start - 3;
+        placed[word_edge] = word_of(earlier, turn);
+      end else begin
+        placed[start - 3] = word_of(fresh, turn);
+        word_edge = start - 2;
+        placed[word_edge] = word_of(fresh, (turn + 1) % 4);
+      end
+      write_entry_at(0, fresh, start);
+      wait_cycles(8);
+      expect_origin(round[0] ? "old entry compared at the second edge after the write"
+                             : "new entry compared at the third edge after the write", word_edge);
+      lock(turn);
+      expect_status("lock on the found origin", 1, turn, 28, 0, 0);
+    end
+    auto_search = 1'b1;
+    end_test();
+  endtask
+
+  // Entry 0 rewritten in mid-span while LOCKED, at pilot spacing 1 and 8. The next span loses the
+  // lock, and a word matching the new entry is compared at the first edge in SEARCH.
+  task automatic test_zero_write_locked();
+    logic [63:0] fresh;
+    int          id;
+    int          loss;
+    int          turn;
+    int          full;
+    begin_test("entry 0 rewritten while LOCKED");
+    polling = 1'b0;
+    for (int round = 0; round < 4; round++) begin
+      restart(round[0] ? 1 : 8, 1, 1);
+      full = 2 * pilot_words();
+      lock_threshold = 8'(full / 2);
+      turn = int'($urandom_range(3));
+      lock(turn);
+      fresh = other_entry(pilot[0]);
+      id = push(plan_hit(turn));
+      while (popped_plan < id) begin
+        settle();
+      end
+      wait_cycles(int'($urandom_range(4, 60)));
+      pilot[0] = fresh;
+      store_access(1'b1, 0, 1'b0);
+      wait_plan(id);
+
+      id = push(plan_miss());
+      while (!plan_edge.exists(id)) begin
+        settle();
+      end
+      loss = plan_edge[id];
+      if (loss - 5 <= upcoming) begin
+        fail("bench: too late to place the word after the loss");
+      end
+      turn = int'($urandom_range(3));
+      placed[loss - 5] = word_of(fresh, turn);
+      wait_plan(id);
+      wait_cycles(4);
+      expect_origin("new entry compared at the first edge after the loss", loss - 5);
+      lock(turn);
+      expect_status("lock after the loss", 1, turn, full, 0, 1);
+    end
+    end_test();
+  endtask
+
+  // Writes to other entries in SEARCH leave the held entry 0 as it was, and read nothing
+  task automatic test_other_entry_writes();
+    int          entries [4];
+    logic [63:0] fresh;
+    int          start;
+    int          turn;
+    begin_test("writes to other entries in SEARCH");
+    polling = 1'b0;
+    entries = '{1, int'($urandom_range(2, 126)), 64, 127};
+    auto_search = 1'b0;
+    restart(8, 14, 1);
+    wait_cycles(SEARCH_MARGIN);
+    foreach (entries[k]) begin
+      fresh = other_entry(pilot[0]);
+      turn = int'($urandom_range(3));
+      start = upcoming + 8;
+      placed[start - 3] = word_of(fresh, turn);
+      placed[start - 2] = word_of(fresh, (turn + 1) % 4);
+      write_entry_at(entries[k], fresh, start);
+      wait_cycles(8);
+      if (origin !== 7'd0) begin
+        fail($sformatf("a word matching entry %0d taken in the search", entries[k]));
+      end
+    end
+    start = upcoming + 8;
+    turn = int'($urandom_range(3));
+    placed[start - 2] = word_of(pilot[0], turn);
+    write_entry_at(int'($urandom_range(1, 127)), other_entry(pilot[0]), start);
+    wait_cycles(8);
+    expect_origin("entry 0 compared at the third edge after a write to another entry", start - 2);
+    lock(turn);
+    expect_status("lock after the writes", 1, turn, 28, 0, 0);
+    auto_search = 1'b1;
+    end_test();
+  endtask
+
   // MAIN
   initial begin
     int rounds;
@@ -1633,6 +1959,9 @@ module checker_tb;
     test_other_accesses();
     test_reads_every_cycle();
     test_reset_meets_read();
+    test_zero_write_search();
+    test_zero_write_locked();
+    test_other_entry_writes();
     test_random(rounds);
     if (saturate) begin
       test_saturation();
@@ -1653,11 +1982,13 @@ module checker_tb;
                cover_test_fail, cover_never_lose, cover_clear_from_locked, cover_clear_meets_slip,
                cover_clear_meets_loss, cover_reset_with_counts, cover_read_meets_slip, cover_read_meets_loss,
                cover_read_at_change, cover_held_at_change, cover_clear_at_read, cover_other_unread,
-               cover_reset_cuts_read, cover_read_before_reset};
+               cover_reset_cuts_read, cover_read_before_reset, cover_zero_write_search, cover_zero_write_locked,
+               cover_fetch_waited};
     cover_names = '{"slip", "loss", "same_turn", "new_turn_entry", "below_locked", "test_fail", "never_lose",
                     "clear_from_locked", "clear_meets_slip", "clear_meets_loss", "reset_with_counts",
                     "read_meets_slip", "read_meets_loss", "read_at_change", "held_at_change", "clear_at_read",
-                    "other_unread", "reset_cuts_read", "read_before_reset"};
+                    "other_unread", "reset_cuts_read", "read_before_reset", "zero_write_search", "zero_write_locked",
+                    "fetch_waited"};
     if (saturate) begin
       covers.push_back(cover_slip_saturated);
       covers.push_back(cover_loss_saturated);

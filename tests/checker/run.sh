@@ -245,6 +245,15 @@ mutant slip_increment_bit2_stuck_low \
   "        slip_count <= slip_count + 8'd1;" \
   "        slip_count <= (slip_count + 8'd1) & 8'hFB;"
 
+# Entry 0 read again after a write to it: release 3.0's fetch condition, and a compare of the
+# entry widened to every entry, which reads entry 0 after writes that do not change it
+mutant no_refetch_after_zero_write \
+  "      if (clear || enter_search || zero_written) begin" \
+  "      if (clear || enter_search) begin"
+mutant refetch_on_any_write \
+  "  assign zero_written = store_write && (access_entry == 7'd0);" \
+  "  assign zero_written = store_write;"
+
 # read_not_held and read_clears_late without the assertion no_count_at_read, for the bench's own checks
 mutant read_not_held_unasserted \
   "access_done     <= access_issued || (access_start && access_status && !count_last) || status_wait;" \
