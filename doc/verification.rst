@@ -278,10 +278,11 @@ check the counts in their ``STATUS`` samples after each slip and lock loss,
 across a disable and across each reset alone, where the bench reads ``STATUS``
 until an access is served and expects 0. A unit bench of the checker
 (``tests/checker``) checks saturation at 255, an increment against a clear,
-reads around a span decision and the definitions against a reference of its
-own, from random start states too, and must catch 25 hand mutants. A read that
-meets a span decision is also checked at the top, through APB and the link
-(``tests/status``, below). ``make unit-tests`` runs them.
+reads around a span decision, the definitions and the search after writes to
+pilot entry 0 against a reference of its own, from random start states too, and
+must catch 27 hand mutants. A read that meets a span decision is also checked
+at the top, through APB and the link (``tests/status``, below).
+``make unit-tests`` runs them.
 
 Counts cleared by a read
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,6 +325,16 @@ saturation                         without polling, 256 slips and then 256 lock 
                                    read in between. The read returns 255, and the next counts
                                    from 0
 random spans                       after each round the reads add up to the events
+entry 0 written in SEARCH          a store write to entry 0 at edge W. A word that matches the
+                                   new entry and is compared at W + 2 is not taken, one compared
+                                   at W + 3 is. In other rounds a word that matches the old
+                                   entry at W + 2 is taken. Each origin then locks
+entry 0 rewritten while LOCKED     entry 0 written in mid-span at pilot spacing 1 and 8, then a
+                                   lock loss. The first word compared in SEARCH matches the new
+                                   entry and is taken
+writes to other entries in SEARCH  words that match the new values of entries 1, 64, 127 and a
+                                   random one are never taken, and a word that matches entry 0
+                                   at the third edge after such a write is
 =================================  ============================================================
 
 The checker bench fails unless a read samples at the decision edge of a count
@@ -341,6 +352,20 @@ edge late (``read_clears_late``) or at the start of the access
 bench's own checks must catch (``*_unasserted``). Five mutants, among them
 ``counts_gate_without_decision`` and ``read_not_held``, now stop at
 ``no_count_at_read`` before the bench reports.
+
+In every test the bench also checks each read of the pilot store against its
+cause: the counted pilot word written at that edge, the open access, or a read
+of entry 0 owed after a clear, a return to SEARCH or a write to entry 0. The
+read after a write to entry 0 must come in the first cycle without a pilot-word
+read, and the reference compares with the new entry from the second edge after
+that read. The bench fails unless entry 0 is written in SEARCH and in LOCKED
+and one such read waits for a pilot-word read. It catches release 3.0's fetch
+condition (``no_refetch_after_zero_write``) and a compare of the written entry
+widened to every entry (``refetch_on_any_write``), which reads entry 0 after
+writes to other entries. On release 3.0's checker the tests of entry 0 written
+in SEARCH and rewritten while LOCKED fail, and the read check fails at the
+first write to entry 0. The writes to other entries pass there, because release
+3.0 ignored every write.
 
 The status bench (``tests/status``) expects each read to return the counts of
 the decisions since the read before, checks that all reads add up to the
