@@ -78,3 +78,5 @@ date,level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-25,cpr,grade-1400-1b,route,,,,6400,0,
 2026-12-25,cpr_tile,grade-1400-2,route,2.3,0.0,15.7,,0,2355.0
 2026-12-25,cpr,grade-1400-2,route,7.3,0.0,1.0,1264,0,
+2026-12-25,cpr,control-fixes-1,route,1.4,0.0,-1.2,2085,0,
+2026-12-25,cpr,control-fixes-2,route,0.2,0.0,9.9,2085,0,
