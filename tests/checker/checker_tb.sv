@@ -77,13 +77,25 @@ module checker_tb;
   } held_t;
 
   // CLOCKS AND PORTS
-  // The root gate stays open, so the core clock is clk itself.
+  // The root gate takes its enable while clk is low, as the gating cell does. It is open
+  // except while a test stops the core clock.
   logic clk = 1'b0;
   logic clk_core;
+  logic root_open = 1'b1;
+  logic root_latch = 1'b1;
+  int   core_edges = 0;
 
   always #(CLK_HALF) clk = ~clk;
 
-  assign clk_core = clk;
+  always @(negedge clk) begin
+    root_latch <= root_open;
+  end
+
+  assign clk_core = clk & root_latch;
+
+  always @(posedge clk_core) begin
+    core_edges++;
+  end
 
   logic                    core_reset = 1'b1;
   logic                    clear;
@@ -341,7 +353,8 @@ module checker_tb;
   logic [63:0] stored_zero = '0;                 // entry 0 in the store
 
   // Pilot store use. A read of entry 0 is owed after a clear, a return to SEARCH and a write to
-  // entry 0, and after a write it is due in the next cycle without a pilot-word read.
+  // entry 0. After a write it is due in the next cycle without a pilot-word read, clear or core
+  // reset, and after a clear or a core reset in the first cycle after it.
   bit         fetch_owed = 1'b1;
   bit         fetch_due = 1'b0;
   bit         fetch_trigger = 1'b0;              // a clear or a return to SEARCH at this edge
@@ -350,6 +363,8 @@ module checker_tb;
   bit         access_stored = 1'b0;              // the open access has used the store
   int         write_edge = -1;                   // edge of the last store write
   int         write_entry = -1;
+  int         fetch_edge = -1;                   // edge of the last read of entry 0
+  int         clear_edge = -1;                   // last edge with the clear or the core reset
 
   // Coverage
   int cover_slip = 0;
@@ -377,6 +392,8 @@ module checker_tb;
   int cover_zero_write_search = 0;               // entry 0 written in SEARCH
   int cover_zero_write_locked = 0;               // entry 0 written in LOCKED
   int cover_fetch_waited = 0;                    // the read after a write waits for a pilot-word read
+  int cover_zero_write_clear = 0;                // entry 0 written during a clear
+  int cover_zero_write_stopped = 0;              // entry 0 written with the core clock stopped
 
   function automatic int best_turn(input logic [3:0][7:0] counts);
     int best;
@@ -542,8 +559,9 @@ module checker_tb;
   endfunction
 
   // Every read of the pilot store at this edge must have a cause: the pilot word written at it,
-  // an owed read of entry 0 or the open access. A read owed after a write to entry 0 must come at
-  // the first edge without a pilot-word read, clear or core reset.
+  // an owed read of entry 0 or the open access. Entry 0 is never read during a clear or a core
+  // reset, and a read due after a write, a clear or a core reset must come at the first edge
+  // without a pilot-word read, clear or core reset.
   function automatic void check_store(input int edge_index, input bit owed, input bit due,
                                       input bit enabled, input bit writing, input logic [6:0] address,
                                       input logic [63:0] data);
@@ -554,7 +572,7 @@ module checker_tb;
     fetched = 1'b0;
     zero_write = 1'b0;
     if (due && !pilot_now && !clear && !core_reset && !(read && address == 7'd0)) begin
-      fail("entry 0 not read again in the first cycle without a pilot-word read after its write");
+      fail("entry 0 not read in the first cycle without a pilot-word read, clear or core reset after its cause");
       due = 1'b0;
     end
     if (due && pilot_now) begin
@@ -565,11 +583,14 @@ module checker_tb;
         if (address != 7'(pilot_now_word)) begin
           fail($sformatf("pilot word %0d read from entry %0d", pilot_now_word, address));
         end
-      end else if (owed && address == 7'd0) begin
+      end else if (owed && address == 7'd0 && !clear && !core_reset) begin
         fetched = 1'b1;
+        fetch_edge = edge_index;
         hold_entry(edge_index + 2, 1'b1, stored_zero);
       end else if (access_open && access_kind == STORE_READ && !access_stored && address == access_entry) begin
         access_stored = 1'b1;
+      end else if (clear || core_reset) begin
+        fail($sformatf("pilot store read of entry %0d during a clear or a core reset", address));
       end else begin
         fail($sformatf("pilot store read of entry %0d without a cause", address));
       end
@@ -589,10 +610,15 @@ module checker_tb;
         stored_zero = data;
         cover_zero_write_search += int'(ref_state == SEARCH);
         cover_zero_write_locked += int'(ref_state == LOCKED);
+        cover_zero_write_clear += int'(clear);
+        cover_zero_write_stopped += int'(!root_latch);
       end
     end
     fetch_owed = (owed && !fetched) || fetch_trigger || zero_write;
-    fetch_due = (due && !fetched) || zero_write;
+    fetch_due = (due && !fetched) || zero_write || clear || core_reset;
+    if (clear || core_reset) begin
+      clear_edge = edge_index;
+    end
     fetch_trigger = 1'b0;
   endfunction
 
@@ -867,6 +893,8 @@ module checker_tb;
   logic [2*4*DEC_BITS-1:0] placed [int];         // search words written at chosen edges
   logic [6:0] placed_address [int];
   int    store_from = 0;                         // first edge at which a store access may start
+  int    stop_from = 0;                          // the root gate is shut from this edge
+  int    stop_until = 0;
 
   function automatic logic [4*DEC_BITS-1:0] symbol_for(input int span_word, input int half);
     int          code;
@@ -968,6 +996,7 @@ module checker_tb;
     n = upcoming;
 
     core_reset = (n >= reset_from) && (n < reset_until);
+    root_open = (n < stop_from) || (n >= stop_until);
     clear_request = ((n >= clear_from) && (n < clear_until)) || clear_at.exists(n);
     if (clear_at.exists(n)) begin
       clear_at.delete(n);
@@ -1909,6 +1938,131 @@ module checker_tb;
     end_test();
   endtask
 
+  // One write to entry 0 that starts at edge start, with a clear or a core reset before the edge
+  // first. A word that matches the old entry is written at first and one that matches the new entry
+  // at first + 1, and the second is taken. Entry 0 is read at first, or at the edge after a later
+  // write, because the read of first holds the write back.
+  task automatic write_around_clear(input string label, input int start, input int first);
+    logic [63:0] earlier;
+    logic [63:0] fresh;
+    int          turn;
+    earlier = pilot[0];
+    fresh = other_entry(earlier);
+    turn = int'($urandom_range(3));
+    placed[first] = word_of(earlier, turn);
+    placed[first + 1] = word_of(fresh, (turn + 1) % 4);
+    pilot[0] = fresh;
+    store_from = start;
+    store_access(1'b1, 0, 1'b0);
+    store_from = 0;
+    while (upcoming <= first + DECISION_DELAY + 2) begin
+      settle();
+    end
+    if (clear_edge != first - 1) begin
+      fail($sformatf("bench: %s: last clear at edge %0d, planned for %0d", label, clear_edge, first - 1));
+    end
+    if (write_edge < first && fetch_edge != first) begin
+      fail($sformatf("%s: entry 0 written at edge %0d and last read at %0d, expected %0d", label,
+                     write_edge - first, fetch_edge - first, 0));
+    end
+    if (write_edge >= first && fetch_edge != write_edge + 1) begin
+      fail($sformatf("%s: entry 0 written at edge %0d and last read at %0d, expected %0d", label,
+                     write_edge - first, fetch_edge - first, write_edge + 1 - first));
+    end
+    expect_origin($sformatf("%s, write at edge %0d of the first without a clear", label, write_edge - first),
+                  first + 1);
+    lock((turn + 1) % 4);
+  endtask
+
+  // Entry 0 written with the write started at every edge from 3 before a clear to 3 after it, then
+  // from 1 before the end of a core reset to 3 after it. The link starts no access during a core
+  // reset, so the first writes there land in the clear that follows it.
+  task automatic test_zero_write_in_clear();
+    begin_test("entry 0 written during a clear or a core reset");
+    polling = 1'b0;
+    auto_search = 1'b0;
+    for (int offset = -3; offset < CLEAR_CYCLES + 3; offset++) begin
+      restart(8, 14, 1);
+      wait_cycles(SEARCH_MARGIN);
+      clear_from = upcoming + 8;
+      clear_until = clear_from + CLEAR_CYCLES;
+      write_around_clear("clear", clear_from + offset, clear_until);
+    end
+    for (int offset = -1; offset <= 3; offset++) begin
+      restart(8, 14, 1);
+      wait_cycles(SEARCH_MARGIN);
+      reset_from = upcoming + 8;
+      reset_until = reset_from + RESET_CYCLES;
+      write_around_clear("core reset", reset_until + offset, reset_until + 2);
+    end
+    auto_search = 1'b1;
+    end_test();
+  endtask
+
+  // The root gate shut with the core idle in SEARCH and entry 0 written. The store, the read of
+  // entry 0 and the held entry run on clk. The gate then opens with a clear of CLEAR_CYCLES, as
+  // at an enable, and a word that matches the new entry is taken after one that matches the old.
+  task automatic test_zero_write_stopped();
+    logic [63:0] earlier;
+    logic [63:0] fresh;
+    int          start;
+    int          first;
+    int          turn;
+    int          edges;
+    begin_test("entry 0 written with the core clock stopped");
+    polling = 1'b0;
+    auto_search = 1'b0;
+    for (int round = 0; round < 3; round++) begin
+      restart(8, 14, 1);
+      stream_on = 1'b0;
+      wait_cycles(SEARCH_MARGIN);
+      stop_from = upcoming + 2;
+      stop_until = 32'h7FFF_FFFF;
+      wait_cycles(4);
+      edges = core_edges;
+
+      earlier = pilot[0];
+      fresh = other_entry(earlier);
+      start = upcoming + 2 + 5 * round;
+      write_entry_at(0, fresh, start);
+      wait_cycles(4);
+      if (fetch_edge != start + 2) begin
+        fail($sformatf("entry 0 written at edge %0d with the core clock stopped, read at %0d", start + 1,
+                       fetch_edge));
+      end
+      if (u_checker.entry_zero !== fresh || u_checker.entry_zero_ready !== 1'b1) begin
+        fail("the held entry 0 is not the written one with the core clock stopped");
+      end
+      if (core_edges != edges) begin
+        fail("bench: the core clock ran while stopped");
+      end
+
+      // Enable
+      wait_cycles(int'($urandom_range(0, 20)));
+      turn = int'($urandom_range(3));
+      clear_from = upcoming + 4;
+      clear_until = clear_from + CLEAR_CYCLES;
+      stop_until = clear_from;
+      first = clear_until;
+      placed[first] = word_of(earlier, turn);
+      placed[first + 1] = word_of(fresh, (turn + 1) % 4);
+      while (upcoming < clear_from) begin
+        settle();
+      end
+      stream_on = 1'b1;
+      while (upcoming <= first + DECISION_DELAY + 2) begin
+        settle();
+      end
+      if (core_edges == edges) begin
+        fail("bench: the core clock did not restart");
+      end
+      expect_origin("word that matches the new entry after the enable", first + 1);
+      lock((turn + 1) % 4);
+    end
+    auto_search = 1'b1;
+    end_test();
+  endtask
+
   // MAIN
   initial begin
     int rounds;
@@ -1962,6 +2116,8 @@ module checker_tb;
     test_zero_write_search();
     test_zero_write_locked();
     test_other_entry_writes();
+    test_zero_write_in_clear();
+    test_zero_write_stopped();
     test_random(rounds);
     if (saturate) begin
       test_saturation();
@@ -1983,12 +2139,12 @@ module checker_tb;
                cover_clear_meets_loss, cover_reset_with_counts, cover_read_meets_slip, cover_read_meets_loss,
                cover_read_at_change, cover_held_at_change, cover_clear_at_read, cover_other_unread,
                cover_reset_cuts_read, cover_read_before_reset, cover_zero_write_search, cover_zero_write_locked,
-               cover_fetch_waited};
+               cover_fetch_waited, cover_zero_write_clear, cover_zero_write_stopped};
     cover_names = '{"slip", "loss", "same_turn", "new_turn_entry", "below_locked", "test_fail", "never_lose",
                     "clear_from_locked", "clear_meets_slip", "clear_meets_loss", "reset_with_counts",
                     "read_meets_slip", "read_meets_loss", "read_at_change", "held_at_change", "clear_at_read",
                     "other_unread", "reset_cuts_read", "read_before_reset", "zero_write_search", "zero_write_locked",
-                    "fetch_waited"};
+                    "fetch_waited", "zero_write_clear", "zero_write_stopped"};
     if (saturate) begin
       covers.push_back(cover_slip_saturated);
       covers.push_back(cover_loss_saturated);

@@ -254,6 +254,23 @@ mutant refetch_on_any_write \
   "  assign zero_written = store_write && (access_entry == 7'd0);" \
   "  assign zero_written = store_write;"
 
+# Entry 0 read during a clear, which holds back a write to it until after the clear, and the held
+# entry or the whole access and fetch control on the core clock, which stops while the subcarrier
+# is disabled
+mutant fetch_during_clear \
+  "  assign fetch_issue  = fetch_pending && !clear && !core_reset && !pilot_read;" \
+  "  assign fetch_issue  = fetch_pending && !core_reset && !pilot_read;"
+mutant entry_zero_on_core_clock \
+  "    .clk         (clk),
+    .enable      (fetch_loaded || core_reset)," \
+  "    .clk         (clk_core),
+    .enable      (fetch_loaded || core_reset),"
+mutant fetch_control_on_core_clock \
+  "  // ACCESS AND FETCH CONTROL
+  always_ff @(posedge clk) begin" \
+  "  // ACCESS AND FETCH CONTROL
+  always_ff @(posedge clk_core) begin"
+
 # read_not_held and read_clears_late without the assertion no_count_at_read, for the bench's own checks
 mutant read_not_held_unasserted \
   "access_done     <= access_issued || (access_start && access_status && !count_last) || status_wait;" \
