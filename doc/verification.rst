@@ -337,7 +337,7 @@ until an access is served and expects 0. A unit bench of the checker
 (``tests/checker``) checks saturation at 255, an increment against a clear,
 reads around a span decision, the definitions and the search after writes to
 pilot entry 0 against a reference of its own, from random start states too, and
-must catch 27 hand mutants. A read that meets a span decision is also checked
+must catch 30 hand mutants. A read that meets a span decision is also checked
 at the top, through APB and the link (``tests/status``, below).
 ``make unit-tests`` runs them.
 
@@ -392,6 +392,17 @@ entry 0 rewritten while LOCKED     entry 0 written in mid-span at pilot spacing 
 writes to other entries in SEARCH  words that match the new values of entries 1, 64, 127 and a
                                    random one are never taken, and a word that matches entry 0
                                    at the third edge after such a write is
+entry 0 written during a clear or  a write to entry 0 started at every edge from three before a
+a core reset                       clear to three after it, and from one before the end of a
+                                   core reset to three after it. Entry 0 is read in the first
+                                   cycle after the clear, or in the cycle after a later write.
+                                   A word that matches the old entry is then passed over and
+                                   the next one, which matches the new entry, is taken
+entry 0 written with the core      the core clock stopped in SEARCH, as by the root gate, and
+clock stopped                      entry 0 written. It is read on ``clk`` in the next cycle
+                                   and held while the core clock stays stopped. After a clear
+                                   that restarts the clock, a word that matches the new entry
+                                   is taken and one that matches the old entry is not
 =================================  ============================================================
 
 The checker bench fails unless a read samples at the decision edge of a count
@@ -414,12 +425,21 @@ In every test the bench also checks each read of the pilot store against its
 cause: the counted pilot word written at that edge, the open access, or a read
 of entry 0 owed after a clear, a return to SEARCH or a write to entry 0. The
 read after a write to entry 0 must come in the first cycle without a pilot-word
-read, and the reference compares with the new entry from the second edge after
-that read. The bench fails unless entry 0 is written in SEARCH and in LOCKED
-and one such read waits for a pilot-word read. It catches release 3.0's fetch
+read, clear or core reset, and the reference compares with the new entry from
+the second edge after that read. Entry 0 is never read during a clear or a core
+reset, and the read that either asks for must come in the first cycle after it.
+The bench fails unless entry 0 is written in SEARCH, in LOCKED, during a clear
+and with the core clock stopped, and one such read waits for a pilot-word read.
+The bench's root gate takes its enable while ``clk`` is low, as the gating cell
+does, and stays open outside the test with the core clock stopped. It catches release 3.0's fetch
 condition (``no_refetch_after_zero_write``) and a compare of the written entry
 widened to every entry (``refetch_on_any_write``), which reads entry 0 after
-writes to other entries. On release 3.0's checker the tests of entry 0 written
+writes to other entries. It also catches a read of entry 0 during a clear
+(``fetch_during_clear``), which holds a write to entry 0 back until after the
+clear, and the held entry (``entry_zero_on_core_clock``) or the whole access
+and fetch control (``fetch_control_on_core_clock``) on the core clock. The
+first passed every seed of the bench before the read check covered clears, and
+on the other two the test with the core clock stopped is the first to fail. On release 3.0's checker the tests of entry 0 written
 in SEARCH and rewritten while LOCKED fail, and the read check fails at the
 first write to entry 0. The writes to other entries pass there, because release
 3.0 ignored every write.
