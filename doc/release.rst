@@ -33,6 +33,98 @@ tile is release 1.1's. Release 1.0's final DEF md5 was not recorded at the
 time, so its row is the first record of it.
 
 
+Release 3.1
+-----------
+
+Release 3.1 mends two faults of release 3.0's control that a test of the
+released block found (design review, rows D1 and D2), and changes nothing
+else in the design. The RTL change is commit ada3e5f, in ``cpr_seq`` and
+``cpr_checker``. The tile's layout is release 3.0's, byte for byte, and the top
+is laid out again with release 3.0's outline and scripts. The block is **not
+signed off**, for the same three targets as release 3.0.
+
+What changed
+~~~~~~~~~~~~
+
+* After a core reset with ``CTRL.enable`` at 1, the core starts the enable
+  sequence only once the settings copy sent after the reset has arrived, so the
+  loop restarts from the programmed ``init_freq``. Release 3.0 restarted it from
+  0 (interface, sections Settings and Enable and disable).
+* A write to pilot entry 0 makes the checker read the entry again, and the span
+  search compares with the new entry from the third ``clk`` edge after the
+  write. Release 3.0 never searched for a table written after the enable
+  (interface, section Where requests meet).
+* The top bench has ``core_reset_4`` and ``core_reset_5`` and a ``pilots`` run,
+  whose segments the ``access`` run also plays, and the model takes pilot
+  writes during a segment. ``make lanes`` runs the new cases at one lane a tile
+  and at both grades' periods. The control and checker unit benches have tests
+  and mutants for both fixes and for the review's rows F1 and F2.
+* The top's repair stage times on wires that OpenROAD extracts from a DEF, as
+  sign-off and flat timing do (run ``control-fixes``). Its own extraction had
+  read a hold path 12.8 ps better than sign-off.
+
+Margins
+~~~~~~~
+
+=================================  ===================  ===================
+figure                             1.35 GHz, 740.7 ps   1.4 GHz, 714.3 ps
+=================================  ===================  ===================
+tile setup, hold (sign-off)        +19.53, +14.89 ps    +1.05, +14.89 ps
+top setup, hold (sign-off)         +34.19, +9.82 ps     +7.79, +9.82 ps
+flat setup SS, hold FF             +26.6, +9.9 ps       +0.2, +9.9 ps
+insertion delay, skew (SS)         626.1, 88.6 ps       626.1, 88.6 ps
+idle, half load (SS)               4.74%, 54.52%        4.66%, 54.48%
+full load, SS                      419.6 mW             435.2 mW
+=================================  ===================  ===================
+
+The flat setup slack at 1.4 GHz, on an upper-row stream input, fell from
++7.3 ps in release 3.0 to +0.2 ps.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8`` ran on a clean clone of a8be2b0 with an empty
+HOME and took 95.2 minutes (run ``release-3.1``, excerpts
+``make-signoff-3.1``). ``cpr_tile`` and ``cpr_tile_1400`` gave SIGNOFF PASS,
+and ``cpr`` and ``cpr_1400`` SIGNOFF OPEN with only the die-area goal open.
+Our own scripts passed at both grades but ``checks-top``, on the listed top
+utilization (39.3%). ``make handoff`` passed on that build. Later commits
+change only unit benches, CI, documents and records.
+
+Rebuilding 3.1
+~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   git clone REPOSITORY saar-cpr-3.1 && cd saar-cpr-3.1 && git checkout a8be2b0
+   ln -s /path/to/empty/folder build
+   make place-tile final-tile views-tile place-top final-top views-top NUM_CORES=8
+   md5sum build/cpr_tile/final/cpr_tile.def build/cpr/final/cpr.def
+
+=======  =======  ==================  ==================
+release  commit   tile final DEF      top final DEF
+=======  =======  ==================  ==================
+3.1      a8be2b0  ``d30ce1bbb704``    ``d72f8c6b3740``
+=======  =======  ==================  ==================
+
+Open items
+~~~~~~~~~~
+
+* Die area, the top's starting utilization (39.3%) and the aspect ratio, in
+  ``signoff/pending``, as in release 3.0.
+* Flat setup at 1.4 GHz keeps only +0.2 ps, on an upper-row stream input, and
+  the tile +1.05 ps on its settings inputs; a later ECO at the faster grade has
+  little room. Only one placement of the new top was run.
+* The ECO flow of release 2.1 (``flow/cpr_eco``) still times on its own
+  extraction, which read hold up to 12.8 ps better than sign-off on the top's
+  clock taps.
+* A fault deep in a status count still ends the top's equivalence proof with
+  no answer (design review, row RC8), and the static drop still rests on the
+  assumed bump map.
+* Design review row F4: no bench case writes ``LOOP_FREQ`` between the copy
+  that a clear uses and the clear.
+
+
 Release 3.0
 -----------
 
