@@ -10,25 +10,24 @@ SRAM row above them holds the 24 buffer SRAMs, three over each column, with
 the pilot store and the control block in the middle (Saar-CPR specification,
 section Floorplan).
 
-Release 3.0 is one layout for two speed grades, the specification's 1.35 GHz
+Release 3.1 is one layout for two speed grades, the specification's 1.35 GHz
 (core period 740.7 ps) and 1.4 GHz (714.3 ps), and each grade is timed and
 checked on its own. Both levels are laid out once, at 714.3 ps, and the grades
-differ only in the core period (section Speed grades). The source holds the
-read-clear of the status counts (a ``STATUS`` read clears the slip and
-lock-loss counts at the edge at which it samples them), which release 2.1 had
-added to release 2.0's layout as a metal-only ECO. The block is not signed off
-at either grade, because the die area, the top's starting utilization and the
-aspect ratio miss their targets (section Open items).
+differ only in the core period (section Speed grades). Release 3.1 mends two
+faults of release 3.0's control (a core reset with the subcarrier enabled, and
+a pilot table written after the enable; see below and section APB), with the
+tile and the outline of release 3.0. The block is not signed off at either
+grade, because the die area, the top's starting utilization and the aspect
+ratio miss their targets (section Open items).
 
-The figures below are from the build of run ``grade-1400``, trial 2, which
-commit 17be526's flow made from the RTL of the third freeze (4664a23). Its
-final DEFs have the md5 ``d30ce1bbb704`` (tile) and ``064a082454c9`` (top). The
-pins, the views and their comparison with flat timing come from ``make
-handoff`` and ``make handoff-compare GRADE=1350`` and ``GRADE=1400`` on that
-build. ``make signoff`` on a clean clone of 5ea916c rebuilt both levels to the
-same final DEFs and ran the whole sign-off of each level at each grade (run
-``release-3.0``), so every figure here is also that run's. Each table names
-the make target or sign-off configuration that made it. Release 1.0 (commit ababbfb) is the earlier layout on an outline 18.144 um
+The figures below are from ``make signoff`` on a clean clone of a8be2b0 (run
+``release-3.1``), which built both levels from the RTL of commit ada3e5f and
+ran the whole sign-off of each level at each grade. Its final DEFs have the
+md5 ``d30ce1bbb704`` (tile, the same as release 3.0's) and ``d72f8c6b3740``
+(top). The pins, the views and their comparison with flat timing come from
+``make handoff`` and ``make handoff-compare GRADE=1350`` and ``GRADE=1400`` on
+that build. Each table names the make target or sign-off configuration that
+made it. Release 1.0 (commit ababbfb) is the earlier layout on an outline 18.144 um
 wider, with the tile's clock pin on its west edge. Its figures are in its
 release notes.
 
@@ -36,7 +35,7 @@ Outline and pins
 ----------------
 
 The die is 300.240 x 228.960 um. The 3,210 signal pins are read from
-``build/cpr/final/cpr.def`` (``make final-top``, run ``grade-1400``). Every pin
+``build/cpr/final/cpr.def`` (``make final-top``, run ``release-3.1``). Every pin
 is 0.024 um wide and 0.084 um deep, and neighbouring pins are at least 0.096 um
 apart, which is every second track of the 0.048 um M4 and M5 pitch. Tile
 column c stands at x = 3.024 + 37.152 c um and is 37.152 um wide, so the
@@ -156,7 +155,7 @@ the functional constraints once for each grade with the period written in
 command's ``at_mean_arrival`` procedure, which a chip-level timing run must
 also provide. The procedure takes as the reference the ``clk`` register
 nearest the mean arrival over every ``clk`` register. In flat timing the
-reference is clocked 603.4 ps after the pin at SS and 344.9 ps at FF (``make
+reference is clocked 598.3 ps after the pin at SS and 343.5 ps at FF (``make
 flat-timing``, both grades).
 
 The tile's constraints split every path between the tile and the top as
@@ -176,34 +175,36 @@ figures:
 ==========================================  ============  ============
 ``clk`` arrival after the pin               SS            FF
 ==========================================  ============  ============
-input port registers (1,545), mean          609.1 ps      345.7 ps
-output port registers (1,537), mean         618.2 ps      358.0 ps
-tile registers                              572.4 to      318.0 to
-                                            622.0 ps      363.2 ps
-top registers                               584.8 to      330.0 to
-                                            638.6 ps      381.1 ps
-insertion delay, latest of 39,552 sinks     638.6 ps      381.1 ps
-skew over every sink                        66.2 ps       63.1 ps
+input port registers (1,545), mean          585.1 ps      335.7 ps
+output port registers (1,537), mean         594.1 ps      346.7 ps
+tile registers                              576.4 to      323.0 to
+                                            626.1 ps      366.7 ps
+top registers                               537.6 to      313.1 to
+                                            621.0 ps      363.6 ps
+insertion delay, latest of 39,552 sinks     626.1 ps      366.7 ps
+skew over every sink                        88.6 ps       53.6 ps
 ==========================================  ============  ============
 
-The latest sink is a register of column 0's span slice, a corrected-word bit
-at SS and a read pointer at FF. The earliest are registers of the lower tiles,
-whose clock pins come about 20 ps before those of the upper tiles, and each
-tile spans 19 ps at SS from its earliest register to its latest. The root
-gate's enable register is clocked 40 ps ahead of the others on purpose, and
-it is the top's earliest at SS (584.8 ps).
+The latest sink is a rotator register of tile column 3, row 1, at both
+corners. The lower tiles' clock pins come about 20 ps before those of the
+upper tiles, and each tile spans 19 ps at SS from its earliest register to
+its latest. The top's earliest register is a bit of the settings receiver's
+active copy (537.6 ps at SS), which is clocked ahead on purpose (Saar-CPR
+specification, section Clocking), and the root gate's enable register comes
+next at 559.3 ps. In release 3.0 the skew was 66.2 ps at SS.
 
 The 300 ps and 370 ps budgets hold only if the equalizer's output registers
 and the demapper's input registers are clocked at the reference arrival. The
-chip's clock spine must therefore deliver ``clk`` to both 603.4 ps after the
-block's ``clk`` pin at SS and 344.9 ps after it at FF. The block's own port
+chip's clock spine must therefore deliver ``clk`` to both 598.3 ps after the
+block's ``clk`` pin at SS and 343.5 ps after it at FF. The block's own port
 registers are clocked later on average (table above), and sign-off already
 times that difference inside the block. With a minimum delay of 0 ps on both
 sides, any skew left between the chip's registers and the reference falls on
-hold at the boundary. Flat timing leaves only +1.0 ps of hold at FF there, on
-the stream inputs (``in_data`` into their input registers). The APB budgets
-leave far more room, and ``pclk`` reaches its 308 registers 272.5 to 322.6 ps
-after the pin at SS and 168.8 to 192.2 ps at FF in the top's Liberty view
+hold at the boundary. Flat timing leaves more than +15 ps of hold at FF there
+(no stream input is among the worst hold paths that it lists, which end at
++15.0 ps), where release 3.0 left +1.0 ps. The APB budgets
+leave far more room, and ``pclk`` reaches its 308 registers 245.8 to 281.3 ps
+after the pin at SS and 153.2 to 173.7 ps at FF in the top's Liberty view
 (section Liberty view against flat timing), without a driver or derate.
 
 Liberty view against flat timing
@@ -211,7 +212,7 @@ Liberty view against flat timing
 
 The top's Liberty views are timing models of the routed top with its tiles.
 ``make handoff`` and then ``make handoff-compare GRADE=1400`` and
-``GRADE=1350`` on the build of run ``grade-1400`` compare the views at their
+``GRADE=1350`` on the build of run ``release-3.1`` compare the views at their
 ports with the hand-off netlists and SPEF of both levels timed as one, each
 with its grade's functional constraints. The comparison samples the ends and
 middle of both stream buses, the valids and every APB port group, and writes
@@ -226,28 +227,28 @@ figure:
 ==============================================  ==========  ==========
 figure                                          SS          FF
 ==============================================  ==========  ==========
-input setup, stream and APB                     0.01 ps     0.01 ps
+input setup, stream and APB                     0.06 ps     0.04 ps
 input hold, stream and APB                      0.00 ps     0.00 ps
-clock to output, stream and APB                 1.23 ps     0.45 ps
-``clk`` insertion, every register (39,528)      1.37 ps     0.59 ps
-``clk`` insertion, input registers (1,545)      29.24 ps    18.70 ps
-``clk`` insertion, output registers (1,537)     24.54 ps    23.21 ps
+clock to output, stream and APB                 0.79 ps     0.55 ps
+``clk`` insertion, every register (39,528)      1.30 ps     0.57 ps
+``clk`` insertion, input registers (1,545)      28.31 ps    19.12 ps
+``clk`` insertion, output registers (1,537)     36.82 ps    16.36 ps
 ``pclk`` insertion, every register (308)        0.00 ps     0.00 ps
-``pclk`` insertion, output registers (34)       12.78 ps    3.78 ps
+``pclk`` insertion, output registers (34)       10.73 ps    6.81 ps
 ==============================================  ==========  ==========
 
-The port timing agrees to within 1.3 ps at both corners. The view carries one
+The port timing agrees to within 0.8 ps at both corners. The view carries one
 insertion range for each clock pin, taken over all of its registers (``clk``
-499.2 to 587.5 ps at SS and 280.3 to 340.0 ps at FF), so it cannot show the
+473.4 to 571.1 ps at SS and 277.8 to 333.9 ps at FF), so it cannot show the
 narrower spread of the port registers, and the spine above is set from flat
 timing. The view's insertion figures are taken without the driver and the
 derate that ``make flat-clock`` includes, and on the hand-off SPEF rather than
 a fresh extraction, so the two sets of figures differ.
 
-Over the sampled ports at SS the view gives the stream inputs a setup of -262
-to -300 ps and a hold of 403 to 487 ps at the pin, and the stream outputs a
-clock to output of 687 to 755 ps. At FF the same figures are -154 to -198 ps,
-241 to 268 ps and 382 to 419 ps.
+Over the sampled ports at SS the view gives the stream inputs a setup of -234
+to -286 ps and a hold of 379 to 461 ps at the pin, and the stream outputs a
+clock to output of 666 to 752 ps. At FF the same figures are -141 to -184 ps,
+229 to 255 ps and 378 to 415 ps.
 
 Speed grades
 ------------
@@ -256,7 +257,7 @@ Both grades are judged on the same layout, built at 714.3 ps. Their
 constraints differ only in the core period, and uncertainty, derates, the
 top's port budgets in ps, the APB at 2.5 ns and scan shift at 100 MHz are the
 same at both (Saar-CPR specification, section Speed grades). The margins on
-the build of run ``grade-1400`` are:
+the build of run ``release-3.1`` are:
 
 =========================================  ==============  ==============  ========================================
 margin                                     1.35 GHz        1.4 GHz         made by
@@ -265,26 +266,28 @@ margin                                     1.35 GHz        1.4 GHz         made 
 tile alone, setup at SS                    +19.53 ps       +1.05 ps        sign-off, configurations ``cpr_tile``
                                                                            and ``cpr_tile_1400``
 tile alone, hold at FF                     +14.89 ps       +14.89 ps       the same
-top alone, setup at SS                     +33.24 ps       +6.84 ps        sign-off, configurations ``cpr`` and
+top alone, setup at SS                     +34.19 ps       +7.79 ps        sign-off, configurations ``cpr`` and
                                                                            ``cpr_1400``
-top alone, hold at FF                      +1.99 ps        +1.99 ps        the same
-flat, setup at SS (func)                   +33.7 ps        +7.3 ps         ``make flat-timing``, ``GRADE=1350``
+top alone, hold at FF                      +9.82 ps        +9.82 ps        the same
+flat, setup at SS (func)                   +26.6 ps        +0.2 ps         ``make flat-timing``, ``GRADE=1350``
                                                                            and ``GRADE=1400``
-flat, hold at FF (func)                    +1.0 ps         +1.0 ps         the same
-top's use of a tile port, closest to its   ``in_sin``,     ``in_sin``,     ``make flat-budgets``, both grades
-share                                      389.4 of        389.4 of
-                                           422.2 ps        407.2 ps
-insertion delay and skew at SS (flat)      638.6, 66.2 ps  638.6, 66.2 ps  ``make flat-clock``, both grades
+flat, hold at FF (func)                    +9.9 ps         +9.9 ps         the same
+top's use of a tile port, closest to its   ``out_err``,    ``out_err``,    ``make flat-budgets``, both grades
+share                                      454.5 of        454.5 of
+                                           518.5 ps        500.0 ps
+insertion delay and skew at SS (flat)      626.1, 88.6 ps  626.1, 88.6 ps  ``make flat-clock``, both grades
 =========================================  ==============  ==============  ========================================
 
 Hold does not depend on the grade. A period does not enter a hold check, and
 both grades share one layout, so every hold figure is the same at both. The
-top's +1.99 ps and flat +1.0 ps stay above release 2.0's +1.59 ps and +0.5 ps.
+top's +9.82 ps and flat +9.9 ps stay above release 2.0's +1.59 ps and +0.5 ps
+(release 3.0: +1.99 and +1.0 ps).
 
 The top alone has its worst setup path at both grades on the stream input
 (``in_data`` into its input register), whose 300 ps budget is fixed in ps, so
 it gives up the whole 26.4 ps at 1.4 GHz. Flat timing does the same on its
-worst path, from a tile's error sum into its column sum. The tile's worst
+worst path, an upper-row stream input (``in_data[771]``), which keeps only
++0.2 ps at 1.4 GHz behind four hold buffers. The tile's worst
 path is a settings input into the slicer (``in_clip_max``), whose budget is a
 share of the period, so the tile keeps its 70% and gives up only 18.5 ps.
 
@@ -292,7 +295,7 @@ Power grid
 ----------
 
 The block's supply pins are the top straps of its mesh on M9, read from
-``build/cpr/views/cpr.lef`` (``make views-top``, run ``grade-1400``):
+``build/cpr/views/cpr.lef`` (``make views-top``, run ``release-3.1``):
 
 =====  ====  ========================  ======  =========  ==================================
 net    pins  direction                 width   pitch      left edge
@@ -329,10 +332,10 @@ be entered as sources and the drop run again before the figure means anything
 for the chip. Sign-off counts each SRAM at 1.5 mW in the drop (the
 specification's figure).
 
-The release 3.0 tile drops 0.135% at the 1.35 GHz grade's power and 0.144% at
-the 1.4 GHz grade's, on its worse rail, against its 0.8%, and the top drops
-1.83% and 1.92% against 2.2% (whole sign-off runs of the four configurations in
-``make signoff``, run ``release-3.0``). The closure plan expected about 1.94%
+The tile drops 0.135% at the 1.35 GHz grade's power and 0.144% at the 1.4 GHz
+grade's, on its worse rail, against its 0.8%, and the top drops 1.91% and
+2.00% against 2.2% (whole sign-off runs of the four configurations in ``make
+signoff``, run ``release-3.1``; release 3.0's top dropped 1.83% and 1.92%). The closure plan expected about 1.94%
 for the top at the 1.4 GHz grade's power (Saar-CPR specification, section
 Closure plan at 1.4 GHz).
 
@@ -340,7 +343,7 @@ Power
 -----
 
 ``make power GRADE=1350`` and ``GRADE=1400`` on the build of run
-``grade-1400`` simulate the bench's workloads on the routed netlists over 256
+``release-3.1`` simulate the bench's workloads on the routed netlists over 256
 cycles each, and report the power of the whole block in
 ``build/power/1350/power.txt`` and ``build/power/1400/power.txt``. Each grade
 runs the bench with ``clk`` at its own period, so the 1.4 GHz figures come
@@ -354,12 +357,12 @@ At 1.35 GHz (740.7 ps):
 corner   workload    cells      clock tree  SRAMs       total      leakage
                                             (estimate)
 =======  ==========  =========  ==========  ==========  =========  ========
-SS       full load   210.44 mW  30.76 mW    178.68 mW   419.88 mW  4.92 mW
-SS       half load   118.40 mW  18.80 mW    91.80 mW    229.00 mW  4.95 mW
-SS       idle        10.90 mW   0.52 mW     3.28 mW     14.70 mW   5.02 mW
-TT       full load   246.93 mW  39.33 mW    178.69 mW   464.95 mW  0.73 mW
-TT       half load   137.27 mW  23.99 mW    91.80 mW    253.06 mW  0.74 mW
-TT       idle        8.26 mW    0.57 mW     3.28 mW     12.11 mW   0.71 mW
+SS       full load   210.50 mW  30.41 mW    178.69 mW   419.60 mW  4.92 mW
+SS       half load   118.46 mW  18.48 mW    91.80 mW    228.75 mW  4.95 mW
+SS       idle        10.96 mW   0.45 mW     3.28 mW     14.69 mW   5.02 mW
+TT       full load   247.01 mW  38.89 mW    178.70 mW   464.60 mW  0.73 mW
+TT       half load   137.36 mW  23.58 mW    91.81 mW    252.75 mW  0.74 mW
+TT       idle        8.34 mW    0.48 mW     3.28 mW     12.10 mW   0.71 mW
 =======  ==========  =========  ==========  ==========  =========  ========
 
 At 1.4 GHz (714.3 ps):
@@ -368,12 +371,12 @@ At 1.4 GHz (714.3 ps):
 corner   workload    cells      clock tree  SRAMs       total      leakage
                                             (estimate)
 =======  ==========  =========  ==========  ==========  =========  ========
-SS       full load   218.20 mW  31.92 mW    185.32 mW   435.44 mW  4.92 mW
-SS       half load   122.69 mW  19.51 mW    95.14 mW    237.34 mW  4.95 mW
-SS       idle        11.13 mW   0.53 mW     3.28 mW     14.94 mW   5.02 mW
-TT       full load   256.24 mW  40.82 mW    185.32 mW   482.38 mW  0.73 mW
-TT       half load   142.43 mW  24.89 mW    95.15 mW    262.48 mW  0.74 mW
-TT       idle        8.54 mW    0.59 mW     3.28 mW     12.41 mW   0.71 mW
+SS       full load   218.27 mW  31.55 mW    185.33 mW   435.15 mW  4.92 mW
+SS       half load   122.76 mW  19.18 mW    95.15 mW    237.09 mW  4.95 mW
+SS       idle        11.19 mW   0.46 mW     3.28 mW     14.93 mW   5.02 mW
+TT       full load   256.31 mW  40.35 mW    185.34 mW   482.01 mW  0.73 mW
+TT       half load   142.53 mW  24.47 mW    95.16 mW    262.15 mW  0.74 mW
+TT       idle        8.63 mW    0.49 mW     3.28 mW     12.40 mW   0.71 mW
 =======  ==========  =========  ==========  ==========  =========  ========
 
 Cells are the registers and logic of both levels, and the clock tree is the
@@ -386,7 +389,7 @@ dynamic power grows with the clock, by about 3.7% at full load.
 ratio at SS                                 1.35 GHz  1.4 GHz   limit
 ==========================================  ========  ========  =====
 idle of the cells and the tree / full load  4.74%     4.66%     15%
-half-load total / full-load total           54.54%    54.51%    58%
+half-load total / full-load total           54.52%    54.48%    58%
 ==========================================  ========  ========  =====
 
 Both ratios are met at both grades (Saar-CPR verification plan, section Power
@@ -422,7 +425,7 @@ clocks are timed at 10 ns, and every scan port has 4.0 ns outside the block.
 The flops of the reset synchronizers are on no chain.
 
 The chain lengths are those of the scan-shift check on the final layouts of
-run ``grade-1400`` (``make checks checks-top``), spare flops included. They
+run ``release-3.1`` (``make checks checks-top``), spare flops included. They
 are the same as in release 2.0:
 
 =========  =====  ========================  ===============================================
@@ -435,8 +438,8 @@ chains     clock  flops                     contents
 24         pclk   306                       the top's ``pclk`` flops
 =========  =====  ========================  ===============================================
 
-``make flat-timing`` on the same build gives the shift mode +4.652 ns of setup
-slack at SS and +1.0 ps of hold slack at FF, at both grades.
+``make flat-timing`` on the same build gives the shift mode +4.659 ns of setup
+slack at SS and +9.9 ps of hold slack at FF, at both grades.
 
 Spare cells
 -----------
@@ -511,11 +514,10 @@ empty.
 Open items
 ----------
 
-The block is not signed off at either grade. On the build of run
-``grade-1400`` the whole sign-off runs of the tile pass at both grades
-(configurations ``cpr_tile`` and ``cpr_tile_1400``). The top's sign-off
-figures in these notes come from runs of the design, bench, placement,
-routing, power and timing checks, without the drop, DRC and LVS. Three items
+The block is not signed off at either grade. In run ``release-3.1`` the
+whole sign-off runs of the tile pass at both grades (configurations
+``cpr_tile`` and ``cpr_tile_1400``), and those of the top pass every check but
+the die-area goal (``cpr`` and ``cpr_1400``). Three items
 stand in ``signoff/pending`` for the top, and the die area is listed for both
 of its sign-off configurations (``cpr`` and ``cpr_1400``):
 
@@ -524,7 +526,7 @@ of its sign-off configurations (``cpr`` and ``cpr_1400``):
   columns abut and only the west channel stays. At 65,005 um2 the top's cells
   would fill 90% of the area left to them after placement and 105% in the
   final layout (runs ``top-abutted`` and ``top-area``).
-* Top utilization. The top's own cells fill 39.2% of the area left to them at
+* Top utilization. The top's own cells fill 39.3% of the area left to them at
   the floorplan (``make checks-top``), against 62%. The two tile rows and the
   SRAM row stack 199.4 um of height that holds few of the top's cells.
 * Aspect ratio. The outline is 1.31 to 1 against about 1.5 to 1 with the long
@@ -533,8 +535,8 @@ of its sign-off configurations (``cpr`` and ``cpr_1400``):
   (Saar-CPR specification, section Top).
 
 The chip has not given a bump map yet, so the drop rests on the map assumed in
-section Power grid. Hold at FF is thin at both grades, with +1.99 ps at the
-top alone, on a tile's rotated output into a buffer SRAM's write data, and
-+1.0 ps in flat timing, on the stream inputs. The tile keeps only +1.05 ps of
-setup at 1.4 GHz, on its settings inputs, which leaves little for a later ECO
-at that grade (run ``grade-1400``).
+section Power grid. Setup at 1.4 GHz is thin: flat timing keeps +0.2 ps on an
+upper-row stream input (``in_data[771]``), and the tile +1.05 ps on its
+settings inputs, which leaves little for a later ECO at that grade (runs
+``control-fixes`` and ``release-3.1``). Hold at FF is +9.82 ps at the top alone
+and +9.9 ps flat.
