@@ -580,8 +580,9 @@ The rule's figure, the synthesized cells over the outline less the tiles and
 the SRAMs with their halo, is 39.2%, and 40.2% if the 250.7 um2 of the blocked
 west channel beside the upper row are left out of the free area. Our own check
 counts the cells of the floorplan, taps and scan flops included, over the die
-less the tiles and SRAMs, and gives 39.2% (``utilization_top`` in
-``signoff/pending``), 48.5% after placement, against 62%.
+less the tiles and SRAMs, and gives 39.2% in release 3.0 and 39.3% in
+release 3.1 (``utilization_top`` in ``signoff/pending``), 48.5% after
+placement in release 3.0, against 62%.
 
 The requirements ask for a rectangle of about 1.5 to 1 with the long side
 east-west, and the outline is 1.31 to 1 (``aspect_ratio_top`` in
