@@ -28,10 +28,12 @@ UNIT_BENCHES := tile ctrl span checker top reset_sync tile_hold settings status 
 # The benches that kill the surviving mutants of sign-off's draw, which CI runs.
 MUTANT_BENCHES := reset_sync settings tile_hold tile_shell tile_clear checker
 
-# The core_reset and pilots runs of the top bench on a copy of the RTL with one lane a tile
+# The core_reset and pilots runs of the top bench on a copy of the RTL with one lane a tile, at
+# both grades' periods, and with three at the 1.4 GHz grade's, which the bench's own runs leave out.
 .PHONY: lanes
 lanes:
 	bash tests/lanes/run.sh
+	LANES=3 PERIODS=0.7143 bash tests/lanes/run.sh
 
 .PHONY: mutant-benches
 mutant-benches:

@@ -282,7 +282,8 @@ run                 what it does and checks                                     
 
 ``make lanes`` runs ``core_reset`` and ``pilots`` on a copy of the RTL with
 ``LANES`` = 1 in ``build/``, with cases that the generator writes from that
-copy's package (``CPR_PACKAGE``), at 0.7407 and 0.7143 ns. Sign-off runs twelve
+copy's package (``CPR_PACKAGE``), at 0.7407 and 0.7143 ns, and then on a copy
+with ``LANES`` = 3 at 0.7143 ns, which the bench's own runs leave out. Sign-off runs twelve
 of the bench's runs and ``pilots`` is not one of them, so the ``access`` run
 plays the ``pilots`` segments after its own. ``make bench-run RUNS=pilots``
 runs them alone.

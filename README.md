@@ -118,7 +118,7 @@ Verilator and Python 3.
 
     make test                 # model unit tests and the bench on the RTL
     make unit-tests           # unit benches, and top-level benches of the tiles' settings and inputs, and STATUS
-    make lanes                # the core reset and pilot-write runs at one lane a tile, at both grades' periods
+    make lanes                # the core reset and pilot-write runs at one lane a tile at both grades' periods, and at three at 714.3 ps
     make place-tile final-tile views-tile
     make place-top final-top views-top
     make check-floorplan checks checks-top
