@@ -1,32 +1,32 @@
 name,figure,value
 cpr,bench_symbols_per_cycle,48
-cpr,cell_area_um2,6861.51
+cpr,cell_area_um2,6871.85
 cpr,core_area_um2,68743
 cpr,die_area_um2,68743
 cpr,excepted_endpoints,768
 cpr,exceptions,16
-cpr,hold_slack_ns,0.00199
+cpr,hold_slack_ns,0.009818
 cpr,max_delays_ns,18.2407
 cpr,period_ns,0.7407
-cpr,power_mw,204.749
-cpr,setup_slack_ns,0.033236
-cpr,synth_cells,25754
+cpr,power_mw,204.516
+cpr,setup_slack_ns,0.034187
+cpr,synth_cells,25992
 cpr,timed_endpoints,45738
-cpr,wire_length_um,636560
+cpr,wire_length_um,638454
 cpr_1400,bench_symbols_per_cycle,48
-cpr_1400,cell_area_um2,6861.51
+cpr_1400,cell_area_um2,6871.85
 cpr_1400,core_area_um2,68743
 cpr_1400,die_area_um2,68743
 cpr_1400,excepted_endpoints,768
 cpr_1400,exceptions,16
-cpr_1400,hold_slack_ns,0.00199
+cpr_1400,hold_slack_ns,0.009818
 cpr_1400,max_delays_ns,18.2143
 cpr_1400,period_ns,0.7143
-cpr_1400,power_mw,215.134
-cpr_1400,setup_slack_ns,0.006836
-cpr_1400,synth_cells,25754
+cpr_1400,power_mw,214.889
+cpr_1400,setup_slack_ns,0.007787
+cpr_1400,synth_cells,25992
 cpr_1400,timed_endpoints,45738
-cpr_1400,wire_length_um,636560
+cpr_1400,wire_length_um,638454
 cpr_eco,bench_symbols_per_cycle,48
 cpr_eco,cell_area_um2,6891.37
 cpr_eco,core_area_um2,68743
