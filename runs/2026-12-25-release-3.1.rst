@@ -74,3 +74,19 @@ Hand-off
 --------
 
 ``make handoff`` ran on the same build and passed.
+
+CI
+--
+
+CI (``.ci/run``) on a clean clone of 6b7bbc6 with an empty HOME passed 33
+steps in 39.3 minutes, with the top's utilization as the listed miss. The unit
+benches took 33.8 minutes on two threads, and the top's layout checks
+(24.4 minutes) started 6.7 minutes after the top's flow ended, waiting for
+threads, so CI is over the 30 minutes that it aims at.
+
+Records
+-------
+
+Whole runs of ``cpr`` and ``cpr_1400`` with ``--record`` on the same build
+wrote the top's figures into ``runs/signoff.csv`` again. They gave the same
+verdicts as the release run.

@@ -93,7 +93,10 @@ lanes`). It leaves out the whole sign-off runs (mutants and coverage of the
 1.4 GHz configurations, gate simulation, drop, DRC, LVS), the four-state
 reset run on the final netlists and the hand-off, which `make signoff` and
 `make handoff` run. On its own host it passed release 3.0's 32 steps in 25
-minutes, against the 30 minutes it aims at.
+minutes. On a clean clone of 6b7bbc6 on the release machine it passed 33
+steps in 39.3 minutes, against the 30 minutes it aims at; the unit benches
+(33.8 minutes, the checker bench's new tests among them) and the top's
+layout checks, which wait for free threads, set that time.
 
 ## Layout of the repository
 
