@@ -121,8 +121,7 @@ A core reset alone keeps ``CTRL.enable``, and the block restarts the
 subcarrier by itself once the settings copy that follows the reset has reached
 the core, so the loop starts again from the programmed ``init_freq``. Software
 need not write anything after it, and can poll ``INFO`` until bit 2 shows the
-enable in effect. Release 3.0 restarted the loop with ``init_freq`` = 0 there,
-until the next disable and enable.
+input port open.
 
 Port budgets and clock arrival
 ------------------------------
@@ -409,8 +408,7 @@ store. Settings written before ``CTRL.enable`` apply from the first word,
 because the enable waits until their copy has been acknowledged. The pilot
 table may be written before or after the enable, and rewritten while the
 subcarrier runs: a write to entry 0 makes the span search look for the new
-entry. Release 3.0 searched only for the entry 0 that it read at the enable or
-at its last return to the search. ``INFO``
+entry. ``INFO``
 reads back LANES (3). The map and the outcome of every access that meets
 another are given in the interface document (Saar-CPR interface, sections
 Register map and Where requests meet).

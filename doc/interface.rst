@@ -70,8 +70,9 @@ registers answer with no wait state. Core resources (``STATUS`` and the pilot
 store) are served through a handshake to the core clock and hold ``pready``
 low for about 3 to 5 ``pclk`` cycles. An access to them waits longer while a
 settings copy is in flight, and a pilot-store access also while the pilot
-checker is reading the store (at most 120 core cycles in a span). A write of a
-pilot low word is local.
+checker is reading the store (at most 120 core cycles in a span). Writes to
+``STATUS`` and of a pilot low word are local, and a ``STATUS`` write changes
+nothing.
 
 ==========  =========  ======  ============================================  ============
 address     name       access  fields                                        reset
@@ -81,8 +82,11 @@ address     name       access  fields                                        res
                                [15:8] best pilot count of the last span,
                                [23:16] slips, [31:24] lock losses, both
                                since the last read, which clears them
-0x008       INFO       RO      [0] core in reset, [1] settings copy in       local
-                               flight, [2] enable in effect, [15:8] LANES
+0x008       INFO       RO      [0] core in reset, [1] settings copy due or   local
+                               in flight (after a settings write or an APB
+                               reset, and while [0] is 1, until the core's
+                               acknowledge has returned to 0), [2] input
+                               port open, [15:8] LANES
 0x010       LOOP_GAIN  RW      [4:0] kp_shift, [12:8] ki_shift               0x00001006
 0x014       LOOP_FREQ  RW      [23:0] init_freq, two's complement            0x00000000
 0x018       SLICER     RW      [7:0] inv_scale, [25:16] radius_sq            0x00200040
@@ -93,7 +97,8 @@ address     name       access  fields                                        res
                                (pilot of symbol 1)
 ==========  =========  ======  ============================================  ============
 
-Any other address ends with ``pslverr`` high, reads 0 and writes nothing.
+Any other address, including one whose two low bits are not 0, ends with
+``pslverr`` high, reads 0 and writes nothing.
 An access to ``STATUS`` or the pilot store while ``INFO.core_in_reset`` is 1,
 or one that the core reset interrupts, ends with ``pslverr`` high and reads 0.
 A pilot low-word write is the exception, because it only loads the staging
@@ -185,6 +190,8 @@ enable written while a copy is due          The enable waits until the copy has 
                                             first word.
 enable cleared while a copy is in flight    The disable does not wait for the copy. ``out_valid`` is  ``enable`` (``enable_1``)
                                             low within 24 ``clk`` cycles of the write.
+settings write after the enable that        The copy takes effect at once. Whether its ``init_freq``  none, since the outcome
+arrives before the port opens               becomes the loop's start value is free.                   is free
 core access while a copy is due             ``STATUS`` and pilot-store accesses wait with ``pready``  ``enable``, ``apb_reset``
                                             low until the copy has been acknowledged.
 APB and checker access the store at once    The checker wins. The APB access waits with ``pready``    ``access`` (``access_2``)
@@ -262,9 +269,10 @@ core reset during a read                    ``pslverr`` and 0, or the value if t
                                             first.                                                    ``core_reset``
 pilot low-word write during a core reset    No ``pslverr``. The staged word is kept for the next      ``reset_sweep``
                                             high-word write.
-core access as ``rst_n`` rises              ``pslverr``, because ``INFO.core_in_reset`` stays 1 for   ``core_reset``
-                                            5 ``clk`` and 2 to 3 ``pclk`` cycles more. A pilot write
-                                            then leaves the entry as it was.
+core access as ``rst_n`` rises              ``pslverr``, because ``INFO.core_in_reset`` falls only    ``core_reset``
+                                            at the second ``pclk`` edge after the fifth ``clk`` edge
+                                            after ``rst_n`` rises. A pilot write then leaves the
+                                            entry as it was.
 APB reset during an access or a copy        The core finishes a request that it has taken, so a       ``reset_sweep``
                                             dropped pilot write can still take effect. A write still
                                             waiting behind a copy is lost with the copy. The APB

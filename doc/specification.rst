@@ -21,7 +21,7 @@ level, ``cpr``.
 unit               function
 =================  =====================================================================
 ``cpr_rotator``    multiplies both polarizations by the broadcast cosine and sine
-``cpr_slicer``     nearest point of the shaped D4 codebook, with parity fix and shell clip
+``cpr_slicer``     nearest D4 point, with parity fix, clipped into the shell
 ``cpr_detector``   4D decision error of each lane, summed over the tile
 ``cpr_tile``       LANES lanes of the three units, the tile's valid pipeline and gates
 ``cpr_reduce``     column sums and the total error
@@ -182,7 +182,8 @@ codes. For each rotated coordinate x (XI, XQ, YI, YQ, index 0 to 3):
    the order XI, XQ, YI, YQ whose magnitude equals M moves one step toward 0.
    The clipped point has norm at most ``4 M^2 <= radius_sq`` and an even sum,
    so it is in the codebook for every radius. The decision d is d0 or the
-   clipped point.
+   clipped point. A clipped decision lies in the codebook but is not always
+   the nearest codebook point.
 
 ``clip_max`` is computed on the APB side from ``radius_sq`` and sent with the
 settings. ``|d0|`` is at most 33 per coordinate, and every decision fits 6 bits
@@ -213,7 +214,8 @@ advances every cycle, wrapping modulo 2^16:
 
 A clear sets ``P = 0``, ``I = init_freq``, ``p = 0``, ``pv = 0``. P, I and p
 hold these values until the first word after the clear is taken at the input
-port. From the cycle after that take, P advances as above. This makes the
+port. P first changes at the edge after the one that takes that word, and
+advances as above from then on. This makes the
 loop's start independent of how long the enable took to cross the clocks.
 
 Pipeline
@@ -315,7 +317,8 @@ at address a is ``(a - origin) mod 128``. Because the buffer holds exactly one
 span, the output side finds span starts by the read address alone, and the
 buffer addressing never jumps. A clear sets the origin to 0.
 
-Pilots are symbols 0 and 1 of a word, the first two lanes of tile 0, in span
+Pilots are symbols 0 and 1 of a word, the first two lanes of tile 0 (tiles 0
+and 1 at ``LANES`` = 1), in span
 words 0 to 111 that are multiples of ``pilot_spacing`` (0 and 1 both mean every
 word). Entry k of the pilot store holds the two known pilots of span word k.
 
@@ -336,16 +339,20 @@ state      behaviour
 SEARCH     Entry 0 is read on entering the state and held. A write to entry 0
            reads it again (below). The first decision word whose two decisions
            both match the held entry 0 under one turn is taken as span word 0:
-           the origin moves to its address and the state becomes ARMED.
+           the origin moves to its address and the state becomes ARMED. After a
+           return from TEST or LOCKED, the decisions compared in the two cycles
+           after that of span word 111 are not searched.
 ARMED      Waits for the next word written at the origin, which starts a counted
            span. The state becomes TEST.
 TEST       Counts the span. At its word 111, if the best count reaches
-           ``lock_threshold`` the state becomes LOCKED and the pending turn takes
-           the best turn; otherwise the state returns to SEARCH.
+           ``lock_threshold`` the state becomes LOCKED with the miss count at 0,
+           and the pending turn takes the best turn; otherwise the state returns
+           to SEARCH.
 LOCKED     Counts every span. At word 111 the pending turn takes the best turn if
            the best count reaches ``lock_threshold``, and the miss count returns
            to 0; otherwise the pending turn holds and the miss count rises. When it
-           reaches ``miss_limit`` (0 means never) the state returns to SEARCH.
+           is at or above ``miss_limit`` (0 means never) the state returns to
+           SEARCH. The miss count stops at 15.
 =========  ===========================================================================
 
 A span's count holds, for each turn, the pilots of its pilot words whose
@@ -373,9 +380,6 @@ A read asked for by a clear, a core reset or a write in that time is made in
 the first cycle after it, so an entry written during the enable sequence is
 the one searched for. The reads run on the always-on branch, like the store,
 so a write while the subcarrier is disabled leaves the root gate shut.
-Release 3.0 read entry 0 only on a clear and on entering SEARCH, so it never
-searched for a table written after the enable, nor for an entry 0 written
-after the last return to SEARCH, until the next clear.
 
 The checker also counts slips and lock losses for ``STATUS``. A slip is a
 decision at word 111 in LOCKED, with the best count at or above
@@ -408,7 +412,9 @@ address reaches the correction register, and holds until the next such word,
 so a span's first word and its last word get the same turn. Words 112 to 127
 carry no pilots, so the pending turn of a span is always decided before its
 first word leaves, whatever the valid pattern. The correction multiplies each
-polarization by ``j^t``; a negated -128 saturates to +127.
+polarization by ``j^t``, with ``j^2 (I, Q) = (-I, -Q)`` and
+``j^3 (I, Q) = (Q, -I)``, each coordinate negated at most once. A negated -128
+saturates to +127.
 
 Settings and crossings
 ----------------------
@@ -424,7 +430,9 @@ crosses to the core through ``cpr_sync``. The core loads it into a shadow
 register and returns an acknowledge through ``cpr_sync``, and the four-phase
 handshake returns to idle. The shadow becomes the active settings at once
 while the input port is closed, and otherwise in the cycle after a word is
-written at the span origin. The tiles read the scale, radius and clip bound
+written at the span origin. Each register uses the active settings at the edge
+at which it loads, so the words around a span boundary meet old and new
+settings at different stages. The tiles read the scale, radius and clip bound
 through one more register in each column of the north strip, so a new copy
 reaches them one cycle after the checker and the loop filter. That register
 loads on the clear and on a one-cycle pulse that the settings receiver sends
@@ -442,9 +450,7 @@ enable only once the settings receiver has taken a copy since the core reset
 also waits for the settings, and the clear loads the loop's integrator with
 the ``init_freq`` of that copy. The integrator takes ``init_freq`` only at a
 clear, so a ``LOOP_FREQ`` written after the copy that the clear used applies
-from the next clear. Release 3.0 started the enable at once, and the re-sent
-copy arrived after the clear, so the loop ran from ``init_freq`` = 0 until the
-next disable and enable.
+from the next clear.
 
 Access handshake
 ~~~~~~~~~~~~~~~~
@@ -517,8 +523,8 @@ tile and the shared ports between them. All of these sit on M5 tracks clear
 of the M5 straps, at least two tracks apart, and the pin script stops when an
 edge has too few tracks (``tile-pin-spacing``). The 233 north pins fill the
 free tracks at that minimum pitch, and the clock takes the middle of the north
-edge, on M5 like the rest. Its own run reads 217 ps from the clock pin to the
-latest register at SS. The east and west edges carry no pins, so the tile
+edge, on M5 like the rest. Its latest register is clocked 203 ps after the
+clock pin at SS, in the tile's own layout at 714.3 ps. The east and west edges carry no pins, so the tile
 columns abut, and every shape of the tile stays at least 0.54 um inside those
 edges. The tile routes on M2 to M6 and its supply pins are its M6 straps.
 
@@ -676,8 +682,7 @@ tile's pin is beside it and the upper tile's is reached over that tile on M7,
 about 14 ps later. Below the taps the tree builder makes the trees of the leaf
 gates and of the free registers, with its skew bound at 20 ps. A balance step
 then puts delay cells ahead of every branch that ends early, until all end
-with the latest. A tile counts with its latest register, 216 ps after its pin
-(217 ps in the tile's own run with the clock pin on the north edge).
+with the latest. A tile counts with its latest register (section Tile).
 
 The always-on branch leaves ahead of the root gate in two places. The
 sequencer's flops take it from a buffer at the pin, and the settings
@@ -1039,7 +1044,7 @@ second time on its routed design, and its clock balance then delayed every
 branch to one late branch: sixteen of column 3's output registers, which the
 placer had left in the south strip, 190 um from their gate's other registers.
 A placement step now moves such registers back to their gate's others before
-the chains are stitched, the balance counts the rebuilt tile's own 203 ps to
+the chains are stitched, the balance counts the rebuilt tile's own latency to
 its latest register, and the broadcast gives the top 57% of the period. Steps
 2 to 4 of the plan were not needed: no RTL changed for the grade, no share of
 ``out_err`` moved and the top still takes no SLVT. The figures of the final
