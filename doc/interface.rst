@@ -342,13 +342,3 @@ Test
 are 25 chains: chain 2c + k (k = 0, 1) runs through both tiles of column c,
 lower tile first; chains 16 to 23 hold the top's own ``clk`` flops; chain 24
 holds the ``pclk`` flops. The flops of the reset synchronizers are on no chain.
-
-Changes from release 2.0
-------------------------
-
-Release 2.0 counted slips and lock losses from the clear. No read cleared
-them, and a count that reached 255 stayed there until a clear. A read that met
-a span decision returned the same fields as it does now. Release 2.1 added the
-clear on a ``STATUS`` read as a metal-only ECO on release 2.0's layout (status
-counts ECO notes, section Read-clear ECO), and release 3.0 carries it in the
-RTL. Releases 1.0 and 1.1 read 0 in ``STATUS`` bits 31 to 16.

@@ -398,12 +398,6 @@ so that it returns every field from after the decision. A sampling read and an
 increment thus never meet at one edge, and no event is lost or returned twice.
 The interface gives the outcome wherever a read meets another request.
 
-The counts came with release 1.2 as an ECO (status counts ECO plan). Up to
-release 2.0 they counted from the clear, and no read cleared them. Release 2.1
-added the clear on a read as a metal-only ECO on release 2.0's layout (status
-counts ECO notes, section Read-clear ECO), and release 3.0 has it in the RTL
-(section RTL freeze).
-
 Correction
 ~~~~~~~~~~
 
