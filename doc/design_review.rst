@@ -23,9 +23,9 @@ G1 to G10 come from a review of the closure plan of the 1.4 GHz grade
 (specification, section Speed grades), by a reviewer who had no part in it and
 hunted faults against the budgets of both levels. The plan went to the reviewer
 after the first tile and top runs at 714.3 ps, which changed only the period,
-and before any other change. Rows D1 and D2 are faults of release 3.0's control
-that a test of the released block found, and no review had named. Rows F1 to
-F4 come from a review of their fixes (specification, sections Search and lock,
+and before any other change. Rows H1 and H2 are faults of release 3.0's control
+that a test of the released block found, and no review had named. Rows K1 to
+K4 come from a review of their fixes (specification, sections Search and lock,
 and Settings), by a reviewer who had no part in them and read only the
 requirements and the plan. The RTL change was already written when the review
 began, and the plan's text was corrected after it.
@@ -100,7 +100,7 @@ C1     An asynchronously asserted reset reaches               serious   Each res
 C2     The enable crosses faster than a settings copy, so     serious   The APB side raises the enable that it sends only      control unit bench, an enable written right
        the clear can be released with old settings.                     with no copy due or in flight; copies apply at once    after a settings write (mutant
                                                                         while the port is closed. Release 3.0 left one case    ``enable_overtakes`` caught); the bench programs
-                                                                        open, the enable held through a core reset (row D1),   all settings before each enable (``enable_2``,
+                                                                        open, the enable held through a core reset (row H1),   all settings before each enable (``enable_2``,
                                                                         which the sequencer covers from release 3.1.           ``core_reset_3``); ``core_reset_5``
 C3     The first span after lock leaves with the wrong turn   serious   Lock is declared after one complete span counted at    ``search_2`` and ``search_4`` (first lock under
        and counts as a miss.                                            the new origin, and correction starts with that span.  turns 3 and 1, spacing 8) and ``search_3`` (turn
@@ -340,31 +340,32 @@ G9     ``make flat-fault`` expects a share of 74.1 ps, so it  minor     The expe
        fails on a good layout at 714.3 ps.                              period.                                                ``GRADE=1350``
 G10    The plan's leakage figures have no source, and its     minor     The figures are left to the power check; the run is    ``make power``;
        run ``grade-1400`` has no record.                                recorded.                                              ``runs/2026-12-25-grade-1400.rst``
-D1     Release 3.0: a core reset alone with the subcarrier    serious   The sequencer starts an enable from IDLE only with a   ``core_reset_4`` and ``core_reset_5`` (words
+H1     Release 3.0: a core reset alone with the subcarrier    serious   The sequencer starts an enable from IDLE only with a   ``core_reset_4`` and ``core_reset_5`` (words
        enabled restarts the loop with init_freq 0. The APB              settings copy taken since the core reset               turned from word 4 on after the reset), at three
        side holds the enable through the reset, the                     (settings_valid), so the clear uses the programmed     lanes and one lane a tile and both grades'
        sequencer wakes at once, and the clear loads the                 init_freq. Assertion wake_after_settings.              periods (``make lanes``); control unit bench
        integrator from the reset-value settings before the                                                                     (mutant ``wake_before_settings``); both runs
        re-sent copy arrives.                                                                                                   fail on release 3.0's RTL
-D2     Release 3.0: a pilot table written after CTRL.enable   serious   A store write to entry 0 makes the checker read it     ``pilots_1`` to ``pilots_4`` (in the ``access``
+H2     Release 3.0: a pilot table written after CTRL.enable   serious   A store write to entry 0 makes the checker read it     ``pilots_1`` to ``pilots_4`` (in the ``access``
        is never searched, because the checker reads entry 0             again; in SEARCH the search compares with the new      run), at three lanes and one lane a tile and
        only on a clear and on entering SEARCH, so STATUS                entry from the third clk edge after the write.         both grades' periods (``make lanes``); checker
        stays 0.                                                                                                                unit bench (mutant
                                                                                                                                ``no_refetch_after_zero_write``); ``pilots_1``,
                                                                                                                                ``pilots_2`` and ``pilots_4`` fail on release
                                                                                                                                3.0's RTL
-F1     A write to entry 0 that meets the clear of an enable   moderate  The specification states that no entry-0 read is made  checker unit bench, an entry-0 write swept over
+K1     A write to entry 0 that meets the clear of an enable   moderate  The specification states that no entry-0 read is made  checker unit bench, an entry-0 write swept over
        has no stated outcome, and the new interface row                 during a clear or a core reset, and that a read asked  every cycle of a clear
        promises the new entry from the third edge while the             for then comes in the first cycle after it, so the
        checker is still in the clear.                                   entry written during the enable sequence is the one
                                                                         searched for. The RTL already did so.
-F2     An entry-0 write while the subcarrier is disabled      minor     Stated: the reads run on the always-on branch with     checker unit bench, an entry-0 write with the
+K2     An entry-0 write while the subcarrier is disabled      minor     Stated: the reads run on the always-on branch with     checker unit bench, an entry-0 write with the
        either opens the root gate for the read, against the             the store, so the root gate stays shut, and the        core clock stopped and a clear after it
        idle rule, or is skipped; neither is stated.                     enable's clear reads the entry again anyway.
-F3     The interface's 64-cycle bound on the port opening     moderate  The bound after such a reset counts from the last      control unit bench (port open within 64 clk
-       has no clause for a core reset with the enable held,             INFO read that shows the re-sent copy in flight, and   cycles of the copy's arrival); ``core_reset_5``
-       which delays the port past it.                                   INFO bit 2 reads 0 until the port opens.               polls INFO until it shows the enable in effect
-F4     The plan claims the loop restarts from the programmed  minor     Stated in the specification and the interface:         none beyond the text; no bench case writes
+K3     The interface's 64-cycle bound on the port opening     moderate  The interface's Resets table gives the bound after     control unit bench (port open within 64 clk
+       has no clause for a core reset with the enable held,             such a reset, at most one pclk cycle and 17 clk        cycles of the copy's arrival); ``core_reset_5``
+       which delays the port past it.                                   cycles after INFO.core_in_reset falls, and INFO bit 2  polls INFO until the port is open
+                                                                        reads 0 until the port opens.
+K4     The plan claims the loop restarts from the programmed  minor     Stated in the specification and the interface:         none beyond the text; no bench case writes
        init_freq, but a LOOP_FREQ written after the copy                init_freq reaches the integrator only at a clear. The  LOOP_FREQ between the copy and the clear
        that the clear used reaches the integrator only at               reviewer's other points (only a rising enable waits
        the next clear.                                                  for copies, the APB registers keep the settings

@@ -70,7 +70,10 @@ registers answer with no wait state. Core resources (``STATUS`` and the pilot
 store) are served through a handshake to the core clock and hold ``pready``
 low for about 3 to 5 ``pclk`` cycles. An access to them waits longer while a
 settings copy is in flight, and a pilot-store access also while the pilot
-checker is reading the store (at most 120 core cycles in a span). Writes to
+checker is reading the store (at most 112 core cycles in a span). The longest
+wait, ``pready`` low for 30 ``pclk`` cycles, is a pilot-store access behind
+one copy in flight and another due, while the checker reads the store at every
+word at full rate. A ``STATUS`` access waits at most 14 ``pclk`` cycles. Writes to
 ``STATUS`` and of a pilot low word are local, and a ``STATUS`` write changes
 nothing.
 
@@ -156,7 +159,9 @@ effect in the core at once while the input port is closed, and otherwise at the
 next span boundary, when a word is written at the span origin (see the
 specification). A new copy that arrives before the previous one took effect
 replaces it. The APB side sends the whole copy again after each core reset and
-after its own reset.
+after its own reset. The core takes a copy at most 6 ``pclk`` cycles after the
+write that starts it completes, and at most 2 ``pclk`` cycles after
+``INFO.core_in_reset`` falls.
 
 ``CTRL.enable`` reaches the core only after every settings write before it has
 been acknowledged by the core, so that all settings written before an enable
@@ -298,12 +303,20 @@ clocks must run during a reset.
 reset      minimum low time                     what it does
 =========  ===================================  ===================================================
 rst_n      32 ``clk`` cycles and 4 ``pclk``     clears all core state, closes the input port,
-           rising edges                         drives ``out_valid`` low; the APB registers keep
-                                                the programmed settings, which the APB side
-                                                sends again
+           rising edges                         drives ``out_valid`` low by the fifth ``clk``
+                                                rising edge after ``rst_n`` falls; the APB
+                                                registers keep the programmed settings, which
+                                                the APB side sends again. With ``CTRL.enable``
+                                                at 1 the input port is open again at most one
+                                                ``pclk`` cycle and 17 ``clk`` cycles after
+                                                ``INFO.core_in_reset`` falls, 24 ``clk`` cycles
+                                                at either grade
 presetn    4 ``pclk`` cycles                    returns the registers to their reset values,
                                                 which disable the subcarrier; the core runs the
-                                                disable sequence
+                                                disable sequence. With the subcarrier enabled,
+                                                ``out_valid`` is low by the fifth ``clk`` rising
+                                                edge after the fourth ``pclk`` rising edge after
+                                                ``presetn`` falls, 33 ``clk`` cycles at 714.3 ps
 =========  ===================================  ===================================================
 
 The first APB access may start in the first ``pclk`` cycle after ``presetn``
@@ -331,9 +344,8 @@ checker from their programmed initial state. The loop holds its initial state
 until the first word after the clear is taken.
 
 After a core reset with ``CTRL.enable`` at 1 the core runs the enable sequence
-once the settings copy sent after the reset has arrived (section Settings).
-The port is then open at most 64 ``clk`` cycles after ``INFO`` last shows that
-copy in flight, and ``INFO`` bit 2 reads 0 until then.
+once the settings copy sent after the reset has arrived (sections Settings and
+Resets), and ``INFO`` bit 2 reads 0 until the port is open.
 
 Test
 ----

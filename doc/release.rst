@@ -37,7 +37,7 @@ Release 3.1
 -----------
 
 Release 3.1 mends two faults of release 3.0's control that a test of the
-released block found (design review, rows D1 and D2), and changes nothing
+released block found (design review, rows H1 and H2), and changes nothing
 else in the design. The RTL change is commit ada3e5f, in ``cpr_seq`` and
 ``cpr_checker``. The tile's layout is release 3.0's, byte for byte, and the top
 is laid out again with release 3.0's outline and scripts. The block is **not
@@ -58,7 +58,7 @@ What changed
   whose segments the ``access`` run also plays, and the model takes pilot
   writes during a segment. ``make lanes`` runs the new cases at one lane a tile
   and at both grades' periods. The control and checker unit benches have tests
-  and mutants for both fixes and for the review's rows F1 and F2.
+  and mutants for both fixes and for the review's rows K1 and K2.
 * The top's repair stage times on wires that OpenROAD extracts from a DEF, as
   sign-off and flat timing do (run ``control-fixes``). Its own extraction had
   read a hold path 12.8 ps better than sign-off.
@@ -121,7 +121,7 @@ Open items
 * A fault deep in a status count still ends the top's equivalence proof with
   no answer (design review, row RC8), and the static drop still rests on the
   assumed bump map.
-* Design review row F4: no bench case writes ``LOOP_FREQ`` between the copy
+* Design review row K4: no bench case writes ``LOOP_FREQ`` between the copy
   that a clear uses and the clear.
 
 

@@ -100,7 +100,7 @@ start from random values, and leaves the synthesized netlist as it was. The
 1.4 GHz grade needed no RTL change.
 
 Release 3.1 changes ``cpr_seq`` and ``cpr_checker`` at commit ada3e5f, for
-two faults that a test of release 3.0 found (design review rows D1 and D2):
+two faults that a test of release 3.0 found (design review rows H1 and H2):
 the enable after a core reset waits for the settings copy, and a write to
 pilot entry 0 makes the checker read it again (sections Search and lock, and
 Settings). The tile is unchanged, so its layout is release 3.0's, and only the

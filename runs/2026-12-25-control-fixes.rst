@@ -2,7 +2,7 @@ Control fixes of release 3.1
 ============================
 
 A test of release 3.0 found two faults in the top's control (design review,
-rows D1 and D2). A core reset alone with the subcarrier enabled restarted the
+rows H1 and H2). A core reset alone with the subcarrier enabled restarted the
 loop with ``init_freq`` = 0, and a pilot table written after the enable was
 never searched. Commit ada3e5f mends both in ``cpr_seq`` and ``cpr_checker``.
 The tile's RTL did not change, and its layout came out byte for byte as
