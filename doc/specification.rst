@@ -99,13 +99,12 @@ assertions wait for the first core reset, since sign-off's gate-level runs
 start from random values, and leaves the synthesized netlist as it was. The
 1.4 GHz grade needed no RTL change.
 
-Release 3.1 changes ``cpr_seq`` and ``cpr_checker`` at commit ada3e5f, for
-two faults that a test of release 3.0 found (design review rows H1 and H2):
-the enable after a core reset waits for the settings copy, and a write to
-pilot entry 0 makes the checker read it again (sections Search and lock, and
-Settings). The tile is unchanged, so its layout is release 3.0's, and only the
-top is laid out again, with the outline and the scripts of release 3.0 and a
-repair stage that times on the wires as sign-off extracts them (run
+The RTL of release 3.1 is commit ada3e5f. After a core reset the sequencer
+waits for the settings copy before it starts an enable (section Settings), and
+a write to pilot entry 0 makes the checker read that entry again (section
+Search and lock). The tile is unchanged, so its layout is release 3.0's, and
+only the top is laid out again, with the outline and the scripts of release
+3.0 and a repair stage that times on the wires as sign-off extracts them (run
 ``control-fixes``).
 
 The outline that the utilization targets give from the netlists of the first

@@ -25,7 +25,7 @@ module cpr
 
   localparam int ROWS = TILES / COLUMNS;
   localparam int DEC_WORD_BITS = LANES * 4 * DEC_BITS;
-  localparam int PILOT_DEC_BITS = 2 * 4 * DEC_BITS;  // symbols 0 and 1 of tile 0
+  localparam int PILOT_DEC_BITS = 2 * 4 * DEC_BITS;  // symbols 0 and 1 (tiles 0 and 1 at LANES = 1)
   localparam int CONTROL_TILE = COLUMNS * (ROWS - 1) + COLUMNS / 2;  // north row, below the control block
 
   // SEQUENCER

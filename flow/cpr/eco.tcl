@@ -24,9 +24,9 @@ read_extracted_wires
 puts "eco: before, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # EDITS
-# Placement repair can leave the core reset without a port buffer, because the shift mode holds it
-# by case analysis, and a flop then reads it at the pin. Only then does the buffer go in beside the
-# port: behind repair's own buffers it only lengthens the reset's path into its synchronizer.
+# Placement repair can leave the core reset without a port buffer, and a flop then reads it at the
+# pin. Only then does the buffer go in beside the port: behind repair's own buffers it only
+# lengthens the reset's path into its synchronizer.
 set unchanged [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; $inst getName }]
 remove_fillers
 global_route -start_incremental
